@@ -1,0 +1,405 @@
+mainz-bsync plan
+================
+
+mainz-bsync finds the midamble of every GSM-R burst on the 32 carriers of the
+repeater, measures its delay, channel taps and frequency offset, and steers
+the repeater's frame timing and uplink gate from those estimates. It is built
+in IHP SG13G2 as one top level, ``bsync_top``, with four instances of one
+hardened partition, ``bsync_group``, each serving eight carriers. Core logic
+runs on ``clk`` at 150 MHz and the register interface on ``aclk`` at 75 MHz.
+This note is the specification: it gives the architecture, the arithmetic,
+the schedules and the budgets. What is seen at the ports and registers is
+given in the interface note (doc/interface.rst).
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (est.)
+     - SRAMs
+   * - partition
+     - ``bsync_group``
+     - ``u_group0`` (NW, R0), ``u_group1`` (NE, MY), ``u_group2`` (SW, MX),
+       ``u_group3`` (SE, R180)
+     - 27,000 each
+     - 5 x 256x48 (burst buffer), 1 x 64x64 (tap store)
+   * - top
+     - ``bsync_top``
+     - one
+     - 17,000 of its own
+     - 2 x 256x64 (estimate store, gate schedule)
+
+The partition's size is set by the lane count ``LANES`` (planned 8, accepted 4
+to 9), a parameter with its default in the RTL and never overridden at an
+instance. We count cells at the first synthesis and again after a trial
+placement with repair, because the tree, the hold buffers on the SRAM inputs
+and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
+nearest 27,000. The counts are kept in the run records (runs/).
+
+Clocks, resets and modes
+------------------------
+
+* ``clk`` is 150 MHz and ``aclk`` 75 MHz from one source; every rising edge of
+  ``aclk`` coincides with a rising edge of ``clk``. They are timed together as
+  related clocks, and every path between them is timed as one ``clk`` cycle.
+  No multicycle path is declared and there are no synchronizers between them.
+* The ``clk`` side learns the ``aclk`` phase by sampling a toggle flop of the
+  ``aclk`` domain. A request from ``aclk`` is acted on once, in the ``clk`` cycle
+  after the ``aclk`` edge that presented it, and a response is held until an
+  ``aclk`` edge has taken it.
+* Partitions have ``clk`` only. In the top only the AXI4-Lite slave runs on
+  ``aclk``; all registers, both SRAM windows and the configuration bus are in
+  the ``clk`` domain.
+* ``rst_n`` and ``aresetn`` pass through a two-flop synchronizer of their own
+  domain for assertion and release alike. Each partition takes the top's
+  synchronized core reset on its ``rst_n`` pin through one more flop, a
+  one-stage synchronizer wrapper with the same test bypass, and raises
+  ``ready`` once released. Flops take the synchronized reset of their domain
+  on their asynchronous reset pins, so every flop sees its reset change only
+  on its own clock edge. The top treats a
+  group as in reset until its ``ready`` is high. The reset behaviour and the
+  minimum lengths are given in the interface note (Clocks and resets).
+* Modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
+  ``test_mode`` are 1 and both clocks run at 25 MHz in phase. Every flop is a
+  scan flop. With ``test_mode`` at 1 the reset synchronizers pass the raw reset
+  pin through, at the top and in each partition, so shifting never resets a
+  domain. The top has 8 chains; each partition has 8 segments, and chain
+  ``i`` runs through segment ``i`` of groups 0 to 3 and then the top's own
+  segment ``i``. A lockup latch is placed wherever a chain passes from one
+  clock tree to another.
+* Clock gates are instantiated through one wrapper around ``sg13g2_slgcp_1``
+  with ``test_mode`` on its test enable. SRAMs, clock gates and synchronizers
+  each sit behind a wrapper.
+
+Partition
+---------
+
+Data flow
+~~~~~~~~~
+
+#. Sample input: takes the stream, packs two samples of one carrier into a
+   48-bit word and writes it to the burst buffer.
+#. Burst buffer: five 256x48 SRAMs, 160 words a carrier. Symbol ``s`` of
+   carrier ``c`` is at word ``160c + s``, bank ``(160c + s) / 256``. A word holds
+   the first sample in bits 23:0 (``i`` 11:0, ``q`` 23:12) and the second in
+   47:24.
+#. Search control: queues carriers as their windows complete and runs one
+   search at a time.
+#. Lag correlator: ``LANES`` lanes, each with its own half-correlation and
+   energy accumulators.
+#. Peak picker: chooses the lag and takes the five taps.
+#. Frequency estimator: ``C2 * conj(C1)`` by radix-4 Booth multipliers, then
+   the angle by CORDIC.
+#. Tap store: one 64x64 SRAM, word ``8c + slot``.
+#. Estimate output: one record per search.
+#. Group registers, reached over the configuration bus.
+
+Search arithmetic
+~~~~~~~~~~~~~~~~~
+
+The window of carrier ``c`` starts at word ``w`` of its region. Its samples are
+numbered from 0: sample ``2m`` is the first sample of word ``w + m`` and
+``2m + 1`` its second. Lag ``k`` (0 to 63) takes the 26 samples
+``x(k, i) = sample(k + 2i)``, ``i = 0 ... 25``, one a symbol, so the window
+ends at word ``w + 56``.
+
+The training sequence code selects 26 bits ``b(i)``, first transmitted bit
+first (3GPP TS 45.002, section 5.2.3, normal burst). As 26-bit numbers with
+``b(0)`` as the most significant bit they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - bits
+   * - 0
+     - 0x0970897
+   * - 1
+     - 0x0B778B7
+   * - 2
+     - 0x10EE90E
+   * - 3
+     - 0x11ED11E
+   * - 4
+     - 0x06B906B
+   * - 5
+     - 0x13AC13A
+   * - 6
+     - 0x29F629F
+   * - 7
+     - 0x3BC4BBC
+
+The reference symbol is ``t(i) = a(i) j^i`` with ``a(i) = 1 - 2 b(i)``, the
+usual linear approximation of GMSK. With ``x = I + jQ``:
+
+* ``C1(k) = sum over i = 0 ... 12 of x(k, i) conj(t(i))``
+* ``C2(k) = sum over i = 13 ... 25 of x(k, i) conj(t(i))``
+* ``C(k) = C1(k) + C2(k)``
+* ``E(k) = sum over i = 0 ... 25 of I^2 + Q^2``
+
+Multiplying by ``conj(j^i)`` only swaps and negates: ``(I, Q)`` becomes
+``(I, Q)``, ``(Q, -I)``, ``(-I, -Q)``, ``(-Q, I)`` for ``i mod 4 = 0, 1, 2, 3``.
+Half correlations fit 16 bits signed, ``C`` 17 bits and ``E`` 28 bits
+unsigned, all exact.
+
+The metric is ``M(k) = |C(k)|^2 / E(k)``, taken as 0 where ``E`` is 0. The peak
+picker compares metrics exactly by cross products, ``|C(a)|^2 E(b)`` against
+``|C(b)|^2 E(a)`` (up to 61 bits). The chosen lag ``best`` is the first lag
+with the largest metric among lags 2 to 61, so a later lag replaces it only
+with a strictly larger metric. ``edge`` is set when some lag 0, 1, 62 or 63
+has a strictly larger metric than ``best``. The record's fields follow:
+
+* ``delay = 2w + best``
+* ``quality = min(255, floor(256 |C(best)|^2 / (26 E(best))))``, 0 where
+  ``E(best)`` is 0. Since ``|C|^2 <= 26 E``, 256 stands for a perfect match.
+* ``detected = quality >= THRESHOLD``
+* the five taps are ``C(best - 2)`` to ``C(best + 2)``. They share the smallest
+  exponent ``e`` (0 to 15) for which every real and imaginary part ``v`` gives
+  ``-32 <= (v >>> e) <= 31``, and each part is stored as ``v >>> e`` in 6 bits
+  (arithmetic shift, rounding toward minus infinity).
+* with ``P = C2(best) conj(C1(best))``, ``Pr = C2r C1r + C2i C1i`` and
+  ``Pi = C2i C1r - C2r C1i`` (33 bits); ``freq`` is the angle of ``P`` with
+  2048 standing for pi. The CORDIC gives it within 2 LSB of
+  ``round(atan2(Pi, Pr) 2048 / pi)``, taken modulo 4096 into -2048 ... 2047,
+  and 0 where ``P`` is 0.
+
+The four products of the frequency estimator use the radix-4 Booth recoding
+in its product-select form ("Product Select Multiplier", Conway and
+Swartzlander, section 2): each step forms the partial product plus each of
+``+R``, ``+2R``, ``-R``, ``-2R`` and plain in parallel, and the recoded multiplier
+bits select one. A 16-bit product takes 8 steps, one a cycle. The estimator
+works on one burst while the correlator runs the next, and needs well under
+the shortest burst time of about 210 cycles.
+
+Correlator passes
+~~~~~~~~~~~~~~~~~
+
+Lane ``j`` in pass ``p`` computes lag ``k = p L + j`` (``L = LANES``); lags above 63
+leave the lane idle. Its samples start at word ``w + floor(k / 2)``, first or
+second sample as ``k`` is even or odd. Within a pass the lanes' first words
+differ by up to ``m = floor((L - 1) / 2)``. One burst-buffer word is read each
+cycle and broadcast to all lanes from one register stage after the SRAM
+capture flops.
+
+Pass ``p`` reads the 26 words from ``w + floor(pL / 2) + m``, which are the words
+of its last lane. The other lanes need up to ``m`` older words at the start of
+the pass. Those are the first ``m`` words of the pass, ``w + floor(pL / 2)`` and
+on, which the pass before has already read: while it reads them, they are
+copied into a prefix register set. A window of ``m + 1`` words (the word just
+read and the ``m`` before it) feeds all lanes; at the start of a pass it is
+loaded from the prefix set, so lane ``j`` takes its word from tap
+``m - (floor(k / 2) - floor(pL / 2))`` of the window. The next pass's first
+words always lie within the current pass, since ``floor((p+1)L/2) - floor(pL/2)``
+is at least ``m`` for every ``L`` from 4 to 9. For the first pass the ``m``
+prefix words are read once, before it (the prefill). Reads beyond word
+``w + 56`` are not issued, and their cycles pass idle.
+
+A burst therefore takes ``m + 26 ceil(64 / L)`` read cycles, plus the stalls
+below. The next search starts in the cycle after the previous search's last
+read, and the lanes' accumulations and the picker's work overlap with it.
+With writes idle, consecutive records of a partition are
+``m + 26 ceil(64 / L)`` cycles apart, within 2 cycles, when their searches run
+back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - passes
+     - 16
+     - 13
+     - 11
+     - 10
+     - 8
+     - 8
+   * - read cycles per burst
+     - 417
+     - 340
+     - 288
+     - 263
+     - 211
+     - 212
+   * - eight bursts
+     - 3,336
+     - 2,720
+     - 2,304
+     - 2,104
+     - 1,688
+     - 1,696
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+Each bank is single-ported. A sample write never waits. A search read that
+meets a write to its bank in the same cycle yields and retries in the next
+cycle. A stream brings at most one sample a cycle and a word is written on
+every second sample of a carrier, so a search is stretched by at most one
+cycle for each word written during it, and by at most half the samples that
+arrive while it runs. In the 6,000-cycle workload 16 samples arrive every 38.4
+cycles, which bounds the stretch at 8 cycles per 38.4, or 21%, in the worst
+case where every write meets the read bank. Eight bursts at ``LANES`` 8 then
+take at most ``1,688 / (1 - 8 / 38.4) = 2,132`` cycles.
+
+Search schedule and deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds one slot, and the next slot's samples overwrite it from word
+0 onward. A carrier is therefore queued as soon as word ``w + 56`` has been
+written in the current slot, and carriers are searched in the order their
+windows complete. Each carrier's reads must end before the next slot's write
+pointer has written word ``w`` of that carrier again. A search read of word
+``a`` is late when a strobe has arrived since its slot began and the new slot
+has written word ``a`` of that carrier; the record then carries the ``late``
+flag, and an assertion in the RTL fails.
+
+In the 6,000-cycle workload a symbol lasts 38.4 cycles. With ``w = 45`` the
+windows complete at about ``102 x 38.4 = 3,917`` cycles into the slot and word
+45 is rewritten at about ``6,000 + 45 x 38.4 = 7,728``. The last of eight
+searches at ``LANES`` 4 ends its reads at about ``3,917 + 3,336 = 7,253``
+without stalls, and reads its own window's first words much earlier, so every
+word is read before it is rewritten. Each search's deadline is met at every
+``LANES`` value from 4 to 9 with the windows at 32 and 45. The searches of one
+slot end within 3,400 cycles of the first search start at ``LANES`` 4 and
+1,700 at ``LANES`` 8, inside the 4,500 cycles before the loop must update.
+
+A search belongs to the slot of the strobe that started the slot it read, and
+its record carries that slot number. Time stamps at the top are kept for all
+eight slot numbers, so a record that leaves after the next strobe still meets
+its own strobe's time stamp.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - port registers
+     - a flop next to every top port, inputs and outputs
+   * - feedthrough
+     - 160 bits from ``ft_in`` to ``ft_out`` through exactly three register
+       stages (north margin, central strip, south margin) with no logic
+   * - slot timer
+     - programmable slot length, 8 slots a frame, switching points from the
+       gate schedule, slot length corrected by the loop
+   * - slot time stamps
+     - the timer count at which each stream's strobe passes the port register,
+       per stream and slot number; the slot number is written into the strobe
+       sample for the partition
+   * - frame-timing loop
+     - second order, updated once a slot at ``UPDATE_POINT`` from the errors
+       of the detected records, with one shared sequential multiplier
+   * - estimate queues
+     - one queue of four records per group, since the groups run in step and
+       deliver records in the same cycle
+   * - estimate store
+     - 256x64 SRAM, word ``8 carrier + slot``; record writes first, AXI reads
+       after
+   * - gate schedule
+     - 256x64 SRAM, word ``8 carrier + slot``; prefetched a slot ahead
+   * - uplink gate
+     - R1 at the west ports, the carrier's gain selected between R1 and R2, R2
+       at the multiplier inputs in the middle of the strip, R3 after the
+       multiply, R4 at the east ports
+   * - RF control
+     - ``rf_gate[31:0]`` per carrier and ``rf_gate[32]`` for the common uplink
+       amplifier
+   * - AXI4-Lite slave
+     - on ``aclk``, with a one-request bridge to the ``clk`` side
+
+The loop's error of a record is measured from its own stream's strobe time
+stamp, so the loop sees the timer's own phase: a timer started 1,000 cycles
+off the bursts gives an error of about 1,000 at the first update, and a
+constant delay offset is absorbed by the integrator. Corrections change only
+the length of the current slot, and the switching points of a slot that ends
+early fire in its last cycle, so no point is skipped or fired twice.
+
+Timing plan
+-----------
+
+* SRAM read data arrives 5.2 to 5.3 ns after the clock at the slow corner,
+  leaving under 1 ns of the 6.666 ns cycle. Every SRAM output is captured by a
+  flop next to its pins with no logic between, and the SRAM clock pins are
+  taken from the tree 0.5 to 0.8 ns ahead of the register leaves. SRAM data
+  inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast
+  one; the early clock eases this and the rest is hold buffering.
+* The ``aclk`` tree's insertion delay is targeted at the latency of the ``clk``
+  registers it talks to, so the crossings need no large hold repair.
+* Uplink gate: each end hop crosses about 1.3 mm of wire between a port
+  register and the centre of the strip, about 1 ns at the slow corner with
+  buffering, well inside a cycle.
+* Feedthrough: stage 1 in the north margin, stage 2 in the central strip,
+  stage 3 in the south margin. Between stages it crosses a partition row
+  (1,150 um) on TopMetal1 between the partitions' TopMetal1 straps.
+* Partition boundary: every path is flop to flop with wire only. The
+  partition budget gives an input 1.5 ns after the mean clock arrival
+  (the top's clock-to-output and the wire across the strip) and an output
+  1.5 ns before the next edge, which leaves the partition over 3 ns on each
+  side for its own wire from the pin register.
+
+Floorplan
+---------
+
+The first outline is 2,612 x 2,660 um (6.95 mm2, aspect 1.02), inside the
+7 mm2 of the die plan. The final outline is set at RTL freeze from the
+synthesized partition at 62% starting utilization.
+
+* Partitions are 1,276 x 1,150 um, placed 2x2: NW in R0, NE in MY, SW in MX,
+  SE in R180. One layout serves all four, its pins face the central strip and
+  its clock pin is at the corner next to the die centre. At 62% it holds about
+  0.48 mm2 of cells and 0.40 mm2 of SRAMs in 1.47 mm2.
+* Width: two partitions, a 40 um channel and two 10 um margins give
+  ``2 x 1,276 + 40 + 20 = 2,612`` um. Height: two partitions, a 300 um strip
+  and two 30 um margins give ``2 x 1,150 + 300 + 60 = 2,660`` um.
+* The central strip holds the top logic. The two 256x64 SRAMs sit at the
+  mid-height of its west and east halves, so that the partition pins along the
+  strip's edges stay free. West ports enter the strip's west end and east
+  ports leave its east end. The loop, slot timer, partition interface
+  registers and uplink multiplier sit at its centre.
+* The 40 um channel between the partition columns carries the clock trunk from
+  the south edge, the resets and the test signals, with a written track
+  budget: Metal2 and Metal4 give 166 vertical tracks before power.
+* North and south margins hold feedthrough stages 1 and 3, the AXI port
+  registers and the port buffers. The registered AXI bus crosses the south
+  partition row on TopMetal1 in strap gaps that the feedthrough does not use.
+* Inside the partition (R0 view, pins on the south edge) the five bank SRAMs
+  and the tap store stand in rows in the north part, all in R0 so their pin
+  edges face the logic. Rows 1 and 2 hold two banks each (1,193 um of the
+  1,276 um width, a 43 um gap between them and 20 um at each side), row 3 holds
+  bank 4 and the tap store sits below it. Under each row a band of about 50 um
+  holds that row's write and capture registers; the stack takes about 570 um.
+  Lanes, picker and estimator fill the inner half next to the pins, with the
+  lanes in a row under the broadcast read bus.
+* Macros keep R0, MX, MY or R180, and stand at least 40 um apart where a pin
+  edge faces another macro.
+* Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1
+  and supply pins on TopMetal1. SRAM supply pins on Metal4 are crossed by
+  Metal5 straps. The top routes signals up to TopMetal1 and adds TopMetal2
+  power straps over the whole die, joining the partitions' TopMetal1 pins. The
+  3% static IR-drop budget is split 2.0% in the partition and 1.0% in the top.
+
+Verification
+------------
+
+The reference model (tb/bsync_model.sv) follows this note and the interface
+note. The top-level testbench checks the design against it from the ports
+alone, and tests each partition where it stands. Its runs are listed in the
+testbench's own notes and in the design review table (doc/design_review.rst).
+One run is the sustained workload: slot timer at 6,000 cycles, all 32
+carriers, eight slots, the timer started off the bursts' timing and new
+samples in every slot. It prints ``FIGURE synced_carriers``,
+``FIGURE missed_switching_points``, ``FIGURE search_cycles`` (the largest
+``elapsed`` of any record), ``FIGURE feedthrough_cycles`` and
+``FIGURE uplink_cycles``.
