@@ -1,0 +1,381 @@
+// Queues carriers as their windows complete and hands searches to the correlator.
+module bsync_search_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        wr_valid,
+  input  logic [2:0]  wr_carrier,
+  input  logic [7:0]  wr_word,
+  input  logic        strobe,
+  input  logic [2:0]  strobe_slot,
+  input  logic        drop,
+  input  logic        search_enable,
+  input  logic [23:0] tsc_flat,
+  input  logic [55:0] window_flat,
+  output logic        next_valid,
+  output logic [10:0] next_base,
+  output logic [6:0]  next_window,
+  output logic [2:0]  next_tsc,
+  output logic [2:0]  next_carrier,
+  output logic [2:0]  next_slot,
+  output logic        next_overrun,
+  input  logic        take,
+  input  logic        rd_grant,
+  input  logic [7:0]  rd_word,
+  input  logic        search_end,
+  output logic        late_valid,
+  output logic        late_value,
+  output logic [12:0] elapsed,
+  output logic        overrun_pulse,
+  output logic        busy,
+  output logic [7:0]  queued
+);
+
+  localparam logic [6:0] WINDOW_MAX = 7'd103;
+  localparam logic [6:0] WINDOW_RESET = 7'd45;
+
+  // SLOT STATE
+  logic [2:0] slot_now;
+  logic [2:0] epoch;       // counts strobes, ages queued searches
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_now <= '0;
+      epoch <= '0;
+    end else if (strobe) begin
+      slot_now <= strobe_slot;
+      epoch <= epoch + 3'd1;
+    end
+  end
+
+  // CARRIER SETTINGS
+  // Settings are taken at each strobe, so a slot is searched with the
+  // values that were in force when it began.
+  logic       settings_clk;
+  logic [6:0] window_now [8];
+  logic [2:0] tsc_now [8];
+
+  bsync_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (strobe),
+    .test_mode (test_mode),
+    .gclk      (settings_clk)
+  );
+
+  for (genvar c = 0; c < 8; c++) begin : g_settings
+    logic [6:0] window_set;
+
+    assign window_set = (window_flat[7*c+6:7*c] > WINDOW_MAX) ? WINDOW_MAX : window_flat[7*c+6:7*c];
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_now[c] <= WINDOW_RESET;
+        tsc_now[c] <= '0;
+      end else begin
+        window_now[c] <= window_set;
+        tsc_now[c] <= tsc_flat[3*c+2:3*c];
+      end
+    end
+  end
+
+  // WRITE PROGRESS
+  // Words written per carrier in this slot and in the slot before, seen
+  // at the same point of the pipeline as the search reads.
+  logic [7:0] written_now [8];
+  logic [7:0] written_before [8];
+  logic [7:0] window_done;
+  logic [7:0] complete;
+  logic [7:0] word_start;
+
+  assign word_start = wr_word - 8'd56;
+
+  for (genvar c = 0; c < 8; c++) begin : g_progress
+    logic own_write;
+
+    assign own_write = wr_valid && (wr_carrier == 3'(c));
+    assign window_done[c] = own_write && (wr_word >= 8'd56) && (word_start[6:0] == window_now[c]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written_now[c] <= '0;
+        written_before[c] <= '0;
+      end else if (strobe) begin
+        written_now[c] <= '0;
+        written_before[c] <= written_now[c];
+      end else if (own_write) begin
+        written_now[c] <= wr_word + 8'd1;
+      end
+    end
+  end
+
+  // Completion is acted on a cycle later. A strobe in that cycle has not yet
+  // changed the slot state, so the entry still gets its own slot's values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= '0;
+    end else begin
+      complete <= window_done;
+    end
+  end
+
+  // OVERRUN FLAGS
+  logic [7:0] overrun_flag;
+  logic [7:0] overrun_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_pulse <= 1'b0;
+    end else begin
+      overrun_pulse <= drop;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_overrun
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        overrun_flag[c] <= 1'b0;
+      end else if (drop && (wr_carrier == 3'(c))) begin
+        overrun_flag[c] <= 1'b1;
+      end else if (overrun_taken[c]) begin
+        overrun_flag[c] <= 1'b0;
+      end
+    end
+  end
+
+  // QUEUE
+  // One entry per carrier at most. A carrier whose window completes again
+  // while it still waits keeps its place and takes the newer slot. Clearing
+  // the search enable empties the queue, so no stale slot is searched later.
+  logic [7:0] in_queue;
+  logic [2:0] order [8];
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [2:0] entry_slot [8];
+  logic [6:0] entry_window [8];
+  logic [2:0] entry_tsc [8];
+  logic [2:0] entry_epoch [8];
+  logic       stage_valid;
+  logic       fill;
+  logic [7:0] popped;
+  logic [7:0] refresh;
+  logic [7:0] push;
+  logic [2:0] push_carrier;
+
+  assign fill = !stage_valid && (|in_queue) && search_enable;
+
+  for (genvar c = 0; c < 8; c++) begin : g_entry
+    assign popped[c] = fill && (order[head] == 3'(c));
+    assign refresh[c] = complete[c] && search_enable && in_queue[c] && !popped[c];
+    assign push[c] = complete[c] && search_enable && !(in_queue[c] && !popped[c]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_queue[c] <= 1'b0;
+      end else if (!search_enable) begin
+        in_queue[c] <= 1'b0;
+      end else if (push[c]) begin
+        in_queue[c] <= 1'b1;
+      end else if (popped[c]) begin
+        in_queue[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[c] || refresh[c]) begin
+        entry_slot[c] <= slot_now;
+        entry_window[c] <= window_now[c];
+        entry_tsc[c] <= tsc_now[c];
+        entry_epoch[c] <= epoch;
+      end
+    end
+  end
+
+  // Only one write a cycle, so at most one carrier completes at a time.
+  always_comb begin
+    push_carrier = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (complete[c]) begin
+        push_carrier = 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else if (!search_enable) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (|push) begin
+        tail <= tail + 3'd1;
+      end
+      if (fill) begin
+        head <= head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|push) begin
+      order[tail] <= push_carrier;
+    end
+  end
+
+  // STAGED SEARCH
+  // The head of the queue waits here with its region base already added,
+  // so the correlator can take it in the cycle of its last read.
+  logic       stage_ready;
+  logic [2:0] stage_carrier;
+  logic [2:0] stage_slot;
+  logic [6:0] stage_window;
+  logic [2:0] stage_tsc;
+  logic [2:0] stage_epoch;
+  logic [10:0] stage_base;
+  logic [2:0] head_carrier;
+
+  assign head_carrier = order[head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_ready <= 1'b0;
+    end else if (take || !search_enable) begin
+      stage_valid <= 1'b0;
+      stage_ready <= 1'b0;
+    end else if (fill) begin
+      stage_valid <= 1'b1;
+      stage_ready <= 1'b0;
+    end else begin
+      stage_ready <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      stage_carrier <= head_carrier;
+      stage_slot <= entry_slot[head_carrier];
+      stage_window <= entry_window[head_carrier];
+      stage_tsc <= entry_tsc[head_carrier];
+      stage_epoch <= entry_epoch[head_carrier];
+    end
+    stage_base <= {1'b0, stage_carrier, 7'd0} + {3'd0, stage_carrier, 5'd0} + {4'd0, stage_window};
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_taken
+    assign overrun_taken[c] = take && (stage_carrier == 3'(c));
+  end
+
+  assign next_valid = stage_ready;
+  assign next_base = stage_base;
+  assign next_window = stage_window;
+  assign next_tsc = stage_tsc;
+  assign next_carrier = stage_carrier;
+  assign next_slot = stage_slot;
+  assign next_overrun = overrun_flag[stage_carrier];
+
+  // RUNNING SEARCH
+  logic       running;
+  logic [2:0] run_carrier;
+  logic [1:0] run_age;        // strobes since the searched slot began, 3 for three or more
+  logic       run_late;
+  logic [2:0] stage_age;
+  logic [1:0] take_age;
+  logic [7:0] overwritten_now;
+  logic [7:0] overwritten_before;
+  logic       late_read;
+
+  assign stage_age = epoch - stage_epoch;
+  assign take_age = (stage_age > 3'd2) ? 2'd3 : stage_age[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      run_carrier <= '0;
+      run_age <= '0;
+    end else begin
+      if (take) begin
+        running <= 1'b1;
+        run_carrier <= stage_carrier;
+      end else if (search_end) begin
+        running <= 1'b0;
+      end
+      if (take && strobe) begin
+        run_age <= (take_age == 2'd3) ? 2'd3 : take_age + 2'd1;
+      end else if (take) begin
+        run_age <= take_age;
+      end else if (strobe && (run_age != 2'd3)) begin
+        run_age <= run_age + 2'd1;
+      end
+    end
+  end
+
+  // LATE READS
+  // A read is late once a newer slot has written its word. Two slots are
+  // followed exactly; a search three strobes old is late throughout.
+  assign overwritten_now = written_now[run_carrier];
+  assign overwritten_before = written_before[run_carrier];
+
+  always_comb begin
+    late_read = 1'b0;
+    if (rd_grant) begin
+      if (run_age == 2'd3) begin
+        late_read = 1'b1;
+      end else if ((run_age != 2'd0) && (rd_word < overwritten_now)) begin
+        late_read = 1'b1;
+      end else if ((run_age == 2'd2) && (rd_word < overwritten_before)) begin
+        late_read = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_late <= 1'b0;
+      late_valid <= 1'b0;
+      late_value <= 1'b0;
+    end else begin
+      if (take) begin
+        run_late <= 1'b0;
+      end else if (late_read) begin
+        run_late <= 1'b1;
+      end
+      late_valid <= search_end;
+      if (search_end) begin
+        late_value <= run_late || late_read;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !late_read);
+
+  // ELAPSED COUNT
+  logic       started;
+  logic [2:0] last_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      last_epoch <= '0;
+      elapsed <= '0;
+    end else if (take && (!started || (stage_epoch != last_epoch))) begin
+      started <= 1'b1;
+      last_epoch <= stage_epoch;
+      elapsed <= 13'd1;
+    end else if (elapsed != 13'h1fff) begin
+      elapsed <= elapsed + 13'd1;
+    end
+  end
+
+  // STATUS
+  logic [7:0] staged_mask;
+
+  for (genvar c = 0; c < 8; c++) begin : g_status
+    assign staged_mask[c] = stage_valid && (stage_carrier == 3'(c));
+  end
+
+  assign queued = in_queue | staged_mask;
+  assign busy = running;
+
+endmodule
