@@ -41,6 +41,31 @@ placement with repair, because the tree, the hold buffers on the SRAM inputs
 and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
 nearest 27,000. The counts are kept in the run records (runs/).
 
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells at synthesis
+     - cell and SRAM area
+     - placed cells
+   * - 8
+     - 28,036
+     - 0.949 mm2
+     - 33,660
+   * - 6
+     - 25,651
+     - 0.893 mm2
+     - about 30,800 (est.)
+   * - 4
+     - 23,473
+     - 0.840 mm2
+     - see runs/
+
+Every value gives more than 27,000 placed cells, so ``LANES`` is 4, the
+nearest. Eight searches then take 3,336 cycles plus stalls, inside the 4,500
+cycles of the search budget, and every deadline holds (Search schedule and
+deadline).
+
 Clocks, resets and modes
 ------------------------
 
@@ -337,12 +362,12 @@ Timing plan
   one; the early clock eases this and the rest is hold buffering.
 * The ``aclk`` tree's insertion delay is targeted at the latency of the ``clk``
   registers it talks to, so the crossings need no large hold repair.
-* Uplink gate: each end hop crosses about 1.3 mm of wire between a port
+* Uplink gate: each end hop crosses about 1.45 mm of wire between a port
   register and the centre of the strip, about 1 ns at the slow corner with
   buffering, well inside a cycle.
 * Feedthrough: stage 1 in the north margin, stage 2 in the central strip,
   stage 3 in the south margin. Between stages it crosses a partition row
-  (1,150 um) on TopMetal1 between the partitions' TopMetal1 straps.
+  (940 um) on TopMetal1 between the partitions' TopMetal1 straps.
 * Partition boundary: every path is flop to flop with wire only. The
   partition budget gives an input 1.5 ns after the mean clock arrival
   (the top's clock-to-output and the wire across the strip) and an output
@@ -352,36 +377,43 @@ Timing plan
 Floorplan
 ---------
 
-The first outline is 2,612 x 2,660 um (6.95 mm2, aspect 1.02), inside the
-7 mm2 of the die plan. The final outline is set at RTL freeze from the
-synthesized partition at 62% starting utilization.
+The outline follows from the synthesized partition at ``LANES`` 4 (see Levels
+and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a partition.
+The die is 2,940 x 2,360 um (6.94 mm2, aspect 1.25), inside the 7 mm2 of the
+die plan.
 
-* Partitions are 1,276 x 1,150 um, placed 2x2: NW in R0, NE in MY, SW in MX,
-  SE in R180. One layout serves all four, its pins face the central strip and
-  its clock pin is at the corner next to the die centre. At 62% it holds about
-  0.48 mm2 of cells and 0.40 mm2 of SRAMs in 1.47 mm2.
+* Partitions are 1,440 x 940 um, placed 2x2: NW in R0, NE in MY, SW in MX, SE
+  in R180. One layout serves all four, its pins face the central strip and its
+  clock pin is at the corner next to the die centre.
 * Width: two partitions, a 40 um channel and two 10 um margins give
-  ``2 x 1,276 + 40 + 20 = 2,612`` um. Height: two partitions, a 300 um strip
-  and two 30 um margins give ``2 x 1,150 + 300 + 60 = 2,660`` um.
-* The central strip holds the top logic. The two 256x64 SRAMs sit at the
-  mid-height of its west and east halves, so that the partition pins along the
-  strip's edges stay free. West ports enter the strip's west end and east
-  ports leave its east end. The loop, slot timer, partition interface
-  registers and uplink multiplier sit at its centre.
+  ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 420 um strip
+  and two 30 um margins give ``2 x 940 + 420 + 60 = 2,360`` um.
+* The central strip holds the top logic, about 23,000 cells, at under 60% of
+  its rows. The two 256x64 SRAMs sit at the mid-height of its west and east
+  halves, so that the partition pins along the strip's edges stay free. West
+  ports enter the strip's west end and east ports leave its east end. The
+  loop, slot timer, partition interface registers and uplink multiplier sit
+  at its centre.
 * The 40 um channel between the partition columns carries the clock trunk from
   the south edge, the resets and the test signals, with a written track
   budget: Metal2 and Metal4 give 166 vertical tracks before power.
-* North and south margins hold feedthrough stages 1 and 3, the AXI port
-  registers and the port buffers. The registered AXI bus crosses the south
-  partition row on TopMetal1 in strap gaps that the feedthrough does not use.
-* Inside the partition (R0 view, pins on the south edge) the five bank SRAMs
-  and the tap store stand in rows in the north part, all in R0 so their pin
-  edges face the logic. Rows 1 and 2 hold two banks each (1,193 um of the
-  1,276 um width, a 43 um gap between them and 20 um at each side), row 3 holds
-  bank 4 and the tap store sits below it. Under each row a band of about 50 um
-  holds that row's write and capture registers; the stack takes about 570 um.
-  Lanes, picker and estimator fill the inner half next to the pins, with the
-  lanes in a row under the broadcast read bus.
+* North and south margins hold feedthrough stages 1 and 3 and the port
+  buffers. The AXI port registers stand at the south end of the strip's centre,
+  and the AXI bus crosses the south partition row on TopMetal1 in strap gaps
+  that the feedthrough does not use, with 7.8 ns of the ``aclk`` cycle for the
+  wire.
+* Inside the partition (R0 view, pins on the south edge) the SRAMs stand in
+  three rows in the north part, all in R0 so that their pin edges face the
+  logic. Row 1, at the north edge, holds bank 4 and the tap store side by side
+  (1,381 um of the 1,440 um width). Rows 2 and 3 hold two banks each, with 60 um
+  at each side and 127 um between them, so that every net of a higher row can
+  pass the rows below it. Under each row a band of 50 um holds that row's
+  write and capture registers; the stack takes 506 um and leaves 434 um for
+  lanes, picker and estimator next to the pins.
+* A full row is only acceptable where no other row's nets must pass it, which
+  is why the full row is the northernmost. The gaps of rows 2 and 3 give 247 um,
+  about 1,000 vertical tracks on Metal2 and Metal4, against about 450 nets of
+  the rows above.
 * Macros keep R0, MX, MY or R180, and stand at least 40 um apart where a pin
   edge faces another macro.
 * Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1

@@ -3,7 +3,7 @@ module bsync_group #(
 `ifdef BSYNC_LANES
   parameter int LANES = `BSYNC_LANES
 `else
-  parameter int LANES = 8
+  parameter int LANES = 4
 `endif
 ) (
   input  logic        clk,

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below comes
+with the case that showed it, and the plan was fixed before the RTL was
+written. A second round of cases (rows 16 to 21) was read from the plan and
+the requirements later, and each was entered here with its test. Rows 22 and 23 come from
+the first synthesis and placement, which changed the outline, and were
+reviewed the same way.
+
+The runs named here are the top testbench's runs (``+test=NAME``), the lane
+builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
+layout runs recorded under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - With one slot of buffer and searches started at the next strobe, a
+       window at word 45 is overwritten about 1,770 cycles into the next slot,
+       so at 4 lanes carriers 5 to 7 correlate a mix of two slots while the
+       4,500-cycle bound still passes.
+     - high
+     - Each carrier is searched as soon as its window is written, with a
+       deadline per carrier, a late flag in the record and an overwrite
+       assertion.
+     - ``workload`` and ``search`` (windows at 32 and 45), ``make bench-lanes``
+       at 4, 8 and 9; ``late`` must stay 0 and synced carriers 32.
+   * - 2
+     - Lane ``j`` starting ``j/2`` cycles late with one read a cycle makes a
+       pass 29 cycles long, 232 a burst at 8 lanes against 208.
+     - high
+     - Passes overlap: each pass reads only its 26 words, and a prefix
+       register set and an ``(m+1)``-word window feed the late lanes.
+     - ``search`` (spacing of back-to-back records against
+       ``m + 26 ceil(64/L)``), FIGURE ``search_cycles`` in ``workload``.
+   * - 3
+     - Delays measured from the stream's own strobe never show the timer's
+       phase, so a timer started 1,000 cycles off is never corrected.
+     - high
+     - Each strobe is time-stamped with the slot timer's count; the error is
+       time stamp plus delay minus the expected burst time.
+     - ``loop`` (timer 1,000 cycles off, constant delay offset) and
+       ``workload``.
+   * - 4
+     - Without a phase reference between ``clk`` and ``aclk``, a one-cycle
+       response can fall between ``aclk`` edges and a request lasting two
+       ``clk`` cycles runs twice.
+     - high
+     - The ``clk`` side samples an ``aclk`` toggle flop; requests act once,
+       responses are held until an ``aclk`` edge takes them.
+     - ``bridge`` in both ``aclk`` phases, with tap-store conflicts.
+   * - 5
+     - An AXI reset alone changed ``aclk`` registers under live ``clk`` logic,
+       and a core reset alone did the same the other way.
+     - high
+     - Both resets pass two-flop synchronizers of their own domain; all
+       registers are in the ``clk`` domain; an AXI reset clears the slave
+       only; terminal counts compare with ``>=``.
+     - ``resets`` and ``reset_min``.
+   * - 6
+     - Partitions leave reset two cycles after the top, so a group read
+       accepted at the first ``aclk`` edge is dropped and the bus hangs.
+     - medium
+     - Each group has a ``ready`` pin, and ``AWREADY`` and ``ARREADY`` stay
+       low until every group is ready.
+     - ``reset_min`` (group read on every ``aclk`` edge after release, both
+       phases).
+   * - 7
+     - Reset synchronizers are scan flops, so shifting a 0 through them
+       resets the domain and clears its chains.
+     - high
+     - With ``test_mode`` at 1 the synchronizers pass the raw reset through.
+     - Scan shift simulation through all 8 chains with a 0011 pattern.
+   * - 8
+     - Four groups deliver records in the same cycle into a single-port store
+       with no ready, and three of four records are lost.
+     - medium
+     - A queue per group at the top; record writes before AXI reads.
+     - ``schedule`` (four strobes together, continuous estimate reads) and
+       ``workload``.
+   * - 9
+     - Peaks at lags 0, 1, 62 and 63 need taps that are never computed.
+     - medium
+     - The peak is chosen among lags 2 to 61 and an edge peak is flagged.
+     - ``search`` (midamble at lags 0, 1, 62 and 63).
+   * - 10
+     - A macro stack with 140 um bands takes 841 um of the partition's height
+       and leaves the logic at 90% density.
+     - high
+     - Bands of 50 um; the partition outline is set from the synthesized
+       partition (row 23).
+     - Partition floorplan and placement runs (runs/), floorplan check.
+   * - 11
+     - The south channel carried the AXI bus, clocks, resets and test
+       signals on about 109 usable tracks.
+     - medium
+     - AXI registered in the south margin and carried on TopMetal1 over the
+       south row; track budget per channel.
+     - Top global route on the partition abstracts (runs/).
+   * - 12
+     - ``LANES`` calibrated on synthesis counts, while the requirement counts
+       placed cells.
+     - medium
+     - Count at synthesis and after a trial placement with repair.
+     - Trial placement record in runs/ with placed cells.
+   * - 13
+     - The ``aclk`` tree is much shorter than the ``clk`` tree at the top's
+       registers, so each crossing needs about 1 ns of hold delay.
+     - medium
+     - The ``aclk`` tree's insertion delay is targeted at the ``clk``
+       registers it meets.
+     - Clock latencies at both corners after the tree (runs/).
+   * - 14
+     - A missing strobe lets a write pointer run into the next carrier.
+     - medium
+     - The pointer stops at word 159 and counts an overrun.
+     - ``overrun`` (dropped strobe on carrier 7).
+   * - 15
+     - A 64-bit schedule word written as two halves can be read torn.
+     - medium
+     - The low half is held and the high half commits the word in one write.
+     - ``schedule`` (word rewritten while the timer reads it).
+   * - 16
+     - A pass needs 29 words but reads 26, so later lanes miss up to three
+       symbols and taps and frequency are biased while the peak stays right.
+     - high
+     - The specification reads the next pass's first ``m`` words into a
+       prefix set during the current pass, with one prefill per burst.
+     - ``search`` and ``workload`` (every tap and frequency against the
+       model), ``make bench-lanes``.
+   * - 17
+     - A reset of one domain alone leaves an accepted transfer unanswered or
+       returns stale read data.
+     - high
+     - A core reset answers accepted transfers with SLVERR; during an AXI
+       reset the ``clk`` side drops pending and arriving responses.
+     - ``resets``.
+   * - 18
+     - The groups had no source for the slot number, so a group that missed
+       one strobe filed its taps and records one slot off.
+     - high
+     - The top writes the slot timer's nearest slot number into the strobe
+       sample.
+     - ``loop`` (first strobe in slot 3, one strobe missed).
+   * - 19
+     - A correction applied by jumping the count can skip or repeat a
+       switching point.
+     - high
+     - Corrections only change the slot length; points not reached fire in
+       the slot's last cycle, on before off.
+     - ``schedule`` (slot shortened and lengthened past a point).
+   * - 20
+     - At 4 lanes the last records of a slot leave after the next strobe and
+       met its time stamp.
+     - medium
+     - Time stamps are kept per stream and slot number, selected by the
+       record's slot.
+     - ``make bench-lanes`` at 4 lanes, ``loop``.
+   * - 21
+     - Tap read-back in two 32-bit reads can mix two frames' taps.
+     - medium
+     - A read of the low half captures the high half in a holding register.
+     - ``bridge`` (low and high halves read while a search writes the word).
+   * - 22
+     - Rows 1 and 2 of two banks each leave 84 um of the 1,276 um width free,
+       about 350 vertical tracks, while the rows above the logic send about
+       450 SRAM nets south; the first trial placement showed 3,072 nets
+       crossing the band of bank 4 and the tap store and 41% of the partition
+       over routing capacity.
+     - high
+     - The partition is 1,440 um wide; the full row (bank 4 and the tap store
+       side by side) is the northernmost, and rows 2 and 3 leave 247 um.
+     - Partition global route overflow and detailed route (runs/).
+   * - 23
+     - At ``LANES`` 8 the partition synthesizes to 0.949 mm2 with SRAMs and
+       places to 33,660 cells, so a 62% outline needs 1.53 mm2 a partition,
+       and with the top's 22,600 cells the die exceeds 7 mm2.
+     - high
+     - ``LANES`` is 4, the value whose placed count is nearest 27,000; the
+       die is 2,940 x 2,360 um with 1,440 x 940 um partitions and a 420 um
+       strip.
+     - Synthesis and trial placement counts (runs/), floorplan check, and the
+       workload at ``LANES`` 4 (search_cycles, late flags).

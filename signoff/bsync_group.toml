@@ -1,0 +1,39 @@
+include = "signoff/bsync_group.limits.toml"
+design = "designs/bsync_group.json"
+
+[files]
+synth = "build/bsync_group/synth/bsync_group.v"
+def = "build/bsync_group/final/bsync_group.def"
+gds = "build/bsync_group/final/bsync_group.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsync_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsync_group.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# PORT BUDGETS
+# Every partition port is flop to flop through the top's interface registers,
+# so the budget is the top's clock-to-output and strip wire on inputs, and the
+# strip wire and the top's setup on outputs (see the plan, Timing plan).
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"

@@ -1,0 +1,58 @@
+include = "signoff/bsync_top.limits.toml"
+design = "designs/bsync_top.json"
+patience = 3
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/bsync_top/synth/bsync_top.v"
+def = "build/bsync_top/final/bsync_top.def"
+gds = "build/bsync_top/final/bsync_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsync_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsync_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "bsync_group"
+lef = "build/bsync_group/views/bsync_group.lef"
+gds = "build/bsync_group/final/bsync_group.gds"
+lib = { slow = "build/bsync_group/views/bsync_group_slow.lib", typical = "build/bsync_group/views/bsync_group_typ.lib", fast = "build/bsync_group/views/bsync_group_fast.lib" }
+
+# SCAN AND SHIFT BUDGETS
+# The tester takes a quarter of the 40 ns shift cycle on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# In functional mode the scan ports are held like the west inputs and east
+# outputs, so a tester on a functional board sees ordinary budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
