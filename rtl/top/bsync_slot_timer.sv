@@ -1,0 +1,159 @@
+// Slot and frame counter with loop-corrected slot length.
+module bsync_slot_timer (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // registers
+  input  logic               timer_enable,
+  input  logic [12:0]        slot_length,
+  input  logic [12:0]        update_point,
+  input  logic               timer_set,
+  input  logic [12:0]        timer_set_count,
+  input  logic [2:0]         timer_set_slot,
+
+  // loop correction
+  input  logic               correction_apply,
+  input  logic signed [10:0] correction,
+
+  // timer state
+  output logic [12:0]        count,
+  output logic [2:0]         slot,
+  output logic               update_trigger,
+  output logic               prefetch_start,
+
+  // view one cycle behind the count
+  output logic [12:0]        view_count,
+  output logic [2:0]         view_slot,
+  output logic               view_below_half,
+  output logic signed [14:0] view_last,
+  output logic               view_last_cycle
+);
+
+  localparam logic signed [15:0] LONGEST_SLOT = 16'sd8192;
+
+  logic [12:0]        count_q;
+  logic [2:0]         slot_q;
+  logic               corrected_q;       // the current slot carries a loop correction
+  logic signed [14:0] nominal_last_q;
+  logic signed [14:0] corrected_last_q;
+  logic               update_done_q;
+  logic               update_trigger_q;
+  logic               enable_q;
+  logic               prefetch_start_q;
+  logic [12:0]        view_count_q;
+  logic [2:0]         view_slot_q;
+  logic               view_below_half_q;
+  logic signed [14:0] view_last_q;
+  logic               view_last_cycle_q;
+
+  // LENGTH OPTIONS
+  // The corrected length is limited to 8192 cycles so that the count stays within 13 bits.
+  logic signed [15:0] corrected_length;
+  logic signed [15:0] limited_length;
+
+  assign corrected_length = signed'({3'b000, slot_length}) + 16'(correction);
+  assign limited_length = (corrected_length > LONGEST_SLOT) ? LONGEST_SLOT : corrected_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nominal_last_q <= '0;
+      corrected_last_q <= '0;
+    end else begin
+      nominal_last_q <= signed'({2'b00, slot_length}) - 15'sd1;
+      corrected_last_q <= 15'(limited_length - 16'sd1);
+    end
+  end
+
+  // SLOT END
+  logic signed [14:0] last_count;
+  logic signed [14:0] count_signed;
+  logic signed [15:0] count_doubled;
+  logic               slot_end;
+
+  assign last_count = corrected_q ? corrected_last_q : nominal_last_q;
+  assign count_signed = signed'({2'b00, count_q});
+  assign count_doubled = signed'({2'b00, count_q, 1'b0});
+  assign slot_end = timer_enable & ~timer_set & (count_signed >= last_count);
+
+  // COUNTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      slot_q <= '0;
+    end else if (timer_set) begin
+      count_q <= timer_set_count;
+      slot_q <= timer_set_slot;
+    end else if (slot_end) begin
+      count_q <= '0;
+      slot_q <= slot_q + 3'd1;
+    end else if (timer_enable) begin
+      count_q <= count_q + 13'd1;
+    end
+  end
+
+  // A correction that arrives in the last cycle of a slot belongs to the next slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected_q <= 1'b0;
+    end else if (correction_apply) begin
+      corrected_q <= 1'b1;
+    end else if (slot_end) begin
+      corrected_q <= 1'b0;
+    end
+  end
+
+  // UPDATE POINT
+  logic update_reached;
+
+  assign update_reached = (count_q >= update_point) & ~update_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_done_q <= 1'b0;
+      update_trigger_q <= 1'b0;
+    end else begin
+      update_done_q <= ~slot_end & (update_done_q | update_reached);
+      update_trigger_q <= update_reached;
+    end
+  end
+
+  // SCHEDULE PREFETCH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      prefetch_start_q <= 1'b0;
+    end else begin
+      enable_q <= timer_enable;
+      prefetch_start_q <= slot_end | timer_set | (timer_enable & ~enable_q);
+    end
+  end
+
+  // DELAYED VIEW
+  // The count is below half the length exactly when twice the count is at most length - 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_count_q <= '0;
+      view_slot_q <= '0;
+      view_below_half_q <= 1'b0;
+      view_last_q <= '0;
+      view_last_cycle_q <= 1'b0;
+    end else begin
+      view_count_q <= count_q;
+      view_slot_q <= slot_q;
+      view_below_half_q <= count_doubled <= 16'(last_count);
+      view_last_q <= last_count;
+      view_last_cycle_q <= slot_end;
+    end
+  end
+
+  assign count = count_q;
+  assign slot = slot_q;
+  assign update_trigger = update_trigger_q;
+  assign prefetch_start = prefetch_start_q;
+  assign view_count = view_count_q;
+  assign view_slot = view_slot_q;
+  assign view_below_half = view_below_half_q;
+  assign view_last = view_last_q;
+  assign view_last_cycle = view_last_cycle_q;
+
+endmodule
