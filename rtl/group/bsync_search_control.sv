@@ -348,7 +348,7 @@ module bsync_search_control (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !late_read);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !late_read);
 
   // ELAPSED COUNT
   logic       started;

@@ -1,0 +1,48 @@
+# TESTS
+# Own benches and checks; the sign-off command's groups are run by name.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/verilog/$(macro).v)
+BENCH_FILES := $(call design_files,bsync_top,) tb/bsync_model.sv tb/bsync_tb.sv
+LANE_COUNTS := 4 8 9
+LANE_RUNS := +test=workload +test=search
+
+.PHONY: unit bench bench-group bench-top bench-lanes
+
+# Unit benches of the partition's front and back and of the AXI slave.
+unit:
+	sh tests/unit/run_front.sh
+	sh tests/unit/run_back.sh
+	@mkdir -p $(BUILD)/unit/axi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -f tests/unit/bsync_axi_slave.f \
+		--top-module bsync_axi_slave_tb -Mdir $(BUILD)/unit/axi > $(BUILD)/unit/axi/build.log 2>&1
+	$(BUILD)/unit/axi/Vbsync_axi_slave_tb +phase=0 | tail -3
+	$(BUILD)/unit/axi/Vbsync_axi_slave_tb +phase=1 | tail -3
+
+# The testbench at each level, as the sign-off command runs it.
+bench: bench-group bench-top
+
+bench-group:
+	signoff run signoff/bsync_group.toml --only lock,design,bench --out $(BUILD)/signoff/bench-group
+
+bench-top:
+	signoff run signoff/bsync_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+
+# The workload and the search run at 4, 8 and 9 lanes, built by the lane
+# macro and never by a parameter override.
+bench-lanes: $(foreach lanes,$(LANE_COUNTS),bench-lanes-$(lanes))
+
+bench-lanes-%:
+	@mkdir -p $(BUILD)/lanes/$*
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-SPECIFYIGN -Wno-MODDUP +define+FUNCTIONAL +define+BSYNC_LANES=$* -Itb --top-module bsync_tb \
+		-Mdir $(BUILD)/lanes/$*/obj $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/lanes/$*/build.log 2>&1 \
+		|| { tail -20 $(BUILD)/lanes/$*/build.log; exit 1; }
+	@for run in $(LANE_RUNS); do \
+		name=$$(echo $$run | tr -d '+='); \
+		$(BUILD)/lanes/$*/obj/Vbsync_tb +verilator+quiet $$run +period_ns=6.666 > $(BUILD)/lanes/$*/$$name.log 2>&1; \
+		grep FIGURE $(BUILD)/lanes/$*/$$name.log | sed 's/^/lanes $* '"$$name"': /'; \
+		{ grep -qx 'BENCH PASS' $(BUILD)/lanes/$*/$$name.log && ! grep -q 'BENCH FAIL' $(BUILD)/lanes/$*/$$name.log; } \
+			|| { echo "lanes $*: $$run failed, see $(BUILD)/lanes/$*/$$name.log"; exit 1; }; \
+	done
