@@ -1,0 +1,28 @@
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# The router's own options, which the OpenROAD scripts of flow/ leave out.
+ROUTER_HOOKS := tools/router_hooks.tcl
+
+# VERSIONS
+# They enter every stage's content stamp, so a new tool rebuilds its stages.
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
+ROUTER_VERSION := $(shell $(ROUTER) --version 2>/dev/null | head -1)
+SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
+
+# RUNS
+# Each run writes its log, and its time and peak memory beside it. A failed run
+# prints the end of its log and fails the target.
+timed = /usr/bin/time -f 'wall %e s, cpu %U s, peak %M kB' -o $(1).time
+log_tail = { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
+
+# $(call run_synthesis,LOG): tools/synth.tcl reads its settings from SYNTH_*.
+run_synthesis = $(call timed,$(1)) $(SYNTHESIS) --run-record $(basename $(1)).run.json tools/synth.tcl \
+	> $(1) 2>&1 || $(call log_tail,$(1))
+
+# $(call run_layout,LOG): one stage of the flow library, set by FLOW_*.
+run_layout = $(call timed,$(1)) $(ROUTER) -threads $(THREADS) -no_splash -exit flow/lib/stage.tcl \
+	> $(1) 2>&1 || $(call log_tail,$(1))
