@@ -1,0 +1,160 @@
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM REGISTERS
+# Capture registers (D from an SRAM output) and write registers (Q to SRAM
+# inputs, through buffers at most) go into the band under their SRAM, each
+# next to the mean place of its pins. A register that serves SRAMs in several
+# rows goes under the lowest of them. They stay fixed through every later
+# step, since setup repair after the tree would move a capture register toward
+# its loads and leave the SRAM output a wire over its load limit.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+proc register_driver {net} {
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $::registers [$inst getName]]} {
+                return $inst
+            }
+            if {[string match *_buf_* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set sram_registers [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin_x [[$iterm getBBox] xCenter]
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[dict exists $registers [$inst getName]] && [[$load getMTerm] getName] eq "D"} {
+                    dict lappend sram_registers [$inst getName] [list $macro $pin_x]
+                }
+            }
+        } elseif {[$net getSigType] eq "SIGNAL"} {
+            set inst [register_driver $net]
+            if {$inst ne ""} {
+                dict lappend sram_registers [$inst getName] [list $macro $pin_x]
+            }
+        }
+    }
+}
+
+set wanted {}
+dict for {name pins} $sram_registers {
+    set lowest [lindex [lsort -integer -index 0 [lmap pin $pins {
+        list [[[lindex $pin 0] getBBox] yMin] [lindex $pin 0]
+    }]] 0 1]
+    set xs [lmap pin $pins {lindex $pin 1}]
+    lappend wanted [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $name [[$lowest getBBox] yMin]]
+}
+
+# The registers are taken in order of target x, each going to the row of its
+# band where it lands nearest its target, right of the cells already there.
+# Bands under macros of one row share their rows.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set frontier [lmap row $rows {lindex $row 2}]
+set held {}
+foreach item [lsort -real -index 0 $wanted] {
+    lassign $item target name edge
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        lassign [lindex $rows $index] y top low high orient site
+        if {$top > $edge || $y < $edge - $band * $dbu} {
+            continue
+        }
+        set x [expr {max(round($target - $width / 2), [lindex $frontier $index])}]
+        set x [expr {$low + (($x - $low + $site - 1) / $site) * $site}]
+        if {$x + $width > $high} {
+            continue
+        }
+        set cost [expr {abs($x + $width / 2 - $target) + abs($edge - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $x $y $orient]
+        }
+    }
+    if {$best eq ""} {
+        error "place: no room in the band for $name"
+    }
+    lassign $best cost index x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lset frontier $index [expr {$x + $width}]
+    lappend held $inst
+}
+puts "place: [llength $held] SRAM registers held in the bands"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# TIE CELLS
+# Each tied pin gets a tie cell of its own beside it. Shared tie nets would
+# reach the test pins of every SRAM and cross the rows of banks.
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+
+# SCAN CHAINS
+set chains [scan_stitch [dict values $scan_twins] $scan_chains {scan_in[%d]} {scan_out[%d]} $lockup_latch $tie_high]
+set file [open [flow_report_file chains.txt] w]
+puts $file "chain flops lockup_latches first last"
+foreach chain $chains {
+    puts $file [join $chain " "]
+}
+close $file
+
+# REPAIR
+# Every port that switches gets a buffer, which the electrical checks ask for.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+flow_report_timing slow
+flow_report_design
+
+# TRIAL GLOBAL ROUTE
+# The database is saved first, so the clock tree starts unrouted and the
+# global route serves only to read congestion.
+flow_save
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file [flow_report_file congestion.rpt] -verbose
+estimate_parasitics -global_routing
+flow_report_timing slow _routed

@@ -1,0 +1,82 @@
+# FLOORPLAN
+set die_area {0 0 1440 940}
+set core_area {4.8 3.78 1435.2 933.66}
+set site CoreSite
+
+# Three rows of SRAMs stand at the north edge, row 1 outermost, each with a
+# band of write and capture registers under it. The full row is the
+# northernmost because no other row's nets need to pass it.
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set tap_store_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_rows {
+    {bank4 tap_store}
+    {bank2 bank3}
+    {bank0 bank1}
+}
+set row_sides {24.48 60.0 60.0}             ;# west of the first and east of the last macro of each row
+set band 50.0                               ;# registers under each macro row
+set macro_halo_x 5.0                        ;# rows cut beside each macro
+set macro_halo_y 2.0                        ;# and above and below it
+set upper_density 0                         ;# placer's density over the bands and gaps above the lowest row, percent
+
+# PINS
+set pin_layer Metal4
+set pin_pitch 1.92                          ;# four Metal4 tracks
+set pin_group_gap 9.6
+set clock_pin_x 1430.4                      ;# south-east corner, next to the die centre
+
+# POWER
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_grid_halo 1.0                      ;# inside the cut rows, so the next rail gets its vias
+
+# ROUTING LAYERS
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+
+# PLACEMENT
+set place_density 0.62
+set tie_separation 1.0
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                    ;# the Liberty fanout limit binds the tree too
+set clock_cluster_diameter 100
+set clock_max_skew 0.15
+set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the register leaves
+set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_delay 0.35            ;# the SRAM's own buffer and the wire to it
+set hold_margin 0.1
+
+# ROUTING
+# The lighter Metal2 and Metal3 adjustments keep room for the wires that pass
+# the macro rows and run along the bands to the gaps; the trial route at
+# placement uses them too.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+
+# Global routing goes on past overflow, so that detailed routing, whose
+# violations the checks count, gets its try.
+set global_route_options {-allow_congestion}
+set detailed_route_iterations 16             ;# a route that has not closed by then will not
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_diode sg13g2_antennanp

@@ -1,0 +1,137 @@
+proc port_names {patterns} {
+    return [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+}
+
+# TOPMETAL1 COLUMNS
+# The feedthrough and the AXI bus cross the partition rows on TopMetal1, each
+# bit on one track from its pin straight over a partition. A track is free
+# where no supply strap of the top or of a partition lies within a wire's
+# width and spacing of it.
+set tm1 [[[ord::get_db] getTech] findLayer $edge_pin_layer]
+set tm1_clearance [expr {[$tm1 getWidth] / 2 + [$tm1 getSpacing]}]
+set blocked {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] eq $tm1} {
+                lappend blocked [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set columns {}
+foreach inst [instances_of $group_master] {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {$layer eq $tm1} {
+                lappend blocked [list [$rect xMin] [$rect xMax]]
+            }
+        }
+    }
+}
+
+proc free_track {x} {
+    foreach span $::blocked {
+        lassign $span low high
+        if {$x > $low - $::tm1_clearance && $x < $high + $::tm1_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set centre [expr {[$die xMax] / 2}]
+set west_tracks {}
+set east_tracks {}
+foreach x [[$block findTrackGrid $tm1] getGridX] {
+    set over_partition 0
+    foreach span [lsort -unique $columns] {
+        lassign $span low high
+        if {$x - $tm1_clearance > $low && $x + $tm1_clearance < $high} {
+            set over_partition 1
+        }
+    }
+    if {!$over_partition || ![free_track $x]} {
+        continue
+    }
+    if {$x < $centre} {
+        lappend west_tracks $x
+    } else {
+        lappend east_tracks $x
+    }
+}
+set west_tracks [lsort -integer -decreasing $west_tracks]   ;# nearest the channel first
+set east_tracks [lsort -integer -increasing $east_tracks]
+puts "pins: [llength $west_tracks] free TopMetal1 tracks over the west partitions, [llength $east_tracks] over the east"
+
+proc place_on_track {port x edge} {
+    set length $::edge_pin_length
+    set y [expr {$edge eq "top" ? $::die_height - $length / 2 : $length / 2}]
+    set width [um [$::tm1 getWidth]]
+    place_pin -pin_name $port -layer $::edge_pin_layer -location [list [um $x] $y] -pin_size [list $width $length]
+}
+
+# AXI BUS
+# The AXI pins take the tracks next to the clock channel, half on each side,
+# since the slave sits at the centre of the strip.
+set axi_ports [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
+set west_count [expr {([llength $axi_ports] + 1) / 2}]
+set east_count [expr {[llength $axi_ports] - $west_count}]
+foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] x [lrange $west_tracks 0 [expr {$west_count - 1}]] {
+    place_on_track $port $x bottom
+}
+foreach port [lrange $axi_ports $west_count end] x [lrange $east_tracks 0 [expr {$east_count - 1}]] {
+    place_on_track $port $x bottom
+}
+set west_tracks [lrange $west_tracks $west_count end]
+set east_tracks [lrange $east_tracks $east_count end]
+
+# FEEDTHROUGH
+# Bit i enters and leaves at the same x, the lower half of the bus over the
+# west column and the upper half over the east column, in ascending order
+# from west to east. Every other free track is used, so that the vias down to
+# the margin registers never stand side by side.
+set width [llength [get_ports {ft_in[*]}]]
+set half [expr {$width / 2}]
+set west_tracks [lsort -integer -increasing [lmap {x skip} $west_tracks { set x }]]
+set east_tracks [lsort -integer -increasing [lmap {x skip} $east_tracks { set x }]]
+if {[llength $west_tracks] < $half || [llength $east_tracks] < $width - $half} {
+    error "pins: too few free TopMetal1 tracks for the feedthrough: [llength $west_tracks] west, [llength $east_tracks] east"
+}
+set west_tracks [lrange $west_tracks end-[expr {$half - 1}] end]
+set feedthrough_tracks [concat $west_tracks [lrange $east_tracks 0 [expr {$width - $half - 1}]]]
+for {set bit 0} {$bit < $width} {incr bit} {
+    place_on_track "ft_in\[$bit\]" [lindex $feedthrough_tracks $bit] top
+    place_on_track "ft_out\[$bit\]" [lindex $feedthrough_tracks $bit] bottom
+}
+
+# CLOCK, RESET AND TEST
+# These enter at the foot of the clock channel and run up it to the strip.
+set channel_low [expr {$die_width / 2 - $channel / 2 + $channel_pin_inset}]
+set channel_high [expr {$die_width / 2 + $channel / 2 - $channel_pin_inset}]
+set_io_pin_constraint -region bottom:$channel_low-$channel_high \
+    -pin_names [port_names {clk aclk rst_n aresetn scan_en test_mode scan_in* scan_out*}]
+
+# WEST AND EAST ENDS OF THE STRIP
+# Downlink streams 0 and 1 feed the north partitions and enter above the
+# uplink input, streams 2 and 3 below it. The uplink output and the RF gate
+# controls leave the strip's east end.
+set low [expr {$strip_bottom + $strip_pin_inset}]
+set high [expr {$strip_top - $strip_pin_inset}]
+set_io_pin_constraint -region left:$low-$high \
+    -pin_names [concat [port_names {dl3_*}] [port_names {dl2_*}] [port_names {ul_in_*}] \
+                       [port_names {dl1_*}] [port_names {dl0_*}]]
+set_io_pin_constraint -region right:$low-$high \
+    -pin_names [concat [port_names {rf_gate*}] [port_names {ul_out_*}]]
+foreach group {dl3_* dl2_* ul_in_* dl1_* dl0_* rf_gate* ul_out_*} {
+    set_io_pin_constraint -group -order -pin_names [port_names $group]
+}
+
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks \
+    -write_pin_placement [flow_report_file pins.txt]

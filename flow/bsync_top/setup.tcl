@@ -1,0 +1,67 @@
+# OUTLINE
+# The die is built around the partition abstract: two columns of partitions
+# with the clock channel between them and the side margins outside, two rows
+# with the central strip between them and the edge margins outside.
+set channel 40.0                            ;# track budget below
+set side_margin 10.0
+set strip 420.0
+set edge_margin 30.0
+set core_inset 1.0                          ;# keeps the outer rails on the die
+set site CoreSite
+set row_height 3.78
+set column_pitch 0.48                       ;# vertical layers, Metal2 and Metal4
+
+# Channel track budget, per partition row. Metal2 and Metal4 give 83 tracks
+# each across the 40 um. The via stacks of the TopMetal1 supply pair take
+# about 12 of each, and the router's adjustments leave 25 on Metal2 and 60 on
+# Metal4, 85 in all. The channel carries the clk and aclk trunks at double
+# spacing (6 tracks), the two raw resets (2), the synchronized reset, scan
+# enable and test mode on their way to the margins (4), and scan_in and
+# scan_out on their way to group 0 and from the strip (16). That makes 28
+# tracks, a third of what is there.
+
+# MACROS
+set group_master bsync_group
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_halo 2.0
+
+# PINS
+set edge_pin_layer TopMetal1
+set edge_pin_length 3.28
+set channel_pin_inset 4.0                   ;# clear of the channel's rows
+set strip_pin_inset 5.0
+
+# POWER
+set rail_width 0.44
+set strap_width 2.2                         ;# TopMetal1, in VDD and VSS pairs
+set strap_spacing 5.0
+set strap_pitch 75.6
+set top_strap_width 10.0                    ;# TopMetal2, in VDD and VSS pairs
+set top_strap_spacing 5.0
+set top_strap_pair_pitch 100.0              ;# rounded to fit the margins and the strip
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+
+# ROUTING LAYERS
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+
+# PLACEMENT
+set place_density 0.6
+set fanout_limit 8                           ;# the Liberty limit
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
+set tree_hub_buffer sg13g2_buf_16
+set crossing_buffer sg13g2_buf_16
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

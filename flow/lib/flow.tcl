@@ -1,0 +1,132 @@
+# Shared steps of every level's layout. Make hands the settings over in the
+# environment (FLOW_*), one stage per session of the router.
+
+proc flow_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc flow_file {stage suffix} {
+    set folder [file join $::env(FLOW_BUILD) $stage]
+    file mkdir $folder
+    return [file join $folder $::env(FLOW_DESIGN).$suffix]
+}
+
+proc flow_report_file {name} {
+    set folder [file join $::env(FLOW_BUILD) reports]
+    file mkdir $folder
+    return [file join $folder $::env(FLOW_STAGE)_$name]
+}
+
+# HOOKS
+# Options that only the installed router knows come from its hook file, named
+# in FLOW_HOOKS, as procs hook_NAME that return extra arguments.
+proc flow_hook {name} {
+    set hooks [flow_env FLOW_HOOKS]
+    if {$hooks ne "" && [info procs ::hook_$name] eq ""} {
+        source $hooks
+    }
+    if {[info procs ::hook_$name] eq ""} {
+        return {}
+    }
+    return [::hook_$name]
+}
+
+# LIBRARIES
+proc flow_read_libraries {} {
+    set platform $::env(FLOW_PLATFORM)
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach lef [flow_env FLOW_MACRO_LEFS] {
+        read_lef $lef
+    }
+
+    define_corners {*}$::env(FLOW_CORNERS)
+    foreach corner $::env(FLOW_CORNERS) {
+        foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Wire values of the platform, read again after each restore because the
+# database does not keep them.
+proc flow_read_parasitic_model {} {
+    source $::env(FLOW_PLATFORM)/setRC.tcl
+}
+
+# The timer takes the extraction only through a SPEF, which the stage keeps.
+proc flow_extract {} {
+    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+    set spef [flow_file $::env(FLOW_STAGE) spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+proc flow_read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# OPEN AND SAVE
+# A stage starts from the netlist or from the database of the stage before.
+proc flow_open {} {
+    set_thread_count $::env(THREADS)
+    flow_read_libraries
+    set from $::env(FLOW_FROM)
+    if {[file extension $from] eq ".v"} {
+        read_verilog $from
+        link_design $::env(FLOW_TOP)
+    } else {
+        read_db $from
+    }
+    flow_read_parasitic_model
+    flow_read_constraints
+}
+
+# A stage script may save early and go on with trials that are not kept; the
+# driver then saves nothing more.
+proc flow_save {} {
+    set ::flow_saved 1
+    set stage $::env(FLOW_STAGE)
+    write_db [flow_file $stage odb]
+    write_def [flow_file $stage def]
+    write_verilog [flow_file $stage v]
+    write_sdc [flow_file $stage sdc]
+}
+
+# REPORTS
+proc flow_report_timing {corner {tag ""}} {
+    set file [flow_report_file timing_$corner$tag.txt]
+    set out [open $file w]
+    foreach {check kind} {setup max hold min} {
+        puts $out [format "worst %s slack %.3f ns, total negative %.3f ns" $check \
+            [worst_slack -$kind -corner $corner] [total_negative_slack -$kind -corner $corner]]
+        set ends {}
+        foreach path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 5 \
+                          -unique_paths_to_endpoint] {
+            lappend ends [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] \
+                              [get_full_name [$path endpoint]]]
+        }
+        foreach end [lrange [lsort -real -index 0 $ends] 0 4] {
+            puts $out [format "  %8.3f  %s -> %s" {*}$end]
+        }
+    }
+    close $out
+    foreach kind {max min} {
+        report_checks -corner $corner -path_delay $kind -group_path_count 5 -format end -digits 3 >> $file
+        report_checks -corner $corner -path_delay $kind -group_path_count 5 -fields {slew capacitance fanout} \
+            -digits 3 >> $file
+    }
+}
+
+proc flow_report_design {} {
+    set file [flow_report_file design.txt]
+    report_design_area > $file
+    report_cell_usage >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
+}
