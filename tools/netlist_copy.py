@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+SCAN_IN = "scan_in"
+SCAN_OUT = "scan_out"
+
+# Fault test: a cell and a replacement with the same pins
+FAULT_CELL = ("sg13g2_nand2_1", "sg13g2_nor2_1")
+
+
+def module_text(text, top):
+    match = re.search(r"^\s*module\s+" + re.escape(top) + r"\b.*?^\s*endmodule\b", text, re.S | re.M)
+    if not match:
+        sys.exit(f"netlist_copy: no module {top}")
+    return match
+
+
+def remove_port(module, port):
+    header_end = module.index(";") + 1
+    header = module[:header_end]
+    body = module[header_end:]
+
+    names = re.search(r"\((.*)\)", header, re.S)
+    kept = [name.strip() for name in names.group(1).split(",") if name.strip() != port]
+    header = header[:names.start()] + "(" + ",\n    ".join(kept) + ")" + header[names.end():]
+
+    declaration = re.compile(r"^(\s*)output\s+(\[[^]]*\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+    if not declaration.search(body):
+        sys.exit(f"netlist_copy: no output {port}")
+    wire = re.compile(r"^\s*wire\s+(\[[^]]*\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+    if wire.search(body):
+        body = declaration.sub("", body, count=1)
+    else:
+        body = declaration.sub(lambda found: found.group(1) + "wire " + (found.group(2) or "") + port + ";", body, count=1)
+    return header + body
+
+
+def instance_span(module, name):
+    match = re.search(r"^\s*\S+\s+\\?" + re.escape(name) + r"\s*\((.*?)\)\s*;", module, re.S | re.M)
+    if not match:
+        sys.exit(f"netlist_copy: no instance {name}")
+    return match
+
+
+def pin_connection(text, pin):
+    match = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(([^()]*)\)", text)
+    if not match:
+        sys.exit(f"netlist_copy: no pin {pin}")
+    return match
+
+
+# The layout threads the top's own chain segment and lockup latches between the
+# partitions, so each partition's scan input is tied back to the order that the
+# RTL gives. With scan_en held at 0 nothing reads these pins.
+def restore_scan_order(module, order):
+    source = SCAN_IN
+    for name in order:
+        span = instance_span(module, name)
+        instance = span.group(0)
+        inside = pin_connection(instance, SCAN_IN)
+        instance = instance[:inside.start(1)] + source + instance[inside.end(1):]
+        module = module[:span.start()] + instance + module[span.end():]
+        source = pin_connection(instance, SCAN_OUT).group(1).strip()
+    return module
+
+
+def change_one_gate(module):
+    match = re.search(r"^(\s*)" + FAULT_CELL[0] + r"\s+(\S+)", module, re.M)
+    if not match:
+        sys.exit(f"netlist_copy: no {FAULT_CELL[0]} to change")
+    print(f"changed {match.group(2)} from {FAULT_CELL[0]} to {FAULT_CELL[1]}")
+    return module[:match.start()] + match.group(1) + FAULT_CELL[1] + " " + match.group(2) + module[match.end():]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--scan-order", nargs="*", default=[])
+    parser.add_argument("--fault", action="store_true")
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    args = parser.parse_args()
+
+    with open(args.source) as netlist:
+        text = netlist.read()
+    span = module_text(text, args.top)
+    module = span.group(0)
+
+    for port in args.remove_port:
+        module = remove_port(module, port)
+    if args.scan_order:
+        module = restore_scan_order(module, args.scan_order)
+    if args.fault:
+        module = change_one_gate(module)
+
+    with open(args.copy, "w") as copy:
+        copy.write(text[:span.start()] + module + text[span.end():])
+
+
+if __name__ == "__main__":
+    main()
