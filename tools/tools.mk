@@ -26,3 +26,8 @@ run_synthesis = $(call timed,$(1)) $(SYNTHESIS) --run-record $(basename $(1)).ru
 # $(call run_layout,LOG): one stage of the flow library, set by FLOW_*.
 run_layout = $(call timed,$(1)) $(ROUTER) -threads $(THREADS) -no_splash -exit flow/lib/stage.tcl \
 	> $(1) 2>&1 || $(call log_tail,$(1))
+
+# FOUR-STATE CHECK
+# The simulator runs the reset check's bench from X; {top} and {files} are
+# filled in by scripts/xcheck.
+XCHECK_SIM = $(SIMULATOR) sim -nospecify --top {top} --seed 1 -f {files}
