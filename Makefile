@@ -193,3 +193,4 @@ clean-top:
 	rm -rf $(top_DIR)
 
 include tests/tests.mk
+include tools/equivalence.mk

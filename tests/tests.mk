@@ -46,3 +46,36 @@ bench-lanes-%:
 		{ grep -qx 'BENCH PASS' $(BUILD)/lanes/$*/$$name.log && ! grep -q 'BENCH FAIL' $(BUILD)/lanes/$*/$$name.log; } \
 			|| { echo "lanes $*: $$run failed, see $(BUILD)/lanes/$*/$$name.log"; exit 1; }; \
 	done
+
+# PLACED DESIGN CHECKS
+# The floorplan and scan targets of the plan, and the sign-off command's early
+# run on each level's placed DEF.
+.PHONY: check-floorplan-group check-floorplan-top early-group early-top xcheck-rtl
+
+check-floorplan-group: place-group
+	@mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=group CHECK_DEF=$(group_DIR)/place/bsync_group.def \
+	CHECK_FLOORPLAN_DEF=$(group_DIR)/floorplan/bsync_group.def CHECK_REPORT=$(BUILD)/checks/floorplan_group.txt \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-top: place-top
+	@mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=top CHECK_DEF=$(top_DIR)/place/bsync_top.def GROUP_VIEWS=$(group_DIR)/views \
+	CHECK_REPORT=$(BUILD)/checks/floorplan_top.txt \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+early-group: place-group
+	signoff run signoff/bsync_group.toml --early $(group_DIR)/place/bsync_group.def --out $(BUILD)/signoff/early-group
+
+early-top: place-top
+	signoff run signoff/bsync_top.toml --early $(top_DIR)/place/bsync_top.def --out $(BUILD)/signoff/early-top
+
+xcheck-rtl:
+	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck rtl
+
+# CONTINUOUS INTEGRATION
+# Benches first, then each level's flow as far as it goes, its early sign-off
+# run, the placed design's targets and the equivalence of its last netlist.
+.PHONY: ci
+ci: bench bench-lanes unit place-group check-floorplan-group early-group place-top check-floorplan-top \
+	early-top equiv equiv-fault xcheck-rtl

@@ -76,9 +76,12 @@ foreach inst $groups {
 
 # STRIP SRAMS
 # The estimate store and the gate schedule sit at mid-height in the west and
-# east halves of the strip, clear of the partition pins along its edges. Both
-# face their pins south, and the east copy is mirrored, so the pair is
-# symmetric about the die centre.
+# east halves of the strip, clear of the partition pins along its edges, and
+# towards the ends, with room left there for the port registers. Over an
+# SRAM only TopMetal1 runs north to south, so the centre of the strip, where
+# the loop, the queues and the partition interface join its two halves, is
+# kept free of them. Both face their pins south, and the east copy is
+# mirrored, so the pair is symmetric about the die centre.
 set srams [instances_of $sram_master]
 if {[llength $srams] != 2} {
     error "floorplan: expected 2 strip SRAMs, found [llength $srams]"
@@ -87,13 +90,12 @@ set sram_cell [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram_cell getWidth]]
 set sram_height [um [$sram_cell getHeight]]
 set sram_y [expr {round(($strip_bottom + ($strip - $sram_height) / 2) / $row_height) * $row_height}]
-set half_centre [expr {$side_margin + $group_width / 2}]
 foreach inst $srams {
     if {[string match -nocase *sched* [$inst getName]]} {
-        set x [on_column_grid [expr {$die_width - $half_centre - $sram_width / 2}] $sram_width MY]
+        set x [on_column_grid [expr {$die_width - $side_margin - $sram_end_room - $sram_width}] $sram_width MY]
         set orientation MY
     } else {
-        set x [on_column_grid [expr {$half_centre - $sram_width / 2}] $sram_width R0]
+        set x [on_column_grid [expr {$side_margin + $sram_end_room}] $sram_width R0]
         set orientation R0
     }
     place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact

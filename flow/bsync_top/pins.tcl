@@ -95,12 +95,13 @@ set east_tracks [lrange $east_tracks $east_count end]
 # FEEDTHROUGH
 # Bit i enters and leaves at the same x, the lower half of the bus over the
 # west column and the upper half over the east column, in ascending order
-# from west to east. Every other free track is used, so that the vias down to
-# the margin registers never stand side by side.
+# from west to east. The bits take the free tracks next to the AXI pins one
+# after the other, which leaves most tracks over the SRAMs to the strip's own
+# wires, since over an SRAM only TopMetal1 runs north to south.
 set width [llength [get_ports {ft_in[*]}]]
 set half [expr {$width / 2}]
-set west_tracks [lsort -integer -increasing [lmap {x skip} $west_tracks { set x }]]
-set east_tracks [lsort -integer -increasing [lmap {x skip} $east_tracks { set x }]]
+set west_tracks [lsort -integer -increasing $west_tracks]
+set east_tracks [lsort -integer -increasing $east_tracks]
 if {[llength $west_tracks] < $half || [llength $east_tracks] < $width - $half} {
     error "pins: too few free TopMetal1 tracks for the feedthrough: [llength $west_tracks] west, [llength $east_tracks] east"
 }

@@ -282,8 +282,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [scan_output_net $inst Q]
         set previous_flop $inst
     }
+    # The net that the RTL gave the port keeps the last partition's link, and
+    # takes another name, so that no file reads it as the port's.
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set held [$port getNet]
     $port disconnect
+    $held rename "scan_link_${chain}"
     $port connect $previous
     puts $file [list $chain [llength $order] $latches [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
@@ -356,6 +360,20 @@ proc split_groups {items size} {
     set count [llength $items]
     if {$count <= $size} {
         return [list $items]
+    }
+    # Loads are never grouped across the strip's middle, where the SRAMs stand.
+    set middle [expr {($::strip_low + $::strip_high) / 2}]
+    set lower {}
+    set upper {}
+    foreach item $items {
+        if {[lindex $item 2] < $middle} {
+            lappend lower $item
+        } else {
+            lappend upper $item
+        }
+    }
+    if {[llength $lower] && [llength $upper]} {
+        return [concat [split_groups $lower $size] [split_groups $upper $size]]
     }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -503,6 +521,49 @@ foreach inst $tree_cells {
     [[$inst findITerm X] getNet] setDoNotTouch 1
 }
 
+# PORTS ACROSS A ROW
+# The AXI pins stand over the south partitions and the scan inputs at the
+# foot of the channel, while their registers are in the strip. Their port
+# buffers move to the strip's edge straight across from the pin and take the
+# crossing's drive, so the port net runs on from the pin without a cell: on
+# TopMetal1 over the partition, as planned for the AXI bus, and up the
+# channel for the scan inputs. Left at the pins, the AXI bus took the
+# channel's tracks instead.
+set moved_ports 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+        continue
+    }
+    set side [region_of [[$port getBBox] yCenter]]
+    if {$side eq "strip"} {
+        continue
+    }
+    set inner [[$buffer findITerm [expr {[$port getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
+    set regions {}
+    foreach iterm [$inner getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend regions [region_of [lindex [pin_location $iterm] 1]]
+        }
+    }
+    if {$side in $regions || "strip" ni $regions} {
+        continue
+    }
+    set height [[$buffer getMaster] getHeight]
+    set y [expr {$side eq "south" ? $strip_low + [dbu 1.0] : $strip_high - $height - [dbu 1.0]}]
+    $buffer swapMaster [[ord::get_db] findMaster $crossing_buffer]
+    $buffer setLocation [[$port getBBox] xCenter] $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend tree_nets [$net getName]
+    incr moved_ports
+}
+puts "place: $moved_ports port buffers moved to the strip's edge"
+
 # PARTITION CROSSINGS
 # The feedthrough, the AXI bus and a few scan links cross a partition row on
 # TopMetal1, where no cell can stand. A strong buffer next to the driver
@@ -568,3 +629,12 @@ estimate_parasitics -placement
 flow_report_timing slow
 flow_report_timing fast
 flow_report_design
+
+# TRIAL ROUTE
+# The placement is saved first; a global route serves only to read
+# congestion and the wire delays that it foretells.
+flow_save
+adjust_routing
+global_route -allow_congestion -congestion_report_file [flow_report_file congestion.rpt] -verbose
+estimate_parasitics -global_routing
+flow_report_timing slow _routed

@@ -24,6 +24,7 @@ set column_pitch 0.48                       ;# vertical layers, Metal2 and Metal
 set group_master bsync_group
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_halo 2.0
+set sram_end_room 60.0                      ;# west and east port registers beside the SRAMs
 
 # PINS
 set edge_pin_layer TopMetal1
@@ -45,7 +46,32 @@ set sram_strap_pitch 12.0
 # ROUTING LAYERS
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# The strip is routed harder than a partition: at 0.65 on Metal2 and 0.5 on
+# Metal3 its global route overflowed by 52,000 tracks.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+
+# Beside the partitions the channel keeps most of its Metal2 and Metal4 for
+# the clock, reset and test nets of the budget above. Without this the global
+# route sent 121 nets up its south half, most of them AXI and feedthrough
+# bits that belong on TopMetal1 over the partitions.
+set channel_adjustment 0.8
+
+proc adjust_routing {} {
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+    set centre [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+    set group_height [expr {double([[[ord::get_db] findMaster $::group_master] getHeight]) / $dbu}]
+    foreach low [list $::edge_margin [expr {$die_height - $::edge_margin - $group_height}]] {
+        set box [list [expr {$centre - $::channel / 2}] $low [expr {$centre + $::channel / 2}] [expr {$low + $group_height}]]
+        foreach layer {Metal2 Metal4} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment $::channel_adjustment
+        }
+    }
+}
 
 # SCAN
 set scan_twins {
@@ -65,3 +91,24 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves
 set tree_hub_buffer sg13g2_buf_16
 set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                    ;# the Liberty fanout limit binds the tree too
+set clock_cluster_diameter 100
+set clock_max_skew 0.15
+set sram_master_pin A_CLK
+set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the register leaves
+set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_delay 0.35            ;# the SRAM's own buffer and the wire to it
+set axi_clock_delay_cell sg13g2_dlygate4sd1_1
+set axi_clock_tolerance 0.05
+set hold_margin 0.1
+
+
+# ROUTING
+set detailed_route_iterations 16             ;# a route that has not closed by then will not
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_diode sg13g2_antennanp

@@ -1,0 +1,103 @@
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Mean arrival at the clock pins of one clock's registers, macros left out.
+proc leaf_mean {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set time [clock_arrival $pin]
+        if {![[$inst getMaster] isBlock] && [clock_known $time]} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# SRAM CLOCK PINS
+# SRAM read data arrives 5.2 ns after the clock, so the strip's two SRAMs
+# take their clock ahead of the register leaves. Their pins leave the net
+# while the tree is built and are joined to an earlier point of it afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set pin [$inst findITerm $sram_master_pin]
+        lappend sram_pins $pin
+        $pin disconnect
+    }
+}
+
+# TREES
+# The clk trunk comes up the channel from the pin at its foot. The partition
+# clock pins are sinks of it like the registers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[flow_hook clock_tree_arguments]
+repair_clock_nets
+set ::clock_tree_built 1
+flow_read_constraints
+estimate_parasitics -placement
+
+# AXI CLOCK
+# The AXI slave's registers meet clk registers in both directions within one
+# clk period, so the aclk tree is delayed at its root until its leaves arrive
+# with the clk leaves. Their hold then needs no repair.
+set clk_mean [leaf_mean clk]
+set axi_port_net [[$block findBTerm aclk] getNet]
+set delays 0
+while {[set gap [expr {$clk_mean - [leaf_mean aclk]}]] > $axi_clock_tolerance && $delays < 8} {
+    set cell [insert_buffer -buffer_cell $axi_clock_delay_cell -net [get_nets [$axi_port_net getName]] \
+        -buffer_name aclk_delay -net_name aclk_delay]
+    set_dont_touch $cell
+    incr delays
+    estimate_parasitics -placement
+}
+set file [open [flow_report_file clock_means.txt] w]
+puts $file [format "clk leaves %.3f ns, aclk leaves %.3f ns, %d delay cells at the aclk root" \
+    $clk_mean [leaf_mean aclk] $delays]
+close $file
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed first from the
+# nearest tree net whose arrival lies near the register leaves' mean less the
+# lead and the buffer's own delay, and then from the one that its measured
+# delay asks for.
+set taps [clock_taps]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach pin $sram_pins {
+    set box [$pin getBBox]
+    set tap [clock_nearest_tap $taps [expr {$clk_mean - $sram_clock_lead - $sram_clock_buffer_delay}] \
+        [$box xMin] [$box yMin] $clock_cluster_size]
+    set inst [$pin getInst]
+    set name "[$inst getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm A] connect [$block findNet [lindex $tap 0]]
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation [$box xMin] [expr {[[$inst getBBox] yMin] - round(10.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+foreach pass {1 2} {
+    if {[llength [clock_retap $sram_pins $clk_mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size]] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+clock_report_leads [flow_report_file sram_clocks.txt] $sram_pins $clk_mean $sram_clock_lead
+
+# REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+flow_report_timing slow
+flow_report_timing fast
+report_clock_skew > [flow_report_file skew.txt]
+report_clock_latency >> [flow_report_file skew.txt]
+flow_report_design
