@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's estimate store and gate schedule, which the bench around the
+# partition instantiates.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # Every partition port is flop to flop through the top's interface registers,
 # so the budget is the top's clock-to-output and strip wire on inputs, and the
