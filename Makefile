@@ -94,7 +94,7 @@ $(1)_FROM_place := $$($(1)_DIR)/floorplan/$(2).odb
 $(1)_FROM_cts := $$($(1)_DIR)/place/$(2).odb
 $(1)_FROM_route := $$($(1)_DIR)/cts/$(2).odb
 $(1)_FROM_eco := $$($(1)_DIR)/route/$(2).odb
-$(1)_STAGE_SCRIPTS_floorplan := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pdn.tcl
+$(1)_STAGE_SCRIPTS_floorplan ?= $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pdn.tcl
 $(1)_STAGE_SCRIPTS_place := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/place.tcl
 $(1)_STAGE_SCRIPTS_cts := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/cts.tcl
 $(1)_STAGE_SCRIPTS_route := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/route.tcl
@@ -173,8 +173,13 @@ group_ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 top_RTL = $(call design_files,bsync_top,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv))
 top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 top_SYNTH_EFFORT := high
-top_FINAL_STAGE := route
-top_BLOCK_LEFS := $(BUILD)/bsync_group/views/bsync_group.lef
+top_FINAL_STAGE := eco
+# The top's pins go on the tracks that its power grid leaves free, so they
+# are placed in a script of their own after the grid.
+top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.tcl pdn.tcl pins.tcl)
+# KLayout reads a LEF path from the DEF's folder, so the GDS merge needs the
+# partition's abstract by its full path.
+top_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group/views/bsync_group.lef)
 top_BLOCK_GDS := $(BUILD)/bsync_group/final/bsync_group.gds
 top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow.lib
 top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast.lib

@@ -117,8 +117,9 @@ if {$mode eq "shift"} {
 
     # AXI4-Lite
     # The master takes 5.3 ns of the 13.332 ns aclk cycle on each side. The port
-    # registers sit in the south margin, so 13.332 - 0.2 - 5.3 = 7.83 ns remain
-    # for the port buffer and under 30 um of wire.
+    # registers stand at the south end of the strip's centre, so 13.332 - 0.2 -
+    # 5.3 = 7.83 ns remain for the port buffer and about 1 mm of TopMetal1 wire
+    # across the south partition row.
     set_input_delay {*}$axi_clock -max 5.3 $axi_inputs
     set_input_delay {*}$axi_clock -min 0.0 $axi_inputs
     set_output_delay {*}$axi_clock -max 5.3 $axi_outputs

@@ -15,22 +15,29 @@ proc leaf_mean {clock} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # SRAM read data arrives 5.2 ns after the clock, so the strip's two SRAMs
-# take their clock ahead of the register leaves. Their pins leave the net
-# while the tree is built and are joined to an earlier point of it afterwards.
+# take their clock ahead of the register leaves. A partition's own tree adds
+# its latency behind its clock pin, and its pin budgets count from the top's
+# mean arrival, so its pin is fed that much ahead of the mean. These pins
+# leave the net while the tree is built and are joined to an earlier point of
+# it afterwards, each through a buffer of its own.
 set sram_pins {}
+set partition_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        set pin [$inst findITerm $sram_master_pin]
-        lappend sram_pins $pin
-        $pin disconnect
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+        lappend sram_pins [$inst findITerm $sram_master_pin]
+    } elseif {$master eq $group_master} {
+        lappend partition_pins [$inst findITerm clk]
     }
+}
+foreach pin [concat $sram_pins $partition_pins] {
+    $pin disconnect
 }
 
 # TREES
-# The clk trunk comes up the channel from the pin at its foot. The partition
-# clock pins are sinks of it like the registers.
+# The clk trunk comes up the channel from the pin at its foot.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[flow_hook clock_tree_arguments]
@@ -46,7 +53,7 @@ estimate_parasitics -placement
 set clk_mean [leaf_mean clk]
 set axi_port_net [[$block findBTerm aclk] getNet]
 set delays 0
-while {[set gap [expr {$clk_mean - [leaf_mean aclk]}]] > $axi_clock_tolerance && $delays < 8} {
+while {$clk_mean - [leaf_mean aclk] > $axi_clock_tolerance && $delays < 8} {
     set cell [insert_buffer -buffer_cell $axi_clock_delay_cell -net [get_nets [$axi_port_net getName]] \
         -buffer_name aclk_delay -net_name aclk_delay]
     set_dont_touch $cell
@@ -58,35 +65,42 @@ puts $file [format "clk leaves %.3f ns, aclk leaves %.3f ns, %d delay cells at t
     $clk_mean [leaf_mean aclk] $delays]
 close $file
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed first from the
-# nearest tree net whose arrival lies near the register leaves' mean less the
-# lead and the buffer's own delay, and then from the one that its measured
-# delay asks for.
+# Each pin gets a buffer beside it, on the side away from its macro, fed
+# first from the nearest tree net whose arrival lies near the register
+# leaves' mean less the lead and the buffer's own delay, and then from the
+# one that its measured delay asks for.
 set taps [clock_taps]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-foreach pin $sram_pins {
-    set box [$pin getBBox]
-    set tap [clock_nearest_tap $taps [expr {$clk_mean - $sram_clock_lead - $sram_clock_buffer_delay}] \
-        [$box xMin] [$box yMin] $clock_cluster_size]
-    set inst [$pin getInst]
-    set name "[$inst getName]_clock_buffer"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_out"]
-    [$buffer findITerm A] connect [$block findNet [lindex $tap 0]]
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    $buffer setLocation [$box xMin] [expr {[[$inst getBBox] yMin] - round(10.0 * [$block getDbUnitsPerMicron])}]
-    $buffer setPlacementStatus PLACED
+set um [$block getDbUnitsPerMicron]
+foreach {pins lead buffer_cell} [list $sram_pins $sram_clock_lead $sram_clock_buffer \
+                                     $partition_pins $partition_clock_latency $partition_clock_buffer] {
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set tap [clock_nearest_tap $taps [expr {$clk_mean - $lead - $sram_clock_buffer_delay}] \
+            [$box xMin] [$box yMin] $clock_cluster_size]
+        set inst [$pin getInst]
+        set name "[$inst getName]_clock_buffer"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect [$block findNet [lindex $tap 0]]
+        [$buffer findITerm X] connect $net
+        $pin connect $net
+        set away [expr {[$box yCenter] < [[$inst getBBox] yCenter] ? -10 : 10}]
+        $buffer setLocation [$box xMin] [expr {[$box yCenter] + $away * $um}]
+        $buffer setPlacementStatus PLACED
+    }
 }
 detailed_placement
 estimate_parasitics -placement
-foreach pass {1 2} {
-    if {[llength [clock_retap $sram_pins $clk_mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size]] == 0} {
-        break
+foreach {pins lead} [list $sram_pins $sram_clock_lead $partition_pins $partition_clock_latency] {
+    foreach pass {1 2} {
+        if {[llength [clock_retap $pins $clk_mean $lead $sram_clock_tolerance $clock_cluster_size]] == 0} {
+            break
+        }
+        estimate_parasitics -placement
     }
-    estimate_parasitics -placement
 }
 clock_report_leads [flow_report_file sram_clocks.txt] $sram_pins $clk_mean $sram_clock_lead
+clock_report_leads [flow_report_file partition_clocks.txt] $partition_pins $clk_mean $partition_clock_latency
 
 # REPAIR
 repair_timing -setup

@@ -116,5 +116,8 @@ foreach row [$block getRows] {
     }
 }
 
+# The channel and the edge margins keep their rows, for the clock trunk, the
+# buffers of the reset and test trees and the feedthrough registers.
+
 # SCAN FLOPS
 scan_swap_flops $scan_twins scan_en

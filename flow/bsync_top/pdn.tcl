@@ -68,7 +68,3 @@ foreach keepout $keepouts {
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-
-# The pins come after the grid, because the edge pins are set on the TopMetal1
-# tracks that the straps leave free.
-source [file join [file dirname [info script]] pins.tcl]

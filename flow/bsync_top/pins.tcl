@@ -79,18 +79,20 @@ proc place_on_track {port x edge} {
 
 # AXI BUS
 # The AXI pins take the tracks next to the clock channel, half on each side,
-# since the slave sits at the centre of the strip.
+# since the slave sits at the centre of the strip. They use every other free
+# track: on every track, the global route found too little room between the
+# partition straps and sent over half of the west half up the channel.
 set axi_ports [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
 set west_count [expr {([llength $axi_ports] + 1) / 2}]
 set east_count [expr {[llength $axi_ports] - $west_count}]
-foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] x [lrange $west_tracks 0 [expr {$west_count - 1}]] {
+foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] {x skip} [lrange $west_tracks 0 [expr {2 * $west_count - 1}]] {
     place_on_track $port $x bottom
 }
-foreach port [lrange $axi_ports $west_count end] x [lrange $east_tracks 0 [expr {$east_count - 1}]] {
+foreach port [lrange $axi_ports $west_count end] {x skip} [lrange $east_tracks 0 [expr {2 * $east_count - 1}]] {
     place_on_track $port $x bottom
 }
-set west_tracks [lrange $west_tracks $west_count end]
-set east_tracks [lrange $east_tracks $east_count end]
+set west_tracks [lrange $west_tracks [expr {2 * $west_count}] end]
+set east_tracks [lrange $east_tracks [expr {2 * $east_count}] end]
 
 # FEEDTHROUGH
 # Bit i enters and leaves at the same x, the lower half of the bus over the

@@ -62,7 +62,7 @@ proc port_registers {patterns} {
     return [lsort -integer -index 0 [lsort -unique -index 1 $found]]
 }
 
-# Each register goes to the margin row where it lands nearest its pin, right
+# Each cell goes to the row where it lands nearest its target, right
 # of the cells already packed into that row.
 proc pack_into_rows {placements low high} {
     set rows {}
@@ -91,7 +91,7 @@ proc pack_into_rows {placements low high} {
             }
         }
         if {$best eq ""} {
-            error "place: no room in the margin rows for $name"
+            error "place: no room in the rows from $low to $high um for $name"
         }
         lassign $best cost index x y orient
         $inst setOrient $orient
@@ -99,7 +99,7 @@ proc pack_into_rows {placements low high} {
         $inst setPlacementStatus FIRM
         lset frontier $index [expr {$x + $width}]
     }
-    puts "place: [llength $placements] registers packed between y = $low and $high um"
+    puts "place: [llength $placements] cells packed between y = $low and $high um"
 }
 
 set north_registers [port_registers {ft_in[*]}]
@@ -113,6 +113,23 @@ foreach {edge placements} [list north $north_registers south $south_registers] {
 close $file
 pack_into_rows $north_registers [expr {$die_height - $edge_margin + $macro_halo}] $die_height
 pack_into_rows $south_registers 0 [expr {$edge_margin - $macro_halo}]
+
+# Stage 2 stands in the strip's top rows straight below its pins, so that
+# each bit runs down one TopMetal1 track from margin to margin. Left to the
+# placer, 40 bits of the north crossing came down the clock channel instead.
+set centre_registers {}
+foreach placement $north_registers {
+    lassign $placement pin_x name
+    set net [[[$block findInst $name] findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [dict exists $registers $load]} {
+            lappend centre_registers [list $pin_x $load]
+        }
+    }
+}
+set strip_top_um [um $strip_high]
+pack_into_rows $centre_registers [expr {$strip_top_um - 5 * $row_height}] [expr {$strip_top_um - $macro_halo}]
 
 # RESET SYNCHRONIZER
 # The core reset synchronizer and its test bypass stand at the centre of the
@@ -172,7 +189,7 @@ foreach inst [$block getInsts] {
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-foreach placement [concat $north_registers $south_registers $synchronizer] {
+foreach placement [concat $north_registers $south_registers $centre_registers $synchronizer] {
     [$block findInst [lindex $placement 1]] setPlacementStatus PLACED
 }
 odb::dbGroup_destroy $strip_cells
@@ -222,6 +239,7 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     lappend flops [list $inst $x $y [scan_is_first_stage $inst] [scan_clock_root [[$inst findITerm CLK] getNet]]]
 }
+
 # The feedthrough registers of the margins form parts of their own, so that
 # a chain crosses each partition row as seldom as it can: from the last
 # partition up to its share of the north margin, down into its stripe of the
@@ -302,7 +320,6 @@ buffer_ports -inputs -outputs
 # Cells can stand in the strip, the channel and the edge margins only. A
 # point that falls on a partition or an SRAM is moved to the nearest of its
 # edges.
-
 proc legal_point {x y} {
     set clearance [dbu 2.0]
     foreach box $::macro_boxes {
@@ -329,11 +346,12 @@ proc pin_location {iterm} {
 # The resets, the scan enable and the test mode reach registers all over the
 # strip and both margins. Repair buffers such a net as a chain, which took 45
 # buffers from the reset synchronizer to the south margin, so each gets a
-# tree here. Every region with loads has a hub on the channel axis, and the
-# hubs of the margins hang on the strip's hub, so the trunks between them run
-# straight along the channel. Below each hub the loads are halved along their
-# longer side into clusters within the fanout limit, one buffer a cluster at
-# its centre, level by level.
+# tree here. Every region with loads has a hub on the channel axis, fed from
+# the driver's net, or from the strip's hub for the margin across the strip
+# from the driver, so the trunks between hubs run straight along the
+# channel. Partition pins stay on the driver's net, ahead of every hub.
+# Below each hub the loads are halved along their longer side into clusters
+# within the fanout limit, one buffer a cluster at its centre, level by level.
 set hub_places [dict create \
     south [list $channel_x [dbu [expr {$edge_margin / 2}]]] \
     strip [list $channel_x [expr {($strip_low + $strip_high) / 2}]] \
@@ -418,33 +436,7 @@ proc build_tree {net loads name limit} {
     return $depth
 }
 
-# Global placement buffers such nets already. Their buffers are taken out
-# first, so that the tree starts from all the loads.
-proc unbuffer {net} {
-    set found 1
-    while {$found} {
-        set found 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [[$inst findITerm X] getNet]
-            foreach load [$output getITerms] {
-                if {$load ne [$inst findITerm X]} {
-                    $load disconnect
-                    $load connect $net
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            set found 1
-        }
-    }
-}
-
 proc control_tree {net name} {
-    unbuffer $net
     set driver ""
     set loads [dict create strip {} north {} south {}]
     foreach iterm [$net getITerms] {
@@ -496,6 +488,7 @@ proc behind_port_buffer {port} {
     return $net
 }
 
+# The core and AXI resets are the nets that reach more than 64 reset pins.
 set reset_nets {}
 foreach net [$block getNets] {
     set resets 0
@@ -631,7 +624,7 @@ flow_report_timing fast
 flow_report_design
 
 # TRIAL ROUTE
-# The placement is saved first; a global route serves only to read
+# The placement is saved first. A global route then serves only to read
 # congestion and the wire delays that it foretells.
 flow_save
 adjust_routing

@@ -12,13 +12,13 @@ set row_height 3.78
 set column_pitch 0.48                       ;# vertical layers, Metal2 and Metal4
 
 # Channel track budget, per partition row. Metal2 and Metal4 give 83 tracks
-# each across the 40 um. The via stacks of the TopMetal1 supply pair take
-# about 12 of each, and the router's adjustments leave 25 on Metal2 and 60 on
-# Metal4, 85 in all. The channel carries the clk and aclk trunks at double
-# spacing (6 tracks), the two raw resets (2), the synchronized reset, scan
-# enable and test mode on their way to the margins (4), and scan_in and
-# scan_out on their way to group 0 and from the strip (16). That makes 28
-# tracks, a third of what is there.
+# each across the 40 um, and the via stacks of the TopMetal1 supply pair take
+# about 12 of each, which leaves 142. The channel carries the clk and aclk
+# trunks at double spacing (6 tracks), the two raw resets (2), the trunks of
+# the reset, scan enable and test mode trees to the margins (4), and the
+# eight scan inputs on their way to group 0 (8). That makes 20 tracks. The
+# scan outputs leave from the south margin beside their pins. In the south
+# row the AXI bits next to the channel may take part of the rest.
 
 # MACROS
 set group_master bsync_group
@@ -50,11 +50,10 @@ set clock_layers Metal2-TopMetal1
 # Metal3 its global route overflowed by 52,000 tracks.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 
-# Beside the partitions the channel keeps most of its Metal2 and Metal4 for
-# the clock, reset and test nets of the budget above. Without this the global
-# route sent 121 nets up its south half, most of them AXI and feedthrough
-# bits that belong on TopMetal1 over the partitions.
-set channel_adjustment 0.8
+# Beside the partitions the global route sees 40% of the channel's Metal2
+# and Metal4, so that the AXI bits next to the channel mostly take TopMetal1
+# over the partitions, as planned, and leave the channel to its budget.
+set channel_adjustment 0.6
 
 proc adjust_routing {} {
     foreach {layer adjustment} $::route_adjustments {
@@ -103,10 +102,11 @@ set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the regi
 set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.35            ;# the SRAM's own buffer and the wire to it
+set partition_clock_latency 1.5             ;# the partition's mean leaf arrival, slow corner
+set partition_clock_buffer sg13g2_buf_8
 set axi_clock_delay_cell sg13g2_dlygate4sd1_1
 set axi_clock_tolerance 0.05
 set hold_margin 0.1
-
 
 # ROUTING
 set detailed_route_iterations 16             ;# a route that has not closed by then will not

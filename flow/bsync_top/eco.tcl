@@ -1,0 +1,90 @@
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+adjust_routing
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTED DATABASE
+flow_extract
+flow_report_timing slow _before
+flow_report_timing fast _before
+
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# MACRO CLOCK LEADS
+# The tree set the SRAM leads and the partition clock pins from estimated
+# wires. On extracted ones a pin can drift out of its range, and its buffer
+# then takes another tap.
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+        lappend sram_pins [$inst findITerm $sram_master_pin]
+    } elseif {$master eq $group_master} {
+        lappend partition_pins [$inst findITerm clk]
+    }
+}
+set clk_mean [clock_leaf_mean]
+set retapped [concat \
+    [clock_retap $sram_pins $clk_mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size] \
+    [clock_retap $partition_pins $clk_mean $partition_clock_latency $sram_clock_tolerance $clock_cluster_size]]
+
+# REPAIR
+# The reset, scan enable and test mode trees, the partition crossings and the
+# long port nets stay held, as placement left them.
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Every net on a cell that is new, moved or resized loses its wire and is
+# routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net $retapped {
+    dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set file [open [flow_report_file changes.txt] w]
+puts $file "cells before [dict size $before], after [llength [$block getInsts]], clock taps moved [expr {[llength $retapped] / 2}], nets routed again [dict size $touched]"
+close $file
+global_route -end_incremental -congestion_report_file [flow_report_file congestion.rpt]
+
+# ROUTE
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc [flow_report_file drc.rpt] -droute_end_iter $detailed_route_iterations -verbose 1
+check_antennas -report_file [flow_report_file antennas.rpt]
+set file [open [flow_report_file summary.txt] w]
+puts $file "router violations [detailed_route_num_drvs]"
+close $file
+
+# REPORTS
+flow_extract
+flow_report_timing slow
+flow_report_timing fast
+flow_report_design
+clock_report_leads [flow_report_file sram_clocks.txt] $sram_pins $clk_mean $sram_clock_lead
+clock_report_leads [flow_report_file partition_clocks.txt] $partition_pins $clk_mean $partition_clock_latency
