@@ -379,6 +379,10 @@ Floorplan
 
 The outline follows from the synthesized partition at ``LANES`` 4 (see Levels
 and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a partition.
+Starting utilization is taken on the synthesized netlist that enters the
+floorplan (63.5% of the 1.330 mm2 core); scan replacement then adds about 6
+points, and the tree, hold buffers and repair about 5 more (74% after the
+ECO).
 The die is 2,940 x 2,360 um (6.94 mm2, aspect 1.25), inside the 7 mm2 of the
 die plan.
 

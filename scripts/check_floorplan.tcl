@@ -226,7 +226,6 @@ if {$level eq "group"} {
 # Cells of the floorplan stage and the macros over the core area; fill, decap
 # and antenna cells are not counted.
 if {$level eq "group"} {
-    set floorplan_def [env_or CHECK_FLOORPLAN_DEF ""]
     set core_source "the flow's core_area"
     if {[$settings eval {info exists core_area}] && [llength [$settings eval {set core_area}]] == 4} {
         set core [$settings eval {set core_area}]
@@ -235,17 +234,19 @@ if {$level eq "group"} {
         set core_source "the rows"
     }
     set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
-    if {$floorplan_def eq "" || ![file readable $floorplan_def]} {
-        result 0 utilization "cannot read the floorplan DEF '$floorplan_def'"
+    # Starting utilization is taken on the netlist that enters the floorplan,
+    # ahead of scan replacement, the tree and repair.
+    set start_netlist [env_or CHECK_SYNTH_NETLIST ""]
+    if {$start_netlist eq "" || ![file readable $start_netlist]} {
+        result 0 utilization "cannot read the synthesized netlist '$start_netlist'"
     } else {
-        set channel [open $floorplan_def]
-        set in_components 0
+        set channel [open $start_netlist]
+        set in_components 1
         set used 0.0
         set unknown {}
         while {[gets $channel line] >= 0} {
-            if {[regexp {^\s*COMPONENTS\s} $line]} { set in_components 1; continue }
-            if {[regexp {^\s*END\s+COMPONENTS} $line]} break
-            if {!$in_components || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} continue
+            if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\S+)\s*\(} $line -> master_name name]} continue
+            if {$master_name in {module input output inout wire assign}} continue
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
                 lappend unknown $master_name
@@ -259,9 +260,9 @@ if {$level eq "group"} {
         set goal [dict get $target utilization]
         set tolerance [dict get $target utilization_tolerance]
         if {[llength $unknown]} {
-            result 0 utilization "no LEF for [lsort -unique $unknown] in $floorplan_def"
-        } elseif {!$in_components || $used == 0.0} {
-            result 0 utilization "no components read from $floorplan_def"
+            result 0 utilization "no LEF for [lsort -unique $unknown] in $start_netlist"
+        } elseif {$used == 0.0} {
+            result 0 utilization "no cells read from $start_netlist"
         } else {
             result [expr {abs($utilization - $goal) <= $tolerance}] utilization \
                 [format "%.1f%% (%.3f mm2 over a core of %.3f mm2 from %s, plan %.0f%% +/- %.0f points)" \

@@ -56,3 +56,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each taken by a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes the raw resets around the synchronizers, and the tester holds them released"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

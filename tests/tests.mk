@@ -55,7 +55,7 @@ bench-lanes-%:
 check-floorplan-group: place-group
 	@mkdir -p $(BUILD)/checks
 	CHECK_LEVEL=group CHECK_DEF=$(group_DIR)/place/bsync_group.def \
-	CHECK_FLOORPLAN_DEF=$(group_DIR)/floorplan/bsync_group.def CHECK_REPORT=$(BUILD)/checks/floorplan_group.txt \
+	CHECK_SYNTH_NETLIST=$(group_DIR)/synth/bsync_group.v CHECK_REPORT=$(BUILD)/checks/floorplan_group.txt \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan-top: place-top
