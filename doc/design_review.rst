@@ -29,8 +29,8 @@ layout runs recorded under runs/.
        4,500-cycle bound still passes.
      - high
      - Each carrier is searched as soon as its window is written, with a
-       deadline per carrier, a late flag in the record and an overwrite
-       assertion.
+       deadline per carrier, and a late flag in the record that the
+       testbench checks in every record it reads.
      - ``workload`` and ``search`` (windows at 32 and 45), ``make bench-lanes``
        at 4, 8 and 9; ``late`` must stay 0 and synced carriers 32.
    * - 2

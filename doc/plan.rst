@@ -286,7 +286,9 @@ windows complete. Each carrier's reads must end before the next slot's write
 pointer has written word ``w`` of that carrier again. A search read of word
 ``a`` is late when a strobe has arrived since its slot began and the new slot
 has written word ``a`` of that carrier; the record then carries the ``late``
-flag, and an assertion in the RTL fails.
+flag, and the testbench fails on any record read back with it. The check
+stands in the testbench, not in the RTL, because an RTL assertion fires on the
+random state that gate-level runs start from before reset has acted.
 
 In the 6,000-cycle workload a symbol lasts 38.4 cycles. With ``w = 45`` the
 windows complete at about ``102 x 38.4 = 3,917`` cycles into the slot and word

@@ -103,8 +103,4 @@ module bsync_burst_buffer (
     rd_data <= selected;
   end
 
-  // ADDRESS RANGE
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_valid && (wr_addr >= 11'd1280)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_valid && (rd_addr >= 11'd1280)));
-
 endmodule

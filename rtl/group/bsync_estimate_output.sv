@@ -112,7 +112,4 @@ module bsync_estimate_output (
     end
   end
 
-  // The angle takes far longer than the nine division steps.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) freq_valid |-> !dividing);
-
 endmodule

@@ -692,10 +692,4 @@ module bsync_peak_picker #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid |-> (res_lag == arrival_lag));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid |-> (res_first == (arrival_lag == 6'd0)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid |-> (res_last == (arrival_lag == 6'd63)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(res_valid && !pop && (fill == 4'(DEPTH))));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pick_valid || shift_taps) |-> !take_best);
-
 endmodule

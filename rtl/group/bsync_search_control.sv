@@ -348,8 +348,6 @@ module bsync_search_control (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !late_read);
-
   // ELAPSED COUNT
   logic       started;
   logic [2:0] last_epoch;

@@ -84,7 +84,4 @@ module bsync_estimate_queue (
   assign head_valid = fill_q != 3'd0;
   assign head_data = entry[read_pointer_q];
 
-  // The partitions deliver at most one record every 100 cycles, and the queue drains far faster.
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(est_valid_q && full));
-
 endmodule

@@ -1,0 +1,1223 @@
+  // BACKGROUND TRAFFIC
+  bit sweeping = 1'b0;
+  bit sweeper_idle = 1'b1;
+  bit chatter_on = 1'b0;
+  bit chatter_idle = 1'b1;
+
+  task automatic estimate_sweeper();
+    int word;
+    word = 0;
+    sweeper_idle = 1'b0;
+    while (sweeping) begin
+      read_estimate(word);
+      word = (word + 1) % 256;
+    end
+    sweeper_idle = 1'b1;
+  endtask
+
+  // Reads of constant registers: a core reset may answer them with SLVERR, nothing else may.
+  task automatic chatter();
+    chatter_idle = 1'b0;
+    while (chatter_on) begin
+      logic [31:0] data;
+      int resp;
+      if (rng.chance(50)) begin
+        sb.axi_read(REG_ID, data, resp);
+        if (resp == RESP_OKAY && data !== 32'h4253_0001)
+          fail($sformatf("ID read %h during traffic", data));
+      end else begin
+        sb.axi_read(group_address(rng.below(4), GROUP_LANES), data, resp);
+        if (resp == RESP_OKAY && data !== sb.lanes)
+          fail($sformatf("LANES read %h during traffic", data));
+      end
+      if (resp == RESP_SLVERR && rst_n && cycle > quiet_until)
+        fail("SLVERR outside a core reset");
+      sb.wait_cycles(rng.range(0, 12));
+    end
+    chatter_idle = 1'b1;
+  endtask
+
+  task automatic stop_background();
+    sweeping = 1'b0;
+    chatter_on = 1'b0;
+    loop_polling = 1'b0;
+    while (!sweeper_idle || !chatter_idle)
+      @(negedge clk);
+  endtask
+
+  task automatic fast_axi();
+    sb.valid_wait_max = 0;
+    sb.max_open = 4;
+    sb.ready_percent = 100;
+  endtask
+
+  task automatic random_axi();
+    sb.valid_wait_max = 2;
+    sb.max_open = 2;
+    sb.ready_percent = 70;
+  endtask
+
+  // Writes every schedule word, all submitted before any is waited for.
+  task automatic schedule_fill(int first_carrier, int last_carrier, int on_low, int on_high, int off_low, int off_high,
+                               int enable_percent);
+    int ids [$];
+    int high_ids [$];
+    int words [$];
+    logic [63:0] values [$];
+    int ramps [5] = '{0, 4, 16, 64, 255};
+    for (int c = first_carrier; c <= last_carrier; c++)
+      for (int s = 0; s < 8; s++) begin
+        logic [63:0] value;
+        int high_id;
+        value = schedule_entry(rng.range(on_low, on_high), rng.range(off_low, off_high), ramps[rng.below(5)],
+                               rng.chance(enable_percent));
+        schedule_send(8 * c + s, value, high_id);
+        ids.push_back(high_id);
+        high_ids.push_back(high_id);
+        words.push_back(8 * c + s);
+        values.push_back(value);
+        if (ids.size() >= 8) begin
+          sb.wait_request(ids[0]);
+          void'(ids.pop_front());
+        end
+      end
+    foreach (ids[n])
+      sb.wait_request(ids[n]);
+    // the low half went out just before its high half
+    foreach (words[m]) begin
+      int n;
+      n = high_ids[m];
+      sb.wait_request(n - 1);
+      if (sb.request_resp[n] != RESP_OKAY || sb.request_resp[n - 1] != RESP_OKAY)
+        fail($sformatf("schedule write of word %0d answered %0d %0d", words[m], sb.request_resp[n - 1], sb.request_resp[n]));
+      sb.schedule_written(words[m], values[m], n);
+    end
+  endtask
+
+  // WORKLOAD
+  // Slot timer at 6,000 cycles, 32 carriers, eight slots of new bursts on a continuous sample clock of
+  // 19.2 cycles, the timer started 1,000 cycles off the bursts and the training sequences 58 cycles
+  // early against BURST_TIME.
+  task automatic test_workload();
+    int slots;
+    int value;
+    longint t0;
+    longint set_middle;
+    longint gate_on;
+    longint strobe_at [8];
+    longint truth [4][8][8];
+    int instance_of [4][8];
+    int synced;
+    int missed;
+    cycle_limit = 120000;
+    slots = 8;
+    if ($value$plusargs("slots=%d", value))
+      slots = value;
+    if ($value$plusargs("kp=%d", value))
+      workload_kp = value;
+    if ($value$plusargs("ki=%d", value))
+      workload_ki = value;
+    start_run();
+
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), (gc % 8 < 4) ? 45 : 32);
+    schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100);
+    write_loop_gain(workload_kp, workload_ki);
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    random_axi();
+    timer_set(100, 0);
+    set_middle = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
+    t0 = set_middle + 958;
+
+    // bursts: slot j holds samples ceil(312.5 j) to ceil(312.5 (j + 1)) - 1 of each carrier
+    for (int j = 0; j < slots; j++) begin
+      longint first;
+      longint next;
+      first = (625 * j + 1) / 2;
+      next = (625 * (j + 1) + 1) / 2;
+      strobe_at[j % 8] = t0 + floor_div(first * 96, 5);
+      for (int g = 0; g < 4; g++) begin
+        sb.clear_content();
+        for (int c = 0; c < 8; c++) begin
+          sb.content_burst(c, int'(next - first), sb.mirror_code[g][c], 119);
+          truth[g][c][j % 8] = t0 + floor_div((first + 119) * 96, 5) + 2 * c;
+        end
+        sb.plan_slot(g, t0, first, 96, 5, 2, 1'b1);
+      end
+    end
+
+    loop_polling = 1'b1;
+    sweeping = 1'b1;
+    fork
+      loop_poller();
+      estimate_sweeper();
+    join_none
+
+    sb.wait_until(t0 + 3950);
+    write_control(CONTROL_TIMER | CONTROL_LOOP | CONTROL_GATE);
+    gate_on = cycle;
+    for (int j = 0; j < slots && j < 8; j++)
+      for (int g = 0; g < 4; g++)
+        instance_of[g][j] = -1;
+
+    sb.wait_until(t0 + 6000 * slots + 200);
+    wait_records();
+    stop_background();
+    fast_axi();
+    read_back_expected(1'b1);
+    check_counters();
+    sb.wait_cycles(200);
+
+    // CHECKS
+    final_checks(1'b1, 1'b1);
+    sb.check_loop();
+    sb.check_gate(gate_on + 8, cycle - 400);
+
+    foreach (sb.instances[i])
+      for (int j = 0; j < slots && j < 8; j++)
+        if (sb.instances[i].strobe_cycle == strobe_at[j])
+          instance_of[sb.instances[i].group][j] = i;
+
+    // A carrier is synced when its records of the last two slots are detected and match the model, and its
+    // rf_gate edges in the timer slots that carry those bursts appear where the schedule puts them, with
+    // the slot start within one symbol (38 cycles) of the true training sequence less BURST_TIME.
+    // A missed switching point is an enabled schedule entry whose on or off edge did not appear in its slot.
+    note("synced: last two slots detected and matching, gate edges exact and within 38 cycles of the true bursts; missed: an enabled on or off point without its rf_gate edge in its slot");
+    synced = 0;
+    for (int gc = 0; gc < 32; gc++) begin
+      bit good;
+      int g;
+      int c;
+      g = gc / 8;
+      c = gc % 8;
+      good = 1'b1;
+      for (int j = slots - 2; j < slots; j++) begin
+        int k;
+        int slot;
+        int stamp;
+        int uncertainty;
+        bit found;
+        longint base;
+        found = 1'b0;
+        foreach (sb.expected[n])
+          if (sb.expected[n].instance_index == instance_of[g][j % 8] && sb.expected[n].carrier == c) begin
+            found = 1'b1;
+            if (!sb.expected[n].verified || !sb.expected[n].result.detected)
+              good = 1'b0;
+          end
+        if (!found)
+          good = 1'b0;
+        sb.strobe_fill(strobe_at[j % 8], slot, stamp, uncertainty);
+        k = sb.tslot_at(strobe_at[j % 8] + 1);
+        if (stamp < 0)
+          k++;
+        if (k < 0 || k >= sb.tslots.size() || !sb.gate_ok.exists(32 * k + gc) || !sb.gate_ok[32 * k + gc])
+          good = 1'b0;
+        else begin
+          base = -1;
+          foreach (sb.gate_slot_index[m])
+            if (sb.gate_slot_index[m] == k)
+              base = sb.gate_slot_base[m];
+          if (base < 0 || base - (truth[g][c][j % 8] - sb.burst_time_mirror) > 38 ||
+              (truth[g][c][j % 8] - sb.burst_time_mirror) - base > 38)
+            good = 1'b0;
+        end
+      end
+      if (good)
+        synced++;
+      else
+        note($sformatf("carrier %0d is not synced", gc));
+    end
+    missed = sb.gate_missed;
+    if (sb.loop_polls.size() >= 3) begin
+      int last;
+      last = sb.loop_polls.size() - 1;
+      if (sb.loop_polls[last].integrator - sb.loop_polls[last - 2].integrator > 2 ||
+          sb.loop_polls[last - 2].integrator - sb.loop_polls[last].integrator > 2)
+        fail($sformatf("integrator not settled: F %0d, %0d, %0d over the last updates",
+                       sb.loop_polls[last - 2].integrator, sb.loop_polls[last - 1].integrator, sb.loop_polls[last].integrator));
+      note($sformatf("last loop update: error %0d, F %0d, correction %0d", sb.loop_polls[last].mean,
+                     sb.loop_polls[last].integrator, sb.loop_polls[last].correction));
+    end else
+      fail("fewer than three loop updates in the workload");
+
+    ft_measured = best_latency(ft_latency_hits);
+    ul_measured = best_latency(ul_latency_hits);
+    $display("FIGURE synced_carriers %0d", synced);
+    $display("FIGURE missed_switching_points %0d", missed);
+    $display("FIGURE search_cycles %0d", sb.largest_elapsed);
+    $display("FIGURE feedthrough_cycles %0d", ft_measured);
+    $display("FIGURE uplink_cycles %0d", ul_measured);
+    if (synced != 32)
+      fail($sformatf("%0d of 32 carriers synced", synced));
+    if (missed != 0)
+      fail($sformatf("%0d switching points missed", missed));
+    if (ft_measured != 3 || ul_measured != 4)
+      fail($sformatf("latencies: feedthrough %0d, uplink %0d", ft_measured, ul_measured));
+    if (ul_checked < 1000)
+      fail($sformatf("only %0d uplink words checked", ul_checked));
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  // Light slots on every stream, aligned to a running timer with strobes near count 300.
+  task automatic plan_light_frame(longint first_strobe, int period, int slots, int carriers, int sample_period);
+    for (int j = 0; j < slots; j++)
+      for (int g = 0; g < 4; g++)
+        void'(sb.plan_light_slot(g, first_strobe + longint'(period) * j, carriers, sample_period, 1'b1));
+  endtask
+
+  task automatic timer_gate_start(int length, int set_count, output longint slot_start);
+    write_slot_length(length);
+    write_update_point(length - 100);
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    timer_set(set_count, 0);
+    slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2 - set_count;
+  endtask
+
+  task automatic test_resets();
+    longint slot_start;
+    longint gate_from;
+    longint gate_to;
+    longint second_from;
+    int id;
+    int first_id;
+    logic [31:0] data;
+    int resp;
+    cycle_limit = 60000;
+    start_run();
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), 10);
+    schedule_fill(0, 31, 200, 900, 1000, 1800, 90);
+    random_axi();
+    timer_gate_start(2400, 0, slot_start);
+    gate_from = cycle;
+    plan_light_frame(slot_start + 2400 + 300, 2400, 5, 8'h07, 8);
+    chatter_on = 1'b1;
+    fork
+      chatter();
+    join_none
+    sb.wait_until(slot_start + 2400 * 5 + 1300);
+
+    // core reset alone, a group read caught in flight
+    id = sb.submit_read(group_address(2, GROUP_THRESHOLD));
+    while (!sb.request_accepted.exists(id))
+      @(negedge clk);
+    gate_to = cycle - 10;
+    core_reset(40);
+    first_id = sb.submit_read(group_address(1, GROUP_THRESHOLD));
+    sb.clear_plans_from(cycle);
+    sb.wait_request(id);
+    if (sb.request_resp[id] != RESP_SLVERR)
+      fail($sformatf("group read accepted before the core reset answered %0d, expected SLVERR", sb.request_resp[id]));
+    sb.wait_request(first_id);
+    if (sb.request_resp[first_id] != RESP_OKAY || sb.request_data[first_id] !== 32'h40)
+      fail($sformatf("first read after the core reset answered %0d with %h", sb.request_resp[first_id], sb.request_data[first_id]));
+    chatter_on = 1'b0;
+    while (!chatter_idle)
+      @(negedge clk);
+    sb.reg_expect(REG_CONTROL, 0, "CONTROL after core reset");
+    sb.reg_expect(REG_SLOT_LENGTH, 6000, "SLOT_LENGTH after core reset");
+    sb.reg_expect(REG_TIMER, 0, "TIMER after core reset");
+    sb.reg_expect(REG_LOOP_COUNT, 0, "LOOP_COUNT after core reset");
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after core reset");
+    sb.reg_expect(group_address(3, GROUP_CARRIER + 4), 32'h2D00, "CARRIER after core reset");
+    sb.reg_expect(group_address(0, GROUP_CONTROL), 1, "GROUP_CONTROL after core reset");
+    check_counters();
+
+    // samples before the first strobe after the reset form slot 0 with the reset configuration
+    sb.wait_until(quiet_until + 10);
+    sb.clear_content();
+    sb.content_burst(5, 220, 0, 90 + 24);
+    sb.plan_slot(2, cycle + 20, 0, 4, 1, 2, 1'b0);
+    wait_records();
+    read_estimate(8 * 21 + 0);
+    read_taps(2, 8 * 5 + 0);
+
+    // run again on the retained schedule
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, sb.mirror_code[gc / 8][gc % 8], 10);
+    random_axi();
+    timer_gate_start(2400, 0, slot_start);
+    second_from = cycle;
+    plan_light_frame(slot_start + 2400 + 300, 2400, 6, 8'h0B, 8);
+    chatter_on = 1'b1;
+    fork
+      chatter();
+    join_none
+    sb.wait_until(slot_start + 2400 * 3 + 1100);
+
+    // AXI reset alone, a write caught in flight and a read waiting behind it
+    begin
+      int write_id;
+      int read_id;
+      int after_id;
+      write_id = sb.submit_write(REG_BURST_TIME, 1234);
+      read_id = sb.submit_read(group_address(3, GROUP_CARRIER + 1));
+      while (!sb.request_accepted.exists(write_id))
+        @(negedge clk);
+      axi_reset(4);
+      after_id = sb.submit_read(REG_CONTROL);
+      sb.wait_request(write_id);
+      sb.wait_request(read_id);
+      sb.wait_request(after_id);
+      if (sb.request_resp[write_id] != RESP_KILLED)
+        fail($sformatf("write in flight at the AXI reset answered %0d after it", sb.request_resp[write_id]));
+      if (sb.request_resp[after_id] != RESP_OKAY || sb.request_data[after_id] !== (CONTROL_TIMER | CONTROL_GATE))
+        fail($sformatf("first read after the AXI reset answered %0d with %h", sb.request_resp[after_id], sb.request_data[after_id]));
+      sb.axi_read(REG_BURST_TIME, data, resp);
+      if (data !== 1234 && data !== 2342)
+        fail($sformatf("BURST_TIME %0d after a write cut by the AXI reset, expected 2342 or 1234", data));
+      sb.reg_expect(REG_SLOT_LENGTH, 2400, "SLOT_LENGTH after AXI reset");
+      sb.reg_expect(group_address(3, GROUP_CARRIER + 1), (10 << 8) | sb.mirror_code[3][1], "CARRIER after AXI reset");
+    end
+    sb.wait_until(slot_start + 2400 * 7);
+    stop_background();
+    fast_axi();
+    read_back_expected(1'b1);
+    check_counters();
+    final_checks(1'b0, 1'b0);
+    sb.check_gate(gate_from, gate_to);
+    sb.check_gate(second_from, cycle - 400);
+  endtask
+
+  // MINIMUM RESETS
+  int threshold_known = 8'h40;
+  int burst_known = 2342;
+
+  task automatic min_reset(int kind);
+    if (kind == 0)
+      core_reset(8);
+    else if (kind == 1)
+      axi_reset(4);
+    else begin
+      fork
+        core_reset(8);
+        axi_reset(4);
+      join
+    end
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    int resp;
+    cycle_limit = 60000;
+    sb.model_reset_mirrors();
+    for (int g = 0; g < 4; g++)
+      sb.model_new_instance(g, -1, 0);
+
+    // both resets at their minimum length from the power-up state
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    fork
+      begin
+        repeat (8)
+          @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4)
+          @(posedge aclk);
+        @(negedge clk);
+        aresetn = 1'b1;
+      end
+    join
+    quiet_until = cycle + 40;
+    x_checks = 1'b1;
+    rf_started = 1'b1;
+    rf_previous = rf_gate;
+    sb.timer_event(EVENT_RESET, 0, cycle, 0, 0, 0);
+    wait_ready();
+    read_lanes();
+    sb.reg_expect(REG_ID, 32'h4253_0001, "ID");
+    sb.reg_expect(REG_CONTROL, 0, "CONTROL");
+    sb.reg_expect(group_address(1, GROUP_THRESHOLD), 32'h40, "THRESHOLD");
+
+    // light traffic throughout, so resets land in the middle of searches
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), 4);
+    random_axi();
+    for (int kind = 0; kind < 3; kind++)
+      for (int transfer = 0; transfer < 4; transfer++)
+        for (int delay = 0; delay < 16; delay++) begin
+          int id;
+          int after_id;
+          longint reset_at;
+          int new_threshold;
+          int new_burst;
+          if (sb.plan_last_cycle(kind % 4) < cycle + 200)
+            for (int g = 0; g < 4; g++)
+              void'(sb.plan_light_slot(g, cycle + 40, 8'h03, 8, 1'b1));
+          new_threshold = rng.range(1, 254);
+          new_burst = rng.range(0, 8191);
+          case (transfer)
+            0: id = sb.submit_read(group_address(1, GROUP_THRESHOLD));
+            1: id = sb.submit_write(group_address(1, GROUP_THRESHOLD), new_threshold);
+            2: id = sb.submit_read(REG_BURST_TIME);
+            default: id = sb.submit_write(REG_BURST_TIME, new_burst);
+          endcase
+          while (!sb.request_accepted.exists(id))
+            @(negedge clk);
+          sb.wait_cycles(delay);
+          reset_at = cycle;
+          min_reset(kind);
+          after_id = sb.submit_read((transfer < 2) ? group_address(1, GROUP_THRESHOLD) : REG_BURST_TIME);
+          sb.wait_request(id);
+          sb.wait_request(after_id);
+
+          // the transfer caught by the reset
+          if (kind >= 1) begin
+            if (sb.request_resp[id] != RESP_KILLED && sb.request_done[id] > reset_at + 4)
+              fail($sformatf("reset kind %0d transfer %0d delay %0d: response %0d after the AXI reset",
+                             kind, transfer, delay, sb.request_resp[id]));
+          end else if (sb.request_resp[id] != RESP_OKAY && sb.request_resp[id] != RESP_SLVERR)
+            fail($sformatf("core reset, transfer %0d delay %0d: response %0d", transfer, delay, sb.request_resp[id]));
+          if (sb.request_resp[id] == RESP_OKAY && (transfer == 0 || transfer == 2)) begin
+            int known;
+            known = (transfer == 0) ? threshold_known : burst_known;
+            if (sb.request_data[id] !== known)
+              fail($sformatf("reset kind %0d transfer %0d delay %0d: read %h before the reset, expected %h",
+                             kind, transfer, delay, sb.request_data[id], known));
+          end
+
+          // the register state afterwards
+          if (sb.request_resp[after_id] != RESP_OKAY)
+            fail($sformatf("reset kind %0d transfer %0d delay %0d: first access after the reset answered %0d",
+                           kind, transfer, delay, sb.request_resp[after_id]));
+          else begin
+            int seen;
+            seen = sb.request_data[after_id];
+            if (kind != 1) begin
+              int reset_value;
+              reset_value = (transfer < 2) ? 32'h40 : 2342;
+              if (seen != reset_value)
+                fail($sformatf("reset kind %0d transfer %0d delay %0d: %h after the core reset, expected %h",
+                               kind, transfer, delay, seen, reset_value));
+              threshold_known = 8'h40;
+              burst_known = 2342;
+            end else if (transfer == 1) begin
+              if (seen != threshold_known && seen != new_threshold)
+                fail($sformatf("AXI reset delay %0d: THRESHOLD %h, expected %h or %h", delay, seen, threshold_known, new_threshold));
+              threshold_known = seen;
+              sb.mirror_threshold[1] = seen;
+            end else if (transfer == 3) begin
+              if (seen != burst_known && seen != new_burst)
+                fail($sformatf("AXI reset delay %0d: BURST_TIME %h, expected %h or %h", delay, seen, burst_known, new_burst));
+              burst_known = seen;
+            end else begin
+              int known;
+              known = (transfer == 0) ? threshold_known : burst_known;
+              if (seen != known)
+                fail($sformatf("AXI reset delay %0d: register %h changed to %h", delay, known, seen));
+            end
+          end
+          if (kind != 1)
+            sb.clear_plans_from(cycle);
+          sb.wait_cycles(rng.range(0, 7));
+        end
+
+    // a group read on every aclk edge after the shortest core reset
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+      int ids [8];
+      fast_axi();
+      core_reset(8);
+      for (int n = 0; n < 8; n++)
+        ids[n] = sb.submit_read(group_address(n % 4, (n < 4) ? GROUP_LANES : GROUP_CARRIER + n));
+      for (int n = 0; n < 8; n++) begin
+        int expected_value;
+        sb.wait_request(ids[n]);
+        expected_value = (n < 4) ? sb.lanes : 32'h2D00;
+        if (sb.request_resp[ids[n]] != RESP_OKAY || sb.request_data[ids[n]] !== expected_value)
+          fail($sformatf("group read %0d after the minimum core reset answered %0d with %h, expected %h",
+                         n, sb.request_resp[ids[n]], sb.request_data[ids[n]], expected_value));
+      end
+      random_axi();
+      sb.wait_cycles(rng.range(3, 20));
+    end
+    sb.clear_plans_from(cycle);
+    wait_records();
+    read_back_expected(1'b0);
+    final_checks(1'b0, 1'b0);
+  endtask
+
+  // BRIDGE
+  task automatic check_register_map();
+    logic [15:0] unmapped_top [6] = '{16'h0034, 16'h0FFC, 16'h3000, 16'h3FFC, 16'h8000, 16'hFFFC};
+    int unmapped_group [6] = '{12'h006, 12'h00F, 12'h018, 12'h0FF, 12'h180, 12'h3FF};
+    sb.reg_expect(REG_ID, 32'h4253_0001, "ID");
+    sb.reg_expect(REG_CONTROL, 0, "CONTROL");
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS");
+    sb.reg_expect(REG_SLOT_LENGTH, 6000, "SLOT_LENGTH");
+    sb.reg_expect(REG_UPDATE_POINT, 5800, "UPDATE_POINT");
+    sb.reg_expect(REG_BURST_TIME, 2342, "BURST_TIME");
+    sb.reg_expect(REG_SAMPLE_PERIOD, 32'h1333, "SAMPLE_PERIOD");
+    sb.reg_expect(REG_LOOP_GAIN, 32'h0210, "LOOP_GAIN");
+    sb.reg_expect(REG_TIMER, 0, "TIMER");
+    sb.reg_expect(REG_LOOP_ERROR, 0, "LOOP_ERROR");
+    sb.reg_expect(REG_LOOP_STATE, 0, "LOOP_STATE");
+    sb.reg_expect(REG_LOOP_COUNT, 0, "LOOP_COUNT");
+    for (int g = 0; g < 4; g++) begin
+      sb.reg_expect(group_address(g, GROUP_CONTROL), 1, "GROUP_CONTROL");
+      sb.reg_expect(group_address(g, GROUP_THRESHOLD), 32'h40, "THRESHOLD");
+      sb.reg_expect(group_address(g, GROUP_OVERRUN), 0, "OVERRUN_COUNT");
+      sb.reg_expect(group_address(g, GROUP_LATE), 0, "LATE_COUNT");
+      sb.reg_expect(group_address(g, GROUP_STATUS), 0, "GROUP_STATUS");
+      for (int c = 0; c < 8; c++)
+        sb.reg_expect(group_address(g, GROUP_CARRIER + c), 32'h2D00, "CARRIER");
+    end
+
+    // field widths
+    sb.reg_write(REG_SLOT_LENGTH, 32'hFFFF_FFFF);
+    sb.reg_expect(REG_SLOT_LENGTH, 32'h1FFF, "SLOT_LENGTH field");
+    sb.reg_write(REG_UPDATE_POINT, 32'hFFFF_E000);
+    sb.reg_expect(REG_UPDATE_POINT, 0, "UPDATE_POINT field");
+    sb.reg_write(REG_BURST_TIME, 32'hFFFF_FFFF);
+    sb.reg_expect(REG_BURST_TIME, 32'h1FFF, "BURST_TIME field");
+    sb.reg_write(REG_SAMPLE_PERIOD, 32'hFFFF_FFFF);
+    sb.reg_expect(REG_SAMPLE_PERIOD, 32'hFFFF, "SAMPLE_PERIOD field");
+    sb.reg_write(REG_LOOP_GAIN, 32'hFFFF_FFFF);
+    sb.reg_expect(REG_LOOP_GAIN, 32'hFFFF, "LOOP_GAIN field");
+    sb.reg_write(REG_CONTROL, 32'hFFFF_FFF8);
+    sb.reg_expect(REG_CONTROL, 0, "CONTROL field");
+    sb.reg_write(group_address(2, GROUP_CARRIER + 3), 32'hFFFF_FFFF);
+    sb.reg_expect(group_address(2, GROUP_CARRIER + 3), 32'h7F07, "CARRIER fields");
+    sb.reg_write(group_address(2, GROUP_THRESHOLD), 32'hFFFF_FF00);
+    sb.reg_expect(group_address(2, GROUP_THRESHOLD), 0, "THRESHOLD field");
+    sb.reg_write(group_address(2, GROUP_CONTROL), 32'hFFFF_FFFE);
+    sb.reg_expect(group_address(2, GROUP_CONTROL), 0, "GROUP_CONTROL field");
+
+    // read-only registers ignore writes
+    sb.reg_write(REG_ID, 32'h1234_5678);
+    sb.reg_write(REG_STATUS, 0);
+    sb.reg_write(REG_TIMER, 32'h0007_0FFF);
+    sb.reg_write(REG_LOOP_ERROR, 32'h5555);
+    sb.reg_write(REG_LOOP_STATE, 32'h5555_5555);
+    sb.reg_write(REG_LOOP_COUNT, 32'h5555_5555);
+    sb.reg_write(group_address(1, GROUP_OVERRUN), 32'h77);
+    sb.reg_write(group_address(1, GROUP_LATE), 32'h77);
+    sb.reg_write(group_address(1, GROUP_STATUS), 32'h77);
+    sb.reg_write(group_address(1, GROUP_LANES), 32'h3);
+    sb.reg_expect(REG_ID, 32'h4253_0001, "ID after a write");
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after a write");
+    sb.reg_expect(REG_TIMER, 0, "TIMER after a write");
+    sb.reg_expect(REG_LOOP_ERROR, 0, "LOOP_ERROR after a write");
+    sb.reg_expect(REG_LOOP_STATE, 0, "LOOP_STATE after a write");
+    sb.reg_expect(REG_LOOP_COUNT, 0, "LOOP_COUNT after a write");
+    sb.reg_expect(group_address(1, GROUP_OVERRUN), 0, "OVERRUN_COUNT after a write");
+    sb.reg_expect(group_address(1, GROUP_LATE), 0, "LATE_COUNT after a write");
+    sb.reg_expect(group_address(1, GROUP_STATUS), 0, "GROUP_STATUS after a write");
+    sb.reg_expect(group_address(1, GROUP_LANES), sb.lanes, "LANES after a write");
+
+    // unmapped addresses
+    foreach (unmapped_top[n]) begin
+      sb.reg_write(unmapped_top[n], 32'hA5A5_A5A5);
+      sb.reg_expect(unmapped_top[n], 0, "unmapped address");
+    end
+    foreach (unmapped_group[n]) begin
+      sb.reg_write(group_address(3, unmapped_group[n]), 32'hA5A5_A5A5);
+      sb.reg_expect(group_address(3, unmapped_group[n]), 0, "unmapped group word");
+    end
+
+    // byte-address bits 1:0 and the write strobes are ignored
+    sb.reg_expect(16'h0001, 32'h4253_0001, "ID at byte offset 1");
+    sb.reg_expect(16'h0003, 32'h4253_0001, "ID at byte offset 3");
+    sb.reg_write(16'h000E, 4321);
+    sb.reg_expect(REG_SLOT_LENGTH, 4321, "SLOT_LENGTH written at byte offset 2");
+    begin
+      int id;
+      id = sb.submit_write(REG_BURST_TIME, 1111, 4'h0);
+      sb.wait_request(id);
+      sb.reg_expect(REG_BURST_TIME, 1111, "BURST_TIME written with no strobes");
+      id = sb.submit_write(REG_BURST_TIME, 2222, 4'h1);
+      sb.wait_request(id);
+      sb.reg_expect(REG_BURST_TIME, 2222, "BURST_TIME written with one strobe");
+    end
+
+    // defaults back
+    sb.reg_write(REG_SLOT_LENGTH, 6000);
+    sb.reg_write(REG_UPDATE_POINT, 5800);
+    sb.reg_write(REG_BURST_TIME, 2342);
+    sb.reg_write(REG_SAMPLE_PERIOD, 32'h1333);
+    sb.reg_write(REG_LOOP_GAIN, 32'h0210);
+    sb.reg_write(group_address(2, GROUP_CARRIER + 3), 32'h2D00);
+    sb.reg_write(group_address(2, GROUP_THRESHOLD), 32'h40);
+    sb.reg_write(group_address(2, GROUP_CONTROL), 1);
+
+    // schedule holding registers
+    begin
+      int id;
+      schedule_write(7, 64'h0000_01AA_0BBB_0CCC);
+      void'(sb.submit_write(schedule_address(5, 1'b0), 32'h1111_1111));
+      void'(sb.submit_write(schedule_address(9, 1'b0), 32'h0222_0333));
+      id = sb.submit_write(schedule_address(5, 1'b1), 32'h0000_0155);
+      sb.wait_request(id);
+      sb.reg_expect(schedule_address(5, 1'b0), 32'h0222_0333, "schedule word 5 low half after two low writes");
+      sb.reg_expect(schedule_address(5, 1'b1), 32'h0000_0155, "schedule word 5 high half");
+      sb.reg_write(schedule_address(7, 1'b0), 32'h0DDD_0EEE);
+      sb.reg_expect(schedule_address(7, 1'b0), 32'h0BBB_0CCC, "schedule low half after a low write alone");
+      sb.reg_expect(schedule_address(200, 1'b1), 32'h0000_01AA, "schedule high half from the read holding register");
+      sb.reg_write(schedule_address(7, 1'b1), 32'h0000_0100);
+      sb.reg_expect(schedule_address(7, 1'b0), 32'h0DDD_0EEE, "schedule low half written with the next high half");
+    end
+  endtask
+
+  // Back-to-back group traffic: tap pairs, and writes each followed at once by a read of the same register.
+  bit stress_on = 1'b0;
+  bit stress_idle = 1'b1;
+  int stress_slot = 0;
+  int stress_transfers = 0;
+
+  typedef struct {
+    int     kind;
+    int     group;
+    int     word;
+    int     value;
+    int     prior;
+    int     write_id;
+    int     read_id;
+  } pending_t;
+
+  task automatic bridge_stress();
+    pending_t pending [$];
+    stress_idle = 1'b0;
+    while (stress_on || pending.size() > 0) begin
+      if (stress_on && pending.size() < 3) begin
+        pending_t entry;
+        entry.kind = rng.below(3);
+        entry.group = rng.below(4);
+        entry.write_id = -1;
+        // one write-and-read pair per group at a time, so the read has one write to answer for
+        foreach (pending[n])
+          if (entry.kind == 1 && pending[n].kind == 1 && pending[n].group == entry.group)
+            entry.kind = 2;
+        if (entry.kind == 0) begin
+          entry.word = 8 * rng.below(8) + stress_slot;
+          entry.read_id = sb.submit_read(group_address(entry.group, GROUP_TAPS + 2 * entry.word));
+          entry.write_id = sb.submit_read(group_address(entry.group, GROUP_TAPS + 2 * entry.word + 1));
+        end else if (entry.kind == 1) begin
+          entry.word = GROUP_CARRIER + 7;
+          entry.prior = (sb.mirror_offset[entry.group][7] << 8) | sb.mirror_code[entry.group][7];
+          entry.value = (4 << 8) | rng.below(8);
+          entry.write_id = sb.submit_write(group_address(entry.group, entry.word), entry.value);
+          entry.read_id = sb.submit_read(group_address(entry.group, entry.word));
+        end else begin
+          entry.word = GROUP_LANES;
+          entry.read_id = sb.submit_read(group_address(entry.group, GROUP_LANES));
+        end
+        pending.push_back(entry);
+        stress_transfers++;
+      end
+      @(negedge clk);
+      while (pending.size() > 0 && sb.request_resp[pending[0].read_id] != RESP_PENDING &&
+             (pending[0].write_id < 0 || sb.request_resp[pending[0].write_id] != RESP_PENDING)) begin
+        pending_t entry;
+        entry = pending.pop_front();
+        if (sb.request_resp[entry.read_id] != RESP_OKAY || (entry.write_id >= 0 && sb.request_resp[entry.write_id] != RESP_OKAY))
+          fail($sformatf("group transfer of kind %0d answered %0d", entry.kind, sb.request_resp[entry.read_id]));
+        else if (entry.kind == 0) begin
+          window_read_t read_entry;
+          read_entry.group = entry.group;
+          read_entry.word = entry.word;
+          read_entry.low = sb.request_accepted[entry.read_id];
+          read_entry.high = sb.request_done[entry.read_id];
+          read_entry.value = {sb.request_data[entry.write_id], sb.request_data[entry.read_id]};
+          sb.tap_reads.push_back(read_entry);
+        end else if (entry.kind == 1) begin
+          int seen;
+          bit must_be_new;
+          seen = sb.request_data[entry.read_id];
+          must_be_new = sb.request_done[entry.write_id] < sb.request_accepted[entry.read_id] ||
+                        sb.request_accepted[entry.write_id] <= sb.request_accepted[entry.read_id];
+          if (seen != entry.value && (must_be_new || seen != entry.prior))
+            fail($sformatf("CARRIER_7 of group %0d read %h after writing %h (before %h; write %0d..%0d, read accepted %0d)",
+                           entry.group, seen, entry.value, entry.prior, sb.request_accepted[entry.write_id],
+                           sb.request_done[entry.write_id], sb.request_accepted[entry.read_id]));
+          sb.set_mirror(entry.group, 7, entry.value & 7, 4);
+        end else if (sb.request_data[entry.read_id] !== sb.lanes)
+          fail($sformatf("LANES of group %0d read %h in back-to-back traffic", entry.group, sb.request_data[entry.read_id]));
+      end
+    end
+    stress_idle = 1'b1;
+  endtask
+
+  task automatic test_bridge();
+    int period;
+    longint strobe;
+    cycle_limit = 120000;
+    start_run();
+    random_axi();
+    check_register_map();
+
+    // searches on every group while group transfers run back to back
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), 4);
+    period = 1000 + 8 * (sb.read_cycles + 40) + 400;
+    for (int round = 0; round < 6; round++) begin
+      stress_slot = (round < 4) ? 1 : 6;
+      if (round == 4)
+        timer_set(0, 6);
+      else if (round == 0)
+        timer_set(0, 1);
+      strobe = cycle + 40;
+      for (int g = 0; g < 4; g++) begin
+        sb.clear_content();
+        for (int c = 0; c < 8; c++)
+          sb.content_burst(c, 2 * (4 + WINDOW_WORDS) + 2, sb.mirror_code[g][c], 8 + rng.range(4, 50));
+        sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
+      end
+      sb.wait_until(strobe + 1000);
+      sb.ready_percent = (round % 2 == 0) ? 100 : 60;
+      sb.valid_wait_max = (round % 2 == 0) ? 0 : 1;
+      stress_on = 1'b1;
+      fork
+        bridge_stress();
+      join_none
+      sb.wait_until(strobe + period - 300);
+      stress_on = 1'b0;
+      while (!stress_idle)
+        @(negedge clk);
+      sb.wait_until(strobe + period);
+    end
+    note($sformatf("%0d back-to-back group transfers", stress_transfers));
+    fast_axi();
+    read_back_expected(1'b1);
+    check_counters();
+    check_idle_status();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // SEARCH
+  function automatic void content_clean(int carrier, int count, int code, int delay, real amplitude, real noise);
+    burst_t burst;
+    burst = random_burst(rng, code, delay);
+    burst.taps = 1;
+    burst.tap_re[0] = 1.0;
+    burst.tap_im[0] = 0.0;
+    burst.step = 0.0;
+    burst.phase = 0.0;
+    burst.amplitude = amplitude;
+    burst.noise = noise;
+    make_burst(rng, burst, count, sb.slot_content[carrier]);
+  endfunction
+
+  function automatic void content_zero(int carrier, int count);
+    sb.slot_content[carrier] = new[count];
+    foreach (sb.slot_content[carrier][n]) begin
+      sb.slot_content[carrier][n].i = 0;
+      sb.slot_content[carrier][n].q = 0;
+    end
+  endfunction
+
+  task automatic test_search();
+    longint strobe;
+    int lags [8] = '{0, 1, 62, 63, 2, 61, 30, 45};
+    logic [31:0] status;
+    cycle_limit = 150000;
+    start_run();
+    fast_axi();
+    timer_set(0, 2);
+
+    // slot A: peaks at the window edges, offsets 0, 20, 103 and 127, zero and full-scale input
+    for (int c = 0; c < 8; c++) begin
+      set_carrier(c, c, 20);
+      set_carrier(8 + c, 7 - c, 0);
+      set_carrier(16 + c, c, (c < 4) ? 103 : (c < 6) ? 127 : 50);
+      set_carrier(24 + c, (3 * c) % 8, 32 + c);
+    end
+    set_threshold(3, 0);
+    strobe = cycle + 40;
+    sb.clear_content();
+    for (int c = 0; c < 8; c++)
+      content_clean(c, 2 * (20 + WINDOW_WORDS), c, 40 + lags[c], 900.0, (c < 4) ? 0.0 : 30.0);
+    sb.plan_slot(0, strobe, 0, 8, 1, 1, 1'b1);
+    sb.clear_content();
+    for (int c = 0; c < 6; c++)
+      sb.content_burst(c, 2 * WINDOW_WORDS + 4, 7 - c, lags[c]);
+    content_zero(6, 2 * WINDOW_WORDS);
+    content_clean(7, 2 * WINDOW_WORDS, 0, 17, 2048.0, 0.0);
+    sb.plan_slot(1, strobe, 0, 8, 1, 1, 1'b1);
+    sb.clear_content();
+    for (int c = 0; c < 6; c++)
+      sb.content_burst(c, SAMPLES_PER_CARRIER, c, 206 + rng.range(2, 61));
+    make_noise(rng, 200.0, 2 * (50 + WINDOW_WORDS), sb.slot_content[6]);
+    make_noise(rng, 200.0, 2 * (50 + WINDOW_WORDS), sb.slot_content[7]);
+    sb.plan_slot(2, strobe, 0, 8, 1, 1, 1'b1);
+    sb.clear_content();
+    for (int c = 0; c < 7; c++)
+      sb.content_burst(c, 2 * (32 + c + WINDOW_WORDS), (3 * c) % 8, 2 * (32 + c) + rng.range(0, 63));
+    content_zero(7, 2 * (39 + WINDOW_WORDS));
+    sb.plan_slot(3, strobe, 0, 8, 1, 1, 1'b1);
+
+    // a window change in mid-slot waits for the next strobe
+    sb.wait_until(strobe + 600);
+    for (int c = 0; c < 4; c++)
+      set_carrier(8 + c, 7 - c, 10);
+    wait_records();
+    read_back_expected(1'b1);
+
+    // slot B: thresholds, search stopped on group 2, the new offsets on group 1
+    set_threshold(0, 200);
+    set_threshold(3, 255);
+    set_search(2, 1'b0);
+    strobe = cycle + 40;
+    for (int g = 0; g < 4; g++)
+      void'(sb.plan_light_slot(g, strobe, 8'hFF, 8, 1'b1));
+    wait_records();
+    read_back_expected(1'b1);
+    for (int c = 0; c < 8; c++)
+      read_estimate(8 * (16 + c) + 2);
+
+    // slot C: eight windows complete together, then no writes: searches back to back
+    set_search(2, 1'b1);
+    set_threshold(0, 64);
+    set_threshold(3, 64);
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), 4);
+    timer_set(0, 4);
+    strobe = cycle + 40;
+    for (int g = 0; g < 4; g++) begin
+      sb.next_back_to_back[g] = 1'b1;
+      sb.clear_content();
+      for (int c = 0; c < 8; c++)
+        sb.content_burst(c, 2 * (4 + WINDOW_WORDS), sb.mirror_code[g][c], 8 + rng.range(2, 61));
+      sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
+    end
+    sb.wait_until(strobe + 8 * 2 * (4 + WINDOW_WORDS) + 2 * sb.read_cycles);
+    sb.reg_read(group_address(1, GROUP_STATUS), status);
+    // [15:8] may count the queued carriers or mark them one bit each; either way some are queued now.
+    if (status[0] !== 1'b1 || status[15:8] == 0 || $countones(status[15:8]) > 7 || status[7:1] != 0 || status[31:16] != 0)
+      fail($sformatf("GROUP_STATUS %h in the middle of eight back-to-back searches", status));
+    wait_records();
+    read_back_expected(1'b1);
+    check_counters();
+    check_idle_status();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // OVERRUN AND MISSED STROBES
+  // Carrier `carrier` of `group` sends `count` samples every `spacing` cycles from `start`, in free cycles.
+  function automatic void plan_fast_carrier(int group, int carrier, longint start, int spacing, int count, int code);
+    longint at;
+    burst_t burst;
+    sb.slot_content[carrier] = new[0];
+    burst = random_burst(rng, code, 20);
+    make_burst(rng, burst, count, sb.slot_content[carrier]);
+    at = start;
+    for (int n = 0; n < count; n++)
+      at = sb.plan_sample(group, at, sample_word(sb.slot_content[carrier][n], carrier, 1'b0)) + spacing;
+  endfunction
+
+  task automatic test_overrun();
+    longint slot_start;
+    longint strobe;
+    int samples;
+    cycle_limit = 100000;
+    start_run();
+    fast_axi();
+
+    // known records in slot 5 of group 3, from a held timer
+    for (int c = 0; c < 8; c++)
+      set_carrier(24 + c, c, 20);
+    timer_set(0, 5);
+    strobe = cycle + 40;
+    void'(sb.plan_light_slot(3, strobe, 8'hFF, 8, 1'b1));
+    wait_records();
+    read_back_expected(1'b1);
+
+    // running timer: the first strobe lands in slot 3
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, rng.below(8), (gc % 8 == 6) ? 32 : (gc % 8 == 7) ? 45 : 20);
+    for (int g = 1; g < 3; g++)
+      set_carrier(8 * g + ((g == 1) ? 0 : 4), rng.below(8), 0);
+    write_slot_length(4000);
+    write_update_point(3900);
+    write_control(CONTROL_TIMER);
+    random_axi();
+    timer_set(3000, 2);
+    slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2 + 1000;
+
+    samples = 210;
+    for (int j = 0; j < 5; j++) begin
+      strobe = slot_start + 4000 * j + 200;
+      for (int g = 0; g < 4; g++) begin
+        sb.clear_content();
+        for (int c = 0; c < 8; c++)
+          if (g == 3 || c < 3 || (g == 1 && (c == 0 || c == 7)) || (g == 2 && (c == 3 || c == 4)))
+            sb.content_burst(c, samples, sb.mirror_code[g][c],
+                          2 * (sb.mirror_offset[g][c] > 103 ? 103 : sb.mirror_offset[g][c]) + rng.range(6, 56));
+        // the fast carriers run alone in slot 1
+        if (j == 1 && g == 1)
+          sb.slot_content[7] = new[0];
+        if (j == 1 && g == 2)
+          sb.slot_content[3] = new[0];
+        sb.plan_slot(g, strobe, 0, 19, 1, 2, !(g == 3 && j == 2));
+        if (j == 1 && g == 1)
+          plan_fast_carrier(1, 7, strobe + 1, 6, 400, sb.mirror_code[1][7]);
+        if (j == 1 && g == 2)
+          plan_fast_carrier(2, 3, strobe + 1, 6, 400, sb.mirror_code[2][3]);
+      end
+    end
+    sb.wait_until(slot_start + 4000 * 5 + 200);
+    wait_records();
+    fast_axi();
+    read_back_expected(1'b1);
+    for (int c = 0; c < 8; c++)
+      read_estimate(8 * (24 + c) + 5);
+    check_counters();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // SCHEDULE AND LOOP CORRECTIONS
+  // Versions A and B of a word differ in both halves, so a torn word matches neither.
+  function automatic logic [63:0] torn_test_word(int word, bit second);
+    int on_count;
+    int off_count;
+    on_count = 150 + 7 * (word % 64);
+    off_count = 900 + 5 * (word % 64);
+    if (second)
+      return schedule_entry(on_count + 40, off_count + 60, 32, 1'b1);
+    return schedule_entry(on_count, off_count, 0, 1'b1);
+  endfunction
+
+  bit rewriting = 1'b0;
+  bit rewriter_idle = 1'b1;
+  int rewrites = 0;
+
+  task automatic schedule_rewriter();
+    bit second [256];
+    rewriter_idle = 1'b0;
+    while (rewriting) begin
+      int word;
+      word = 8 * rng.below(16) + rng.below(8);
+      second[word] = !second[word];
+      schedule_write(word, torn_test_word(word, second[word]));
+      rewrites++;
+      sb.wait_cycles(rng.range(0, 60));
+    end
+    rewriter_idle = 1'b1;
+  endtask
+
+  // The next slot start as far as the logs tell now.
+  function automatic longint predict_slot_start(longint after, output int slot);
+    sb.rebuild_timer(cycle + 20000);
+    foreach (sb.tslots[k])
+      if (sb.tslots[k].running && sb.tslots[k].start > after) begin
+        slot = sb.tslots[k].slot;
+        return sb.tslots[k].start;
+      end
+    slot = 0;
+    return after + sb.slot_length_mirror;
+  endfunction
+
+  // One detected record per timer slot; BURST_TIME set once its delay is known, for the wanted error.
+  task automatic steer_slot(longint start, int wanted_error, int group, int carrier, int lag_low, int lag_high);
+    int records_before;
+    int stamp;
+    int delay;
+    int offset;
+    offset = sb.mirror_offset[group][carrier];
+    sb.clear_content();
+    content_clean(carrier, 2 * (offset + WINDOW_WORDS) + 4, sb.mirror_code[group][carrier], 2 * offset + rng.range(lag_low, lag_high),
+                  800.0, 10.0);
+    sb.plan_slot(group, start + 60, 0, 2, 1, 1, 1'b1);
+    records_before = sb.expected.size();
+    while (sb.expected.size() == records_before)
+      @(negedge clk);
+    stamp = 60;
+    delay = sb.expected[sb.expected.size() - 1].result.delay;
+    write_burst_time(clamp(longint'(stamp) + floor_div(longint'(delay) * sb.sample_period_mirror, 256) - wanted_error, 0, 8191));
+  endtask
+
+  task automatic test_schedule();
+    longint slot_start;
+    longint gate_from;
+    longint next_start;
+    int slot;
+    int errors_wanted [8] = '{0, 600, 0, -900, 0, 400, -700, 0};
+    int special_on [8] = '{1700, 1000, 1800, 2100, 1200, 100, 1600, 2500};
+    int special_off [8] = '{1900, 1800, 300, 2300, 3000, 1400, 1600, 2600};
+    cycle_limit = 100000;
+    start_run();
+    fast_axi();
+    for (int c = 0; c < 8; c++)
+      set_carrier(c, c, 0);
+
+    // carriers 0 to 15 hold the torn-word test; 16 to 31 points past the update point and the slot end
+    for (int word = 0; word < 128; word++)
+      schedule_write(word, torn_test_word(word, 1'b0));
+    for (int c = 16; c < 32; c++)
+      for (int s = 0; s < 8; s++)
+        schedule_write(8 * c + s, schedule_entry(special_on[(c + s) % 8], special_off[(c + s) % 8],
+                                                 (c % 3 == 0) ? 16 : 0, 1'b1));
+    write_sample_period(16'h4000);
+    write_loop_gain(16, 0);
+    write_slot_length(2000);
+    write_update_point(1500);
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    random_axi();
+    timer_set(0, 0);
+    slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
+    gate_from = cycle;
+
+    // rewrites while the timer fetches
+    rewriting = 1'b1;
+    fork
+      schedule_rewriter();
+    join_none
+    sb.wait_until(slot_start + 2000 * 9);
+    rewriting = 1'b0;
+    while (!rewriter_idle)
+      @(negedge clk);
+    note($sformatf("%0d schedule words rewritten while the timer ran", rewrites));
+
+    // loop corrections past the switching points
+    write_control(CONTROL_TIMER | CONTROL_GATE | CONTROL_LOOP);
+    loop_poll_interval = 100;
+    loop_polling = 1'b1;
+    fork
+      loop_poller();
+    join_none
+    next_start = predict_slot_start(cycle + 100, slot);
+    for (int n = 0; n < 8; n++) begin
+      steer_slot(next_start, errors_wanted[n], 0, 0, 20, 40);
+      sb.wait_until(next_start + 1500 + 250);
+      next_start = predict_slot_start(next_start + 1500 + LOOP_LATENCY_MAX, slot);
+      if (next_start < cycle + 30)
+        fail($sformatf("bench: slot start %0d predicted too late", next_start));
+    end
+    sb.wait_until(next_start + 2000);
+    stop_background();
+    fast_axi();
+    read_back_expected(1'b0);
+    final_checks(1'b1, 1'b0);
+    sb.check_loop();
+    sb.check_gate(gate_from, cycle - 400);
+    note($sformatf("%0d switching points checked", sb.gate_points));
+  endtask
+
+  // LOOP
+  typedef struct {
+    longint      low;
+    longint      high;
+    logic [31:0] value;
+  } timer_read_t;
+  timer_read_t timer_reads_log [$];
+
+  task automatic timer_reads(int count);
+    for (int n = 0; n < count; n++) begin
+      int id;
+      id = sb.submit_read(REG_TIMER);
+      sb.wait_request(id);
+      if (sb.request_resp[id] == RESP_OKAY) begin
+        timer_read_t entry;
+        entry.low = sb.request_accepted[id];
+        entry.high = sb.request_done[id];
+        entry.value = sb.request_data[id];
+        timer_reads_log.push_back(entry);
+      end
+      sb.wait_cycles(rng.range(50, 400));
+    end
+  endtask
+
+  // The count read must be the timer's at some cycle of the read, within the timer's known uncertainty.
+  function automatic void check_timer_reads();
+    foreach (timer_reads_log[n]) begin
+      int k;
+      int margin;
+      bit ok;
+      ok = 1'b0;
+      k = sb.tslot_at(timer_reads_log[n].low);
+      margin = (k >= 0) ? sb.tslots[k].uncertainty + 4 : 8;
+      for (longint at = timer_reads_log[n].low - margin; at <= timer_reads_log[n].high + margin; at++) begin
+        k = sb.tslot_at(at);
+        if (k >= 0 && sb.tslots[k].running && timer_reads_log[n].value[18:16] == sb.tslots[k].slot &&
+            timer_reads_log[n].value[12:0] == at - sb.tslots[k].start)
+          ok = 1'b1;
+      end
+      if (!ok || timer_reads_log[n].value[31:19] != 0 || timer_reads_log[n].value[15:13] != 0)
+        fail($sformatf("TIMER read %h at cycles %0d..%0d does not fit the slot timer", timer_reads_log[n].value,
+                       timer_reads_log[n].low, timer_reads_log[n].high));
+    end
+  endfunction
+
+  task automatic test_loop();
+    longint slot_start;
+    longint strobe;
+    longint next_start;
+    int slot;
+    int offsets [7] = '{200, -300, 100, -150, 250, -50, 150};
+    int errors_wanted [8] = '{3000, -3000, 100, -40, 7, -9, 2000, -1};
+    cycle_limit = 120000;
+    start_run();
+    fast_axi();
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, gc % 8, (gc % 8 == 0) ? 60 : 0);
+
+    // records that leave after the next strobe use their own slot's time stamp
+    write_sample_period(16'h0100);
+    write_burst_time(100);
+    write_loop_gain(0, 0);
+    write_slot_length(3000);
+    write_update_point(2000);
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    timer_set(0, 0);
+    slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
+    random_axi();
+    loop_polling = 1'b1;
+    fork
+      loop_poller();
+    join_none
+    for (int j = 0; j < 6; j++) begin
+      longint this_strobe;
+      longint next_strobe;
+      longint finish;
+      this_strobe = slot_start + 3000 * (j + 1) + offsets[j];
+      next_strobe = slot_start + 3000 * (j + 2) + offsets[j + 1];
+      finish = next_strobe - 60;
+      sb.clear_content();
+      content_clean(0, 2 * (60 + WINDOW_WORDS), 0, 120 + rng.range(10, 50), 700.0, 20.0);
+      void'(sb.plan_sample(0, this_strobe, sample_word(sb.slot_content[0][0], 0, 1'b1)));
+      for (int n = 1; n < sb.slot_content[0].size(); n++)
+        void'(sb.plan_sample(0, finish - 8 * (sb.slot_content[0].size() - 1 - n), sample_word(sb.slot_content[0][n], 0, 1'b0)));
+    end
+    fork
+      timer_reads(30);
+    join_none
+    sb.wait_until(slot_start + 3000 * 8 + 2100);
+
+    // gains, clamps and a slot with the loop off
+    write_control(0);
+    write_slot_length(4000);
+    write_update_point(2000);
+    write_sample_period(16'hFFFF);
+    write_loop_gain(8'h18, 8'h30);
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    timer_set(0, 3);
+    next_start = predict_slot_start(cycle, slot);
+    for (int n = 0; n < 8; n++) begin
+      if (n == 5) begin
+        sb.wait_until(next_start - 400);
+        write_control(CONTROL_TIMER);
+      end
+      if (n == 6) begin
+        sb.wait_until(next_start - 400);
+        write_control(CONTROL_TIMER | CONTROL_LOOP);
+      end
+      steer_slot(next_start, errors_wanted[n], 1, 1, 14, 17);
+      sb.wait_until(next_start + 2000 + 250);
+      next_start = predict_slot_start(next_start + 2000 + LOOP_LATENCY_MAX, slot);
+    end
+    sb.wait_until(next_start + 300);
+    stop_background();
+    fast_axi();
+    read_back_expected(1'b0);
+    final_checks(1'b1, 1'b0);
+    sb.check_loop();
+    check_timer_reads();
+    note($sformatf("%0d loop updates checked", sb.loop_polls.size()));
+  endtask
