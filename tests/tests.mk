@@ -17,8 +17,11 @@ unit:
 	@mkdir -p $(BUILD)/unit/axi
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -f tests/unit/bsync_axi_slave.f \
 		--top-module bsync_axi_slave_tb -Mdir $(BUILD)/unit/axi > $(BUILD)/unit/axi/build.log 2>&1
-	$(BUILD)/unit/axi/Vbsync_axi_slave_tb +phase=0 | tail -3
-	$(BUILD)/unit/axi/Vbsync_axi_slave_tb +phase=1 | tail -3
+	@for phase in 0 1; do \
+		$(BUILD)/unit/axi/Vbsync_axi_slave_tb +verilator+quiet +phase=$$phase > $(BUILD)/unit/axi/phase$$phase.log 2>&1; \
+		grep 'passed' $(BUILD)/unit/axi/phase$$phase.log; \
+		grep -q ' 0 failed' $(BUILD)/unit/axi/phase$$phase.log || { echo "AXI unit bench failed in phase $$phase"; exit 1; }; \
+	done
 
 # The testbench at each level, as the sign-off command runs it.
 bench: bench-group bench-top
@@ -73,9 +76,25 @@ early-top: place-top
 xcheck-rtl:
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck rtl
 
+# FLOW RESULTS
+# The last layout stage of each level: no router violation and no negative
+# slack that signoff/pending does not list, and the sign-off command's own
+# placement, macro, grid and routing checks on the final layouts.
+.PHONY: flow-results layout-group layout-top
+
+flow-results: views-top
+	python3 scripts/check_flow_results.py bsync_group eco bsync_top eco
+
+layout-group: views-group
+	signoff run signoff/bsync_group.toml --only placement,macros,grid,routing --out $(BUILD)/signoff/layout-group
+
+layout-top: views-top
+	signoff run signoff/bsync_top.toml --only placement,macros,grid,routing --out $(BUILD)/signoff/layout-top
+
 # CONTINUOUS INTEGRATION
-# Benches first, then each level's flow as far as it goes, its early sign-off
-# run, the placed design's targets and the equivalence of its last netlist.
+# Benches first, then each level's flow through routing and the ECO, the
+# early sign-off run on the placed DEF, the placed design's targets, the
+# final layouts and the equivalence of each level's last netlist.
 .PHONY: ci
-ci: bench bench-lanes unit place-group check-floorplan-group early-group place-top check-floorplan-top \
-	early-top equiv equiv-fault xcheck-rtl
+ci: bench bench-lanes unit views-top flow-results check-floorplan-group check-floorplan-top early-group \
+	early-top layout-group layout-top equiv equiv-fault xcheck-rtl

@@ -361,7 +361,7 @@ set tree_cells {}
 
 proc place_buffer {master name input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block "${name}_out"]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     lassign [legal_point $x $y] x y

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Hold each level's last layout stage to zero router violations and no negative slack."""
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PENDING = ROOT / "signoff" / "pending"
+
+
+def pending_keys():
+    keys = set()
+    if PENDING.is_file():
+        for line in PENDING.read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def read_number(path, pattern):
+    if not path.is_file():
+        return None, f"missing {path.relative_to(ROOT)}"
+    match = re.search(pattern, path.read_text())
+    if not match:
+        return None, f"no line matching '{pattern}' in {path.relative_to(ROOT)}"
+    return float(match.group(1)), ""
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: check_flow_results.py DESIGN STAGE [DESIGN STAGE ...]")
+    listed = pending_keys()
+    failures = 0
+    pairs = list(zip(sys.argv[1::2], sys.argv[2::2]))
+    for design, stage in pairs:
+        reports = ROOT / "build" / design / "reports"
+        checks = [
+            ("setup", reports / f"{stage}_timing_slow.txt", r"worst setup slack (-?[0-9.]+) ns", 0.0),
+            ("hold", reports / f"{stage}_timing_fast.txt", r"worst hold slack (-?[0-9.]+) ns", 0.0),
+            ("router_drc", reports / f"{stage}_summary.txt", r"router violations ([0-9]+)", None),
+        ]
+        for name, path, pattern, floor in checks:
+            value, problem = read_number(path, pattern)
+            key = f"flow_{name}_{design}"
+            if value is None:
+                ok = False
+                text = problem
+            elif floor is None:
+                ok = value == 0
+                text = f"{int(value)} violations after {stage}"
+            else:
+                ok = value >= floor
+                text = f"{value:+.3f} ns after {stage}"
+            if not ok and key in listed:
+                print(f"OPEN  {key:28s} {text} (listed in signoff/pending)")
+            elif ok:
+                print(f"PASS  {key:28s} {text}")
+            else:
+                print(f"FAIL  {key:28s} {text}")
+                failures += 1
+    print(f"flow results: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
