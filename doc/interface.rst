@@ -574,8 +574,9 @@ Each slot's 32 words are fetched during the previous slot and take effect at
 the slot start. A switching point fires in the cycle in which the count equals
 its offset. Any point of the slot that the count has not reached when the slot
 ends fires in the last cycle of the slot, an ``on`` point before an ``off``
-point, so a corrected slot length never skips a point. If ``on`` and ``off``
-fire together at that cycle, the carrier ends the slot closed.
+point, so a corrected slot length never skips a point. When ``on`` and ``off``
+fire in the same cycle, at the slot end or because their counts are equal, the
+carrier is closed after that cycle, without opening in between.
 
 Each carrier has a gain ``g`` from 0 to 256. While open, ``g`` rises by
 ``ramp_step`` a cycle up to 256; while closed it falls by ``ramp_step`` to 0

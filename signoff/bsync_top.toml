@@ -53,9 +53,9 @@ output_ns = [0.0, 3.3]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_group*/scan_in*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
+reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis, which also takes each partition's scan inputs from the top's own segment"
 
 # RESETS
 [[crossing]]
@@ -64,13 +64,18 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each taken by a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift mode test_mode passes the raw resets around the synchronizers, and the tester holds them released"
 
 [[allow]]
 what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are 32-bit words: the address's low bits and the write strobes are ignored (see the interface note)"

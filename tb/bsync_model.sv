@@ -763,6 +763,20 @@ package bsync_model_pkg;
       end
     endfunction
 
+    // Samples the stream sends in [from, to]; cycles beyond its plan count as a sample each.
+    function int samples_between(int group, longint from, longint to);
+      longint last;
+      int count;
+      last = plan_last_cycle(group);
+      count = 0;
+      for (longint at = from; at <= to && at <= last; at++)
+        if (stream_plan[group].exists(at))
+          count++;
+      if (to > last)
+        count += int'(to - ((last > from) ? last : from));
+      return count;
+    endfunction
+
     function void model_search(int group, int carrier);
       expected_t entry;
       sample_t window [];
@@ -786,9 +800,10 @@ package bsync_model_pkg;
       entry.overrun_unsure = overrun_unsure_next[group][carrier];
       overrun_pending[group][carrier] = 1'b0;
       overrun_unsure_next[group][carrier] = 1'b0;
-      // Bound on the record time: every read may be stretched to two cycles, plus 300 cycles of pipeline.
+      // Bound on the record time: a read yields at most once for each word written while the search runs,
+      // so at most half the samples of the stream arrive as stalls; 300 cycles of pipeline follow.
       start = (now + 12 > search_free[group]) ? now + 12 : search_free[group];
-      search_free[group] = start + 2 * read_cycles + 24;
+      search_free[group] = start + read_cycles + (samples_between(group, start, start + 2 * read_cycles) + 1) / 2 + 24;
       entry.earliest = now + read_cycles - 4;
       entry.deadline = search_free[group] + 300;
       entry.slot = -1;
@@ -1747,6 +1762,50 @@ package bsync_model_pkg;
       end
     endfunction
 
+    // Edges of carrier c in one slot from the first candidate word whose edges all appear, or else from the
+    // first candidate. Edges that may fall at or after first_base are checked; the carrier's state moves on.
+    function bit gate_check_carrier(int c, input logic [63:0] candidates[$], input longint base, input int length,
+                                    input longint first_base, input int slot);
+      gate_state_t chosen_state;
+      gate_edge_t chosen [$];
+      bit found;
+      found = 1'b0;
+      foreach (candidates[v]) begin
+        gate_state_t state;
+        gate_edge_t trial [$];
+        if (found)
+          continue;
+        state = gate_states[c];
+        gate_slot(state, candidates[v], base, length, c, trial);
+        trial = trial.find(edge_entry) with (edge_entry.cycle + edge_entry.tolerance >= first_base);
+        if (count_matches(trial) == trial.size()) begin
+          found = 1'b1;
+          chosen_state = state;
+          chosen = trial;
+        end
+      end
+      if (!found) begin
+        chosen_state = gate_states[c];
+        gate_slot(chosen_state, candidates[0], base, length, c, chosen);
+        chosen = chosen.find(edge_entry) with (edge_entry.cycle + edge_entry.tolerance >= first_base);
+      end
+      foreach (chosen[n]) begin
+        int hit;
+        gate_points++;
+        hit = find_edge(c, chosen[n].cycle, chosen[n].value, chosen[n].tolerance);
+        if (hit >= 0)
+          rf_edges[c][hit].used = 1'b1;
+        else begin
+          gate_missed++;
+          fail($sformatf("rf_gate[%0d] %s edge expected at cycle %0d (slot %0d, count %0d, word %h) did not appear",
+                         c, chosen[n].value ? "rising" : "falling", chosen[n].cycle, slot, chosen[n].cycle - base,
+                         candidates[0]));
+        end
+      end
+      gate_states[c] = chosen_state;
+      return found;
+    endfunction
+
     // Switching points of every full slot in [from, to] against rf_gate. The offset between the timer and
     // rf_gate is found on the first slot and must then hold, except across a slot that a correction ended.
     function void check_gate(longint from, longint to);
@@ -1835,66 +1894,21 @@ package bsync_model_pkg;
         if (first_k < 0) begin
           first_k = k;
           first_base = base;
+          // A fall of the set-up slot's last cycle may reach the first checked cycle, so it is checked there.
           if (warm)
             for (int c = 0; c < 32; c++)
               if (warm_words[c].size() > 0) begin
-                gate_edge_t dropped [$];
                 gate_states[c].time_now = tslots[k - 1].start + delta - 1;
-                gate_slot(gate_states[c], warm_words[c][0], tslots[k - 1].start + delta, tslots[k - 1].actual, c, dropped);
+                void'(gate_check_carrier(c, warm_words[c], tslots[k - 1].start + delta, tslots[k - 1].actual, first_base,
+                                         tslots[k - 1].slot));
               end
         end
         last_stop = base + length;
         gate_slot_base.push_back(base);
         gate_slot_index.push_back(k);
 
-        // per carrier, the first candidate word whose edges all appear
-        for (int c = 0; c < 32; c++) begin
-          gate_state_t chosen_state;
-          gate_edge_t chosen [$];
-          bit found;
-          found = 1'b0;
-          if (words[c].size() == 0) begin
-            gate_ok[32 * k + c] = 1'b0;
-            continue;
-          end
-          foreach (words[c][v]) begin
-            gate_state_t state;
-            gate_edge_t trial [$];
-            if (found)
-              continue;
-            state = gate_states[c];
-            gate_slot(state, words[c][v], base, length, c, trial);
-            trial = trial.find(edge_entry) with (edge_entry.cycle >= first_base);
-            if (count_matches(trial) == trial.size()) begin
-              found = 1'b1;
-              chosen_state = state;
-              chosen = trial;
-            end
-          end
-          if (!found) begin
-            gate_state_t state;
-            state = gate_states[c];
-            gate_slot(state, words[c][0], base, length, c, chosen);
-            chosen_state = state;
-          end
-          gate_ok[32 * k + c] = found;
-          foreach (chosen[n]) begin
-            int hit;
-            if (chosen[n].cycle < first_base)
-              continue;
-            gate_points++;
-            hit = find_edge(c, chosen[n].cycle, chosen[n].value, chosen[n].tolerance);
-            if (hit >= 0)
-              rf_edges[c][hit].used = 1'b1;
-            else begin
-              gate_missed++;
-              fail($sformatf("rf_gate[%0d] %s edge expected at cycle %0d (slot %0d, count %0d, word %h) did not appear",
-                             c, chosen[n].value ? "rising" : "falling", chosen[n].cycle, tslots[k].slot,
-                             chosen[n].cycle - base, words[c][0]));
-            end
-          end
-          gate_states[c] = chosen_state;
-        end
+        for (int c = 0; c < 32; c++)
+          gate_ok[32 * k + c] = (words[c].size() > 0) && gate_check_carrier(c, words[c], base, length, first_base, tslots[k].slot);
         // an early end that no edge of its own slot shows is found from the next slot's edges
         if (tslots[k].early && worst_score == best_score) begin
           delta_known = 1'b0;

@@ -835,17 +835,34 @@ module bsync_tb;
 
   // Reads of every word that has an expected record, at a time its record must be in place.
   task automatic read_back_expected(bit with_taps);
-    bit seen [256];
+    longint estimate_seen [int];
+    longint taps_seen [int];
     wait_records();
     sb.rebuild_timer(cycle);
     sb.resolve_slots();
-    foreach (sb.expected[n])
-      if (!seen[sb.store_word_of(n)]) begin
-        seen[sb.store_word_of(n)] = 1'b1;
-        read_estimate(sb.store_word_of(n));
-        if (with_taps)
-          read_taps(sb.expected[n].group, 8 * sb.expected[n].carrier + sb.expected[n].slot);
+    foreach (sb.estimate_reads[r])
+      if (!estimate_seen.exists(sb.estimate_reads[r].word) || sb.estimate_reads[r].low > estimate_seen[sb.estimate_reads[r].word])
+        estimate_seen[sb.estimate_reads[r].word] = sb.estimate_reads[r].low;
+    foreach (sb.tap_reads[r]) begin
+      int key;
+      key = 64 * sb.tap_reads[r].group + sb.tap_reads[r].word;
+      if (!taps_seen.exists(key) || sb.tap_reads[r].low > taps_seen[key])
+        taps_seen[key] = sb.tap_reads[r].low;
+    end
+    foreach (sb.expected[n]) begin
+      int word;
+      int key;
+      word = sb.store_word_of(n);
+      key = 64 * sb.expected[n].group + 8 * sb.expected[n].carrier + sb.expected[n].slot;
+      if (!estimate_seen.exists(word) || estimate_seen[word] <= sb.expected[n].deadline) begin
+        read_estimate(word);
+        estimate_seen[word] = cycle;
       end
+      if (with_taps && (!taps_seen.exists(key) || taps_seen[key] <= sb.expected[n].deadline)) begin
+        read_taps(sb.expected[n].group, 8 * sb.expected[n].carrier + sb.expected[n].slot);
+        taps_seen[key] = cycle;
+      end
+    end
   endtask
 
   task automatic final_checks(bit records, bit taps);

@@ -15,6 +15,20 @@
     sweeper_idle = 1'b1;
   endtask
 
+  // Tap words go through the group windows, one group read at a time.
+  bit tap_sweeper_idle = 1'b1;
+
+  task automatic tap_sweeper();
+    int word;
+    word = 0;
+    tap_sweeper_idle = 1'b0;
+    while (sweeping) begin
+      read_taps(word / 64, word % 64);
+      word = (word + 1) % 256;
+    end
+    tap_sweeper_idle = 1'b1;
+  endtask
+
   // Reads of constant registers: a core reset may answer them with SLVERR, nothing else may.
   task automatic chatter();
     chatter_idle = 1'b0;
@@ -41,7 +55,7 @@
     sweeping = 1'b0;
     chatter_on = 1'b0;
     loop_polling = 1'b0;
-    while (!sweeper_idle || !chatter_idle)
+    while (!sweeper_idle || !chatter_idle || !tap_sweeper_idle)
       @(negedge clk);
   endtask
 
@@ -58,17 +72,20 @@
   endtask
 
   // Writes every schedule word, all submitted before any is waited for.
+  // Slots first_slot onward, slot_count of them, each slot's words together.
   task automatic schedule_fill(int first_carrier, int last_carrier, int on_low, int on_high, int off_low, int off_high,
-                               int enable_percent);
+                               int enable_percent, int first_slot = 0, int slot_count = 8);
     int ids [$];
     int high_ids [$];
     int words [$];
     logic [63:0] values [$];
     int ramps [5] = '{0, 4, 16, 64, 255};
-    for (int c = first_carrier; c <= last_carrier; c++)
-      for (int s = 0; s < 8; s++) begin
+    for (int n = 0; n < slot_count; n++)
+      for (int c = first_carrier; c <= last_carrier; c++) begin
         logic [63:0] value;
         int high_id;
+        int s;
+        s = (first_slot + n) % 8;
         value = schedule_entry(rng.range(on_low, on_high), rng.range(off_low, off_high), ramps[rng.below(5)],
                                rng.chance(enable_percent));
         schedule_send(8 * c + s, value, high_id);
@@ -122,11 +139,15 @@
     fast_axi();
     for (int gc = 0; gc < 32; gc++)
       set_carrier(gc, rng.below(8), (gc % 8 < 4) ? 45 : 32);
-    schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100);
+    // the words of slot 1 go in now, the others while the first slots run, each well before its fetch
+    schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100, 1, 1);
     write_loop_gain(workload_kp, workload_ki);
     write_control(CONTROL_TIMER | CONTROL_LOOP);
     random_axi();
     timer_set(100, 0);
+    fork
+      schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100, 2, 7);
+    join_none
     set_middle = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
     t0 = set_middle + 958;
 
@@ -152,6 +173,7 @@
     fork
       loop_poller();
       estimate_sweeper();
+      tap_sweeper();
     join_none
 
     sb.wait_until(t0 + 3950);
@@ -384,7 +406,8 @@
   endtask
 
   // MINIMUM RESETS
-  int threshold_known = 8'h40;
+  // CARRIER_7 of group 1: its carrier sends nothing here, so changing it leaves the model alone.
+  int carrier_known = 32'h2D00;
   int burst_known = 2342;
 
   task automatic min_reset(int kind);
@@ -440,6 +463,7 @@
     fast_axi();
     for (int gc = 0; gc < 32; gc++)
       set_carrier(gc, rng.below(8), 4);
+    carrier_known = (sb.mirror_offset[1][7] << 8) | sb.mirror_code[1][7];
     random_axi();
     for (int kind = 0; kind < 3; kind++)
       for (int transfer = 0; transfer < 4; transfer++)
@@ -447,16 +471,16 @@
           int id;
           int after_id;
           longint reset_at;
-          int new_threshold;
+          int new_carrier;
           int new_burst;
-          if (sb.plan_last_cycle(kind % 4) < cycle + 200)
-            for (int g = 0; g < 4; g++)
+          for (int g = 0; g < 4; g++)
+            if (sb.plan_last_cycle(g) < cycle)
               void'(sb.plan_light_slot(g, cycle + 40, 8'h03, 8, 1'b1));
-          new_threshold = rng.range(1, 254);
+          new_carrier = (rng.range(0, 103) << 8) | rng.below(8);
           new_burst = rng.range(0, 8191);
           case (transfer)
-            0: id = sb.submit_read(group_address(1, GROUP_THRESHOLD));
-            1: id = sb.submit_write(group_address(1, GROUP_THRESHOLD), new_threshold);
+            0: id = sb.submit_read(group_address(1, GROUP_CARRIER + 7));
+            1: id = sb.submit_write(group_address(1, GROUP_CARRIER + 7), new_carrier);
             2: id = sb.submit_read(REG_BURST_TIME);
             default: id = sb.submit_write(REG_BURST_TIME, new_burst);
           endcase
@@ -465,7 +489,7 @@
           sb.wait_cycles(delay);
           reset_at = cycle;
           min_reset(kind);
-          after_id = sb.submit_read((transfer < 2) ? group_address(1, GROUP_THRESHOLD) : REG_BURST_TIME);
+          after_id = sb.submit_read((transfer < 2) ? group_address(1, GROUP_CARRIER + 7) : REG_BURST_TIME);
           sb.wait_request(id);
           sb.wait_request(after_id);
 
@@ -478,7 +502,7 @@
             fail($sformatf("core reset, transfer %0d delay %0d: response %0d", transfer, delay, sb.request_resp[id]));
           if (sb.request_resp[id] == RESP_OKAY && (transfer == 0 || transfer == 2)) begin
             int known;
-            known = (transfer == 0) ? threshold_known : burst_known;
+            known = (transfer == 0) ? carrier_known : burst_known;
             if (sb.request_data[id] !== known)
               fail($sformatf("reset kind %0d transfer %0d delay %0d: read %h before the reset, expected %h",
                              kind, transfer, delay, sb.request_data[id], known));
@@ -493,24 +517,23 @@
             seen = sb.request_data[after_id];
             if (kind != 1) begin
               int reset_value;
-              reset_value = (transfer < 2) ? 32'h40 : 2342;
+              reset_value = (transfer < 2) ? 32'h2D00 : 2342;
               if (seen != reset_value)
                 fail($sformatf("reset kind %0d transfer %0d delay %0d: %h after the core reset, expected %h",
                                kind, transfer, delay, seen, reset_value));
-              threshold_known = 8'h40;
+              carrier_known = 32'h2D00;
               burst_known = 2342;
             end else if (transfer == 1) begin
-              if (seen != threshold_known && seen != new_threshold)
-                fail($sformatf("AXI reset delay %0d: THRESHOLD %h, expected %h or %h", delay, seen, threshold_known, new_threshold));
-              threshold_known = seen;
-              sb.mirror_threshold[1] = seen;
+              if (seen != carrier_known && seen != new_carrier)
+                fail($sformatf("AXI reset delay %0d: CARRIER_7 %h, expected %h or %h", delay, seen, carrier_known, new_carrier));
+              carrier_known = seen;
             end else if (transfer == 3) begin
               if (seen != burst_known && seen != new_burst)
                 fail($sformatf("AXI reset delay %0d: BURST_TIME %h, expected %h or %h", delay, seen, burst_known, new_burst));
               burst_known = seen;
             end else begin
               int known;
-              known = (transfer == 0) ? threshold_known : burst_known;
+              known = (transfer == 0) ? carrier_known : burst_known;
               if (seen != known)
                 fail($sformatf("AXI reset delay %0d: register %h changed to %h", delay, known, seen));
             end
@@ -757,9 +780,9 @@
     for (int gc = 0; gc < 32; gc++)
       set_carrier(gc, rng.below(8), 4);
     period = 1000 + 8 * (sb.read_cycles + 40) + 400;
-    for (int round = 0; round < 6; round++) begin
-      stress_slot = (round < 4) ? 1 : 6;
-      if (round == 4)
+    for (int round = 0; round < 4; round++) begin
+      stress_slot = (round < 3) ? 1 : 6;
+      if (round == 3)
         timer_set(0, 6);
       else if (round == 0)
         timer_set(0, 1);
@@ -782,6 +805,8 @@
       while (!stress_idle)
         @(negedge clk);
       sb.wait_until(strobe + period);
+      read_back_expected(1'b1);
+      random_axi();
     end
     note($sformatf("%0d back-to-back group transfers", stress_transfers));
     fast_axi();
@@ -912,10 +937,121 @@
       at = sb.plan_sample(group, at, sample_word(sb.slot_content[carrier][n], carrier, 1'b0)) + spacing;
   endfunction
 
+  function automatic bit overrun_sends(int group, int carrier);
+    return group == 3 || carrier < 3 || (group == 1 && (carrier == 0 || carrier == 7)) || (group == 2 && (carrier == 3 || carrier == 4));
+  endfunction
+
+  // These two run alone in the second slot, fast enough to pass word 159.
+  function automatic bit overrun_fast(int group, int carrier);
+    return (group == 1 && carrier == 7) || (group == 2 && carrier == 3);
+  endfunction
+
+  localparam int FAST_SPACING = 6;
+
+  // Cycle of a carrier's sample n from its slot's strobe. A fast sample that meets another waits a
+  // cycle, so `latest` bounds it from above and otherwise from below.
+  function automatic longint overrun_sample_at(int carrier, int n, int spacing, bit fast, bit latest);
+    if (fast)
+      return 1 + longint'(latest ? FAST_SPACING + 1 : FAST_SPACING) * n;
+    return longint'(spacing) * n + 2 * carrier;
+  endfunction
+
+  // Whether one slot's searches in `group` read every word before the next slot, `length` cycles later,
+  // writes it again, so that no read is late. Searches start in window order and read m + 26 ceil(64 / L)
+  // words, and every read is stretched by a stall for each word written before it.
+  function automatic bit overrun_slot_fits(int group, int spacing, int length, bit fast_now, bit fast_next);
+    int prefix;
+    int passes;
+    real load_now;
+    real load_next;
+    real stretch;
+    real free_at;
+    longint complete [8];
+    longint next_first;
+    bit searched [8];
+    prefix = (sb.lanes - 1) / 2;
+    passes = (64 + sb.lanes - 1) / sb.lanes;
+
+    // words written per cycle
+    load_now = 0.0;
+    load_next = 0.0;
+    for (int c = 0; c < 8; c++)
+      if (overrun_sends(group, c)) begin
+        load_now += 0.5 / ((fast_now && overrun_fast(group, c)) ? FAST_SPACING : spacing);
+        load_next += 0.5 / ((fast_next && overrun_fast(group, c)) ? FAST_SPACING : spacing);
+      end
+    stretch = 1.0 / (1.0 - ((load_now > load_next) ? load_now : load_next));
+
+    // window completions
+    next_first = length + (1 << 20);
+    for (int c = 0; c < 8; c++) begin
+      int offset;
+      offset = (sb.mirror_offset[group][c] > MAX_OFFSET) ? MAX_OFFSET : sb.mirror_offset[group][c];
+      searched[c] = !overrun_sends(group, c);
+      complete[c] = overrun_sample_at(c, 2 * (offset + WINDOW_WORDS) - 1, spacing, fast_now && overrun_fast(group, c), 1'b1);
+      if (overrun_sends(group, c) &&
+          length + overrun_sample_at(c, 2 * (offset + WINDOW_WORDS) - 1, spacing, fast_next && overrun_fast(group, c), 1'b0) < next_first)
+        next_first = length + overrun_sample_at(c, 2 * (offset + WINDOW_WORDS) - 1, spacing, fast_next && overrun_fast(group, c), 1'b0);
+    end
+
+    free_at = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      int c;
+      int offset;
+      real start;
+      c = -1;
+      for (int d = 0; d < 8; d++)
+        if (!searched[d] && (c < 0 || complete[d] < complete[c]))
+          c = d;
+      if (c < 0)
+        break;
+      searched[c] = 1'b1;
+      offset = (sb.mirror_offset[group][c] > MAX_OFFSET) ? MAX_OFFSET : sb.mirror_offset[group][c];
+      start = complete[c] + 16;
+      if (free_at > start)
+        start = free_at;
+
+      // the prefill, then 26 words a pass
+      for (int read = 0; read < prefix + 26 * passes; read++) begin
+        int word;
+        if (read < prefix)
+          word = read;
+        else
+          word = ((read - prefix) / 26) * sb.lanes / 2 + prefix + (read - prefix) % 26;
+        if (word < WINDOW_WORDS &&
+            start + stretch * (read + 1) >= length + overrun_sample_at(c, 2 * (offset + word) + 1, spacing,
+                                                                       fast_next && overrun_fast(group, c), 1'b0))
+          return 1'b0;
+      end
+      free_at = start + stretch * (prefix + 26 * passes);
+    end
+    return free_at < next_first;
+  endfunction
+
+  // A sample every 19 cycles where the lanes allow, else the least spacing that keeps every read in time;
+  // 210 samples a carrier fill a slot of 210 spacings and 10 cycles.
+  function automatic int overrun_spacing();
+    for (int spacing = 19; 210 * spacing + 10 < 8192; spacing++) begin
+      bit fits;
+      fits = 1'b1;
+      for (int g = 0; g < 4; g++)
+        if (!overrun_slot_fits(g, spacing, 210 * spacing + 10, 1'b0, 1'b1) ||
+            !overrun_slot_fits(g, spacing, 210 * spacing + 10, 1'b1, 1'b0))
+          fits = 1'b0;
+      if (fits)
+        return spacing;
+    end
+    fail("bench: no sample spacing keeps the overrun run's searches ahead of the next slot");
+    return 38;
+  endfunction
+
   task automatic test_overrun();
     longint slot_start;
     longint strobe;
     int samples;
+    int spacing;
+    int length;
+    int leaving_after;
     cycle_limit = 100000;
     start_run();
     fast_axi();
@@ -934,35 +1070,32 @@
       set_carrier(gc, rng.below(8), (gc % 8 == 6) ? 32 : (gc % 8 == 7) ? 45 : 20);
     for (int g = 1; g < 3; g++)
       set_carrier(8 * g + ((g == 1) ? 0 : 4), rng.below(8), 0);
-    write_slot_length(4000);
-    write_update_point(3900);
+    spacing = overrun_spacing();
+    length = 210 * spacing + 10;
+    note($sformatf("overrun slots of %0d cycles, a sample every %0d cycles", length, spacing));
+    write_slot_length(length);
+    write_update_point(length - 100);
     write_control(CONTROL_TIMER);
     random_axi();
-    timer_set(3000, 2);
+    timer_set(length - 1000, 2);
     slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2 + 1000;
 
     samples = 210;
     for (int j = 0; j < 5; j++) begin
-      strobe = slot_start + 4000 * j + 200;
+      strobe = slot_start + longint'(length) * j + 200;
       for (int g = 0; g < 4; g++) begin
         sb.clear_content();
         for (int c = 0; c < 8; c++)
-          if (g == 3 || c < 3 || (g == 1 && (c == 0 || c == 7)) || (g == 2 && (c == 3 || c == 4)))
+          if (overrun_sends(g, c) && !(j == 1 && overrun_fast(g, c)))
             sb.content_burst(c, samples, sb.mirror_code[g][c],
                           2 * (sb.mirror_offset[g][c] > 103 ? 103 : sb.mirror_offset[g][c]) + rng.range(6, 56));
-        // the fast carriers run alone in slot 1
-        if (j == 1 && g == 1)
-          sb.slot_content[7] = new[0];
-        if (j == 1 && g == 2)
-          sb.slot_content[3] = new[0];
-        sb.plan_slot(g, strobe, 0, 19, 1, 2, !(g == 3 && j == 2));
-        if (j == 1 && g == 1)
-          plan_fast_carrier(1, 7, strobe + 1, 6, 400, sb.mirror_code[1][7]);
-        if (j == 1 && g == 2)
-          plan_fast_carrier(2, 3, strobe + 1, 6, 400, sb.mirror_code[2][3]);
+        sb.plan_slot(g, strobe, 0, spacing, 1, 2, !(g == 3 && j == 2));
+        for (int c = 0; c < 8; c++)
+          if (j == 1 && overrun_fast(g, c))
+            plan_fast_carrier(g, c, strobe + 1, FAST_SPACING, 400, sb.mirror_code[g][c]);
       end
     end
-    sb.wait_until(slot_start + 4000 * 5 + 200);
+    sb.wait_until(slot_start + longint'(length) * 5 + 200);
     wait_records();
     fast_axi();
     read_back_expected(1'b1);
@@ -970,6 +1103,30 @@
       read_estimate(8 * (24 + c) + 5);
     check_counters();
     final_checks(1'b1, 1'b1);
+
+    // Records of group 3 that leave after the next strobe, counted from the first window completion,
+    // which comes before the first search start.
+    leaving_after = 0;
+    foreach (sb.instances[i])
+      if (sb.instances[i].group == 3 && sb.instances[i].strobe_cycle >= slot_start) begin
+        int count;
+        longint next_strobe;
+        next_strobe = -1;
+        for (int k = i + 1; k < sb.instances.size() && next_strobe < 0; k++)
+          if (sb.instances[k].group == 3 && sb.instances[k].strobe_cycle >= 0)
+            next_strobe = sb.instances[k].strobe_cycle;
+        if (next_strobe != sb.instances[i].strobe_cycle + length)
+          continue;
+        count = 0;
+        foreach (sb.expected[n])
+          if (sb.expected[n].instance_index == i && sb.expected[n].elapsed_seen >= 0 &&
+              sb.instances[i].first_complete + sb.expected[n].elapsed_seen > next_strobe + 8)
+            count++;
+        if (count == 0)
+          fail($sformatf("no record of group 3's slot with its strobe at %0d left after the next strobe", sb.instances[i].strobe_cycle));
+        leaving_after += count;
+      end
+    note($sformatf("%0d records of group 3 left after the next strobe", leaving_after));
   endtask
 
   // SCHEDULE AND LOOP CORRECTIONS
@@ -1024,11 +1181,11 @@
     sb.clear_content();
     content_clean(carrier, 2 * (offset + WINDOW_WORDS) + 4, sb.mirror_code[group][carrier], 2 * offset + rng.range(lag_low, lag_high),
                   800.0, 10.0);
-    sb.plan_slot(group, start + 60, 0, 2, 1, 1, 1'b1);
+    sb.plan_slot(group, start + 300, 0, 2, 1, 1, 1'b1);
     records_before = sb.expected.size();
     while (sb.expected.size() == records_before)
       @(negedge clk);
-    stamp = 60;
+    stamp = 300;
     delay = sb.expected[sb.expected.size() - 1].result.delay;
     write_burst_time(clamp(longint'(stamp) + floor_div(longint'(delay) * sb.sample_period_mirror, 256) - wanted_error, 0, 8191));
   endtask
@@ -1085,9 +1242,9 @@
     next_start = predict_slot_start(cycle + 100, slot);
     for (int n = 0; n < 8; n++) begin
       steer_slot(next_start, errors_wanted[n], 0, 0, 20, 40);
-      sb.wait_until(next_start + 1500 + 250);
-      next_start = predict_slot_start(next_start + 1500 + LOOP_LATENCY_MAX, slot);
-      if (next_start < cycle + 30)
+      sb.wait_until(next_start + 1500 + 200);
+      next_start = predict_slot_start(next_start + 1500, slot);
+      if (next_start + 300 < cycle + 30)
         fail($sformatf("bench: slot start %0d predicted too late", next_start));
     end
     sb.wait_until(next_start + 2000);
@@ -1192,8 +1349,8 @@
 
     // gains, clamps and a slot with the loop off
     write_control(0);
-    write_slot_length(4000);
-    write_update_point(2000);
+    write_slot_length(3000);
+    write_update_point(1800);
     write_sample_period(16'hFFFF);
     write_loop_gain(8'h18, 8'h30);
     write_control(CONTROL_TIMER | CONTROL_LOOP);
@@ -1209,8 +1366,8 @@
         write_control(CONTROL_TIMER | CONTROL_LOOP);
       end
       steer_slot(next_start, errors_wanted[n], 1, 1, 14, 17);
-      sb.wait_until(next_start + 2000 + 250);
-      next_start = predict_slot_start(next_start + 2000 + LOOP_LATENCY_MAX, slot);
+      sb.wait_until(next_start + 1800 + 200);
+      next_start = predict_slot_start(next_start + 1800, slot);
     end
     sb.wait_until(next_start + 300);
     stop_background();
