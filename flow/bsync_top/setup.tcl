@@ -108,6 +108,12 @@ set axi_clock_delay_cell sg13g2_dlygate4sd1_1
 set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
+# The flow extracts with the nominal rules, while sign-off times the slow corner
+# with 12% more capacitance. On the strip's long nets that read 0.39 ns worse
+# (+0.351 here, -0.043 ns at sign-off on the same path), so the ECO repairs setup
+# against a margin that covers it.
+set setup_margin 0.45
+
 # ROUTING
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,88 @@
+Run table
+=========
+
+Slack at the slow corner (setup) and the fast corner (hold), with 5% OCV and
+200 ps of setup uncertainty, scan flops and clock gates in. Overflow is the
+global route's, in tracks. Area is the cell area without SRAMs. Figures
+before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (mm2)
+   * - 01
+     - partition
+     - LANES 8, 1,276 x 1,150 um
+     - detailed route, stopped
+     - -0.422 (global route)
+     - -2.607
+     -
+     - 41% of the partition over capacity
+     - 151,000 (first pass)
+     - 33,660 placed
+     - 0.544 (synthesis)
+   * - 02
+     - partition
+     - lane trial, synthesis at 4 and 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,473 / 25,651
+     - 0.435 / 0.488
+   * - 03
+     - top
+     - 2,612 um wide, 300 and 420 um strips
+     - global route
+     - -1.77 (placed)
+     - -71.2
+     - -0.70 (ideal clocks)
+     - 95,269
+     -
+     - 22,638 (synthesis)
+     -
+   * - 04
+     - partition
+     - LANES 4, 1,440 x 940 um
+     - ECO, views, GDS
+     - +0.772
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 29,803
+     - 0.579
+   * - 05
+     - top
+     - 2,940 x 2,360 um
+     - ECO, views, GDS
+     - +0.351
+     - 0
+     - +0.124
+     - 64
+     - 0
+     - 30,825
+     - 0.726
+   * - 06
+     - partition
+     - first sign-off run
+     - sign-off
+     - +0.735
+     - 0
+     - +0.090
+     -
+     - drc and lvs pass
+     -
+     - 0.579
