@@ -69,7 +69,11 @@
       "+test=search",
       "+test=overrun",
       "+test=schedule",
-      "+test=loop"
+      "+test=loop",
+      "+test=bridge +aphase=1 +seed=2",
+      "+test=reset_min +aphase=1 +seed=3",
+      "+test=resets +aphase=1 +seed=4",
+      "+test=search +aphase=1 +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

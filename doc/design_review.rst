@@ -149,7 +149,8 @@ layout runs recorded under runs/.
      - high
      - The top writes the slot timer's nearest slot number into the strobe
        sample.
-     - ``loop`` (first strobe in slot 3, one strobe missed).
+     - ``overrun`` (first strobe in slot 3, one strobe missed; slot numbers
+       of the records follow the timer).
    * - 19
      - A correction applied by jumping the count can skip or repeat a
        switching point.

@@ -53,9 +53,9 @@ output_ns = [0.0, 3.3]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_group*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis, which also takes each partition's scan inputs from the top's own segment"
+reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
 
 # RESETS
 [[crossing]]
