@@ -128,6 +128,7 @@ package bsync_model_pkg;
     return power_a * e_b > power_b * e_a;
   endfunction
 
+  // The search functions stay out of line (no_inline_task), which keeps the compiled bench small.
   function automatic int frequency_reference(longint pr, longint pi);
     // verilator no_inline_task
     real angle;
@@ -720,9 +721,6 @@ package bsync_model_pkg;
       return request.id;
     endfunction
 
-
-
-
     instance_t  instances [$];
     expected_t  expected [$];
     int         stream_instance [4];
@@ -936,12 +934,9 @@ package bsync_model_pkg;
 
     function void clear_plans_from(longint from);
       for (int g = 0; g < 4; g++) begin
-        longint doomed [$];
-        foreach (stream_plan[g][at])
-          if (at >= from)
-            doomed.push_back(at);
-        foreach (doomed[n])
-          stream_plan[g].delete(doomed[n]);
+        longint at;
+        while (stream_plan[g].last(at) && at >= from)
+          stream_plan[g].delete(at);
       end
     endfunction
 
@@ -958,10 +953,8 @@ package bsync_model_pkg;
 
     function longint plan_last_cycle(int group);
       longint last;
-      last = -1;
-      foreach (stream_plan[group][at])
-        if (at > last)
-          last = at;
+      if (!stream_plan[group].last(last))
+        last = -1;
       return last;
     endfunction
 
@@ -1063,9 +1056,6 @@ package bsync_model_pkg;
         end
     endfunction
 
-
-
-
     timer_event_t timer_events [$];
     loop_poll_t   loop_polls [$];
     tslot_t       tslots [$];
@@ -1075,7 +1065,6 @@ package bsync_model_pkg;
     int           burst_time_mirror = 2342;
     int           sample_period_mirror = 16'h1333;
     int           loop_gain_mirror = 16'h0210;
-
 
     value_change_t burst_history [$];
     value_change_t period_history [$];
@@ -1321,7 +1310,6 @@ package bsync_model_pkg;
       end
     endfunction
 
-
     schedule_version_t schedule_versions [int][$];
 
     // Versions that may be in force for a slot whose words were fetched in [from, to].
@@ -1331,16 +1319,15 @@ package bsync_model_pkg;
       if (!schedule_versions.exists(word))
         return;
       floor_index = -1;
-      foreach (schedule_versions[word][n])
+      for (int n = 0; n < schedule_versions[word].size(); n++)
         if (schedule_versions[word][n].high < from)
           floor_index = n;
       if (floor_index >= 0)
         values.push_back(schedule_versions[word][floor_index].value);
-      foreach (schedule_versions[word][n])
-        if (n > floor_index && schedule_versions[word][n].low <= to)
+      for (int n = floor_index + 1; n < schedule_versions[word].size(); n++)
+        if (schedule_versions[word][n].low <= to)
           values.push_back(schedule_versions[word][n].value);
     endfunction
-
 
     window_read_t estimate_reads [$];
     window_read_t tap_reads [$];
@@ -1358,7 +1345,6 @@ package bsync_model_pkg;
     int  records_checked = 0;
     int  taps_checked = 0;
     int  largest_elapsed = 0;
-    bit  require_all_records = 1'b0;
 
     function void resolve_slots();
       for (int n = 0; n < expected.size(); n++) begin
@@ -1416,6 +1402,10 @@ package bsync_model_pkg;
     endfunction
 
     // Each read must show the newest record surely written before it or one that may have been written since.
+    // Reads that met a word while a newer search could be writing it; either version then passes whole.
+    int records_in_rewrite = 0;
+    int taps_in_rewrite = 0;
+
     function void check_window_reads(bit taps);
       int versions [int][$];
       int unchecked;
@@ -1441,7 +1431,7 @@ package bsync_model_pkg;
           continue;
         end
         floor_index = -1;
-        foreach (versions[key][v]) begin
+        for (int v = 0; v < versions[key].size(); v++) begin
           int n;
           n = versions[key][v];
           if (!expected[n].maybe && expected[n].deadline < read_entry.low)
@@ -1449,7 +1439,7 @@ package bsync_model_pkg;
         end
         matched = 1'b0;
         first_why = "";
-        foreach (versions[key][v]) begin
+        for (int v = 0; v < versions[key].size(); v++) begin
           int n;
           bit same;
           n = versions[key][v];
@@ -1483,10 +1473,20 @@ package bsync_model_pkg;
           fail($sformatf("%s read of group %0d carrier %0d slot %0d (word %0d) at cycles %0d..%0d: %s",
                          taps ? "tap" : "estimate", entry.group, entry.carrier, entry.slot, read_entry.word,
                          read_entry.low, read_entry.high, first_why));
-        end else if (taps)
-          taps_checked++;
-        else
-          records_checked++;
+        end else begin
+          bit rewriting;
+          rewriting = 1'b0;
+          for (int v = floor_index + 1; v < versions[key].size(); v++)
+            if (floor_index >= 0 && expected[versions[key][v]].earliest <= read_entry.high)
+              rewriting = 1'b1;
+          if (taps) begin
+            taps_checked++;
+            taps_in_rewrite += rewriting;
+          end else begin
+            records_checked++;
+            records_in_rewrite += rewriting;
+          end
+        end
       end
     endfunction
 
@@ -1615,7 +1615,6 @@ package bsync_model_pkg;
     endfunction
 
     // GATE CHECKS
-
 
     function void gate_advance(inout gate_state_t state, input longint to, input int carrier, inout gate_edge_t edges[$]);
       longint steps;
@@ -1941,12 +1940,11 @@ package bsync_model_pkg;
       end
       for (int c = 0; c < 32; c++)
         if (rf_edges.exists(c))
-          foreach (rf_edges[c][n])
+          for (int n = 0; n < rf_edges[c].size(); n++)
             if (!rf_edges[c][n].used && rf_edges[c][n].cycle >= first_base && rf_edges[c][n].cycle < last_stop)
               fail($sformatf("rf_gate[%0d] %s edge at cycle %0d that no switching point explains",
                              c, rf_edges[c][n].value ? "rising" : "falling", rf_edges[c][n].cycle));
     endfunction
-
 
     // Light traffic: the listed carriers send their windows only, each a sample every `period` cycles (8 or more).
     function longint plan_light_slot(int group, longint base, int carriers, int period, bit strobe,

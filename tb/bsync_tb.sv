@@ -187,7 +187,6 @@ module bsync_tb;
   localparam int GROUP_CARRIER = 16'h010;
   localparam int GROUP_TAPS = 16'h100;
 
-
   function automatic logic [15:0] estimate_address(int word, bit high);
     return 16'h1000 + 16'(8 * word) + (high ? 16'h4 : 16'h0);
   endfunction
@@ -402,11 +401,8 @@ module bsync_tb;
       axi_advance();
   end
 
-
   // STREAMS
   bit          stream_hold = 1'b0;
-
-
 
   always @(negedge clk)
     for (int g = 0; g < 4; g++) begin
@@ -423,7 +419,6 @@ module bsync_tb;
       end
     end
 
-
   // UPLINK AND FEEDTHROUGH
   logic [159:0] ft_history [8];
   bit           ul_valid_history [8];
@@ -439,7 +434,6 @@ module bsync_tb;
   logic [32:0] rf_previous = '0;
   bit          rf_started = 1'b0;
   bit          x_checks = 1'b0;
-
 
   always @(negedge clk) begin
     logic [159:0] ft_word;
@@ -511,13 +505,7 @@ module bsync_tb;
     end
   end
 
-  // SLOT TIMER RECONSTRUCTION
-
-
-  // GATE SCHEDULE MIRROR
-  logic [31:0]       schedule_low_register;
-
-
+  // GATE SCHEDULE WRITES
   // Both halves go out back to back, so no other low half can come between them.
   task automatic schedule_write(int word, logic [63:0] value);
     int low_id;
@@ -535,7 +523,6 @@ module bsync_tb;
     void'(sb.submit_write(schedule_address(word, 1'b0), value[31:0]));
     high_id = sb.submit_write(schedule_address(word, 1'b1), value[63:32]);
   endfunction
-
 
   // CONFIGURATION HELPERS
   task automatic write_control(int value);
@@ -809,7 +796,6 @@ module bsync_tb;
     end
   endtask
 
-
   // SCENARIO HELPERS
 
   task automatic sweep_estimates(int first_word, int words);
@@ -874,7 +860,8 @@ module bsync_tb;
     sb.check_window_reads(1'b1);
     sb.check_records_complete(records, taps);
     sb.check_spacing();
-    note($sformatf("%0d estimate reads and %0d tap reads checked against the model", sb.records_checked, sb.taps_checked));
+    note($sformatf("%0d estimate reads and %0d tap reads checked against the model, %0d and %0d of them while a new search could write the word",
+                   sb.records_checked, sb.taps_checked, sb.records_in_rewrite, sb.taps_in_rewrite));
   endtask
 
   task automatic check_counters();
@@ -893,7 +880,7 @@ module bsync_tb;
   int workload_kp = 9;
   int workload_ki = 0;
 
-  `include "bsync_tb_tests.svh"
+  `include "tb/bsync_tb_tests.svh"
 
   // RUNS
   initial begin

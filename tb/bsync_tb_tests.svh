@@ -832,7 +832,7 @@
 
   function automatic void content_zero(int carrier, int count);
     sb.slot_content[carrier] = new[count];
-    foreach (sb.slot_content[carrier][n]) begin
+    for (int n = 0; n < count; n++) begin
       sb.slot_content[carrier][n].i = 0;
       sb.slot_content[carrier][n].q = 0;
     end
@@ -1302,6 +1302,13 @@
     end
   endfunction
 
+  function automatic longint next_strobe_of(int index);
+    for (int k = index + 1; k < sb.instances.size(); k++)
+      if (sb.instances[k].group == sb.instances[index].group && sb.instances[k].strobe_cycle >= 0)
+        return sb.instances[k].strobe_cycle;
+    return 1 << 40;
+  endfunction
+
   task automatic test_loop();
     longint slot_start;
     longint strobe;
@@ -1377,4 +1384,13 @@
     sb.check_loop();
     check_timer_reads();
     note($sformatf("%0d loop updates checked", sb.loop_polls.size()));
+
+    // the first part's records must have left after the next strobe of their stream
+    foreach (sb.instances[i])
+      if (sb.instances[i].group == 0 && sb.instances[i].strobe_cycle > slot_start && sb.instances[i].strobe_cycle < slot_start + 3000 * 6 - 400)
+        foreach (sb.expected[n])
+          if (sb.expected[n].instance_index == i && sb.expected[n].carrier == 0 && sb.expected[n].elapsed_seen >= 0 &&
+              sb.instances[i].first_complete + sb.expected[n].elapsed_seen <= next_strobe_of(i))
+            fail($sformatf("bench: the record of the slot with its strobe at %0d did not leave after the next strobe",
+                           sb.instances[i].strobe_cycle));
   endtask

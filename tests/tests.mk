@@ -98,3 +98,23 @@ layout-top: views-top
 .PHONY: ci
 ci: bench bench-lanes unit views-top flow-results check-floorplan-group check-floorplan-top early-group \
 	early-top layout-group layout-top equiv equiv-fault xcheck-rtl
+
+# FLAT TIMING
+# Both levels' final netlists and extracted parasitics from their sign-off
+# runs, timed flat for every copy of the partition, as the levels note of the
+# sign-off command describes.
+GROUP_SIGNOFF ?= $(BUILD)/signoff/bsync_group
+TOP_SIGNOFF ?= $(BUILD)/signoff/bsync_top
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+.PHONY: flat-timing
+
+flat-timing:
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		spef=$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ); \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+		CHECK_GROUP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v CHECK_GROUP_SPEF=$(GROUP_SIGNOFF)/parasitics/$$spef.spef \
+		CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(BUILD)/checks/flat_timing_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done; exit $$status
