@@ -51,8 +51,8 @@ module bsync_tb;
     -> sb.tick;
 
   // DESIGN
-  logic          rst_n = 1'b0;
-  logic          aresetn = 1'b0;
+  logic          rst_n = 1'b1;
+  logic          aresetn = 1'b1;
   logic          dl_valid [4];
   logic [31:0]   dl_data [4];
   logic          ul_in_valid = 1'b0;
@@ -697,6 +697,9 @@ module bsync_tb;
       sb.model_new_instance(g, -1, 0);
       sb.search_free[g] = 0;
     end
+    // Both resets start released, so that the synchronizers give a falling
+    // edge from any start state and registers behind idle clock gates reset.
+    sb.wait_cycles(4);
     rst_n = 1'b0;
     aresetn = 1'b0;
     sb.wait_cycles(24);
@@ -705,7 +708,7 @@ module bsync_tb;
     x_checks = 1'b1;
     rf_started = 1'b1;
     rf_previous = rf_gate;
-    sb.timer_event(EVENT_RESET, 0, 24, 0, 0, 0);
+    sb.timer_event(EVENT_RESET, 0, 28, 0, 0, 0);
     wait_ready();
     read_lanes();
   endtask

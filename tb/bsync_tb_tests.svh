@@ -322,7 +322,17 @@
     join_none
     sb.wait_until(slot_start + 2400 * 5 + 1300);
 
-    // core reset alone, a group read caught in flight
+    // core reset alone in mid-symbol: carrier 3 of stream 0 holds the first sample of a pair
+    begin
+      sample_t lone;
+      longint sent_at;
+      lone.i = 300;
+      lone.q = -200;
+      sent_at = sb.plan_sample(0, cycle + 2, sample_word(lone, 3, 1'b0));
+      sb.wait_until(sent_at + 12);
+    end
+
+    // a group read caught in flight
     id = sb.submit_read(group_address(2, GROUP_THRESHOLD));
     while (!sb.request_accepted.exists(id))
       @(negedge clk);
@@ -353,9 +363,14 @@
     sb.clear_content();
     sb.content_burst(5, 220, 0, 90 + 24);
     sb.plan_slot(2, cycle + 20, 0, 4, 1, 2, 1'b0);
+    sb.clear_content();
+    sb.content_burst(3, 220, 0, 90 + 31);
+    sb.plan_slot(0, cycle + 20, 0, 4, 1, 2, 1'b0);
     wait_records();
     read_estimate(8 * 21 + 0);
     read_taps(2, 8 * 5 + 0);
+    read_estimate(8 * 3 + 0);
+    read_taps(0, 8 * 3 + 0);
 
     // run again on the retained schedule
     fast_axi();
@@ -431,7 +446,9 @@
     for (int g = 0; g < 4; g++)
       sb.model_new_instance(g, -1, 0);
 
-    // both resets at their minimum length from the power-up state
+    // both resets at their minimum length from the power-up state, after a
+    // few released cycles that give the synchronizers a falling edge
+    sb.wait_cycles(4);
     rst_n = 1'b0;
     aresetn = 1'b0;
     fork
@@ -830,6 +847,36 @@
     make_burst(rng, burst, count, sb.slot_content[carrier]);
   endfunction
 
+  // Whether the quality of this window depends on the lowest bit of the peak's power P: P odd, below
+  // 26 E, and floor(256 P / 26 E) above floor(256 (P - 1) / 26 E).
+  function automatic bit quality_needs_power_lsb(sample_t window[], int offset, int code);
+    search_result_t result;
+    longint sum_re;
+    longint sum_im;
+    longint energy;
+    longint power;
+    int w;
+    result = search(window, offset, code, 64);
+    w = (offset > MAX_OFFSET) ? MAX_OFFSET : offset;
+    sum_re = 0;
+    sum_im = 0;
+    energy = 0;
+    for (int i = 0; i < 26; i++) begin
+      int re;
+      int im;
+      sample_t x;
+      x = window[2 * w + result.best + 2 * i];
+      derotate(x.i, x.q, i, re, im);
+      sum_re += training_sign(code, i) * re;
+      sum_im += training_sign(code, i) * im;
+      energy += longint'(x.i) * x.i + longint'(x.q) * x.q;
+    end
+    power = sum_re * sum_re + sum_im * sum_im;
+    if (energy == 0 || power % 2 == 0 || power >= 26 * energy)
+      return 1'b0;
+    return (256 * power) / (26 * energy) != (256 * (power - 1)) / (26 * energy);
+  endfunction
+
   function automatic void content_zero(int carrier, int count);
     sb.slot_content[carrier] = new[count];
     for (int n = 0; n < count; n++) begin
@@ -910,6 +957,14 @@
       sb.clear_content();
       for (int c = 0; c < 8; c++)
         sb.content_burst(c, 2 * (4 + WINDOW_WORDS), sb.mirror_code[g][c], 8 + rng.range(2, 61));
+      // faint bursts on group 2, where a quality comes down to the last bit of the division
+      if (g == 2)
+        for (int c = 0; c < 4; c++)
+          for (int tries = 0; tries < 40; tries++) begin
+            content_clean(c, 2 * (4 + WINDOW_WORDS), sb.mirror_code[g][c], 8 + rng.range(2, 61), 2.0 + c, 1.0);
+            if (quality_needs_power_lsb(sb.slot_content[c], 4, sb.mirror_code[g][c]))
+              break;
+          end
       sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
     end
     sb.wait_until(strobe + 8 * 2 * (4 + WINDOW_WORDS) + 2 * sb.read_cycles);
