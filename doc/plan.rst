@@ -379,6 +379,10 @@ Timing plan
 Floorplan
 ---------
 
+RTL freeze. The RTL is frozen with ``LANES`` at 4 and the outline below, from
+the partition and top layouts of the run records 04 and 05. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 The outline follows from the synthesized partition at ``LANES`` 4 (see Levels
 and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a partition.
 Starting utilization is taken on the synthesized netlist that enters the

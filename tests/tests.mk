@@ -27,10 +27,10 @@ unit:
 bench: bench-group bench-top
 
 bench-group:
-	signoff run signoff/bsync_group.toml --only lock,design,bench --out $(BUILD)/signoff/bench-group
+	signoff run signoff/bsync_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-group
 
 bench-top:
-	signoff run signoff/bsync_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+	signoff run signoff/bsync_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-top
 
 # The workload and the search run at 4, 8 and 9 lanes, built by the lane
 # macro and never by a parameter override.

@@ -1,0 +1,18 @@
+name,figure,value
+bsync_group,bench_feedthrough_cycles,3
+bsync_group,bench_missed_switching_points,0
+bsync_group,bench_search_cycles,3563
+bsync_group,bench_synced_carriers,32
+bsync_group,bench_uplink_cycles,4
+bsync_group,cell_area_um2,579452
+bsync_group,core_area_um2,1.3301e+06
+bsync_group,die_area_um2,1.3536e+06
+bsync_group,excepted_endpoints,0
+bsync_group,exceptions,2
+bsync_group,hold_slack_ns,0.089588
+bsync_group,period_ns,6.666
+bsync_group,power_mw,34.9775
+bsync_group,setup_slack_ns,0.734849
+bsync_group,synth_cells,23443
+bsync_group,timed_endpoints,24162
+bsync_group,wire_length_um,1.62843e+06

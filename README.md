@@ -15,11 +15,70 @@ AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
 ## Targets and results
 
-FIGURES
+Figures come from the runs recorded in `runs/` (records 04 to 07) at the
+commit named in the last line of this file; sign-off figures are from
+`signoff run` at each level.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.735 ns, top +0.032 ns | sign-off slack, runs 06 and 07 |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.090 ns, top +0.098 ns | sign-off slack |
+| AXI clock | 75 MHz, synchronous half rate | timed with `clk` in the top's sign-off | sign-off slack, crossings |
+| flat timing, both levels | meets every target at both corners | slow setup -0.076 ns (one top path), fast and hold met | own flat timing, run 07 |
+| modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
+| port budgets | west 2.4, east 3.3 and 3.6, north/south 2.7 and 3.3, AXI 5.3 ns | constraints pass at both levels | sign-off sdc |
+| static IR drop | 3% (2.0% partition, 1.0% top) | see status | sign-off ir |
+| synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
+| missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
+| search cycles | at most 4,500 | 3,563 at 4 lanes | `FIGURE search_cycles` |
+| feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
+| uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
+| cells as placed | about 125,000 (est.) | 150,037 after the ECO (4 x 29,803 + 30,825) | runs 04 and 05 |
+| SRAMs | 26 | 26 | netlists |
+| outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
+| partition starting utilization | 62% | 63.5% (synthesized netlist over the core) | floorplan check |
+| channels | at most 40 um | 39.84 um | floorplan check |
+| lanes | 4 to 9, placed nearest 27,000 | 4 (27,627 placed before the tree) | runs 02 and 04 |
+
 
 ## Status
 
-STATUS
+RTL is frozen at LANES 4 with the outline of runs 04 and 05: a 2,940 x
+2,360 um die, 1,440 x 940 um partitions and 63.5% starting utilization. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+Closed:
+
+- Both levels synthesized, placed, clock-tree built, routed and ECO'd with no
+  router violation; GDS, LEF, Liberty per corner, netlist, SPEF and SDC are
+  built for both (`make views-top`).
+- Partition sign-off: 26 checks pass, among them bench, coverage, slack in
+  both modes at every corner, clocks, electrical, sdc, equiv, rtl,
+  crossings, power, ir (0.17% of the 2.0% share), routing, antenna, drc and
+  lvs (`runs/06`, `runs/07`).
+- Top sign-off: bench, coverage, gatesim, slack, clocks, electrical, sdc,
+  crossings, power, ir (0.28% of the 1.0% share), routing, antenna and lvs
+  pass; drc is in `runs/07`.
+- The workload gives 32 synced carriers, no missed switching point and 3,563
+  search cycles at 4 lanes, and passes at 8 and 9 lanes too.
+- Own checks: floorplan and scan targets at both levels, scan shift through
+  all 8 chains on the final netlists, four-state reset check, equivalence of
+  each level's last netlist.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Mutants: 24 of 30 caught at the partition and 22 of 30 at the top, against
+  26; the survivors need sharper tests.
+- Top `equiv` and `rtl`: the scan inputs of partitions 1 to 3 come through
+  the top's lockup latches in the layout, not from the previous partition as
+  in the RTL.
+- Top `levels`: the partition has not passed a whole run while its mutants
+  are open.
+- Flat timing: one top path is 0.076 ns short at the slow corner when both
+  levels are timed flat.
+- Power and IR drop rest on the partition's Liberty power and on supplies fed
+  over every top pin shape, so they are estimates.
+
 
 ## Building and testing
 
