@@ -217,7 +217,18 @@ module bsync_tb;
   logic [1:0]   r_stalled_resp;
   logic [31:0]  r_stalled_data;
   int           axi_reset_edges = 0;
+  bit           axi_reset_applied = 1'b0;
   bit           expect_ready_low = 1'b0;
+
+  // A gate-level run may fill the bench's variables too, so the monitor's
+  // state is set again at time 0.
+  initial begin
+    b_stalled = 1'b0;
+    r_stalled = 1'b0;
+    axi_reset_edges = 0;
+    axi_reset_applied = 1'b0;
+    expect_ready_low = 1'b0;
+  end
 
   function automatic void axi_sample();
     fire_aw = s_axi_awvalid && (s_axi_awready === 1'b1);
@@ -228,17 +239,22 @@ module bsync_tb;
     seen_bresp = s_axi_bresp;
     seen_rresp = s_axi_rresp;
     seen_rdata = s_axi_rdata;
-    if (!aresetn) begin
+    // Nothing is judged before the first AXI reset, because the slave starts from any state.
+    if (!aresetn)
+      axi_reset_applied = 1'b1;
+    if (!aresetn || !axi_reset_applied) begin
       fire_aw = 1'b0;
       fire_w = 1'b0;
       fire_ar = 1'b0;
       fire_b = 1'b0;
       fire_r = 1'b0;
-      axi_reset_edges++;
       b_stalled = 1'b0;
       r_stalled = 1'b0;
-      if (axi_reset_edges >= 3 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-        fail("BVALID or RVALID not low while the AXI slave is in reset");
+      if (!aresetn) begin
+        axi_reset_edges++;
+        if (axi_reset_edges >= 3 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+          fail("BVALID or RVALID not low while the AXI slave is in reset");
+      end
     end else begin
       axi_reset_edges = 0;
       if (b_stalled && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_stalled_resp))
@@ -434,6 +450,11 @@ module bsync_tb;
   logic [32:0] rf_previous = '0;
   bit          rf_started = 1'b0;
   bit          x_checks = 1'b0;
+
+  initial begin
+    rf_started = 1'b0;
+    x_checks = 1'b0;
+  end
 
   always @(negedge clk) begin
     logic [159:0] ft_word;

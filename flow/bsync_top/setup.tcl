@@ -23,7 +23,10 @@ set column_pitch 0.48                       ;# vertical layers, Metal2 and Metal
 # MACROS
 set group_master bsync_group
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set macro_halo 2.0
+# Rows stop 5 um short of every macro. At 2 um the first row above the gate
+# schedule SRAM left 520 NW.b1 markers (PWell under 1.8 um between its N-well
+# and the SRAM's) along the SRAM's top edge.
+set macro_halo 5.0
 set sram_end_room 60.0                      ;# west and east port registers beside the SRAMs
 
 # PINS

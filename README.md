@@ -21,7 +21,7 @@ commit named in the last line of this file; sign-off figures are from
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.735 ns, top +0.032 ns | sign-off slack, runs 06 and 07 |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.735 ns, top +0.032 ns | sign-off slack, records 06 and 07 |
 | hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.090 ns, top +0.098 ns | sign-off slack |
 | AXI clock | 75 MHz, synchronous half rate | timed with `clk` in the top's sign-off | sign-off slack, crossings |
 | flat timing, both levels | meets every target at both corners | slow setup -0.076 ns (one top path), fast and hold met | own flat timing, run 07 |
