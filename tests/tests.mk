@@ -118,3 +118,25 @@ flat-timing:
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $(BUILD)/checks/flat_timing_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
 	done; done; exit $$status
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own scripts on the final layouts and netlists.
+.PHONY: signoff signoff-group signoff-top scan-shift xcheck-netlist
+
+signoff-group: views-group
+	signoff run signoff/bsync_group.toml --out $(BUILD)/signoff/bsync_group
+
+signoff-top: views-top signoff-group
+	signoff run signoff/bsync_top.toml --out $(BUILD)/signoff/bsync_top
+
+scan-shift: signoff-top
+	python3 scripts/scan_shift --top-netlist $(TOP_SIGNOFF)/layout/final.v --group-netlist $(GROUP_SIGNOFF)/layout/final.v
+
+xcheck-netlist: views-top
+	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top_DIR)/synth/bsync_top.v \
+		--group-netlist $(group_DIR)/synth/bsync_group.v
+
+signoff: signoff-group signoff-top flow-results check-floorplan-group check-floorplan-top equiv xcheck-rtl \
+	xcheck-netlist scan-shift
+	$(MAKE) flat-timing
