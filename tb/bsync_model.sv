@@ -1551,9 +1551,25 @@ package bsync_model_pkg;
                         value_at(burst_history, expected[n].earliest, 2342));
     endfunction
 
+    // Timer slots that follow one another with no set, stop, reset or early end share one phase
+    // against the bench's timer, so their time stamps are off by one and the same number of cycles.
+    function void timer_phase_groups(output int phase_group[]);
+      phase_group = new[tslots.size()];
+      for (int k = 0; k < tslots.size(); k++)
+        if (k > 0 && tslots[k - 1].running && tslots[k].running && !tslots[k - 1].cut && !tslots[k - 1].early &&
+            tslots[k].start == tslots[k - 1].start + tslots[k - 1].actual && tslots[k].uncertainty == tslots[k - 1].uncertainty)
+          phase_group[k] = phase_group[k - 1];
+        else
+          phase_group[k] = (k > 0) ? phase_group[k - 1] + 1 : 0;
+    endfunction
+
     function void check_loop();
       int integrator;
+      int phase_group [];
+      int phase_seen [int];
+      longint phase_point [int];
       integrator = 0;
+      timer_phase_groups(phase_group);
       for (int k = 0; k < tslots.size(); k++) begin
         loop_poll_t entry;
         longint point;
@@ -1566,6 +1582,8 @@ package bsync_model_pkg;
         int integrator_next;
         int correction;
         int tolerance;
+        int single;
+        int single_error;
         if (tslots[k].poll < 0)
           continue;
         entry = loop_polls[tslots[k].poll];
@@ -1581,12 +1599,16 @@ package bsync_model_pkg;
         sure = 0;
         possible = 0;
         tolerance = 0;
+        single = -1;
+        single_error = 0;
         foreach (expected[n])
           if (!expected[n].maybe && expected[n].result.detected && instances[expected[n].instance_index].fixed_slot < 0 &&
               expected[n].earliest <= point + 4 && expected[n].deadline + 20 >= previous_point) begin
             int error;
             int uncertainty;
             error = record_error(n, uncertainty);
+            single = (possible == 0) ? n : -1;
+            single_error = error;
             if (uncertainty > tolerance)
               tolerance = uncertainty;
             possible++;
@@ -1605,6 +1627,22 @@ package bsync_model_pkg;
           if (entry.mean < low || entry.mean > high)
             fail($sformatf("LOOP_ERROR %0d of the update at cycle %0d outside the records' errors %0d..%0d",
                            entry.mean, point, low, high));
+        end
+
+        // one record: its error less the model's is the timer phase, the same for every stamp of the phase group
+        if (possible == 1 && entry.records == 1 && single >= 0 && single_error > -2000 && single_error < 2000) begin
+          int strobe_slot;
+          strobe_slot = tslot_at(instances[expected[single].instance_index].strobe_cycle + 1);
+          if (strobe_slot >= 0 && tslots[strobe_slot].running) begin
+            int key;
+            key = phase_group[strobe_slot];
+            if (!phase_seen.exists(key)) begin
+              phase_seen[key] = entry.mean - single_error;
+              phase_point[key] = point;
+            end else if (entry.mean - single_error != phase_seen[key])
+              fail($sformatf("LOOP_ERROR %0d of the update at cycle %0d puts the time stamp %0d cycles off the timer, the update at cycle %0d %0d",
+                             entry.mean, point, entry.mean - single_error, phase_point[key], phase_seen[key]));
+          end
         end
         loop_update(entry.mean, 1, integrator, entry.gain & 8'hFF, (entry.gain >> 8) & 8'hFF, mean, integrator_next, correction);
         if (entry.integrator != integrator_next || entry.correction != correction)

@@ -322,14 +322,23 @@
     join_none
     sb.wait_until(slot_start + 2400 * 5 + 1300);
 
-    // core reset alone in mid-symbol: carrier 3 of stream 0 holds the first sample of a pair
+    // core reset alone in mid-symbol: carrier 1 of stream 0 stops with the first sample of a pair held
     begin
+      longint planned [$];
       sample_t lone;
       longint sent_at;
-      lone.i = 300;
-      lone.q = -200;
-      sent_at = sb.plan_sample(0, cycle + 2, sample_word(lone, 3, 1'b0));
-      sb.wait_until(sent_at + 12);
+      foreach (sb.stream_plan[0][at])
+        if (at > cycle + 1 && sb.stream_plan[0][at][26:24] == 3'd1)
+          planned.push_back(at);
+      foreach (planned[n])
+        sb.stream_plan[0].delete(planned[n]);
+      sb.wait_cycles(12);
+      if (sb.carrier_samples[0][1].size() % 2 == 0) begin
+        lone.i = 300;
+        lone.q = -200;
+        sent_at = sb.plan_sample(0, cycle + 2, sample_word(lone, 1, 1'b0));
+        sb.wait_until(sent_at + 12);
+      end
     end
 
     // a group read caught in flight
@@ -364,13 +373,13 @@
     sb.content_burst(5, 220, 0, 90 + 24);
     sb.plan_slot(2, cycle + 20, 0, 4, 1, 2, 1'b0);
     sb.clear_content();
-    sb.content_burst(3, 220, 0, 90 + 31);
+    sb.content_burst(1, 220, 0, 90 + 31);
     sb.plan_slot(0, cycle + 20, 0, 4, 1, 2, 1'b0);
     wait_records();
     read_estimate(8 * 21 + 0);
     read_taps(2, 8 * 5 + 0);
-    read_estimate(8 * 3 + 0);
-    read_taps(0, 8 * 3 + 0);
+    read_estimate(8 * 1 + 0);
+    read_taps(0, 8 * 1 + 0);
 
     // run again on the retained schedule
     fast_axi();
@@ -887,6 +896,7 @@
 
   task automatic test_search();
     longint strobe;
+    int late_order [5] = '{0, 1, 2, 5, 7};
     int lags [8] = '{0, 1, 62, 63, 2, 61, 30, 45};
     logic [31:0] status;
     cycle_limit = 150000;
@@ -965,6 +975,16 @@
             if (quality_needs_power_lsb(sb.slot_content[c], 4, sb.mirror_code[g][c]))
               break;
           end
+      // and on group 0, turning fast enough that their frequency estimates come from small products
+      if (g == 0)
+        for (int c = 0; c < 3; c++) begin
+          burst_t burst;
+          burst = random_burst(rng, sb.mirror_code[g][c], 8 + rng.range(2, 61));
+          burst.amplitude = 3.0 + 2.0 * c;
+          burst.noise = 0.5;
+          burst.step = (c == 1) ? -0.06 : 0.05 + 0.02 * c;
+          make_burst(rng, burst, 2 * (4 + WINDOW_WORDS), sb.slot_content[c]);
+        end
       sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
     end
     sb.wait_until(strobe + 8 * 2 * (4 + WINDOW_WORDS) + 2 * sb.read_cycles);
@@ -972,6 +992,47 @@
     // [15:8] may count the queued carriers or mark them one bit each; either way some are queued now.
     if (status[0] !== 1'b1 || status[15:8] == 0 || $countones(status[15:8]) > 7 || status[7:1] != 0 || status[31:16] != 0)
       fail($sformatf("GROUP_STATUS %h in the middle of eight back-to-back searches", status));
+    wait_records();
+    read_back_expected(1'b1);
+
+    // slot D: carriers 2, 5 and 7 of groups 0 and 3 wait behind 0 and 1 while two more strobes come. The
+    // slot between writes ten words of carriers 3 and 6 and none of theirs, so reading their first words then
+    // is not late.
+    for (int c = 0; c < 8; c++) begin
+      set_carrier(c, c, 0);
+      set_carrier(24 + c, c, 0);
+    end
+    strobe = cycle + 40;
+    for (int g = 0; g < 4; g += 3) begin
+      sample_t marker;
+      longint at;
+      sb.clear_content();
+      foreach (late_order[n])
+        sb.content_burst(late_order[n], 2 * WINDOW_WORDS, late_order[n], rng.range(2, 61));
+      sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
+
+      // carrier 6 of group 0 overruns first, in the free cycles
+      if (g == 0) begin
+        sb.clear_content();
+        sb.content_burst(6, SAMPLES_PER_CARRIER + 10, 6, rng.range(2, 61));
+        at = strobe + 1;
+        foreach (sb.slot_content[6][n])
+          at = sb.plan_sample(g, at, sample_word(sb.slot_content[6][n], 6, 1'b0)) + 1;
+      end
+
+      marker.i = 100;
+      marker.q = 100;
+      at = strobe + 8 * (2 * WINDOW_WORDS) + 30;
+      at = sb.plan_sample(g, at, sample_word(marker, 4, 1'b1)) + 1;
+      for (int n = 0; n < 40; n++)
+        at = sb.plan_sample(g, at, sample_word(marker, (n % 2 == 0) ? 3 : 6, 1'b0)) + 1;
+      void'(sb.plan_sample(g, at + 10, sample_word(marker, 4, 1'b1)));
+    end
+
+    // meanwhile group 2 drops more than 1,024 samples
+    sb.clear_content();
+    sb.content_burst(0, SAMPLES_PER_CARRIER + 1030, sb.mirror_code[2][0], 8 + rng.range(2, 61));
+    sb.plan_slot(2, strobe, 0, 1, 1, 1, 1'b1);
     wait_records();
     read_back_expected(1'b1);
     check_counters();
