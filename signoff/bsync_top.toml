@@ -30,6 +30,7 @@ name = "bsync_group"
 lef = "build/bsync_group/views/bsync_group.lef"
 gds = "build/bsync_group/final/bsync_group.gds"
 lib = { slow = "build/bsync_group/views/bsync_group_slow.lib", typical = "build/bsync_group/views/bsync_group_typ.lib", fast = "build/bsync_group/views/bsync_group_fast.lib" }
+report = "build/signoff/bsync_group/report.json"
 
 # SCAN AND SHIFT BUDGETS
 # The tester takes a quarter of the 40 ns shift cycle on each side.
