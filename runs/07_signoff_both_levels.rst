@@ -140,8 +140,15 @@ What failed and why:
   N-wells of different nets) along the top edge of the gate-schedule SRAM,
   where the cell rows stopped 2 um short of it. The top's macro halo is now
   5 um, as in the partition (which is clean).
-* Top ``levels`` and ``record``: the partition has not passed a whole run,
-  and the top has no recorded figures yet.
+* Top ``levels`` and ``record``: the partition had not passed a whole run,
+  and the top had no recorded figures yet.
+
+After these fixes (bench reset start, sharper mutant tests, the 5 um row
+halo at the top) the partition's whole run gave SIGNOFF PASS with 28 checks,
+mutants 26 of 30 and gatesim 24 of 24, and the top's whole run passed drc
+(1,997 s), mutants 26 of 30, gatesim, slack (+0.032 ns setup, +0.098 ns hold)
+and 26 checks in all, with ``equiv`` and ``rtl`` open for the scan inputs.
+Both runs wrote their figures to ``runs/signoff.csv``.
 
 Flat timing (``make flat-timing``, both final netlists with each instance's
 SPEF, slow and fast corners, both modes): worst setup -0.076 ns at the slow

@@ -86,3 +86,14 @@ before the clock tree use ideal clocks.
      - drc and lvs pass
      -
      - 0.579
+   * - 07
+     - both
+     - whole sign-off runs, flat timing, scan shift
+     - sign-off
+     - +0.735 / +0.032 (flat -0.076)
+     - 0 / 0
+     - +0.090 / +0.098
+     -
+     - drc and lvs pass at both levels
+     - 29,797 / 30,825
+     - 0.579 / 0.726

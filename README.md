@@ -43,7 +43,12 @@ commit named in the last line of this file; sign-off figures are from
 
 ## Status
 
-RTL is frozen at LANES 4 with the outline of runs 04 and 05: a 2,940 x
+**The partition is signed off; the top is not.** `signoff run
+signoff/bsync_group.toml` gives SIGNOFF PASS (28 checks). The top's whole run
+passes 26 checks and leaves `equiv` and `rtl` open (see below), so the design
+as a whole is not signed off.
+
+RTL is frozen at LANES 4 with the outline of records 04 and 05: a 2,940 x
 2,360 um die, 1,440 x 940 um partitions and 63.5% starting utilization. Later
 RTL changes need a reason from a report, a review or a failing test.
 
@@ -52,33 +57,37 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and ECO'd with no
   router violation; GDS, LEF, Liberty per corner, netlist, SPEF and SDC are
   built for both (`make views-top`).
-- Partition sign-off: 26 checks pass, among them bench, coverage, slack in
-  both modes at every corner, clocks, electrical, sdc, equiv, rtl,
-  crossings, power, ir (0.17% of the 2.0% share), routing, antenna, drc and
-  lvs (`runs/06`, `runs/07`).
-- Top sign-off: bench, coverage, gatesim, slack, clocks, electrical, sdc,
-  crossings, power, ir (0.28% of the 1.0% share), routing, antenna and lvs
-  pass; drc is in `runs/07`.
+- Partition: every check passes, among them bench, coverage, mutants (26 of
+  30 and the control draw), gatesim, slack in both modes at every corner,
+  clocks, electrical, sdc, equiv, rtl, crossings, power, ir (0.17% of the
+  2.0% share), routing, antenna, drc and lvs (record 07).
+- Top: bench, coverage, mutants (26 of 30), gatesim, slack, clocks,
+  electrical, sdc, crossings, power, ir (0.28% of the 1.0% share), routing,
+  antenna, drc and lvs pass (record 07).
 - The workload gives 32 synced carriers, no missed switching point and 3,563
   search cycles at 4 lanes, and passes at 8 and 9 lanes too.
 - Own checks: floorplan and scan targets at both levels, scan shift through
-  all 8 chains on the final netlists, four-state reset check, equivalence of
-  each level's last netlist.
+  all 8 chains on the final netlists, four-state reset check on the RTL and
+  the synthesized netlists, equivalence of each level's last netlist, router
+  violations and slack of each level's last stage.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 24 of 30 caught at the partition and 22 of 30 at the top, against
-  26; the survivors need sharper tests.
-- Top `equiv` and `rtl`: the scan inputs of partitions 1 to 3 come through
-  the top's lockup latches in the layout, not from the previous partition as
-  in the RTL.
-- Top `levels`: the partition has not passed a whole run while its mutants
-  are open.
+- Top `equiv` and `rtl`: 24 of 920 partition inputs differ, the scan inputs
+  of partitions 1 to 3, which the layout feeds through lockup latches and the
+  top's own segment, while the RTL chains the partitions directly. The
+  project's own equivalence run restores the RTL order in a netlist copy and
+  proves the rest equal. The cure is a lockup latch at the end of each
+  partition's segment and the top's segment after partition 3.
 - Flat timing: one top path is 0.076 ns short at the slow corner when both
-  levels are timed flat.
-- Power and IR drop rest on the partition's Liberty power and on supplies fed
-  over every top pin shape, so they are estimates.
-
+  levels are timed flat (the top's own sign-off reads +0.032 ns), and the
+  flat script's partition budget lines are not reconciled, so flat timing
+  does not yet confirm the partition constraint set.
+- Power and IR drop rest on the partition's Liberty power at the top and on
+  supplies fed over every top pin shape, so they are estimates.
+- Planned sizes: the locked limits plan 54,000 cells a partition and 34,000
+  at the top, twice the requirement's estimates; the real sizes are in the
+  table above.
 
 ## Building and testing
 
@@ -124,3 +133,7 @@ builds), KLayout (GDS merge) and Python 3.
   covers each
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and a record of each run that decided something
+
+Figures in this file come from the runs of record 07, on the RTL and layout of
+commit 87b039f and the testbench of commit a002c5d; nothing that they measure
+has changed since.
