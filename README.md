@@ -45,8 +45,9 @@ commit named in the last line of this file; sign-off figures are from
 
 **The partition is signed off; the top is not.** `signoff run
 signoff/bsync_group.toml` gives SIGNOFF PASS (28 checks). The top's whole run
-passes 26 checks and leaves `equiv` and `rtl` open (see below), so the design
-as a whole is not signed off.
+passes 26 checks, and `levels` passes on the partition's signed-off run; it
+leaves `equiv` and `rtl` open (see below), so the design as a whole is not
+signed off.
 
 RTL is frozen at LANES 4 with the outline of records 04 and 05: a 2,940 x
 2,360 um die, 1,440 x 940 um partitions and 63.5% starting utilization. Later
@@ -63,7 +64,7 @@ Closed:
   2.0% share), routing, antenna, drc and lvs (record 07).
 - Top: bench, coverage, mutants (26 of 30), gatesim, slack, clocks,
   electrical, sdc, crossings, power, ir (0.28% of the 1.0% share), routing,
-  antenna, drc and lvs pass (record 07).
+  antenna, drc, lvs and levels pass (record 07).
 - The workload gives 32 synced carriers, no missed switching point and 3,563
   search cycles at 4 lanes, and passes at 8 and 9 lanes too.
 - Own checks: floorplan and scan targets at both levels, scan shift through
