@@ -102,3 +102,8 @@ max = 3
 [[goal]]
 figure = "bench_uplink_cycles"
 max = 4
+
+# Outline at RTL freeze: 2,940 x 2,360 um, inside the 7 mm2 of the die plan
+[[goal]]
+figure = "die_area_um2"
+max = 6940000
