@@ -2,6 +2,7 @@
   "top": "bsync_top",
   "files": [
     "rtl/common/bsync_clock_gate.sv",
+    "rtl/common/bsync_lockup_latch.sv",
     "rtl/common/bsync_reset_sync.sv",
     "rtl/common/bsync_sram_256x48.sv",
     "rtl/common/bsync_sram_256x64.sv",

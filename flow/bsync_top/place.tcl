@@ -196,39 +196,10 @@ odb::dbGroup_destroy $strip_cells
 odb::dbRegion_destroy $fence
 
 # SCAN CHAINS
-# Chain i runs from its port through segment i of groups 0 to 3, which the RTL
-# links in that order, and then through the top's own segment i to its port.
-# Each partition has its own clock tree, so a lockup latch on the launching
-# partition's clock goes into every link that leaves a partition.
-proc partition_lockup {group chain} {
-    set name "[$group getName]_scan_out_${chain}_lockup"
-    set latch [odb::dbInst_create $::block [[ord::get_db] findMaster $::lockup_latch] $name]
-    set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $::tie_high] "${name}_tie"]
-    set high [odb::dbNet_create $::block "${name}_high"]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    [$latch findITerm GATE_N] connect [[$group findITerm clk] getNet]
-    [$latch findITerm D] connect [[$group findITerm "scan_out\[$chain\]"] getNet]
-    [$latch findITerm Q] connect [odb::dbNet_create $::block "${name}_q"]
-    set pin [lindex [[$group findITerm "scan_out\[$chain\]"] getGeometries] 0 1]
-    foreach inst [list $latch $tie] {
-        $inst setLocation [$pin xCenter] [$pin yCenter]
-        $inst setPlacementStatus PLACED
-    }
-    return [[$latch findITerm Q] getNet]
-}
-
-# The partition whose scan input is on a link's net, if any, comes next.
-proc next_partition {net chain} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $::group_master && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
-            return $inst
-        }
-    }
-    return ""
-}
-
+# Chain i runs from its port through segment i of groups 0 to 3 and the
+# lockup latch after each, all of which the RTL links, and then through the
+# top's own segment i to its port. The segment starts on the net that the RTL
+# gives scan_out.
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $scan_twins]} {
@@ -258,21 +229,10 @@ proc chain_share {flops chain} {
 set file [open [flow_report_file chains.txt] w]
 puts $file "chain top_flops lockup_latches first last"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set group [next_partition [[$block findBTerm "scan_in\[$chain\]"] getNet] $chain]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set held [$port getNet]
+    set previous $held
     set latches 0
-    while {1} {
-        set link [partition_lockup $group $chain]
-        incr latches
-        set next [next_partition [[$group findITerm "scan_out\[$chain\]"] getNet] $chain]
-        if {$next eq ""} {
-            break
-        }
-        set input [$next findITerm "scan_in\[$chain\]"]
-        $input disconnect
-        $input connect $link
-        set group $next
-    }
-    set previous $link
 
     # The top's own segment, the strip's stripe in the library's order, with
     # a lockup latch wherever the clock tree changes.
@@ -302,8 +262,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     # The net that the RTL gave the port keeps the last partition's link, and
     # takes another name, so that no file reads it as the port's.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set held [$port getNet]
     $port disconnect
     $held rename "scan_link_${chain}"
     $port connect $previous

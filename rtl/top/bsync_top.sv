@@ -473,7 +473,11 @@ module bsync_top (
   );
 
   // PARTITIONS
-  // Scan chain i runs through segment i of groups 0 to 3 in order.
+  // Scan chain i runs through segment i of groups 0 to 3 in order. Each
+  // partition has a clock tree of its own, so every link that leaves one
+  // passes a lockup latch. The layout flow stitches the top's own segment
+  // between the last latch and scan_out.
+  logic [3:0][7:0] group_scan_out;
   logic [4:0][7:0] scan_link;
 
   assign scan_link[0] = scan_in;
@@ -495,7 +499,13 @@ module bsync_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_link[0]),
-    .scan_out   (scan_link[1])
+    .scan_out   (group_scan_out[0])
+  );
+
+  bsync_lockup_latch #(.WIDTH(8)) u_group0_scan (
+    .clk (clk),
+    .d   (group_scan_out[0]),
+    .q   (scan_link[1])
   );
 
   bsync_group u_group1 (
@@ -515,7 +525,13 @@ module bsync_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_link[1]),
-    .scan_out   (scan_link[2])
+    .scan_out   (group_scan_out[1])
+  );
+
+  bsync_lockup_latch #(.WIDTH(8)) u_group1_scan (
+    .clk (clk),
+    .d   (group_scan_out[1]),
+    .q   (scan_link[2])
   );
 
   bsync_group u_group2 (
@@ -535,7 +551,13 @@ module bsync_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_link[2]),
-    .scan_out   (scan_link[3])
+    .scan_out   (group_scan_out[2])
+  );
+
+  bsync_lockup_latch #(.WIDTH(8)) u_group2_scan (
+    .clk (clk),
+    .d   (group_scan_out[2]),
+    .q   (scan_link[3])
   );
 
   bsync_group u_group3 (
@@ -555,7 +577,13 @@ module bsync_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_link[3]),
-    .scan_out   (scan_link[4])
+    .scan_out   (group_scan_out[3])
+  );
+
+  bsync_lockup_latch #(.WIDTH(8)) u_group3_scan (
+    .clk (clk),
+    .d   (group_scan_out[3]),
+    .q   (scan_link[4])
   );
 
   assign scan_out = scan_link[4];
