@@ -26,7 +26,10 @@ module bsync_slot_timer (
   output logic [2:0]         view_slot,
   output logic               view_below_half,
   output logic signed [14:0] view_last,
-  output logic               view_last_cycle
+
+  // copies of the view for the switching points, one for every eight carriers
+  output logic [3:0][12:0]   point_count,
+  output logic [3:0]         point_last_cycle
 );
 
   localparam logic signed [15:0] LONGEST_SLOT = 16'sd8192;
@@ -44,7 +47,8 @@ module bsync_slot_timer (
   logic [2:0]         view_slot_q;
   logic               view_below_half_q;
   logic signed [14:0] view_last_q;
-  logic               view_last_cycle_q;
+  (* keep *) logic [3:0][12:0] point_count_q;
+  (* keep *) logic [3:0]       point_last_cycle_q;
 
   // LENGTH OPTIONS
   // The corrected length is limited to 8192 cycles so that the count stays within 13 bits.
@@ -136,13 +140,25 @@ module bsync_slot_timer (
       view_slot_q <= '0;
       view_below_half_q <= 1'b0;
       view_last_q <= '0;
-      view_last_cycle_q <= 1'b0;
     end else begin
       view_count_q <= count_q;
       view_slot_q <= slot_q;
       view_below_half_q <= count_doubled <= 16'(last_count);
       view_last_q <= last_count;
-      view_last_cycle_q <= slot_end;
+    end
+  end
+
+  // POINT VIEW COPIES
+  // The switching points compare the view in 64 places along the strip, and a
+  // single register with that fan-out missed setup by 0.5 ns after routing.
+  // Each eight carriers take a copy of their own, which synthesis must keep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_count_q <= '0;
+      point_last_cycle_q <= '0;
+    end else begin
+      point_count_q <= {4{count_q}};
+      point_last_cycle_q <= {4{slot_end}};
     end
   end
 
@@ -154,6 +170,7 @@ module bsync_slot_timer (
   assign view_slot = view_slot_q;
   assign view_below_half = view_below_half_q;
   assign view_last = view_last_q;
-  assign view_last_cycle = view_last_cycle_q;
+  assign point_count = point_count_q;
+  assign point_last_cycle = point_last_cycle_q;
 
 endmodule

@@ -5,9 +5,9 @@ module bsync_switch_points (
   input  logic              test_mode,
   input  logic              gate_enable,
 
-  // timer view
-  input  logic [12:0]       view_count,
-  input  logic              view_last_cycle,
+  // timer view, one copy for every eight carriers
+  input  logic [3:0][12:0]  view_count,
+  input  logic [3:0]        view_last_cycle,
 
   // words of the next slot
   input  logic [31:0][12:0] next_on,
@@ -30,12 +30,18 @@ module bsync_switch_points (
     logic        open_q;
     logic [8:0]  gain_q;
 
+    logic [12:0] count;
+    logic        last_cycle;
+
+    assign count = view_count[c / 8];
+    assign last_cycle = view_last_cycle[c / 8];
+
     // CURRENT WORD
     logic word_clock;
 
     bsync_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (view_last_cycle),
+      .enable    (last_cycle),
       .test_mode (test_mode),
       .gclk      (word_clock)
     );
@@ -61,10 +67,10 @@ module bsync_switch_points (
     logic open_after_points;
     logic enable_following;
 
-    assign fire_on = on_pending_q & ((view_count >= on_q) | view_last_cycle);
-    assign fire_off = off_pending_q & ((view_count >= off_q) | view_last_cycle);
+    assign fire_on = on_pending_q & ((count >= on_q) | last_cycle);
+    assign fire_off = off_pending_q & ((count >= off_q) | last_cycle);
     assign open_after_points = ~fire_off & (fire_on | open_q);
-    assign enable_following = view_last_cycle ? next_enable[c] : enable_q;
+    assign enable_following = last_cycle ? next_enable[c] : enable_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -72,8 +78,8 @@ module bsync_switch_points (
         off_pending_q <= 1'b0;
         open_q <= 1'b0;
       end else begin
-        on_pending_q <= view_last_cycle | (on_pending_q & ~fire_on);
-        off_pending_q <= view_last_cycle | (off_pending_q & ~fire_off);
+        on_pending_q <= last_cycle | (on_pending_q & ~fire_on);
+        off_pending_q <= last_cycle | (off_pending_q & ~fire_off);
         open_q <= gate_enable & enable_following & open_after_points;
       end
     end

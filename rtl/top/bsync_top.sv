@@ -222,7 +222,8 @@ module bsync_top (
   logic [2:0]         view_slot;
   logic               view_below_half;
   logic signed [14:0] view_last;
-  logic               view_last_cycle;
+  logic [3:0][12:0]   point_count;
+  logic [3:0]         point_last_cycle;
 
   bsync_slot_timer u_slot_timer (
     .clk              (clk),
@@ -243,7 +244,8 @@ module bsync_top (
     .view_slot        (view_slot),
     .view_below_half  (view_below_half),
     .view_last        (view_last),
-    .view_last_cycle  (view_last_cycle)
+    .point_count      (point_count),
+    .point_last_cycle (point_last_cycle)
   );
 
   // DOWNLINK STREAMS
@@ -416,8 +418,8 @@ module bsync_top (
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .gate_enable     (gate_enable),
-    .view_count      (view_count),
-    .view_last_cycle (view_last_cycle),
+    .view_count      (point_count),
+    .view_last_cycle (point_last_cycle),
     .next_on         (next_on),
     .next_off        (next_off),
     .next_step       (next_step),
