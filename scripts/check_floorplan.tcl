@@ -31,8 +31,8 @@ proc finish {} {
 set level [env_or CHECK_LEVEL ""]
 set targets {
     group {
-        width 1440.0 height 940.0 outline_tolerance 4.0
-        utilization 0.62 utilization_tolerance 0.03
+        width 1440.0 height 965.0 outline_tolerance 4.0
+        utilization 0.62 utilization_tolerance 0.01
         top_layer Metal5 macro_orient {R0}
         clock_pin clk clock_corner_share 0.05
     }

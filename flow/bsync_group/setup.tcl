@@ -1,6 +1,6 @@
 # FLOORPLAN
-set die_area {0 0 1440 940}
-set core_area {4.8 3.78 1435.2 933.66}
+set die_area {0 0 1440 965}
+set core_area {4.8 3.78 1435.2 956.34}
 set site CoreSite
 
 # Three rows of SRAMs stand at the north edge, row 1 outermost, each with a

@@ -4,7 +4,7 @@
 # with the central strip between them and the edge margins outside.
 set channel 40.0                            ;# track budget below
 set side_margin 10.0
-set strip 420.0
+set strip 370.0
 set edge_margin 30.0
 set core_inset 1.0                          ;# keeps the outer rails on the die
 set site CoreSite
