@@ -62,7 +62,7 @@ $(1)_MACRO_GDS := $$(foreach macro,$$($(1)_MACROS),$$(SRAM)/gds/$$(macro).gds) $
 $(1)_LIBS_slow := $$(STDCELL_LIB_slow) $$(call sram_libs,$$($(1)_MACROS),slow) $$($(1)_BLOCK_LIBS_slow)
 $(1)_LIBS_fast := $$(STDCELL_LIB_fast) $$(call sram_libs,$$($(1)_MACROS),fast) $$($(1)_BLOCK_LIBS_fast)
 $(1)_LIBS_typ := $$(STDCELL_LIB_typ) $$(call sram_libs,$$($(1)_MACROS),typ) $$($(1)_BLOCK_LIBS_typ)
-$(1)_LIBRARY_FILES := $$(STDCELL_LEF) $$($(1)_MACRO_LEFS) $$(foreach corner,$$(CORNERS),$$($(1)_LIBS_$$(corner)))
+$(1)_LIBRARY_FILES := $$(STDCELL_LEF) $$($(1)_MACRO_LEFS) $$(foreach corner,$$(CORNERS),$$($(1)_LIBS_$$(corner))) $$($(1)_BLOCK_CLOCK)
 
 # SYNTHESIS
 $(1)_SYNTH_SETTINGS = top=$(2) effort=$$($(1)_SYNTH_EFFORT) dont_use=$$(DONT_USE) $$(SYNTHESIS_VERSION)
@@ -88,7 +88,7 @@ synth-$(1): $$($(1)_DIR)/synth/$(2).v
 $(1)_FLOW_ENV = THREADS=$$(THREADS) FLOW_DESIGN=$(2) FLOW_TOP=$(2) FLOW_BUILD=$$($(1)_DIR) FLOW_HOOKS=$$(ROUTER_HOOKS) \
 	FLOW_PLATFORM=$$(PLATFORM) FLOW_SDC=$$($(1)_SDC) FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
 	FLOW_CORNERS='slow fast' FLOW_LIBS_SLOW='$$($(1)_LIBS_slow)' FLOW_LIBS_FAST='$$($(1)_LIBS_fast)' \
-	FLOW_ABSTRACT_LAYERS='$$($(1)_ABSTRACT_LAYERS)'
+	FLOW_ABSTRACT_LAYERS='$$($(1)_ABSTRACT_LAYERS)' FLOW_BLOCK_CLOCK='$$($(1)_BLOCK_CLOCK)'
 $(1)_FROM_floorplan := $$($(1)_DIR)/synth/$(2).v
 $(1)_FROM_place := $$($(1)_DIR)/floorplan/$(2).odb
 $(1)_FROM_cts := $$($(1)_DIR)/place/$(2).odb
@@ -107,7 +107,8 @@ $$(foreach stage,$$(STAGES),$$(eval $$(call stage_rules,$(1),$(2),$$(stage))))
 # corner's timing view from a session of its own, read without the slow
 # library's drivers at the ports.
 $(1)_FINAL := $$($(1)_DIR)/$$($(1)_FINAL_STAGE)/$(2).odb
-$(1)_VIEWS := $$($(1)_DIR)/views/$(2).lef $$(foreach corner,$$(CORNERS),$$($(1)_DIR)/views/$(2)_$$(corner).lib)
+$(1)_VIEWS := $$($(1)_DIR)/views/$(2).lef $$(foreach corner,$$(CORNERS),$$($(1)_DIR)/views/$(2)_$$(corner).lib \
+	$$($(1)_DIR)/views/$(2)_$$(corner).clock)
 
 $$($(1)_DIR)/stamps/views: $$($(1)_FINAL) FORCE
 	$$(call content_stamp,$$@,$$($(1)_FINAL) $$(FLOW_LIBRARY) $$($(1)_SDC) $$(SIGNOFF_SDC) \
@@ -184,6 +185,7 @@ top_BLOCK_GDS := $(BUILD)/bsync_group/final/bsync_group.gds
 top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow.lib
 top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast.lib
 top_BLOCK_LIBS_typ := $(BUILD)/bsync_group/views/bsync_group_typ.lib
+top_BLOCK_CLOCK := $(BUILD)/bsync_group/views/bsync_group_slow.clock
 top_BLOCK_DEPS := views-group
 
 $(eval $(call level_rules,group,bsync_group))

@@ -38,7 +38,7 @@ set retapped [concat \
 # The reset, scan enable and test mode trees, the partition crossings and the
 # long port nets stay held, as placement left them.
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -105,17 +105,19 @@ set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the regi
 set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.35            ;# the SRAM's own buffer and the wire to it
-set partition_clock_latency 1.5             ;# the partition's mean leaf arrival, slow corner
+
+# The partition's mean register clock arrival at the slow corner, as its
+# views stage measured it, sets how far ahead its clock pin is fed.
+set partition_clock_file [open $::env(FLOW_BLOCK_CLOCK)]
+if {![regexp {^clk\s+([0-9.]+)} [read $partition_clock_file] -> partition_clock_latency]} {
+    error "setup: no clk latency in $::env(FLOW_BLOCK_CLOCK)"
+}
+close $partition_clock_file
+
 set partition_clock_buffer sg13g2_buf_8
 set axi_clock_delay_cell sg13g2_dlygate4sd1_1
 set axi_clock_tolerance 0.05
 set hold_margin 0.1
-
-# The flow extracts with the nominal rules, while sign-off times the slow corner
-# with 12% more capacitance. On the strip's long nets that read 0.39 ns worse
-# (+0.351 here, -0.043 ns at sign-off on the same path), so the ECO repairs setup
-# against a margin that covers it.
-set setup_margin 0.45
 
 # ROUTING
 set detailed_route_iterations 16             ;# a route that has not closed by then will not

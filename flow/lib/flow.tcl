@@ -51,18 +51,73 @@ proc flow_read_libraries {} {
     }
 }
 
-# Wire values of the platform, read again after each restore because the
-# database does not keep them.
+# PARASITICS
+# Sign-off extracts once with the kit's rules and the technology LEF's cut
+# resistances, and times the slow corner with 12% more capacitance and the
+# fast corner with 12% less. The flow's estimates and extractions are scaled
+# the same way, so that repair sees sign-off's slack.
+set flow_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# The platform's wire values, per corner. The database does not keep them,
+# so they are read again after each restore.
 proc flow_read_parasitic_model {} {
-    source $::env(FLOW_PLATFORM)/setRC.tcl
+    set in [open $::env(FLOW_PLATFORM)/setRC.tcl]
+    set commands [lsearch -all -inline -regexp [split [read $in] "\n"] {^\s*set_(layer|wire)_rc\s}]
+    close $in
+    foreach corner $::env(FLOW_CORNERS) {
+        set scale [dict get $::flow_capacitance_scale $corner]
+        foreach command $commands {
+            set index [lsearch -exact $command -capacitance]
+            if {$index >= 0} {
+                lset command [expr {$index + 1}] [expr {[lindex $command [expr {$index + 1}]] * $scale}]
+            }
+            {*}$command -corner $corner
+        }
+    }
 }
 
-# The timer takes the extraction only through a SPEF, which the stage keeps.
+# The platform's via values replace the technology LEF's cut resistances in
+# the database, so extraction takes them back from the LEF first.
+proc flow_lef_cut_resistances {} {
+    set in [open $::env(FLOW_PLATFORM)/lef/sg13g2_tech.lef]
+    set text [read $in]
+    close $in
+    set resistances {}
+    foreach {- layer body} [regexp -all -inline {LAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1} $text] {
+        if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            dict set resistances $layer $ohms
+        }
+    }
+    if {[dict size $resistances] == 0} {
+        error "flow: no cut resistance in the technology LEF"
+    }
+    return $resistances
+}
+
+# The timer takes the extraction only through a SPEF, which the stage keeps
+# at nominal capacitance, with a scaled copy for each corner.
 proc flow_extract {} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [flow_lef_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
     set spef [flow_file $::env(FLOW_STAGE) spef]
     write_spef $spef
-    read_spef $spef
+    foreach corner $::env(FLOW_CORNERS) {
+        set in [open $spef]
+        set text [read $in]
+        close $in
+        set scale [dict get $::flow_capacitance_scale $corner]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            error "flow: no capacitance unit in $spef"
+        }
+        set scaled [flow_file $::env(FLOW_STAGE) $corner.spef]
+        set out [open $scaled w]
+        puts -nonewline $out $text
+        close $out
+        read_spef -corner $corner $scaled
+    }
 }
 
 proc flow_read_constraints {} {

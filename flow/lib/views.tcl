@@ -70,4 +70,10 @@ if {$view eq "lef"} {
 } else {
     flow_extract
     write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+    # The level above feeds this level's clock pin ahead of its own leaves
+    # by the mean arrival at the registers here.
+    set out [open $views/${design}_$view.clock w]
+    puts $out [format "clk %.4f" [clock_leaf_mean]]
+    close $out
 }
