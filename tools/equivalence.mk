@@ -8,7 +8,6 @@ EQUIV_BUDGET_S := 300
 group_EQUIV_CLOCKS := clk
 top_EQUIV_CLOCKS := clk aclk
 top_EQUIV_BLACKBOXES := bsync_group
-top_EQUIV_SCAN_ORDER := u_group0 u_group1 u_group2 u_group3
 
 # The stages of synthesis guide the search. Those of the top hold the partition
 # without its ports, so they cannot be read there.
@@ -18,7 +17,7 @@ group_EQUIV_HINTS = $(BUILD)/bsync_group/synth/stages
 run_equivalence = EQUIV_DESIGN=$(2) EQUIV_BUILD=$(BUILD)/$(2) EQUIV_OUT=$(3) EQUIV_STAGES='$(EQUIV_STAGES)' \
 	EQUIV_FILES='$($(1)_RTL)' EQUIV_LIBS='$(STDCELL_LIB_slow) $(call sram_libs,$($(1)_MACROS),slow)' \
 	EQUIV_BLACKBOXES='$($(1)_EQUIV_BLACKBOXES)' EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
-	EQUIV_SCAN_ORDER='$($(1)_EQUIV_SCAN_ORDER)' EQUIV_HINTS=$($(1)_EQUIV_HINTS) \
+	EQUIV_HINTS=$($(1)_EQUIV_HINTS) \
 	EQUIV_FAULT=$(4) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) sh tools/equivalence.sh
 
 .PHONY: equiv equiv-group equiv-top equiv-fault

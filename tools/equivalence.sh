@@ -44,11 +44,8 @@ fi
 
 # NETLIST COPY
 copy_options=
-if [ -n "$EQUIV_SCAN_ORDER" ]; then
-    copy_options="--scan-order $EQUIV_SCAN_ORDER"
-fi
 if [ "$EQUIV_FAULT" = 1 ]; then
-    copy_options="$copy_options --fault"
+    copy_options="--fault"
 fi
 python3 tools/netlist_copy.py "$netlist" "$work/in/net.v" --top "$design" --remove-port scan_out $copy_options
 

@@ -4,9 +4,6 @@ import argparse
 import re
 import sys
 
-SCAN_IN = "scan_in"
-SCAN_OUT = "scan_out"
-
 # Fault test: a cell and a replacement with the same pins
 FAULT_CELL = ("sg13g2_nand2_1", "sg13g2_nor2_1")
 
@@ -38,35 +35,6 @@ def remove_port(module, port):
     return header + body
 
 
-def instance_span(module, name):
-    match = re.search(r"^\s*\S+\s+\\?" + re.escape(name) + r"\s*\((.*?)\)\s*;", module, re.S | re.M)
-    if not match:
-        sys.exit(f"netlist_copy: no instance {name}")
-    return match
-
-
-def pin_connection(text, pin):
-    match = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(([^()]*)\)", text)
-    if not match:
-        sys.exit(f"netlist_copy: no pin {pin}")
-    return match
-
-
-# The layout threads the top's own chain segment and lockup latches between the
-# partitions, so each partition's scan input is tied back to the order that the
-# RTL gives. With scan_en held at 0 nothing reads these pins.
-def restore_scan_order(module, order):
-    source = SCAN_IN
-    for name in order:
-        span = instance_span(module, name)
-        instance = span.group(0)
-        inside = pin_connection(instance, SCAN_IN)
-        instance = instance[:inside.start(1)] + source + instance[inside.end(1):]
-        module = module[:span.start()] + instance + module[span.end():]
-        source = pin_connection(instance, SCAN_OUT).group(1).strip()
-    return module
-
-
 def change_one_gate(module):
     match = re.search(r"^(\s*)" + FAULT_CELL[0] + r"\s+(\S+)", module, re.M)
     if not match:
@@ -79,7 +47,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--scan-order", nargs="*", default=[])
     parser.add_argument("--fault", action="store_true")
     parser.add_argument("source")
     parser.add_argument("copy")
@@ -92,8 +59,6 @@ def main():
 
     for port in args.remove_port:
         module = remove_port(module, port)
-    if args.scan_order:
-        module = restore_scan_order(module, args.scan_order)
     if args.fault:
         module = change_one_gate(module)
 
