@@ -36,6 +36,7 @@
   "bench": {
     "top": "bsync_tb",
     "files": [
+      "rtl/common/bsync_lockup_latch.sv",
       "rtl/top/bsync_axi_slave.sv",
       "rtl/top/bsync_config_bus.sv",
       "rtl/top/bsync_downlink_port.sv",
