@@ -185,6 +185,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM CAPTURE REGISTERS
+# Every SRAM output is captured in the rows along the SRAM's pin edge, beside
+# its pin. Left to the placer, registers whose loads lay across the SRAM were
+# put on its far side, and the outputs drove up to 76 fF against their limit
+# of 64 fF.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set placements {}
+    set pin_edge_low 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pin_edge_low [expr {[$pin yCenter] < [$box yCenter]}]
+        foreach load [$net getITerms] {
+            set name [[$load getInst] getName]
+            if {[dict exists $registers $name] && [[$load getMTerm] getName] eq "D"} {
+                lappend placements [list [$pin xCenter] $name]
+            }
+        }
+    }
+    set placements [lsort -integer -index 0 $placements]
+    if {$pin_edge_low} {
+        set edge [expr {[um [$box yMin]] - $macro_halo}]
+        pack_into_rows $placements [expr {$edge - 6 * $row_height}] $edge
+    } else {
+        set edge [expr {[um [$box yMax]] + $macro_halo}]
+        pack_into_rows $placements $edge [expr {$edge + 6 * $row_height}]
+    }
+}
+
 # GLOBAL PLACEMENT
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
