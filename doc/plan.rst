@@ -95,8 +95,10 @@ Clocks, resets and modes
   pin through, at the top and in each partition, so shifting never resets a
   domain. The top has 8 chains; each partition has 8 segments, and chain
   ``i`` runs through segment ``i`` of groups 0 to 3 and then the top's own
-  segment ``i``. A lockup latch is placed wherever a chain passes from one
-  clock tree to another.
+  segment ``i``. The RTL places a lockup latch after each partition's
+  segment, since every partition has a clock tree of its own, and the layout
+  adds one wherever the top's own segment passes from one clock tree to
+  another.
 * Clock gates are instantiated through one wrapper around ``sg13g2_slgcp_1``
   with ``test_mode`` on its test enable. SRAMs, clock gates and synchronizers
   each sit behind a wrapper.
@@ -364,12 +366,42 @@ Timing plan
   one; the early clock eases this and the rest is hold buffering.
 * The ``aclk`` tree's insertion delay is targeted at the latency of the ``clk``
   registers it talks to, so the crossings need no large hold repair.
+* Clock trees are held to the figures below at both corners. The top's own
+  clock pin is fed ahead of its register leaves by the partition's mean
+  register arrival at the slow corner, which the partition's timing view stage
+  measures.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - partition
+       - top, timed flat
+     * - latest ``clk`` register leaf
+       - 1.8 ns
+       - 3.0 ns
+     * - spread of the ``clk`` register leaves
+       - 0.25 ns
+       - 0.30 ns
+     * - each partition copy's mean leaf against the top's registers
+       -
+       - 0.1 ns
+     * - ``aclk`` leaves' mean against the ``clk`` registers they meet
+       -
+       - 0.2 ns
+     * - SRAM clock pin ahead of its tree's mean register (slow corner)
+       - 0.5 to 0.8 ns
+       - 0.5 to 0.8 ns
+
+* The switching points compare the slot timer's view of the count in 64
+  places along the strip. Each eight carriers take a copy of the view register
+  of their own, so no single register drives all of them.
 * Uplink gate: each end hop crosses about 1.45 mm of wire between a port
   register and the centre of the strip, about 1 ns at the slow corner with
   buffering, well inside a cycle.
 * Feedthrough: stage 1 in the north margin, stage 2 in the central strip,
   stage 3 in the south margin. Between stages it crosses a partition row
-  (940 um) on TopMetal1 between the partitions' TopMetal1 straps.
+  (965 um) on TopMetal1 between the partitions' TopMetal1 straps.
 * Partition boundary: every path is flop to flop with wire only. The
   partition budget gives an input 1.5 ns after the mean clock arrival
   (the top's clock-to-output and the wire across the strip) and an output
@@ -382,22 +414,31 @@ Floorplan
 RTL freeze. The RTL is frozen with ``LANES`` at 4 and the outline below, from
 the partition and top layouts of the run records 04 and 05. A later RTL
 change needs a reason from a report, a review or a failing test.
+Two changes were made after the freeze, both in the top (record 08):
+
+* Lockup latches after each partition's scan segment, because sign-off's
+  comparison of RTL and layout found the partitions' scan inputs fed through
+  latches that only the layout had.
+* Four copies of the slot timer's view register for the switching points,
+  because the routed top missed setup by 0.49 ns on the path from the single
+  view register to the carriers' open flags.
 
 The outline follows from the synthesized partition at ``LANES`` 4 (see Levels
 and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a partition.
 Starting utilization is taken on the synthesized netlist that enters the
-floorplan (63.5% of the 1.330 mm2 core); scan replacement then adds about 6
-points, and the tree, hold buffers and repair about 5 more (74% after the
-ECO).
+floorplan. The first outline of 1,440 x 940 um gave 63.5% of its 1.330 mm2
+core, so the partitions were made 25 um taller and the strip 50 um shorter:
+the 1.363 mm2 core of 252 rows starts at 62.0%. Scan replacement then adds
+about 6 points, and the tree, hold buffers and repair about 5 more.
 The die is 2,940 x 2,360 um (6.94 mm2, aspect 1.25), inside the 7 mm2 of the
 die plan.
 
-* Partitions are 1,440 x 940 um, placed 2x2: NW in R0, NE in MY, SW in MX, SE
+* Partitions are 1,440 x 965 um, placed 2x2: NW in R0, NE in MY, SW in MX, SE
   in R180. One layout serves all four, its pins face the central strip and its
   clock pin is at the corner next to the die centre.
 * Width: two partitions, a 40 um channel and two 10 um margins give
-  ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 420 um strip
-  and two 30 um margins give ``2 x 940 + 420 + 60 = 2,360`` um.
+  ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 370 um strip
+  and two 30 um margins give ``2 x 965 + 370 + 60 = 2,360`` um.
 * The central strip holds the top logic, about 23,000 cells, at under 60% of
   its rows. The two 256x64 SRAMs sit at the mid-height of its west and east
   halves, so that the partition pins along the strip's edges stay free. West
@@ -418,7 +459,7 @@ die plan.
   (1,381 um of the 1,440 um width). Rows 2 and 3 hold two banks each, with 60 um
   at each side and 127 um between them, so that every net of a higher row can
   pass the rows below it. Under each row a band of 50 um holds that row's
-  write and capture registers; the stack takes 506 um and leaves 434 um for
+  write and capture registers; the stack takes 506 um and leaves 459 um for
   lanes, picker and estimator next to the pins.
 * A full row is only acceptable where no other row's nets must pass it, which
   is why the full row is the northernmost. The gaps of rows 2 and 3 give 247 um,
