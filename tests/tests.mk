@@ -8,6 +8,10 @@ BENCH_FILES := $(call design_files,bsync_top,) tb/bsync_model.sv tb/bsync_tb.sv
 LANE_COUNTS := 4 8 9
 LANE_RUNS := +test=workload +test=search
 
+# Cores for each sign-off run and each Verilator build; CI sets its own.
+SIGNOFF_JOBS ?= $(THREADS)
+VERILATOR_JOBS ?= 4
+
 .PHONY: unit bench bench-group bench-top bench-lanes
 
 # Unit benches of the partition's front and back and of the AXI slave.
@@ -27,10 +31,12 @@ unit:
 bench: bench-group bench-top
 
 bench-group:
-	signoff run signoff/bsync_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-group
+	signoff run signoff/bsync_group.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/bench-group
 
 bench-top:
-	signoff run signoff/bsync_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-top
+	signoff run signoff/bsync_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/bench-top
 
 # The workload and the search run at 4, 8 and 9 lanes, built by the lane
 # macro and never by a parameter override.
@@ -38,7 +44,7 @@ bench-lanes: $(foreach lanes,$(LANE_COUNTS),bench-lanes-$(lanes))
 
 bench-lanes-%:
 	@mkdir -p $(BUILD)/lanes/$*
-	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-SPECIFYIGN -Wno-MODDUP +define+FUNCTIONAL +define+BSYNC_LANES=$* -Itb --top-module bsync_tb \
 		-Mdir $(BUILD)/lanes/$*/obj $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/lanes/$*/build.log 2>&1 \
 		|| { tail -20 $(BUILD)/lanes/$*/build.log; exit 1; }
@@ -59,19 +65,21 @@ check-floorplan-group: place-group
 	@mkdir -p $(BUILD)/checks
 	CHECK_LEVEL=group CHECK_DEF=$(group_DIR)/place/bsync_group.def \
 	CHECK_SYNTH_NETLIST=$(group_DIR)/synth/bsync_group.v CHECK_REPORT=$(BUILD)/checks/floorplan_group.txt \
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan-top: place-top
 	@mkdir -p $(BUILD)/checks
 	CHECK_LEVEL=top CHECK_DEF=$(top_DIR)/place/bsync_top.def GROUP_VIEWS=$(group_DIR)/views \
 	CHECK_REPORT=$(BUILD)/checks/floorplan_top.txt \
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 early-group: place-group
-	signoff run signoff/bsync_group.toml --early $(group_DIR)/place/bsync_group.def --out $(BUILD)/signoff/early-group
+	signoff run signoff/bsync_group.toml -j $(SIGNOFF_JOBS) --early $(group_DIR)/place/bsync_group.def \
+		--out $(BUILD)/signoff/early-group
 
 early-top: place-top
-	signoff run signoff/bsync_top.toml --early $(top_DIR)/place/bsync_top.def --out $(BUILD)/signoff/early-top
+	signoff run signoff/bsync_top.toml -j $(SIGNOFF_JOBS) --early $(top_DIR)/place/bsync_top.def \
+		--out $(BUILD)/signoff/early-top
 
 xcheck-rtl:
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck rtl
@@ -86,18 +94,85 @@ flow-results: views-top
 	python3 scripts/check_flow_results.py bsync_group eco bsync_top eco
 
 layout-group: views-group
-	signoff run signoff/bsync_group.toml --only placement,macros,grid,routing --out $(BUILD)/signoff/layout-group
+	signoff run signoff/bsync_group.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
+		--out $(BUILD)/signoff/layout-group
 
 layout-top: views-top
-	signoff run signoff/bsync_top.toml --only placement,macros,grid,routing --out $(BUILD)/signoff/layout-top
+	signoff run signoff/bsync_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing \
+		--out $(BUILD)/signoff/layout-top
+
+# CLOCK CHECKS
+# Insertion delay, skew and SRAM clock lead of both levels' final layouts and
+# parasitics from their sign-off runs, in both modes at both corners.
+CLOCK_SPEF_slow := slow_1p08V_125C
+CLOCK_SPEF_fast := fast_1p32V_m40C
+CLOCK_DIR := $(BUILD)/checks/clock_checks
+CLOCK_RUNS := $(foreach level,group top,$(foreach mode,func shift,$(foreach corner,slow fast,\
+	clock-$(level)-$(mode)-$(corner))))
+.PHONY: clock-checks clock-checks-fault $(CLOCK_RUNS)
+
+# $(call clock_check,LEVEL,MODE,CORNER,GROUP_SPEF,FOLDER) prints the items and
+# fails unless the run ends with no failed item.
+clock_check = mkdir -p $(5) && CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORT_DIR=$(5) \
+	CHECK_GROUP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v CHECK_GROUP_SPEF=$(4) CHECK_GROUP_SDC=constraints/bsync_group.sdc \
+	CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(3)).spef \
+	CHECK_TOP_SDC=constraints/bsync_top.sdc sta -threads 1 -no_init -no_splash -exit scripts/clock_checks.tcl \
+	> $(5)/$(1)_$(2)_$(3).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|INFO|N/A) ' $(5)/$(1)_$(2)_$(3).log; \
+	[ $$status = 0 ] && grep -qx 'clock_checks ($(1), $(2), $(3)): 0 failed' $(5)/$(1)_$(2)_$(3).log \
+	|| { tail -1 $(5)/$(1)_$(2)_$(3).log; false; }
+clock_word = $(word $(1),$(subst -, ,$*))
+clock_spef = $(GROUP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(call clock_word,3)).spef
+
+clock-checks: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clock-%: signoff-top
+	@$(call clock_check,$(call clock_word,1),$(call clock_word,2),$(call clock_word,3),$(clock_spef),$(CLOCK_DIR)) \
+		|| { echo "clock checks $*: failed"; exit 1; }
+
+# The partition's parasitics with one SRAM clock net 30 times longer must fail
+# on the SRAM lead, and a missing SPEF on the inputs.
+clock-checks-fault: signoff-group
+	@mkdir -p $(CLOCK_DIR)/fault
+	@rm -f $(CLOCK_DIR)/fault/missing.spef
+	python3 tests/cases/clock_fault.py $(GROUP_SIGNOFF)/parasitics/$(CLOCK_SPEF_slow).spef $(CLOCK_DIR)/fault/delayed.spef
+	@! { $(call clock_check,group,func,slow,$(CLOCK_DIR)/fault/delayed.spef,$(CLOCK_DIR)/fault/delayed); } \
+		&& grep -q '^FAIL .* clk SRAM lead ' $(CLOCK_DIR)/fault/delayed/group_func_slow.log \
+		|| { echo "clock checks fault test: the delayed SRAM clock was not found"; exit 1; }
+	@! { $(call clock_check,group,func,slow,$(CLOCK_DIR)/fault/missing.spef,$(CLOCK_DIR)/fault/missing); } \
+		&& grep -q '^FAIL .* inputs ' $(CLOCK_DIR)/fault/missing/group_func_slow.log \
+		|| { echo "clock checks fault test: the missing SPEF was not reported"; exit 1; }
+	@echo "clock checks fault test: both faults found"
 
 # CONTINUOUS INTEGRATION
-# Benches first, then each level's flow through routing and the ECO, the
-# early sign-off run on the placed DEF, the placed design's targets, the
-# final layouts and the equivalence of each level's last netlist.
-.PHONY: ci
-ci: bench bench-lanes unit views-top flow-results check-floorplan-group check-floorplan-top early-group \
-	early-top layout-group layout-top equiv equiv-fault xcheck-rtl
+# Three lanes run side by side, each one job at a time: the layout flow with
+# its equivalence runs, which then splits into two lanes of checks on its
+# layouts; the top's testbench; and the lane builds, unit benches, reset check
+# and the partition's testbench. Make's job slots count jobs, not cores, so
+# every job has fixed cores: THREADS (8) for the flow and the equivalence
+# runs, 4 for a Verilator build, and a sign-off run's -j plus one for the
+# command itself. That is 15 while the flow runs and 14 after it.
+CI_JOBS := 4
+.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-builds
+
+# The EDA tools and the PDK come with the machine and not from a package
+# registry, so a missing one stops CI before any lane starts.
+ci:
+	@for tool in signoff openroad sta klayout verilator yosys yosys-abc $(SYNTHESIS) $(ROUTER) $(SIMULATOR) \
+		$(EQUIVALENCE); do command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
+	@test -d $(PDK_ROOT)/ihp-sg13g2 -a -d $(PLATFORM) || { echo "ci: no ihp-sg13g2 in PDK_ROOT or FLOW_HOME"; exit 1; }
+	$(MAKE) -j $(CI_JOBS) --output-sync=target --no-print-directory ci-lanes
+
+ci-lanes: ci-flow ci-bench-top ci-builds
+
+ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT ci-layout-top ci-layout-checks
+ci-layout-top: layout-top
+ci-layout-checks: layout-group .WAIT early-group .WAIT early-top .WAIT check-floorplan-group .WAIT \
+	check-floorplan-top .WAIT flow-results
+ci-bench-top: bench-top
+ci-builds: bench-lanes-4 .WAIT bench-lanes-8 .WAIT bench-lanes-9 .WAIT unit .WAIT xcheck-rtl .WAIT bench-group
+
+ci-layout-top: SIGNOFF_JOBS = 3
+ci-layout-checks ci-bench-top ci-builds: SIGNOFF_JOBS = 2
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
@@ -124,11 +199,12 @@ flat-timing:
 # the project's own scripts on the final layouts and netlists.
 .PHONY: signoff signoff-group signoff-top scan-shift xcheck-netlist
 
+# SIGNOFF_FLAGS=--record writes the closing run's figures to runs/signoff.csv.
 signoff-group: views-group
-	signoff run signoff/bsync_group.toml --out $(BUILD)/signoff/bsync_group
+	signoff run signoff/bsync_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bsync_group
 
 signoff-top: views-top signoff-group
-	signoff run signoff/bsync_top.toml --out $(BUILD)/signoff/bsync_top
+	signoff run signoff/bsync_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bsync_top
 
 scan-shift: signoff-top
 	python3 scripts/scan_shift --top-netlist $(TOP_SIGNOFF)/layout/final.v --group-netlist $(GROUP_SIGNOFF)/layout/final.v
@@ -138,5 +214,5 @@ xcheck-netlist: views-top
 		--group-netlist $(group_DIR)/synth/bsync_group.v
 
 signoff: signoff-group signoff-top flow-results check-floorplan-group check-floorplan-top equiv xcheck-rtl \
-	xcheck-netlist scan-shift
+	xcheck-netlist scan-shift clock-checks clock-checks-fault
 	$(MAKE) flat-timing
