@@ -193,6 +193,18 @@ $(eval $(call level_rules,top,bsync_top))
 
 .PHONY: synth-group synth-top
 
+# PICTURES
+PYTHON_EXE ?= python3
+
+runs/bsync_group_layout.png: $(group_DIR)/final/bsync_group.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+runs/bsync_top_layout.png: $(top_DIR)/final/bsync_top.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+pictures: runs/bsync_group_layout.png runs/bsync_top_layout.png
+.PHONY: pictures
+
 clean-group:
 	rm -rf $(group_DIR)
 
