@@ -182,11 +182,22 @@ top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.t
 # partition's abstract by its full path.
 top_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group/views/bsync_group.lef)
 top_BLOCK_GDS := $(BUILD)/bsync_group/final/bsync_group.gds
-top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow.lib
+top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib
 top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast.lib
 top_BLOCK_LIBS_typ := $(BUILD)/bsync_group/views/bsync_group_typ.lib
 top_BLOCK_CLOCK := $(BUILD)/bsync_group/views/bsync_group_slow.clock
-top_BLOCK_DEPS := views-group
+top_BLOCK_DEPS := views-group $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib
+
+# BUDGETED PARTITION VIEW
+# The partition's own slow view carries its short pin paths, so the top's
+# layout would spend the partition's share of every link. The top's synthesis
+# and layout read a copy whose budgeted pins hold the top to the partition
+# constraint set's 1.5 ns in and out; sign-off and the flat timing check read
+# the partition's own views.
+$(BUILD)/bsync_group/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group/views/bsync_group_slow.lib \
+		$(BUILD)/bsync_group/views/bsync_group_slow.clock flow/lib/budget_view.py
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 \
+		--exclude clk 'scan_*' test_mode
 
 $(eval $(call level_rules,group,bsync_group))
 $(eval $(call level_rules,top,bsync_top))

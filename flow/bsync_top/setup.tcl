@@ -58,6 +58,12 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 # over the partitions, as planned, and leave the channel to its budget.
 set channel_adjustment 0.6
 
+# Over the strip SRAMs only Metal5, between the SRAM grid's straps, and
+# TopMetal1 are free. With the global route taking them at the strip's rate,
+# detailed routing left 92 shorts and spacing faults over the estimate store
+# and the gate schedule, so the global route sees half of both there.
+set sram_route_adjustment 0.5
+
 proc adjust_routing {} {
     foreach {layer adjustment} $::route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -71,6 +77,16 @@ proc adjust_routing {} {
         set box [list [expr {$centre - $::channel / 2}] $low [expr {$centre + $::channel / 2}] [expr {$low + $group_height}]]
         foreach layer {Metal2 Metal4} {
             set_global_routing_region_adjustment $box -layer $layer -adjustment $::channel_adjustment
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        set sram [$inst getBBox]
+        set box [lmap value [list [$sram xMin] [$sram yMin] [$sram xMax] [$sram yMax]] {expr {double($value) / $dbu}}]
+        foreach layer {Metal5 TopMetal1} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment $::sram_route_adjustment
         }
     }
 }
