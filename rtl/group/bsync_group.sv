@@ -131,6 +131,8 @@ module bsync_group #(
   logic [2:0]  next_carrier;
   logic [2:0]  next_slot;
   logic        next_overrun;
+  logic        next_parity;
+  logic        record_parity;
   logic        take;
   logic        search_end;
   logic        late_valid;
@@ -160,12 +162,14 @@ module bsync_group #(
     .next_carrier  (next_carrier),
     .next_slot     (next_slot),
     .next_overrun  (next_overrun),
+    .next_parity   (next_parity),
     .take          (take),
     .rd_grant      (rd_grant),
     .rd_word       (rd_word),
     .search_end    (search_end),
     .late_valid    (late_valid),
     .late_value    (late_value),
+    .record_parity (record_parity),
     .elapsed       (elapsed),
     .overrun_pulse (overrun_pulse),
     .busy          (busy),
@@ -187,6 +191,7 @@ module bsync_group #(
   logic [6:0]         ctx_window;
   logic               ctx_overrun;
   logic               ctx_late;
+  logic               ctx_parity;
 
   bsync_lag_correlator #(
     .LANES (LANES)
@@ -201,6 +206,7 @@ module bsync_group #(
     .next_carrier (next_carrier),
     .next_slot    (next_slot),
     .next_overrun (next_overrun),
+    .next_parity  (next_parity),
     .take         (take),
     .rd_valid     (rd_valid),
     .rd_addr      (rd_addr),
@@ -223,7 +229,8 @@ module bsync_group #(
     .ctx_slot     (ctx_slot),
     .ctx_window   (ctx_window),
     .ctx_overrun  (ctx_overrun),
-    .ctx_late     (ctx_late)
+    .ctx_late     (ctx_late),
+    .ctx_parity   (ctx_parity)
   );
 
   // PEAK PICKER
@@ -265,12 +272,14 @@ module bsync_group #(
     .ctx_window   (ctx_window),
     .ctx_overrun  (ctx_overrun),
     .ctx_late     (ctx_late),
+    .ctx_parity   (ctx_parity),
     .pick_valid   (pick_valid),
     .pick_carrier (pick_carrier),
     .pick_slot    (pick_slot),
     .pick_window  (pick_window),
     .pick_overrun (pick_overrun),
     .pick_late    (pick_late),
+    .pick_parity  (record_parity),
     .pick_lag     (pick_lag),
     .pick_edge    (pick_edge),
     .pick_power   (pick_power),

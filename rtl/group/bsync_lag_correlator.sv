@@ -12,6 +12,7 @@ module bsync_lag_correlator #(
   input  logic         [2:0] next_carrier,
   input  logic         [2:0] next_slot,
   input  logic               next_overrun,
+  input  logic               next_parity,
   output logic               take,
   output logic               rd_valid,
   output logic        [10:0] rd_addr,
@@ -34,7 +35,8 @@ module bsync_lag_correlator #(
   output logic         [2:0] ctx_slot,
   output logic         [6:0] ctx_window,
   output logic               ctx_overrun,
-  output logic               ctx_late
+  output logic               ctx_late,
+  output logic               ctx_parity
 );
 
   // Lanes of one pass start up to SPREAD words apart. The first SPREAD words
@@ -163,6 +165,7 @@ module bsync_lag_correlator #(
   logic [2:0] search_slot;
   logic [6:0] search_window;
   logic       search_overrun;
+  logic       search_parity;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -170,6 +173,7 @@ module bsync_lag_correlator #(
       search_slot <= next_slot;
       search_window <= next_window;
       search_overrun <= next_overrun;
+      search_parity <= next_parity;
     end
   end
 
@@ -482,6 +486,7 @@ module bsync_lag_correlator #(
     ctx_slot <= search_slot;
     ctx_window <= search_window;
     ctx_overrun <= search_overrun;
+    ctx_parity <= search_parity;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

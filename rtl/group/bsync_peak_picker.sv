@@ -19,12 +19,14 @@ module bsync_peak_picker #(
   input  logic         [6:0] ctx_window,
   input  logic               ctx_overrun,
   input  logic               ctx_late,
+  input  logic               ctx_parity,
   output logic               pick_valid,
   output logic         [2:0] pick_carrier,
   output logic         [2:0] pick_slot,
   output logic         [6:0] pick_window,
   output logic               pick_overrun,
   output logic               pick_late,
+  output logic               pick_parity,
   output logic         [5:0] pick_lag,
   output logic               pick_edge,
   output logic        [33:0] pick_power,
@@ -187,6 +189,7 @@ module bsync_peak_picker #(
   logic [6:0] search_window;
   logic       search_overrun;
   logic       search_late;
+  logic       search_parity;
 
   bsync_clock_gate u_context_gate (
     .clk       (clk),
@@ -201,6 +204,7 @@ module bsync_peak_picker #(
     search_window <= ctx_window;
     search_overrun <= ctx_overrun;
     search_late <= ctx_late;
+    search_parity <= ctx_parity;
   end
 
   // POWER
@@ -592,6 +596,7 @@ module bsync_peak_picker #(
     pick_window <= search_window;
     pick_overrun <= search_overrun;
     pick_late <= search_late;
+    pick_parity <= search_parity;
     pick_lag <= best_lag;
     pick_edge <= greater;
     pick_c1_re <= best_c1[31:16];

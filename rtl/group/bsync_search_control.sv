@@ -19,12 +19,14 @@ module bsync_search_control (
   output logic [2:0]  next_carrier,
   output logic [2:0]  next_slot,
   output logic        next_overrun,
+  output logic        next_parity,
   input  logic        take,
   input  logic        rd_grant,
   input  logic [7:0]  rd_word,
   input  logic        search_end,
   output logic        late_valid,
   output logic        late_value,
+  input  logic        record_parity,
   output logic [12:0] elapsed,
   output logic        overrun_pulse,
   output logic        busy,
@@ -349,22 +351,47 @@ module bsync_search_control (
   end
 
   // ELAPSED COUNT
-  logic       started;
-  logic [2:0] last_epoch;
+  // Slots alternate between two counts, so the last records of a slot keep
+  // their own count once the next slot's first search has started. Each
+  // search carries the parity of its count to the picker's output, which
+  // selects the count for its record. Only the search before the running one
+  // can still be in flight, so two counts suffice.
+  logic        started;
+  logic [2:0]  last_epoch;
+  logic        parity;          // count of the latest slot taken
+  logic        stage_new_slot;
+  logic        restart;
+  logic [12:0] count [2];
+
+  assign stage_new_slot = !started || (stage_epoch != last_epoch);
+  assign restart = take && stage_new_slot;
+  assign next_parity = stage_new_slot ? !parity : parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       last_epoch <= '0;
-      elapsed <= '0;
-    end else if (take && (!started || (stage_epoch != last_epoch))) begin
+      parity <= 1'b0;
+    end else if (restart) begin
       started <= 1'b1;
       last_epoch <= stage_epoch;
-      elapsed <= 13'd1;
-    end else if (elapsed != 13'h1fff) begin
-      elapsed <= elapsed + 13'd1;
+      parity <= !parity;
     end
   end
+
+  for (genvar g = 0; g < 2; g++) begin : g_elapsed
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count[g] <= '0;
+      end else if (restart && (parity != 1'(g))) begin
+        count[g] <= 13'd1;
+      end else if (count[g] != 13'h1fff) begin
+        count[g] <= count[g] + 13'd1;
+      end
+    end
+  end
+
+  assign elapsed = count[record_parity];
 
   // STATUS
   logic [7:0] staged_mask;
