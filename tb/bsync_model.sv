@@ -501,6 +501,7 @@ package bsync_model_pkg;
     int      searches;
     longint  first_complete;
     bit      back_to_back;
+    bit      follows;                      // its first search runs right behind the slot before
   } instance_t;
 
   typedef struct {
@@ -514,6 +515,8 @@ package bsync_model_pkg;
     search_result_t result;
     bit             overrun;
     bit             overrun_unsure;
+    bit             late;
+    bit             elapsed_unsure;
     bit             maybe;
     int             slot;
     int             elapsed_seen;
@@ -729,6 +732,9 @@ package bsync_model_pkg;
     int         active_code [4][8];
     bit         window_done [4][8];
     bit         overrun_pending [4][8];
+    bit         late_expected [4][8];
+    int         late_total [4];
+    int         late_optional [4];
     bit         overrun_unsure_next [4][8];
     int         overrun_total [4];
     int         mirror_offset [4][8];
@@ -737,6 +743,7 @@ package bsync_model_pkg;
     bit         mirror_search [4];
     longint     search_free [4];
     bit         next_back_to_back [4];
+    bit         next_follows [4];
     int         lanes = 8;
     int         read_cycles = 211;
 
@@ -748,7 +755,9 @@ package bsync_model_pkg;
       entry.searches = 0;
       entry.first_complete = -1;
       entry.back_to_back = next_back_to_back[group];
+      entry.follows = next_follows[group];
       next_back_to_back[group] = 1'b0;
+      next_follows[group] = 1'b0;
       instances.push_back(entry);
       stream_instance[group] = instances.size() - 1;
       if (verbose && strobe_cycle >= 0)
@@ -796,6 +805,9 @@ package bsync_model_pkg;
       entry.result = search(window, active_offset[group][carrier], active_code[group][carrier], mirror_threshold[group]);
       entry.overrun = overrun_pending[group][carrier];
       entry.overrun_unsure = overrun_unsure_next[group][carrier];
+      entry.late = late_expected[group][carrier];
+      if (entry.late && late_total[group] < 65535)
+        late_total[group]++;
       overrun_pending[group][carrier] = 1'b0;
       overrun_unsure_next[group][carrier] = 1'b0;
       // Bound on the record time: a read yields at most once for each word written while the search runs,
@@ -849,10 +861,13 @@ package bsync_model_pkg;
           mirror_code[g][c] = 0;
           overrun_pending[g][c] = 1'b0;
           overrun_unsure_next[g][c] = 1'b0;
+          late_expected[g][c] = 1'b0;
         end
         mirror_threshold[g] = 8'h40;
         mirror_search[g] = 1'b1;
         overrun_total[g] = 0;
+        late_total[g] = 0;
+        late_optional[g] = 0;
       end
     endfunction
 
@@ -1374,7 +1389,7 @@ package bsync_model_pkg;
       longint highest;
       entry = expected[n];
       model = pack_record(entry.carrier, entry.slot, entry.result.delay, entry.result.freq, entry.result.quality,
-                          entry.result.detected, entry.result.edge_flag, entry.overrun, 1'b0, 0,
+                          entry.result.detected, entry.result.edge_flag, entry.overrun, entry.late, 0,
                           8 * entry.group + entry.carrier);
       mask = RECORD_EXACT_MASK;
       if (entry.overrun_unsure)
@@ -1394,7 +1409,7 @@ package bsync_model_pkg;
         highest = 8191;
       if (lowest > 8191)
         lowest = 8191;
-      if (record_elapsed(actual) < lowest || record_elapsed(actual) > highest) begin
+      if (!entry.elapsed_unsure && (record_elapsed(actual) < lowest || record_elapsed(actual) > highest)) begin
         why = $sformatf("elapsed %0d outside %0d..%0d for search %0d of its slot", record_elapsed(actual), lowest, highest, entry.order);
         return 1'b0;
       end
@@ -1500,6 +1515,8 @@ package bsync_model_pkg;
               if (expected[n].elapsed_seen < 0)
                 fail($sformatf("back-to-back search %0d of group %0d carrier %0d was never read back",
                                expected[n].order, expected[n].group, expected[n].carrier));
+              else if (expected[n].elapsed_unsure)
+                continue;
               else if (previous >= 0) begin
                 int gap;
                 gap = expected[n].elapsed_seen - previous;
@@ -1509,6 +1526,48 @@ package bsync_model_pkg;
               end
               previous = expected[n].elapsed_seen;
             end
+        end
+
+      // A slot whose first search starts in the cycle after the last read of the slot before, with no write to a
+      // bank that it reads, runs on the same spacing: its elapsed, counted from its own start, matches the time
+      // from start to record of a back-to-back search before it, within 2 cycles for each record between.
+      foreach (instances[i])
+        if (instances[i].follows) begin
+          int earlier;
+          int last;
+          int first;
+          int searches;
+          earlier = -1;
+          for (int j = 0; j < i; j++)
+            if (instances[j].group == instances[i].group)
+              earlier = j;
+          last = -1;
+          first = -1;
+          searches = 0;
+          foreach (expected[n]) begin
+            if (earlier >= 0 && expected[n].instance_index == earlier) begin
+              searches++;
+              if (!expected[n].elapsed_unsure && (last < 0 || expected[n].order > expected[last].order))
+                last = n;
+            end
+            if (expected[n].instance_index == i && expected[n].order == 0)
+              first = n;
+          end
+          if (earlier < 0 || !instances[earlier].back_to_back || last < 0 || first < 0)
+            fail($sformatf("bench: the slot of group %0d at cycle %0d has no back-to-back slot before it",
+                           instances[i].group, instances[i].strobe_cycle));
+          else if (expected[last].elapsed_seen < 0 || expected[first].elapsed_seen < 0)
+            fail($sformatf("search of group %0d carrier %0d that follows the slot before was never read back",
+                           expected[first].group, expected[first].carrier));
+          else begin
+            int latency;
+            int margin;
+            latency = expected[last].elapsed_seen - expected[last].order * read_cycles;
+            margin = 2 * (searches - expected[last].order);
+            if (expected[first].elapsed_seen < latency - margin || expected[first].elapsed_seen > latency + margin)
+              fail($sformatf("first search of a slot that follows the slot before: elapsed %0d, expected %0d within %0d (group %0d carrier %0d)",
+                             expected[first].elapsed_seen, latency, margin, expected[first].group, expected[first].carrier));
+          end
         end
     endfunction
 
@@ -1791,6 +1850,19 @@ package bsync_model_pkg;
           edges.push_back(all[n]);
     endfunction
 
+    // Words in force at cycle `at`, written well before it.
+    function void fetch_settled(int slot, longint at, output logic [63:0] words [32][$]);
+      for (int c = 0; c < 32; c++) begin
+        words[c].delete();
+        if (schedule_versions.exists(8 * c + slot))
+          foreach (schedule_versions[8 * c + slot][n])
+            if (schedule_versions[8 * c + slot][n].high < at - 8) begin
+              words[c].delete();
+              words[c].push_back(schedule_versions[8 * c + slot][n].value);
+            end
+      end
+    endfunction
+
     function void fetch_candidates(int k, output logic [63:0] words [32][$]);
       for (int c = 0; c < 32; c++) begin
         longint fetch_from;
@@ -1845,7 +1917,9 @@ package bsync_model_pkg;
 
     // Switching points of every full slot in [from, to] against rf_gate. The offset between the timer and
     // rf_gate is found on the first slot and must then hold, except across a slot that a correction ended.
-    function void check_gate(longint from, longint to);
+    // With first_closed, the first slot after the timer starts is known to keep every carrier closed (its
+    // words, written before the start, are all disabled), so the slot after it is checked too.
+    function void check_gate(longint from, longint to, bit first_closed = 1'b0);
       int delta;
       bit delta_known;
       bit delta_ranged;
@@ -1882,11 +1956,18 @@ package bsync_model_pkg;
         // The first slot checked follows a slot that sets up the carriers, itself fetched in a full slot.
         warm = 1'b0;
         if (first_k < 0) begin
-          if (k < 2 || !tslots[k - 1].running || tslots[k - 1].cut || tslots[k - 1].stop != tslots[k].start ||
-              !tslots[k - 2].running || tslots[k - 2].cut || tslots[k - 2].stop != tslots[k - 1].start)
+          if (k < 1 || !tslots[k - 1].running || tslots[k - 1].cut || tslots[k - 1].stop != tslots[k].start)
+            continue;
+          if (k >= 2 && tslots[k - 2].running && !tslots[k - 2].cut && tslots[k - 2].stop == tslots[k - 1].start)
+            fetch_candidates(k - 1, warm_words);
+          else if (first_closed && (k < 2 || !tslots[k - 2].running)) begin
+            fetch_settled(tslots[k - 1].slot, tslots[k - 1].start, warm_words);
+            for (int c = 0; c < 32; c++)
+              if (warm_words[c].size() != 1 || warm_words[c][0][40])
+                fail($sformatf("bench: carrier %0d is not held closed in the first slot of the timer", c));
+          end else
             continue;
           warm = 1'b1;
-          fetch_candidates(k - 1, warm_words);
         end
         length = tslots[k].actual;
         best_score = -1;

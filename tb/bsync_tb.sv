@@ -888,9 +888,14 @@ module bsync_tb;
                    sb.records_checked, sb.taps_checked, sb.records_in_rewrite, sb.taps_in_rewrite));
   endtask
 
+  // LATE_COUNT may leave out the searches that a newer window of their carrier replaced before they began.
   task automatic check_counters();
     for (int g = 0; g < 4; g++) begin
-      sb.reg_expect(group_address(g, GROUP_LATE), 0, $sformatf("group %0d LATE_COUNT", g));
+      logic [31:0] late_count;
+      sb.reg_read(group_address(g, GROUP_LATE), late_count);
+      if (late_count < sb.late_total[g] || late_count > sb.late_total[g] + sb.late_optional[g])
+        fail($sformatf("group %0d LATE_COUNT read %0d, expected %0d%s", g, late_count, sb.late_total[g],
+                       (sb.late_optional[g] == 0) ? "" : $sformatf(" to %0d", sb.late_total[g] + sb.late_optional[g])));
       sb.reg_expect(group_address(g, GROUP_OVERRUN), sb.overrun_total[g], $sformatf("group %0d OVERRUN_COUNT", g));
     end
   endtask

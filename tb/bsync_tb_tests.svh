@@ -381,12 +381,17 @@
     read_estimate(8 * 1 + 0);
     read_taps(0, 8 * 1 + 0);
 
-    // run again on the retained schedule
+    // run again on the retained schedule, with the timer started from its reset count by CONTROL alone, so
+    // that slot 1 takes the words fetched when the timer starts. Slot 0 is disabled for every carrier.
     fast_axi();
     for (int gc = 0; gc < 32; gc++)
       set_carrier(gc, sb.mirror_code[gc / 8][gc % 8], 10);
+    schedule_fill(0, 31, 200, 900, 1000, 1800, 0, 0, 1);
     random_axi();
-    timer_gate_start(2400, 0, slot_start);
+    write_slot_length(2400);
+    write_update_point(2300);
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
     second_from = cycle;
     plan_light_frame(slot_start + 2400 + 300, 2400, 6, 8'h0B, 8);
     chatter_on = 1'b1;
@@ -426,7 +431,7 @@
     check_counters();
     final_checks(1'b0, 1'b0);
     sb.check_gate(gate_from, gate_to);
-    sb.check_gate(second_from, cycle - 400);
+    sb.check_gate(second_from, cycle - 400, 1'b1);
   endtask
 
   // MINIMUM RESETS
@@ -897,6 +902,7 @@
   task automatic test_search();
     longint strobe;
     int late_order [5] = '{0, 1, 2, 5, 7};
+    int queued [3] = '{0, 1, 4};
     int lags [8] = '{0, 1, 62, 63, 2, 61, 30, 45};
     logic [31:0] status;
     cycle_limit = 150000;
@@ -986,7 +992,17 @@
           make_burst(rng, burst, 2 * (4 + WINDOW_WORDS), sb.slot_content[c]);
         end
       sb.plan_slot(g, strobe, 0, 8, 1, 1, 1'b1);
+
+      // The next slot's first search waits behind the last one, of carrier 7, which reads bank 4 only, while
+      // carrier 0 fills its window in bank 0 during it; so it starts in the cycle after that search's last read.
+      sb.clear_content();
+      sb.content_burst(0, 2 * (4 + WINDOW_WORDS), sb.mirror_code[g][0], 8 + rng.range(2, 61));
+      sb.plan_slot(g, strobe + 8 * (2 * (4 + WINDOW_WORDS) - 1) + 7 * sb.read_cycles + 40, 0, 1, 1, 1, 1'b1);
     end
+    sb.wait_until(strobe + 10);
+    timer_set(0, 5);
+    for (int g = 0; g < 4; g++)
+      sb.next_follows[g] = 1'b1;
     sb.wait_until(strobe + 8 * 2 * (4 + WINDOW_WORDS) + 2 * sb.read_cycles);
     sb.reg_read(group_address(1, GROUP_STATUS), status);
     // [15:8] may count the queued carriers or mark them one bit each; either way some are queued now.
@@ -994,6 +1010,8 @@
       fail($sformatf("GROUP_STATUS %h in the middle of eight back-to-back searches", status));
     wait_records();
     read_back_expected(1'b1);
+
+    timer_set(0, 4);
 
     // slot D: carriers 2, 5 and 7 of groups 0 and 3 wait behind 0 and 1 while two more strobes come. The
     // slot between writes ten words of carriers 3 and 6 and none of theirs, so reading their first words then
@@ -1035,6 +1053,83 @@
     sb.plan_slot(2, strobe, 0, 1, 1, 1, 1'b1);
     wait_records();
     read_back_expected(1'b1);
+
+    // slot E: searches that the next slot overtakes. Carrier 0 sends its window at once, and 1 to 8 cycles
+    // after its last sample a new slot writes words 0 to 55 again with the same samples. The last pass reads
+    // them well after that, so each record is late and keeps its values. Over the groups and rounds some strobe
+    // meets the start of the search in the same cycle.
+    for (int g = 0; g < 4; g++) begin
+      set_carrier(8 * g, rng.below(8), 0);
+      sb.late_expected[g][0] = 1'b1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      strobe = cycle + 40;
+      for (int g = 0; g < 4; g++) begin
+        longint at;
+        sb.clear_content();
+        sb.content_burst(0, 2 * WINDOW_WORDS, sb.mirror_code[g][0], rng.range(2, 61));
+        sb.plan_slot(g, strobe, 0, 1, 1, 1, 1'b1);
+        at = strobe + 2 * WINDOW_WORDS + g + 4 * round;
+        for (int n = 0; n < 2 * WINDOW_WORDS - 2; n++)
+          void'(sb.plan_sample(g, at + n, sample_word(sb.slot_content[0][n], 0, n == 0)));
+      end
+      wait_records();
+      read_back_expected(1'b1);
+    end
+    for (int g = 0; g < 4; g++)
+      sb.late_expected[g][0] = 1'b0;
+    check_counters();
+
+    // slot F: carrier 4 completes its window behind carriers 0 and 1, and again with the same samples in the
+    // next slot about when its first search leaves the queue. If the newer window comes first, the design may
+    // search only the newer slot; else the older search runs late and the newer one follows. The last record
+    // of carrier 4 is the newer slot's either way. Carrier 1's record may leave after the newer slot's first
+    // search has begun, so its elapsed is not judged. The newer window comes later in the first rounds and
+    // earlier in the last, so that a queue left wrong by a replaced search cannot hide the rounds before.
+    for (int g = 0; g < 4; g++) begin
+      set_carrier(8 * g + 1, rng.below(8), 0);
+      set_carrier(8 * g + 4, rng.below(8), 0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      longint base;
+      int first_entry;
+      base = cycle + 40;
+      first_entry = sb.expected.size();
+      for (int g = 0; g < 4; g++) begin
+        longint finish;
+        sb.clear_content();
+        foreach (queued[k])
+          sb.content_burst(queued[k], 2 * WINDOW_WORDS, sb.mirror_code[g][queued[k]], rng.range(2, 61));
+        for (int n = 0; n < 2 * WINDOW_WORDS; n++) begin
+          void'(sb.plan_sample(g, base + 3 * n, sample_word(sb.slot_content[0][n], 0, n == 0)));
+          void'(sb.plan_sample(g, base + 3 * n + 1, sample_word(sb.slot_content[1][n], 1, 1'b0)));
+          void'(sb.plan_sample(g, base + 3 * n + 2, sample_word(sb.slot_content[4][n], 4, 1'b0)));
+        end
+        finish = base + 3 * (2 * WINDOW_WORDS - 1) + sb.read_cycles + 11 - g - 4 * round;
+        for (int n = 0; n < 2 * WINDOW_WORDS; n++)
+          void'(sb.plan_sample(g, finish - (2 * WINDOW_WORDS - 1) + n, sample_word(sb.slot_content[4][n], 4, n == 0)));
+      end
+      wait_records();
+      for (int g = 0; g < 4; g++) begin
+        int fours [$];
+        int ones [$];
+        for (int n = first_entry; n < sb.expected.size(); n++)
+          if (sb.expected[n].group == g && sb.expected[n].carrier == 4)
+            fours.push_back(n);
+          else if (sb.expected[n].group == g && sb.expected[n].carrier == 1)
+            ones.push_back(n);
+        if (fours.size() != 2 || ones.size() != 1)
+          fail($sformatf("bench: group %0d gave %0d windows of carrier 4 and %0d of carrier 1, expected 2 and 1",
+                         g, fours.size(), ones.size()));
+        else begin
+          sb.expected[fours[0]].late = 1'b1;
+          sb.expected[fours[0]].maybe = 1'b1;
+          sb.expected[fours[0]].elapsed_unsure = 1'b1;
+          sb.late_optional[g]++;
+        end
+      end
+      read_back_expected(1'b1);
+    end
     check_counters();
     check_idle_status();
     final_checks(1'b1, 1'b1);
