@@ -22,6 +22,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     # Scan shift holds scan enable and test mode at 1.
     set_case_analysis 1 $test_inputs
+
+    # The tester holds the reset released while it shifts, as the top's
+    # constraints do, so the reset that test mode passes around the
+    # synchronizer carries no transition.
+    set_case_analysis 1 [get_ports rst_n]
 }
 
 # LOADS AND DRIVERS
@@ -48,13 +53,35 @@ set_timing_derate -late 1.05 -net_delay
 #                0.39 = 1.18 ns, plus margin = 1.5 ns
 # Both minimums are 0: the top's fast clock to output (0.13 ns) and its
 # negative hold time (-0.11 ns) are left as hold margin.
-# Scan ports keep the same budgets in shift mode, which leaves the top's link
-# between segments, lockup latch included, the rest of the 40 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set inputs [lmap port [all_inputs -no_clocks] { if {$port in $scan_inputs} continue; set port }]
+set outputs [lmap port [all_outputs] { if {$port in $scan_outputs} continue; set port }]
 set_input_delay {*}$outside -max 1.5 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 1.5 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# SCAN PORTS
+# At the top each chain link between segments passes a lockup latch that
+# opens on the falling edge. In shift mode a scan input therefore arrives,
+# and a scan output is taken, half a cycle after the rising edge, and both
+# count the 1.5 ns of the other ports from there. The latch closes on the
+# rising edge behind a later branch of the top's tree, so a scan output must
+# hold 0.15 ns past the edge. That minimum stands in every mode, so that the
+# layout's hold repair sees it too.
+set scan_budget [expr {$mode eq "shift" ? $period / 2 + 1.5 : 1.5}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min -0.15 $scan_outputs
+
+# In functional mode scan enable holds every register on its data input, so
+# the chains carry nothing across the boundary. The top declares its links
+# between segments false in this mode, and the same paths are false here.
+if {$mode eq "func"} {
+    set_false_path -from $scan_inputs
+    set_false_path -to $scan_outputs
+}

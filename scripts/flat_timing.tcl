@@ -1,187 +1,370 @@
-set check_name flat_timing
-set level top
-source [file join [file dirname [info script]] timing_setup.tcl]
-set report $report_dir/flat_timing_${mode}_${corner}_paths.rpt
-set period [get_property [get_clocks clk] period]
+source [file join [file dirname [info script]] flat_timing_common.tcl]
+set stem $report_dir/flat_timing_${mode}_$corner
+file delete $stem.txt ${stem}_paths.rpt ${stem}_ports.tsv
+set summary [open $stem.txt w]
+puts $summary "# Flat timing of bsync_top with every bsync_group copy, $mode mode, $corner corner, written by scripts/flat_timing.tcl"
 
-# PARTITION BUDGETS
-# The boundary is judged against the partition's own constraint set, so its
-# delays and uncertainties are read from that file.
-set budget {}
-set channel [open $group_sdc]
+# PARTITION CONTEXT
+# The partition alone with its own constraint set, in a session of its own,
+# gives the budget lines of every port and the times that its sign-off saw
+# next to each port.
+set partition_stem $report_dir/partition/flat_timing_partition_${mode}_$corner
+set threads [env_or CHECK_THREADS 2]
+if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit \
+        [file join $root scripts flat_timing_partition.tcl] > $partition_stem.log 2>@1} message]} {
+    result 0 inputs "the partition session failed, see $partition_stem.log"
+    finish
+}
+if {![file readable $partition_stem.tsv]} {
+    result 0 inputs "the partition session wrote no $partition_stem.tsv"
+    finish
+}
+
+set ports {}
+set port_order {}
+set reference_latency {}
+set partition_worst {}
+set partition_clock {}
+set channel [open $partition_stem.tsv]
+gets $channel
 while {[gets $channel line] >= 0} {
-    foreach {command key} {set_input_delay input set_output_delay output} {
-        if {[regexp "^\\s*$command\\s" $line]} {
-            foreach side {max min} {
-                if {[regexp -- "-$side\\s+(\[-0-9.\]+)" $line -> value]} { dict set budget ${key}_$side $value }
-            }
+    set fields [split $line \t]
+    lassign $fields record port direction key value
+    switch -- $record {
+        port {
+            lappend port_order $port
+            dict set ports $port direction $direction
+            dict set ports $port facts $value
+            dict set ports $port points {}
         }
-    }
-    if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)} $line -> side value]} {
-        dict set budget uncertainty_$side $value
+        reference { dict set reference_latency $port $value }
+        worst { set partition_worst $value }
+        clock { set partition_clock [list $port $value] }
+        measure { dict set ports $port $key $value }
+        point { dict set ports $port points $key $value }
+        default {
+            result 0 inputs "unknown line in $partition_stem.tsv: $line"
+            finish
+        }
     }
 }
 close $channel
-foreach key {input_max input_min output_max output_min uncertainty_setup uncertainty_hold} {
-    if {![dict exists $budget $key]} {
-        result 0 inputs "no $key in $group_sdc"
-        finish
+if {![llength $port_order] || [llength $partition_worst] != 2 || [llength [lindex $partition_clock 1]] != 2} {
+    result 0 inputs "no partition port, worst slack or clock latency in $partition_stem.tsv"
+    finish
+}
+
+# FLAT DESIGN
+# The top's netlist links the partition's netlist into every copy, and each
+# copy gets the partition's parasitics.
+require_files [concat $libraries [list $group_netlist $group_spef $top_netlist $top_spef $top_sdc]]
+read_libraries
+read_or_fail read_verilog $group_netlist
+read_or_fail read_verilog $top_netlist
+if {[catch {link_design bsync_top} message]} {
+    result 0 inputs "bsync_top does not link: $message"
+    finish
+}
+set instances [lsort [lmap cell [get_cells -quiet * -filter "ref_name == bsync_group"] { get_full_name $cell }]]
+if {[llength $instances] != 4} {
+    result 0 inputs "the top holds [llength $instances] copies of bsync_group ([join $instances {, }]), not 4"
+    finish
+}
+read_or_fail read_spef $top_spef
+foreach instance $instances {
+    read_or_fail read_spef -path $instance $group_spef
+}
+
+# Only a driver without a load may lack parasitics (the top's unread AXI
+# inputs); any other means a SPEF that missed its instance.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    result 0 inputs "cannot read report_parasitic_annotation"
+    finish
+}
+set top_ports [port_pins]
+set loaded {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [expr {[dict exists $top_ports $name] ? [dict get $top_ports $name] : [get_pins -quiet $name]}]
+    if {$pin eq "" || [llength [lmap other [leaf_pins $pin] { if {$other eq $pin || [get_property $other direction] ne "input"} continue; set other }]]} {
+        lappend loaded $name
     }
 }
+if {[llength $loaded]} {
+    result 0 parasitics "[llength $loaded] loaded drivers without parasitics: [join [lrange $loaded 0 9] {, }]"
+} else {
+    result 1 parasitics "every loaded driver annotated ($count unannotated drivers have no load)"
+}
+
+read_constraints $top_sdc
+sta::find_requireds
+result info inputs "top [file tail $top_netlist] and [file tail $top_spef] from [file dirname [file dirname $top_netlist]],\
+    partition [file tail $group_netlist] and [file tail $group_spef] from [file dirname [file dirname $group_netlist]]"
 
 # WHOLE DESIGN
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-result [expr {$setup >= 0}] setup [format "worst slack %.3f ns" $setup]
-result [expr {$hold >= 0}] hold [format "worst slack %.3f ns" $hold]
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
+set flat_worst {}
+foreach {side check} {max setup min hold} {
+    set worst [sta::worst_slack_cmd $side]
+    lappend flat_worst $worst
+    if {abs($worst) > 1e-3} {
+        result 0 $check "no constrained path"
+    } else {
+        result [expr {$worst >= 0}] $check "internal worst slack [ns $worst] ns"
+    }
+}
 
 # BOUNDARY
-# The reference of each copy is the mean clock arrival at its own registers,
-# midway between early and late, as the partition constraints assume.
-proc numeric {values} {
-    lsearch -all -inline -not -regexp $values {INF|^$}
-}
-
-# Hierarchical pins carry no timing, so a partition pin is timed at the leaf
-# pins inside the copy on its net: the port buffer's input for an input, its
-# output for an output, next to the pin.
-proc inner_pins {pin instance role} {
-    set found {}
-    set pins [$pin connected_pin_iterator]
-    while {[$pins has_next]} {
-        set other [$pins next]
-        if {[$other is_leaf] && [$other is_$role] && [string match $instance/* [get_full_name $other]]} {
-            lappend found $other
+# Each port is judged as its partition constraint set treats it. A budgeted
+# port compares the flat times at its boundary points with the times that the
+# partition's own run saw there, both counted from the reference register's
+# clock latency. The difference is the port's slack against its budget, and
+# the budget less that slack is the delay that the flat layout would write
+# into the partition's constraints. A port held by case analysis must be held
+# at the same value in the flat run, and a port that the partition leaves
+# untimed must be untimed in the flat run too. An output that nothing in the
+# top reads has nothing to meet.
+proc side_state {held points index} {
+    if {$held ne ""} { return "held $held" }
+    if {![dict size $points]} { return unloaded }
+    dict for {point times} $points {
+        dict for {edge values} $times {
+            if {[lindex $values $index] ne ""} { return timed }
         }
     }
-    $pins finish
-    return $found
+    return untimed
 }
 
-proc pin_values {pins properties} {
-    set values {}
-    foreach pin $pins {
-        lappend values {*}[numeric [lmap property $properties {get_property $pin $property}]]
+# A point's own slack can't be worse than the worst slack of the design, so a
+# time that breaks this is the timer's fault and fails the port.
+proc consistent {points side worst} {
+    set index [expr {$side eq "max" ? 4 : 5}]
+    dict for {point times} $points {
+        dict for {edge values} $times {
+            set slack [lindex $values $index]
+            if {$slack ne "" && $slack < $worst - 1e-12} { return 0 }
+        }
     }
-    return $values
+    return 1
 }
 
+proc compare {part_points flat_points index part_clock flat_clock direction check} {
+    set slacks {}
+    dict for {point times} $part_points {
+        if {![dict exists $flat_points $point]} continue
+        dict for {edge values} $times {
+            set part_value [lindex $values $index]
+            set flat_value [lindex [dict get $flat_points $point $edge] $index]
+            if {$part_value eq "" || $flat_value eq ""} continue
+            set part_value [expr {$part_value - $part_clock}]
+            set flat_value [expr {$flat_value - $flat_clock}]
+            # A later arrival or an earlier setup requirement takes setup
+            # budget; the reverse takes hold budget.
+            set later [expr {$direction eq "input" ? $flat_value - $part_value : $part_value - $flat_value}]
+            lappend slacks [expr {$check eq "setup" ? -$later : $later}]
+        }
+    }
+    if {![llength $slacks]} { return {} }
+    expr {[tcl::mathfunc::min {*}$slacks] * 1e9}
+}
+
+# INSERTION DELAY
+# The late clock arrival at the first load behind each copy's clock pin, and
+# how far the partition's own tree carries it to the reference register,
+# flat and in the partition alone.
+lassign $partition_clock clock_load clock_alone
+set reference [lindex [dict keys $reference_latency] 0]
+if {[llength [dict get $reference_latency $reference]] != 2} {
+    result 0 inputs "no clock at the partition's reference register $reference"
+    finish
+}
+set tree_alone [expr {([lindex [dict get $reference_latency $reference] 0] - [lindex $clock_alone 0]) * 1e9}]
 foreach instance $instances {
-    set latencies {}
-    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
-        if {![string match $instance/* [get_full_name $pin]]} continue
-        set cell [$pin instance]
-        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {[llength [numeric [list $late $early]]] == 2} { lappend latencies [expr {($late + $early) / 2.0}] }
-    }
-    if {![llength $latencies]} {
-        result 0 $instance "no clocked register reached"
+    set load_latency [clock_latency [get_pins $instance/$clock_load]]
+    set reference_pin [get_pins -quiet $instance/$reference]
+    set reference_latency_flat [expr {$reference_pin eq "" ? {} : [clock_latency $reference_pin]}]
+    if {[llength $load_latency] != 2 || [llength $reference_latency_flat] != 2} {
+        result 0 "$instance clock" "no clock at $instance/$clock_load or $instance/$reference"
         continue
     }
-    set reference [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set arrival [expr {[lindex $load_latency 0] * 1e9}]
+    set tree [expr {[lindex $reference_latency_flat 0] * 1e9 - $arrival}]
+    result info "$instance clock" [format "%s at %.3f ns, reference register %.3f ns behind it (%.3f ns in the partition alone)" \
+        $clock_load $arrival $tree $tree_alone]
+}
 
-    set in_late {}
-    set in_early {}
-    set out_setup {}
-    set out_hold {}
-    set slack_setup {}
-    set slack_hold {}
-    set inputs {}
-    set outputs {}
-    set unconstrained 0
-    foreach pin [get_pins $instance/*] {
-        set name [get_full_name $pin]
-        if {[regexp {/clk$} $name]} continue
-        set input [expr {[get_property $pin direction] eq "input"}]
-        set leaves [inner_pins $pin $instance [expr {$input ? "load" : "driver"}]]
-        set late [pin_values $leaves {arrival_max_rise arrival_max_fall}]
-        set early [pin_values $leaves {arrival_min_rise arrival_min_fall}]
-        set setup_slack [pin_values $leaves {slack_max_rise slack_max_fall}]
-        set hold_slack [pin_values $leaves {slack_min_rise slack_min_fall}]
-        if {![llength $late] || ![llength $setup_slack]} {
-            incr unconstrained
+set rows {}
+foreach instance $instances {
+    set flat_latency {}
+    foreach port $port_order {
+        set record [dict get $ports $port]
+        set direction [dict get $record direction]
+        set facts [dict get $record facts]
+        if {[dict exists $facts clock]} continue
+        set pin [get_pins -quiet $instance/$port]
+        if {$pin eq ""} {
+            foreach check {setup hold} { lappend rows [list $instance $port $direction $check - "no pin" - - - 0] }
             continue
         }
-        lappend slack_setup {*}$setup_slack
-        lappend slack_hold {*}$hold_slack
-        if {$input} {
-            lappend inputs $pin
-            lappend in_late [expr {[tcl::mathfunc::max {*}$late] - $reference}]
-            lappend in_early [expr {[tcl::mathfunc::min {*}$early] - $reference}]
-            continue
+
+        set reference [dict get $record reference]
+        if {![dict exists $flat_latency $reference]} {
+            set reference_pin [get_pins -quiet $instance/$reference]
+            dict set flat_latency $reference [expr {$reference_pin eq "" ? {} : [clock_latency $reference_pin]}]
         }
-        lappend outputs $pin
-        set required {}
-        foreach leaf $leaves {
-            foreach edge {rise fall} {
-                set values [numeric [list [get_property $leaf arrival_max_$edge] [get_property $leaf slack_max_$edge]]]
-                if {[llength $values] == 2} { lappend required [tcl::mathop::+ {*}$values] }
+        set part_latency [dict get $reference_latency $reference]
+        set flat_reference [dict get $flat_latency $reference]
+
+        set leaves [leaf_pins $pin $instance/]
+        set point_pins [boundary_points $leaves $direction]
+        set flat_points {}
+        foreach point $point_pins {
+            dict set flat_points [string range [get_full_name $point] [string length $instance/] end] [pin_times $point]
+        }
+        set part_points [dict get $record points]
+        set part_held [expr {[dict exists $record held] ? [dict get $record held] : ""}]
+        if {[dict exists $facts held]} { set part_held [dict get $facts held] }
+        set flat_held [held_value [expr {$direction eq "input" ? $leaves : $point_pins}]]
+        set outside [lmap other [leaf_pins $pin] {
+            if {[string match $instance/* [get_full_name $other]]} continue
+            if {[get_property $other direction] ne [expr {$direction eq "input" ? "output" : "input"}]} continue
+            set other
+        }]
+        set budgeted [expr {[dict exists $facts delay_max] && [dict exists $facts delay_min]}]
+
+        foreach {check side index} {setup max 0 hold min 1} {
+            # Setup counts an arrival from the late reference latency and a
+            # requirement from the early one; hold the reverse.
+            set worst_index $index
+            set latency_side [expr {$direction eq "input" ? $index : 1 - $index}]
+            if {$direction eq "output"} { incr index 2 }
+            set part_state [side_state $part_held $part_points $index]
+            set flat_state [side_state $flat_held $flat_points $index]
+            if {$flat_state eq "untimed" && ![llength $outside]} {
+                set flat_state [expr {$direction eq "input" ? "undriven" : "unread"}]
+            }
+            set budget [expr {$budgeted ? [dict get $facts delay_$side] : "-"}]
+            set slack -
+            set equivalent -
+            set ok 0
+            if {!$budgeted && $part_held eq ""} {
+                set note "no budget line"
+            } elseif {$part_state eq "timed" && $flat_state eq "timed"} {
+                if {![llength $part_latency] || ![llength $flat_reference]} {
+                    set note "no clock at $reference"
+                } elseif {![consistent $part_points $side [lindex $partition_worst $worst_index]] ||
+                          ![consistent $flat_points $side [lindex $flat_worst $worst_index]]} {
+                    set note "slack at a boundary point below the worst slack"
+                } else {
+                    set slack [compare $part_points $flat_points $index [lindex $part_latency $latency_side] \
+                        [lindex $flat_reference $latency_side] $direction $check]
+                    if {$slack eq ""} {
+                        set slack -
+                        set note "boundary cells differ between the levels"
+                    } else {
+                        set ok [expr {$slack >= 0}]
+                        if {$budgeted} {
+                            set equivalent [expr {$side eq "max" ? $budget - $slack : $budget + $slack}]
+                        }
+                        set note timed
+                    }
+                }
+            } elseif {$part_state eq $flat_state} {
+                set ok 1
+                set note "$part_state at both levels"
+            } elseif {$part_state eq "timed" && $flat_state eq "unread"} {
+                set ok 1
+                set note "not read by the top"
+            } else {
+                set note "partition $part_state, flat $flat_state"
+            }
+            lappend rows [list $instance $port $direction $check $budget $note $equivalent $slack $reference $ok]
+        }
+    }
+}
+
+set out [open ${stem}_ports.tsv w]
+puts $out [join {instance port direction check budget_ns state flat_delay_ns slack_ns reference verdict} \t]
+foreach row $rows {
+    lassign $row instance port direction check budget note equivalent slack reference ok
+    if {$equivalent ne "-"} { set equivalent [format %.3f $equivalent] }
+    if {$slack ne "-"} { set slack [format %.3f $slack] }
+    puts $out [join [list $instance $port $direction $check $budget $note $equivalent $slack $reference [expr {$ok ? "ok" : "fail"}]] \t]
+}
+close $out
+
+set budgets [lsort -unique [lmap row $rows { lassign $row - - direction check budget; if {$budget eq "-"} continue; list $direction $check $budget }]]
+result info budgets "from [file tail $group_sdc] as applied: [join [lmap item $budgets { join $item { } }] {, }] ns"
+
+foreach instance $instances {
+    foreach direction {input output} {
+        set text {}
+        set failed {}
+        set count 0
+        foreach check {setup hold} {
+            set worst {}
+            foreach row $rows {
+                lassign $row row_instance port row_direction row_check budget note equivalent slack reference ok
+                if {$row_instance ne $instance || $row_direction ne $direction || $row_check ne $check} continue
+                if {$check eq "setup"} { incr count }
+                if {!$ok} { lappend failed "$port $check ($note[expr {$slack ne "-" ? [format ", %.3f ns" $slack] : ""}])" }
+                if {$slack ne "-" && ($worst eq "" || $slack < [lindex $worst 0])} { set worst [list $slack $port] }
+            }
+            if {$worst eq ""} {
+                lappend text "$check none timed"
+            } else {
+                lappend text [format "%s %.3f ns (%s)" $check {*}$worst]
             }
         }
-        lappend out_setup [expr {$period + $reference - [tcl::mathfunc::min {*}$required] - [dict get $budget uncertainty_setup]}]
-        set required {}
-        foreach leaf $leaves {
-            foreach edge {rise fall} {
-                set values [numeric [list [get_property $leaf arrival_min_$edge] [get_property $leaf slack_min_$edge]]]
-                if {[llength $values] == 2} { lappend required [tcl::mathop::- {*}$values] }
-            }
+        set states {}
+        foreach row $rows {
+            lassign $row row_instance port row_direction row_check budget note
+            if {$row_instance ne $instance || $row_direction ne $direction || $row_check ne "setup"} continue
+            dict incr states [expr {$note eq "timed" ? "timed" : $note}]
         }
-        if {[llength $required]} {
-            lappend out_hold [expr {[tcl::mathfunc::max {*}$required] - $reference - [dict get $budget uncertainty_hold]}]
+        set tally [join [lmap {state number} $states { string cat "$number " $state }] ", "]
+        set line "worst [join $text {, }]; $count ports: $tally"
+        if {[llength $failed]} {
+            append line "; [llength $failed] failed: [join [lrange $failed 0 5] {; }][expr {[llength $failed] > 6 ? " ..." : ""}]"
         }
+        result [expr {![llength $failed]}] "$instance ${direction}s" $line
     }
+}
 
-    set worst_setup [expr {[llength $slack_setup] ? [format %.3f [tcl::mathfunc::min {*}$slack_setup]] : "none"}]
-    set worst_hold [expr {[llength $slack_hold] ? [format %.3f [tcl::mathfunc::min {*}$slack_hold]] : "none"}]
-    result [expr {$worst_setup ne "none" && $worst_setup >= 0 && $worst_hold ne "none" && $worst_hold >= 0}] \
-        $instance "boundary slack setup $worst_setup ns, hold $worst_hold ns ([llength $inputs] inputs,\
-        [llength $outputs] outputs timed, $unconstrained pins untimed in this mode)"
-
-    # Inputs arrive within the budget's window after the reference; outputs
-    # leave the top no more than the budget's share of the cycle, and no hold
-    # demand beyond the budget's minimum.
-    set checks {}
-    if {[llength $in_late]} {
-        set late [tcl::mathfunc::max {*}$in_late]
-        set early [tcl::mathfunc::min {*}$in_early]
-        lappend checks [expr {$late <= [dict get $budget input_max] && $early >= [dict get $budget input_min]}] \
-            [format "inputs %.3f to %.3f ns after the mean clock (budget %.3f to %.3f)" $early $late \
-                [dict get $budget input_min] [dict get $budget input_max]]
-    }
-    if {[llength $out_setup]} {
-        set need [tcl::mathfunc::max {*}$out_setup]
-        set hold_need [expr {[llength $out_hold] ? [tcl::mathfunc::max {*}$out_hold] : "none"}]
-        lappend checks [expr {$need <= [dict get $budget output_max] && \
-                              ($hold_need eq "none" || $hold_need <= 0.0 - [dict get $budget output_min])}] \
-            [format "outputs need %.3f ns setup and %s ns hold outside (budget %.3f and %.3f)" $need \
-                [expr {$hold_need eq "none" ? "no" : [format %.3f $hold_need]}] \
-                [dict get $budget output_max] [expr {0.0 - [dict get $budget output_min]}]]
-    }
-    if {![llength $checks]} {
-        result 0 "$instance budget" "no timed boundary pin"
-    }
-    foreach {ok text} $checks {
-        result $ok "$instance budget" [format "%s (reference %.3f ns)" $text $reference]
-    }
-
-    set in_pins [lmap pin $inputs {get_full_name $pin}]
-    set out_pins [lmap pin $outputs {get_full_name $pin}]
-    foreach {label pins} [list inputs $in_pins outputs $out_pins] {
-        if {![llength $pins]} continue
-        foreach side {max min} {
-            set channel [open $report a]
-            puts $channel "\n# $instance $label, $side"
-            close $channel
-            report_checks -through [get_pins $pins] -path_delay $side -group_path_count 1 \
-                -format full_clock_expanded -digits 3 >> $report
-        }
+# WORST PATHS
+# Paths inside one copy, inside the top alone, and across each copy's
+# boundary, in each direction. These come last because a report with -from,
+# -to or -through leaves the timer's arrivals filtered.
+set report ${stem}_paths.rpt
+set out [open $report w]
+puts $out "# Worst flat paths, $mode mode, $corner corner, written by scripts/flat_timing.tcl"
+close $out
+proc paths {title side args} {
+    set out [open $::report a]
+    puts $out "\n# $title, [dict get {max setup min hold} $side]\n"
+    close $out
+    report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout input_pins} -digits 3 {*}$args >> $::report
+}
+set top_cells [get_cells * -filter "ref_name != bsync_group"]
+foreach side {max min} {
+    paths "inside the top" $side -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]
+}
+set clock_ports [lmap port $port_order { if {![dict exists [dict get $ports $port facts] clock]} continue; set port }]
+foreach instance $instances {
+    set cells [get_cells $instance/*]
+    set inputs [lmap pin [get_pins $instance/* -filter "direction == input"] {
+        if {[lindex [split [get_full_name $pin] /] end] in $clock_ports} continue
+        set pin
+    }]
+    set outputs [get_pins $instance/* -filter "direction == output"]
+    foreach side {max min} {
+        paths "inside $instance" $side -from $cells -to $cells
+        paths "into $instance" $side -through $inputs
+        paths "out of $instance" $side -through $outputs
     }
 }
 

@@ -41,7 +41,9 @@ if {$mode ni {func shift} || ![dict exists $corner_names $corner] || ![dict exis
     finish
 }
 lassign [dict get $corner_names $corner] cell_corner sram_corner
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cell_corner.lib]
+# Standard cells from the platform's Liberty, which the flow and sign-off read.
+set platform [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set libraries [list $platform/lib/sg13g2_stdcell_${corner}_$cell_corner.lib]
 foreach sram [dict get $level_srams $level] {
     lappend libraries $kit/sg13g2_sram/lib/${sram}_${corner}_$sram_corner.lib
 }

@@ -177,22 +177,31 @@ ci-layout-checks ci-bench-top ci-builds: SIGNOFF_JOBS = 2
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
 # runs, timed flat for every copy of the partition, as the levels note of the
-# sign-off command describes.
+# sign-off command describes, with every partition port held to the budgets
+# of the partition's constraints.
 GROUP_SIGNOFF ?= $(BUILD)/signoff/bsync_group
 TOP_SIGNOFF ?= $(BUILD)/signoff/bsync_top
-FLAT_CORNER_slow := slow_1p08V_125C
-FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_TIMING_DIR ?= $(BUILD)/checks/flat_timing
+FLAT_TIMING_THREADS ?= 2
 .PHONY: flat-timing
 
+# The four mode and corner sessions run side by side.
 flat-timing:
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-		spef=$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ); \
-		CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-		CHECK_GROUP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v CHECK_GROUP_SPEF=$(GROUP_SIGNOFF)/parasitics/$$spef.spef \
-		CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef \
-		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL)' $(BUILD)/checks/flat_timing_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
-	done; done; exit $$status
+	@rm -rf $(FLAT_TIMING_DIR)/flat_timing_* $(FLAT_TIMING_DIR)/partition $(FLAT_TIMING_DIR)/logs
+	@mkdir -p $(FLAT_TIMING_DIR)/logs
+	@status=0; sessions=; for mode in func shift; do for corner in slow fast; do \
+		log=$(FLAT_TIMING_DIR)/logs/flat_timing_$${mode}_$$corner.log; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_THREADS=$(FLAT_TIMING_THREADS) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
+		GROUP_SIGNOFF=$(GROUP_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+		sta -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 & \
+		sessions="$$sessions $$!"; \
+	done; done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for mode in func shift; do for corner in slow fast; do \
+		log=$(FLAT_TIMING_DIR)/logs/flat_timing_$${mode}_$$corner.log; \
+		grep -E '^(PASS|FAIL)  flat timing' $$log || echo "FAIL  flat timing $$mode $$corner: no verdict in $$log"; \
+	done; done; \
+	python3 scripts/flat_timing_table.py $(FLAT_TIMING_DIR) || status=1; exit $$status
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and
