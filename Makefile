@@ -193,10 +193,12 @@ top_BLOCK_DEPS := views-group $(BUILD)/bsync_group/views/bsync_group_slow_budget
 # layout would spend the partition's share of every link. The top's synthesis
 # and layout read a copy whose budgeted pins hold the top to the partition
 # constraint set's 1.5 ns in and out; sign-off and the flat timing check read
-# the partition's own views.
+# the partition's own views. Flat timing measures a link at the partition's
+# first cells, whose delay follows the top's real slew, and read up to 0.18 ns
+# more than this view on the sample inputs, so the view keeps 0.2 ns back.
 $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group/views/bsync_group_slow.lib \
 		$(BUILD)/bsync_group/views/bsync_group_slow.clock flow/lib/budget_view.py
-	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 \
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 --margin 0.2 \
 		--exclude clk 'scan_*' test_mode
 
 $(eval $(call level_rules,group,bsync_group))
@@ -223,4 +225,5 @@ clean-top:
 	rm -rf $(top_DIR)
 
 include tests/tests.mk
+include tests/tapein.mk
 include tools/equivalence.mk

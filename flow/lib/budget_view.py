@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--period", type=float, required=True)
     parser.add_argument("--budget", type=float, required=True, help="input and output budget, ns")
     parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ns")
+    parser.add_argument("--margin", type=float, default=0.0, help="kept back on every budgeted pin, ns")
     parser.add_argument("--exclude", nargs="*", default=[], help="pins left as they are")
     args = parser.parse_args()
 
@@ -36,8 +37,8 @@ def main():
     # partition's latency ahead of its own register mean, an input must
     # arrive a budget after that mean, and an output is due a budget and the
     # uncertainty before the next edge.
-    setup = args.period - latency - args.budget - args.uncertainty
-    delay = args.period - args.budget - args.uncertainty + latency
+    setup = args.period - latency - args.budget - args.uncertainty + args.margin
+    delay = args.period - args.budget - args.uncertainty + latency + args.margin
 
     with open(args.view) as view:
         lines = view.read().split("\n")

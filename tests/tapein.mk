@@ -1,0 +1,189 @@
+# TAPE-IN PACKAGE
+# make tapein-package takes whatever the build holds, so that a build under
+# review can be packaged too, and fails on every part that is missing, stale
+# or wrong; make tapein first runs the whole sign-off.
+TAPEIN := $(BUILD)/tapein
+TAPEIN_WORK := $(BUILD)/tapein-work
+TAPEIN_READBACK := $(BUILD)/tapein-readback
+FLAT_TIMING_DIR ?= $(BUILD)/checks/flat_timing
+TAPEIN_LEVELS := group top
+TAPEIN_MODES := func shift
+TAPEIN_FLAT_CORNERS := slow fast
+TAPEIN_SRAM_MASTERS := $(sort $(group_MACROS) $(top_MACROS))
+
+# The specification's counts: four partitions, each with five burst-buffer
+# SRAMs and a tap store, and the top's two SRAMs.
+TAPEIN_PARTITIONS := 4
+TAPEIN_PARTITION_SRAMS := 6
+TAPEIN_SRAMS := 26
+
+tapein_design = bsync_$(1)
+tapein_signoff = $(if $(filter group,$(1)),$(GROUP_SIGNOFF),$(TOP_SIGNOFF))
+tapein_spef = $(firstword $(wildcard $(call tapein_signoff,$(1))/parasitics/$(2)_*.spef))
+
+# The top is timed with the packaged partition view, as the top's own
+# sign-off times it.
+tapein_libs = $(if $(filter group,$(1)),$(group_LIBS_$(2)),$(STDCELL_LIB_$(2)) $(call sram_libs,$(top_MACROS),$(2)) \
+	$(TAPEIN)/lib/bsync_group_$(2).lib)
+
+# The package takes the build's files as they are and never asks make to
+# rebuild them: a copy is made on every call and kept only where the content
+# changed, so that what depends on it is redone on new content alone.
+tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
+
+.PHONY: tapein tapein-package tapein-readback tapein-clean
+
+tapein: signoff
+	$(MAKE) tapein-package
+	$(MAKE) tapein-readback
+
+tapein-clean:
+	rm -rf $(TAPEIN) $(TAPEIN_WORK) $(TAPEIN_READBACK)
+
+# COPIED VIEWS
+# $(1) is the level, $(2) its design.
+define tapein_copies
+$(TAPEIN)/gds/$(2).gds: FORCE
+	$$(call tapein_copy,$($(1)_DIR)/final/$(2).gds)
+
+$(TAPEIN)/lef/$(2).lef: FORCE
+	$$(call tapein_copy,$($(1)_DIR)/views/$(2).lef)
+
+$(TAPEIN)/lib/$(2)_%.lib: FORCE
+	$$(call tapein_copy,$($(1)_DIR)/views/$(2)_$$*.lib)
+
+$(TAPEIN)/netlist/$(2).v: FORCE
+	$$(call tapein_copy,$(call tapein_signoff,$(1))/layout/final.v)
+
+$(TAPEIN)/netlist/$(2).pg.v: FORCE
+	$$(call tapein_copy,$(call tapein_signoff,$(1))/layout/final.pg.v)
+
+$(foreach corner,$(CORNERS),$(eval $(call tapein_spef_copy,$(1),$(2),$(corner))))
+endef
+
+# The sign-off run names each corner's parasitics by the kit's corner
+# (slow_1p08V_125C.spef).
+define tapein_spef_copy
+$(TAPEIN)/spef/$(2)_$(3).spef: FORCE
+	$$(call tapein_copy,$(or $(call tapein_spef,$(1),$(3)),$(call tapein_signoff,$(1))/parasitics/$(3)_*.spef))
+endef
+
+# EFFECTIVE SDC AND CLOCKS
+# Each mode's constraints are read on the packaged netlist and its slow
+# parasitics, with SIGNOFF_MODE set, and written back as plain SDC. The clock
+# arrivals come from a session of the functional mode at each corner.
+define tapein_timing
+$(TAPEIN)/sdc/$(2)_%.sdc: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_slow.spef $($(1)_SDC) \
+		$(call tapein_libs,$(1),slow) scripts/tapein_views.tcl
+	@mkdir -p $$(@D) $(TAPEIN_WORK)/logs
+	TAPEIN_DESIGN=$(2) TAPEIN_MODE=$$* TAPEIN_CORNER=slow TAPEIN_LIBS='$(call tapein_libs,$(1),slow)' \
+	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_slow.spef TAPEIN_SDC=$($(1)_SDC) \
+	TAPEIN_SDC_OUT=$$@ sta -threads 1 -no_init -no_splash -exit scripts/tapein_views.tcl \
+		> $(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log 2>&1 || $$(call log_tail,$(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log)
+	@grep '^tapein views: .*slack' $(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log
+
+$(foreach corner,$(CORNERS),$(eval $(call tapein_clock_report,$(1),$(2),$(corner))))
+endef
+
+define tapein_clock_report
+$(TAPEIN)/clocks/$(2)_$(3).txt: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_$(3).spef $($(1)_SDC) \
+		$(call tapein_libs,$(1),$(3)) scripts/tapein_views.tcl
+	@mkdir -p $$(@D) $(TAPEIN_WORK)/logs
+	TAPEIN_DESIGN=$(2) TAPEIN_MODE=func TAPEIN_CORNER=$(3) TAPEIN_LIBS='$(call tapein_libs,$(1),$(3))' \
+	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_$(3).spef TAPEIN_SDC=$($(1)_SDC) \
+	TAPEIN_CLOCK_OUT=$$@ sta -threads 1 -no_init -no_splash -exit scripts/tapein_views.tcl \
+		> $(TAPEIN_WORK)/logs/clocks_$(2)_$(3).log 2>&1 || $$(call log_tail,$(TAPEIN_WORK)/logs/clocks_$(2)_$(3).log)
+endef
+
+# PIN ORDER
+# The table is written in the work folder first, so that a failing check
+# leaves it there to read and never in the package.
+define tapein_pins
+$(TAPEIN)/pins/$(2)_pins.txt $(TAPEIN)/pins/$(2)_pins.csv &: scripts/pin_order.tcl FORCE
+	@mkdir -p $(TAPEIN_WORK)/pins
+	tclsh scripts/pin_order.tcl $(1) $($(1)_DIR)/final/$(2).def $(TAPEIN_WORK)/pins/$(2)_pins.txt \
+		$(group_DIR)/final/bsync_group.def
+	$$(call tapein_copy,$(TAPEIN_WORK)/pins/$(2)_pins.txt)
+	@cmp -s $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/$(2)_pins.csv || cp $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/
+endef
+
+$(foreach level,$(TAPEIN_LEVELS),$(eval $(call tapein_copies,$(level),$(call tapein_design,$(level)))))
+$(foreach level,$(TAPEIN_LEVELS),$(eval $(call tapein_timing,$(level),$(call tapein_design,$(level)))))
+$(foreach level,$(TAPEIN_LEVELS),$(eval $(call tapein_pins,$(level),$(call tapein_design,$(level)))))
+
+TAPEIN_VIEWS := $(foreach design,bsync_group bsync_top,$(TAPEIN)/gds/$(design).gds $(TAPEIN)/lef/$(design).lef \
+	$(foreach corner,$(CORNERS),$(TAPEIN)/lib/$(design)_$(corner).lib $(TAPEIN)/spef/$(design)_$(corner).spef \
+		$(TAPEIN)/clocks/$(design)_$(corner).txt) \
+	$(TAPEIN)/netlist/$(design).v $(TAPEIN)/netlist/$(design).pg.v \
+	$(foreach mode,$(TAPEIN_MODES),$(TAPEIN)/sdc/$(design)_$(mode).sdc) \
+	$(TAPEIN)/pins/$(design)_pins.txt $(TAPEIN)/pins/$(design)_pins.csv)
+
+# SIGN-OFF RUNS
+# The package is taken only from layouts, views and sources that the two
+# sign-off runs judged, unchanged since.
+TAPEIN_SIGNOFF := $(TAPEIN)/signoff/runs.txt $(TAPEIN)/signoff/bsync_group_report.json \
+	$(TAPEIN)/signoff/bsync_top_report.json
+
+$(TAPEIN_SIGNOFF) &: scripts/tapein_sources.py FORCE
+	python3 scripts/tapein_sources.py --report $(GROUP_SIGNOFF)/report.json --report $(TOP_SIGNOFF)/report.json \
+		--out $(TAPEIN_WORK)/signoff_runs.txt
+	@mkdir -p $(TAPEIN)/signoff
+	cp $(TAPEIN_WORK)/signoff_runs.txt $(TAPEIN)/signoff/runs.txt
+	cp $(GROUP_SIGNOFF)/report.json $(TAPEIN)/signoff/bsync_group_report.json
+	cp $(TOP_SIGNOFF)/report.json $(TAPEIN)/signoff/bsync_top_report.json
+
+# GDS CONTENTS
+$(TAPEIN)/gds/contents.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/gds/bsync_group.gds scripts/tapein_gds.py
+	@mkdir -p $(TAPEIN_WORK)
+	klayout -zz -r scripts/tapein_gds.py -rd top_gds=$(TAPEIN)/gds/bsync_top.gds -rd top=bsync_top \
+		-rd partition_gds=$(TAPEIN)/gds/bsync_group.gds -rd partition=bsync_group \
+		-rd srams='$(TAPEIN_SRAM_MASTERS)' -rd partitions=$(TAPEIN_PARTITIONS) -rd sram_count=$(TAPEIN_SRAMS) \
+		-rd partition_srams=$(TAPEIN_PARTITION_SRAMS) -rd report=$(TAPEIN_WORK)/gds_contents.txt
+	$(call tapein_copy,$(TAPEIN_WORK)/gds_contents.txt)
+
+# FLAT TIMING
+# The reports of make flat-timing, which must be newer than the sign-off
+# netlists and parasitics that they time, sorted into paths inside a
+# partition, inside the top and across the boundary.
+TAPEIN_FLAT_INPUTS := $(GROUP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v \
+	$(foreach level,$(TAPEIN_LEVELS),$(foreach corner,$(TAPEIN_FLAT_CORNERS),$(call tapein_spef,$(level),$(corner))))
+TAPEIN_FLAT := $(TAPEIN)/flat_timing/worst_paths.txt $(TAPEIN)/flat_timing/boundary_slack.csv \
+	$(TAPEIN)/flat_timing/summary.txt
+
+$(TAPEIN_FLAT) &: scripts/tapein_flat_timing.py FORCE
+	rm -rf $(TAPEIN_WORK)/flat_timing $(TAPEIN)/flat_timing
+	python3 scripts/tapein_flat_timing.py --reports $(FLAT_TIMING_DIR) --out $(TAPEIN_WORK)/flat_timing \
+		--top-def $(top_DIR)/final/bsync_top.def --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+		--partition bsync_group --modes $(TAPEIN_MODES) \
+		--corners $(TAPEIN_FLAT_CORNERS) --older-inputs $(TAPEIN_FLAT_INPUTS)
+	cp -r $(TAPEIN_WORK)/flat_timing $(TAPEIN)/flat_timing
+
+# PORT BUDGETS
+$(TAPEIN)/budgets/port_budgets.txt: $(foreach mode,$(TAPEIN_MODES),$(TAPEIN)/sdc/bsync_top_$(mode).sdc \
+		$(TAPEIN)/sdc/bsync_group_$(mode).sdc) $(TAPEIN_FLAT) signoff/bsync_top.limits.toml signoff/bsync_top.toml \
+		scripts/tapein_budgets.py
+	python3 scripts/tapein_budgets.py --limits signoff/bsync_top.limits.toml --config signoff/bsync_top.toml \
+		--top-sdc $(TAPEIN)/sdc/bsync_top_func.sdc $(TAPEIN)/sdc/bsync_top_shift.sdc \
+		--partition-sdc $(TAPEIN)/sdc/bsync_group_func.sdc $(TAPEIN)/sdc/bsync_group_shift.sdc \
+		--boundary $(TAPEIN)/flat_timing/boundary_slack.csv --flat-summary $(TAPEIN)/flat_timing/summary.txt \
+		--out $(TAPEIN_WORK)/port_budgets.txt
+	$(call tapein_copy,$(TAPEIN_WORK)/port_budgets.txt)
+
+# MANIFEST
+TAPEIN_FILES := $(TAPEIN_SIGNOFF) $(TAPEIN_VIEWS) $(TAPEIN)/gds/contents.txt $(TAPEIN_FLAT) \
+	$(TAPEIN)/budgets/port_budgets.txt
+
+$(TAPEIN)/MANIFEST.txt: $(TAPEIN_FILES) scripts/tapein_manifest.py FORCE
+	python3 scripts/tapein_manifest.py --package $(TAPEIN) --out $@ --free flat_timing $(TAPEIN_FILES)
+
+tapein-package: $(TAPEIN)/MANIFEST.txt
+
+# READBACK
+# Each view of the package in a fresh session of the tool that a chip team
+# would read it with: the abstract and timing views around a wrapper in
+# openroad, the netlists with their parasitics and written constraints in
+# sta, and the GDS in KLayout. It reads the package as its manifest lists it.
+tapein-readback:
+	PACKAGE=$(TAPEIN) OUT=$(TAPEIN_READBACK) TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef CORNERS='$(CORNERS)' \
+	MODES='$(TAPEIN_MODES)' $(foreach corner,$(CORNERS),LIBS_$(corner)='$(STDCELL_LIB_$(corner)) \
+		$(call sram_libs,$(TAPEIN_SRAM_MASTERS),$(corner))') sh scripts/tapein_readback.sh
