@@ -62,7 +62,8 @@ $(1)_MACRO_GDS := $$(foreach macro,$$($(1)_MACROS),$$(SRAM)/gds/$$(macro).gds) $
 $(1)_LIBS_slow := $$(STDCELL_LIB_slow) $$(call sram_libs,$$($(1)_MACROS),slow) $$($(1)_BLOCK_LIBS_slow)
 $(1)_LIBS_fast := $$(STDCELL_LIB_fast) $$(call sram_libs,$$($(1)_MACROS),fast) $$($(1)_BLOCK_LIBS_fast)
 $(1)_LIBS_typ := $$(STDCELL_LIB_typ) $$(call sram_libs,$$($(1)_MACROS),typ) $$($(1)_BLOCK_LIBS_typ)
-$(1)_LIBRARY_FILES := $$(STDCELL_LEF) $$($(1)_MACRO_LEFS) $$(foreach corner,$$(CORNERS),$$($(1)_LIBS_$$(corner))) $$($(1)_BLOCK_CLOCK)
+$(1)_LIBRARY_FILES := $$(STDCELL_LEF) $$($(1)_MACRO_LEFS) $$(foreach corner,$$(CORNERS),$$($(1)_LIBS_$$(corner))) $$($(1)_BLOCK_CLOCK) \
+	$$($(1)_BLOCK_LIBS_slow_early)
 
 # SYNTHESIS
 $(1)_SYNTH_SETTINGS = top=$(2) effort=$$($(1)_SYNTH_EFFORT) dont_use=$$(DONT_USE) $$(SYNTHESIS_VERSION)
@@ -88,7 +89,8 @@ synth-$(1): $$($(1)_DIR)/synth/$(2).v
 $(1)_FLOW_ENV = THREADS=$$(THREADS) FLOW_DESIGN=$(2) FLOW_TOP=$(2) FLOW_BUILD=$$($(1)_DIR) FLOW_HOOKS=$$(ROUTER_HOOKS) \
 	FLOW_PLATFORM=$$(PLATFORM) FLOW_SDC=$$($(1)_SDC) FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
 	FLOW_CORNERS='slow fast' FLOW_LIBS_SLOW='$$($(1)_LIBS_slow)' FLOW_LIBS_FAST='$$($(1)_LIBS_fast)' \
-	FLOW_ABSTRACT_LAYERS='$$($(1)_ABSTRACT_LAYERS)' FLOW_BLOCK_CLOCK='$$($(1)_BLOCK_CLOCK)'
+	FLOW_ABSTRACT_LAYERS='$$($(1)_ABSTRACT_LAYERS)' FLOW_BLOCK_CLOCK='$$($(1)_BLOCK_CLOCK)' \
+	FLOW_LIBS_SLOW_EARLY='$$($(1)_BLOCK_LIBS_slow_early)'
 $(1)_FROM_floorplan := $$($(1)_DIR)/synth/$(2).v
 $(1)_FROM_place := $$($(1)_DIR)/floorplan/$(2).odb
 $(1)_FROM_cts := $$($(1)_DIR)/place/$(2).odb
@@ -120,7 +122,8 @@ $$($(1)_VIEWS) $$($(1)_DIR)/final/$(2).def $$($(1)_DIR)/final/$(2).gds &: $$($(1
 	@$$($(1)_FLOW_ENV) FLOW_STAGE=views FLOW_VIEW=abstract FLOW_FROM=$$($(1)_FINAL) \
 	FLOW_SCRIPTS=flow/lib/views.tcl $$(call run_layout,$$($(1)_DIR)/logs/views.log)
 	@$$(foreach corner,$$(CORNERS),$$($(1)_FLOW_ENV) FLOW_STAGE=views FLOW_VIEW=$$(corner) SDC_NO_DRIVERS=1 \
-	  FLOW_CORNERS=$$(corner) FLOW_LIBS_$$(CORNER_NAME_$$(corner))='$$($(1)_LIBS_$$(corner))' \
+	  FLOW_CORNERS=$$(corner) FLOW_LIBS_$$(CORNER_NAME_$$(corner))='$$(subst _slow_budget.lib,_slow.lib,$$($(1)_LIBS_$$(corner)))' \
+	  FLOW_LIBS_SLOW_EARLY= \
 	  FLOW_FROM=$$($(1)_FINAL) FLOW_SCRIPTS=flow/lib/views.tcl \
 	  $$(call run_layout,$$($(1)_DIR)/logs/views_$$(corner).log) &&) true
 	@klayout -zz -r flow/lib/merge_gds.py -rd layout_def=$$($(1)_DIR)/final/$(2).def \
@@ -183,6 +186,7 @@ top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.t
 top_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group/views/bsync_group.lef)
 top_BLOCK_GDS := $(BUILD)/bsync_group/final/bsync_group.gds
 top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib
+top_BLOCK_LIBS_slow_early := $(BUILD)/bsync_group/views/bsync_group_slow.lib
 top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast.lib
 top_BLOCK_LIBS_typ := $(BUILD)/bsync_group/views/bsync_group_typ.lib
 top_BLOCK_CLOCK := $(BUILD)/bsync_group/views/bsync_group_slow.clock
@@ -195,10 +199,12 @@ top_BLOCK_DEPS := views-group $(BUILD)/bsync_group/views/bsync_group_slow_budget
 # constraint set's 1.5 ns in and out; sign-off and the flat timing check read
 # the partition's own views. Flat timing measures a link at the partition's
 # first cells, whose delay follows the top's real slew, and read up to 0.18 ns
-# more than this view on the sample inputs, so the view keeps 0.2 ns back.
+# more than this view on the sample inputs, so the view keeps 0.3 ns back there.
+# Outputs keep their tables' rise with load as well, since the partition's
+# output cells drive the top's wires.
 $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group/views/bsync_group_slow.lib \
-		$(BUILD)/bsync_group/views/bsync_group_slow.clock flow/lib/budget_view.py
-	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 --margin 0.2 \
+		$(BUILD)/bsync_group/views/bsync_group_slow.clock flow/lib/budget_view.py Makefile
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 --input-margin 0.3 --output-margin 0.2 \
 		--exclude clk 'scan_*' test_mode
 
 $(eval $(call level_rules,group,bsync_group))

@@ -7,7 +7,9 @@ with the case that showed it, and the plan was fixed before the RTL was
 written. A second round of cases (rows 16 to 21) was read from the plan and
 the requirements later, and each was entered here with its test. Rows 22 and 23 come from
 the first synthesis and placement, which changed the outline, and were
-reviewed the same way.
+reviewed the same way. Rows 24 to 31 come from a review of the re-balanced
+floorplan (partitions 25 um taller, strip 50 um shorter) by a reviewer given
+only the requirements and the plan.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -187,6 +189,69 @@ layout runs recorded under runs/.
      - high
      - ``LANES`` is 4, the value whose placed count is nearest 27,000; the
        die is 2,940 x 2,360 um with 1,440 x 940 um partitions and a 420 um
-       strip.
+       strip, since re-balanced to 965 um and 370 um (rows 24 to 31).
      - Synthesis and trial placement counts (runs/), floorplan check, and the
        workload at ``LANES`` 4 (search_cycles, late flags).
+   * - 24
+     - The strip is the top's only horizontal routing space between the
+       partition rows, and 50 um less of it leaves 12 to 17% fewer tracks
+       beside the strip SRAMs for the west and east buses and the SRAMs' own
+       pins.
+     - high
+     - Accepted if the top routes with no violation. Global route keeps 218
+       tracks of overflow at the route stage (64 with the 420 um strip), and
+       detailed routing closes with none.
+     - Top route and ECO stages, sign-off routing and drc (record 08).
+   * - 25
+     - The outline may be a locked limit, which the project cannot change.
+     - note
+     - The locked limits hold the die area (6,940,000 um2 at most), which is
+       unchanged; the partition outline is the plan's and the floorplan
+       check's.
+     - ``lock`` check, floorplan check.
+   * - 26
+     - The strip's centre (partition interface registers, loop, slot timer,
+       multipliers) and its ends (261 west inputs and 162 east outputs with
+       their port registers) grow more crowded, so repair buffering and
+       detours could undo the shorter crossing.
+     - medium
+     - Checked at placement: the placed top's cell count and the port
+       budgets and port-register skew at sign-off.
+     - Top placement and sign-off slack and clocks (record 08).
+   * - 27
+     - The SRAM stack moves against a grid drawn from the core origin, so the
+       SRAMs' Metal4 supply pins and the strip SRAMs must still be crossed by
+       straps of every net, and the strap pattern must end cleanly.
+     - medium
+     - The grids are drawn from each SRAM's own box and from the core's edges.
+     - Sign-off grid and ir at both levels (record 08).
+   * - 28
+     - The strip SRAMs' capture registers and input hold buffers share a
+       narrower band with the buses that pass it, and the read path has under
+       1 ns of margin.
+     - medium
+     - Found at the first route: the placer put some gate-schedule capture
+       registers on the far side of their SRAM and three outputs were over
+       their 64 fF limit. The capture registers are now packed beside each
+       SRAM's pins before placement.
+     - Sign-off electrical and slack at the top (record 08).
+   * - 29
+     - The partition abstract changes (height, clock pin position), so port
+       budgets and port-register skew must be confirmed again for all four
+       orientations.
+     - medium
+     - Flat timing of all four copies in both modes at both corners.
+     - ``make flat-timing`` and sign-off clocks (record 08).
+   * - 30
+     - At 61.99% the partition has no utilization margin: any growth of the
+       netlist puts it over 62% again.
+     - note
+     - The floorplan check holds it to 62% +/- 1 point on the synthesized
+       netlist.
+     - Floorplan check.
+   * - 31
+     - The channel is 50 um longer in all, and its track budget is
+       unchanged.
+     - note
+     - None needed; the channel's width and budget are as before.
+     - Top route (record 08).

@@ -406,7 +406,12 @@ Timing plan
   partition budget gives an input 1.5 ns after the mean clock arrival
   (the top's clock-to-output and the wire across the strip) and an output
   1.5 ns before the next edge, which leaves the partition over 3 ns on each
-  side for its own wire from the pin register.
+  side for its own wire from the pin register. The top's synthesis and layout
+  read the partition at the slow corner by a copy of its timing view whose
+  pin arcs are set to these budgets (with 0.3 ns kept back on inputs and
+  0.2 ns on outputs for the partition's first and last cells), since its own
+  view's short pin paths would let the top spend the partition's share. The
+  flat timing check holds every pin of all four copies to the budgets.
 
 Floorplan
 ---------
