@@ -12,6 +12,15 @@ def constant_values(line, value):
     return NUMBER.sub(f"{value:.5f}", line)
 
 
+def shifted_values(lines, value):
+    # The table keeps its own rise with load, shifted so that its smallest
+    # entry is the budgeted delay, since the partition's output cell drives
+    # the top's wire.
+    numbers = [float(found.group(0)) for line in lines for found in NUMBER.finditer(line)]
+    offset = value - min(numbers)
+    return [NUMBER.sub(lambda found: f"{float(found.group(0)) + offset:.5f}", line) for line in lines]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view")
@@ -20,7 +29,8 @@ def main():
     parser.add_argument("--period", type=float, required=True)
     parser.add_argument("--budget", type=float, required=True, help="input and output budget, ns")
     parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ns")
-    parser.add_argument("--margin", type=float, default=0.0, help="kept back on every budgeted pin, ns")
+    parser.add_argument("--input-margin", type=float, default=0.0, help="kept back on every budgeted input, ns")
+    parser.add_argument("--output-margin", type=float, default=0.0, help="kept back on every budgeted output, ns")
     parser.add_argument("--exclude", nargs="*", default=[], help="pins left as they are")
     args = parser.parse_args()
 
@@ -37,8 +47,8 @@ def main():
     # partition's latency ahead of its own register mean, an input must
     # arrive a budget after that mean, and an output is due a budget and the
     # uncertainty before the next edge.
-    setup = args.period - latency - args.budget - args.uncertainty + args.margin
-    delay = args.period - args.budget - args.uncertainty + latency + args.margin
+    setup = args.period - latency - args.budget - args.uncertainty + args.input_margin
+    delay = args.period - args.budget - args.uncertainty + latency + args.output_margin
 
     with open(args.view) as view:
         lines = view.read().split("\n")
@@ -48,6 +58,7 @@ def main():
     table = None
     changed = {"setup": set(), "delay": set()}
     out = []
+    table_start = None
     for line in lines:
         found = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
         if found:
@@ -69,8 +80,13 @@ def main():
                 line = constant_values(line, setup)
                 changed["setup"].add(pin)
             elif timing_type == "rising_edge" and table in ("cell_rise", "cell_fall"):
-                line = constant_values(line, delay)
-                changed["delay"].add(pin)
+                if "values(" in line:
+                    table_start = len(out)
+                out.append(line)
+                if not line.rstrip().endswith("\\"):
+                    out[table_start:] = shifted_values(out[table_start:], delay)
+                    changed["delay"].add(pin)
+                continue
         out.append(line)
 
     if not changed["setup"] or not changed["delay"]:

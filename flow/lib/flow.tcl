@@ -48,6 +48,12 @@ proc flow_read_libraries {} {
         foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
             read_liberty -corner $corner $lib
         }
+
+        # A block's budgeted view times the late paths only, and its own view
+        # the early ones.
+        foreach lib [flow_env FLOW_LIBS_[string toupper $corner]_EARLY] {
+            read_liberty -corner $corner -min $lib
+        }
     }
 }
 
