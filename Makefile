@@ -39,6 +39,9 @@ design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+# The layout stages do not read the views script, so a change there redoes
+# the views alone.
+STAGE_LIBRARY := $(filter-out flow/lib/views.tcl,$(FLOW_LIBRARY))
 STAGES := floorplan place cts route eco
 
 # CONTENT STAMPS
@@ -148,7 +151,7 @@ endef
 # $(1) is the level, $(2) its design and $(3) the stage.
 define stage_rules
 $$($(1)_DIR)/stamps/$(3): $$($(1)_FROM_$(3)) FORCE
-	$$(call content_stamp,$$@,$$($(1)_FROM_$(3)) $$(FLOW_LIBRARY) $$(ROUTER_HOOKS) $$($(1)_STAGE_SCRIPTS_$(3)) $$($(1)_SDC) \
+	$$(call content_stamp,$$@,$$($(1)_FROM_$(3)) $$(STAGE_LIBRARY) $$(ROUTER_HOOKS) $$($(1)_STAGE_SCRIPTS_$(3)) $$($(1)_SDC) \
 		$$(SIGNOFF_SDC) $$($(1)_LIBRARY_FILES) $$(PARASITIC_MODEL),threads=$$(THREADS) $$(ROUTER_VERSION))
 
 $$($(1)_DIR)/$(3)/$(2).odb $$($(1)_DIR)/$(3)/$(2).def &: $$($(1)_DIR)/stamps/$(3)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold each level's last layout stage to zero router violations and no negative slack."""
+"""Hold each level's last layout stage to zero router violations, and its views to no negative slack."""
 import re
 import sys
 from pathlib import Path
@@ -34,9 +34,11 @@ def main():
     pairs = list(zip(sys.argv[1::2], sys.argv[2::2]))
     for design, stage in pairs:
         reports = ROOT / "build" / design / "reports"
+        # Timing is read in the views stage, where blocks are timed by their
+        # own views; the layout stages of the top read a budgeted view.
         checks = [
-            ("setup", reports / f"{stage}_timing_slow.txt", r"worst setup slack (-?[0-9.]+) ns", 0.0),
-            ("hold", reports / f"{stage}_timing_fast.txt", r"worst hold slack (-?[0-9.]+) ns", 0.0),
+            ("setup", reports / "views_timing_slow.txt", r"worst setup slack (-?[0-9.]+) ns", 0.0),
+            ("hold", reports / "views_timing_fast.txt", r"worst hold slack (-?[0-9.]+) ns", 0.0),
             ("router_drc", reports / f"{stage}_summary.txt", r"router violations ([0-9]+)", None),
         ]
         for name, path, pattern, floor in checks:
@@ -50,7 +52,7 @@ def main():
                 text = f"{int(value)} violations after {stage}"
             else:
                 ok = value >= floor
-                text = f"{value:+.3f} ns after {stage}"
+                text = f"{value:+.3f} ns in the views of the {stage} database"
             if not ok and key in listed:
                 print(f"OPEN  {key:28s} {text} (listed in signoff/pending)")
             elif ok:

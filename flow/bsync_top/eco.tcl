@@ -44,45 +44,72 @@ check_placement -verbose
 
 # Every net on a cell that is new, moved or resized loses its wire and is
 # routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+proc reroute_changes {before extra_nets round} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-foreach net $retapped {
-    dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net $extra_nets {
+        dict set touched [$net getName] $net
     }
-}
-set file [open [flow_report_file changes.txt] w]
-puts $file "cells before [dict size $before], after [llength [$block getInsts]], clock taps moved [expr {[llength $retapped] / 2}], nets routed again [dict size $touched]"
-close $file
-global_route -end_incremental -congestion_report_file [flow_report_file congestion.rpt]
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set file [open [flow_report_file changes$round.txt] w]
+    puts $file "cells before [dict size $before], after [llength [$block getInsts]], nets routed again [dict size $touched]"
+    close $file
+    global_route -end_incremental -congestion_report_file [flow_report_file congestion$round.rpt]
 
-# ROUTE
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc [flow_report_file drc.rpt] -droute_end_iter $detailed_route_iterations -verbose 1
-check_antennas -report_file [flow_report_file antennas.rpt]
-set file [open [flow_report_file summary.txt] w]
-puts $file "router violations [detailed_route_num_drvs]"
-close $file
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -output_drc [flow_report_file drc$round.rpt] -droute_end_iter $::detailed_route_iterations -verbose 1
+    check_antennas -report_file [flow_report_file antennas$round.rpt]
+    set file [open [flow_report_file summary.txt] w]
+    puts $file "router violations [detailed_route_num_drvs]"
+    close $file
+    flow_extract
+}
+
+proc cell_snapshot {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $before
+}
+
+reroute_changes $before $retapped ""
+
+# SECOND ROUND
+# Routing the repaired nets can leave a path of the top short again. One more
+# round repairs on the extracted wires, with the global route open, so that
+# new buffers get routes.
+if {[worst_slack -max -corner slow] < 0} {
+    flow_report_timing slow _first_round
+    remove_fillers
+    global_route -start_incremental
+    set before [cell_snapshot]
+    repair_timing -setup
+    detailed_placement
+    check_placement -verbose
+    reroute_changes $before {} _second_round
+}
 
 # REPORTS
-flow_extract
 flow_report_timing slow
 flow_report_timing fast
 flow_report_design

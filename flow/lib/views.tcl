@@ -71,6 +71,10 @@ if {$view eq "lef"} {
     flow_extract
     write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
+    # The level's last timing, with blocks by their own views, as sign-off
+    # reads them.
+    flow_report_timing $view
+
     # The level above feeds this level's clock pin ahead of its own leaves
     # by the mean arrival at the registers here.
     set out [open $views/${design}_$view.clock w]
