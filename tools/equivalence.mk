@@ -24,15 +24,15 @@ run_equivalence = EQUIV_DESIGN=$(2) EQUIV_BUILD=$(BUILD)/$(2) EQUIV_OUT=$(3) EQU
 
 equiv: equiv-group equiv-top
 
-equiv-group:
+equiv-group: views-group
 	@$(call run_equivalence,group,bsync_group,$(EQUIV_DIR)/bsync_group,0)
 
-equiv-top:
+equiv-top: views-top
 	@$(call run_equivalence,top,bsync_top,$(EQUIV_DIR)/bsync_top,0)
 
 # The partition's netlist with one gate changed must be found unequal (exit 1),
 # not merely left without an answer.
-equiv-fault:
+equiv-fault: views-group
 	@$(call run_equivalence,group,bsync_group,$(EQUIV_DIR)/bsync_group_fault,1) || true
 	@test "$$(cat $(EQUIV_DIR)/bsync_group_fault/exit_code 2>/dev/null)" = 1 \
 		|| { echo "equivalence fault test: the changed netlist was not found unequal"; exit 1; }
