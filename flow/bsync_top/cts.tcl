@@ -53,7 +53,7 @@ estimate_parasitics -placement
 set clk_mean [leaf_mean clk]
 set axi_port_net [[$block findBTerm aclk] getNet]
 set delays 0
-while {$clk_mean - [leaf_mean aclk] > $axi_clock_tolerance && $delays < 8} {
+while {$clk_mean - [leaf_mean aclk] > $axi_clock_tolerance && $delays < 16} {
     set cell [insert_buffer -buffer_cell $axi_clock_delay_cell -net [get_nets [$axi_port_net getName]] \
         -buffer_name aclk_delay -net_name aclk_delay]
     set_dont_touch $cell
