@@ -517,6 +517,7 @@ package bsync_model_pkg;
     bit             overrun_unsure;
     bit             late;
     bit             elapsed_unsure;
+    bit             elapsed_saturated;             // starts more than 8,191 cycles after the slot's first search
     bit             maybe;
     int             slot;
     int             elapsed_seen;
@@ -1405,6 +1406,8 @@ package bsync_model_pkg;
       end
       lowest = (entry.order + 1) * (read_cycles - 2);
       highest = entry.deadline - instances[entry.instance_index].first_complete;
+      if (entry.elapsed_saturated)
+        lowest = 8191;
       if (highest > 8191)
         highest = 8191;
       if (lowest > 8191)

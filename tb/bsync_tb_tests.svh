@@ -452,6 +452,76 @@
     end
   endtask
 
+  // SATURATED ELAPSED
+  // Carrier 0 of each group completes its window and its search starts, then the search enable is cleared and
+  // the stream stops one sample short of the windows of carriers 1 to 3. Their searches start about 9,000
+  // cycles after the slot's first one, when its count has saturated, so their records must read exactly 8191.
+  int saturated [$];
+
+  task automatic saturate_elapsed();
+    sample_t last_sample [4][4];
+    longint base;
+    longint first_done;
+    longint resume;
+    int first_entry;
+    for (int g = 0; g < 4; g++)
+      for (int c = 0; c < 4; c++)
+        set_carrier(8 * g + c, rng.below(8), 0);
+    base = cycle + 40;
+    first_entry = sb.expected.size();
+    for (int g = 0; g < 4; g++) begin
+      sb.clear_content();
+      for (int c = 0; c < 4; c++) begin
+        sb.content_burst(c, 2 * WINDOW_WORDS, sb.mirror_code[g][c], rng.range(2, 61));
+        last_sample[g][c] = sb.slot_content[c][2 * WINDOW_WORDS - 1];
+      end
+      for (int n = 0; n < 2 * WINDOW_WORDS; n++)
+        for (int c = 0; c < 4; c++)
+          if (c == 0 || n < 2 * WINDOW_WORDS - 1)
+            void'(sb.plan_sample(g, base + 4 * n + c, sample_word(sb.slot_content[c][n], c, n == 0 && c == 0)));
+    end
+    first_done = base + 4 * (2 * WINDOW_WORDS - 1);
+
+    // stop while the first searches run
+    sb.wait_until(first_done + 30);
+    for (int g = 0; g < 4; g++)
+      set_search(g, 1'b0);
+    sb.wait_until(first_done + 2 * sb.read_cycles + 400);
+    check_idle_status();
+
+    // resume and complete the three windows
+    sb.wait_until(first_done + 9000);
+    for (int g = 0; g < 4; g++)
+      set_search(g, 1'b1);
+    resume = cycle + 100;
+    for (int g = 0; g < 4; g++)
+      for (int c = 1; c < 4; c++)
+        void'(sb.plan_sample(g, resume + 4 * c, sample_word(last_sample[g][c], c, 1'b0)));
+    wait_records();
+
+    for (int g = 0; g < 4; g++) begin
+      int first;
+      int later;
+      first = -1;
+      later = 0;
+      for (int n = first_entry; n < sb.expected.size(); n++)
+        if (sb.expected[n].group == g && sb.expected[n].order == 0)
+          first = n;
+      for (int n = first_entry; n < sb.expected.size(); n++)
+        if (sb.expected[n].group == g && sb.expected[n].order > 0) begin
+          if (first < 0 || sb.expected[n].earliest - sb.expected[first].deadline <= 8191)
+            fail($sformatf("bench: search %0d of group %0d in the pause may start before the count saturates",
+                           sb.expected[n].order, g));
+          sb.expected[n].elapsed_saturated = 1'b1;
+          saturated.push_back(n);
+          later++;
+        end
+      if (first < 0 || sb.expected[first].carrier != 0 || later != 3)
+        fail($sformatf("bench: group %0d gave %0d searches after the pause, expected 3", g, later));
+    end
+    read_back_expected(1'b0);
+  endtask
+
   task automatic test_reset_min();
     logic [31:0] data;
     int resp;
@@ -595,7 +665,14 @@
     sb.clear_plans_from(cycle);
     wait_records();
     read_back_expected(1'b0);
+
+    fast_axi();
+    saturate_elapsed();
     final_checks(1'b0, 1'b0);
+    foreach (saturated[k])
+      if (!sb.expected[saturated[k]].verified)
+        fail($sformatf("record of group %0d carrier %0d after the pause was never read back exactly",
+                       sb.expected[saturated[k]].group, sb.expected[saturated[k]].carrier));
   endtask
 
   // BRIDGE
