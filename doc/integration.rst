@@ -1,99 +1,595 @@
 Integration notes
 =================
 
-These notes are for the chip team that takes ``bsync_top`` over. The design,
-its ports and its registers are in the plan (doc/plan.rst) and the interface
-note (doc/interface.rst).
+``bsync_top`` is a hard block of 2,940 x 2,360 um in IHP SG13G2. It holds four
+copies of the partition ``bsync_group`` and 26 SRAMs, runs on ``clk`` at
+150 MHz and ``aclk`` at 75 MHz, and is signed off at the slow (1.08 V,
+125 C), typical and fast corners. These notes are for the chip team that
+places and connects it. The design, its ports and its registers are in the
+plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
-Hand-off views
---------------
+Figures taken from a build carry the number of the run record they come
+from. Record 10 is the release run from a clean checkout, on the partitions
+of 1,440 x 965 um and the lockup latches of the RTL. A figure still marked
+"record 08" was measured on the earlier layouts (partitions of 1,440 x
+940 um) and has not been measured again on those of record 10. A figure
+marked (est.) rests on an abstract, in practice on the partition's Liberty or
+LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
+so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
+view is characterized at -55 C and the cells' at -40 C.
 
-``make views-top`` builds both levels from a clean checkout and writes the
-views of each level under ``build/<design>/``. Nothing built is committed.
+Placing the block
+-----------------
+
+The block is placed in R0, with the data flow it was planned for: sample and
+uplink inputs on the west edge, uplink output and RF control on the east
+edge, the feedthrough from the receive channelizer on the north edge and to
+the transmit combiner on the south edge, and the AXI4-Lite bus, clocks,
+resets and test on the south edge. The LEF abstract is ``CLASS BLOCK`` with
+its origin at the lower left corner, and obstructs every layer from Metal1 to
+TopMetal2 over the outline, so no chip wire may cross it.
+
+Inside, the four copies of the partition (1,440 x 965 um each) stand in two
+rows and two columns. The rows are 370 um apart, and the central strip
+between them holds the top's own logic and its two SRAMs. The columns are
+40 um apart, and the margins are 10 um at the west and east edges and 30 um
+at the north and south edges. Each copy is turned so that its pins face the
+strip:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - partition ``bsync_group``
-     - top ``bsync_top``
-   * - GDS
-     - ``final/bsync_group.gds``
-     - ``final/bsync_top.gds``
-   * - DEF
-     - ``final/bsync_group.def``
-     - ``final/bsync_top.def``
-   * - LEF abstract
-     - ``views/bsync_group.lef``
-     - ``views/bsync_top.lef``
-   * - Liberty, one per corner
-     - ``views/bsync_group_{slow,typ,fast}.lib``
-     - ``views/bsync_top_{slow,typ,fast}.lib``
-   * - netlist
-     - ``views/bsync_group.v``
-     - ``views/bsync_top.v``
-   * - SPEF
-     - ``views/bsync_group.spef``
-     - ``views/bsync_top.spef``
-   * - SDC
-     - ``views/bsync_group.sdc``
-     - ``views/bsync_top.sdc``
-   * - pin order
-     - ``reports/floorplan_pins.txt``
-     - ``reports/floorplan_pins.txt``
+   * - copy
+     - place
+     - orientation
+     - lower left corner (um)
+   * - ``u_group0``
+     - north-west
+     - R0
+     - 10.08, 1,365.00
+   * - ``u_group1``
+     - north-east
+     - MY
+     - 1,489.92, 1,365.00
+   * - ``u_group2``
+     - south-west
+     - MX
+     - 10.08, 30.00
+   * - ``u_group3``
+     - south-east
+     - R180
+     - 1,489.92, 30.00
+
+(record 10, ``bsync_top.def``)
+
+The block's tracks start at its origin. It must be placed so that they fall
+on the chip's own tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - direction of the pins on them
+     - pitch (um)
+     - offset from the origin (um)
+   * - Metal2, Metal4
+     - vertical, south edge
+     - 0.48
+     - 0
+   * - Metal3, Metal5
+     - horizontal, west and east edges
+     - 0.42
+     - 0
+   * - TopMetal1
+     - vertical, north and south edges
+     - 3.28
+     - 1.64
+   * - TopMetal2
+     - supply straps only
+     - 4.0
+     - 2.0
+
+The pin edges of record 10 are below. The full order, with layer and
+position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span along the edge (um)
+   * - west
+     - ``dl3_*`` (Metal3) beside ``dl2_*`` (Metal5), below ``ul_in_*``
+     - Metal3, Metal5
+     - 1,068.5 to 1,098.7
+   * - west
+     - ``ul_in_data[127:0]``, ``ul_in_valid``
+     - Metal3
+     - 1,220.5 to 1,328.0
+   * - west
+     - ``dl0_*``, then ``dl1_*``, beside the top of ``ul_in_*``
+     - Metal5
+     - 1,280.2 to 1,334.8
+   * - east
+     - ``rf_gate[32:0]``
+     - Metal3
+     - 1,091.2 to 1,118.0
+   * - east
+     - ``ul_out_data[127:0]``, ``ul_out_valid``
+     - Metal3
+     - 1,216.3 to 1,323.8
+   * - north
+     - ``ft_in[159:0]``, bit 0 westmost
+     - TopMetal1
+     - 506.8 to 887.2 (bits 0 to 79), 2,061.5 to 2,415.7 (bits 80 to 159)
+   * - south
+     - ``ft_out[159:0]``, each bit at the x of the same ``ft_in`` bit
+     - TopMetal1
+     - as ``ft_in``
+   * - south
+     - ``s_axi_*``, in name order outward from the clock channel, on every
+       other free track
+     - TopMetal1
+     - 893.8 to 1,444.8 and 1,494.0 to 2,054.9
+   * - south
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2, Metal4
+     - 1,454.4 to 1,485.1
+
+Each bus on the west and east edges runs upward from bit 0, with its
+``valid`` pin above the data. Groups on different layers may share a stretch
+of the edge, as ``dl3_*`` and ``dl2_*`` do, and ``dl0_*`` and ``dl1_*`` with
+the top bits of ``ul_in_*``.
+
+Supply
+------
+
+The supply pins are horizontal TopMetal2 straps that cross the whole block,
+partitions included, in VDD and VSS pairs. Inside, the top drops vias from
+them onto its own TopMetal1 straps and onto the partitions' TopMetal1 supply
+pins, and each partition feeds its cells and SRAMs from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - pitch (um)
+     - centres, first and last (um)
+     - x span (um)
+   * - VDD
+     - 25
+     - 10.0
+     - 97.08
+     - y = 6.28 to 2,336.20
+     - 1.44 to 2,938.56
+   * - VSS
+     - 25
+     - 10.0
+     - 97.08
+     - y = 21.28 to 2,351.20
+     - 1.44 to 2,938.56
+
+(record 10, ``bsync_top.def``)
+
+TopMetal2 is the kit's top metal, and the block obstructs it between the
+straps, so the chip's grid lands on the strap ends at the west and east edges.
+The chip's TopMetal2 straps should continue each pair in line, at the same y
+and width, or a ring beside the block should pick up every strap end. Every
+pair should be fed from both sides, since the sign-off drop below assumes an
+ideal supply at every pin shape.
+
+The specification allows 3% static IR drop per rail. The plan shares it
+between the levels as 2.0% for the partition and 1.0% for the top, which uses
+the whole 3% inside the block and leaves nothing to the chip's grid. The
+measured drops are far lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - worst static drop
+     - source
+   * - partition
+     - 2.0%
+     - 0.17% (2.0 mV)
+     - partition sign-off, record 08
+   * - top, with the partitions
+     - 1.0%
+     - 0.32% (3.8 mV) (est.)
+     - top sign-off, record 08; partitions by their Liberty power
+
+The drops of the two levels add to 0.49%, so on these figures 2.5% of the 3%
+is left to the chip's grid between its supply and the strap ends. That share
+is open until the partition and top shares are lowered to match (see Open at
+hand-off).
+
+Clocks
+------
+
+``clk`` and ``aclk`` come from one source. Every rising edge of ``aclk``
+falls on a rising edge of ``clk``, and every path between the two clocks is
+timed as one ``clk`` period. Both enter on the south edge and run up the
+40 um channel between the partition columns.
+
+The port budgets are counted from the mean clock arrival at the block's port
+registers, not from the clock pins. The chip's tree must therefore treat each
+clock pin as a sink with the insertion delay below, so that the chip's
+registers that talk to the block are clocked at the same time as the block's
+own. The Liberty views carry the same delay as clock tree arcs, which a tool
+uses when the clocks are propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (arrival from the pin, ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk``, top registers, mean (earliest to latest)
+     - 2.91 (2.52 to 3.18)
+     - 1.82 (1.56 to 2.01)
+     - 1.21 (1.03 to 1.34)
+   * - ``aclk``, AXI registers, mean (earliest to latest)
+     - 2.67 (2.53 to 2.81)
+     - 1.64 (1.55 to 1.73)
+     - 1.07 (1.01 to 1.13)
+   * - ``clk``, partition clock pins, all four copies
+     - 1.55 to 1.56
+     - 0.97
+     - 0.63
+   * - ``clk``, partition registers (pin plus the partition's own mean)
+     - 2.96 (est.)
+     - 1.87 (est.)
+     - 1.25 (est.)
+
+(record 10, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``)
+
+The top's tree feeds each partition's clock pin ahead of the mean arrival at
+its own registers by the partition's mean register arrival at the slow
+corner, 1.42 ns in record 10. The partition's timing view stage writes that
+figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
+reads it from there, so the lead follows every new partition layout.
+``aclk`` is held back by delay cells to the mean arrival of the ``clk``
+registers it talks to. The SRAM clock pins are taken from the tree 0.58 to
+0.79 ns ahead of the mean of their tree's registers at the slow corner, at
+both levels (record 10, the layouts' clock reports). The clock checks of
+``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
+the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
+and fast corners.
+
+Phase rule. At the pins, each rising edge of ``aclk`` must meet a rising edge
+of ``clk``. Their skew at the pins shifts every path between the clocks, so
+it is bounded by the worst slack of those paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``aclk`` late by at most (ns)
+     - ``aclk`` early by at most (ns)
+   * - slow
+     - 0.66
+     - 0.69
+   * - typical
+     - 0.41
+     - 0.39
+   * - fast
+     - 0.27
+     - 0.23
+
+A late ``aclk`` is bounded by the hold slack from ``clk`` to ``aclk`` and the
+setup slack from ``aclk`` to ``clk``, an early one by the other two (record 10,
+``clocks/bsync_top_*.txt``). ``aclk`` may therefore reach its pin at most
+0.23 ns before and 0.27 ns after ``clk``, so both are best taken from one
+branch of the chip's tree.
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the constraints without the slow library's driving cells, so that the
 fast view carries the fast clock-to-output.
 
-Constraints and budgets
------------------------
+Resets
+------
+
+``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized
+inside by two flops of their own clock for assertion and release alike. The
+wire from each pin to its first stage is held to one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_n``
+     - the ``clk`` domain and all four partitions
+     - 8 ``clk`` cycles
+   * - ``aresetn``
+     - the AXI4-Lite slave only
+     - 4 ``aclk`` cycles
+
+Both may be asserted and released in any order. While the core or a partition
+is in reset the AXI slave accepts no transfer. The behaviour of each reset
+alone is given in the interface note (Clocks and resets).
+
+Test
+----
+
+Every flop is a scan flop. In shift mode ``scan_en`` and ``test_mode`` are
+both 1 and ``clk`` and ``aclk`` run at 25 MHz in phase. With ``test_mode`` at
+1 the reset synchronizers pass the raw reset pins through, so the tester must
+hold ``rst_n`` and ``aresetn`` released while it shifts. In functional use
+both ``scan_en`` and ``test_mode`` are tied to 0, and the clock gates' test
+enable is ``test_mode``.
+
+The block has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain ``i``
+runs through segment ``i`` of partitions 0 to 3, each followed by a lockup
+latch, and then through the top's own segment ``i``:
+
+* The latches after the partitions are in the RTL
+  (``rtl/common/bsync_lockup_latch.sv``, instances
+  ``u_group<n>_scan.g_bit[i].u_lockup``). Each is an ``sg13g2_dllrq_1``,
+  open while ``clk`` is low, so a partition's last flop hands its bit on
+  half a cycle after the rising edge.
+* The layout stitches the top's own segment from the last of these latches
+  to ``scan_out[i]``, and adds a lockup latch wherever the segment passes
+  from one branch of the top's clock tree to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - made of
+     - lockup latches each
+   * - 0
+     - 3,633
+     - 677 in each partition, 925 in the top
+     - 4
+   * - 1, 5, 6, 7
+     - 3,638
+     - 678 in each partition, 926 in the top
+     - 4
+   * - 2, 3, 4
+     - 3,638
+     - 678 in each partition, 926 in the top
+     - 6
+
+(record 10, chains traced through both final netlists)
+
+The tester has a quarter of the 40 ns shift cycle on each side of every
+port. In functional mode the scan ports keep the budgets of the west inputs
+(2.4 ns) and the east outputs (3.3 ns), and the links between the
+partitions' segments are false paths.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. They are counted from the mean
+clock arrival at the port registers, with 200 ps of setup and 50 ps of hold
+uncertainty, 5% OCV, a ``sg13g2_buf_4`` driving every input and 20 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay (ns)
+   * - ``dl*``, ``ul_in*`` (west)
+     - ``clk``
+     - 2.4 in
+   * - ``ul_out*`` (east)
+     - ``clk``
+     - 3.3 out
+   * - ``rf_gate*`` (east)
+     - ``clk``
+     - 3.6 out
+   * - ``ft_in*`` (north), ``ft_out*`` (south)
+     - ``clk``
+     - 2.7 in, 3.3 out
+   * - ``s_axi_*`` (south)
+     - ``aclk``
+     - 5.3 in and out
 
 One constraint file a level (``constraints/bsync_top.sdc``,
 ``constraints/bsync_group.sdc``) serves the ``func`` and ``shift`` modes; the
 mode is taken from ``SIGNOFF_MODE``. Without a mode the flow times the
 functional clock with ``scan_en`` and ``test_mode`` free, so that repair also
-sees the shift paths.
+sees the shift paths. The package holds each mode's constraints written out
+as plain SDC, which need neither the mode variable nor the sign-off helper.
 
 Every partition port is flop to flop with wire only through the top's
-interface registers. The partition budget is 1.5 ns after the mean clock
-arrival on inputs and 1.5 ns before the next edge on outputs, in both modes.
-The top's own port budgets are the specification's and sit in the top's
-constraints, counted from the mean clock arrival at the port registers.
+interface registers. The partition budgets are counted from the partition's
+mean clock arrival:
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
 
-* ``clk`` enters on the south edge and runs up the 40 um channel between the
-  partition columns. The partitions' clock pins are fed 1.46 to 1.50 ns ahead
-  of the mean arrival at the top's registers, which is the partition's own
-  insertion delay. That figure is typed into the top's settings from the
-  partition's clock report, so it must follow any new partition layout.
-* ``aclk`` is held back by delay cells to the mean arrival of the ``clk``
-  registers (2.60 ns against 2.53 ns), so the crossings between the two clocks
-  need no large hold repair.
-* SRAM clock pins are taken from the tree 0.60 to 0.74 ns ahead of their
-  capture registers at both levels.
+   * - partition ports
+     - mode
+     - input delay (ns)
+     - output delay (ns)
+   * - all but the scan ports
+     - ``func``, ``shift``
+     - 1.5, minimum 0
+     - 1.5, minimum 0
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - ``shift``
+     - 21.5 (half the period plus 1.5), minimum 0
+     - 21.5, minimum -0.15
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - ``func``
+     - false path
+     - false path
 
-Resets and test
+A scan port takes half a cycle more because the lockup latch after each
+segment opens on the falling edge. The latch closes on the next rising edge
+behind a later branch of the top's tree, so a scan output must hold 0.15 ns
+past the edge, and that minimum also applies in the flow's own mode so that
+hold repair sees it. In ``shift`` the partition's ``rst_n`` is held
+released, as the top's resets are.
+
+The top's synthesis and layout read the partition at the slow corner through
+a budgeted copy of its slow view (``flow/lib/budget_view.py``), whose pin
+arcs give exactly these budgets, with 0.3 ns kept back on inputs and 0.2 ns
+on outputs for the partition's first and last cells. Without it the top would
+spend the partition's share, since the partition's own view carries only its
+short pin paths. Early paths are timed with the partition's own slow view,
+and sign-off reads the real views of every corner. The flat timing
+(``make flat-timing``) checks every partition pin of all four copies against
+the budgets, in both modes at the slow and fast corners.
+``budgets/port_budgets.txt`` of the package gives both sets of budgets and
+the worst flat slack of each copy's pins in each mode and corner.
+
+Tape-in package
 ---------------
 
-``rst_n`` and ``aresetn`` are asynchronous and synchronized inside. In shift
-mode ``test_mode`` passes both raw resets around their synchronizers, so the
-tester must hold them released while shifting. The top has 8 scan chains from
-``scan_in[i]`` to ``scan_out[i]``; chain ``i`` passes segment ``i`` of each
-partition and then the top's own segment, with lockup latches where it changes
-clock tree.
+``make tapein`` runs the whole sign-off (``make signoff``, which ends with the
+flat timing), then ``make tapein-package``, which builds ``build/tapein/``
+from the build and fails on every part that is missing, stale or wrong, and
+then ``make tapein-readback``, which reads the package back. It stops where
+the sign-off fails, so its package is always one of a passing sign-off;
+``make tapein-package`` alone packages any build for review. Nothing built
+is committed.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The partition's supply pins are on TopMetal1; the top adds TopMetal2 straps
-over the whole die and joins them. The static IR-drop budget is 2.0% in the
-partition and 1.0% in the top.
+   * - file
+     - made by
+     - what was run on it
+   * - ``gds/bsync_top.gds``
+     - the GDS merge of the top's final DEF with the kit's cells and SRAMs
+       and the partition's GDS
+     - sign-off DRC and LVS of the top (partitions as black boxes, judged at
+       their own level); a count of its placements (4 partitions and 26
+       SRAMs wanted) and a cell-by-cell comparison of the merged partition
+       with ``gds/bsync_group.gds`` (``gds/contents.txt``); KLayout readback
+   * - ``gds/bsync_group.gds``
+     - the GDS merge of the partition's final DEF
+     - sign-off DRC and LVS of the partition; a count of its SRAMs (6
+       wanted); KLayout readback
+   * - ``lef/bsync_top.lef``, ``lef/bsync_group.lef``
+     - the router's abstract session on each level's final database
+     - the top's sign-off reads the partition's; both read back in
+       openroad with a wrapper around one instance, pin for pin against the
+       Liberty
+   * - ``lib/<design>_{slow,typ,fast}.lib``
+     - a session of the router for each corner, with only that corner loaded
+     - the top's sign-off times the partitions by theirs; both read back in
+       openroad at each corner (est. by nature)
+   * - ``netlist/<design>.v``, ``netlist/<design>.pg.v``
+     - the sign-off run's export of the final layout, without and with
+       supply pins
+     - the sign-off run's equivalence, gate-level and LVS checks; the flat
+       timing; read back in sta with the parasitics and constraints
+   * - ``spef/<design>_{slow,typ,fast}.spef``
+     - the sign-off run's extraction at each corner
+     - the sign-off run's timing and electrical checks; the flat timing at
+       the slow and fast corners; read back in sta
+   * - ``sdc/<design>_{func,shift}.sdc``
+     - ``scripts/tapein_views.tcl``: the level's constraints read with
+       ``SIGNOFF_MODE`` set on the packaged netlist and slow parasitics, then
+       written with ``write_sdc``
+     - read back in sta on the same netlist: the slack of the session that
+       wrote it at the slow corner, and within 14 ps of it at the others,
+       since the budgets' reference register is the one picked at the slow
+       corner (record 08)
+   * - ``clocks/<design>_{slow,typ,fast}.txt``
+     - ``scripts/tapein_views.tcl`` in the functional mode at each corner:
+       clock arrivals and the worst slack between ``clk`` and ``aclk``
+     - none; the top's figures rest on the partitions' Liberty (est.)
+   * - ``pins/<design>_pins.{txt,csv}``
+     - ``scripts/pin_order.tcl`` from the final DEF: port, edge, layer,
+       position, order and group, and the supply straps
+     - the pin order check against the floorplan scripts, which fails on
+       any pin that strays
+   * - ``budgets/port_budgets.txt``
+     - ``scripts/tapein_budgets.py`` from the specification's limits, the
+       top's sign-off configuration, the written constraints and the flat
+       timing
+     - none
+   * - ``flat_timing/``
+     - ``make flat-timing`` (its reports, copied as written into
+       ``flat_timing/reports/``);
+       ``scripts/tapein_flat_timing.py`` sorts their paths into
+       ``worst_paths.txt`` (inside a partition, inside the top, across the
+       boundary), ``boundary_slack.csv`` and ``summary.txt``
+     - a check that every report is newer than the sign-off netlists and
+       parasitics, and that every class of path has a setup and a hold path
+       in each mode and corner for all four copies
+   * - ``signoff/runs.txt``, ``signoff/<design>_report.json``
+     - ``scripts/tapein_sources.py`` and the two sign-off runs' reports
+     - every file that a sign-off run judged must still have the digest
+       that the run recorded
+   * - ``MANIFEST.txt``
+     - ``scripts/tapein_manifest.py``: every file with its size and sha256
+     - ``make tapein-readback`` checks the package against it first
+
+Which limits stand
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - specification
+     - figure
+     - source
+   * - setup at the slow corner, 150 MHz
+     - slack >= 0 with 200 ps uncertainty
+     - partition +0.642 ns; top +0.094 ns (est.)
+     - sign-off timing, record 10
+   * - hold at the fast corner
+     - slack >= 0 with 50 ps uncertainty
+     - partition +0.125 ns; top +0.104 ns (est.)
+     - sign-off timing, record 10
+   * - flat timing across both levels
+     - meets every target at both corners and confirms the partition
+       budgets for all four copies
+     - worst setup +0.094 ns (slow), worst hold +0.104 ns (fast); every
+       partition pin of all four copies meets its budget in both modes,
+       inputs by at least +0.377 ns setup and +0.091 ns hold, outputs by
+       +0.754 ns and +0.061 ns
+     - flat timing on the sign-off netlists, record 10
+   * - port budgets of the top
+     - the table above
+     - met in the top's sign-off timing (est. where a path enters a
+       partition)
+     - sign-off timing, record 10
+   * - static IR drop
+     - 3% per rail
+     - 0.17% partition, 0.32% top (est.)
+     - sign-off runs, record 08
+   * - DRC and LVS
+     - no violation, no waiver
+     - both levels pass
+     - sign-off runs, record 08
+   * - outline
+     - at most 7 mm2, aspect at most 1.3
+     - 2,940 x 2,360 um, 6.938 mm2, 1.246
+     - record 10
+   * - feedthrough and uplink latency
+     - exactly 3 cycles, at most 4
+     - 3 and 4
+     - testbench in the top's sign-off, record 08
 
 Open at hand-off
 ----------------
 
-The README's status section and ``signoff/pending`` list every check that has
-not passed, with its figure and reason.
+* ``signoff/pending`` and the README's status list every check that is
+  open, with its figure. ``signoff/pending`` lists none.
+* The static IR drop, DRC, LVS, the latencies and the 14 ps of the SDC
+  readback above are figures of record 08. They must be taken again from the
+  sign-off runs and the tape-in package of record 10.
+* The IR-drop shares of the plan use the whole 3% inside the block. The share
+  left to the chip's grid must be agreed with the chip team.
+* The merged GDS files keep the SRAM views' spare cells as extra top cells
+  (110 in the top's, 74 in the partition's, record 10), which nothing
+  places. The chip's merge must take ``bsync_top`` by name as the block's
+  cell.

@@ -97,3 +97,25 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 29,797 / 30,825
      - 0.579 / 0.726
+   * - 08
+     - both
+     - closure: sign-off parasitics, scan latches, budgets, floorplan
+     - sign-off
+     - +0.642 / +0.094 (flat +0.094)
+     - 0 / 0
+     - +0.125 / +0.104
+     - 31
+     - 0 router violations
+     - 30,086 / 32,023
+     - 0.579 / 0.740
+   * - 10
+     - both
+     - release 1.0 from a clean clone
+     - sign-off
+     - +0.642 / +0.150
+     - 0 / 0
+     - +0.125 / +0.097
+     - 31
+     - drc and lvs pass at both levels
+     - 30,086 / 32,212
+     - 0.579 / 0.740

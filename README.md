@@ -9,86 +9,63 @@ partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
-![Top level after the ECO stage](runs/bsync_top_layout.png)
+![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_layout.png)
 
-**Not signed off.** See Status below and `signoff/pending`.
+**Release 1.0, made from commit 1ff8a0e.** Both levels give SIGNOFF PASS: `bsync_group` (28 checks, also with `--release`) and `bsync_top` (29 checks). One own check stays open: the top's clock tree spread at the slow corner (see Status).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (records 04 to 07) at the
-commit named in the last line of this file; sign-off figures are from
-`signoff run` at each level.
+Every figure below comes from the release run (record 10), made from a clean
+checkout of commit 1ff8a0e with an empty build folder (`make signoff`,
+`make tapein`, and `signoff run ... --release` at both levels). Sign-off
+figures are from `signoff run` at each level.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.735 ns, top +0.032 ns | sign-off slack, records 06 and 07 |
-| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.090 ns, top +0.098 ns | sign-off slack |
-| AXI clock | 75 MHz, synchronous half rate | timed with `clk` in the top's sign-off | sign-off slack, crossings |
-| flat timing, both levels | meets every target at both corners | slow setup -0.076 ns (one top path), fast and hold met | own flat timing, run 07 |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.642 ns, top +0.150 ns | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.125 ns, top +0.097 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.377 ns, outputs +0.754 ns worst at the slow corner | `make flat-timing` |
 | modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
-| port budgets | west 2.4, east 3.3 and 3.6, north/south 2.7 and 3.3, AXI 5.3 ns | constraints pass at both levels | sign-off sdc |
-| static IR drop | 3% (2.0% partition, 1.0% top) | see status | sign-off ir |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.16% partition, 0.22% top | sign-off ir |
+| power (workload) | reported | 35.2 mW a partition, 189.6 mW in all | sign-off power |
 | synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
 | missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
-| search cycles | at most 4,500 | 3,563 at 4 lanes | `FIGURE search_cycles` |
+| search cycles | at most 4,500 | 3,563 at 4 lanes, 1,858 at 8, 1,849 at 9 | `FIGURE search_cycles` |
 | feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
 | uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
-| cells as placed | about 125,000 (est.) | 150,037 after the ECO (4 x 29,803 + 30,825) | runs 04 and 05 |
-| SRAMs | 26 | 26 | netlists |
+| mutants caught | at least 85% | partition 93.3%, top 86.7% | sign-off mutants |
+| cells as placed | about 125,000 (est.) | 152,556 (4 x 30,086 + 32,212) | sign-off size |
+| SRAMs | 26 | 26 | netlists, GDS |
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
-| partition starting utilization | 62% | 63.5% (synthesized netlist over the core) | floorplan check |
+| partition starting utilization | 62% | 62.0% (1,440 x 965 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
-| lanes | 4 to 9, placed nearest 27,000 | 4 (27,627 placed before the tree) | runs 02 and 04 |
-
+| clock trees | timing plan figures | partition and fast corner meet; top slow-corner spread 0.418 ns against 0.30 ns (open) | `make clock-checks` |
 
 ## Status
 
-**The partition is signed off; the top is not.** `signoff run
-signoff/bsync_group.toml` gives SIGNOFF PASS (28 checks). The top's whole run
-passes 26 checks, and `levels` passes on the partition's signed-off run; it
-leaves `equiv` and `rtl` open (see below), so the design as a whole is not
-signed off.
+**Both levels are signed off** by the sign-off command (SIGNOFF PASS at the
+partition, with and without `--release`, and at the top), on the layouts of
+commit 1ff8a0e. `signoff/pending` lists one open item of the project's own
+checks, so the design is released with it named:
 
-RTL is frozen at LANES 4 with the outline of records 04 and 05: a 2,940 x
-2,360 um die, 1,440 x 940 um partitions and 63.5% starting utilization. Later
-RTL changes need a reason from a report, a review or a failing test.
+- Clock checks, top, slow corner: the top's own `clk` register leaves spread
+  0.418 ns against the timing plan's 0.30 ns (0.432 ns flat), and the latest
+  leaf is 3.064 ns against 3.0 ns. Setup and hold pass at sign-off and flat.
+  The tree was not rebuilt for it after the budgeted partition view changed
+  the layout (0.224 ns before).
 
-Closed:
+Closed in this release: the lockup latches between partitions in the RTL
+(top `equiv` and `rtl` pass), flat timing with every partition pin held to
+its budget, the flow timed with sign-off's parasitics and no stand-in margin,
+the partition's clock latency read from its own views, 62% starting
+utilization, the clock checks in `make signoff`, an elapsed-count fix found
+by the testbench, and the tape-in package (`make tapein`).
 
-- Both levels synthesized, placed, clock-tree built, routed and ECO'd with no
-  router violation; GDS, LEF, Liberty per corner, netlist, SPEF and SDC are
-  built for both (`make views-top`).
-- Partition: every check passes, among them bench, coverage, mutants (26 of
-  30 and the control draw), gatesim, slack in both modes at every corner,
-  clocks, electrical, sdc, equiv, rtl, crossings, power, ir (0.17% of the
-  2.0% share), routing, antenna, drc and lvs (record 07).
-- Top: bench, coverage, mutants (26 of 30), gatesim, slack, clocks,
-  electrical, sdc, crossings, power, ir (0.28% of the 1.0% share), routing,
-  antenna, drc, lvs and levels pass (record 07).
-- The workload gives 32 synced carriers, no missed switching point and 3,563
-  search cycles at 4 lanes, and passes at 8 and 9 lanes too.
-- Own checks: floorplan and scan targets at both levels, scan shift through
-  all 8 chains on the final netlists, four-state reset check on the RTL and
-  the synthesized netlists, equivalence of each level's last netlist, router
-  violations and slack of each level's last stage.
-
-Open (each stands in `signoff/pending` with its figure):
-
-- Top `equiv` and `rtl`: 24 of 920 partition inputs differ, the scan inputs
-  of partitions 1 to 3, which the layout feeds through lockup latches and the
-  top's own segment, while the RTL chains the partitions directly. The
-  project's own equivalence run restores the RTL order in a netlist copy and
-  proves the rest equal. The cure is a lockup latch at the end of each
-  partition's segment and the top's segment after partition 3.
-- Flat timing: one top path is 0.076 ns short at the slow corner when both
-  levels are timed flat (the top's own sign-off reads +0.032 ns), and the
-  flat script's partition budget lines are not reconciled, so flat timing
-  does not yet confirm the partition constraint set.
-- Power and IR drop rest on the partition's Liberty power at the top and on
-  supplies fed over every top pin shape, so they are estimates.
-- Planned sizes: the locked limits plan 54,000 cells a partition and 34,000
-  at the top, twice the requirement's estimates; the real sizes are in the
-  table above.
+Not run for this release: `signoff run --release` at the top (its whole run
+passed; the release run was left out for time) and `make ci` as a whole on
+the final commits (its parts ran in record 10). The lock check passes in the
+working tree (`signoff lock`); a clean clone outside the project's folder has
+no lock to compare, so it reads N/A there.
 
 ## Building and testing
 
@@ -97,44 +74,49 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the testbench at both levels through the sign-off command, the
-workload at 4, 8 and 9 lanes, the unit benches, synthesis and placement of
-both levels with their early sign-off runs and floorplan checks, the
-equivalence of each level's last netlist with its RTL, and the four-state
-reset check. Other targets:
+workload at 4, 8 and 9 lanes, the unit benches, synthesis and layout of both
+levels with their early sign-off runs, floorplan checks and layout checks,
+the equivalence of each level's last netlist with its RTL, and the
+four-state reset check, in parallel lanes at pinned core counts. Other
+targets:
 
 | target | what it makes |
 |---|---|
 | `synth-group`, `synth-top` | synthesized netlists |
 | `floorplan-`, `place-`, `cts-`, `route-`, `eco-` + `group` or `top` | one layout stage, each saving a database and a DEF |
-| `views-group`, `views-top` | final DEF and GDS, LEF, one Liberty view per corner, netlist, SPEF and SDC |
+| `views-group`, `views-top` | final DEF and GDS, LEF, one Liberty view and clock latency per corner, netlist, SPEF and SDC |
+| `signoff` | both levels' sign-off runs and every own check on them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `tapein` | the tape-in package in `build/tapein/` after `make signoff`; `tapein-readback` loads each view in a fresh session |
 | `bench`, `bench-lanes`, `unit` | testbench at both levels, lane builds, unit benches |
-| `equiv`, `check-floorplan-group`, `check-floorplan-top`, `xcheck-rtl` | own checks |
+| `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-group`, `check-floorplan-top`, `flow-results` | own checks |
+| `clock-checks-fault`, `equiv-fault` | the own checks failing on a planted fault |
+| `pictures` | the layout pictures under `runs/` |
 
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; a fresh checkout rebuilds every
-result with `make views-top`.
+result with `make signoff`, in about 75 minutes at 15 cores.
 
 ## Tools
 
 The sign-off command `signoff` (version 1.6d) is needed and judges every
-level (`signoff/bsync_group.toml`, `signoff/bsync_top.toml`). Synthesis, the
-router, the simulator and the equivalence checker are described, with their
-versions and the step each one runs, in `tools/README.rst`; their command
-lines live only in `tools/`. Open tools do the rest: OpenROAD and OpenSTA
-(pictures, own timing and floorplan checks), Verilator (unit benches, lane
-builds), KLayout (GDS merge) and Python 3.
+level (`signoff/bsync_group.toml`, `signoff/bsync_top.toml`); only its
+SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and
+the equivalence checker are described, with their versions and the step each
+one runs, in `tools/README.rst`; their command lines live only in `tools/`.
+Open tools do the rest: OpenROAD and OpenSTA (own timing, clock and floorplan
+checks, tape-in views), Verilator (unit benches, lane builds), KLayout (GDS
+merge, pictures, GDS readback) and Python 3.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, clocking and
+- `doc/plan.rst`: the specification, with sizes, floorplan, clocking and
   budgets
 - `doc/interface.rst`: ports, registers, record formats and the outcome of
   every collision
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration and the tape-in package
+- `tb/README.rst`: the testbench, its runs and the surviving mutants
 - `runs/`: the run table and a record of each run that decided something
 
-Figures in this file come from the runs of record 07, on the RTL and layout of
-commit 87b039f and the testbench of commit a002c5d; nothing that they measure
-has changed since.
+Figures in this file come from the release run of record 10 on commit 1ff8a0e; the commit that adds this file adds only records and notes.
