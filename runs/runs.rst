@@ -119,3 +119,14 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,086 / 32,212
      - 0.579 / 0.740
+   * - 11
+     - top
+     - clock tree balanced on the routed tree, trunk sized up (not taken)
+     - sign-off, stopped after mutants
+     - +0.057 (flow, views)
+     - 0 / 0
+     - \-
+     - \-
+     - electrical fails: one SRAM data pin over the slew limit
+     - \-
+     - \-

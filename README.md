@@ -39,7 +39,7 @@ figures are from `signoff run` at each level.
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
 | partition starting utilization | 62% | 62.0% (1,440 x 965 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
-| clock trees | timing plan figures | partition and fast corner meet; top slow-corner spread 0.418 ns against 0.30 ns (open) | `make clock-checks` |
+| clock trees | timing plan figures | partition and fast corner meet; top slow corner: spread 0.432 ns against 0.30 ns, latest leaf 3.064 ns against 3.0 ns (open; best attempt 0.312 ns and 2.867 ns, not taken, record 11) | `make clock-checks` |
 
 ## Status
 
@@ -48,11 +48,17 @@ partition, with and without `--release`, and at the top), on the layouts of
 commit 1ff8a0e. `signoff/pending` lists one open item of the project's own
 checks, so the design is released with it named:
 
-- Clock checks, top, slow corner: the top's own `clk` register leaves spread
-  0.418 ns against the timing plan's 0.30 ns (0.432 ns flat), and the latest
+- Clock checks, top, slow corner: the `clk` register leaves spread 0.432 ns
+  (the top's own 0.418 ns) against the timing plan's 0.30 ns, and the latest
   leaf is 3.064 ns against 3.0 ns. Setup and hold pass at sign-off and flat.
-  The tree was not rebuilt for it after the budgeted partition view changed
-  the layout (0.224 ns before).
+  The tree builder balances its own wire estimate; on the extracted tree the
+  clock gate branches come out late and a few short branches early. Five
+  attempts after the release (record 11) balanced the routed tree by script:
+  the best, with the trunk's buffers sized up, reads 0.312 ns and 2.867 ns
+  on sign-off parasitics, with electrical and slack passing, but it still
+  misses the spread and has no full sign-off run, so the signed-off release
+  layout stays and the item stays open. Its scripts are kept as
+  `runs/11_clock_balance.patch`.
 
 Closed in this release: the lockup latches between partitions in the RTL
 (top `equiv` and `rtl` pass), flat timing with every partition pin held to
