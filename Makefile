@@ -103,7 +103,7 @@ $(1)_STAGE_SCRIPTS_floorplan ?= $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/floo
 $(1)_STAGE_SCRIPTS_place := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/place.tcl
 $(1)_STAGE_SCRIPTS_cts := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/cts.tcl
 $(1)_STAGE_SCRIPTS_route := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/route.tcl
-$(1)_STAGE_SCRIPTS_eco := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/eco.tcl
+$(1)_STAGE_SCRIPTS_eco ?= $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/eco.tcl
 
 $$(foreach stage,$$(STAGES),$$(eval $$(call stage_rules,$(1),$(2),$$(stage))))
 
@@ -184,6 +184,8 @@ top_FINAL_STAGE := eco
 # The top's pins go on the tracks that its power grid leaves free, so they
 # are placed in a script of their own after the grid.
 top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.tcl pdn.tcl pins.tcl)
+# The ECO balances the clk tree's register leaves with procedures of its own.
+top_STAGE_SCRIPTS_eco := $(addprefix flow/bsync_top/,setup.tcl balance.tcl eco.tcl)
 # KLayout reads a LEF path from the DEF's folder, so the GDS merge needs the
 # partition's abstract by its full path.
 top_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group/views/bsync_group.lef)

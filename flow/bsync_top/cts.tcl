@@ -43,6 +43,37 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
     {*}[flow_hook clock_tree_arguments]
 repair_clock_nets
 set ::clock_tree_built 1
+
+# TRUNK
+# The tree builder sizes its cells for skew, so the long nets of the clk
+# trunk are driven by small buffers, and every leaf waits for them. Each
+# buffer of the clk tree above the leaves whose net spans more than
+# trunk_span microns becomes the root cell, which takes the insertion delay
+# down for all leaves below it alike.
+set trunk_span 300                          ;# microns: a longer clk tree net gets the root cell
+set um [$block getDbUnitsPerMicron]
+set trunk_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_*_clk $name] || [string match clkbuf_leaf_* $name]
+        || [[$inst getMaster] getName] eq $clock_root_buffer} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {(max(0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($um)}]
+    if {$span > $trunk_span} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+        incr trunk_cells
+    }
+}
 flow_read_constraints
 estimate_parasitics -placement
 
@@ -61,8 +92,8 @@ while {$clk_mean - [leaf_mean aclk] > $axi_clock_tolerance && $delays < 16} {
     estimate_parasitics -placement
 }
 set file [open [flow_report_file clock_means.txt] w]
-puts $file [format "clk leaves %.3f ns, aclk leaves %.3f ns, %d delay cells at the aclk root" \
-    $clk_mean [leaf_mean aclk] $delays]
+puts $file [format "clk leaves %.3f ns, aclk leaves %.3f ns, %d delay cells at the aclk root, %d trunk buffers resized" \
+    $clk_mean [leaf_mean aclk] $delays $trunk_cells]
 close $file
 
 # Each pin gets a buffer beside it, on the side away from its macro, fed

@@ -8,40 +8,6 @@ flow_extract
 flow_report_timing slow _before
 flow_report_timing fast _before
 
-remove_fillers
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# MACRO CLOCK LEADS
-# The tree set the SRAM leads and the partition clock pins from estimated
-# wires. On extracted ones a pin can drift out of its range, and its buffer
-# then takes another tap.
-set sram_pins {}
-set partition_pins {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq $sram_master} {
-        lappend sram_pins [$inst findITerm $sram_master_pin]
-    } elseif {$master eq $group_master} {
-        lappend partition_pins [$inst findITerm clk]
-    }
-}
-set clk_mean [clock_leaf_mean]
-set retapped [concat \
-    [clock_retap $sram_pins $clk_mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size] \
-    [clock_retap $partition_pins $clk_mean $partition_clock_latency $sram_clock_tolerance $clock_cluster_size]]
-
-# REPAIR
-# The reset, scan enable and test mode trees, the partition crossings and the
-# long port nets stay held, as placement left them.
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-
 # Every net on a cell that is new, moved or resized loses its wire and is
 # routed again.
 proc reroute_changes {before extra_nets round} {
@@ -84,6 +50,25 @@ proc reroute_changes {before extra_nets round} {
     flow_extract
 }
 
+# CLOCK LEAVES ON EXTRACTED WIRES
+# The tree set the register leaves, the SRAM leads and the partition clock
+# pins from estimated wires, which the routed tree does not keep: short
+# branches come out early and the gated ones late. Each round measures the
+# extracted tree, feeds every leaf group outside the register window, and
+# every macro clock pin off its lead, from another tap, and routes the nets
+# whose loads changed again. Two last rounds set the macro clock pins alone
+# against the balanced mean.
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+        lappend sram_pins [$inst findITerm $sram_master_pin]
+    } elseif {$master eq $group_master} {
+        lappend partition_pins [$inst findITerm clk]
+    }
+}
+
 proc cell_snapshot {} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -92,7 +77,61 @@ proc cell_snapshot {} {
     return $before
 }
 
-reroute_changes $before $retapped ""
+set balance_file [open [flow_report_file leaf_balance.txt] w]
+set reference ""
+for {set round 1} {$round <= $clock_balance_rounds + 2} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    set before [cell_snapshot]
+    if {$round <= $clock_balance_rounds} {
+        lassign [balance_round clk $register_leaf_window $clock_cluster_size $balance_reach $balance_buffer \
+            $balance_buffer_delay $reference] report changed mean
+        if {$reference eq ""} {
+            set reference $mean
+        }
+        detailed_placement
+    } else {
+        set report "macro clock pins alone"
+        set changed {}
+    }
+    set clk_mean [clock_leaf_mean]
+    foreach net [concat \
+        [clock_retap $sram_pins $clk_mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size] \
+        [clock_retap $partition_pins $clk_mean $partition_clock_latency $sram_clock_tolerance $clock_cluster_size]] {
+        lappend changed [$net getName]
+    }
+    puts $balance_file "round $round: $report, [llength $changed] nets changed"
+    flush $balance_file
+    set live {}
+    foreach name [lsort -unique $changed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend live $net
+        }
+    }
+    reroute_changes $before $live _balance
+    if {![llength $changed] && $round >= $clock_balance_rounds} {
+        break
+    }
+}
+puts $balance_file "after: [lindex [balance_round clk {-1e9 1e9} $clock_cluster_size 0 $balance_buffer 0] 0]"
+close $balance_file
+
+remove_fillers
+global_route -start_incremental
+set before [cell_snapshot]
+set clk_mean [clock_leaf_mean]
+
+# REPAIR
+# The reset, scan enable and test mode trees, the partition crossings and the
+# long port nets stay held, as placement left them.
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+reroute_changes $before {} ""
 
 # SECOND ROUND
 # Routing the repaired nets can leave a path of the top short again. One more
