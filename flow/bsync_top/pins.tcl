@@ -124,12 +124,18 @@ set_io_pin_constraint -region bottom:$channel_low-$channel_high \
 # WEST AND EAST ENDS OF THE STRIP
 # Downlink streams 0 and 1 feed the north partitions and enter above the
 # uplink input, streams 2 and 3 below it. The uplink output and the RF gate
-# controls leave the strip's east end.
+# controls leave the strip's east end. Each of the three west bands gets a
+# stretch of the edge of its own, so that the placer cannot lay one group
+# beside another on the other layer: the upper downlink streams take the top
+# 60 um, the uplink input the 120 um below (129 pins, 108 um on one layer),
+# and the lower streams the rest.
 set low [expr {$strip_bottom + $strip_pin_inset}]
 set high [expr {$strip_top - $strip_pin_inset}]
-set_io_pin_constraint -region left:$low-$high \
-    -pin_names [concat [port_names {dl3_*}] [port_names {dl2_*}] [port_names {ul_in_*}] \
-                       [port_names {dl1_*}] [port_names {dl0_*}]]
+set upper_low [expr {$high - 60}]
+set uplink_low [expr {$upper_low - 120}]
+set_io_pin_constraint -region left:$upper_low-$high -pin_names [concat [port_names {dl1_*}] [port_names {dl0_*}]]
+set_io_pin_constraint -region left:$uplink_low-$upper_low -pin_names [port_names {ul_in_*}]
+set_io_pin_constraint -region left:$low-$uplink_low -pin_names [concat [port_names {dl3_*}] [port_names {dl2_*}]]
 set_io_pin_constraint -region right:$low-$high \
     -pin_names [concat [port_names {rf_gate*}] [port_names {ul_out_*}]]
 foreach group {dl3_* dl2_* ul_in_* dl1_* dl0_* rf_gate* ul_out_*} {
