@@ -125,7 +125,7 @@ $$($(1)_VIEWS) $$($(1)_DIR)/final/$(2).def $$($(1)_DIR)/final/$(2).gds &: $$($(1
 	@$$($(1)_FLOW_ENV) FLOW_STAGE=views FLOW_VIEW=abstract FLOW_FROM=$$($(1)_FINAL) \
 	FLOW_SCRIPTS=flow/lib/views.tcl $$(call run_layout,$$($(1)_DIR)/logs/views.log)
 	@$$(foreach corner,$$(CORNERS),$$($(1)_FLOW_ENV) FLOW_STAGE=views FLOW_VIEW=$$(corner) SDC_NO_DRIVERS=1 \
-	  FLOW_CORNERS=$$(corner) FLOW_LIBS_$$(CORNER_NAME_$$(corner))='$$(subst _slow_budget.lib,_slow.lib,$$($(1)_LIBS_$$(corner)))' \
+	  FLOW_CORNERS=$$(corner) FLOW_LIBS_$$(CORNER_NAME_$$(corner))='$$(subst _fast_budget.lib,_fast.lib,$$(subst _slow_budget.lib,_slow.lib,$$($(1)_LIBS_$$(corner))))' \
 	  FLOW_LIBS_SLOW_EARLY= \
 	  FLOW_FROM=$$($(1)_FINAL) FLOW_SCRIPTS=flow/lib/views.tcl \
 	  $$(call run_layout,$$($(1)_DIR)/logs/views_$$(corner).log) &&) true
@@ -192,10 +192,11 @@ top_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group/views/bsync_group.lef)
 top_BLOCK_GDS := $(BUILD)/bsync_group/final/bsync_group.gds
 top_BLOCK_LIBS_slow := $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib
 top_BLOCK_LIBS_slow_early := $(BUILD)/bsync_group/views/bsync_group_slow.lib
-top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast.lib
+top_BLOCK_LIBS_fast := $(BUILD)/bsync_group/views/bsync_group_fast_budget.lib
 top_BLOCK_LIBS_typ := $(BUILD)/bsync_group/views/bsync_group_typ.lib
 top_BLOCK_CLOCK := $(BUILD)/bsync_group/views/bsync_group_slow.clock
-top_BLOCK_DEPS := views-group $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib
+top_BLOCK_DEPS := views-group $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib \
+	$(BUILD)/bsync_group/views/bsync_group_fast_budget.lib
 
 # BUDGETED PARTITION VIEW
 # The partition's own slow view carries its short pin paths, so the top's
@@ -211,6 +212,15 @@ $(BUILD)/bsync_group/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group/vie
 		$(BUILD)/bsync_group/views/bsync_group_slow.clock flow/lib/budget_view.py Makefile
 	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 6.666 --budget 1.5 --uncertainty 0.2 --input-margin 0.3 --output-margin 0.2 \
 		--exclude clk 'scan_*' test_mode
+
+# The partition's own fast view has its outputs change 0.3 ns after its
+# register mean, where the budgets let them change at the mean, so hold
+# repair at the top would spend that 0.3 ns. The top's layout reads a copy
+# whose budgeted outputs change at the mean; inputs keep their own hold arcs.
+$(BUILD)/bsync_group/views/bsync_group_fast_budget.lib: $(BUILD)/bsync_group/views/bsync_group_fast.lib \
+		$(BUILD)/bsync_group/views/bsync_group_fast.clock flow/lib/budget_view.py Makefile
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --hold --min-budget 0 --period 6.666 --budget 1.5 \
+		--uncertainty 0.05 --exclude clk 'scan_*' test_mode
 
 $(eval $(call level_rules,group,bsync_group))
 $(eval $(call level_rules,top,bsync_top))

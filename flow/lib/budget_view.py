@@ -32,6 +32,9 @@ def main():
     parser.add_argument("--input-margin", type=float, default=0.0, help="kept back on every budgeted input, ns")
     parser.add_argument("--output-margin", type=float, default=0.0, help="kept back on every budgeted output, ns")
     parser.add_argument("--exclude", nargs="*", default=[], help="pins left as they are")
+    parser.add_argument("--hold", action="store_true",
+                        help="a view for hold: outputs change no earlier than the minimum output budget allows")
+    parser.add_argument("--min-budget", type=float, default=0.0, help="minimum output delay of the budgets, ns")
     args = parser.parse_args()
 
     with open(args.clock) as clock:
@@ -49,6 +52,12 @@ def main():
     # uncertainty before the next edge.
     setup = args.period - latency - args.budget - args.uncertainty + args.input_margin
     delay = args.period - args.budget - args.uncertainty + latency + args.output_margin
+    # For hold, the partition's real clock to output starts well after its
+    # register mean, which the budgets do not grant the level above: an
+    # output may change as soon as the minimum output delay after that mean.
+    # Inputs keep their own hold arcs.
+    if args.hold:
+        delay = latency + args.min_budget
 
     with open(args.view) as view:
         lines = view.read().split("\n")
@@ -76,7 +85,7 @@ def main():
 
         budgeted = pin is not None and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.exclude)
         if budgeted and "values(" in line or (budgeted and out and out[-1].rstrip().endswith("\\")):
-            if timing_type == "setup_rising" and table in ("rise_constraint", "fall_constraint"):
+            if timing_type == "setup_rising" and table in ("rise_constraint", "fall_constraint") and not args.hold:
                 line = constant_values(line, setup)
                 changed["setup"].add(pin)
             elif timing_type == "rising_edge" and table in ("cell_rise", "cell_fall"):
@@ -89,12 +98,15 @@ def main():
                 continue
         out.append(line)
 
-    if not changed["setup"] or not changed["delay"]:
+    if (not changed["setup"] and not args.hold) or not changed["delay"]:
         sys.exit(f"budget_view: no budgeted input or output in {args.view}")
     with open(args.budgeted, "w") as budgeted_view:
         budgeted_view.write("\n".join(out))
-    print(f"budget_view: {len(changed['setup'])} inputs at setup {setup:.3f} ns, "
-          f"{len(changed['delay'])} outputs at clock to output {delay:.3f} ns")
+    if args.hold:
+        print(f"budget_view: {len(changed['delay'])} outputs at clock to output {delay:.3f} ns at the least")
+    else:
+        print(f"budget_view: {len(changed['setup'])} inputs at setup {setup:.3f} ns, "
+              f"{len(changed['delay'])} outputs at clock to output {delay:.3f} ns")
 
 
 if __name__ == "__main__":
