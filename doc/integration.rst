@@ -9,12 +9,10 @@ places and connects it. The design, its ports and its registers are in the
 plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
 Figures taken from a build carry the number of the run record they come
-from. Record 10 is the release run from a clean checkout, on the partitions
-of 1,440 x 965 um and the lockup latches of the RTL. A figure still marked
-"record 08" was measured on the earlier layouts (partitions of 1,440 x
-940 um) and has not been measured again on those of record 10. A figure
-marked (est.) rests on an abstract, in practice on the partition's Liberty or
-LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
+from. Record 12 is the release 1.1 run from a clean checkout of commit
+99a74c3, with the tape-in package built and read back; every figure below
+comes from it unless another record is named. A figure marked (est.) rests on
+an abstract, in practice on the partition's Liberty or LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
 so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
 view is characterized at -55 C and the cells' at -40 C.
 
@@ -60,7 +58,7 @@ strip:
      - R180
      - 1,489.92, 30.00
 
-(record 10, ``bsync_top.def``)
+(record 12, ``bsync_top.def``)
 
 The block's tracks start at its origin. It must be placed so that they fall
 on the chip's own tracks:
@@ -89,7 +87,7 @@ on the chip's own tracks:
      - 4.0
      - 2.0
 
-The pin edges of record 10 are below. The full order, with layer and
+The pin edges of record 12 are below. The full order, with layer and
 position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
 
 .. list-table::
@@ -102,23 +100,23 @@ position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
    * - west
      - ``dl3_*`` (Metal3) beside ``dl2_*`` (Metal5), below ``ul_in_*``
      - Metal3, Metal5
-     - 1,068.5 to 1,098.7
+     - 1,044.1 to 1,089.5
    * - west
      - ``ul_in_data[127:0]``, ``ul_in_valid``
      - Metal3
-     - 1,220.5 to 1,328.0
+     - 1,192.0 to 1,299.5
    * - west
-     - ``dl0_*``, then ``dl1_*``, beside the top of ``ul_in_*``
-     - Metal5
-     - 1,280.2 to 1,334.8
+     - ``dl0_*`` (Metal5) beside ``dl1_*`` (Metal3), above ``ul_in_*``
+     - Metal3, Metal5
+     - 1,312.1 to 1,349.0
    * - east
      - ``rf_gate[32:0]``
      - Metal3
-     - 1,091.2 to 1,118.0
+     - 1,105.4 to 1,132.3
    * - east
      - ``ul_out_data[127:0]``, ``ul_out_valid``
      - Metal3
-     - 1,216.3 to 1,323.8
+     - 1,252.4 to 1,360.0
    * - north
      - ``ft_in[159:0]``, bit 0 westmost
      - TopMetal1
@@ -139,9 +137,10 @@ position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
      - 1,454.4 to 1,485.1
 
 Each bus on the west and east edges runs upward from bit 0, with its
-``valid`` pin above the data. Groups on different layers may share a stretch
-of the edge, as ``dl3_*`` and ``dl2_*`` do, and ``dl0_*`` and ``dl1_*`` with
-the top bits of ``ul_in_*``.
+``valid`` pin above the data. The three west bands have stretches of their
+own (the floorplan gives the upper downlink streams the top 60 um of the
+strip's west end and the uplink input the 120 um below); within a band the
+two downlink groups share the stretch on different layers.
 
 Supply
 ------
@@ -173,7 +172,7 @@ pins, and each partition feeds its cells and SRAMs from there.
      - y = 21.28 to 2,351.20
      - 1.44 to 2,938.56
 
-(record 10, ``bsync_top.def``)
+(record 12, ``bsync_top.def``)
 
 TopMetal2 is the kit's top metal, and the block obstructs it between the
 straps, so the chip's grid lands on the strap ends at the west and east edges.
@@ -196,17 +195,17 @@ measured drops are far lower:
      - source
    * - partition
      - 2.0%
-     - 0.17% (2.0 mV)
-     - partition sign-off, record 08
+     - 0.16% (1.9 mV)
+     - partition sign-off, record 12
    * - top, with the partitions
      - 1.0%
-     - 0.32% (3.8 mV) (est.)
-     - top sign-off, record 08; partitions by their Liberty power
+     - 0.27% (3.2 mV) (est.)
+     - top sign-off, record 12; partitions by their Liberty power
 
-The drops of the two levels add to 0.49%, so on these figures 2.5% of the 3%
-is left to the chip's grid between its supply and the strap ends. That share
-is open until the partition and top shares are lowered to match (see Open at
-hand-off).
+The drops of the two levels add to 0.43%, so on these figures 2.57% of the
+3% is left to the chip's grid between its supply and the strap ends. The
+plan's shares still give the whole 3% to the block, so the chip's share must
+be agreed with the chip team (see Open at hand-off).
 
 Clocks
 ------
@@ -231,33 +230,38 @@ uses when the clocks are propagated.
      - typical
      - fast
    * - ``clk``, top registers, mean (earliest to latest)
-     - 2.91 (2.52 to 3.18)
-     - 1.82 (1.56 to 2.01)
-     - 1.21 (1.03 to 1.34)
+     - 2.24 (2.03 to 2.48)
+     - 1.42 (1.27 to 1.57)
+     - 0.96 (0.85 to 1.07)
    * - ``aclk``, AXI registers, mean (earliest to latest)
-     - 2.67 (2.53 to 2.81)
-     - 1.64 (1.55 to 1.73)
-     - 1.07 (1.01 to 1.13)
-   * - ``clk``, partition clock pins, all four copies
-     - 1.55 to 1.56
-     - 0.97
-     - 0.63
+     - 2.23 (2.12 to 2.35)
+     - 1.37 (1.30 to 1.45)
+     - 0.90 (0.85 to 0.94)
+   * - ``clk``, partition clock pins, means of the four copies
+     - 0.83 to 0.86
+     - 0.52 to 0.54
+     - 0.35 to 0.36
    * - ``clk``, partition registers (pin plus the partition's own mean)
-     - 2.96 (est.)
-     - 1.87 (est.)
-     - 1.25 (est.)
+     - 2.25 to 2.28 (est.)
+     - 1.42 to 1.45 (est.)
+     - 0.96 to 0.98 (est.)
 
-(record 10, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``)
+(record 12, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
+earliest and latest include the 5% OCV of the early and late arrivals)
 
 The top's tree feeds each partition's clock pin ahead of the mean arrival at
 its own registers by the partition's mean register arrival at the slow
-corner, 1.42 ns in record 10. The partition's timing view stage writes that
+corner, 1.42 ns in record 12. The partition's timing view stage writes that
 figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
 reads it from there, so the lead follows every new partition layout.
 ``aclk`` is held back by delay cells to the mean arrival of the ``clk``
-registers it talks to. The SRAM clock pins are taken from the tree 0.58 to
-0.79 ns ahead of the mean of their tree's registers at the slow corner, at
-both levels (record 10, the layouts' clock reports). The clock checks of
+registers it talks to. The SRAM clock pins are taken from the tree 0.56 to
+0.70 ns ahead of the mean of their tree's registers at the slow corner, at
+both levels (record 12, clock checks). At the slow corner the ``clk``
+register leaves of the whole block, partitions included, lie within
+0.239 ns of each other and end 2.370 ns after the pin, against the plan's
+0.30 ns and 3.0 ns; each partition copy's mean lies within 0.03 ns of the
+top's registers (record 12, clock checks). The clock checks of
 ``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
 the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
 and fast corners.
@@ -273,19 +277,19 @@ it is bounded by the worst slack of those paths:
      - ``aclk`` late by at most (ns)
      - ``aclk`` early by at most (ns)
    * - slow
-     - 0.66
-     - 0.69
+     - 0.47
+     - 0.68
    * - typical
-     - 0.41
-     - 0.39
+     - 0.30
+     - 0.37
    * - fast
-     - 0.27
-     - 0.23
+     - 0.21
+     - 0.19
 
 A late ``aclk`` is bounded by the hold slack from ``clk`` to ``aclk`` and the
-setup slack from ``aclk`` to ``clk``, an early one by the other two (record 10,
+setup slack from ``aclk`` to ``clk``, an early one by the other two (record 12,
 ``clocks/bsync_top_*.txt``). ``aclk`` may therefore reach its pin at most
-0.23 ns before and 0.27 ns after ``clk``, so both are best taken from one
+0.19 ns before and 0.21 ns after ``clk``, so both are best taken from one
 branch of the chip's tree.
 
 Each Liberty view is written in a session with only its own corner loaded,
@@ -350,16 +354,17 @@ latch, and then through the top's own segment ``i``:
      - 3,633
      - 677 in each partition, 925 in the top
      - 4
-   * - 1, 5, 6, 7
+   * - 1, 2, 5, 6, 7
      - 3,638
      - 678 in each partition, 926 in the top
      - 4
-   * - 2, 3, 4
+   * - 3, 4
      - 3,638
      - 678 in each partition, 926 in the top
      - 6
 
-(record 10, chains traced through both final netlists)
+(record 12, chains traced through both final netlists and shifted through
+all 8 in simulation)
 
 The tester has a quarter of the 40 ns shift cycle on each side of every
 port. In functional mode the scan ports keep the budgets of the west inputs
@@ -439,7 +444,10 @@ a budgeted copy of its slow view (``flow/lib/budget_view.py``), whose pin
 arcs give exactly these budgets, with 0.3 ns kept back on inputs and 0.2 ns
 on outputs for the partition's first and last cells. Without it the top would
 spend the partition's share, since the partition's own view carries only its
-short pin paths. Early paths are timed with the partition's own slow view,
+short pin paths. The top's layout reads the fast corner through a budgeted
+copy too, whose outputs change at the partition's register mean, as the
+minimum output delay of 0 allows; the partition's own fast view has them
+change 0.3 ns later, which the top's hold repair would otherwise spend. Early paths are timed with the partition's own slow view,
 and sign-off reads the real views of every corner. The flat timing
 (``make flat-timing``) checks every partition pin of all four copies against
 the budgets, in both modes at the slow and fast corners.
@@ -497,9 +505,9 @@ is committed.
        ``SIGNOFF_MODE`` set on the packaged netlist and slow parasitics, then
        written with ``write_sdc``
      - read back in sta on the same netlist: the slack of the session that
-       wrote it at the slow corner, and within 14 ps of it at the others,
-       since the budgets' reference register is the one picked at the slow
-       corner (record 08)
+       wrote it at the slow corner, and within 7 ps of a session with the
+       source constraints at the others, since the budgets' reference
+       register is the one picked at the slow corner (record 12)
    * - ``clocks/<design>_{slow,typ,fast}.txt``
      - ``scripts/tapein_views.tcl`` in the functional mode at each corner:
        clock arrivals and the worst slack between ``clk`` and ``aclk``
@@ -543,53 +551,56 @@ Which limits stand
      - source
    * - setup at the slow corner, 150 MHz
      - slack >= 0 with 200 ps uncertainty
-     - partition +0.642 ns; top +0.094 ns (est.)
-     - sign-off timing, record 10
+     - partition +0.642 ns; top +0.375 ns (partitions by their Liberty)
+     - sign-off timing, record 12
    * - hold at the fast corner
      - slack >= 0 with 50 ps uncertainty
-     - partition +0.125 ns; top +0.104 ns (est.)
-     - sign-off timing, record 10
+     - partition +0.125 ns; top +0.103 ns (partitions by their Liberty)
+     - sign-off timing, record 12
    * - flat timing across both levels
      - meets every target at both corners and confirms the partition
        budgets for all four copies
-     - worst setup +0.094 ns (slow), worst hold +0.104 ns (fast); every
+     - worst internal setup +0.358 ns (slow), hold +0.102 ns (fast); every
        partition pin of all four copies meets its budget in both modes,
-       inputs by at least +0.377 ns setup and +0.091 ns hold, outputs by
-       +0.754 ns and +0.061 ns
-     - flat timing on the sign-off netlists, record 10
+       inputs by at least +0.242 ns setup and +0.134 ns hold, outputs by
+       +0.677 ns and +0.111 ns
+     - flat timing on the sign-off netlists, record 12
    * - port budgets of the top
      - the table above
      - met in the top's sign-off timing (est. where a path enters a
-       partition)
-     - sign-off timing, record 10
+       partition) and in the flat timing
+     - sign-off timing, record 12
+   * - clock trees (timing plan)
+     - ``clk`` leaves within 0.30 ns and at most 3.0 ns at the top, 0.25 ns
+       and 1.8 ns in the partition; SRAM leads 0.5 to 0.8 ns
+     - top 0.239 ns and 2.370 ns, partition 0.208 ns and 1.543 ns at the
+       slow corner; SRAM leads 0.564 to 0.697 ns
+     - clock checks, record 12
    * - static IR drop
      - 3% per rail
-     - 0.17% partition, 0.32% top (est.)
-     - sign-off runs, record 08
+     - 0.16% partition, 0.27% top (est.)
+     - sign-off runs, record 12
    * - DRC and LVS
      - no violation, no waiver
      - both levels pass
-     - sign-off runs, record 08
+     - sign-off runs, record 12
    * - outline
      - at most 7 mm2, aspect at most 1.3
      - 2,940 x 2,360 um, 6.938 mm2, 1.246
-     - record 10
+     - record 12
    * - feedthrough and uplink latency
      - exactly 3 cycles, at most 4
      - 3 and 4
-     - testbench in the top's sign-off, record 08
+     - testbench in the top's sign-off, record 12
 
 Open at hand-off
 ----------------
 
 * ``signoff/pending`` and the README's status list every check that is
   open, with its figure. ``signoff/pending`` lists none.
-* The static IR drop, DRC, LVS, the latencies and the 14 ps of the SDC
-  readback above are figures of record 08. They must be taken again from the
-  sign-off runs and the tape-in package of record 10.
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
 * The merged GDS files keep the SRAM views' spare cells as extra top cells
-  (110 in the top's, 74 in the partition's, record 10), which nothing
+  (110 in the top's, 74 in the partition's, record 12), which nothing
   places. The chip's merge must take ``bsync_top`` by name as the block's
   cell.

@@ -31,7 +31,7 @@ Levels and sizes
    * - top
      - ``bsync_top``
      - one
-     - 17,000 of its own at planning; 21,763 synthesized and 32,023 placed
+     - 17,000 of its own at planning; 21,950 synthesized and 31,627 placed
      - 2 x 256x64 (estimate store, gate schedule)
 
 The partition's size is set by the lane count ``LANES`` (planned 8, accepted 4
@@ -41,7 +41,7 @@ placement with repair, because the tree, the hold buffers on the SRAM inputs
 and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
 nearest 27,000. The counts are kept in the run records (runs/).
 
-The top's own logic was planned at 17,000 cells. It synthesizes to 21,763
+The top's own logic was planned at 17,000 cells. It synthesizes to 21,950
 cells, 7,407 of them flops, since most of its functions are wide registers:
 
 .. list-table::
@@ -69,13 +69,14 @@ cells, 7,407 of them flops, since most of its functions are wide registers:
 
 Its other cells are the uplink gain multipliers, the switching-point
 comparators and the register read multiplexers. After the ECO the top places
-32,023 cells (record 10): 13,502 synthesized logic cells and the 7,407 flops,
-then 3,110 hold buffers, 2,156 repair buffers on the strip's long wires
-(2.9 mm from end to end), 2,151 buffers in the reset, scan enable and test
-mode trees, 1,797 clock tree cells, 866 port buffers, 339 buffers on the
-partition crossings, 430 tie cells, 132 clock gates, 95 antenna diodes and
-38 lockup latches. Each partition places 30,086 cells, so the design places
-152,367 against the 125,000 estimated. Nothing is padded or cut to meet an
+31,627 cells (record 12, counted from the final DEF by instance name and
+cell): 13,763 logic cells and the 7,407 flops, then 2,539 hold buffers, 2,179
+repair buffers on the strip's long wires (2.9 mm from end to end), 2,055
+buffers in the reset, scan enable and test mode trees, 1,737 clock tree cells
+(with the aclk root's delay cells and the balance buffers of the ECO), 866
+port buffers, 338 buffers on the partition crossings, 428 tie cells, 147
+antenna diodes, 132 clock gates and 36 lockup latches. Each partition places
+30,086 cells, so the design places 151,971 against the 125,000 estimated. Nothing is padded or cut to meet an
 estimate.
 
 .. list-table::

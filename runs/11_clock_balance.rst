@@ -51,17 +51,24 @@ sign-off's parasitics):
      - attempt 4 with a design-rule repair after the ECO's hold repair
      - 0.292 ns (sign-off)
      - 2.867 ns (sign-off)
-     - best figure: spread 0.312 ns with the partitions; not taken, see below
+     - spread 0.312 ns with the partitions; not taken, see below
+   * - 6
+     - attempt 5 with the early edge of the window at -0.10 ns, late groups
+       taken latest first, and no lift onto a net that leads to registers
+       already late
+     - 0.228 ns (sign-off)
+     - 2.869 ns (sign-off)
+     - taken: spread 0.268 ns with the partitions (commit 060acf0)
 
 Larger lift reach (300 um), a narrower window, and stepping late groups'
 buffers up a size were also tried with attempt 4; each left the spread wider
 (0.349 ns and more on the flow's parasitics), since the added load slowed the other children of the
 net above, and none was kept.
 
-The scripts of attempt 5 (with the settings ``trunk_span 300``,
-``register_leaf_window {-0.15 0.05}``, ``clock_balance_rounds 5``,
-``balance_reach 200``) are kept as ``runs/11_clock_balance.patch``, a diff of
-``flow/`` against the release commit ac7a842; ``git apply`` takes it.
+The scripts of attempt 5 were kept as a patch against the release commit
+ac7a842 until attempt 6 replaced it; attempt 6 is in the flow
+(``flow/bsync_top/cts.tcl``, ``flow/bsync_top/balance.tcl``,
+``flow/bsync_top/eco.tcl``).
 
 Sign-off of the top on the layout of attempt 4 (``signoff run
 signoff/bsync_top.toml -j 14``; stopped after ``mutants``, with ``drc`` and
@@ -132,11 +139,97 @@ read:
    FAIL  top   func  slow  clk insertion    min 2.555 mean 2.718 max 2.867 ns, skew 0.312 ns over 28986 registers (limits 3.00 ns and 0.30 ns)
    PASS  top   func  fast  clk insertion    min 1.082 mean 1.172 max 1.250 ns, skew 0.168 ns over 28986 registers (limits 3.00 ns and 0.30 ns)
 
-Outcome: attempt 5 meets the latest leaf and comes within 0.012 ns of the
-spread, with setup and slew passing, but it has no full sign-off run (the
-rest of the checks, drc and lvs included, did not fit into this session) and
-still misses the spread. The release 1.0 layout, signed off, stays the
-design; the spread stays open in ``signoff/pending``. What should close it:
-a lift that weighs the load it adds to the net above (the early tail at
-2.555 ns and the late gate branches are what is left), then a full sign-off
-run.
+Outcome of attempt 5: it met the latest leaf and came within 0.012 ns of
+the spread, with setup and slew passing, but had no full sign-off run and
+still missed the spread, so the release 1.0 layout stayed.
+
+Attempt 6
+---------
+
+A dump of every register's clock arrival on attempt 5's sign-off parasitics
+(top: 2.555 to 2.847 ns, mean 2.684 ns; partitions: 2.650 to 2.867 ns) showed
+where the spread was spent: the early edge was the window's own edge (the
+groups of ``g_downlink[2].u_port`` at 2.555 ns, 0.13 ns before the mean),
+and the late edge the partitions' leaves, which end 0.18 ns after the top's
+mean and which the ECO does not move. Attempt 6 changes three things:
+
+* The early edge of the window moves to -0.10 ns. An early group gets a
+  buffer in front of its leaf cell, which leaves the net above with the same
+  number of loads.
+* Late groups are taken latest first, so that a free load of a net above
+  goes to the group that needs it most.
+* A lift is refused when a load of the net above leads to registers that are
+  already late. The first run of attempt 6 without this rule brought the
+  early edge to 2.667 ns (flow) but pushed the clock gate branch of
+  ``u_time_stamps.g_stream[2].g_slot[7]`` to 2.979 ns: a lift in round 4 had
+  hung a cell with 200 um of wire on the ``sg13g2_buf_4`` above that branch.
+
+The ECO's rounds on the flow's parasitics (``reports/eco_leaf_balance.txt``;
+the flow's ECO reads arrivals about 0.19 ns later than sign-off):
+
+.. code-block:: text
+
+   round 1: mean 2.898 ns, leaves 2.684 to 3.029 ns, ... gate groups: 35 late, 11 lifted, 2 early, 2 delayed, leaf groups: 189 late, 3 lifted, 47 early, 47 delayed, 126 nets changed
+   round 5: mean 2.901 ns, leaves 2.800 to 3.029 ns, ... gate groups: 16 late, 0 lifted, 0 early, 0 delayed, leaf groups: 169 late, 2 lifted, 0 early, 0 delayed, 4 nets changed
+
+``signoff run signoff/bsync_top.toml -j 4 --only electrical,slack`` on the
+layout of attempt 6:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 81 s
+   PASS  slack        42 of 42 items passed, 81 s
+   figures: period_ns=6.666 setup_slack_ns=0.35514 hold_slack_ns=0.099939
+
+The clock checks on that run's parasitics (the partition's from record 10)
+pass in both modes at both corners; the slow corner reads:
+
+.. code-block:: text
+
+   PASS  top   func  slow  clk insertion    min 2.601 mean 2.726 max 2.869 ns, skew 0.268 ns over 28986 registers (limits 3.00 ns and 0.30 ns)
+   PASS  top   func  slow  clk top          min 2.601 mean 2.708 max 2.829 ns, skew 0.228 ns, mean +0.000 ns on the top's registers (limit 0.10 ns)
+   PASS  top   func  slow  clk u_group0     min 2.661 mean 2.738 max 2.869 ns, skew 0.208 ns, mean +0.030 ns on the top's registers (limit 0.10 ns)
+   PASS  top   func  slow  clk SRAM lead    26 SRAMs 0.564 to 0.719 ns ahead of their tree's mean register, 0 outside 0.5 to 0.8 ns
+   PASS  top   func  slow  aclk crossings   aclk mean 2.645 ns, the 87 clk registers it meets 2.541 to 2.780 ns, mean 2.724 ns (-0.079 ns, limit 0.20 ns)
+   PASS  top   func  fast  clk insertion    min 1.097 mean 1.175 max 1.251 ns, skew 0.154 ns over 28986 registers (limits 3.00 ns and 0.30 ns)
+
+.. list-table:: Before and after, top, slow corner, sign-off parasitics
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - release 1.0 (record 10)
+     - attempt 5
+     - attempt 6
+   * - spread of all clk register leaves
+     - 0.30 ns
+     - 0.432 ns
+     - 0.312 ns
+     - 0.268 ns
+   * - spread of the top's own registers
+     - 
+     - 0.418 ns
+     - 0.292 ns
+     - 0.228 ns
+   * - latest leaf
+     - 3.0 ns
+     - 3.064 ns
+     - 2.867 ns
+     - 2.869 ns
+   * - setup slack, slow (ns)
+     - 
+     - +0.150
+     - 
+     - +0.355
+   * - hold slack, fast (ns)
+     - 
+     - +0.097
+     - 
+     - +0.100
+
+Attempt 6 is taken, and the row in ``signoff/pending`` is closed. The
+release runs of record 12 then led to two more fixes outside the clock tree
+(the west pin order and the partition outputs' hold budget), each of which
+placed the top again from its floorplan with the same clock scripts; the
+clock checks passed on each layout, and record 12 gives the figures of the
+last.

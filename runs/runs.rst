@@ -121,12 +121,24 @@ before the clock tree use ideal clocks.
      - 0.579 / 0.740
    * - 11
      - top
-     - clock tree balanced on the routed tree, trunk sized up (not taken)
-     - sign-off, stopped after mutants
-     - +0.057 (flow, views)
+     - clock tree balanced on the routed tree: attempts 1 to 5 not taken,
+       attempt 6 taken
+     - electrical and slack (attempt 6)
+     - +0.355
+     - 0
+     - +0.100
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 12
+     - both
+     - release 1.1 from a clean clone, tape-in package and readback
+     - sign-off, ``--release``
+     - +0.642 / +0.375
      - 0 / 0
-     - \-
-     - \-
-     - electrical fails: one SRAM data pin over the slew limit
-     - \-
-     - \-
+     - +0.125 / +0.103
+     - 355 (see record 12)
+     - drc and lvs pass at both levels
+     - 30,086 / 31,627
+     - 0.579 / 0.740

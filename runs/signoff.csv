@@ -21,16 +21,16 @@ bsync_top,bench_missed_switching_points,0
 bsync_top,bench_search_cycles,3563
 bsync_top,bench_synced_carriers,32
 bsync_top,bench_uplink_cycles,4
-bsync_top,cell_area_um2,741767
+bsync_top,cell_area_um2,739959
 bsync_top,core_area_um2,6.91674e+06
 bsync_top,die_area_um2,6.9384e+06
-bsync_top,excepted_endpoints,74
+bsync_top,excepted_endpoints,72
 bsync_top,exceptions,9
-bsync_top,hold_slack_ns,0.096959
+bsync_top,hold_slack_ns,0.102748
 bsync_top,max_delays_ns,6.666
 bsync_top,period_ns,6.666
-bsync_top,power_mw,189.555
-bsync_top,setup_slack_ns,0.150187
+bsync_top,power_mw,189.156
+bsync_top,setup_slack_ns,0.374588
 bsync_top,synth_cells,21950
-bsync_top,timed_endpoints,38862
-bsync_top,wire_length_um,3.42061e+06
+bsync_top,timed_endpoints,38857
+bsync_top,wire_length_um,3.40374e+06

@@ -11,67 +11,73 @@ AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
 ![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_layout.png)
 
-**Release 1.0, made from commit 1ff8a0e.** Both levels give SIGNOFF PASS: `bsync_group` (28 checks, also with `--release`) and `bsync_top` (29 checks). One own check stays open: the top's clock tree spread at the slow corner (see Status).
+**Release 1.1, made from commit 99a74c3.** The design is signed off: both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30), and every own check passes. Nothing is open in `signoff/pending`. Release 1.0 (commit 1ff8a0e, tag `v1.0`) left the top's clock tree spread open and its tape-in package unbuilt; release 1.1 closes both.
 
 ## Targets and results
 
-Every figure below comes from the release run (record 10), made from a clean
-checkout of commit 1ff8a0e with an empty build folder (`make signoff`,
-`make tapein`, and `signoff run ... --release` at both levels). Sign-off
-figures are from `signoff run` at each level.
+Every figure below comes from the release run (record 12), made from a clean
+checkout of commit 99a74c3 with an empty build folder: `make tapein` (which
+runs `make signoff`, builds the tape-in package and reads it back) and then
+`signoff run ... --release` at both levels. Sign-off figures are from
+`signoff run` at each level.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.642 ns, top +0.150 ns | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.125 ns, top +0.097 ns | sign-off slack |
-| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.377 ns, outputs +0.754 ns worst at the slow corner | `make flat-timing` |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.642 ns, top +0.375 ns | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.125 ns, top +0.103 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.242 ns setup, +0.134 ns hold; outputs +0.677 ns, +0.111 ns; inside +0.358 ns, +0.102 ns | `make flat-timing` |
 | modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.16% partition, 0.22% top | sign-off ir |
-| power (workload) | reported | 35.2 mW a partition, 189.6 mW in all | sign-off power |
+| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.208 ns, 1.543 ns; top 0.239 ns, 2.370 ns; leads 0.564 to 0.697 ns | `make clock-checks` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.16% partition, 0.27% top (est.) | sign-off ir |
+| power (workload) | reported | 35.2 mW a partition, 189.2 mW in all | sign-off power |
 | synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
 | missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
 | search cycles | at most 4,500 | 3,563 at 4 lanes, 1,858 at 8, 1,849 at 9 | `FIGURE search_cycles` |
 | feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
 | uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
 | mutants caught | at least 85% | partition 93.3%, top 86.7% | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 152,556 (4 x 30,086 + 32,212) | sign-off size |
+| cells as placed | about 125,000 (est.) | 151,971 (4 x 30,086 + 31,627) | sign-off size |
 | SRAMs | 26 | 26 | netlists, GDS |
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
-| partition starting utilization | 62% | 62.0% (1,440 x 965 um) | floorplan check |
+| partition starting utilization | 62% | 62.2% (1,440 x 965 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
-| clock trees | timing plan figures | partition and fast corner meet; top slow corner: spread 0.432 ns against 0.30 ns, latest leaf 3.064 ns against 3.0 ns (open; best attempt 0.312 ns and 2.867 ns, not taken, record 11) | `make clock-checks` |
+| pin order | as the floorplan states | 196 partition and 879 top pins in order | `make tapein` |
+
+The search cycles at 8 and 9 lanes come from the lane builds of `make ci`
+(`bench-lanes`), run on commit 5566108 with the same RTL, since the design
+is built at 4 lanes.
 
 ## Status
 
-**Both levels are signed off** by the sign-off command (SIGNOFF PASS at the
-partition, with and without `--release`, and at the top), on the layouts of
-commit 1ff8a0e. `signoff/pending` lists one open item of the project's own
-checks, so the design is released with it named:
+**Signed off.** Both levels give SIGNOFF PASS with and without `--release`,
+on the layouts of commit 99a74c3, and the project's own checks pass on them:
+flat timing in both modes at both corners for all four partition copies,
+clock checks at both levels, scan shift through all 8 chains, the four-state
+reset check on RTL and netlists, floorplan and scan targets, flow results,
+equivalence of each level's last netlist, and the tape-in package with its
+readback. `signoff/pending` is empty.
 
-- Clock checks, top, slow corner: the `clk` register leaves spread 0.432 ns
-  (the top's own 0.418 ns) against the timing plan's 0.30 ns, and the latest
-  leaf is 3.064 ns against 3.0 ns. Setup and hold pass at sign-off and flat.
-  The tree builder balances its own wire estimate; on the extracted tree the
-  clock gate branches come out late and a few short branches early. Five
-  attempts after the release (record 11) balanced the routed tree by script:
-  the best, with the trunk's buffers sized up, reads 0.312 ns and 2.867 ns
-  on sign-off parasitics, with electrical and slack passing, but it still
-  misses the spread and has no full sign-off run, so the signed-off release
-  layout stays and the item stays open. Its scripts are kept as
-  `runs/11_clock_balance.patch`.
+Closed in release 1.1:
 
-Closed in this release: the lockup latches between partitions in the RTL
-(top `equiv` and `rtl` pass), flat timing with every partition pin held to
-its budget, the flow timed with sign-off's parasitics and no stand-in margin,
-the partition's clock latency read from its own views, 62% starting
-utilization, the clock checks in `make signoff`, an elapsed-count fix found
-by the testbench, and the tape-in package (`make tapein`).
+- The top's clock tree spread (0.432 ns at release 1.0 against 0.30 ns):
+  the trunk's buffers are sized up and the ECO balances the register leaves
+  on the routed tree (record 11, attempt 6); 0.239 ns and 2.370 ns now.
+- The west pin bands had shared one stretch of the edge, so the downlink
+  streams 0 and 1 lay beside the uplink input and not above it, as the
+  floorplan states; the tape-in pin order check found it (record 12).
+- The flat timing found four partition outputs 5 ps short of their hold
+  budget; the top's layout now reads a fast view budgeted like the slow one
+  (record 12).
+- The tape-in package is built and read back on the final layouts (record 12).
 
-Not run for this release: `signoff run --release` at the top (its whole run
-passed; the release run was left out for time) and `make ci` as a whole on
-the final commits (its parts ran in record 10). The lock check passes in the
-working tree (`signoff lock`); a clean clone outside the project's folder has
-no lock to compare, so it reads N/A there.
+Limits of what was run: power and IR drop at the top take each partition by
+its Liberty power (est.); the IR drop assumes ideal supplies at every strap
+end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
+share must be agreed (doc/integration.rst, Open at hand-off). The lock check
+passes in the working tree (`signoff lock`); a clean clone outside the
+project's folder has no lock to compare, so it reads N/A there. `make ci`
+passed on commit 5566108 (23 minutes); the two layout fixes after it were
+checked by the release run, not by `make ci`.
 
 ## Building and testing
 
@@ -100,7 +106,8 @@ targets:
 
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; a fresh checkout rebuilds every
-result with `make signoff`, in about 75 minutes at 15 cores.
+result with `make signoff`, in about 50 minutes at 15 cores (`make tapein`
+adds the package and its readback: 56 minutes in record 12).
 
 ## Tools
 
@@ -125,4 +132,4 @@ merge, pictures, GDS readback) and Python 3.
 - `tb/README.rst`: the testbench, its runs and the surviving mutants
 - `runs/`: the run table and a record of each run that decided something
 
-Figures in this file come from the release run of record 10 on commit 1ff8a0e; the commit that adds this file adds only records and notes.
+Figures in this file come from the release run of record 12 on commit 99a74c3; the commit that adds this file adds only records, notes and the layout picture.
