@@ -76,8 +76,8 @@ end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
 share must be agreed (doc/integration.rst, Open at hand-off). The lock check
 passes in the working tree (`signoff lock`); a clean clone outside the
 project's folder has no lock to compare, so it reads N/A there. `make ci`
-passed on commit 5566108 (23 minutes); the two layout fixes after it were
-checked by the release run, not by `make ci`.
+(through `.ci/run`, with an empty HOME) passed from a clean clone of commit
+9722674 in 23 minutes.
 
 ## Building and testing
 
