@@ -48,8 +48,6 @@ def shape_signature(layout, cell):
     return tuple(sorted(signature.items()))
 
 
-# The design's own cell is taken by name. The merge leaves the SRAM views'
-# spare cells beside it as further top cells, which are counted and left.
 def load(path, name):
     layout = db.Layout()
     try:
@@ -64,12 +62,17 @@ def load(path, name):
     return layout, top
 
 
+# A cell that nothing places is a second top cell, which a chip's GDS merge
+# would take as a design of its own.
 def describe(path, layout, top):
     box = top.dbbox()
-    others = len(layout.top_cells()) - 1
+    others = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
     note(f"{path}: top cell {top.name}, {layout.cells()} cells, {len(layout.layer_indexes())} layers, "
          f"bounding box ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um, "
-         f"{others} other top cells that nothing places")
+         f"{len(others)} other top cells")
+    if others:
+        failures.append(f"{path}: {len(others) + 1} top cells, {top.name} alone wanted "
+                        f"(also {', '.join(sorted(others)[:5])}{', ...' if len(others) > 5 else ''})")
 
 
 sram_names = srams.split()

@@ -14,24 +14,39 @@ layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.top_cell()
 
-# Placeholders of cells and macros take the kit's drawn layout.
+# PLACEHOLDERS
+# Only the empty cells that the DEF places are filled. An SRAM's GDS brings
+# subcells whose names match cells already copied (RSC_IHPSG13_*), and filling
+# those a second time would leave the first copies unplaced.
+placeholders = {layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()}
+
 filled = set()
 for path in gds.split():
     library = pya.Layout()
     library.read(path)
     for cell in library.each_cell():
-        target = layout.cell(cell.name)
-        if target is not None and target.cell_index() != top.cell_index() and cell.name not in filled:
+        if cell.name in placeholders and cell.name not in filled:
+            target = layout.cell(cell.name)
             target.clear()
             target.copy_tree(cell)
             filled.add(cell.name)
 
-# Only the cells that the DEF places must be drawn: the SRAM views hold empty
-# bit-cell placeholders of their own.
-placed = [layout.cell(index) for index in top.each_child_cell()]
-missing = [cell.name for cell in placed if cell.is_empty()]
+missing = sorted(name for name in placeholders if layout.cell(name).is_empty())
 if missing:
-    raise RuntimeError("merge_gds: no layout for %s" % ", ".join(sorted(missing)[:10]))
+    raise RuntimeError("merge_gds: no layout for %s" % ", ".join(missing[:10]))
+
+# PRUNE
+# The package must hold the design's hierarchy alone, so any cell left beside
+# the top is dropped with the subcells that only it uses.
+pruned = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for name in pruned:
+    layout.prune_cell(layout.cell(name).cell_index(), -1)
+
+tops = layout.top_cells()
+if len(tops) != 1:
+    names = ", ".join(cell.name for cell in tops[:10])
+    raise RuntimeError("merge_gds: %d top cells (%s), only %s wanted" % (len(tops), names, top.name))
 
 layout.write(out_gds)
-print("merge_gds: %s with %d cells filled" % (out_gds, len(filled)))
+print("merge_gds: %s with %d cells filled, %d unplaced top cells pruned, %d cells under %s"
+      % (out_gds, len(filled), len(pruned), layout.cells(), top.name))
