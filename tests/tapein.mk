@@ -31,9 +31,10 @@ tapein_libs = $(if $(filter group,$(1)),$(group_LIBS_$(2)),$(STDCELL_LIB_$(2)) $
 # changed, so that what depends on it is redone on new content alone.
 tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 
-.PHONY: tapein tapein-package tapein-readback tapein-clean
+.PHONY: tapein tapein-package tapein-readback tapein-antenna tapein-clean
 
 tapein: signoff
+	$(MAKE) tapein-antenna
 	$(MAKE) tapein-package
 	$(MAKE) tapein-readback
 
@@ -141,6 +142,24 @@ $(TAPEIN)/gds/contents.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/gds/bsync_grou
 		-rd partition_srams=$(TAPEIN_PARTITION_SRAMS) -rd report=$(TAPEIN_WORK)/gds_contents.txt
 	$(call tapein_copy,$(TAPEIN_WORK)/gds_contents.txt)
 
+# ANTENNAS
+# Neither sign-off nor the router sees the antenna area of a net that crosses
+# the partition edge, because the abstract carries none. A stricter copy of the
+# kit's deck is run on the merged top GDS instead, in about 20 minutes.
+ANTENNA_DIR := $(BUILD)/checks/antenna
+ANTENNA_THREADS ?= 4
+
+$(TAPEIN)/signoff/antenna.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/lef/bsync_group.lef scripts/antenna_check.sh \
+		scripts/antenna_report.py
+	GDS=$(TAPEIN)/gds/bsync_top.gds TOP=bsync_top OUT=$(ANTENNA_DIR) THREADS=$(ANTENNA_THREADS) \
+	TOP_DEF=$(top_DIR)/final/bsync_top.def PARTITION_DEF=$(group_DIR)/final/bsync_group.def PARTITION=bsync_group \
+	LEFS='$(STDCELL_LEF) $(call sram_lefs,$(TAPEIN_SRAM_MASTERS)) $(TAPEIN)/lef/bsync_group.lef' CELL_GDS=$(STDCELL_GDS) \
+		sh scripts/antenna_check.sh
+	@mkdir -p $(@D)
+	cp $(ANTENNA_DIR)/summary.txt $@
+
+tapein-antenna: $(TAPEIN)/signoff/antenna.txt
+
 # FLAT TIMING
 # The reports of make flat-timing, which must be newer than the sign-off
 # netlists and parasitics that they time, sorted into paths inside a
@@ -170,8 +189,8 @@ $(TAPEIN)/budgets/port_budgets.txt: $(foreach mode,$(TAPEIN_MODES),$(TAPEIN)/sdc
 	$(call tapein_copy,$(TAPEIN_WORK)/port_budgets.txt)
 
 # MANIFEST
-TAPEIN_FILES := $(TAPEIN_SIGNOFF) $(TAPEIN_VIEWS) $(TAPEIN)/gds/contents.txt $(TAPEIN_FLAT) \
-	$(TAPEIN)/budgets/port_budgets.txt
+TAPEIN_FILES := $(TAPEIN_SIGNOFF) $(TAPEIN_VIEWS) $(TAPEIN)/gds/contents.txt $(TAPEIN)/signoff/antenna.txt \
+	$(TAPEIN_FLAT) $(TAPEIN)/budgets/port_budgets.txt
 
 $(TAPEIN)/MANIFEST.txt: $(TAPEIN_FILES) scripts/tapein_manifest.py FORCE
 	python3 scripts/tapein_manifest.py --package $(TAPEIN) --out $@ --free flat_timing $(TAPEIN_FILES)
