@@ -1,0 +1,40 @@
+Releases
+========
+
+A release of mainz-bsync is built from one design commit, in a clean clone
+with an empty build folder, and its record follows in a later commit with the
+figures of that run. The repository holds no tags, so we name each release by
+its design commit. Dates are those of the commits, in UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - design commit
+     - date
+     - what changed
+     - record
+   * - 1.0
+     - 1ff8a0e
+     - 2026-12-24 07:39
+     - First release. Both levels give SIGNOFF PASS. The top's clk register
+       leaves are spread wider than the plan's 0.30 ns, which stays listed in
+       ``signoff/pending``, and the tape-in package is not built on the final
+       layouts.
+     - Record 10, "Release 1.0 run", in commit ac7a842 (2026-12-24 09:08)
+   * - 1.1
+     - 99a74c3
+     - 2026-12-24 19:00
+     - The top's clk tree is balanced on the routed tree (record 11). Each
+       west pin band has a stretch of the edge of its own, and the top's hold
+       repair reads a fast partition view budgeted like the slow one. Both
+       levels also pass with ``--release``, and the tape-in package is built
+       and read back.
+     - Record 12, "Release 1.1 run: sign-off, tape-in package and
+       readback", in commit 9722674 (2026-12-24 20:31)
+   * - 1.2
+     - in progress
+     -
+     - Each tape-in GDS holds its design's hierarchy under one top cell, and
+       ``make tapein`` runs the stricter antenna check on the merged top GDS.
+     -
