@@ -27,6 +27,16 @@ run_synthesis = $(call timed,$(1)) $(SYNTHESIS) --run-record $(basename $(1)).ru
 run_layout = $(call timed,$(1)) $(ROUTER) -threads $(THREADS) -no_splash -exit flow/lib/stage.tcl \
 	> $(1) 2>&1 || $(call log_tail,$(1))
 
+# $(call route_area_check,LOG,FIGURE,LIMIT): the router's report of the
+# tightest area of a stage's first global route (GRT-9011), written to FIGURE
+# as a share of what detailed routing can fill. Over LIMIT percent, or no
+# report, fails the stage.
+route_area_check = awk -v limit=$(3) '/GRT-9011/ && !seen { seen = 1; line = $$0; \
+	if (match($$0, /: [0-9.]+% of what/)) { value = substr($$0, RSTART + 2, RLENGTH - 10) + 0 } else { value = -1 } } \
+	END { if (!seen || value < 0) { print "route area check: no tightest-area report in $(1)"; exit 1 } \
+	print "tightest_area_pct " value > "$(2)"; \
+	if (value > limit) { print "route area check: over " limit "%: " line; exit 1 } }' $(1)
+
 # FOUR-STATE CHECK
 # The simulator runs the reset check's bench from X; {top} and {files} are
 # filled in by scripts/xcheck.
