@@ -159,6 +159,7 @@ $$($(1)_DIR)/$(3)/$(2).odb $$($(1)_DIR)/$(3)/$(2).def &: $$($(1)_DIR)/stamps/$(3
 	@echo "$(3) of $(2)"
 	@$$($(1)_FLOW_ENV) FLOW_STAGE=$(3) FLOW_FROM=$$($(1)_FROM_$(3)) FLOW_SCRIPTS='$$($(1)_STAGE_SCRIPTS_$(3))' \
 	$$(call run_layout,$$($(1)_DIR)/logs/$(3).log)
+	$$(if $$(filter route,$(3)),@$$(call route_area_check,$$($(1)_DIR)/logs/$(3).log,$$($(1)_DIR)/reports/route_area.txt,$$($(1)_ROUTE_AREA_LIMIT)))
 
 $(3)-$(1): $$($(1)_DIR)/$(3)/$(2).odb
 .PHONY: $(3)-$(1)
@@ -169,6 +170,7 @@ group_RTL = $(call design_files,bsync_group,$(wildcard rtl/common/*.sv) $(wildca
 group_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 group_SYNTH_EFFORT := high
 group_FINAL_STAGE := eco
+group_ROUTE_AREA_LIMIT := 100
 
 # The partition's abstract closes the layers that it routes, and leaves
 # TopMetal1 open between its straps for the top's wires over it.
@@ -181,6 +183,9 @@ top_RTL = $(call design_files,bsync_top,$(wildcard rtl/common/*.sv) $(wildcard r
 top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 top_SYNTH_EFFORT := high
 top_FINAL_STAGE := eco
+# The top's global route is not yet under 100% everywhere (signoff/pending):
+# its route stage stops only above this.
+top_ROUTE_AREA_LIMIT := 112
 # The top's pins go on the tracks that its power grid leaves free, so they
 # are placed in a script of their own after the grid.
 top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.tcl pdn.tcl pins.tcl)

@@ -35,11 +35,13 @@ set targets {
         utilization 0.62 utilization_tolerance 0.01
         top_layer Metal5 macro_orient {R0}
         clock_pin clk clock_corner_share 0.05
+        spare_share {0.01 0.02} spare_reach 100.0
     }
     top {
         max_aspect 1.3 max_area_mm2 7.0 max_channel 40.0
         top_layer TopMetal1 macro_orient {R0 MX MY R180}
         partition bsync_group
+        spare_share {0.01 0.02} spare_reach 100.0
     }
 }
 if {![dict exists $targets $level]} {
@@ -265,7 +267,7 @@ if {$level eq "group"} {
             result 0 utilization "no cells read from $start_netlist"
         } else {
             result [expr {abs($utilization - $goal) <= $tolerance}] utilization \
-                [format "%.1f%% (%.3f mm2 over a core of %.3f mm2 from %s, plan %.0f%% +/- %.0f points)" \
+                [format "%.1f%% (%.3f mm2 of synthesized cells, spare cells not counted, over a core of %.3f mm2 from %s, plan %.0f%% +/- %.0f points)" \
                     [expr {100 * $utilization}] [expr {$used / 1e6}] [expr {$core_area / 1e6}] $core_source \
                     [expr {100 * $goal}] [expr {100 * $tolerance}]]
         }
@@ -594,7 +596,7 @@ set all_flops {}
 set plain_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
-    if {![is_flop $master]} continue
+    if {![is_flop $master] || [string match spare_* [$inst getName]]} continue
     lappend all_flops [$inst getName]
     if {![is_scan_flop $master]} { lappend plain_flops [$inst getName] }
 }
@@ -679,8 +681,79 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 result [expr {![llength $broken]}] scan_chains \
     "[llength $chain_texts] of $chains chains from scan_in\[i\] to scan_out\[i\], flops per chain [join $chain_texts { }] [lrange $broken 0 2]"
-set off_chain [expr {[llength $all_flops] - [llength $plain_flops] - [dict size $chained]}]
-result [expr {[llength $broken] == 0 && $off_chain == 0}] scan_coverage \
-    "[dict size $chained] scan flops on chains, $off_chain off them"
+set spare_chained [lsearch -all -inline -glob [dict keys $chained] spare_*]
+set off_chain [expr {[llength $all_flops] - [llength $plain_flops] - [dict size $chained] + [llength $spare_chained]}]
+result [expr {[llength $broken] == 0 && $off_chain == 0 && ![llength $spare_chained]}] scan_coverage \
+    "[dict size $chained] scan flops on chains, $off_chain off them, [llength $spare_chained] spare flops on them [lrange $spare_chained 0 3]"
+
+# SPARE CELLS
+# Groups are named spare_N_*. Every input of a spare cell is held by a spare
+# tie cell, every other output is open, and every register of the design is
+# within reach of a group's centre.
+set groups [dict create]
+set spare_count 0
+set loose {}
+foreach inst $cells {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+    incr spare_count
+    set box [$inst getBBox]
+    dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set is_tie [string match *_tie* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {!$is_tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend loose "[$inst getName]/[$mterm getName] drives [$net getName]"
+            }
+            continue
+        }
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match spare_*_tie* [[$other getInst] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend loose "[$inst getName]/[$mterm getName] not on a spare tie cell"
+        }
+    }
+}
+set centres {}
+dict for {group boxes} $groups {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+set farthest {0.0 none}
+set registers 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {(![is_flop $master] && ![is_latch $master]) || [string match spare_* [$inst getName]]} continue
+    incr registers
+    set box [$inst getBBox]
+    set best ""
+    foreach centre $centres {
+        set distance [um [expr {hypot([lindex $centre 0] - ([$box xMin] + [$box xMax]) / 2.0, [lindex $centre 1] - ([$box yMin] + [$box yMax]) / 2.0)}]]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    if {$best eq ""} { set best inf }
+    if {$best > [lindex $farthest 0]} { set farthest [list $best [$inst getName]] }
+}
+lassign [dict get $target spare_share] share_low share_high
+set share [expr {[llength $cells] ? double($spare_count) / [llength $cells] : 0.0}]
+result [expr {$spare_count > 0 && $share >= $share_low && $share <= $share_high}] spare_count \
+    [format "%d groups, %d cells, %.2f%% of %d placed cells (plan %.0f%% to %.0f%%)" [dict size $groups] $spare_count \
+        [expr {100 * $share}] [llength $cells] [expr {100 * $share_low}] [expr {100 * $share_high}]]
+result [expr {[llength $centres] > 0 && [lindex $farthest 0] <= [dict get $target spare_reach]}] spare_reach \
+    [format "farthest of %d registers %.1f um from a group (%s, plan %.0f um)" $registers [lindex $farthest 0] \
+        [lindex $farthest 1] [dict get $target spare_reach]]
+result [expr {$spare_count > 0 && ![llength $loose]}] spare_ties \
+    "[llength $loose] spare pins not tied or not open [lrange $loose 0 3]"
 
 finish

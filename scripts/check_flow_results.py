@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold each level's last layout stage to zero router violations, and its views to no negative slack."""
+"""Hold each level's global route within capacity, its last layout stage to zero router violations, and its views to no negative slack."""
 import re
 import sys
 from pathlib import Path
@@ -40,6 +40,8 @@ def main():
             ("setup", reports / "views_timing_slow.txt", r"worst setup slack (-?[0-9.]+) ns", 0.0),
             ("hold", reports / "views_timing_fast.txt", r"worst hold slack (-?[0-9.]+) ns", 0.0),
             ("router_drc", reports / f"{stage}_summary.txt", r"router violations ([0-9]+)", None),
+            ("route_overflow", reports / "route_overflow.txt", r"overflow_tracks ([0-9]+)", None),
+            ("route_area", reports / "route_area.txt", r"tightest_area_pct ([0-9.]+)", 100.0),
         ]
         for name, path, pattern, floor in checks:
             value, problem = read_number(path, pattern)
@@ -47,6 +49,12 @@ def main():
             if value is None:
                 ok = False
                 text = problem
+            elif name == "route_overflow":
+                ok = value == 0
+                text = f"{int(value)} tracks over the adjusted capacity after global route"
+            elif name == "route_area":
+                ok = value <= floor
+                text = f"tightest area at {value:.0f}% of what detailed routing can fill (at most {floor:.0f}%)"
             elif floor is None:
                 ok = value == 0
                 text = f"{int(value)} violations after {stage}"
@@ -54,11 +62,11 @@ def main():
                 ok = value >= floor
                 text = f"{value:+.3f} ns in the views of the {stage} database"
             if not ok and key in listed:
-                print(f"OPEN  {key:28s} {text} (listed in signoff/pending)")
+                print(f"OPEN  {key:32s} {text} (listed in signoff/pending)")
             elif ok:
-                print(f"PASS  {key:28s} {text}")
+                print(f"PASS  {key:32s} {text}")
             else:
-                print(f"FAIL  {key:28s} {text}")
+                print(f"FAIL  {key:32s} {text}")
                 failures += 1
     print(f"flow results: {failures} failed")
     sys.exit(1 if failures else 0)

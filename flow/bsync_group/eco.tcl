@@ -31,6 +31,8 @@ set retapped [clock_retap $sram_pins [clock_leaf_mean] $sram_clock_lead $sram_cl
 # REPAIR
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
+set diodes [edge_diodes_place [edge_diodes_inputs] $antenna_diode edge_diode]
+puts "eco: $diodes diodes beside new first gates of the inputs"
 detailed_placement
 check_placement -verbose
 

@@ -114,6 +114,38 @@ foreach item [lsort -real -index 0 $wanted] {
 }
 puts "place: [llength $held] SRAM registers held in the bands"
 
+# SPARE CELLS
+# Lines at no more than the grid's spacing cover the logic up to the lowest
+# macro row, its band of SRAM registers included, and one line runs along
+# each band above, where only points within reach of those registers keep a
+# group. The lowest band itself keeps none, since its Metal3 and Metal5 are
+# the partition's most crowded. The groups stand before global placement, so
+# that the placer spreads the logic around them, and are held from change,
+# so that no chain runs through them.
+set row_bottoms [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set top [$box yMax]
+        if {![dict exists $row_bottoms $top] || [$box yMin] < [dict get $row_bottoms $top]} {
+            dict set row_bottoms $top [$box yMin]
+        }
+    }
+}
+set bottoms [lsort -real [lmap bottom [dict values $row_bottoms] {expr {$bottom / double($dbu)}}]]
+set band_lines [lmap bottom [lrange $bottoms 1 end] {expr {$bottom - $band / 2}}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set logic_height [expr {[lindex $bottoms 0] - $core_bottom}]
+set logic_count [expr {int(ceil($logic_height / $spare_line_pitch))}]
+set logic_lines {}
+for {set line 0} {$line < $logic_count} {incr line} {
+    lappend logic_lines [expr {$core_bottom + ($line + 0.5) * $logic_height / $logic_count}]
+}
+spare_place $spare_kinds $band_lines $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width near \
+    [flow_report_file spares.txt]
+spare_place $spare_kinds $logic_lines $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width all \
+    [flow_report_file spares.txt]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -140,6 +172,14 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# SPARE REACH
+# Registers that placement and repair left out of reach of the grid get
+# groups of their own.
+spare_place $spare_kinds {} $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width none \
+    [flow_report_file spares.txt]
 detailed_placement
 check_placement -verbose
 

@@ -4,8 +4,14 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# EDGE DIODES
+set diodes [edge_diodes_place [edge_diodes_inputs] $antenna_diode edge_diode]
+puts "route: $diodes diodes beside the first gates of the inputs"
+detailed_placement
+global_connect
+
 # GLOBAL ROUTE
-global_route -congestion_report_file [flow_report_file congestion.rpt] -verbose {*}$global_route_options
+flow_global_route [flow_report_file congestion.rpt]
 estimate_parasitics -global_routing
 flow_report_timing slow _global
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

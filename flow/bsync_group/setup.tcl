@@ -56,6 +56,22 @@ set place_density 0.62
 set tie_separation 1.0
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# SPARE CELLS
+# Every group holds a register with a read mux for a new status or control
+# bit, and gates for an inverted, gated or changed control or comparison. A
+# NAND2 or NOR2 with its inputs joined serves as an inverter, and two in
+# series as a buffer. A pitch of 170 um along lines 147 um apart reaches
+# 98 um from every point.
+set spare_kinds {
+    {mixed {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1}}
+}
+set spare_pitch 170.0
+set spare_line_pitch 147.0
+set spare_reach 100.0
+set spare_line_width 25.0                   ;# a group takes one or two rows
+set tie_low sg13g2_tielo
+set fanout_limit 8                          ;# the Liberty limit, tie cells too
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -71,12 +87,11 @@ set hold_margin 0.1
 # ROUTING
 # The lighter Metal2 and Metal3 adjustments keep room for the wires that pass
 # the macro rows and run along the bands to the gaps; the trial route at
-# placement uses them too.
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15}
-
-# Global routing goes on past overflow, so that detailed routing, whose
-# violations the checks count, gets its try.
-set global_route_options {-allow_congestion}
+# placement uses them too. In the band under the lowest macro row, by the
+# gap, the global route at 0.15 on Metal5 filled that band past what detailed
+# routing can fill and left Metal3 edges over. With Metal5 at 0.3 and Metal3
+# at 0.15 it ends within capacity, every area under 100%.
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.3}
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp

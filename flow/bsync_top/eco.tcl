@@ -128,6 +128,9 @@ set clk_mean [clock_leaf_mean]
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 repair_timing -setup
+set diodes [edge_diodes_place [concat [edge_diodes_block_outputs $group_master] [edge_diodes_inputs]] \
+    $antenna_diode edge_diode]
+puts "eco: $diodes diodes beside new gates that the partitions and the inputs drive"
 detailed_placement
 check_placement -verbose
 
@@ -143,6 +146,7 @@ if {[worst_slack -max -corner slow] < 0} {
     global_route -start_incremental
     set before [cell_snapshot]
     repair_timing -setup
+    edge_diodes_place [concat [edge_diodes_block_outputs $group_master] [edge_diodes_inputs]] $antenna_diode edge_diode
     detailed_placement
     check_placement -verbose
     reroute_changes $before {} _second_round

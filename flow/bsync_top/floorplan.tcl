@@ -75,13 +75,14 @@ foreach inst $groups {
 }
 
 # STRIP SRAMS
-# The estimate store and the gate schedule sit at mid-height in the west and
-# east halves of the strip, clear of the partition pins along its edges, and
-# towards the ends, with room left there for the port registers. Over an
-# SRAM only TopMetal1 runs north to south, so the centre of the strip, where
-# the loop, the queues and the partition interface join its two halves, is
-# kept free of them. Both face their pins south, and the east copy is
-# mirrored, so the pair is symmetric about the die centre.
+# The estimate store and the gate schedule stand on the south edge of the
+# strip in its west and east halves, towards the ends, with room left there
+# for the port registers and clear of the partition pins further in. Over an
+# SRAM only TopMetal1 runs north to south. At mid-height an SRAM split its
+# half of the strip in two bands whose logic talked across it, and the
+# global route found too little TopMetal1 there, so each now has all the
+# strip's logic on one side. Both face their pins north into the strip, and
+# the east copy is mirrored, so the pair is symmetric about the die centre.
 set srams [instances_of $sram_master]
 if {[llength $srams] != 2} {
     error "floorplan: expected 2 strip SRAMs, found [llength $srams]"
@@ -89,14 +90,14 @@ if {[llength $srams] != 2} {
 set sram_cell [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram_cell getWidth]]
 set sram_height [um [$sram_cell getHeight]]
-set sram_y [expr {round(($strip_bottom + ($strip - $sram_height) / 2) / $row_height) * $row_height}]
+set sram_y [expr {ceil(($strip_bottom + $macro_halo) / $row_height) * $row_height}]
 foreach inst $srams {
     if {[string match -nocase *sched* [$inst getName]]} {
-        set x [on_column_grid [expr {$die_width - $side_margin - $sram_end_room - $sram_width}] $sram_width MY]
-        set orientation MY
+        set x [on_column_grid [expr {$die_width - $side_margin - $sram_end_room - $sram_width}] $sram_width R180]
+        set orientation R180
     } else {
-        set x [on_column_grid [expr {$side_margin + $sram_end_room}] $sram_width R0]
-        set orientation R0
+        set x [on_column_grid [expr {$side_margin + $sram_end_room}] $sram_width MX]
+        set orientation MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

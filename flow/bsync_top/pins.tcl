@@ -68,6 +68,13 @@ foreach x [[$block findTrackGrid $tm1] getGridX] {
 }
 set west_tracks [lsort -integer -decreasing $west_tracks]   ;# nearest the channel first
 set east_tracks [lsort -integer -increasing $east_tracks]
+
+# The columns beside the clock channel are left free: from a pin there the
+# global route took the channel's foot, whose tracks the trunks and the
+# control trees need, rather than TopMetal1 over the partition.
+set channel_edge [expr {round(($channel / 2 + $channel_pin_clearance) * $dbu)}]
+set west_tracks [lmap x $west_tracks {expr {$x < $centre - $channel_edge ? $x : [continue]}}]
+set east_tracks [lmap x $east_tracks {expr {$x > $centre + $channel_edge ? $x : [continue]}}]
 puts "pins: [llength $west_tracks] free TopMetal1 tracks over the west partitions, [llength $east_tracks] over the east"
 
 proc place_on_track {port x edge} {
@@ -77,38 +84,56 @@ proc place_on_track {port x edge} {
     place_pin -pin_name $port -layer $::edge_pin_layer -location [list [um $x] $y] -pin_size [list $width $length]
 }
 
+# Global routing counts one TopMetal1 wire in each gcell column as what
+# detailed routing can fill, although a gcell holds two tracks. The crossing
+# bits therefore take one free track per gcell column, outward from the
+# clock channel. Returns the tracks taken for count bits and the tracks left
+# beyond the last column used.
+proc spread_tracks {tracks count} {
+    set taken {}
+    set last_column ""
+    set index 0
+    foreach x $tracks {
+        set column [expr {int(floor([um $x] / $::gcell))}]
+        if {$column ne $last_column} {
+            if {[llength $taken] == $count} {
+                break
+            }
+            lappend taken $x
+            set last_column $column
+        }
+        incr index
+    }
+    if {[llength $taken] < $count} {
+        error "pins: $count crossing bits need as many gcell columns, found [llength $taken]"
+    }
+    return [list $taken [lrange $tracks $index end]]
+}
+
 # AXI BUS
-# The AXI pins take the tracks next to the clock channel, half on each side,
-# since the slave sits at the centre of the strip. They use every other free
-# track: on every track, the global route found too little room between the
-# partition straps and sent over half of the west half up the channel.
+# The AXI pins take the columns next to the clock channel, half on each
+# side, since the slave sits at the centre of the strip.
 set axi_ports [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
 set west_count [expr {([llength $axi_ports] + 1) / 2}]
 set east_count [expr {[llength $axi_ports] - $west_count}]
-foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] {x skip} [lrange $west_tracks 0 [expr {2 * $west_count - 1}]] {
+lassign [spread_tracks $west_tracks $west_count] west_axi west_tracks
+lassign [spread_tracks $east_tracks $east_count] east_axi east_tracks
+foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] x $west_axi {
     place_on_track $port $x bottom
 }
-foreach port [lrange $axi_ports $west_count end] {x skip} [lrange $east_tracks 0 [expr {2 * $east_count - 1}]] {
+foreach port [lrange $axi_ports $west_count end] x $east_axi {
     place_on_track $port $x bottom
 }
-set west_tracks [lrange $west_tracks [expr {2 * $west_count}] end]
-set east_tracks [lrange $east_tracks [expr {2 * $east_count}] end]
 
 # FEEDTHROUGH
 # Bit i enters and leaves at the same x, the lower half of the bus over the
 # west column and the upper half over the east column, in ascending order
-# from west to east. The bits take the free tracks next to the AXI pins one
-# after the other, which leaves most tracks over the SRAMs to the strip's own
-# wires, since over an SRAM only TopMetal1 runs north to south.
+# from west to east. The bus takes the next columns outward.
 set width [llength [get_ports {ft_in[*]}]]
 set half [expr {$width / 2}]
-set west_tracks [lsort -integer -increasing $west_tracks]
-set east_tracks [lsort -integer -increasing $east_tracks]
-if {[llength $west_tracks] < $half || [llength $east_tracks] < $width - $half} {
-    error "pins: too few free TopMetal1 tracks for the feedthrough: [llength $west_tracks] west, [llength $east_tracks] east"
-}
-set west_tracks [lrange $west_tracks end-[expr {$half - 1}] end]
-set feedthrough_tracks [concat $west_tracks [lrange $east_tracks 0 [expr {$width - $half - 1}]]]
+set west_feedthrough [lindex [spread_tracks $west_tracks $half] 0]
+set east_feedthrough [lindex [spread_tracks $east_tracks [expr {$width - $half}]] 0]
+set feedthrough_tracks [concat [lsort -integer -increasing $west_feedthrough] [lsort -integer -increasing $east_feedthrough]]
 for {set bit 0} {$bit < $width} {incr bit} {
     place_on_track "ft_in\[$bit\]" [lindex $feedthrough_tracks $bit] top
     place_on_track "ft_out\[$bit\]" [lindex $feedthrough_tracks $bit] bottom

@@ -221,6 +221,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE CELLS
+# Three lines of groups run through the strip, and one along the north and
+# the south margin, where only points within reach of the port registers
+# keep a group. They stand before global placement, so that the placer
+# spreads the logic around them, and are held from change, so that no chain
+# runs through them.
+set strip_height [expr {$strip_high - $strip_low}]
+set strip_lines {}
+for {set line 0} {$line < $spare_strip_lines} {incr line} {
+    lappend strip_lines [um [expr {$strip_low + (2 * $line + 1) * $strip_height / (2 * $spare_strip_lines)}]]
+}
+spare_place $spare_kinds $strip_lines $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width all \
+    [flow_report_file spares.txt]
+spare_place $spare_kinds [list [expr {$edge_margin / 2}] [expr {$die_height - $edge_margin / 2}]] $spare_pitch \
+    $spare_reach $tie_low $fanout_limit $spare_line_width near [flow_report_file spares.txt]
+
 # GLOBAL PLACEMENT
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
@@ -238,7 +254,7 @@ odb::dbRegion_destroy $fence
 # gives scan_out.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [dict values $scan_twins]} {
+    if {[[$inst getMaster] getName] ni [dict values $scan_twins] || [$inst isDoNotTouch]} {
         continue
     }
     set box [$inst getBBox]
@@ -373,7 +389,8 @@ proc split_groups {items size} {
     if {$count <= $size} {
         return [list $items]
     }
-    # Loads are never grouped across the strip's middle, where the SRAMs stand.
+    # Loads are never grouped across the strip's middle, so that no group
+    # spans both halves of its height.
     set middle [expr {($::strip_low + $::strip_high) / 2}]
     set lower {}
     set upper {}
@@ -609,6 +626,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+check_placement -verbose
+
+# SPARE REACH
+# Registers that placement and repair left out of reach of the grid get
+# groups of their own.
+spare_place $spare_kinds {} $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width none \
+    [flow_report_file spares.txt]
+detailed_placement
 check_placement -verbose
 
 # REPORTS

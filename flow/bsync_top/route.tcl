@@ -2,9 +2,18 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# EDGE DIODES
+# Beside each gate that a partition output drives, and beside the first gate
+# of each input, which the chip's router cannot see behind the pin either.
+set diodes [edge_diodes_place [concat [edge_diodes_block_outputs $group_master] [edge_diodes_inputs]] \
+    $antenna_diode edge_diode]
+puts "route: $diodes diodes beside the gates that the partitions and the inputs drive"
+detailed_placement
+global_connect
+
 # GLOBAL ROUTE
 adjust_routing
-global_route -allow_congestion -congestion_report_file [flow_report_file congestion.rpt] -verbose
+flow_global_route [flow_report_file congestion.rpt] $global_route_overflow_limit
 estimate_parasitics -global_routing
 flow_report_timing slow _global
 flow_report_timing fast _global

@@ -34,6 +34,8 @@ set edge_pin_layer TopMetal1
 set edge_pin_length 3.28
 set channel_pin_inset 4.0                   ;# clear of the channel's rows
 set strip_pin_inset 5.0
+set gcell 7.2                               ;# the global route's grid, 15 Metal2 tracks
+set channel_pin_clearance 14.4              ;# two gcells between the AXI pins and the channel
 
 # POWER
 set rail_width 0.44
@@ -50,13 +52,15 @@ set sram_strap_pitch 12.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 # The strip is routed harder than a partition: at 0.65 on Metal2 and 0.5 on
-# Metal3 its global route overflowed by 52,000 tracks.
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# Metal3 its global route overflowed by 52,000 tracks. At 0.3 on Metal3 the
+# strip's horizontal wires past the SRAMs' inner ends still overflowed.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 
-# Beside the partitions the global route sees 40% of the channel's Metal2
-# and Metal4, so that the AXI bits next to the channel mostly take TopMetal1
-# over the partitions, as planned, and leave the channel to its budget.
-set channel_adjustment 0.6
+# Beside the partitions the global route sees 70% of the channel's Metal2
+# and Metal4. At 40% the AXI bits next to the channel kept to TopMetal1 over
+# the partitions, but the trunks and trees overflowed the channel's ends; the
+# AXI pins now keep clear of the channel instead.
+set channel_adjustment 0.3
 
 # Over the strip SRAMs only Metal5, between the SRAM grid's straps, and
 # TopMetal1 are free. With the global route taking them at the strip's rate,
@@ -110,6 +114,18 @@ set tree_hub_buffer sg13g2_buf_16
 set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# SPARE CELLS
+# The partition's groups, with three lines through the strip (123 um apart,
+# 170 um pitch, 91 um reach) and one along the north and south margins.
+set spare_kinds {
+    {mixed {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1}}
+}
+set spare_pitch 170.0
+set spare_strip_lines 3
+set spare_reach 100.0
+set spare_line_width 25.0                   ;# a group takes one or two rows
+set tie_low sg13g2_tielo
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -136,6 +152,7 @@ set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
 # ROUTING
+set global_route_overflow_limit 8           ;# tracks; the top is not yet within capacity (signoff/pending)
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp

@@ -160,6 +160,36 @@ proc flow_save {} {
     write_sdc [flow_file $stage sdc]
 }
 
+# GLOBAL ROUTE
+# The router carries on past overflow while the edges over their adjusted
+# capacity still have free tracks, and writes its congestion report only when
+# there is overflow. The tracks over capacity, summed from the report, are
+# written beside it, and more than max_tracks stop the stage.
+proc flow_global_route {report {max_tracks 0}} {
+    file delete -force $report
+    global_route -congestion_report_file $report -verbose
+    set edges 0
+    set tracks 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set edges [regexp -all {violation type:} $text]
+        foreach {match value} [regexp -all -inline {congestion:(\d+)} $text] {
+            incr tracks $value
+        }
+        if {$edges > 0 && $tracks == 0} {
+            error "global route: $edges congested edges in $report, but no track count read"
+        }
+    }
+    set file [open [flow_report_file overflow.txt] w]
+    puts $file "overflow_tracks $tracks edges $edges"
+    close $file
+    if {$tracks > $max_tracks} {
+        error "global route over its adjusted capacity by $tracks tracks on $edges gcell edges (at most $max_tracks), see $report"
+    }
+}
+
 # REPORTS
 proc flow_report_timing {corner {tag ""}} {
     set file [flow_report_file timing_$corner$tag.txt]

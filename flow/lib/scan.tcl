@@ -216,9 +216,10 @@ proc scan_remove_unread {net} {
 proc scan_stitch {scan_masters chains in_format out_format lockup_master tie_master} {
     set block [scan_block]
 
+    # Cells held from change, the spares among them, stay off the chains.
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $scan_masters} {
+        if {[[$inst getMaster] getName] ni $scan_masters || [$inst isDoNotTouch]} {
             continue
         }
         set box [$inst getBBox]

@@ -2,6 +2,8 @@ set library [file dirname [file normalize [info script]]]
 source $library/flow.tcl
 source $library/scan.tcl
 source $library/clocks.tcl
+source $library/spares.tcl
+source $library/edge_diodes.tcl
 
 # Stages after clock tree synthesis read the constraints with the tree in place.
 set ::clock_tree_built [expr {$::env(FLOW_STAGE) in {route eco views}}]
