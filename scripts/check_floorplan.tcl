@@ -293,38 +293,48 @@ if {$level eq "group"} {
 }
 
 # MACRO SPACING
-# An edge is a pin edge where a signal pin of the macro touches it. Another
-# macro faces that edge when it lies beyond it and overlaps it along the edge.
+# A pin edge is where a signal pin of the macro touches the outline, over the
+# stretch that its pins take. Another macro faces that edge when it lies
+# beyond it and overlaps that stretch, widened by the spacing at both ends.
 proc pin_edges {inst} {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set edges {}
+    set edges [dict create]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         if {[[$iterm getMTerm] getMPins] eq ""} continue
         lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
-        if {$py0 - $y0 < 1.0} { dict set edges south 1 }
-        if {$y1 - $py1 < 1.0} { dict set edges north 1 }
-        if {$px0 - $x0 < 1.0} { dict set edges west 1 }
-        if {$x1 - $px1 < 1.0} { dict set edges east 1 }
+        foreach edge {south north west east} touches [list [expr {$py0 - $y0 < 1.0}] [expr {$y1 - $py1 < 1.0}] \
+                [expr {$px0 - $x0 < 1.0}] [expr {$x1 - $px1 < 1.0}]] {
+            if {!$touches} continue
+            set span [expr {$edge in {south north} ? [list $px0 $px1] : [list $py0 $py1]}]
+            if {[dict exists $edges $edge]} {
+                lassign [dict get $edges $edge] low high
+                set span [list [expr {min($low, [lindex $span 0])}] [expr {max($high, [lindex $span 1])}]]
+            }
+            dict set edges $edge $span
+        }
     }
-    return [dict keys $edges]
+    return $edges
 }
 
 set closest {}
 set close_pairs {}
 foreach inst $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    foreach edge [pin_edges $inst] {
+    dict for {edge span} [pin_edges $inst] {
+        lassign $span low high
+        set low [expr {$low - $pin_spacing}]
+        set high [expr {$high + $pin_spacing}]
         foreach other $macros {
             if {$other eq $inst} continue
             lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-            set across_x [expr {min($x1, $ox1) - max($x0, $ox0) > 0}]
-            set across_y [expr {min($y1, $oy1) - max($y0, $oy0) > 0}]
+            set across_x [expr {min($high, $ox1) - max($low, $ox0) > 0}]
+            set across_y [expr {min($high, $oy1) - max($low, $oy0) > 0}]
             switch $edge {
-                south { set gap [expr {$across_x && $oy0 < $y0 ? $y0 - $oy1 : ""}] }
-                north { set gap [expr {$across_x && $oy1 > $y1 ? $oy0 - $y1 : ""}] }
-                west  { set gap [expr {$across_y && $ox0 < $x0 ? $x0 - $ox1 : ""}] }
-                east  { set gap [expr {$across_y && $ox1 > $x1 ? $ox0 - $x1 : ""}] }
+                south { set gap [expr {$across_x && $oy1 <= $y0 ? $y0 - $oy1 : ""}] }
+                north { set gap [expr {$across_x && $oy0 >= $y1 ? $oy0 - $y1 : ""}] }
+                west  { set gap [expr {$across_y && $ox1 <= $x0 ? $x0 - $ox1 : ""}] }
+                east  { set gap [expr {$across_y && $ox0 >= $x1 ? $ox0 - $x1 : ""}] }
             }
             if {$gap eq ""} continue
             if {$closest eq "" || $gap < $closest} { set closest $gap }
