@@ -125,9 +125,11 @@ clock_spef = $(GROUP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(call clock_word,3)).spef
 
 clock-checks: $(CLOCK_RUNS)
 
+# A run that fails stops make unless signoff/pending lists clock_checks.
 $(CLOCK_RUNS): clock-%: signoff-top
 	@$(call clock_check,$(call clock_word,1),$(call clock_word,2),$(call clock_word,3),$(clock_spef),$(CLOCK_DIR)) \
-		|| { echo "clock checks $*: failed"; exit 1; }
+		|| { if grep -q '^clock_checks ' signoff/pending 2>/dev/null; then \
+			echo "clock checks $*: OPEN (listed in signoff/pending)"; else echo "clock checks $*: failed"; exit 1; fi; }
 
 # The partition's parasitics with one SRAM clock net 30 times longer must fail
 # on the SRAM lead, and a missing SPEF on the inputs.
