@@ -140,11 +140,15 @@ proc leaf_pins {pin {prefix ""}} {
     return $found
 }
 
+# A cell without outputs, an antenna diode, is no boundary point.
 proc boundary_points {leaves direction} {
     set points {}
     foreach pin $leaves {
         set pin_direction [get_property $pin direction]
         set cell [$pin instance]
+        if {![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
+            continue
+        }
         if {$direction eq "input" && $pin_direction eq "input"} {
             if {[one_stage $cell]} {
                 lappend points {*}[get_pins -of_objects $cell -filter "direction == output"]
