@@ -8,6 +8,11 @@ threads=${THREADS:-4}
 mkdir -p "$OUT"
 rm -f "$report" "$summary"
 
+# The deck resolves a relative report path from the GDS's folder, and ends
+# with exit 0 where it cannot write there, so both paths are made absolute.
+report=$(cd "$OUT" && pwd)/antenna.lyrdb
+gds=$(cd "$(dirname "$GDS")" && pwd)/$(basename "$GDS")
+
 fail() {
     echo "FAIL  antenna: $1" | tee "$summary"
     exit 1
@@ -39,7 +44,7 @@ if grep -qF 'area(d) > 0.16 ? 1 : 0' "$deck" || grep -qF '{ var =>' "$deck" \
 fi
 
 # RUN
-/usr/bin/time -v klayout -b -r "$deck" -rd input="$GDS" -rd topcell="$TOP" -rd report="$report" \
+/usr/bin/time -v klayout -b -r "$deck" -rd input="$gds" -rd topcell="$TOP" -rd report="$report" \
     -rd threads="$threads" > "$log" 2>&1 || { tail -20 "$log"; fail "the deck's run failed, see $log"; }
 
 # SUMMARY
