@@ -9,7 +9,10 @@ the requirements later, and each was entered here with its test. Rows 22 and 23 
 the first synthesis and placement, which changed the outline, and were
 reviewed the same way. Rows 24 to 31 come from a review of the re-balanced
 floorplan (partitions 25 um taller, strip 50 um shorter) by a reviewer given
-only the requirements and the plan.
+only the requirements and the plan. Rows 32 to 36 are the gaps that release
+1.2 closes, each with the case that showed it, and rows 37 to 53 come from a
+review of its spare cells and antenna diodes by a reviewer given only the
+requirements and the plan.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -255,3 +258,160 @@ layout runs recorded under runs/.
      - note
      - None needed; the channel's width and budget are as before.
      - Top route (record 08).
+   * - 32
+     - Neither level has spare cells, so after tape-in every fix needs new
+       base layers.
+     - major
+     - Spare groups (a scan flip-flop with reset, a 2:1 mux, an XOR2, a NAND2
+       and a NOR2, tied low) on a grid at both levels (plan, Spare cells).
+     - Floorplan check (spare count, reach and ties), which fails on release
+       1.1's placement with no group; sign-off of both levels (record 13).
+   * - 33
+     - A net that crosses the partition edge is judged as one net by no
+       antenna check: the abstract carries no antenna areas.
+     - major
+     - A diode beside each gate of such a net at both levels, and the
+       stricter antenna deck on the merged top GDS in ``make tapein``. On
+       release 1.1 it found no marker; the worst ratio was 199.4, on a net
+       inside a partition.
+     - ``make tapein-antenna`` (fails on a gate with a 400 um wire and on a
+       clip of the top whose nets are cut from their drivers; record 13).
+   * - 34
+     - The top's global route ends 355 tracks over capacity, at 125% in its
+       tightest area, and both levels route with ``-allow_congestion``.
+     - major
+     - Feedthrough and AXI pins on one track of each gcell column, AXI pins
+       clear of the channel, strip SRAMs on the strip's south edge, partition
+       layer adjustments; a route over its limit stops its stage. The
+       partition closes (0 tracks, 99%). The top ends at 6 tracks and 111%,
+       listed in ``signoff/pending`` with the attempts.
+     - Flow results (route overflow and area at both levels); the area check
+       fails on release 1.1's route logs.
+   * - 35
+     - The merged GDS files keep 110 (top) and 74 (partition) unplaced top
+       cells from the SRAM views.
+     - medium
+     - The merge fills only the cells the DEF places and prunes the rest.
+     - GDS contents check of the package, which fails on release 1.1's files
+       (111 and 75 top cells).
+   * - 36
+     - The README names tags that the repository does not hold.
+     - note
+     - A release list by design commit (runs/releases.rst).
+     - None.
+   * - 37
+     - With two kinds of group alternating, a register's nearest spare
+       flip-flop can be 170 um away.
+     - major
+     - One kind of group holds every cell, so each register has a flip-flop
+       within reach.
+     - Floorplan check, spare reach.
+   * - 38
+     - The reach is the grid's theoretical radius, not a measured one, and
+       a group may land off its point.
+     - major
+     - The reach is measured on the placed design, register centre to group
+       centre in a straight line, and a register out of reach gets a group of
+       its own.
+     - Floorplan check, spare reach (98.7 um partition, 98.9 um top).
+   * - 39
+     - The channel, the strip's edges and the side margins are not covered
+       by the top's lines.
+     - major
+     - Registers there that the grid misses get groups of their own; the side
+       margins have no rows. The channel holds tree and trunk buffers, whose
+       fixes are rewiring.
+     - Floorplan check, spare reach at the top.
+   * - 40
+     - Repair can put a new gate at the head of a crossing net, away from
+       its diode.
+     - major
+     - The diodes are placed again after each repair of the ECO stages.
+     - ``make tapein-antenna`` on the merged top GDS.
+   * - 41
+     - A metal-only change cannot add a diode, but can make a new crossing
+       net.
+     - major
+     - A metal-only change mends an antenna with a jumper to a higher metal
+       next to the gate, which the router's antenna repair makes; the
+       stricter deck then runs on the change's merged GDS (integration notes).
+     - At the change.
+   * - 42
+     - The cause, an abstract without antenna areas, is left, and the
+       block's own input pins have the same fault at the chip.
+     - major
+     - Each first gate behind an input pin of the block gets a diode too. The
+       abstracts still carry no antenna areas, which the integration notes
+       state.
+     - ``make tapein-antenna``.
+   * - 43
+     - The stricter check is not described well enough to be run.
+     - major
+     - The plan gives its change to the kit's deck, its layers and its
+       limit; it runs in ``make tapein``.
+     - ``make tapein-antenna`` failing cases.
+   * - 44
+     - The classes of crossing net and their diodes are not listed.
+     - minor
+     - The plan lists them: clock, resets, scan and test behind their
+       buffers, unread inputs without, the lockup latches at the top; no
+       partition output drives another partition.
+     - Diode counts in record 13.
+   * - 45
+     - A spare flip-flop's clock, reset and scan link are left to the change.
+     - major
+     - The integration notes say which nets a metal-only change takes; the
+       change's own sign-off and clock checks judge it.
+     - At the change.
+   * - 46
+     - Cells that exist only in the layout may fail sign-off's comparisons
+       and the scan checks.
+     - minor
+     - The spares are fixed and held from change; sign-off's structure,
+       equivalence, RTL comparison, gate simulation and LVS take them, and
+       the floorplan check leaves them off the chains by name.
+     - Sign-off of both levels (record 13).
+   * - 47
+     - The mix has no XNOR, AOI, OAI, strong buffer or delay cell.
+     - minor
+     - An XOR2 with a NAND2 or NOR2 as inverter gives an XNOR, and groups a
+       step apart give more gates. A hold fix on an SRAM input takes a chain
+       of spare gates. Not changed.
+     - None.
+   * - 48
+     - The 1 to 2% budget has no stated denominator.
+     - minor
+     - The share of the level's placed cells, counted by the floorplan check.
+     - Floorplan check, spare count.
+   * - 49
+     - Utilization is given with and without spares and diodes.
+     - minor
+     - The 62% holds the synthesized netlist; spares, like scan, the tree
+       and the diodes, are layout additions.
+     - Floorplan check, utilization.
+   * - 50
+     - Groups in the SRAM bands and the strip centre take room from the
+       crowded areas.
+     - minor
+     - The lowest band, the partition's most crowded, holds no group; the
+       upper bands hold groups only near their registers.
+     - Route figures of both levels.
+   * - 51
+     - A metal-only change has no reserve of tracks in the channel and no
+       spare partition pins.
+     - minor
+     - A fix that needs a new signal across the partition edge is not a
+       metal-only change (integration notes).
+     - None.
+   * - 52
+     - Nothing checks that a change leaves the base layers alone.
+     - minor
+     - The change's sign-off configuration freezes the base layers
+       (integration notes).
+     - At the change.
+   * - 53
+     - The spare names do not carry the group's contents or place.
+     - note
+     - Tie nets are named ``spare_N_low_K``; the placement report lists each
+       group with its place.
+     - Floorplan check, spare ties.

@@ -9,9 +9,12 @@ places and connects it. The design, its ports and its registers are in the
 plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
 Figures taken from a build carry the number of the run record they come
-from. Record 12 is the release 1.1 run from a clean checkout of commit
-99a74c3, with the tape-in package built and read back; every figure below
-comes from it unless another record is named. A figure marked (est.) rests on
+from. Record 13 is the release 1.2 run from a clean checkout, with the
+tape-in package built and read back. The outline, pins, spare cells,
+antennas and the limits below come from it; the clock arrivals, the port
+budget table and the scan chain lengths were read on release 1.1's layout
+(record 12) and not again, and the package's ``clocks/`` and ``budgets/``
+hold release 1.2's. A figure marked (est.) rests on
 an abstract, in practice on the partition's Liberty or LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
 so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
 view is characterized at -55 C and the cells' at -40 C.
@@ -29,7 +32,8 @@ TopMetal2 over the outline, so no chip wire may cross it.
 
 Inside, the four copies of the partition (1,440 x 965 um each) stand in two
 rows and two columns. The rows are 370 um apart, and the central strip
-between them holds the top's own logic and its two SRAMs. The columns are
+between them holds the top's own logic and its two SRAMs, which stand on
+its south edge. The columns are
 40 um apart, and the margins are 10 um at the west and east edges and 30 um
 at the north and south edges. Each copy is turned so that its pins face the
 strip:
@@ -87,7 +91,7 @@ on the chip's own tracks:
      - 4.0
      - 2.0
 
-The pin edges of record 12 are below. The full order, with layer and
+The pin edges of record 13 are below. The full order, with layer and
 position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
 
 .. list-table::
@@ -118,18 +122,19 @@ position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
      - Metal3
      - 1,252.4 to 1,360.0
    * - north
-     - ``ft_in[159:0]``, bit 0 westmost
+     - ``ft_in[159:0]``, bit 0 westmost, one bit in each 7.2 um column of
+       free tracks
      - TopMetal1
-     - 506.8 to 887.2 (bits 0 to 79), 2,061.5 to 2,415.7 (bits 80 to 159)
+     - 221.4 to 949.6 (bits 0 to 79), 2,061.5 to 2,727.3 (bits 80 to 159)
    * - south
      - ``ft_out[159:0]``, each bit at the x of the same ``ft_in`` bit
      - TopMetal1
      - as ``ft_in``
    * - south
-     - ``s_axi_*``, in name order outward from the clock channel, on every
-       other free track
+     - ``s_axi_*``, in name order outward from the clock channel, one in each
+       7.2 um column of free tracks, from 14.4 um beside the channel
      - TopMetal1
-     - 893.8 to 1,444.8 and 1,494.0 to 2,054.9
+     - 956.1 to 1,431.7 and 1,507.2 to 2,054.9
    * - south
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -454,6 +459,57 @@ the budgets, in both modes at the slow and fast corners.
 ``budgets/port_budgets.txt`` of the package gives both sets of budgets and
 the worst flat slack of each copy's pins in each mode and corner.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only change on the released base
+layers. Every group holds one scan flip-flop with reset
+(``sg13g2_sdfrbpq_1``), one 2:1 mux, one XOR2, one NAND2 and one NOR2, with
+all 14 inputs on the group's two tie-low cells and every output open. A
+partition holds 67 groups (469 cells) and the top 74 (518 cells); every
+register of either level stands within 100 um of a group's centre (record
+13). The cells are named ``spare_N_<cell>_K`` and the tie nets
+``spare_N_low_K``; ``reports/place_spares.txt`` of each level's build lists
+every group with its place. In the partition the groups stand on four lines
+over the logic and along the two upper bands of SRAM registers; at the top
+on three lines through the strip, along the north and south margins beside
+the port registers, and wherever a register was out of reach.
+
+A metal-only change uses them as follows:
+
+* Take the cells from the nearest group, and more from the next one, a grid
+  step (about 170 um) away. Disconnect each used input from its tie net; the
+  unused inputs stay tied.
+* A new register takes ``CLK`` from the nearest leaf net of its clock tree
+  (a ``clkbuf_leaf`` output that drives fewer than 8 pins), ``RESET_B``
+  from the local branch of the reset tree, and ``SCD`` and ``SCE`` from its
+  neighbours on a scan chain and the scan enable tree, so that it joins the
+  chain; otherwise ``SCE`` stays tied low and the flop is off the chains.
+* The change is routed incrementally on the routed database, and any
+  antenna it causes is mended with a jumper to a higher metal next to the
+  gate, since no diode can be added. The stricter antenna run is repeated
+  on the change's merged top GDS.
+* The change's sign-off configuration freezes the base layers, so that
+  sign-off proves that no cell moved, and it runs the clock checks and the
+  scan shift again.
+
+A fix that needs a new signal across the partition edge is not a metal-only
+change: the partition has no spare pins.
+
+Antennas
+--------
+
+The partition's abstract carries no antenna areas, so neither sign-off nor
+the router judges a net across its edge as one net. Every first gate behind
+a partition input, every top gate that a partition output drives, and every
+first gate behind an input pin of the block has an antenna diode
+(``sg13g2_antennanp``) beside it. ``make tapein`` runs a stricter form of the
+kit's antenna deck on the merged top GDS, in which a diode protects a gate
+only from the layer where it joins the gate's net; it found no marker on
+release 1.2, and the worst cumulative metal ratio is given in record 13.
+The block's abstract carries no antenna areas either, so the chip must
+protect its own gates that the block's outputs drive.
+
 Tape-in package
 ---------------
 
@@ -551,56 +607,59 @@ Which limits stand
      - source
    * - setup at the slow corner, 150 MHz
      - slack >= 0 with 200 ps uncertainty
-     - partition +0.642 ns; top +0.375 ns (partitions by their Liberty)
-     - sign-off timing, record 12
+     - partition +0.585 ns; top +0.552 ns (partitions by their Liberty)
+     - sign-off timing, record 13
    * - hold at the fast corner
      - slack >= 0 with 50 ps uncertainty
-     - partition +0.125 ns; top +0.103 ns (partitions by their Liberty)
-     - sign-off timing, record 12
+     - partition +0.113 ns; top +0.101 ns (partitions by their Liberty)
+     - sign-off timing, record 13
    * - flat timing across both levels
      - meets every target at both corners and confirms the partition
        budgets for all four copies
-     - worst internal setup +0.358 ns (slow), hold +0.102 ns (fast); every
+     - worst internal setup +0.512 ns (slow), hold +0.101 ns (fast); every
        partition pin of all four copies meets its budget in both modes,
-       inputs by at least +0.242 ns setup and +0.134 ns hold, outputs by
-       +0.677 ns and +0.111 ns
-     - flat timing on the sign-off netlists, record 12
+       inputs by at least +0.426 ns setup and +0.154 ns hold, outputs by
+       +0.711 ns and +0.123 ns
+     - flat timing on the sign-off netlists, record 13
    * - port budgets of the top
      - the table above
      - met in the top's sign-off timing (est. where a path enters a
        partition) and in the flat timing
-     - sign-off timing, record 12
+     - sign-off timing, record 13
    * - clock trees (timing plan)
      - ``clk`` leaves within 0.30 ns and at most 3.0 ns at the top, 0.25 ns
        and 1.8 ns in the partition; SRAM leads 0.5 to 0.8 ns
-     - top 0.239 ns and 2.370 ns, partition 0.208 ns and 1.543 ns at the
-       slow corner; SRAM leads 0.564 to 0.697 ns
-     - clock checks, record 12
+     - partition 0.291 ns (open) and 1.760 ns; top 0.301 ns over all its
+       registers (open, from the partitions' spread; the top's own 0.220
+       ns) and 2.698 ns, at the slow corner; SRAM leads 0.545 to 0.698 ns
+     - clock checks, record 13
    * - static IR drop
      - 3% per rail
-     - 0.16% partition, 0.27% top (est.)
-     - sign-off runs, record 12
+     - 0.14% partition, 0.25% top (est.)
+     - sign-off runs, record 13
    * - DRC and LVS
      - no violation, no waiver
      - both levels pass
-     - sign-off runs, record 12
+     - sign-off runs, record 13
    * - outline
      - at most 7 mm2, aspect at most 1.3
      - 2,940 x 2,360 um, 6.938 mm2, 1.246
-     - record 12
+     - record 13
    * - feedthrough and uplink latency
      - exactly 3 cycles, at most 4
      - 3 and 4
-     - testbench in the top's sign-off, record 12
+     - testbench in the top's sign-off, record 13
 
 Open at hand-off
 ----------------
 
 * ``signoff/pending`` and the README's status list every check that is
-  open, with its figure. ``signoff/pending`` lists none.
+  open, with its figure: the partition's clock spread (0.291 ns against
+  0.25 ns) and the top's global route (6 tracks over capacity, tightest area
+  111%). Neither fails sign-off; the block is timed with the spread as
+  built.
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
-* The merged GDS files keep the SRAM views' spare cells as extra top cells
-  (110 in the top's, 74 in the partition's, record 12), which nothing
-  places. The chip's merge must take ``bsync_top`` by name as the block's
-  cell.
+* Neither abstract carries antenna areas. Every gate behind an input pin of
+  the block has a diode beside it, but the chip's own gates driven by the
+  block's outputs must be protected by the chip (see Antennas).

@@ -31,7 +31,7 @@ Levels and sizes
    * - top
      - ``bsync_top``
      - one
-     - 17,000 of its own at planning; 21,950 synthesized and 31,627 placed
+     - 17,000 of its own at planning; 21,763 synthesized and 32,845 placed
      - 2 x 256x64 (estimate store, gate schedule)
 
 The partition's size is set by the lane count ``LANES`` (planned 8, accepted 4
@@ -41,8 +41,9 @@ placement with repair, because the tree, the hold buffers on the SRAM inputs
 and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
 nearest 27,000. The counts are kept in the run records (runs/).
 
-The top's own logic was planned at 17,000 cells. It synthesizes to 21,950
-cells, 7,407 of them flops, since most of its functions are wide registers:
+The top's own logic was planned at 17,000 cells. It synthesizes to 21,763
+cells (record 13), 7,407 of them flops, since most of its functions are wide
+registers:
 
 .. list-table::
    :header-rows: 1
@@ -68,16 +69,20 @@ cells, 7,407 of them flops, since most of its functions are wide registers:
      - 1,386
 
 Its other cells are the uplink gain multipliers, the switching-point
-comparators and the register read multiplexers. After the ECO the top places
-31,627 cells (record 12, counted from the final DEF by instance name and
-cell): 13,763 logic cells and the 7,407 flops, then 2,539 hold buffers, 2,179
-repair buffers on the strip's long wires (2.9 mm from end to end), 2,055
-buffers in the reset, scan enable and test mode trees, 1,737 clock tree cells
-(with the aclk root's delay cells and the balance buffers of the ECO), 866
-port buffers, 338 buffers on the partition crossings, 428 tie cells, 147
-antenna diodes, 132 clock gates and 36 lockup latches. Each partition places
-30,086 cells, so the design places 151,971 against the 125,000 estimated. Nothing is padded or cut to meet an
-estimate.
+comparators and the register read multiplexers. After the ECO of release
+1.1 the top placed 31,627 cells (record 12, counted from the final DEF by
+instance name and cell): 13,763 logic cells and the 7,407 flops, then 2,539
+hold buffers, 2,179 repair buffers on the strip's long wires (2.9 mm from
+end to end), 2,055 buffers in the reset, scan enable and test mode trees,
+1,737 clock tree cells (with the aclk root's delay cells and the balance
+buffers of the ECO), 866 port buffers, 338 buffers on the partition
+crossings, 428 tie cells, 147 antenna diodes, 132 clock gates and 36 lockup
+latches. Release 1.2 adds the spare cells and the diodes beside the gates of
+nets that cross the partition edge: the top places 32,845 cells (518 spare
+cells, 1,190 antenna diodes) and each partition 30,782 (469 spare cells,
+94 antenna diodes), so the design places 155,973 against the 125,000
+estimated (record 13, as sign-off counts them). Nothing is padded or cut to
+meet an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +488,14 @@ die plan.
   ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 370 um strip
   and two 30 um margins give ``2 x 965 + 370 + 60 = 2,360`` um.
 * The central strip holds the top logic, about 23,000 cells, at under 60% of
-  its rows. The two 256x64 SRAMs sit at the mid-height of its west and east
-  halves, so that the partition pins along the strip's edges stay free. West
-  ports enter the strip's west end and east ports leave its east end. The
-  loop, slot timer, partition interface registers and uplink multiplier sit
-  at its centre.
+  its rows. The two 256x64 SRAMs stand on its south edge in its west and
+  east halves, pins facing north, clear of the south partitions' pins, which
+  take the 420 um of their edge next to the channel. At mid-height, as first
+  planned, each SRAM split its half of the strip into two bands that talked
+  across it on TopMetal1 alone, and the global route overflowed there (record
+  13). West ports enter the strip's west end and east ports leave its east
+  end. The loop, slot timer, partition interface registers and uplink
+  multiplier sit at its centre.
 * The 40 um channel between the partition columns carries the clock trunk from
   the south edge, the resets and the test signals, with a written track
   budget: Metal2 and Metal4 give 166 vertical tracks before power.
@@ -508,13 +516,124 @@ die plan.
   is why the full row is the northernmost. The gaps of rows 2 and 3 give 247 um,
   about 1,000 vertical tracks on Metal2 and Metal4, against about 450 nets of
   the rows above.
-* Macros keep R0, MX, MY or R180, and stand at least 40 um apart where a pin
-  edge faces another macro.
+* Macros keep R0, MX, MY or R180, and stand at least 40 um apart where one
+  faces the pins of another, along the stretch of the edge that the pins
+  take and 40 um beyond it.
 * Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1
   and supply pins on TopMetal1. SRAM supply pins on Metal4 are crossed by
   Metal5 straps. The top routes signals up to TopMetal1 and adds TopMetal2
   power straps over the whole die, joining the partitions' TopMetal1 pins. The
   3% static IR-drop budget is split 2.0% in the partition and 1.0% in the top.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made as a
+metal-only change on the released base layers. Every group holds the same
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - serves
+   * - 1 scan flip-flop with reset (``sg13g2_sdfrbpq_1``)
+     - a new status or control bit, which can join a scan chain by metal
+   * - 1 2:1 mux (``sg13g2_mux2_1``)
+     - the read path of that bit, or a selected control
+   * - 1 XOR2 (``sg13g2_xor2_1``)
+     - a changed comparison or an inverted bit
+   * - 1 NAND2, 1 NOR2 (``sg13g2_nand2_1``, ``sg13g2_nor2_1``)
+     - a gated or inverted control; with its inputs joined, an inverter
+   * - 2 tie-low cells (``sg13g2_tielo``)
+     - hold the group's 14 inputs, 8 at most on each (the Liberty fanout
+       limit)
+
+A fix that needs more than one group takes cells from the next one, which is
+never more than a grid step (about 170 um) away. Every input is held low, so
+the flip-flop sits in reset with its clock low, and every output is open.
+The groups stand in the rows before global placement, so that the placer
+spreads the logic around them, and are held from change (fixed and don't
+touch), so that the tree, repair and scan leave them alone and no chain runs
+through them. Cell names start with ``spare_N_`` and the tie nets are
+``spare_N_low_K``, where ``N`` numbers the group.
+
+The grid has a pitch of 170 um along lines, and every other line is shifted
+by half a pitch. A point's group goes to the nearest free place in the rows
+within 50 um of it, and a point with no place is dropped. The lines are
+taken from the floorplan:
+
+* Partition: lines no more than 147 um apart (four, 124 um apart) cover the
+  logic from the core's south edge to the lowest macro row, which with the
+  170 um pitch reaches every point within 98 um. One line runs along each of
+  the two upper bands of SRAM registers, where only points within 100 um of
+  a register keep a group. The lowest band keeps none, since its Metal3 and
+  Metal5 are the partition's most crowded.
+* Top: three lines through the strip, 123 um apart (a reach of 91 um), and
+  one along the north and south margins, where only points within 100 um of
+  a port register keep a group. The side margins have no rows.
+
+After placement and repair, any register still more than 100 um
+(straight-line, register centre to group centre) from every group gets a
+group of its own within 90 um of it. This covers the strip's ends, the
+rows around the strip SRAMs and the channel. The floorplan check measures
+the reach on the placed design and counts the spares against the level's
+placed cells, which must be 1 to 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (grid, added for reach)
+     - cells
+     - share of the placed cells
+     - farthest register
+   * - partition
+     - 67
+     - 469
+     - 1.6%
+     - 98.7 um
+   * - top
+     - 74
+     - 518
+     - 1.9%
+     - 98.9 um
+
+The partition starts at 62.2% utilization without the spares, the figure
+that the floorplan check holds to 62%, and at 62.7% with them. Spares,
+like scan, the tree and the antenna diodes, are layout additions that the
+synthesized netlist does not hold.
+
+Antennas across the partition edge
+----------------------------------
+
+The partition's abstract carries no antenna areas, so a net that crosses its
+edge is judged by neither level as one net: the partition sees only its
+side, and the top sees no gate behind the pin. Each gate on such a net gets a
+diode (``sg13g2_antennanp``) beside it:
+
+* in the partition, each first gate behind an input pin: the input buffers,
+  the clock tree's root buffer behind ``clk``, and the reset, scan and test
+  buffers (inputs that no gate reads get none);
+* at the top, each gate that a partition output drives, among them the
+  lockup latches that link the partitions' scan segments (no partition
+  output drives another partition directly);
+* at the top, each first gate behind an input pin of the block too, since
+  the block's own abstract carries no antenna areas either.
+
+The diodes go in before global routing, and again after each repair that
+puts a new gate at the head of such a net. Standing beside its gate, a diode
+is joined to the net on the lowest layers, below the long wires that the
+rule counts.
+
+Sign-off's antenna check reads the partition by its abstract, so it does not
+see these nets. A stricter form of the kit's antenna deck is run on the
+merged top GDS instead (``make tapein``): the kit's deck lets a diode
+anywhere on a net protect every gate on it, while the stricter form counts
+a layer's area against a gate until a diode joins the gate at or below that
+layer. Every layer from Metal1 to TopMetal2 and every via is judged against
+the kit's limits (a cumulative metal ratio of 200 without a diode), and any
+marker fails the run.
 
 Verification
 ------------

@@ -3,7 +3,8 @@ Run table
 
 Slack at the slow corner (setup) and the fast corner (hold), with 5% OCV and
 200 ps of setup uncertainty, scan flops and clock gates in. Overflow is the
-global route's, in tracks. Area is the cell area without SRAMs. Figures
+route stage's global route, in tracks over the adjusted capacity, as the
+route log's final congestion report gives it. Area is the cell area without SRAMs. Figures
 before the clock tree use ideal clocks.
 
 .. list-table::
@@ -104,7 +105,7 @@ before the clock tree use ideal clocks.
      - +0.642 / +0.094 (flat +0.094)
      - 0 / 0
      - +0.125 / +0.104
-     - 31
+     - top 31, as record 08 states it (its report line was not kept)
      - 0 router violations
      - 30,086 / 32,023
      - 0.579 / 0.740
@@ -115,7 +116,8 @@ before the clock tree use ideal clocks.
      - +0.642 / +0.150
      - 0 / 0
      - +0.125 / +0.097
-     - 31
+     - top 316, from the route log's final congestion report (record 12);
+       partition not recorded
      - drc and lvs pass at both levels
      - 30,086 / 32,212
      - 0.579 / 0.740
@@ -138,7 +140,7 @@ before the clock tree use ideal clocks.
      - +0.642 / +0.375
      - 0 / 0
      - +0.125 / +0.103
-     - 355 (see record 12)
+     - 1 / 355 (route logs, record 12)
      - drc and lvs pass at both levels
      - 30,086 / 31,627
      - 0.579 / 0.740
