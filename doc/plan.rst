@@ -584,19 +584,19 @@ placed cells, which must be 1 to 2%.
    :header-rows: 1
 
    * - level
-     - groups (grid, added for reach)
+     - groups
      - cells
-     - share of the placed cells
+     - share of the cells at placement (after the ECO)
      - farthest register
    * - partition
      - 67
      - 469
-     - 1.6%
+     - 1.65% (1.5%)
      - 98.7 um
    * - top
      - 74
      - 518
-     - 1.9%
+     - 1.89% (1.6%)
      - 98.9 um
 
 The partition starts at 62.2% utilization without the spares, the figure

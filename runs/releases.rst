@@ -33,8 +33,13 @@ its design commit. Dates are those of the commits, in UTC.
      - Record 12, "Release 1.1 run: sign-off, tape-in package and
        readback", in commit 9722674 (2026-12-24 20:31)
    * - 1.2
-     - in progress
-     -
-     - Each tape-in GDS holds its design's hierarchy under one top cell, and
-       ``make tapein`` runs the stricter antenna check on the merged top GDS.
-     -
+     - c0bccf2
+     - 2026-12-25 01:30
+     - Spare cells at both levels, antenna diodes on every gate of a net that
+       crosses the partition edge, the stricter antenna run on the merged top
+       GDS in ``make tapein``, tape-in GDS files with one top cell each, and
+       the top's pins and strip SRAMs moved so that its global route ends 6
+       tracks over capacity, down from 355, while the partition ends within
+       it. Open: the top's global route and the partition's clock spread
+       (0.291 ns against 0.25 ns).
+     - Record 13, "Release 1.2 run"

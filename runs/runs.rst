@@ -144,3 +144,15 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,086 / 31,627
      - 0.579 / 0.740
+   * - 13
+     - both
+     - release 1.2 from a clean clone: spare cells, edge antenna diodes, new
+       top pins and strip SRAMs, tape-in package and readback
+     - sign-off, ``--release``
+     - +0.585 / +0.552
+     - 0 / 0
+     - +0.113 / +0.101
+     - 0 / 6 (route logs; the top's is open)
+     - drc and lvs pass at both levels
+     - 30,782 / 32,845
+     - 0.592 / 0.749
