@@ -200,14 +200,14 @@ measured drops are far lower:
      - source
    * - partition
      - 2.0%
-     - 0.16% (1.9 mV)
-     - partition sign-off, record 12
+     - 0.14% (1.7 mV)
+     - partition sign-off, record 13
    * - top, with the partitions
      - 1.0%
-     - 0.27% (3.2 mV) (est.)
-     - top sign-off, record 12; partitions by their Liberty power
+     - 0.25% (3.0 mV) (est.)
+     - top sign-off, record 13; partitions by their Liberty power
 
-The drops of the two levels add to 0.43%, so on these figures 2.57% of the
+The drops of the two levels add to 0.39%, so on these figures 2.61% of the
 3% is left to the chip's grid between its supply and the strap ends. The
 plan's shares still give the whole 3% to the block, so the chip's share must
 be agreed with the chip team (see Open at hand-off).
@@ -256,17 +256,19 @@ earliest and latest include the 5% OCV of the early and late arrivals)
 
 The top's tree feeds each partition's clock pin ahead of the mean arrival at
 its own registers by the partition's mean register arrival at the slow
-corner, 1.42 ns in record 12. The partition's timing view stage writes that
+corner, 1.42 ns in record 12 and 1.55 ns in record 13. The partition's
+timing view stage writes that
 figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
 reads it from there, so the lead follows every new partition layout.
 ``aclk`` is held back by delay cells to the mean arrival of the ``clk``
 registers it talks to. The SRAM clock pins are taken from the tree 0.56 to
 0.70 ns ahead of the mean of their tree's registers at the slow corner, at
-both levels (record 12, clock checks). At the slow corner the ``clk``
-register leaves of the whole block, partitions included, lie within
-0.239 ns of each other and end 2.370 ns after the pin, against the plan's
-0.30 ns and 3.0 ns; each partition copy's mean lies within 0.03 ns of the
-top's registers (record 12, clock checks). The clock checks of
+both levels (records 12 and 13, clock checks). At the slow corner the
+``clk`` register leaves of the whole block, partitions included, lie within
+0.301 ns of each other and end 2.698 ns after the pin, against the plan's
+0.30 ns and 3.0 ns; the miss comes from each partition's own spread (0.291
+ns against 0.25 ns, open in ``signoff/pending``), and each partition copy's
+mean lies within 0.06 ns of the top's registers (record 13, clock checks). The clock checks of
 ``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
 the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
 and fast corners.
