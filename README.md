@@ -9,75 +9,90 @@ partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
-![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_layout.png)
+![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel](runs/bsync_top_layout.png)
 
-**Release 1.1, made from commit 99a74c3.** The design is signed off: both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30), and every own check passes. Nothing is open in `signoff/pending`. Release 1.0 (commit 1ff8a0e, tag `v1.0`) left the top's clock tree spread open and its tape-in package unbuilt; release 1.1 closes both.
+**Release 1.2, made from commit c0bccf2.** Both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30; with `--release` 29 and 31), on layouts that now carry spare cells for metal-only changes and antenna diodes on every net that crosses the partition edge. Three own targets stay open and are listed in `signoff/pending`: the partition's clock spread (0.291 ns against 0.25 ns), and the top's global route, which ends 6 tracks over capacity with its tightest area at 111%. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
 
 ## Targets and results
 
-Every figure below comes from the release run (record 12), made from a clean
-checkout of commit 99a74c3 with an empty build folder: `make tapein` (which
-runs `make signoff`, builds the tape-in package and reads it back) and then
-`signoff run ... --release` at both levels. Sign-off figures are from
-`signoff run` at each level.
+Every figure below comes from the release run (record 13), made from a clean
+checkout of commit c0bccf2 with an empty build folder: `make tapein` (which
+runs `make signoff`, the stricter antenna run, builds the tape-in package and
+reads it back) and `signoff run ... --release` at both levels. Sign-off
+figures are from `signoff run` at each level.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.642 ns, top +0.375 ns | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.125 ns, top +0.103 ns | sign-off slack |
-| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.242 ns setup, +0.134 ns hold; outputs +0.677 ns, +0.111 ns; inside +0.358 ns, +0.102 ns | `make flat-timing` |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.585 ns, top +0.552 ns | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.113 ns, top +0.101 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.426 ns setup, +0.154 ns hold; outputs +0.711 ns, +0.123 ns; inside +0.512 ns, +0.101 ns | `make flat-timing` |
 | modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
-| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.208 ns, 1.543 ns; top 0.239 ns, 2.370 ns; leads 0.564 to 0.697 ns | `make clock-checks` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.16% partition, 0.27% top (est.) | sign-off ir |
-| power (workload) | reported | 35.2 mW a partition, 189.2 mW in all | sign-off power |
+| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.291 ns (open), 1.760 ns; top 0.301 ns over all registers (open; its own 0.220 ns), 2.698 ns; leads 0.545 to 0.698 ns | `make clock-checks` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14% partition, 0.25% top (est.) | sign-off ir |
+| power (workload) | reported | 35.9 mW a partition, 190.4 mW in all | sign-off power |
 | synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
 | missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
 | search cycles | at most 4,500 | 3,563 at 4 lanes, 1,858 at 8, 1,849 at 9 | `FIGURE search_cycles` |
 | feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
 | uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
 | mutants caught | at least 85% | partition 93.3%, top 86.7% | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 151,971 (4 x 30,086 + 31,627) | sign-off size |
+| cells as placed | about 125,000 (est.) | 155,973 (4 x 30,782 + 32,845) | sign-off size |
+| spare cells | 1 to 2% of each level's cells, every register within about 100 um of a group | partition 67 groups, 469 cells (1.5%); top 74 groups, 518 cells (1.6%); farthest register 98.7 um and 98.9 um | floorplan check |
+| antennas on nets across the partition edge | no ratio over the kit's limit in the merged top GDS | no marker; worst cumulative metal ratio 199.7 against 200, on a net of the top's own (533 nets at half the limit or more before, 339 after) | `make tapein-antenna` |
+| global route | within the adjusted capacity, no area over 100% | partition 0 tracks, 99%; top 6 tracks over on 5 edges, 111% (open) | flow results |
 | SRAMs | 26 | 26 | netlists, GDS |
+| top cells in each tape-in GDS | 1 | 1 and 1 | `make tapein` |
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
-| partition starting utilization | 62% | 62.2% (1,440 x 965 um) | floorplan check |
+| partition starting utilization | 62% | 62.2% (1,440 x 965 um; 62.7% with the spares) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | pin order | as the floorplan states | 196 partition and 879 top pins in order | `make tapein` |
 
 The search cycles at 8 and 9 lanes come from the lane builds of `make ci`
-(`bench-lanes`), run on commit 5566108 with the same RTL, since the design
+(`bench-lanes`), run on commit 050cbb8 with the same RTL, since the design
 is built at 4 lanes.
 
 ## Status
 
-**Signed off.** Both levels give SIGNOFF PASS with and without `--release`,
-on the layouts of commit 99a74c3, and the project's own checks pass on them:
-flat timing in both modes at both corners for all four partition copies,
-clock checks at both levels, scan shift through all 8 chains, the four-state
-reset check on RTL and netlists, floorplan and scan targets, flow results,
-equivalence of each level's last netlist, and the tape-in package with its
-readback. `signoff/pending` is empty.
+**Signed off by the sign-off command, with three own targets open.** Both
+levels give SIGNOFF PASS with and without `--release` on the layouts of
+commit c0bccf2, and the project's own checks pass on them: flat timing in
+both modes at both corners for all four partition copies, scan shift
+through all 8 chains, the four-state reset check on RTL and netlists,
+floorplan, scan and spare-cell targets, equivalence of each level's last
+netlist, the stricter antenna run, and the tape-in package with its
+readback. Open, each in `signoff/pending` with its attempts and cause:
 
-Closed in release 1.1:
+- The partition's clock tree spreads 0.291 ns at the slow corner against
+  the plan's 0.25 ns (0.208 ns at release 1.1), which takes the spread over
+  all the top's registers to 0.301 ns against 0.30 ns. With the spare
+  groups in the rows the tree builder builds one more level in some
+  branches; four attempts did not close it (record 13).
+- The top's global route ends 6 tracks over its adjusted capacity on 5
+  gcell edges (355 at release 1.1), and its tightest area is at 111% of
+  what detailed routing can fill (125%). Its route stage stops above 8
+  tracks or 112%; detailed routing closes with no violation.
 
-- The top's clock tree spread (0.432 ns at release 1.0 against 0.30 ns):
-  the trunk's buffers are sized up and the ECO balances the register leaves
-  on the routed tree (record 11, attempt 6); 0.239 ns and 2.370 ns now.
-- The west pin bands had shared one stretch of the edge, so the downlink
-  streams 0 and 1 lay beside the uplink input and not above it, as the
-  floorplan states; the tape-in pin order check found it (record 12).
-- The flat timing found four partition outputs 5 ps short of their hold
-  budget; the top's layout now reads a fast view budgeted like the slow one
-  (record 12).
-- The tape-in package is built and read back on the final layouts (record 12).
+Closed in release 1.2:
+
+- Spare cells at both levels, for metal-only changes (plan, Spare cells;
+  integration notes, Spare cells).
+- An antenna diode beside every gate of a net that crosses the partition
+  edge, and beside the first gate of every input of the block. Sign-off's
+  antenna check reads the partition by its abstract, which carries no
+  antenna areas, so it does not see these nets; the stricter antenna run on
+  the merged top GDS (`make tapein-antenna`, record 13) stands in for it.
+- The partition's global route ends within capacity, and a global route
+  over its limit stops its stage at both levels.
+- Each tape-in GDS holds its design's hierarchy under one top cell.
+- Releases are listed by design commit in `runs/releases.rst`.
 
 Limits of what was run: power and IR drop at the top take each partition by
 its Liberty power (est.); the IR drop assumes ideal supplies at every strap
 end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
-share must be agreed (doc/integration.rst, Open at hand-off). The lock check
-passes in the working tree (`signoff lock`); a clean clone outside the
-project's folder has no lock to compare, so it reads N/A there. `make ci`
+share must be agreed (doc/integration.rst, Open at hand-off). `make ci`
 (through `.ci/run`, with an empty HOME) passed from a clean clone of commit
-9722674 in 23 minutes.
+050cbb8 in 22 minutes; the commits after it change only documents and
+records.
 
 ## Building and testing
 
@@ -98,7 +113,7 @@ targets:
 | `floorplan-`, `place-`, `cts-`, `route-`, `eco-` + `group` or `top` | one layout stage, each saving a database and a DEF |
 | `views-group`, `views-top` | final DEF and GDS, LEF, one Liberty view and clock latency per corner, netlist, SPEF and SDC |
 | `signoff` | both levels' sign-off runs and every own check on them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `tapein` | the tape-in package in `build/tapein/` after `make signoff`; `tapein-readback` loads each view in a fresh session |
+| `tapein` | the tape-in package in `build/tapein/` after `make signoff` and the stricter antenna run on the merged top GDS (`tapein-antenna`); `tapein-readback` loads each view in a fresh session |
 | `bench`, `bench-lanes`, `unit` | testbench at both levels, lane builds, unit benches |
 | `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-group`, `check-floorplan-top`, `flow-results` | own checks |
 | `clock-checks-fault`, `equiv-fault` | the own checks failing on a planted fault |
@@ -107,7 +122,7 @@ targets:
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; a fresh checkout rebuilds every
 result with `make signoff`, in about 50 minutes at 15 cores (`make tapein`
-adds the package and its readback: 56 minutes in record 12).
+adds the antenna run, the package and its readback: 74 minutes in record 13).
 
 ## Tools
 
@@ -130,6 +145,7 @@ merge, pictures, GDS readback) and Python 3.
   covers each
 - `doc/integration.rst`: notes for chip integration and the tape-in package
 - `tb/README.rst`: the testbench, its runs and the surviving mutants
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table, the release list and a record of each run that
+  decided something
 
-Figures in this file come from the release run of record 12 on commit 99a74c3; the commit that adds this file adds only records, notes and the layout picture.
+Figures in this file come from the release run of record 13 on commit c0bccf2; the commit that adds this file adds only records, notes and the layout pictures.
