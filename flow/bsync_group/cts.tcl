@@ -26,15 +26,19 @@ estimate_parasitics -placement
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed first from the
 # nearest tree net whose arrival lies near the register leaves' mean less the
-# lead and the buffer's own delay, and then from the one that its measured
-# delay asks for.
+# lead and the chain's own delay, and then from the best of the nets tried in
+# turn on estimated wires. Those nets lie high in the tree, up to 1 mm from
+# the SRAM: hung on them directly (release 1.2), the wire to the SRAM held
+# back every register below the same net by up to 0.2 ns, and the leaves
+# spread 0.29 ns. A feed buffer beside the net's driver takes that wire
+# instead.
 set mean [clock_leaf_mean]
 set taps [clock_taps]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach pin $sram_pins {
     set box [$pin getBBox]
     set tap [clock_nearest_tap $taps [expr {$mean - $sram_clock_lead - $sram_clock_buffer_delay}] \
-        [$box xMin] [$box yMin] $clock_cluster_size]
+        [$box xMin] [$box yMin] $clock_cluster_size $sram_clock_feed_delay]
     set inst [$pin getInst]
     set name "[$inst getName]_clock_buffer"
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -44,15 +48,13 @@ foreach pin $sram_pins {
     $pin connect $net
     $buffer setLocation [$box xMin] [expr {[[$inst getBBox] yMin] - 10 * [$block getDbUnitsPerMicron]}]
     $buffer setPlacementStatus PLACED
+    clock_add_feed $pin $sram_clock_feed $sram_clock_feed_layers
 }
 detailed_placement
 estimate_parasitics -placement
-foreach pass {1 2} {
-    if {[llength [clock_retap $sram_pins $mean $sram_clock_lead $sram_clock_tolerance $clock_cluster_size]] == 0} {
-        break
-    }
-    estimate_parasitics -placement
-}
+clock_retap_trial $sram_pins $mean $sram_clock_lead $clock_cluster_size $sram_clock_feed_delay $sram_clock_tries
+detailed_placement
+estimate_parasitics -placement
 clock_report_leads [flow_report_file sram_clocks.txt] $sram_pins $mean $sram_clock_lead
 
 # REPAIR

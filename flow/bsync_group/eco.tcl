@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
         lappend sram_pins [$inst findITerm A_CLK]
     }
 }
-set retapped [clock_retap $sram_pins [clock_leaf_mean] $sram_clock_lead $sram_clock_tolerance $clock_cluster_size]
+set retapped [clock_retap $sram_pins [clock_leaf_mean] $sram_clock_lead $sram_clock_tolerance $clock_cluster_size \
+    $sram_clock_feed_delay]
 
 # REPAIR
 repair_timing -hold -hold_margin $hold_margin

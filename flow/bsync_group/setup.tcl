@@ -81,7 +81,11 @@ set clock_max_skew 0.15
 set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the register leaves
 set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
 set sram_clock_buffer sg13g2_buf_4
-set sram_clock_buffer_delay 0.35            ;# the SRAM's own buffer and the wire to it
+set sram_clock_buffer_delay 0.21            ;# the feed buffer and the SRAM's own buffer
+set sram_clock_feed_delay 0.0004            ;# ns a micron of wire from the feed buffer
+set sram_clock_tries 40                     ;# taps tried for each SRAM
+set sram_clock_feed sg13g2_buf_16           ;# drives the wire from the tap to the SRAM buffer
+set sram_clock_feed_layers Metal4-Metal5     ;# that wire's layers, over the SRAMs
 set hold_margin 0.1
 
 # ROUTING

@@ -21,9 +21,10 @@ proc flow_report_file {name} {
 }
 
 # HOOKS
-# Options that only the installed router knows come from its hook file, named
-# in FLOW_HOOKS, as procs hook_NAME that return extra arguments.
-proc flow_hook {name} {
+# Options and steps that only the installed router knows come from its hook
+# file, named in FLOW_HOOKS, as procs hook_NAME that take the arguments given
+# here and return extra arguments. A router without the hook skips the step.
+proc flow_hook {name args} {
     set hooks [flow_env FLOW_HOOKS]
     if {$hooks ne "" && [info procs ::hook_$name] eq ""} {
         source $hooks
@@ -31,7 +32,7 @@ proc flow_hook {name} {
     if {[info procs ::hook_$name] eq ""} {
         return {}
     }
-    return [::hook_$name]
+    return [::hook_$name {*}$args]
 }
 
 # LIBRARIES
