@@ -56,11 +56,12 @@ set clock_layers Metal2-TopMetal1
 # strip's horizontal wires past the SRAMs' inner ends still overflowed.
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 
-# Beside the partitions the global route sees 70% of the channel's Metal2
-# and Metal4. At 40% the AXI bits next to the channel kept to TopMetal1 over
-# the partitions, but the trunks and trees overflowed the channel's ends; the
-# AXI pins now keep clear of the channel instead.
-set channel_adjustment 0.3
+# The channel takes the layers' own adjustments. A region adjustment of 0.3
+# on its Metal2 and Metal4 (release 1.2), once set to keep the AXI bits out,
+# ended inside the gcell rows at the channel's foot and mouth, which the
+# global route then counted as full (15 of 15 Metal2 tracks at the mouth,
+# 3 to 10 without it), and the route overflowed there. The AXI bus now keeps
+# to its own layers (below).
 
 # Over the strip SRAMs only Metal5, between the SRAM grid's straps, and
 # TopMetal1 are free. With the global route taking them at the strip's rate,
@@ -68,21 +69,45 @@ set channel_adjustment 0.3
 # and the gate schedule, so the global route sees half of both there.
 set sram_route_adjustment 0.5
 
+# The AXI bus crosses the south partition row on TopMetal1, as the plan has
+# it. Its port registers stand at the strip's south edge beside the channel,
+# and the global route took some bits straight up the channel's Metal2 and
+# Metal4 instead, where they overflowed its foot and its mouth. The bus nets,
+# from each pin through its port buffers, keep to Metal5 and TopMetal1, where
+# the router has a step for it.
+set crossing_ports {s_axi_*}
+set crossing_layers Metal5-TopMetal1
+
+# The nets of the ports that match patterns, each followed through the
+# buffers on its way to or from the logic.
+proc port_buffer_nets {patterns} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [get_ports $patterns] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match *_buf_* [[$inst getMaster] getName]] && [llength [$net getITerms]] <= 2} {
+                    set other [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
+                    set next [$other getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    return $nets
+}
+
 proc adjust_routing {} {
     foreach {layer adjustment} $::route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    flow_hook net_layers [port_buffer_nets $::crossing_ports] $::crossing_layers
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-    set centre [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
-    set group_height [expr {double([[[ord::get_db] findMaster $::group_master] getHeight]) / $dbu}]
-    foreach low [list $::edge_margin [expr {$die_height - $::edge_margin - $group_height}]] {
-        set box [list [expr {$centre - $::channel / 2}] $low [expr {$centre + $::channel / 2}] [expr {$low + $group_height}]]
-        foreach layer {Metal2 Metal4} {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment $::channel_adjustment
-        }
-    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::sram_master} {
             continue
