@@ -43,3 +43,15 @@ its design commit. Dates are those of the commits, in UTC.
        it. Open: the top's global route and the partition's clock spread
        (0.291 ns against 0.25 ns).
      - Record 13, "Release 1.2 run"
+   * - 1.2.1
+     - 4417364
+     - 2026-12-25 04:34
+     - Both levels laid out again on release 1.2's RTL. The partition's SRAM
+       clock chains start with a feed buffer beside their tap, and its clock
+       leaves spread 0.130 ns (0.291 ns before); the top routes its clock
+       channel without a region adjustment and keeps the AXI nets to Metal5
+       and TopMetal1, so its global route ends 4 tracks over capacity in the
+       strip (6 at the channel before). Open: the top's global route (4
+       tracks, tightest area 110%). The top's setup slack is +0.055 ns, on
+       three uplink outputs.
+     - Record 14, "Release 1.2.1 run"

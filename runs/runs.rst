@@ -156,3 +156,16 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,782 / 32,845
      - 0.592 / 0.749
+   * - 14
+     - both
+     - release 1.2.1 from a clean clone: feed buffers on the partition's SRAM
+       clock chains, no region adjustment over the top's clock channel, AXI
+       nets on Metal5 and TopMetal1; tape-in package and readback
+     - sign-off, ``--release``
+     - +0.613 / +0.055
+     - 0 / 0
+     - +0.129 / +0.111
+     - 0 / 4 (route logs; the top's is open)
+     - drc and lvs pass at both levels
+     - 30,612 / 32,994
+     - 0.591 / 0.753

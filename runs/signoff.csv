@@ -4,33 +4,33 @@ bsync_group,bench_missed_switching_points,0
 bsync_group,bench_search_cycles,3563
 bsync_group,bench_synced_carriers,32
 bsync_group,bench_uplink_cycles,4
-bsync_group,cell_area_um2,592197
+bsync_group,cell_area_um2,591057
 bsync_group,core_area_um2,1.36254e+06
 bsync_group,die_area_um2,1.3896e+06
 bsync_group,excepted_endpoints,16
 bsync_group,exceptions,5
-bsync_group,hold_slack_ns,0.112685
+bsync_group,hold_slack_ns,0.12938
 bsync_group,period_ns,6.666
-bsync_group,power_mw,35.8975
-bsync_group,setup_slack_ns,0.585127
+bsync_group,power_mw,36.032
+bsync_group,setup_slack_ns,0.613286
 bsync_group,synth_cells,23771
 bsync_group,timed_endpoints,23466
-bsync_group,wire_length_um,1.64609e+06
+bsync_group,wire_length_um,1.64808e+06
 bsync_top,bench_feedthrough_cycles,3
 bsync_top,bench_missed_switching_points,0
 bsync_top,bench_search_cycles,3563
 bsync_top,bench_synced_carriers,32
 bsync_top,bench_uplink_cycles,4
-bsync_top,cell_area_um2,749456
+bsync_top,cell_area_um2,753063
 bsync_top,core_area_um2,6.91674e+06
 bsync_top,die_area_um2,6.9384e+06
 bsync_top,excepted_endpoints,76
 bsync_top,exceptions,9
-bsync_top,hold_slack_ns,0.101336
+bsync_top,hold_slack_ns,0.11063
 bsync_top,max_delays_ns,6.666
 bsync_top,period_ns,6.666
-bsync_top,power_mw,190.439
-bsync_top,setup_slack_ns,0.551544
-bsync_top,synth_cells,21763
+bsync_top,power_mw,191.178
+bsync_top,setup_slack_ns,0.055068
+bsync_top,synth_cells,21732
 bsync_top,timed_endpoints,38859
-bsync_top,wire_length_um,3.108e+06
+bsync_top,wire_length_um,3.208e+06
