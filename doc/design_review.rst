@@ -12,7 +12,8 @@ floorplan (partitions 25 um taller, strip 50 um shorter) by a reviewer given
 only the requirements and the plan. Rows 32 to 36 are the gaps that release
 1.2 closes, each with the case that showed it, and rows 37 to 53 come from a
 review of its spare cells and antenna diodes by a reviewer given only the
-requirements and the plan.
+requirements and the plan. Rows 54 to 56 come from release 1.2.1: the two
+layout items that release 1.2 left open, and a weakness that its run showed.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -415,3 +416,39 @@ layout runs recorded under runs/.
      - Tie nets are named ``spare_N_low_K``; the placement report lists each
        group with its place.
      - Floorplan check, spare ties.
+   * - 54
+     - The partition's ``clk`` register leaves spread 0.291 ns against the
+       timing plan's 0.25 ns (release 1.2): each SRAM's clock buffer hung on
+       a net high in the tree with a wire up to 1 mm long, which held back
+       every register below that net by up to 0.2 ns.
+     - major
+     - A feed buffer beside the tap net's driver takes the long wire, on
+       Metal4 and Metal5, and each SRAM's tap is chosen by trial on estimated
+       wires. The leaves spread 0.130 ns at sign-off; the top's 0.198 ns
+       over all its registers (0.301 ns before).
+     - Clock checks (record 14), which fail on release 1.2's sign-off
+       parasitics and on a delayed SRAM clock net (``make
+       clock-checks-fault``).
+   * - 55
+     - The top's global route overflowed at the clock channel's foot and
+       mouth (release 1.2): the channel's region adjustment ended inside
+       those gcell rows, which the global route counted as full.
+     - medium
+     - No region adjustment over the channel; the AXI nets, which it once
+       kept out, keep to Metal5 and TopMetal1. The channel is clear, and the
+       top ends 4 single tracks over capacity in the strip, at 110% in its
+       tightest area (open in ``signoff/pending``).
+     - Flow results (record 14); the route stage stops above 8 tracks or
+       112%.
+   * - 56
+     - Three uplink outputs meet their 3.3 ns output budget by 0.055 to
+       0.136 ns at the slow corner (release 1.2.1; 0.512 ns on the same
+       kind of path in release 1.2): their registers stand at the strip's
+       west end, 2.8 mm from their pins.
+     - medium
+     - None in this release; it passes sign-off. Packing the east port
+       registers beside their pins was tried on the layout and left the
+       flow's timing of the partition ports 0.2 ns worse, as the top's clock
+       balance moved the partitions' clock taps; integration notes, Open at
+       hand-off.
+     - Sign-off timing and flat timing (record 14).

@@ -9,12 +9,11 @@ places and connects it. The design, its ports and its registers are in the
 plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
 Figures taken from a build carry the number of the run record they come
-from. Record 13 is the release 1.2 run from a clean checkout, with the
-tape-in package built and read back. The outline, pins, spare cells,
-antennas and the limits below come from it; the clock arrivals, the port
-budget table and the scan chain lengths were read on release 1.1's layout
-(record 12) and not again, and the package's ``clocks/`` and ``budgets/``
-hold release 1.2's. A figure marked (est.) rests on
+from. Record 14 is the release 1.2.1 run from a clean checkout, with the
+tape-in package built and read back. The pins, spare cells, antennas, clock
+arrivals, scan chains and the limits below come from it; the outline, the
+partition places, the tracks and the supply straps are as in record 12,
+since no release since has changed them. A figure marked (est.) rests on
 an abstract, in practice on the partition's Liberty or LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
 so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
 view is characterized at -55 C and the cells' at -40 C.
@@ -91,7 +90,7 @@ on the chip's own tracks:
      - 4.0
      - 2.0
 
-The pin edges of record 13 are below. The full order, with layer and
+The pin edges of record 14 are below. The full order, with layer and
 position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
 
 .. list-table::
@@ -201,11 +200,11 @@ measured drops are far lower:
    * - partition
      - 2.0%
      - 0.14% (1.7 mV)
-     - partition sign-off, record 13
+     - partition sign-off, record 14
    * - top, with the partitions
      - 1.0%
      - 0.25% (3.0 mV) (est.)
-     - top sign-off, record 13; partitions by their Liberty power
+     - top sign-off, record 14; partitions by their Liberty power
 
 The drops of the two levels add to 0.39%, so on these figures 2.61% of the
 3% is left to the chip's grid between its supply and the strap ends. The
@@ -235,40 +234,42 @@ uses when the clocks are propagated.
      - typical
      - fast
    * - ``clk``, top registers, mean (earliest to latest)
-     - 2.24 (2.03 to 2.48)
-     - 1.42 (1.27 to 1.57)
-     - 0.96 (0.85 to 1.07)
+     - 2.50 (2.27 to 2.71)
+     - 1.57 (1.42 to 1.72)
+     - 1.05 (0.95 to 1.16)
    * - ``aclk``, AXI registers, mean (earliest to latest)
-     - 2.23 (2.12 to 2.35)
-     - 1.37 (1.30 to 1.45)
-     - 0.90 (0.85 to 0.94)
+     - 2.49 (2.35 to 2.63)
+     - 1.54 (1.45 to 1.62)
+     - 1.00 (0.94 to 1.06)
    * - ``clk``, partition clock pins, means of the four copies
-     - 0.83 to 0.86
-     - 0.52 to 0.54
-     - 0.35 to 0.36
+     - 0.97 to 0.98
+     - 0.61
+     - 0.40 to 0.41
    * - ``clk``, partition registers (pin plus the partition's own mean)
-     - 2.25 to 2.28 (est.)
-     - 1.42 to 1.45 (est.)
-     - 0.96 to 0.98 (est.)
+     - 2.52 to 2.53 (est.)
+     - 1.59 (est.)
+     - 1.06 to 1.07 (est.)
 
-(record 12, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
+(record 14, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
 earliest and latest include the 5% OCV of the early and late arrivals)
 
 The top's tree feeds each partition's clock pin ahead of the mean arrival at
 its own registers by the partition's mean register arrival at the slow
-corner, 1.42 ns in record 12 and 1.55 ns in record 13. The partition's
+corner, 1.42 ns in record 12 and 1.55 ns in records 13 and 14. The partition's
 timing view stage writes that
 figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
 reads it from there, so the lead follows every new partition layout.
 ``aclk`` is held back by delay cells to the mean arrival of the ``clk``
 registers it talks to. The SRAM clock pins are taken from the tree 0.56 to
-0.70 ns ahead of the mean of their tree's registers at the slow corner, at
-both levels (records 12 and 13, clock checks). At the slow corner the
-``clk`` register leaves of the whole block, partitions included, lie within
-0.301 ns of each other and end 2.698 ns after the pin, against the plan's
-0.30 ns and 3.0 ns; the miss comes from each partition's own spread (0.291
-ns against 0.25 ns, open in ``signoff/pending``), and each partition copy's
-mean lies within 0.06 ns of the top's registers (record 13, clock checks). The clock checks of
+0.68 ns ahead of the mean of their tree's registers at the slow corner, at
+both levels; in the partition each SRAM's chain starts with a feed buffer
+beside a net high in the tree, so that the long wire to the SRAM holds no
+register back (record 14, clock checks). At the slow corner the ``clk``
+register leaves of the whole block, partitions included, lie within 0.198
+ns of each other and end 2.583 ns after the pin, against the plan's 0.30 ns
+and 3.0 ns; each partition's own leaves spread 0.130 ns (0.25 ns), and each
+partition copy's mean lies within 0.035 ns of the top's registers (record
+14, clock checks). The clock checks of
 ``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
 the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
 and fast corners.
@@ -284,19 +285,19 @@ it is bounded by the worst slack of those paths:
      - ``aclk`` late by at most (ns)
      - ``aclk`` early by at most (ns)
    * - slow
-     - 0.47
-     - 0.68
+     - 0.57
+     - 0.69
    * - typical
-     - 0.30
-     - 0.37
+     - 0.35
+     - 0.38
    * - fast
+     - 0.24
      - 0.21
-     - 0.19
 
 A late ``aclk`` is bounded by the hold slack from ``clk`` to ``aclk`` and the
-setup slack from ``aclk`` to ``clk``, an early one by the other two (record 12,
+setup slack from ``aclk`` to ``clk``, an early one by the other two (record 14,
 ``clocks/bsync_top_*.txt``). ``aclk`` may therefore reach its pin at most
-0.19 ns before and 0.21 ns after ``clk``, so both are best taken from one
+0.21 ns before and 0.24 ns after ``clk``, so both are best taken from one
 branch of the chip's tree.
 
 Each Liberty view is written in a session with only its own corner loaded,
@@ -370,8 +371,8 @@ latch, and then through the top's own segment ``i``:
      - 678 in each partition, 926 in the top
      - 6
 
-(record 12, chains traced through both final netlists and shifted through
-all 8 in simulation)
+(record 14, chains traced through both final netlists and shifted through
+all 8 in simulation; the same as in record 12)
 
 The tester has a quarter of the 40 ns shift cycle on each side of every
 port. In functional mode the scan ports keep the budgets of the west inputs
@@ -468,9 +469,9 @@ Both levels hold spare cells for a metal-only change on the released base
 layers. Every group holds one scan flip-flop with reset
 (``sg13g2_sdfrbpq_1``), one 2:1 mux, one XOR2, one NAND2 and one NOR2, with
 all 14 inputs on the group's two tie-low cells and every output open. A
-partition holds 67 groups (469 cells) and the top 74 (518 cells); every
+partition holds 67 groups (469 cells) and the top 73 (511 cells); every
 register of either level stands within 100 um of a group's centre (record
-13). The cells are named ``spare_N_<cell>_K`` and the tie nets
+14). The cells are named ``spare_N_<cell>_K`` and the tie nets
 ``spare_N_low_K``; ``reports/place_spares.txt`` of each level's build lists
 every group with its place. In the partition the groups stand on four lines
 over the logic and along the two upper bands of SRAM registers; at the top
@@ -508,7 +509,8 @@ first gate behind an input pin of the block has an antenna diode
 (``sg13g2_antennanp``) beside it. ``make tapein`` runs a stricter form of the
 kit's antenna deck on the merged top GDS, in which a diode protects a gate
 only from the layer where it joins the gate's net; it found no marker on
-release 1.2, and the worst cumulative metal ratio is given in record 13.
+releases 1.2 and 1.2.1, and the worst cumulative metal ratio is given in
+records 13 and 14.
 The block's abstract carries no antenna areas either, so the chip must
 protect its own gates that the block's outputs drive.
 
@@ -609,57 +611,62 @@ Which limits stand
      - source
    * - setup at the slow corner, 150 MHz
      - slack >= 0 with 200 ps uncertainty
-     - partition +0.585 ns; top +0.552 ns (partitions by their Liberty)
-     - sign-off timing, record 13
+     - partition +0.613 ns; top +0.055 ns (partitions by their Liberty), on
+       the uplink output ``ul_out_data[95]`` (see Open at hand-off)
+     - sign-off timing, record 14
    * - hold at the fast corner
      - slack >= 0 with 50 ps uncertainty
-     - partition +0.113 ns; top +0.101 ns (partitions by their Liberty)
-     - sign-off timing, record 13
+     - partition +0.129 ns; top +0.111 ns (partitions by their Liberty)
+     - sign-off timing, record 14
    * - flat timing across both levels
      - meets every target at both corners and confirms the partition
        budgets for all four copies
-     - worst internal setup +0.512 ns (slow), hold +0.101 ns (fast); every
-       partition pin of all four copies meets its budget in both modes,
-       inputs by at least +0.426 ns setup and +0.154 ns hold, outputs by
-       +0.711 ns and +0.123 ns
-     - flat timing on the sign-off netlists, record 13
+     - worst internal setup +0.028 ns (slow, the same uplink output), hold
+       +0.111 ns (fast); every partition pin of all four copies meets its
+       budget in both modes, inputs by at least +0.111 ns setup and +0.152
+       ns hold, outputs by +0.618 ns and +0.095 ns
+     - flat timing on the sign-off netlists, record 14
    * - port budgets of the top
      - the table above
      - met in the top's sign-off timing (est. where a path enters a
        partition) and in the flat timing
-     - sign-off timing, record 13
+     - sign-off timing, record 14
    * - clock trees (timing plan)
      - ``clk`` leaves within 0.30 ns and at most 3.0 ns at the top, 0.25 ns
        and 1.8 ns in the partition; SRAM leads 0.5 to 0.8 ns
-     - partition 0.291 ns (open) and 1.760 ns; top 0.301 ns over all its
-       registers (open, from the partitions' spread; the top's own 0.220
-       ns) and 2.698 ns, at the slow corner; SRAM leads 0.545 to 0.698 ns
-     - clock checks, record 13
+     - partition 0.130 ns and 1.605 ns; top 0.198 ns over all its
+       registers and 2.583 ns, at the slow corner; SRAM leads 0.557 to
+       0.676 ns
+     - clock checks, record 14
    * - static IR drop
      - 3% per rail
      - 0.14% partition, 0.25% top (est.)
-     - sign-off runs, record 13
+     - sign-off runs, record 14
    * - DRC and LVS
      - no violation, no waiver
      - both levels pass
-     - sign-off runs, record 13
+     - sign-off runs, record 14
    * - outline
      - at most 7 mm2, aspect at most 1.3
      - 2,940 x 2,360 um, 6.938 mm2, 1.246
-     - record 13
+     - record 14
    * - feedthrough and uplink latency
      - exactly 3 cycles, at most 4
      - 3 and 4
-     - testbench in the top's sign-off, record 13
+     - testbench in the top's sign-off, record 14
 
 Open at hand-off
 ----------------
 
 * ``signoff/pending`` and the README's status list every check that is
-  open, with its figure: the partition's clock spread (0.291 ns against
-  0.25 ns) and the top's global route (6 tracks over capacity, tightest area
-  111%). Neither fails sign-off; the block is timed with the spread as
-  built.
+  open, with its figure: the top's global route (4 tracks over capacity,
+  tightest area 110%). It fails no sign-off check; detailed routing ends
+  with no violation.
+* Three uplink outputs meet their 3.3 ns output budget narrowly at the slow
+  corner: ``ul_out_data[95]`` by 0.055 ns, ``[127]`` by 0.110 ns and
+  ``[29]`` by 0.136 ns, the rest by 0.35 ns or more (record 14). Their
+  registers stand at the strip's west end, 2.8 mm from their pins on the
+  east edge. The chip must not take more than the budget from these ports.
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
 * Neither abstract carries antenna areas. Every gate behind an input pin of

@@ -41,8 +41,8 @@ placement with repair, because the tree, the hold buffers on the SRAM inputs
 and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
 nearest 27,000. The counts are kept in the run records (runs/).
 
-The top's own logic was planned at 17,000 cells. It synthesizes to 21,763
-cells (record 13), 7,407 of them flops, since most of its functions are wide
+The top's own logic was planned at 17,000 cells. It synthesizes to 21,732
+cells (record 14; 21,763 in record 13), 7,407 of them flops, since most of its functions are wide
 registers:
 
 .. list-table::
@@ -78,10 +78,11 @@ end to end), 2,055 buffers in the reset, scan enable and test mode trees,
 buffers of the ECO), 866 port buffers, 338 buffers on the partition
 crossings, 428 tie cells, 147 antenna diodes, 132 clock gates and 36 lockup
 latches. Release 1.2 adds the spare cells and the diodes beside the gates of
-nets that cross the partition edge: the top places 32,845 cells (518 spare
-cells, 1,190 antenna diodes) and each partition 30,782 (469 spare cells,
-94 antenna diodes), so the design places 155,973 against the 125,000
-estimated (record 13, as sign-off counts them). Nothing is padded or cut to
+nets that cross the partition edge: in release 1.2.1 the top places 32,994
+cells (511 spare cells, 1,201 antenna diodes) and each partition 30,612 (469
+spare cells, 84 antenna diodes), so the design places 155,442 against the
+125,000 estimated (record 14, every cell of the final layouts but fill and
+SRAMs; 155,973 in record 13). Nothing is padded or cut to
 meet an estimate.
 
 .. list-table::
@@ -404,7 +405,11 @@ Timing plan
 * SRAM read data arrives 5.2 to 5.3 ns after the clock at the slow corner,
   leaving under 1 ns of the 6.666 ns cycle. Every SRAM output is captured by a
   flop next to its pins with no logic between, and the SRAM clock pins are
-  taken from the tree 0.5 to 0.8 ns ahead of the register leaves. SRAM data
+  taken from the tree 0.5 to 0.8 ns ahead of the register leaves. Each SRAM
+  clock pin has a buffer of its own beside it, fed from a net high in the
+  tree through a feed buffer that stands beside that net's driver and takes
+  the long wire, on Metal4 and Metal5, so that the registers below the same
+  net see one short load. SRAM data
   inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast
   one; the early clock eases this and the rest is hold buffering.
 * The ``aclk`` tree's insertion delay is targeted at the latency of the ``clk``
@@ -503,7 +508,8 @@ die plan.
   buffers. The AXI port registers stand at the south end of the strip's centre,
   and the AXI bus crosses the south partition row on TopMetal1 in strap gaps
   that the feedthrough does not use, with 7.8 ns of the ``aclk`` cycle for the
-  wire.
+  wire. Its nets keep to Metal5 and TopMetal1, so that none takes the
+  channel's Metal2 and Metal4.
 * Inside the partition (R0 view, pins on the south edge) the SRAMs stand in
   three rows in the north part, all in R0 so that their pin edges face the
   logic. Row 1, at the north edge, holds bank 4 and the tap store side by side
@@ -594,10 +600,10 @@ placed cells, which must be 1 to 2%.
      - 1.65% (1.5%)
      - 98.7 um
    * - top
-     - 74
-     - 518
-     - 1.89% (1.6%)
-     - 98.9 um
+     - 73
+     - 511
+     - 1.84% (1.5%)
+     - 99.1 um
 
 The partition starts at 62.2% utilization without the spares, the figure
 that the floorplan check holds to 62%, and at 62.7% with them. Spares,
