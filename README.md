@@ -11,35 +11,35 @@ AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
 ![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel](runs/bsync_top_layout.png)
 
-**Release 1.2, made from commit c0bccf2.** Both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30; with `--release` 29 and 31), on layouts that now carry spare cells for metal-only changes and antenna diodes on every net that crosses the partition edge. Three own targets stay open and are listed in `signoff/pending`: the partition's clock spread (0.291 ns against 0.25 ns), and the top's global route, which ends 6 tracks over capacity with its tightest area at 111%. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
+**Release 1.2.1, made from commit 4417364.** Both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30; with `--release` 29 and 31), on layouts that carry spare cells for metal-only changes and antenna diodes on every net that crosses the partition edge. The partition's clock spread now meets the plan (0.130 ns against 0.25 ns). Two own targets stay open and are listed in `signoff/pending`: the top's global route ends 4 tracks over capacity, with its tightest area at 110%. The top's setup slack is +0.055 ns, on three uplink outputs whose registers stand 2.8 mm from their pins. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
 
 ## Targets and results
 
-Every figure below comes from the release run (record 13), made from a clean
-checkout of commit c0bccf2 with an empty build folder: `make tapein` (which
+Every figure below comes from the release run (record 14), made from a clean
+checkout of commit 4417364 with an empty build folder: `make tapein` (which
 runs `make signoff`, the stricter antenna run, builds the tape-in package and
 reads it back) and `signoff run ... --release` at both levels. Sign-off
 figures are from `signoff run` at each level.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.585 ns, top +0.552 ns | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.113 ns, top +0.101 ns | sign-off slack |
-| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.426 ns setup, +0.154 ns hold; outputs +0.711 ns, +0.123 ns; inside +0.512 ns, +0.101 ns | `make flat-timing` |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.613 ns, top +0.055 ns (uplink output `ul_out_data[95]`) | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.129 ns, top +0.111 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.111 ns setup, +0.152 ns hold; outputs +0.618 ns, +0.095 ns; inside +0.028 ns (the same uplink output), +0.111 ns | `make flat-timing` |
 | modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
-| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.291 ns (open), 1.760 ns; top 0.301 ns over all registers (open; its own 0.220 ns), 2.698 ns; leads 0.545 to 0.698 ns | `make clock-checks` |
+| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.130 ns, 1.605 ns; top 0.198 ns over all registers, 2.583 ns; leads 0.557 to 0.676 ns | `make clock-checks` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | 0.14% partition, 0.25% top (est.) | sign-off ir |
-| power (workload) | reported | 35.9 mW a partition, 190.4 mW in all | sign-off power |
+| power (workload) | reported | 36.0 mW a partition, 191.2 mW in all | sign-off power |
 | synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
 | missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
 | search cycles | at most 4,500 | 3,563 at 4 lanes, 1,858 at 8, 1,849 at 9 | `FIGURE search_cycles` |
 | feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
 | uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
 | mutants caught | at least 85% | partition 93.3%, top 86.7% | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 155,973 (4 x 30,782 + 32,845) | sign-off size |
-| spare cells | 1 to 2% of each level's cells, every register within about 100 um of a group | partition 67 groups, 469 cells (1.5%); top 74 groups, 518 cells (1.6%); farthest register 98.7 um and 98.9 um | floorplan check |
-| antennas on nets across the partition edge | no ratio over the kit's limit in the merged top GDS | no marker; worst cumulative metal ratio 199.7 against 200, on a net of the top's own (533 nets at half the limit or more before, 339 after) | `make tapein-antenna` |
-| global route | within the adjusted capacity, no area over 100% | partition 0 tracks, 99%; top 6 tracks over on 5 edges, 111% (open) | flow results |
+| cells as placed | about 125,000 (est.) | 155,442 (4 x 30,612 + 32,994; fill and SRAMs aside) | final layouts |
+| spare cells | 1 to 2% of each level's cells, every register within about 100 um of a group | partition 67 groups, 469 cells (1.5%); top 73 groups, 511 cells (1.5%); farthest register 98.7 um and 99.1 um | floorplan check |
+| antennas on nets across the partition edge | no ratio over the kit's limit in the merged top GDS | no marker; worst cumulative metal ratio 198.7 against 200, on a clock net of the top | `make tapein-antenna` |
+| global route | within the adjusted capacity, no area over 100% | partition 0 tracks, 100%; top 4 tracks over on 4 edges, 110% (open) | flow results |
 | SRAMs | 26 | 26 | netlists, GDS |
 | top cells in each tape-in GDS | 1 | 1 and 1 | `make tapein` |
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
@@ -48,29 +48,43 @@ figures are from `signoff run` at each level.
 | pin order | as the floorplan states | 196 partition and 879 top pins in order | `make tapein` |
 
 The search cycles at 8 and 9 lanes come from the lane builds of `make ci`
-(`bench-lanes`), run on commit 050cbb8 with the same RTL, since the design
+(`bench-lanes`), run on commit 18f880e with the same RTL, since the design
 is built at 4 lanes.
 
 ## Status
 
-**Signed off by the sign-off command, with three own targets open.** Both
+**Signed off by the sign-off command, with two own targets open.** Both
 levels give SIGNOFF PASS with and without `--release` on the layouts of
-commit c0bccf2, and the project's own checks pass on them: flat timing in
-both modes at both corners for all four partition copies, scan shift
-through all 8 chains, the four-state reset check on RTL and netlists,
-floorplan, scan and spare-cell targets, equivalence of each level's last
-netlist, the stricter antenna run, and the tape-in package with its
-readback. Open, each in `signoff/pending` with its attempts and cause:
+commit 4417364, and the project's own checks pass on them: flat timing in
+both modes at both corners for all four partition copies, the clock checks
+of both levels, scan shift through all 8 chains, the four-state reset check
+on RTL and netlists, floorplan, scan and spare-cell targets, equivalence of
+each level's last netlist, the stricter antenna run, and the tape-in package
+with its readback. Open, in `signoff/pending` with their attempts and
+cause:
 
-- The partition's clock tree spreads 0.291 ns at the slow corner against
-  the plan's 0.25 ns (0.208 ns at release 1.1), which takes the spread over
-  all the top's registers to 0.301 ns against 0.30 ns. With the spare
-  groups in the rows the tree builder builds one more level in some
-  branches; four attempts did not close it (record 13).
-- The top's global route ends 6 tracks over its adjusted capacity on 5
-  gcell edges (355 at release 1.1), and its tightest area is at 111% of
-  what detailed routing can fill (125%). Its route stage stops above 8
-  tracks or 112%; detailed routing closes with no violation.
+- The top's global route ends 4 tracks over its adjusted capacity, one
+  track on each of four gcell edges in the strip (6 at release 1.2, 355 at
+  release 1.1), and its tightest area is at 110% of what detailed routing
+  can fill (111%, 125%). Its route stage stops above 8 tracks or 112%;
+  detailed routing closes with no violation.
+
+Weakness: the top's setup slack is +0.055 ns (+0.552 ns at release 1.2), on
+three uplink outputs (`ul_out_data[95]`, `[127]`, `[29]`, up to +0.136 ns)
+whose registers stand at the strip's west end, 2.8 mm from their pins; the
+next paths have +0.35 ns. A trial that packed those registers beside their
+pins cost the partition ports more than it gained and was not kept (record
+14; integration notes, Open at hand-off).
+
+Closed in release 1.2.1:
+
+- The partition's clock leaves spread 0.130 ns (0.291 ns at release 1.2)
+  and the top's, partitions included, 0.198 ns (0.301 ns): each SRAM's
+  clock chain now starts with a feed buffer beside its tap, so that its
+  long wire holds no register back.
+- The clock channel's foot and mouth no longer overflow: the channel's
+  region adjustment, which the global route read as full rows there, is
+  gone, and the AXI nets keep to Metal5 and TopMetal1.
 
 Closed in release 1.2:
 
@@ -80,7 +94,8 @@ Closed in release 1.2:
   edge, and beside the first gate of every input of the block. Sign-off's
   antenna check reads the partition by its abstract, which carries no
   antenna areas, so it does not see these nets; the stricter antenna run on
-  the merged top GDS (`make tapein-antenna`, record 13) stands in for it.
+  the merged top GDS (`make tapein-antenna`, records 13 and 14) stands in
+  for it.
 - The partition's global route ends within capacity, and a global route
   over its limit stops its stage at both levels.
 - Each tape-in GDS holds its design's hierarchy under one top cell.
@@ -90,9 +105,9 @@ Limits of what was run: power and IR drop at the top take each partition by
 its Liberty power (est.); the IR drop assumes ideal supplies at every strap
 end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
 share must be agreed (doc/integration.rst, Open at hand-off). `make ci`
-(through `.ci/run`, with an empty HOME) passed from a clean clone of commit
-050cbb8 in 22 minutes; the commits after it change only documents and
-records.
+(through `.ci/run`, with an empty HOME and a clean environment) passed from a
+clean clone of commit 18f880e, which holds the release's design and its
+records, in 21 minutes.
 
 ## Building and testing
 
@@ -122,7 +137,7 @@ targets:
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; a fresh checkout rebuilds every
 result with `make signoff`, in about 50 minutes at 15 cores (`make tapein`
-adds the antenna run, the package and its readback: 74 minutes in record 13).
+adds the antenna run, the package and its readback: 72 minutes in record 14).
 
 ## Tools
 
@@ -148,4 +163,4 @@ merge, pictures, GDS readback) and Python 3.
 - `runs/`: the run table, the release list and a record of each run that
   decided something
 
-Figures in this file come from the release run of record 13 on commit c0bccf2; the commit that adds this file adds only records, notes and the layout pictures.
+Figures in this file come from the release run of record 14 on commit 4417364; the commits after it add only records, notes and the layout pictures.
