@@ -209,8 +209,11 @@ their pins on the east edge, and the repair drove the wire through an
 drive east pins beside those pins was tried: the global route ended at 2
 tracks and 112%, and the flow's slack on the partition ports fell from
 -0.11 to -0.30 ns, since the top's clock balance then fed the partitions'
-clock pins from later taps. It was not kept; the paths pass sign-off, and
-the integration notes (Open at hand-off) name the three ports.
+clock pins from later taps. It was not kept. After the release run, a setup
+margin of 0.2 ns for the top's ECO repair was tried on the same build: the
+flow's worst slack, on the partition ports, went from +0.006 to -0.111 ns,
+and it was not kept either. The paths pass sign-off, and the integration
+notes (Open at hand-off) name the three ports.
 
 Own checks
 ----------
