@@ -185,7 +185,7 @@ top_SYNTH_EFFORT := high
 top_FINAL_STAGE := eco
 # The top's global route is not yet under 100% everywhere (signoff/pending):
 # its route stage stops above what the layout reaches now.
-top_ROUTE_AREA_LIMIT := 106
+top_ROUTE_AREA_LIMIT := 104
 # The top's pins go on the tracks that its power grid leaves free, so they
 # are placed in a script of their own after the grid.
 top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.tcl pdn.tcl pins.tcl)

@@ -63,8 +63,9 @@ proc port_registers {patterns} {
 }
 
 # Each cell goes to the row where it lands nearest its target, right
-# of the cells already packed into that row.
-proc pack_into_rows {placements low high} {
+# of the cells already packed into that row, and keeps spacing times its
+# width free on its right.
+proc pack_into_rows {placements low high {spacing 0.0}} {
     set rows {}
     foreach row [$::block getRows] {
         set box [$row getBBox]
@@ -97,7 +98,7 @@ proc pack_into_rows {placements low high} {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        lset frontier $index [expr {$x + $width}]
+        lset frontier $index [expr {$x + round($width * (1.0 + $spacing))}]
     }
     puts "place: [llength $placements] cells packed between y = $low and $high um"
 }
@@ -143,6 +144,9 @@ pack_into_rows $centre_registers [expr {$strip_top_um - 5 * $row_height}] [expr 
 # of the 730 wires that crossed the rows over the store's inner end, 290
 # were the queues' own.
 set interface_rows 12
+# Packed without a gap, the rows left repair no room to size a register up:
+# the legalizer moved one of them 985 um, into the south margin.
+set interface_spacing 0.25
 set north_interface {}
 set south_interface {}
 foreach inst [$block getInsts] {
@@ -172,9 +176,9 @@ set north_interface [lsort -integer -index 0 [lsort -unique -index 1 $north_inte
 set south_interface [lsort -integer -index 0 [lsort -unique -index 1 $south_interface]]
 set strip_bottom_um [um $strip_low]
 pack_into_rows $north_interface [expr {$strip_top_um - (5 + $interface_rows) * $row_height}] \
-    [expr {$strip_top_um - 5 * $row_height}]
+    [expr {$strip_top_um - 5 * $row_height}] $interface_spacing
 pack_into_rows $south_interface [expr {$strip_bottom_um + $macro_halo + $row_height}] \
-    [expr {$strip_bottom_um + $macro_halo + ($interface_rows + 1) * $row_height}]
+    [expr {$strip_bottom_um + $macro_halo + ($interface_rows + 1) * $row_height}] $interface_spacing
 
 # RESET SYNCHRONIZER
 # The core reset synchronizer and its test bypass stand at the centre of the
