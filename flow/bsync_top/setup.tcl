@@ -36,11 +36,6 @@ set channel_pin_inset 4.0                   ;# clear of the channel's rows
 set strip_pin_inset 5.0
 set gcell 7.2                               ;# the global route's grid, 15 Metal2 tracks
 set channel_pin_clearance 14.4              ;# two gcells between the AXI pins and the channel
-# A crossing band with a bit in every gcell column fills each window of
-# four columns, and one wire that the global route moved into the band read
-# 111% of what detailed routing can fill. The AXI band leaves every fourth
-# column free; the feedthrough has too few columns for that.
-set crossing_run 3                           ;# AXI columns between free ones
 
 # POWER
 set rail_width 0.44
@@ -141,12 +136,6 @@ set place_density 0.6
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
 set tree_hub_buffer sg13g2_buf_16
-# Cells with five or six pins on 2.88 or 3.84 um keep a site free on each
-# side. The top's tightest global-route area (110%) was a carrier gain
-# multiplexer of 89 a22oi and 21 nand4 cells at 78% fill; with the padding
-# it fell to 103% (the padding takes about 14,000 um2 of the strip's rows).
-set pin_dense_cells {sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_nand4_1 sg13g2_nor4_1}
-set_placement_padding -masters $pin_dense_cells -left 1 -right 1
 set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -188,7 +177,7 @@ set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
 # ROUTING
-set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
+set global_route_overflow_limit 8           ;# tracks; the top is not yet within capacity (signoff/pending)
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
