@@ -14,6 +14,7 @@ only the requirements and the plan. Rows 32 to 36 are the gaps that release
 review of its spare cells and antenna diodes by a reviewer given only the
 requirements and the plan. Rows 54 to 56 come from release 1.2.1: the two
 layout items that release 1.2 left open, and a weakness that its run showed.
+Row 57 comes from a study of the top's global route on that release.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -452,3 +453,16 @@ layout runs recorded under runs/.
        balance moved the partitions' clock taps; integration notes, Open at
        hand-off.
      - Sign-off timing and flat timing (record 14).
+   * - 57
+     - With the strip's rows about 80% full, legalization after repair, the
+       clock tree or the edge diodes can move a register hundreds of
+       micrometres (585 to 990 um in the layouts of a global-route study),
+       and no layout stage checks the move. A feedthrough bit whose gcell
+       column is full is also taken sideways by the global route.
+     - medium
+     - None in this release. The study's layouts, which packed the strip
+       tighter, were not kept; release 1.2.1's largest move at the route
+       stage is 80.5 um, and its longest feedthrough hop (2,739 um of wire
+       for 1,346 um) passes sign-off timing.
+     - Sign-off's clock slew and the floorplan check's spare reach, which
+       failed on the study's layouts (record 15).

@@ -662,6 +662,12 @@ Open at hand-off
   open, with its figure: the top's global route (4 tracks over capacity,
   tightest area 110%). It fails no sign-off check; detailed routing ends
   with no violation.
+* The strip's rows are about 80% full at the route stage. A base-layer
+  change that adds cells to the strip can make legalization move registers
+  far from their place, and no layout stage checks the move: in a study of
+  the global route (record 15) registers moved 585 to 990 um and failed the
+  clock slew limit. Check the largest move in the stage logs after such a
+  change.
 * Three uplink outputs meet their 3.3 ns output budget narrowly at the slow
   corner: ``ul_out_data[95]`` by 0.055 ns, ``[127]`` by 0.110 ns and
   ``[29]`` by 0.136 ns, the rest by 0.35 ns or more (record 14). Their

@@ -169,3 +169,29 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,612 / 32,994
      - 0.591 / 0.753
+   * - 15
+     - top
+     - study of the strip's global route on release 1.2.1 (commits 26675c9
+       and 47c1dc6), not kept
+     - release runs stopped by the spare-cell floorplan check and by
+       sign-off's clock slew
+     - +0.352 (26675c9, sign-off slack)
+     - 0
+     - +0.095
+     - 0 / 0 (route logs of 26675c9 and 47c1dc6), tightest area 106% and
+       104%
+     - \-
+     - \-
+     - \-
+   * - 15
+     - both
+     - release 1.2.1's design files from a clean clone of ff105e8 on a new
+       machine, tape-in package and readback
+     - sign-off, ``--release``
+     - +0.613 / +0.055
+     - 0 / 0
+     - +0.129 / +0.111
+     - 0 / 4 (route logs; the top's is open)
+     - drc and lvs pass at both levels
+     - 30,612 / 32,994
+     - 0.591 / 0.753
