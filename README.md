@@ -67,14 +67,22 @@ cause:
   track on each of four gcell edges in the strip (6 at release 1.2, 355 at
   release 1.1), and its tightest area is at 110% of what detailed routing
   can fill (111%, 125%). Its route stage stops above 8 tracks or 112%;
-  detailed routing closes with no violation.
+  detailed routing closes with no violation. A study of the strip after
+  the release (record 15) reached 0 tracks, but no trial came below 101%,
+  and its layouts failed sign-off: with the strip's rows about 80% full,
+  legalization moved registers 585 to 990 um, past the clock slew limit and
+  the spare cells' reach. They were not kept, and the design files are
+  those of release 1.2.1 again (commit ff105e8). Closing the area needs
+  more strip area or fewer registers in it, which the fixed outline and the
+  frozen RTL of this release do not allow.
 
 Weakness: the top's setup slack is +0.055 ns (+0.552 ns at release 1.2), on
 three uplink outputs (`ul_out_data[95]`, `[127]`, `[29]`, up to +0.136 ns)
 whose registers stand at the strip's west end, 2.8 mm from their pins; the
 next paths have +0.35 ns. A trial that packed those registers beside their
 pins cost the partition ports more than it gained and was not kept (record
-14; integration notes, Open at hand-off).
+14; integration notes, Open at hand-off). Legalization moves are not
+checked by any layout stage (design review, row 57).
 
 Closed in release 1.2.1:
 
@@ -163,4 +171,4 @@ merge, pictures, GDS readback) and Python 3.
 - `runs/`: the run table, the release list and a record of each run that
   decided something
 
-Figures in this file come from the release run of record 14 on commit 4417364; the commits after it add only records, notes and the layout pictures.
+Figures in this file come from the release run of record 14 on commit 4417364. A clean clone of commit ff105e8, whose design files are those of 4417364, gave the same figures on a new machine (record 15). Of the commits after 4417364, 26675c9 and 47c1dc6 changed the top's layout scripts for the study of record 15 and ff105e8 took them back; the others add only records, notes, scripts that read a layout, and the layout pictures.
