@@ -217,6 +217,7 @@ its own ``--out``:
 Not run
 -------
 
-* No trial of the study went on to detailed routing and sign-off beyond the
-  two commits named above and the centre-register packing.
-* ``make ci`` ran on the commit that adds this record; see the README.
+* No trial of the study went on to sign-off beyond the two commits named
+  above and the centre-register packing, and the trial with free sites in
+  the south interface rows alone went no further than the layout views.
+* ``make ci`` ran afterwards, on the README's commit 43ab9e5; see the README.
