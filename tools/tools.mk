@@ -37,6 +37,17 @@ route_area_check = awk -v limit=$(3) '/GRT-9011/ && !seen { seen = 1; line = $$0
 	print "tightest_area_pct " value > "$(2)"; \
 	if (value > limit) { print "route area check: over " limit "%: " line; exit 1 } }' $(1)
 
+# $(call legalization_moves,LEVEL_DIR,FIGURE): the largest move of each
+# layout stage's legalizations, from the router's "max displacement" lines,
+# written to FIGURE as one line a stage. The place stage's first
+# legalization, which only places the global placement's cells, is left
+# out. A stage log without such a line fails.
+legalization_moves = for stage in place cts route eco; do \
+	awk -v stage=$$stage -v file=$(1)/logs/$$stage.log '/^max displacement / { count++; \
+	if (stage == "place" && count == 1) next; value = $$3 + 0; if (value > largest) largest = value } \
+	END { if (count < 1 + (stage == "place")) { print "legalization moves: no displacement report in " file > "/dev/stderr"; exit 1 } \
+	printf "%s %.1f\n", stage, largest }' $(1)/logs/$$stage.log || exit 1; done > $(2)
+
 # FOUR-STATE CHECK
 # The simulator runs the reset check's bench from X; {top} and {files} are
 # filled in by scripts/xcheck.
