@@ -457,12 +457,14 @@ layout runs recorded under runs/.
      - With the strip's rows about 80% full, legalization after repair, the
        clock tree or the edge diodes can move a register hundreds of
        micrometres (585 to 990 um in the layouts of a global-route study),
-       and no layout stage checks the move. A feedthrough bit whose gcell
+       and no layout stage checked the move. A feedthrough bit whose gcell
        column is full is also taken sideways by the global route.
      - medium
-     - None in this release. The study's layouts, which packed the strip
-       tighter, were not kept; release 1.2.1's largest move at the route
-       stage is 80.5 um, and its longest feedthrough hop (2,739 um of wire
-       for 1,346 um) passes sign-off timing.
-     - Sign-off's clock slew and the floorplan check's spare reach, which
-       failed on the study's layouts (record 15).
+     - The flow results now hold every legalization after global placement
+       to a move of 150 um at both levels. Release 1.2.1 passes (135.0 um,
+       an edge diode in the top's ECO); the study's layouts, which packed
+       the strip tighter, were not kept. Release 1.2.1's longest feedthrough
+       hop (2,739 um of wire for 1,346 um) passes sign-off timing.
+     - Flow results (record 15), which fail on a layout of the study
+       (986.6 um in the place stage); sign-off's clock slew and the
+       floorplan check's spare reach failed on the others.

@@ -664,10 +664,10 @@ Open at hand-off
   with no violation.
 * The strip's rows are about 80% full at the route stage. A base-layer
   change that adds cells to the strip can make legalization move registers
-  far from their place, and no layout stage checks the move: in a study of
-  the global route (record 15) registers moved 585 to 990 um and failed the
-  clock slew limit. Check the largest move in the stage logs after such a
-  change.
+  far from their place: in a study of the global route (record 15)
+  registers moved 585 to 990 um and failed the clock slew limit. ``make
+  flow-results`` fails on a move over 150 um after global placement
+  (release 1.2.1: 135.0 um).
 * Three uplink outputs meet their 3.3 ns output budget narrowly at the slow
   corner: ``ul_out_data[95]`` by 0.055 ns, ``[127]`` by 0.110 ns and
   ``[29]`` by 0.136 ns, the rest by 0.35 ns or more (record 14). Their

@@ -87,7 +87,8 @@ strip beside their pins, and the record arbiter at the strip's centre.
      - 104 / 103 / 108%
    * - or with a quarter free in the south interface rows alone
      - 2
-     - 107%, and the clock-tree stage moved a cell 831.8 um
+     - 107%, and legalization moved cells 986.6 um in the place stage and
+       831.8 um in the route stage
    * - TopMetal1 strap pitch 151.2 um (fewer via stacks)
      - 0 / 0
      - 112 / 107%, and about four times the rail IR drop
@@ -161,9 +162,11 @@ cannot grow, and this base-layer release keeps the RTL frozen.
 Weaknesses found
 ----------------
 
-* No stage check stops a legalization move: sign-off's clock slew check and
-  the spare-cell floorplan check caught the far moves above, each only at
-  the end of the run.
+* No check held legalization moves: sign-off's clock slew check and the
+  spare-cell floorplan check caught the far moves above, each only at the
+  end of the run. ``make flow-results`` now reads the largest move of every
+  legalization after global placement from each stage's log and fails over
+  150 um (below).
 * A feedthrough bit whose gcell column has no global-route capacity left is
   taken sideways by the global route, through the strip and the side
   margins: 35 to 50 nets a layout in the study, up to about 9 mm of wire.
@@ -171,8 +174,29 @@ Weaknesses found
   registers 1,346 um apart (``scripts/feedthrough_wires.py`` on the final
   DEF of the repeated run below), and every hop passes sign-off timing.
 
-Both stay listed (design review, row 57; integration notes, Open at
+Both are listed (design review, row 57; integration notes, Open at
 hand-off).
+
+Legalization check
+------------------
+
+On the repeated release run below (the same build, after the run), and on
+the layout of the trial with free sites in the south interface rows alone:
+
+.. code-block:: text
+
+   PASS  flow_legalization_move_bsync_group largest legalization move 21.2 um, in the cts stage (at most 150 um)
+   PASS  flow_legalization_move_bsync_top   largest legalization move 135.0 um, in the eco stage (at most 150 um)
+   flow results: 0 failed
+
+   FAIL  flow_legalization_move_bsync_top largest legalization move 986.6 um, in the place stage (at most 150 um)
+   flow results: 1 failed
+
+Release 1.2.1's largest moves by stage are 36.9, 22.6, 80.5 and 135.0 um at
+the top (place, clock tree, route, ECO) and 9.5, 21.2, 20.5 and 20.9 um in
+the partition. The 135.0 um move is an edge diode in the top's ECO, which
+the stricter antenna run passes. The place stage's first legalization, of
+the global placement's cells (159.3 um at the top), is left out.
 
 Release run repeated
 --------------------

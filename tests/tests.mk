@@ -86,11 +86,14 @@ xcheck-rtl:
 
 # FLOW RESULTS
 # The last layout stage of each level: no router violation and no negative
-# slack that signoff/pending does not list, and the sign-off command's own
+# slack that signoff/pending does not list, no legalization move over 150 um
+# after global placement, and the sign-off command's own
 # placement, macro, grid and routing checks on the final layouts.
 .PHONY: flow-results layout-group layout-top
 
 flow-results: views-top
+	@$(call legalization_moves,$(group_DIR),$(group_DIR)/reports/moves.txt)
+	@$(call legalization_moves,$(top_DIR),$(top_DIR)/reports/moves.txt)
 	python3 scripts/check_flow_results.py bsync_group eco bsync_top eco
 
 layout-group: views-group

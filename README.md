@@ -81,8 +81,9 @@ three uplink outputs (`ul_out_data[95]`, `[127]`, `[29]`, up to +0.136 ns)
 whose registers stand at the strip's west end, 2.8 mm from their pins; the
 next paths have +0.35 ns. A trial that packed those registers beside their
 pins cost the partition ports more than it gained and was not kept (record
-14; integration notes, Open at hand-off). Legalization moves are not
-checked by any layout stage (design review, row 57).
+14; integration notes, Open at hand-off). The study found that no check
+held legalization moves; the flow results now fail on a move over 150 um
+after global placement (release 1.2.1: 135.0 um, record 15).
 
 Closed in release 1.2.1:
 
