@@ -244,4 +244,5 @@ Not run
 * No trial of the study went on to sign-off beyond the two commits named
   above and the centre-register packing, and the trial with free sites in
   the south interface rows alone went no further than the layout views.
-* ``make ci`` ran afterwards, on the README's commit 43ab9e5; see the README.
+* ``make ci`` ran afterwards, on commit 43ab9e5 and, with the legalization
+  check, on commit c49003f; see the README.

@@ -48,7 +48,7 @@ figures are from `signoff run` at each level.
 | pin order | as the floorplan states | 196 partition and 879 top pins in order | `make tapein` |
 
 The search cycles at 8 and 9 lanes come from the lane builds of `make ci`
-(`bench-lanes`), run on commit 43ab9e5 with the same RTL, since the design
+(`bench-lanes`), run on commit c49003f with the same RTL, since the design
 is built at 4 lanes.
 
 ## Status
@@ -115,8 +115,8 @@ its Liberty power (est.); the IR drop assumes ideal supplies at every strap
 end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
 share must be agreed (doc/integration.rst, Open at hand-off). `make ci`
 (through `.ci/run`, with an empty HOME and a clean environment) passed from a
-clean clone of commit 43ab9e5, which holds the release's design files and
-its records, in 23 minutes.
+clean clone of commit c49003f, which holds the release's design files, its
+records and the legalization check, in 22 minutes.
 
 ## Building and testing
 
