@@ -172,4 +172,4 @@ merge, pictures, GDS readback) and Python 3.
 - `runs/`: the run table, the release list and a record of each run that
   decided something
 
-Figures in this file come from the release run of record 14 on commit 4417364. A clean clone of commit ff105e8, whose design files are those of 4417364, gave the same figures on a new machine (record 15). Of the commits after 4417364, 26675c9 and 47c1dc6 changed the top's layout scripts for the study of record 15 and ff105e8 took them back; the others add only records, notes, scripts that read a layout, and the layout pictures.
+Figures in this file come from the release run of record 14 on commit 4417364. A clean clone of commit ff105e8, whose design files are those of 4417364, gave the same figures on a new machine (record 15). Of the commits after 4417364, 26675c9 and 47c1dc6 changed the top's layout scripts for the study of record 15 and ff105e8 took them back; the others add only records, notes, checks and scripts that read a finished layout, and the layout pictures.
