@@ -183,9 +183,7 @@ top_RTL = $(call design_files,bsync_top,$(wildcard rtl/common/*.sv) $(wildcard r
 top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 top_SYNTH_EFFORT := high
 top_FINAL_STAGE := eco
-# The top's global route is not yet under 100% everywhere (signoff/pending):
-# its route stage stops only above this.
-top_ROUTE_AREA_LIMIT := 112
+top_ROUTE_AREA_LIMIT := 100
 # The top's pins go on the tracks that its power grid leaves free, so they
 # are placed in a script of their own after the grid.
 top_STAGE_SCRIPTS_floorplan := $(addprefix flow/bsync_top/,setup.tcl floorplan.tcl pdn.tcl pins.tcl)

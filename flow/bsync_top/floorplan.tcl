@@ -90,7 +90,12 @@ if {[llength $srams] != 2} {
 set sram_cell [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram_cell getWidth]]
 set sram_height [um [$sram_cell getHeight]]
-set sram_y [expr {ceil(($strip_bottom + $macro_halo) / $row_height) * $row_height}]
+# Two rows above the partitions' halo, so that the gap under each SRAM is two
+# gcells tall. With one, the global route read the single gcell row under
+# the estimate store, partly over the partitions, as the shortest way from
+# the west ports to the south partitions' pins and overflowed it by up to
+# 29 tracks.
+set sram_y [expr {(ceil(($strip_bottom + $macro_halo) / $row_height) + 2) * $row_height}]
 foreach inst $srams {
     if {[string match -nocase *sched* [$inst getName]]} {
         set x [on_column_grid [expr {$die_width - $side_margin - $sram_end_room - $sram_width}] $sram_width R180]

@@ -26,9 +26,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_sp
     -pitch $strap_pitch -offset $offset -starts_with POWER
 
 set pair [expr {2 * $top_strap_width + $top_strap_spacing}]
-set span [expr {$die_height - $edge_margin}]
+set offset [expr {max($core_inset, ($edge_margin - $pair) / 2)}]
+set span [expr {$die_height - 2 * $offset - $pair}]
 set pitch [expr {round(100 * $span / (2 * round($span / $top_strap_pair_pitch / 2))) / 100.0}]
-set offset [expr {($edge_margin - $pair) / 2}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $top_strap_width -spacing $top_strap_spacing \
     -pitch $pitch -offset $offset -starts_with POWER
 
@@ -64,6 +64,80 @@ pdngen
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
+
+# STRAP VIAS IN THE STRIP
+# Each TopMetal1 strap drops a via stack onto every rail of its net, and each
+# stack takes Metal3 and Metal5 tracks where it stands: every gcell edge over
+# the adjusted capacity in release 1.2.1 lay in a strap column. In the strip
+# every second stack is left out, alternating from strap to strap, so that
+# each rail still meets every second strap of its net and each strap every
+# second rail. A rail piece that meets fewer than three straps keeps all its
+# stacks. A stack is its Metal1 to TopMetal1 vias and its Metal5 landing.
+set strip_low [expr {$edge_margin + [[[ord::get_db] findMaster $group_master] getHeight] / double($dbu)}]
+set strip_high [expr {$die_height - $strip_low}]
+set removed 0
+set kept 0
+foreach net_name {VDD VSS} {
+    set stacks [dict create]
+    set rails {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set y [expr {[$box yCenter] / double($dbu)}]
+            if {$y < $strip_low || $y > $strip_high} {
+                continue
+            }
+            if {[$box isVia]} {
+                if {[$box getBlockVia] eq "NULL" || ![regexp {^via[1-5]_[2-6]_2200_440_} [[$box getBlockVia] getName]]} {
+                    continue
+                }
+            } else {
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "Metal1"} {
+                    lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    continue
+                }
+                if {$layer ne "Metal5" || [$box getDX] > [expr {3 * $dbu}] || [$box getDY] > $dbu} {
+                    continue
+                }
+            }
+            dict lappend stacks [list [$box xCenter] [$box yCenter]] $box
+        }
+    }
+    # Stacks by rail piece, west to east.
+    set pieces [dict create]
+    dict for {centre boxes} $stacks {
+        lassign $centre x y
+        set found ""
+        foreach rail $rails {
+            lassign $rail x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set found $rail
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "pdn: strap via stack at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um on no rail of $net_name"
+        }
+        dict lappend pieces $found [list $x $boxes]
+    }
+    dict for {rail members} $pieces {
+        set members [lsort -integer -index 0 $members]
+        set row [expr {int(floor(([lindex $rail 1] / double($dbu) + $row_height / 2) / (2 * $row_height)))}]
+        foreach member $members {
+            lassign $member x boxes
+            set strap [expr {int(floor($x / double($dbu) / $strap_pitch))}]
+            if {[llength $members] >= 3 && ($strap + $row) % 2} {
+                foreach box $boxes {
+                    odb::dbSBox_destroy $box
+                }
+                incr removed
+            } else {
+                incr kept
+            }
+        }
+    }
+}
+puts "pdn: $removed strap via stacks left out in the strip, $kept kept"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -87,20 +87,28 @@ proc place_on_track {port x edge} {
 # Global routing counts one TopMetal1 wire in each gcell column as what
 # detailed routing can fill, although a gcell holds two tracks. The crossing
 # bits therefore take one free track per gcell column, outward from the
-# clock channel. Returns the tracks taken for count bits and the tracks left
+# clock channel, and with run above 0 a column is left free after every run
+# columns taken. Returns the tracks taken for count bits and the tracks left
 # beyond the last column used.
-proc spread_tracks {tracks count} {
+proc spread_tracks {tracks count {run 0}} {
     set taken {}
     set last_column ""
     set index 0
+    set in_run 0
     foreach x $tracks {
         set column [expr {int(floor([um $x] / $::gcell))}]
         if {$column ne $last_column} {
+            set last_column $column
             if {[llength $taken] == $count} {
                 break
             }
+            if {$run > 0 && $in_run == $run} {
+                set in_run 0
+                incr index
+                continue
+            }
             lappend taken $x
-            set last_column $column
+            incr in_run
         }
         incr index
     }
@@ -116,8 +124,8 @@ proc spread_tracks {tracks count} {
 set axi_ports [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
 set west_count [expr {([llength $axi_ports] + 1) / 2}]
 set east_count [expr {[llength $axi_ports] - $west_count}]
-lassign [spread_tracks $west_tracks $west_count] west_axi west_tracks
-lassign [spread_tracks $east_tracks $east_count] east_axi east_tracks
+lassign [spread_tracks $west_tracks $west_count $crossing_run] west_axi west_tracks
+lassign [spread_tracks $east_tracks $east_count $crossing_run] east_axi east_tracks
 foreach port [lrange $axi_ports 0 [expr {$west_count - 1}]] x $west_axi {
     place_on_track $port $x bottom
 }

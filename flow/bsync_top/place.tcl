@@ -131,6 +131,51 @@ foreach placement $north_registers {
 set strip_top_um [um $strip_high]
 pack_into_rows $centre_registers [expr {$strip_top_um - 5 * $row_height}] [expr {$strip_top_um - $macro_halo}]
 
+# PARTITION INTERFACE REGISTERS
+# The top registers its side of every partition data port (samples,
+# estimates, configuration, ready), and the wire between that register and
+# the pin has the partition's budget of 1.5 ns. Each such register stands
+# in the rows along the strip's edge beside its pin: at the north edge below
+# the feedthrough's rows, at the south edge from the second row up, since
+# the first takes the crossing buffers of the AXI bus and the scan inputs.
+# Left to the placer, the sample registers stayed beside the downlink ports
+# at the west end and the estimate queues stretched towards the store, and
+# of the 730 wires that crossed the rows over the store's inner end, 290
+# were the queues' own.
+set interface_rows 12
+set north_interface {}
+set south_interface {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $group_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [string match {scan_*} $pin] || $pin in {clk rst_n test_mode}} {
+            continue
+        }
+        set pin_x [[$iterm getBBox] xCenter]
+        set side [expr {[[$iterm getBBox] yCenter] > ($strip_low + $strip_high) / 2 ? "north" : "south"}]
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[$other getInst] eq $inst || ![dict exists $registers $name]} {
+                continue
+            }
+            if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D")} {
+                lappend ${side}_interface [list $pin_x $name]
+            }
+        }
+    }
+}
+set north_interface [lsort -integer -index 0 [lsort -unique -index 1 $north_interface]]
+set south_interface [lsort -integer -index 0 [lsort -unique -index 1 $south_interface]]
+set strip_bottom_um [um $strip_low]
+pack_into_rows $north_interface [expr {$strip_top_um - (5 + $interface_rows) * $row_height}] \
+    [expr {$strip_top_um - 5 * $row_height}]
+pack_into_rows $south_interface [expr {$strip_bottom_um + $macro_halo + $row_height}] \
+    [expr {$strip_bottom_um + $macro_halo + ($interface_rows + 1) * $row_height}]
+
 # RESET SYNCHRONIZER
 # The core reset synchronizer and its test bypass stand at the centre of the
 # strip, between the four partition reset pins, which must see the reset
@@ -166,6 +211,22 @@ for {set depth 0} {$depth < 3} {incr depth} {
 }
 set strip_middle [um [expr {($strip_low + $strip_high) / 2}]]
 pack_into_rows $synchronizer [expr {$strip_middle - 12.0}] [expr {$strip_middle - 1.0}]
+
+# RECORD ARBITER
+# The arbiter takes the heads of the four estimate queues, whose input
+# registers stand at the partition pins, so its record registers stand at
+# the centre of the strip, above the reset synchronizer, as the plan puts
+# the partition interface there. With the queues' input registers alone at
+# the pins, the arbiter still followed the estimate store to the west end
+# and drew the queues' entries after it (832 registers with a median 630 um
+# from the west edge).
+set arbiter {}
+foreach inst [$block getInsts] {
+    if {[string match {u_arbiter.*} [$inst getName]] && [dict exists $registers [$inst getName]]} {
+        lappend arbiter [list $channel_x [$inst getName]]
+    }
+}
+pack_into_rows $arbiter [expr {$strip_middle + 1.0}] [expr {$strip_middle + 20.0}]
 
 # STRIP FENCE
 # Every other cell of the netlist belongs to the strip. The AXI port logic,
@@ -240,8 +301,8 @@ spare_place $spare_kinds [list [expr {$edge_margin / 2}] [expr {$die_height - $e
 # GLOBAL PLACEMENT
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
-global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-foreach placement [concat $north_registers $south_registers $centre_registers $synchronizer] {
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0 -random_seed $place_seed
+foreach placement [concat $north_registers $south_registers $centre_registers $synchronizer $north_interface $south_interface $arbiter] {
     [$block findInst [lindex $placement 1]] setPlacementStatus PLACED
 }
 odb::dbGroup_destroy $strip_cells

@@ -4,8 +4,13 @@
 # with the central strip between them and the edge margins outside.
 set channel 40.0                            ;# track budget below
 set side_margin 10.0
-set strip 370.0
-set edge_margin 30.0
+# The edge margins hold the feedthrough's first and last stages, the AXI
+# port registers and their buffers, and were about 30% full at 30 um, while
+# the strip's rows were 84% full. At 22 um each margin keeps three rows; at
+# 20 um the south margin's two rows were cut away with the partitions' halo
+# and the feedthrough's last stage found no room. The 16 um go to the strip.
+set strip 386.0
+set edge_margin 22.0
 set core_inset 1.0                          ;# keeps the outer rails on the die
 set site CoreSite
 set row_height 3.78
@@ -36,13 +41,19 @@ set channel_pin_inset 4.0                   ;# clear of the channel's rows
 set strip_pin_inset 5.0
 set gcell 7.2                               ;# the global route's grid, 15 Metal2 tracks
 set channel_pin_clearance 14.4              ;# two gcells between the AXI pins and the channel
+# The AXI bits cross the south partition row on TopMetal1, one in a gcell
+# column. With every column of the band taken, one more wire that the global
+# route moved into it read 111% of what detailed routing can fill, so the
+# band leaves one column free after every three. The feedthrough has too few
+# columns for that.
+set crossing_run 3
 
 # POWER
 set rail_width 0.44
 set strap_width 2.2                         ;# TopMetal1, in VDD and VSS pairs
 set strap_spacing 5.0
 set strap_pitch 75.6
-set top_strap_width 10.0                    ;# TopMetal2, in VDD and VSS pairs
+set top_strap_width 7.5                     ;# TopMetal2, in VDD and VSS pairs; a pair fits a 22 um margin
 set top_strap_spacing 5.0
 set top_strap_pair_pitch 100.0              ;# rounded to fit the margins and the strip
 set sram_strap_width 2.0
@@ -54,7 +65,11 @@ set clock_layers Metal2-TopMetal1
 # The strip is routed harder than a partition: at 0.65 on Metal2 and 0.5 on
 # Metal3 its global route overflowed by 52,000 tracks. At 0.3 on Metal3 the
 # strip's horizontal wires past the SRAMs' inner ends still overflowed.
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# At 0.2 on Metal3 and 0.15 on Metal5 the global route filled the strip's
+# logic clusters to its adjusted capacity, which is more than detailed
+# routing can fill there (tightest area 106 to 111% on three placement
+# seeds). At 0.35 and 0.3 it spreads those wires: 100% on all three.
+set route_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.15 Metal5 0.3 TopMetal1 0.0}
 
 # The channel takes the layers' own adjustments. A region adjustment of 0.3
 # on its Metal2 and Metal4 (release 1.2), once set to keep the AXI bits out,
@@ -133,6 +148,11 @@ set tie_high sg13g2_tiehi
 
 # PLACEMENT
 set place_density 0.6
+# The global route's overflow follows the placement's draw: with this
+# floorplan, seeds 1, 2 and 3 gave 18, 0 and 7 tracks over the adjusted
+# capacity, each at 100% tightest area. The layout is made with seed 2, and
+# the route stage stops on any track over (below).
+set place_seed 2
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
 set tree_hub_buffer sg13g2_buf_16
@@ -177,7 +197,7 @@ set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
 # ROUTING
-set global_route_overflow_limit 8           ;# tracks; the top is not yet within capacity (signoff/pending)
+set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
