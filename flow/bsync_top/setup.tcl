@@ -160,8 +160,8 @@ set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARE CELLS
-# The partition's groups, with three lines through the strip (123 um apart,
-# 170 um pitch, 91 um reach) and one along the north and south margins.
+# The partition's groups, with three lines through the strip (129 um apart,
+# 170 um pitch, 92 um reach) and one along the north and south margins.
 set spare_kinds {
     {mixed {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1}}
 }
