@@ -285,10 +285,16 @@ layout runs recorded under runs/.
      - Feedthrough and AXI pins on one track of each gcell column, AXI pins
        clear of the channel, strip SRAMs on the strip's south edge, partition
        layer adjustments; a route over its limit stops its stage. The
-       partition closes (0 tracks, 99%). The top ends at 6 tracks and 111%,
-       listed in ``signoff/pending`` with the attempts.
-     - Flow results (route overflow and area at both levels); the area check
-       fails on release 1.1's route logs.
+       partition closes (0 tracks, 99%). The top closed in release 1.2.2
+       (0 tracks, 100%): edge margins of 22 um for a 386 um strip, every
+       second strap via stack in the strip left out, Metal3 and Metal5
+       adjustments of 0.35 and 0.3, one free gcell column in four in the
+       AXI band, interface registers beside their pins, strip SRAMs two
+       rows above the partitions, placement seed 2 (seeds 1 and 3: 18 and 7
+       tracks).
+     - Flow results (route overflow and area at both levels, record 16),
+       which fail on release 1.1's and release 1.2.1's route logs (4 tracks,
+       110%); the top's route stage stops above 0 tracks or 100%.
    * - 35
      - The merged GDS files keep 110 (top) and 74 (partition) unplaced top
        cells from the SRAM views.
@@ -436,23 +442,25 @@ layout runs recorded under runs/.
        those gcell rows, which the global route counted as full.
      - medium
      - No region adjustment over the channel; the AXI nets, which it once
-       kept out, keep to Metal5 and TopMetal1. The channel is clear, and the
-       top ends 4 single tracks over capacity in the strip, at 110% in its
-       tightest area (open in ``signoff/pending``).
-     - Flow results (record 14); the route stage stops above 8 tracks or
-       112%.
+       kept out, keep to Metal5 and TopMetal1. The channel is clear; release
+       1.2.1 ended 4 single tracks over capacity in the strip, at 110%, and
+       release 1.2.2 at 0 tracks and 100% (row 34).
+     - Flow results (records 14 and 16).
    * - 56
      - Three uplink outputs meet their 3.3 ns output budget by 0.055 to
        0.136 ns at the slow corner (release 1.2.1; 0.512 ns on the same
        kind of path in release 1.2): their registers stand at the strip's
        west end, 2.8 mm from their pins.
      - medium
-     - None in this release; it passes sign-off. Packing the east port
-       registers beside their pins was tried on the layout and left the
-       flow's timing of the partition ports 0.2 ns worse, as the top's clock
-       balance moved the partitions' clock taps; integration notes, Open at
-       hand-off.
-     - Sign-off timing and flat timing (record 14).
+     - None in release 1.2.1, where it passes sign-off. Packing the east
+       port registers beside their pins was tried on the layout and left
+       the flow's timing of the partition ports 0.2 ns worse, as the top's
+       clock balance moved the partitions' clock taps. In release 1.2.2,
+       with the partition interface registers beside their pins instead,
+       the uplink outputs pass by at least +0.598 ns (``ul_out_data[41]``)
+       and the top's worst setup path, +0.404 ns, runs from an estimate
+       queue to the record arbiter.
+     - Sign-off timing and flat timing (records 14 and 16).
    * - 57
      - With the strip's rows about 80% full, legalization after repair, the
        clock tree or the edge diodes can move a register hundreds of
@@ -464,7 +472,19 @@ layout runs recorded under runs/.
        to a move of 150 um at both levels. Release 1.2.1 passes (135.0 um,
        an edge diode in the top's ECO); the study's layouts, which packed
        the strip tighter, were not kept. Release 1.2.1's longest feedthrough
-       hop (2,739 um of wire for 1,346 um) passes sign-off timing.
-     - Flow results (record 15), which fail on a layout of the study
-       (986.6 um in the place stage); sign-off's clock slew and the
+       hop (2,739 um of wire for 1,346 um) passes sign-off timing. Release
+       1.2.2, with 16 um more strip, moves at most 53.9 um (route stage).
+     - Flow results (records 15 and 16), which fail on a layout of the
+       study (986.6 um in the place stage); sign-off's clock slew and the
        floorplan check's spare reach failed on the others.
+   * - 58
+     - The top's global route is within its adjusted capacity on one
+       placement seed of three (release 1.2.2: 18, 0 and 7 tracks on seeds
+       1 to 3, each at 100% tightest area), so a later change to the top's
+       placement can bring overflow back.
+     - medium
+     - The layout is made with seed 2, and the route stage stops on any
+       track over the adjusted capacity or any area over 100%, so that such
+       a change stops the flow instead of passing on a congested map.
+     - Route stage of the top on seed 1 (record 16), which stops with 18
+       tracks over.

@@ -9,11 +9,11 @@ places and connects it. The design, its ports and its registers are in the
 plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
 Figures taken from a build carry the number of the run record they come
-from. Record 14 is the release 1.2.1 run from a clean checkout, with the
-tape-in package built and read back. The pins, spare cells, antennas, clock
-arrivals, scan chains and the limits below come from it; the outline, the
-partition places, the tracks and the supply straps are as in record 12,
-since no release since has changed them. A figure marked (est.) rests on
+from. Record 16 is the release 1.2.2 run from a clean checkout, with the
+tape-in package built and read back. The partition places, pins, supply
+straps, spare cells, antennas, clock arrivals, scan chains and the limits
+below come from it; the outline and the tracks are as in record 12, since
+no release since has changed them. A figure marked (est.) rests on
 an abstract, in practice on the partition's Liberty or LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
 so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
 view is characterized at -55 C and the cells' at -40 C.
@@ -30,11 +30,11 @@ its origin at the lower left corner, and obstructs every layer from Metal1 to
 TopMetal2 over the outline, so no chip wire may cross it.
 
 Inside, the four copies of the partition (1,440 x 965 um each) stand in two
-rows and two columns. The rows are 370 um apart, and the central strip
+rows and two columns. The rows are 386 um apart, and the central strip
 between them holds the top's own logic and its two SRAMs, which stand on
 its south edge. The columns are
-40 um apart, and the margins are 10 um at the west and east edges and 30 um
-at the north and south edges. Each copy is turned so that its pins face the
+40 um apart, and the margins are 10 um at the west and east edges and 22 um
+at the north and south edges (370 and 30 um up to release 1.2.1). Each copy is turned so that its pins face the
 strip:
 
 .. list-table::
@@ -47,21 +47,21 @@ strip:
    * - ``u_group0``
      - north-west
      - R0
-     - 10.08, 1,365.00
+     - 10.08, 1,373.00
    * - ``u_group1``
      - north-east
      - MY
-     - 1,489.92, 1,365.00
+     - 1,489.92, 1,373.00
    * - ``u_group2``
      - south-west
      - MX
-     - 10.08, 30.00
+     - 10.08, 22.00
    * - ``u_group3``
      - south-east
      - R180
-     - 1,489.92, 30.00
+     - 1,489.92, 22.00
 
-(record 12, ``bsync_top.def``)
+(record 16, ``bsync_top.def``)
 
 The block's tracks start at its origin. It must be placed so that they fall
 on the chip's own tracks:
@@ -90,7 +90,7 @@ on the chip's own tracks:
      - 4.0
      - 2.0
 
-The pin edges of record 14 are below. The full order, with layer and
+The pin edges of record 16 are below. The full order, with layer and
 position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
 
 .. list-table::
@@ -101,39 +101,40 @@ position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
      - layers
      - span along the edge (um)
    * - west
-     - ``dl3_*`` (Metal3) beside ``dl2_*`` (Metal5), below ``ul_in_*``
-     - Metal3, Metal5
-     - 1,044.1 to 1,089.5
+     - ``dl3_*``, below ``dl2_*``, both below ``ul_in_*``
+     - Metal3
+     - 1,072.7 to 1,099.6 and 1,144.1 to 1,171.0
    * - west
      - ``ul_in_data[127:0]``, ``ul_in_valid``
      - Metal3
-     - 1,192.0 to 1,299.5
+     - 1,198.7 to 1,306.2
    * - west
      - ``dl0_*`` (Metal5) beside ``dl1_*`` (Metal3), above ``ul_in_*``
      - Metal3, Metal5
-     - 1,312.1 to 1,349.0
+     - 1,314.6 to 1,350.7
    * - east
-     - ``rf_gate[32:0]``
-     - Metal3
-     - 1,105.4 to 1,132.3
+     - ``rf_gate[32:0]`` (Metal5) beside ``ul_out_*``
+     - Metal5
+     - 1,239.0 to 1,265.9
    * - east
      - ``ul_out_data[127:0]``, ``ul_out_valid``
      - Metal3
-     - 1,252.4 to 1,360.0
+     - 1,212.1 to 1,319.6
    * - north
      - ``ft_in[159:0]``, bit 0 westmost, one bit in each 7.2 um column of
        free tracks
      - TopMetal1
-     - 221.4 to 949.6 (bits 0 to 79), 2,061.5 to 2,727.3 (bits 80 to 159)
+     - 57.4 to 779.0 (bits 0 to 79), 2,212.4 to 2,881.5 (bits 80 to 159)
    * - south
      - ``ft_out[159:0]``, each bit at the x of the same ``ft_in`` bit
      - TopMetal1
      - as ``ft_in``
    * - south
      - ``s_axi_*``, in name order outward from the clock channel, one in each
-       7.2 um column of free tracks, from 14.4 um beside the channel
+       7.2 um column of free tracks and one column left free after every
+       three, from 14.4 um beside the channel
      - TopMetal1
-     - 956.1 to 1,431.7 and 1,507.2 to 2,054.9
+     - 798.7 to 1,431.7 and 1,507.2 to 2,205.8
    * - south
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -143,8 +144,10 @@ position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
 Each bus on the west and east edges runs upward from bit 0, with its
 ``valid`` pin above the data. The three west bands have stretches of their
 own (the floorplan gives the upper downlink streams the top 60 um of the
-strip's west end and the uplink input the 120 um below); within a band the
-two downlink groups share the stretch on different layers.
+strip's west end and the uplink input the 120 um below); in the upper band
+the two downlink groups share the stretch on different layers, in the lower
+band both are on Metal3, one above the other. On the east edge the RF gate
+controls lie beside the uplink output on Metal5.
 
 Supply
 ------
@@ -165,18 +168,19 @@ pins, and each partition feeds its cells and SRAMs from there.
      - x span (um)
    * - VDD
      - 25
-     - 10.0
-     - 97.08
-     - y = 6.28 to 2,336.20
+     - 7.5
+     - 97.42
+     - y = 4.78 to 2,342.86
      - 1.44 to 2,938.56
    * - VSS
      - 25
-     - 10.0
-     - 97.08
-     - y = 21.28 to 2,351.20
+     - 7.5
+     - 97.42
+     - y = 17.28 to 2,355.36
      - 1.44 to 2,938.56
 
-(record 12, ``bsync_top.def``)
+(record 16, ``bsync_top.def``; 10.0 um wide at a pitch of 97.08 um up to
+release 1.2.1)
 
 TopMetal2 is the kit's top metal, and the block obstructs it between the
 straps, so the chip's grid lands on the strap ends at the west and east edges.
@@ -200,13 +204,16 @@ measured drops are far lower:
    * - partition
      - 2.0%
      - 0.14% (1.7 mV)
-     - partition sign-off, record 14
+     - partition sign-off, record 16
    * - top, with the partitions
      - 1.0%
-     - 0.25% (3.0 mV) (est.)
-     - top sign-off, record 14; partitions by their Liberty power
+     - 0.43% (5.2 mV) (est.)
+     - top sign-off, record 16; partitions by their Liberty power
 
-The drops of the two levels add to 0.39%, so on these figures 2.61% of the
+The top's drop was 0.25% up to release 1.2.1; release 1.2.2 leaves every
+second via stack between its TopMetal1 straps and the rails out in the
+strip, and its TopMetal2 straps are 7.5 um wide instead of 10. The drops of
+the two levels add to 0.57%, so on these figures 2.43% of the
 3% is left to the chip's grid between its supply and the strap ends. The
 plan's shares still give the whole 3% to the block, so the chip's share must
 be agreed with the chip team (see Open at hand-off).
@@ -234,28 +241,28 @@ uses when the clocks are propagated.
      - typical
      - fast
    * - ``clk``, top registers, mean (earliest to latest)
-     - 2.50 (2.27 to 2.71)
-     - 1.57 (1.42 to 1.72)
-     - 1.05 (0.95 to 1.16)
+     - 2.33 (2.12 to 2.52)
+     - 1.47 (1.33 to 1.60)
+     - 0.99 (0.89 to 1.07)
    * - ``aclk``, AXI registers, mean (earliest to latest)
-     - 2.49 (2.35 to 2.63)
-     - 1.54 (1.45 to 1.62)
-     - 1.00 (0.94 to 1.06)
+     - 2.36 (2.24 to 2.48)
+     - 1.45 (1.38 to 1.53)
+     - 0.95 (0.90 to 1.00)
    * - ``clk``, partition clock pins, means of the four copies
-     - 0.97 to 0.98
-     - 0.61
-     - 0.40 to 0.41
+     - 0.82 to 0.84
+     - 0.51 to 0.53
+     - 0.34 to 0.35
    * - ``clk``, partition registers (pin plus the partition's own mean)
-     - 2.52 to 2.53 (est.)
-     - 1.59 (est.)
-     - 1.06 to 1.07 (est.)
+     - 2.37 to 2.39 (est.)
+     - 1.50 to 1.51 (est.)
+     - 1.00 to 1.02 (est.)
 
-(record 14, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
+(record 16, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
 earliest and latest include the 5% OCV of the early and late arrivals)
 
 The top's tree feeds each partition's clock pin ahead of the mean arrival at
 its own registers by the partition's mean register arrival at the slow
-corner, 1.42 ns in record 12 and 1.55 ns in records 13 and 14. The partition's
+corner, 1.42 ns in record 12 and 1.55 ns in records 13, 14 and 16. The partition's
 timing view stage writes that
 figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
 reads it from there, so the lead follows every new partition layout.
@@ -264,12 +271,12 @@ registers it talks to. The SRAM clock pins are taken from the tree 0.56 to
 0.68 ns ahead of the mean of their tree's registers at the slow corner, at
 both levels; in the partition each SRAM's chain starts with a feed buffer
 beside a net high in the tree, so that the long wire to the SRAM holds no
-register back (record 14, clock checks). At the slow corner the ``clk``
-register leaves of the whole block, partitions included, lie within 0.198
-ns of each other and end 2.583 ns after the pin, against the plan's 0.30 ns
+register back (record 16, clock checks). At the slow corner the ``clk``
+register leaves of the whole block, partitions included, lie within 0.168
+ns of each other and end 2.399 ns after the pin, against the plan's 0.30 ns
 and 3.0 ns; each partition's own leaves spread 0.130 ns (0.25 ns), and each
-partition copy's mean lies within 0.035 ns of the top's registers (record
-14, clock checks). The clock checks of
+partition copy's mean lies within 0.018 ns of the top's registers (record
+16, clock checks). The clock checks of
 ``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
 the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
 and fast corners.
@@ -285,20 +292,20 @@ it is bounded by the worst slack of those paths:
      - ``aclk`` late by at most (ns)
      - ``aclk`` early by at most (ns)
    * - slow
-     - 0.57
-     - 0.69
+     - 0.44
+     - 0.63
    * - typical
+     - 0.27
      - 0.35
-     - 0.38
    * - fast
-     - 0.24
-     - 0.21
+     - 0.18
+     - 0.20
 
 A late ``aclk`` is bounded by the hold slack from ``clk`` to ``aclk`` and the
-setup slack from ``aclk`` to ``clk``, an early one by the other two (record 14,
-``clocks/bsync_top_*.txt``). ``aclk`` may therefore reach its pin at most
-0.21 ns before and 0.24 ns after ``clk``, so both are best taken from one
-branch of the chip's tree.
+setup slack from ``aclk`` to ``clk``, an early one by the other two (record 16,
+``clocks/bsync_top_*.txt``, rounded down). ``aclk`` may therefore reach its
+pin at most 0.20 ns before and 0.18 ns after ``clk``, so both are best taken
+from one branch of the chip's tree.
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the constraints without the slow library's driving cells, so that the
@@ -371,8 +378,8 @@ latch, and then through the top's own segment ``i``:
      - 678 in each partition, 926 in the top
      - 6
 
-(record 14, chains traced through both final netlists and shifted through
-all 8 in simulation; the same as in record 12)
+(record 16, chains traced through both final netlists and shifted through
+all 8 in simulation; the same as in records 12 and 14)
 
 The tester has a quarter of the 40 ns shift cycle on each side of every
 port. In functional mode the scan ports keep the budgets of the west inputs
@@ -469,9 +476,9 @@ Both levels hold spare cells for a metal-only change on the released base
 layers. Every group holds one scan flip-flop with reset
 (``sg13g2_sdfrbpq_1``), one 2:1 mux, one XOR2, one NAND2 and one NOR2, with
 all 14 inputs on the group's two tie-low cells and every output open. A
-partition holds 67 groups (469 cells) and the top 73 (511 cells); every
+partition holds 67 groups (469 cells) and the top 72 (504 cells); every
 register of either level stands within 100 um of a group's centre (record
-14). The cells are named ``spare_N_<cell>_K`` and the tie nets
+16; the farthest 98.7 um in the partition, 99.9 um at the top). The cells are named ``spare_N_<cell>_K`` and the tie nets
 ``spare_N_low_K``; ``reports/place_spares.txt`` of each level's build lists
 every group with its place. In the partition the groups stand on four lines
 over the logic and along the two upper bands of SRAM registers; at the top
@@ -509,8 +516,8 @@ first gate behind an input pin of the block has an antenna diode
 (``sg13g2_antennanp``) beside it. ``make tapein`` runs a stricter form of the
 kit's antenna deck on the merged top GDS, in which a diode protects a gate
 only from the layer where it joins the gate's net; it found no marker on
-releases 1.2 and 1.2.1, and the worst cumulative metal ratio is given in
-records 13 and 14.
+releases 1.2, 1.2.1 and 1.2.2, and the worst cumulative metal ratio is given in
+records 13, 14 and 16.
 The block's abstract carries no antenna areas either, so the chip must
 protect its own gates that the block's outputs drive.
 
@@ -611,68 +618,67 @@ Which limits stand
      - source
    * - setup at the slow corner, 150 MHz
      - slack >= 0 with 200 ps uncertainty
-     - partition +0.613 ns; top +0.055 ns (partitions by their Liberty), on
-       the uplink output ``ul_out_data[95]`` (see Open at hand-off)
-     - sign-off timing, record 14
+     - partition +0.613 ns; top +0.404 ns (partitions by their Liberty),
+       from an estimate queue to the record arbiter; the worst port path
+       is the uplink output ``ul_out_data[41]`` at +0.598 ns
+     - sign-off timing, record 16
    * - hold at the fast corner
      - slack >= 0 with 50 ps uncertainty
-     - partition +0.129 ns; top +0.111 ns (partitions by their Liberty)
-     - sign-off timing, record 14
+     - partition +0.129 ns; top +0.107 ns (partitions by their Liberty)
+     - sign-off timing, record 16
    * - flat timing across both levels
      - meets every target at both corners and confirms the partition
        budgets for all four copies
-     - worst internal setup +0.028 ns (slow, the same uplink output), hold
-       +0.111 ns (fast); every partition pin of all four copies meets its
-       budget in both modes, inputs by at least +0.111 ns setup and +0.152
-       ns hold, outputs by +0.618 ns and +0.095 ns
-     - flat timing on the sign-off netlists, record 14
+     - worst internal setup +0.404 ns (slow), hold +0.107 ns (fast); every
+       partition pin of all four copies meets its budget in both modes,
+       inputs by at least +0.639 ns setup and +0.109 ns hold, outputs by
+       +0.638 ns and +0.116 ns
+     - flat timing on the sign-off netlists, record 16
    * - port budgets of the top
      - the table above
      - met in the top's sign-off timing (est. where a path enters a
        partition) and in the flat timing
-     - sign-off timing, record 14
+     - sign-off timing, record 16
    * - clock trees (timing plan)
      - ``clk`` leaves within 0.30 ns and at most 3.0 ns at the top, 0.25 ns
        and 1.8 ns in the partition; SRAM leads 0.5 to 0.8 ns
-     - partition 0.130 ns and 1.605 ns; top 0.198 ns over all its
-       registers and 2.583 ns, at the slow corner; SRAM leads 0.557 to
-       0.676 ns
-     - clock checks, record 14
+     - partition 0.130 ns and 1.605 ns; top 0.168 ns over all its
+       registers and 2.399 ns, at the slow corner; SRAM leads 0.557 to
+       0.656 ns
+     - clock checks, record 16
    * - static IR drop
      - 3% per rail
-     - 0.14% partition, 0.25% top (est.)
-     - sign-off runs, record 14
+     - 0.14% partition, 0.43% top (est.)
+     - sign-off runs, record 16
    * - DRC and LVS
      - no violation, no waiver
      - both levels pass
-     - sign-off runs, record 14
+     - sign-off runs, record 16
    * - outline
      - at most 7 mm2, aspect at most 1.3
      - 2,940 x 2,360 um, 6.938 mm2, 1.246
-     - record 14
+     - record 16
    * - feedthrough and uplink latency
      - exactly 3 cycles, at most 4
      - 3 and 4
-     - testbench in the top's sign-off, record 14
+     - testbench in the top's sign-off, record 16
 
 Open at hand-off
 ----------------
 
-* ``signoff/pending`` and the README's status list every check that is
-  open, with its figure: the top's global route (4 tracks over capacity,
-  tightest area 110%). It fails no sign-off check; detailed routing ends
-  with no violation.
-* The strip's rows are about 80% full at the route stage. A base-layer
-  change that adds cells to the strip can make legalization move registers
-  far from their place: in a study of the global route (record 15)
-  registers moved 585 to 990 um and failed the clock slew limit. ``make
+* ``signoff/pending`` is empty: every own check passes. The top's global
+  route ends within its adjusted capacity with its tightest area at 100%
+  on placement seed 2 only; seeds 1 and 3 of the same scripts end 18 and 7
+  tracks over (record 16). A base-layer change to the top's placement must
+  expect to look for a seed again; the route stage stops on any track over.
+* The strip's rows are about 81% full at the end of the layout. A
+  base-layer change that adds cells to the strip can make legalization move
+  registers far from their place: in a study of the global route (record
+  15) registers moved 585 to 990 um and failed the clock slew limit. ``make
   flow-results`` fails on a move over 150 um after global placement
-  (release 1.2.1: 135.0 um).
-* Three uplink outputs meet their 3.3 ns output budget narrowly at the slow
-  corner: ``ul_out_data[95]`` by 0.055 ns, ``[127]`` by 0.110 ns and
-  ``[29]`` by 0.136 ns, the rest by 0.35 ns or more (record 14). Their
-  registers stand at the strip's west end, 2.8 mm from their pins on the
-  east edge. The chip must not take more than the budget from these ports.
+  (release 1.2.2: 53.9 um).
+* The top's farthest register stands 99.9 um from a spare group, at the
+  plan's reach of about 100 um.
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
 * Neither abstract carries antenna areas. Every gate behind an input pin of

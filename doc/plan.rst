@@ -78,11 +78,11 @@ end to end), 2,055 buffers in the reset, scan enable and test mode trees,
 buffers of the ECO), 866 port buffers, 338 buffers on the partition
 crossings, 428 tie cells, 147 antenna diodes, 132 clock gates and 36 lockup
 latches. Release 1.2 adds the spare cells and the diodes beside the gates of
-nets that cross the partition edge: in release 1.2.1 the top places 32,994
-cells (511 spare cells, 1,201 antenna diodes) and each partition 30,612 (469
-spare cells, 84 antenna diodes), so the design places 155,442 against the
-125,000 estimated (record 14, every cell of the final layouts but fill and
-SRAMs; 155,973 in record 13). Nothing is padded or cut to
+nets that cross the partition edge: in release 1.2.2 the top places 32,711
+cells (504 spare cells, 1,265 antenna diodes) and each partition 30,612 (469
+spare cells, 84 antenna diodes), so the design places 155,159 against the
+125,000 estimated (record 16, every cell of the final layouts but fill and
+SRAMs; 155,442 in record 14, 155,973 in record 13). Nothing is padded or cut to
 meet an estimate.
 
 .. list-table::
@@ -490,17 +490,28 @@ die plan.
   in R180. One layout serves all four, its pins face the central strip and its
   clock pin is at the corner next to the die centre.
 * Width: two partitions, a 40 um channel and two 10 um margins give
-  ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 370 um strip
-  and two 30 um margins give ``2 x 965 + 370 + 60 = 2,360`` um.
-* The central strip holds the top logic, about 23,000 cells, at under 60% of
-  its rows. The two 256x64 SRAMs stand on its south edge in its west and
-  east halves, pins facing north, clear of the south partitions' pins, which
-  take the 420 um of their edge next to the channel. At mid-height, as first
-  planned, each SRAM split its half of the strip into two bands that talked
-  across it on TopMetal1 alone, and the global route overflowed there (record
-  13). West ports enter the strip's west end and east ports leave its east
-  end. The loop, slot timer, partition interface registers and uplink
-  multiplier sit at its centre.
+  ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 386 um strip
+  and two 22 um margins give ``2 x 965 + 386 + 44 = 2,360`` um. Up to
+  release 1.2.1 the strip was 370 um and the margins 30 um; at the end of
+  that layout the strip's rows were 84% full and the margins' about 30%, and
+  the 16 um went to the strip in release 1.2.2 (record 16). At 22 um each
+  margin keeps three rows.
+* The central strip holds the top logic, about 23,000 cells (33,000 with the
+  trees, scan, repair, spares and diodes); its rows are 81% full at the end
+  of the layout. The two 256x64 SRAMs stand on its south edge in its west
+  and east halves, pins facing north, clear of the south partitions' pins,
+  which take the 420 um of their edge next to the channel. Each stands two
+  rows above the partitions' halo, so that two gcells of the global route
+  run under it: with one, the global route took that single row as the way
+  from the west ports to the south partitions' pins and overflowed it. At
+  mid-height, as first planned, each SRAM split its half of the strip into
+  two bands that talked across it on TopMetal1 alone, and the global route
+  overflowed there (record 13). West ports enter the strip's west end and
+  east ports leave its east end. The loop, slot timer, record arbiter and
+  uplink multiplier sit at its centre. The top's side of every partition
+  data port (its interface register) stands in the rows along the strip's
+  edge beside its pin: twelve rows at the north edge below the feedthrough's
+  stage 2, twelve at the south edge from the second row up.
 * The 40 um channel between the partition columns carries the clock trunk from
   the south edge, the resets and the test signals, with a written track
   budget: Metal2 and Metal4 give 166 vertical tracks before power.
@@ -508,7 +519,8 @@ die plan.
   buffers. The AXI port registers stand at the south end of the strip's centre,
   and the AXI bus crosses the south partition row on TopMetal1 in strap gaps
   that the feedthrough does not use, with 7.8 ns of the ``aclk`` cycle for the
-  wire. Its nets keep to Metal5 and TopMetal1, so that none takes the
+  wire, one bit in a gcell column and one column left free after every three.
+  Its nets keep to Metal5 and TopMetal1, so that none takes the
   channel's Metal2 and Metal4.
 * Inside the partition (R0 view, pins on the south edge) the SRAMs stand in
   three rows in the north part, all in R0 so that their pin edges face the
@@ -530,6 +542,21 @@ die plan.
   Metal5 straps. The top routes signals up to TopMetal1 and adds TopMetal2
   power straps over the whole die, joining the partitions' TopMetal1 pins. The
   3% static IR-drop budget is split 2.0% in the partition and 1.0% in the top.
+* The top's own rails are fed by TopMetal1 strap pairs at a 75.6 um pitch,
+  which drop a via stack on the rails of their net. In the strip every
+  second stack is left out, alternating from strap to strap, so that each
+  rail meets every second strap of its net: each stack takes Metal3 and
+  Metal5 tracks, and every gcell edge over capacity in release 1.2.1 lay in
+  a strap column. The TopMetal2 pairs are 7.5 um wide, so that one fits each
+  22 um margin. The top's drop rose from 0.25% to 0.43% with both (record
+  16).
+* The top's global route takes 0.35 of Metal3 and 0.3 of Metal5 for
+  detailed routing (0.3 of Metal2, 0.15 of Metal4), so that it does not
+  fill the strip's logic clusters beyond what detailed routing can fill,
+  and half of Metal5 and TopMetal1 over the strip SRAMs. The overflow still
+  depends on the placement's seed (record 16: 18, 0 and 7 tracks on seeds
+  1 to 3); the layout uses seed 2, and the route stage stops on any track
+  over the adjusted capacity or any area above 100%.
 
 Spare cells
 -----------
@@ -575,7 +602,8 @@ taken from the floorplan:
   the two upper bands of SRAM registers, where only points within 100 um of
   a register keep a group. The lowest band keeps none, since its Metal3 and
   Metal5 are the partition's most crowded.
-* Top: three lines through the strip, 123 um apart (a reach of 91 um), and
+* Top: three lines through the strip, 129 um apart (a reach of 92 um; 123
+  and 91 um with the 370 um strip up to release 1.2.1), and
   one along the north and south margins, where only points within 100 um of
   a port register keep a group. The side margins have no rows.
 
@@ -600,10 +628,10 @@ placed cells, which must be 1 to 2%.
      - 1.65% (1.5%)
      - 98.7 um
    * - top
-     - 73
-     - 511
-     - 1.84% (1.5%)
-     - 99.1 um
+     - 72
+     - 504
+     - 1.83% (1.5%)
+     - 99.9 um
 
 The partition starts at 62.2% utilization without the spares, the figure
 that the floorplan check holds to 62%, and at 62.7% with them. Spares,

@@ -55,3 +55,17 @@ its design commit. Dates are those of the commits, in UTC.
        tracks, tightest area 110%). The top's setup slack is +0.055 ns, on
        three uplink outputs.
      - Record 14, "Release 1.2.1 run"
+   * - 1.2.2
+     - 180d01c
+     - 2026-12-25 14:34
+     - The top laid out again on release 1.2.1's RTL and partition: edge
+       margins of 22 um give the strip 386 um, every second via stack
+       between the top's TopMetal1 straps and the rails in the strip is left
+       out, the global route keeps more of Metal3 and Metal5 for detailed
+       routing, the AXI band leaves a gcell column free in four, the
+       partition interface registers stand beside their pins, the strip
+       SRAMs two rows higher, placement seed 2. The top's global route ends
+       within its adjusted capacity with its tightest area at 100%, and the
+       route stage stops otherwise; nothing is open. The top's setup slack
+       is +0.404 ns, its IR drop 0.43%.
+     - Record 16, "Release 1.2.2 run"

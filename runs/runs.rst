@@ -195,3 +195,31 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,612 / 32,994
      - 0.591 / 0.753
+   * - 16
+     - top
+     - study of the top's global route on release 1.2.1's design files:
+       edge margins, strap via stacks, adjustments, AXI gaps, packing,
+       strip SRAM height; over 12 changes on placement seeds 1 to 3
+     - route stage
+     - \-
+     - \-
+     - \-
+     - 0 to 553 tracks, tightest area 100 to 112% (record 16's table)
+     - \-
+     - \-
+     - \-
+   * - 16
+     - both
+     - release 1.2.2 from a clean clone of 180d01c: edge margins 22 um and a
+       386 um strip, every second strap via stack in the strip left out,
+       Metal3 and Metal5 adjustments 0.35 and 0.3, AXI gaps, interface
+       registers beside their pins, strip SRAMs two rows higher, seed 2;
+       tape-in package and readback
+     - sign-off, ``--release``
+     - +0.613 / +0.404
+     - 0 / 0
+     - +0.129 / +0.107
+     - 0 / 0 (route logs), tightest area 100% / 100%
+     - drc and lvs pass at both levels
+     - 30,612 / 32,711
+     - 0.591 / 0.749

@@ -21,16 +21,16 @@ bsync_top,bench_missed_switching_points,0
 bsync_top,bench_search_cycles,3563
 bsync_top,bench_synced_carriers,32
 bsync_top,bench_uplink_cycles,4
-bsync_top,cell_area_um2,753063
+bsync_top,cell_area_um2,748810
 bsync_top,core_area_um2,6.91674e+06
 bsync_top,die_area_um2,6.9384e+06
 bsync_top,excepted_endpoints,76
 bsync_top,exceptions,9
-bsync_top,hold_slack_ns,0.11063
+bsync_top,hold_slack_ns,0.106669
 bsync_top,max_delays_ns,6.666
 bsync_top,period_ns,6.666
-bsync_top,power_mw,191.178
-bsync_top,setup_slack_ns,0.055068
+bsync_top,power_mw,189.751
+bsync_top,setup_slack_ns,0.404103
 bsync_top,synth_cells,21732
 bsync_top,timed_endpoints,38859
-bsync_top,wire_length_um,3.208e+06
+bsync_top,wire_length_um,3.14492e+06

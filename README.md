@@ -11,35 +11,35 @@ AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
 ![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel](runs/bsync_top_layout.png)
 
-**Release 1.2.1, made from commit 4417364.** Both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30; with `--release` 29 and 31), on layouts that carry spare cells for metal-only changes and antenna diodes on every net that crosses the partition edge. The partition's clock spread now meets the plan (0.130 ns against 0.25 ns). Two own targets stay open and are listed in `signoff/pending`: the top's global route ends 4 tracks over capacity, with its tightest area at 110%. The top's setup slack is +0.055 ns, on three uplink outputs whose registers stand 2.8 mm from their pins. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
+**Release 1.2.2, made from commit 180d01c.** Both levels give SIGNOFF PASS, also with `--release` (`bsync_group` 28 checks, `bsync_top` 30; with `--release` 29 and 31), on layouts that carry spare cells for metal-only changes and antenna diodes on every net that crosses the partition edge, and every own check passes: nothing is listed in `signoff/pending`. The top's global route now ends within its adjusted capacity with its tightest area at 100% (4 tracks over and 110% in release 1.2.1), on placement seed 2; seeds 1 and 3 of the same scripts end 18 and 7 tracks over, and the route stage stops on any. The top's setup slack is +0.404 ns (+0.055 ns in release 1.2.1). The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
 
 ## Targets and results
 
-Every figure below comes from the release run (record 14), made from a clean
-checkout of commit 4417364 with an empty build folder: `make tapein` (which
+Every figure below comes from the release run (record 16), made from a clean
+checkout of commit 180d01c with an empty build folder: `make tapein` (which
 runs `make signoff`, the stricter antenna run, builds the tape-in package and
 reads it back) and `signoff run ... --release` at both levels. Sign-off
 figures are from `signoff run` at each level.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.613 ns, top +0.055 ns (uplink output `ul_out_data[95]`) | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.129 ns, top +0.111 ns | sign-off slack |
-| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.111 ns setup, +0.152 ns hold; outputs +0.618 ns, +0.095 ns; inside +0.028 ns (the same uplink output), +0.111 ns | `make flat-timing` |
+| core clock, slow corner | 150 MHz, setup slack >= 0 | partition +0.613 ns, top +0.404 ns (estimate queue to record arbiter; uplink outputs from +0.598 ns) | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | partition +0.129 ns, top +0.107 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | every partition pin within its 1.5 ns budgets | pass; inputs +0.639 ns setup, +0.109 ns hold; outputs +0.638 ns, +0.116 ns; inside +0.404 ns, +0.107 ns | `make flat-timing` |
 | modes | `func` and `shift` | both timed at slow, typical and fast corners | sign-off corners |
-| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.130 ns, 1.605 ns; top 0.198 ns over all registers, 2.583 ns; leads 0.557 to 0.676 ns | `make clock-checks` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14% partition, 0.25% top (est.) | sign-off ir |
-| power (workload) | reported | 36.0 mW a partition, 191.2 mW in all | sign-off power |
+| clock trees, slow corner | spread 0.25 ns and latest leaf 1.8 ns (partition), 0.30 ns and 3.0 ns (top); SRAM leads 0.5 to 0.8 ns | partition 0.130 ns, 1.605 ns; top 0.168 ns over all registers, 2.399 ns; leads 0.557 to 0.656 ns | `make clock-checks` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14% partition, 0.43% top (est.) | sign-off ir |
+| power (workload) | reported | 36.0 mW a partition, 189.8 mW in all | sign-off power |
 | synced carriers (workload) | 32 | 32 | `FIGURE synced_carriers` |
 | missed switching points | 0 | 0 | `FIGURE missed_switching_points` |
 | search cycles | at most 4,500 | 3,563 at 4 lanes, 1,858 at 8, 1,849 at 9 | `FIGURE search_cycles` |
 | feedthrough latency | exactly 3 cycles | 3 | `FIGURE feedthrough_cycles` |
 | uplink latency | at most 4 cycles | 4 | `FIGURE uplink_cycles` |
 | mutants caught | at least 85% | partition 93.3%, top 86.7% | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 155,442 (4 x 30,612 + 32,994; fill and SRAMs aside) | final layouts |
-| spare cells | 1 to 2% of each level's cells, every register within about 100 um of a group | partition 67 groups, 469 cells (1.5%); top 73 groups, 511 cells (1.5%); farthest register 98.7 um and 99.1 um | floorplan check |
-| antennas on nets across the partition edge | no ratio over the kit's limit in the merged top GDS | no marker; worst cumulative metal ratio 198.7 against 200, on a clock net of the top | `make tapein-antenna` |
-| global route | within the adjusted capacity, no area over 100% | partition 0 tracks, 100%; top 4 tracks over on 4 edges, 110% (open) | flow results |
+| cells as placed | about 125,000 (est.) | 155,159 (4 x 30,612 + 32,711; fill and SRAMs aside) | final layouts |
+| spare cells | 1 to 2% of each level's cells, every register within about 100 um of a group | partition 67 groups, 469 cells (1.5%); top 72 groups, 504 cells (1.5%); farthest register 98.7 um and 99.9 um | floorplan check |
+| antennas on nets across the partition edge | no ratio over the kit's limit in the merged top GDS | no marker; worst cumulative metal ratio 198.9 against 200, on a feedthrough wire of the top over a partition row | `make tapein-antenna` |
+| global route | within the adjusted capacity, no area over 100% | partition 0 tracks, 100%; top 0 tracks, 100% (placement seed 2) | flow results |
 | SRAMs | 26 | 26 | netlists, GDS |
 | top cells in each tape-in GDS | 1 | 1 and 1 | `make tapein` |
 | outline | at most 7 mm2, aspect at most 1.3 | 2,940 x 2,360 um, 6.938 mm2, 1.246 | floorplan check |
@@ -53,37 +53,41 @@ is built at 4 lanes.
 
 ## Status
 
-**Signed off by the sign-off command, with two own targets open.** Both
-levels give SIGNOFF PASS with and without `--release` on the layouts of
-commit 4417364, and the project's own checks pass on them: flat timing in
-both modes at both corners for all four partition copies, the clock checks
-of both levels, scan shift through all 8 chains, the four-state reset check
-on RTL and netlists, floorplan, scan and spare-cell targets, equivalence of
-each level's last netlist, the stricter antenna run, and the tape-in package
-with its readback. Open, in `signoff/pending` with their attempts and
-cause:
+**Signed off by the sign-off command; no own target open.** Both levels
+give SIGNOFF PASS with and without `--release` on the layouts of commit
+180d01c, and the project's own checks pass on them: flat timing in both
+modes at both corners for all four partition copies, the clock checks of
+both levels, scan shift through all 8 chains, the four-state reset check on
+RTL and netlists, floorplan, scan and spare-cell targets, equivalence of
+each level's last netlist, the flow results (global route within capacity
+and no area over 100% at both levels, legalization moves, router
+violations, the flow's slack), the stricter antenna run, and the tape-in
+package with its readback. `signoff/pending` is empty.
 
-- The top's global route ends 4 tracks over its adjusted capacity, one
-  track on each of four gcell edges in the strip (6 at release 1.2, 355 at
-  release 1.1), and its tightest area is at 110% of what detailed routing
-  can fill (111%, 125%). Its route stage stops above 8 tracks or 112%;
-  detailed routing closes with no violation. A study of the strip after
-  the release (record 15) reached 0 tracks, but no trial came below 101%,
-  and its layouts failed sign-off: with the strip's rows about 80% full,
-  legalization moved registers 585 to 990 um, past the clock slew limit and
-  the spare cells' reach. They were not kept, and the design files are
-  those of release 1.2.1 again (commit ff105e8). Closing the area needs
-  more strip area or fewer registers in it, which the fixed outline and the
-  frozen RTL of this release do not allow.
+Closed in release 1.2.2:
 
-Weakness: the top's setup slack is +0.055 ns (+0.552 ns at release 1.2), on
-three uplink outputs (`ul_out_data[95]`, `[127]`, `[29]`, up to +0.136 ns)
-whose registers stand at the strip's west end, 2.8 mm from their pins; the
-next paths have +0.35 ns. A trial that packed those registers beside their
-pins cost the partition ports more than it gained and was not kept (record
-14; integration notes, Open at hand-off). The study found that no check
-held legalization moves; the flow results now fail on a move over 150 um
-after global placement (release 1.2.1: 135.0 um, record 15).
+- The top's global route ends within its adjusted capacity, with its
+  tightest area at 100% (4 tracks over and 110% in release 1.2.1, 355
+  tracks and 125% in release 1.1), and its route stage stops on any track
+  over or any area above 100%. The strip took 16 um from the edge margins
+  (same outline), every second via stack between the top's TopMetal1 straps
+  and the rails in the strip is left out, the global route keeps 0.35 of
+  Metal3 and 0.3 of Metal5 for detailed routing, the AXI band leaves one
+  gcell column free in four, the partition interface registers stand
+  beside their pins, and the strip SRAMs two rows higher (record 16).
+- The uplink outputs meet their budget by +0.598 ns or more (+0.055 ns in
+  release 1.2.1), and the top's worst setup path has +0.404 ns.
+
+Weaknesses: the global route is within capacity on placement seed 2; seeds
+1 and 3 of the same scripts end 18 and 7 tracks over (record 16), so a
+later change to the top's placement may need another seed, and the route
+stage stops until it has one. The top's IR drop rose from 0.25% to 0.43%
+of its 1.0% share with the thinned via stacks and narrower TopMetal2
+straps. The top's farthest register stands 99.9 um from a spare group, at
+the plan's reach of about 100 um, and the stricter antenna run's worst
+ratio is 198.9 against 200. The strip's rows are 81% full; the flow
+results fail on a legalization move over 150 um after global placement
+(release 1.2.2: 53.9 um).
 
 Closed in release 1.2.1:
 
@@ -103,7 +107,7 @@ Closed in release 1.2:
   edge, and beside the first gate of every input of the block. Sign-off's
   antenna check reads the partition by its abstract, which carries no
   antenna areas, so it does not see these nets; the stricter antenna run on
-  the merged top GDS (`make tapein-antenna`, records 13 and 14) stands in
+  the merged top GDS (`make tapein-antenna`, records 13, 14 and 16) stands in
   for it.
 - The partition's global route ends within capacity, and a global route
   over its limit stops its stage at both levels.
@@ -146,7 +150,7 @@ targets:
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; a fresh checkout rebuilds every
 result with `make signoff`, in about 50 minutes at 15 cores (`make tapein`
-adds the antenna run, the package and its readback: 72 minutes in record 14).
+adds the antenna run, the package and its readback: 71 minutes in record 16).
 
 ## Tools
 
@@ -172,4 +176,4 @@ merge, pictures, GDS readback) and Python 3.
 - `runs/`: the run table, the release list and a record of each run that
   decided something
 
-Figures in this file come from the release run of record 14 on commit 4417364. A clean clone of commit ff105e8, whose design files are those of 4417364, gave the same figures on a new machine (record 15). Of the commits after 4417364, 26675c9 and 47c1dc6 changed the top's layout scripts for the study of record 15 and ff105e8 took them back; the others add only records, notes, checks and scripts that read a finished layout, and the layout pictures.
+Figures in this file come from the release run of record 16 on commit 180d01c. The commits after 180d01c add the records, the notes and the layout picture of that run, and correct a comment in the top's settings; none changes a layout.
