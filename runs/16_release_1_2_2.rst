@@ -130,7 +130,10 @@ margins of 22 um and a strip of 386 um (TopMetal2 straps 7.5 um wide);
 "adjustments" is 0.35 on Metal3 and 0.3 on Metal5; "AXI gaps" leaves one
 gcell column free after every three in the AXI crossing band; "packing"
 puts the partition interface registers in rows beside their pins and the
-record arbiter at the strip's centre (the last two as in record 15).
+record arbiter at the strip's centre (the last two as in record 15). The
+trials ran with 4 threads, from a copy of the scripts that read the seed
+from the environment; the kept line gave the same final DEF on seed 2 with
+the flow's 8 threads, and the same 18 tracks on seed 1.
 
 .. list-table::
    :header-rows: 1
