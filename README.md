@@ -48,7 +48,7 @@ figures are from `signoff run` at each level.
 | pin order | as the floorplan states | 196 partition and 879 top pins in order | `make tapein` |
 
 The search cycles at 8 and 9 lanes come from the lane builds of `make ci`
-(`bench-lanes`), run on commit c49003f with the same RTL, since the design
+(`bench-lanes`), run on commit a02f04c with the same RTL, since the design
 is built at 4 lanes.
 
 ## Status
@@ -119,8 +119,10 @@ its Liberty power (est.); the IR drop assumes ideal supplies at every strap
 end; the plan gives the whole 3% IR-drop budget to the block, so the chip's
 share must be agreed (doc/integration.rst, Open at hand-off). `make ci`
 (through `.ci/run`, with an empty HOME and a clean environment) passed from a
-clean clone of commit c49003f, which holds the release's design files, its
-records and the legalization check, in 22 minutes.
+clean clone of commit a02f04c, which holds release 1.2.2's design files and
+its record, in 21 minutes; the global route check (0 tracks, 100%) and the
+legalization check (53.9 um) passed in it. The commits after a02f04c change
+only text.
 
 ## Building and testing
 
