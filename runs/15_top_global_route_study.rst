@@ -246,3 +246,10 @@ Not run
   the south interface rows alone went no further than the layout views.
 * ``make ci`` ran afterwards, on commit 43ab9e5 and, with the legalization
   check, on commit c49003f; see the README.
+
+Later
+-----
+
+Record 16 took 16 um of strip from the edge margins, which were about 30%
+full, within the same outline, and with the other changes listed there the
+top's global route of release 1.2.2 ends within capacity at 100%.
