@@ -13,14 +13,15 @@ top_EQUIV_BLACKBOXES := bsync_group
 # without its ports, so they cannot be read there.
 group_EQUIV_HINTS = $(BUILD)/bsync_group/synth/stages
 
-# $(call run_equivalence,LEVEL,DESIGN,FOLDER,FAULT)
-run_equivalence = EQUIV_DESIGN=$(2) EQUIV_BUILD=$(BUILD)/$(2) EQUIV_OUT=$(3) EQUIV_STAGES='$(EQUIV_STAGES)' \
+# $(call run_equivalence,LEVEL,DESIGN,FOLDER,FAULT[,BUILD,STAGES])
+run_equivalence = EQUIV_DESIGN=$(2) EQUIV_BUILD=$(or $(5),$(BUILD)/$(2)) EQUIV_OUT=$(3) \
+	EQUIV_STAGES='$(or $(6),$(EQUIV_STAGES))' \
 	EQUIV_FILES='$($(1)_RTL)' EQUIV_LIBS='$(STDCELL_LIB_slow) $(call sram_libs,$($(1)_MACROS),slow)' \
 	EQUIV_BLACKBOXES='$($(1)_EQUIV_BLACKBOXES)' EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
 	EQUIV_HINTS=$($(1)_EQUIV_HINTS) \
 	EQUIV_FAULT=$(4) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) sh tools/equivalence.sh
 
-.PHONY: equiv equiv-group equiv-top equiv-fault
+.PHONY: equiv equiv-group equiv-top equiv-fault equiv-eco1
 
 equiv: equiv-group equiv-top
 
@@ -37,3 +38,11 @@ equiv-fault: views-group
 	@test "$$(cat $(EQUIV_DIR)/bsync_group_fault/exit_code 2>/dev/null)" = 1 \
 		|| { echo "equivalence fault test: the changed netlist was not found unequal"; exit 1; }
 	@echo "equivalence fault test: the changed netlist was found unequal"
+
+# The changed top of ECO 1 against the changed RTL.
+eco1_MACROS := $(top_MACROS)
+eco1_EQUIV_CLOCKS := $(top_EQUIV_CLOCKS)
+eco1_EQUIV_BLACKBOXES := $(top_EQUIV_BLACKBOXES)
+
+equiv-eco1: views-eco1 eco1-sources
+	@$(call run_equivalence,eco1,bsync_top,$(EQUIV_DIR)/bsync_top_eco1,0,$(ECO1_DIR),eco1)

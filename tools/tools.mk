@@ -27,6 +27,10 @@ run_synthesis = $(call timed,$(1)) $(SYNTHESIS) --run-record $(basename $(1)).ru
 run_layout = $(call timed,$(1)) $(ROUTER) -threads $(THREADS) -no_splash -exit flow/lib/stage.tcl \
 	> $(1) 2>&1 || $(call log_tail,$(1))
 
+# $(call run_router,LOG,SCRIPT): a session of the router on a script of its own.
+run_router = $(call timed,$(1)) $(ROUTER) -threads $(THREADS) -no_splash -exit $(2) \
+	> $(1) 2>&1 || $(call log_tail,$(1))
+
 # $(call route_area_check,LOG,FIGURE,LIMIT): the router's report of the
 # tightest area of a stage's first global route (GRT-9011), written to FIGURE
 # as a share of what detailed routing can fill. Over LIMIT percent, or no
