@@ -251,3 +251,4 @@ clean-top:
 include tests/tests.mk
 include tests/tapein.mk
 include tools/equivalence.mk
+include eco/eco1.mk

@@ -1,0 +1,107 @@
+# ECO 1: THE SKIPPED-UPDATE FLAG
+# Release 1.2.2's rtl/ and tb/ stay as they were taped in. The change stands as
+# patches in eco/, which make applies to a copy of both folders; the changed
+# top's synthesis, bench and sign-off read the copy.
+ECO1_DIR := $(BUILD)/bsync_top_eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/bsync_top_eco1_rtl.patch eco/bsync_top_eco1_tb.patch
+ECO1_BASE := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/*.rst))
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_DIR)/stamps/sources
+
+# The copy is made again when a patch or a file of release 1.2.2 changes.
+$(ECO1_DIR)/stamps/sources: FORCE
+	$(call content_stamp,$@.inputs,$(ECO1_PATCHES) $(ECO1_BASE),sources)
+	@if [ ! -f $@ ] || ! cmp -s $@.inputs $@; then \
+		rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -a rtl tb $(ECO1_SRC)/ && \
+		for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done && \
+		cp $@.inputs $@ && echo "eco1 sources: patched"; fi
+
+# SYNTHESIS
+# The changed RTL's netlist is the reference of the metal-only change: the
+# ECO stage follows it by hand, and equivalence compares the changed top with it.
+eco1_RTL = $(call design_files,bsync_top_eco1,)
+ECO1_SYNTH_SETTINGS = top=bsync_top effort=$(top_SYNTH_EFFORT) dont_use=$(DONT_USE) $(SYNTHESIS_VERSION)
+
+$(ECO1_DIR)/stamps/synth: $(ECO1_DIR)/stamps/sources $(top_BLOCK_DEPS) FORCE
+	$(call content_stamp,$@,$(eco1_RTL) $(top_SDC) $(SIGNOFF_SDC) tools/synth.tcl \
+		$(STDCELL_LEF) $(top_MACRO_LEFS) $(top_LIBS_slow),$(ECO1_SYNTH_SETTINGS))
+
+$(ECO1_DIR)/synth/bsync_top.v: $(ECO1_DIR)/stamps/synth
+	@mkdir -p $(ECO1_DIR)/logs
+	@echo "synthesis of the changed bsync_top"
+	@SYNTH_TOP=bsync_top SYNTH_OUT=$@ SYNTH_REPORTS=$(ECO1_DIR)/reports THREADS=$(THREADS) \
+	SYNTH_FILES='$(eco1_RTL)' SYNTH_SDC=$(top_SDC) SYNTH_SIGNOFF_SDC=$(SIGNOFF_SDC) \
+	SYNTH_LIBS='$(top_LIBS_slow)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_EFFORT=$(top_SYNTH_EFFORT) \
+	SYNTH_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS='$(PLATFORM)/lef/sg13g2_stdcell.lef $(top_MACRO_LEFS)' \
+	$(call run_synthesis,$(ECO1_DIR)/logs/synth.log)
+
+synth-eco1: $(ECO1_DIR)/synth/bsync_top.v
+.PHONY: synth-eco1
+
+# ECO STAGE
+# Release 1.2.2's routed top, changed on its spare cells. One session edits
+# the netlist, the router's session routes the touched nets alone in a copy
+# that holds every other wire fixed, and a last session reads the spliced
+# layout and times it.
+ECO1_SCRIPTS := flow/bsync_top_eco1
+ECO1_FROM := $(top_FINAL)
+ECO1_STAGE_FILES := $(ECO1_SCRIPTS)/stage.tcl $(ECO1_SCRIPTS)/edit.tcl $(ECO1_SCRIPTS)/route.tcl \
+	$(ECO1_SCRIPTS)/finish.tcl $(ECO1_SCRIPTS)/scratch_def.py flow/lib/flow.tcl
+ECO1_FLOW_ENV = $(subst FLOW_BUILD=$(top_DIR),FLOW_BUILD=$(ECO1_DIR),$(top_FLOW_ENV)) FLOW_STAGE=eco1
+ECO1_WORK := $(ECO1_DIR)/eco1
+
+$(ECO1_DIR)/stamps/eco1: $(ECO1_FROM) FORCE
+	$(call content_stamp,$@,$(ECO1_FROM) $(ECO1_STAGE_FILES) $(top_SDC) $(SIGNOFF_SDC) $(top_LIBRARY_FILES) \
+		$(PARASITIC_MODEL),threads=$(THREADS) $(ROUTER_VERSION))
+
+$(ECO1_WORK)/bsync_top.odb $(ECO1_WORK)/bsync_top.def &: $(ECO1_DIR)/stamps/eco1
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_WORK)
+	@echo "eco1 of bsync_top: netlist change"
+	@$(ECO1_FLOW_ENV) FLOW_FROM=$(ECO1_FROM) FLOW_SCRIPTS=$(ECO1_SCRIPTS)/edit.tcl \
+	$(call run_router,$(ECO1_DIR)/logs/eco1_edit.log,$(ECO1_SCRIPTS)/stage.tcl)
+	python3 $(ECO1_SCRIPTS)/scratch_def.py scratch $(ECO1_WORK)/edit.def $(ECO1_WORK)/held.txt \
+		$(ECO1_WORK)/touched.txt $(ECO1_WORK)/branches.txt $(ECO1_WORK)/scratch.def
+	@echo "eco1 of bsync_top: routing the touched nets"
+	@$(ECO1_FLOW_ENV) FLOW_FROM=$(ECO1_WORK)/scratch.def FLOW_SCRIPTS=$(ECO1_SCRIPTS)/route.tcl \
+	$(call run_router,$(ECO1_DIR)/logs/eco1_route.log,$(ECO1_SCRIPTS)/stage.tcl)
+	python3 $(ECO1_SCRIPTS)/scratch_def.py splice $(ECO1_WORK)/edit.def $(ECO1_WORK)/routed.def \
+		$(ECO1_WORK)/touched.txt $(ECO1_WORK)/branches.txt $(ECO1_WORK)/spliced.def
+	@echo "eco1 of bsync_top: timing"
+	@$(ECO1_FLOW_ENV) FLOW_FROM=$(ECO1_WORK)/spliced.def FLOW_SCRIPTS=$(ECO1_SCRIPTS)/finish.tcl \
+	$(call run_router,$(ECO1_DIR)/logs/eco1_finish.log,$(ECO1_SCRIPTS)/stage.tcl)
+
+eco1-top: $(ECO1_WORK)/bsync_top.odb
+.PHONY: eco1-top
+
+# VIEWS
+# As for every level: the abstract, netlist, parasitics and final DEF from
+# one session, each corner's timing view from a session of its own, and the
+# merged GDS.
+ECO1_FINAL := $(ECO1_WORK)/bsync_top.odb
+ECO1_VIEWS := $(ECO1_DIR)/views/bsync_top.lef $(foreach corner,$(CORNERS),$(ECO1_DIR)/views/bsync_top_$(corner).lib \
+	$(ECO1_DIR)/views/bsync_top_$(corner).clock)
+ECO1_VIEWS_ENV = $(subst FLOW_STAGE=eco1,FLOW_STAGE=views,$(ECO1_FLOW_ENV))
+
+$(ECO1_DIR)/stamps/views: $(ECO1_FINAL) FORCE
+	$(call content_stamp,$@,$(ECO1_FINAL) $(FLOW_LIBRARY) $(top_SDC) $(SIGNOFF_SDC) \
+		$(top_LIBRARY_FILES) $(PARASITIC_MODEL) flow/lib/merge_gds.py $(STDCELL_GDS) $(top_MACRO_GDS),$(ROUTER_VERSION))
+
+$(ECO1_VIEWS) $(ECO1_DIR)/final/bsync_top.def $(ECO1_DIR)/final/bsync_top.gds &: $(ECO1_DIR)/stamps/views
+	@mkdir -p $(ECO1_DIR)/logs
+	@echo "views of the changed bsync_top"
+	@$(ECO1_VIEWS_ENV) FLOW_VIEW=abstract FLOW_FROM=$(ECO1_FINAL) \
+	FLOW_SCRIPTS=flow/lib/views.tcl $(call run_layout,$(ECO1_DIR)/logs/views.log)
+	@$(foreach corner,$(CORNERS),$(ECO1_VIEWS_ENV) FLOW_VIEW=$(corner) SDC_NO_DRIVERS=1 \
+	  FLOW_CORNERS=$(corner) FLOW_LIBS_$(CORNER_NAME_$(corner))='$(subst _fast_budget.lib,_fast.lib,$(subst _slow_budget.lib,_slow.lib,$(top_LIBS_$(corner))))' \
+	  FLOW_LIBS_SLOW_EARLY= FLOW_FROM=$(ECO1_FINAL) FLOW_SCRIPTS=flow/lib/views.tcl \
+	  $(call run_layout,$(ECO1_DIR)/logs/views_$(corner).log) &&) true
+	@klayout -zz -r flow/lib/merge_gds.py -rd layout_def=$(ECO1_DIR)/final/bsync_top.def \
+	  -rd lefs='$(STDCELL_LEF) $(top_MACRO_LEFS)' -rd gds='$(STDCELL_GDS) $(top_MACRO_GDS)' \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd out_gds=$(ECO1_DIR)/final/bsync_top.gds \
+	  > $(ECO1_DIR)/logs/gds.log 2>&1 || $(call log_tail,$(ECO1_DIR)/logs/gds.log)
+
+views-eco1: $(ECO1_VIEWS)
+.PHONY: views-eco1
