@@ -426,8 +426,8 @@ SLVERR of `Clocks and resets`_.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x42530001
-     - design identifier and version
+     - 0x42530002
+     - design identifier and version (see `Revisions`_)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -435,9 +435,10 @@ SLVERR of `Clocks and resets`_.
      - [0] timer enable; [1] loop enable; [2] gate enable
    * - 0x0008
      - ``STATUS``
-     - RO
+     - RO, W1C [5]
      -
-     - [3:0] group ``ready``; [4] core out of reset
+     - [3:0] group ``ready``; [4] core out of reset; [5] ``UPDATE_SKIPPED``,
+       write 1 to clear (see `Skipped updates`_)
    * - 0x000C
      - ``SLOT_LENGTH``
      - RW
@@ -624,3 +625,70 @@ and the current slot's length becomes ``SLOT_LENGTH + corr``. ``S`` and ``N``
 are cleared at every update point, applied or not. ``LOOP_ERROR``,
 ``LOOP_STATE`` and ``LOOP_COUNT`` show the last update. If the new length is
 at or below the count, the slot ends in the next cycle.
+
+An update also needs the last one to have finished. An update point that
+comes while the last update is still waiting behind records or running (in
+a very short slot) starts none, and its ``S`` and ``N`` are cleared all the
+same.
+
+Skipped updates
+~~~~~~~~~~~~~~~
+
+``STATUS.UPDATE_SKIPPED`` (bit 5) shows that a slot went without a
+correction. It is set in the cycle of an update point at which
+``CONTROL.loop_enable`` is 1 and no update starts, because ``N`` is 0 or the
+last update is still running. An update point with the loop disabled never
+sets it. It stays set until a write to ``STATUS`` with bit 5 at 1. A write
+with bit 5 at 0 leaves it as it is, and the other bits of a write to
+``STATUS`` have no effect. A read has no side effect. A core reset clears
+it, and an AXI reset alone leaves it as it was.
+
+The ``clk`` side performs one request a cycle, so a read and a write never
+meet in one cycle. A read returns the flag as it stood at the start of the
+cycle in which the read is performed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - in one cycle
+     - flag after the cycle
+     - read returns
+   * - set and clear
+     - 1 (the set wins)
+     -
+   * - set and read
+     - 1
+     - the flag before the set (0 if it was clear)
+   * - clear and read
+     - cannot meet; a read performed after the clear returns 0 unless an
+       update point set the flag again in between
+     -
+   * - set and a write with bit 5 at 0
+     - 1
+     -
+   * - first access after ``rst_n`` ends
+     - 0, then as above
+     - 0 unless an update point has set it since
+   * - first access after ``aresetn`` alone ends
+     - as before the AXI reset
+     - the flag as kept through the AXI reset
+
+A write that arrives in the first cycle after a reset ends is performed like
+any other: after ``rst_n`` the write to ``STATUS`` finds the flag at 0, and
+after ``aresetn`` alone it finds the flag as it was.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - release
+     - differences
+   * - 0x42530001
+     - 1.2.2 and earlier
+     - ``STATUS`` bit 5 reads 0 and writes to ``STATUS`` are ignored
+   * - 0x42530002
+     - 1.3 (metal change ECO 1 on release 1.2.2)
+     - ``STATUS.UPDATE_SKIPPED``
