@@ -105,3 +105,47 @@ $(ECO1_VIEWS) $(ECO1_DIR)/final/bsync_top.def $(ECO1_DIR)/final/bsync_top.gds &:
 
 views-eco1: $(ECO1_VIEWS)
 .PHONY: views-eco1
+
+# SIGN-OFF AND OWN CHECKS
+# The changed top is signed off like release 1.2.2's, and the project's own
+# checks run on it too, each in a folder of its own.
+ECO1_SIGNOFF := $(BUILD)/signoff/bsync_top_eco1
+ECO1_TAKEN = $(shell sed -n '/^spare cells taken/,/^nets/s/^  //p' $(ECO1_DIR)/reports/eco1_taken.txt)
+ECO1_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,clock-eco1-$(mode)-$(corner)))
+.PHONY: signoff-eco1 check-floorplan-eco1 scan-shift-eco1 xcheck-eco1 flat-timing-eco1 clock-checks-eco1 \
+	$(ECO1_CLOCK_RUNS) bench-eco1
+
+# One sign-off run at a time, as the machine's memory allows.
+signoff-eco1: views-eco1 eco1-sources signoff-group signoff-top
+	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
+
+bench-eco1: eco1-sources
+	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/bench-eco1
+
+# The spare reach is a placement target, so the changed top's registers are
+# measured where release 1.2.2's placed design had them.
+check-floorplan-eco1: views-eco1 place-top
+	@mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=top CHECK_DEF=$(ECO1_DIR)/final/bsync_top.def GROUP_VIEWS=$(group_DIR)/views \
+	CHECK_TAKEN='$(ECO1_TAKEN)' CHECK_REACH_DEF=$(top_DIR)/place/bsync_top.def \
+	CHECK_REPORT=$(BUILD)/checks/floorplan_eco1.txt \
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+scan-shift-eco1: signoff-eco1
+	python3 scripts/scan_shift --top-netlist $(ECO1_SIGNOFF)/layout/final.v --group-netlist $(GROUP_SIGNOFF)/layout/final.v \
+		--bench $(ECO1_SRC)/tb/bsync_scan_tb.sv --work build/checks/scan_shift_eco1 --taken $(ECO1_TAKEN)
+
+xcheck-eco1: views-eco1 eco1-sources
+	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(ECO1_WORK)/bsync_top.v \
+		--group-netlist $(group_DIR)/synth/bsync_group.v --bench $(ECO1_SRC)/tb/bsync_xcheck_tb.sv --work netlist_eco1
+
+flat-timing-eco1: signoff-eco1
+	$(MAKE) --no-print-directory flat-timing TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1
+
+clock-checks-eco1: $(ECO1_CLOCK_RUNS)
+
+$(ECO1_CLOCK_RUNS): clock-eco1-%: signoff-eco1
+	@$(call clock_check,top,$(call clock_word,1),$(call clock_word,2),$(GROUP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(call clock_word,2)).spef,$(CLOCK_DIR)/eco1)
+
+$(ECO1_CLOCK_RUNS): TOP_SIGNOFF = $(ECO1_SIGNOFF)

@@ -602,11 +602,18 @@ proc net_driver {net} {
     return $drivers
 }
 
+# A metal-only change may take spare cells into the design (CHECK_TAKEN). They
+# are then held to the design's rules and no longer count as spares.
+set taken [env_or CHECK_TAKEN ""]
+proc is_spare {name} {
+    expr {[string match spare_* $name] && $name ni $::taken}
+}
+
 set all_flops {}
 set plain_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
-    if {![is_flop $master] || [string match spare_* [$inst getName]]} continue
+    if {![is_flop $master] || [is_spare [$inst getName]]} continue
     lappend all_flops [$inst getName]
     if {![is_scan_flop $master]} { lappend plain_flops [$inst getName] }
 }
@@ -691,7 +698,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 result [expr {![llength $broken]}] scan_chains \
     "[llength $chain_texts] of $chains chains from scan_in\[i\] to scan_out\[i\], flops per chain [join $chain_texts { }] [lrange $broken 0 2]"
-set spare_chained [lsearch -all -inline -glob [dict keys $chained] spare_*]
+set spare_chained [lmap name [dict keys $chained] {expr {[is_spare $name] ? $name : [continue]}}]
 set off_chain [expr {[llength $all_flops] - [llength $plain_flops] - [dict size $chained] + [llength $spare_chained]}]
 result [expr {[llength $broken] == 0 && $off_chain == 0 && ![llength $spare_chained]}] scan_coverage \
     "[dict size $chained] scan flops on chains, $off_chain off them, [llength $spare_chained] spare flops on them [lrange $spare_chained 0 3]"
@@ -703,12 +710,19 @@ result [expr {[llength $broken] == 0 && $off_chain == 0 && ![llength $spare_chai
 set groups [dict create]
 set spare_count 0
 set loose {}
+set taken_found 0
 foreach inst $cells {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+    if {![is_spare [$inst getName]]} {
+        incr taken_found
+        continue
+    }
     incr spare_count
     set box [$inst getBBox]
-    dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set is_tie [string match *_tie* [$inst getName]]
+    if {!$is_tie} {
+        dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -740,6 +754,30 @@ dict for {group boxes} $groups {
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
     lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
+# The reach is a placement target. A final layout of a metal-only change is
+# measured with its registers where the placed design had them
+# (CHECK_REACH_DEF), and with only the groups that keep a cell other than a
+# tie cell.
+set placed [dict create]
+set reach_def [env_or CHECK_REACH_DEF ""]
+if {$reach_def ne ""} {
+    set in [open $reach_def]
+    set section 0
+    while {[gets $in line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set section 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$section && [regexp {^\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> name x y]} {
+            dict set placed [string map {\\ {}} $name] [list $x $y]
+        }
+    }
+    close $in
+    if {![dict size $placed]} {
+        result 0 spare_reach "no placed components in $reach_def"
+        finish
+    }
+}
 set farthest {0.0 none}
 set registers 0
 foreach inst $cells {
@@ -747,9 +785,21 @@ foreach inst $cells {
     if {(![is_flop $master] && ![is_latch $master]) || [string match spare_* [$inst getName]]} continue
     incr registers
     set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$reach_def ne ""} {
+        set key [string map {\\ {}} [$inst getName]]
+        if {![dict exists $placed $key]} {
+            result 0 spare_reach "[$inst getName] is not in $reach_def"
+            finish
+        }
+        lassign [dict get $placed $key] x y
+        set cx [expr {$x + [$master getWidth] / 2.0}]
+        set cy [expr {$y + [$master getHeight] / 2.0}]
+    }
     set best ""
     foreach centre $centres {
-        set distance [um [expr {hypot([lindex $centre 0] - ([$box xMin] + [$box xMax]) / 2.0, [lindex $centre 1] - ([$box yMin] + [$box yMax]) / 2.0)}]]
+        set distance [um [expr {hypot([lindex $centre 0] - $cx, [lindex $centre 1] - $cy)}]]
         if {$best eq "" || $distance < $best} { set best $distance }
     }
     if {$best eq ""} { set best inf }
@@ -761,8 +811,13 @@ result [expr {$spare_count > 0 && $share >= $share_low && $share <= $share_high}
     [format "%d groups, %d cells, %.2f%% of %d placed cells (plan %.0f%% to %.0f%%)" [dict size $groups] $spare_count \
         [expr {100 * $share}] [llength $cells] [expr {100 * $share_low}] [expr {100 * $share_high}]]
 result [expr {[llength $centres] > 0 && [lindex $farthest 0] <= [dict get $target spare_reach]}] spare_reach \
-    [format "farthest of %d registers %.1f um from a group (%s, plan %.0f um)" $registers [lindex $farthest 0] \
-        [lindex $farthest 1] [dict get $target spare_reach]]
+    [format "farthest of %d registers %.1f um from a group%s (%s, plan %.0f um)" $registers [lindex $farthest 0] \
+        [expr {$reach_def ne "" ? " with a free cell, at their placed sites" : ""}] [lindex $farthest 1] \
+        [dict get $target spare_reach]]
+if {[llength $taken]} {
+    result [expr {$taken_found == [llength $taken]}] spare_taken \
+        "$taken_found of [llength $taken] taken spare cells found, held to the design's rules"
+}
 result [expr {$spare_count > 0 && ![llength $loose]}] spare_ties \
     "[llength $loose] spare pins not tied or not open [lrange $loose 0 3]"
 

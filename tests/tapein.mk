@@ -17,7 +17,13 @@ TAPEIN_PARTITIONS := 4
 TAPEIN_PARTITION_SRAMS := 6
 TAPEIN_SRAMS := 26
 
+# The top's layout, views and sign-off run come from TAPEIN_TOP_DIR,
+# TOP_SIGNOFF and TAPEIN_TOP_CONFIG, which make tapein points at the changed
+# top of the latest metal change.
+TAPEIN_TOP_DIR ?= $(top_DIR)
+TAPEIN_TOP_CONFIG ?= signoff/bsync_top
 tapein_design = bsync_$(1)
+tapein_dir = $(if $(filter group,$(1)),$(group_DIR),$(TAPEIN_TOP_DIR))
 tapein_signoff = $(if $(filter group,$(1)),$(GROUP_SIGNOFF),$(TOP_SIGNOFF))
 tapein_spef = $(firstword $(wildcard $(call tapein_signoff,$(1))/parasitics/$(2)_*.spef))
 
@@ -33,10 +39,15 @@ tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 
 .PHONY: tapein tapein-package tapein-readback tapein-antenna tapein-clean
 
+# Release 1.3 is the metal change ECO 1 on release 1.2.2's base layers: its
+# package holds the changed top with the partition's views.
+TAPEIN_ECO1 = TAPEIN_TOP_DIR=$(ECO1_DIR) TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1 \
+	TAPEIN_TOP_CONFIG=signoff/bsync_top_eco1
+
 tapein: signoff
-	$(MAKE) tapein-antenna
-	$(MAKE) tapein-package
-	$(MAKE) tapein-readback
+	$(MAKE) tapein-antenna $(TAPEIN_ECO1)
+	$(MAKE) tapein-package $(TAPEIN_ECO1)
+	$(MAKE) tapein-readback $(TAPEIN_ECO1)
 
 tapein-clean:
 	rm -rf $(TAPEIN) $(TAPEIN_WORK) $(TAPEIN_READBACK)
@@ -45,13 +56,13 @@ tapein-clean:
 # $(1) is the level, $(2) its design.
 define tapein_copies
 $(TAPEIN)/gds/$(2).gds: FORCE
-	$$(call tapein_copy,$($(1)_DIR)/final/$(2).gds)
+	$$(call tapein_copy,$(call tapein_dir,$(1))/final/$(2).gds)
 
 $(TAPEIN)/lef/$(2).lef: FORCE
-	$$(call tapein_copy,$($(1)_DIR)/views/$(2).lef)
+	$$(call tapein_copy,$(call tapein_dir,$(1))/views/$(2).lef)
 
 $(TAPEIN)/lib/$(2)_%.lib: FORCE
-	$$(call tapein_copy,$($(1)_DIR)/views/$(2)_$$*.lib)
+	$$(call tapein_copy,$(call tapein_dir,$(1))/views/$(2)_$$*.lib)
 
 $(TAPEIN)/netlist/$(2).v: FORCE
 	$$(call tapein_copy,$(call tapein_signoff,$(1))/layout/final.v)
@@ -102,7 +113,7 @@ endef
 define tapein_pins
 $(TAPEIN)/pins/$(2)_pins.txt $(TAPEIN)/pins/$(2)_pins.csv &: scripts/pin_order.tcl FORCE
 	@mkdir -p $(TAPEIN_WORK)/pins
-	tclsh scripts/pin_order.tcl $(1) $($(1)_DIR)/final/$(2).def $(TAPEIN_WORK)/pins/$(2)_pins.txt \
+	tclsh scripts/pin_order.tcl $(1) $(call tapein_dir,$(1))/final/$(2).def $(TAPEIN_WORK)/pins/$(2)_pins.txt \
 		$(group_DIR)/final/bsync_group.def
 	$$(call tapein_copy,$(TAPEIN_WORK)/pins/$(2)_pins.txt)
 	@cmp -s $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/$(2)_pins.csv || cp $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/
@@ -152,7 +163,7 @@ ANTENNA_THREADS ?= 4
 $(TAPEIN)/signoff/antenna.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/lef/bsync_group.lef scripts/antenna_check.sh \
 		scripts/antenna_report.py
 	GDS=$(TAPEIN)/gds/bsync_top.gds TOP=bsync_top OUT=$(ANTENNA_DIR) THREADS=$(ANTENNA_THREADS) \
-	TOP_DEF=$(top_DIR)/final/bsync_top.def PARTITION_DEF=$(group_DIR)/final/bsync_group.def PARTITION=bsync_group \
+	TOP_DEF=$(TAPEIN_TOP_DIR)/final/bsync_top.def PARTITION_DEF=$(group_DIR)/final/bsync_group.def PARTITION=bsync_group \
 	LEFS='$(STDCELL_LEF) $(call sram_lefs,$(TAPEIN_SRAM_MASTERS)) $(TAPEIN)/lef/bsync_group.lef' CELL_GDS=$(STDCELL_GDS) \
 		sh scripts/antenna_check.sh
 	@mkdir -p $(@D)
@@ -172,16 +183,16 @@ TAPEIN_FLAT := $(TAPEIN)/flat_timing/worst_paths.txt $(TAPEIN)/flat_timing/bound
 $(TAPEIN_FLAT) &: scripts/tapein_flat_timing.py FORCE
 	rm -rf $(TAPEIN_WORK)/flat_timing $(TAPEIN)/flat_timing
 	python3 scripts/tapein_flat_timing.py --reports $(FLAT_TIMING_DIR) --out $(TAPEIN_WORK)/flat_timing \
-		--top-def $(top_DIR)/final/bsync_top.def --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+		--top-def $(TAPEIN_TOP_DIR)/final/bsync_top.def --top-netlist $(TOP_SIGNOFF)/layout/final.v \
 		--partition bsync_group --modes $(TAPEIN_MODES) \
 		--corners $(TAPEIN_FLAT_CORNERS) --older-inputs $(TAPEIN_FLAT_INPUTS)
 	cp -r $(TAPEIN_WORK)/flat_timing $(TAPEIN)/flat_timing
 
 # PORT BUDGETS
 $(TAPEIN)/budgets/port_budgets.txt: $(foreach mode,$(TAPEIN_MODES),$(TAPEIN)/sdc/bsync_top_$(mode).sdc \
-		$(TAPEIN)/sdc/bsync_group_$(mode).sdc) $(TAPEIN_FLAT) signoff/bsync_top.limits.toml signoff/bsync_top.toml \
+		$(TAPEIN)/sdc/bsync_group_$(mode).sdc) $(TAPEIN_FLAT) $(TAPEIN_TOP_CONFIG).limits.toml $(TAPEIN_TOP_CONFIG).toml \
 		scripts/tapein_budgets.py
-	python3 scripts/tapein_budgets.py --limits signoff/bsync_top.limits.toml --config signoff/bsync_top.toml \
+	python3 scripts/tapein_budgets.py --limits $(TAPEIN_TOP_CONFIG).limits.toml --config $(TAPEIN_TOP_CONFIG).toml \
 		--top-sdc $(TAPEIN)/sdc/bsync_top_func.sdc $(TAPEIN)/sdc/bsync_top_shift.sdc \
 		--partition-sdc $(TAPEIN)/sdc/bsync_group_func.sdc $(TAPEIN)/sdc/bsync_group_shift.sdc \
 		--boundary $(TAPEIN)/flat_timing/boundary_slack.csv --flat-summary $(TAPEIN)/flat_timing/summary.txt \

@@ -157,7 +157,7 @@ clock-checks-fault: signoff-group
 # runs, 4 for a Verilator build, and a sign-off run's -j plus one for the
 # command itself. That is 15 while the flow runs and 14 after it.
 CI_JOBS := 4
-.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-builds
+.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds
 
 # The EDA tools and the PDK come with the machine and not from a package
 # registry, so a missing one stops CI before any lane starts.
@@ -169,15 +169,18 @@ ci:
 
 ci-lanes: ci-flow ci-bench-top ci-builds
 
-ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT ci-layout-top ci-layout-checks
+ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT eco1-top .WAIT equiv-eco1 .WAIT \
+	ci-layout-top ci-layout-checks
 ci-layout-top: layout-top
 ci-layout-checks: layout-group .WAIT early-group .WAIT early-top .WAIT check-floorplan-group .WAIT \
 	check-floorplan-top .WAIT flow-results
-ci-bench-top: bench-top
+ci-bench-top: bench-top .WAIT ci-bench-eco1
+ci-bench-eco1: eco1-sources
+	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
 ci-builds: bench-lanes-4 .WAIT bench-lanes-8 .WAIT bench-lanes-9 .WAIT unit .WAIT xcheck-rtl .WAIT bench-group
 
 ci-layout-top: SIGNOFF_JOBS = 3
-ci-layout-checks ci-bench-top ci-builds: SIGNOFF_JOBS = 2
+ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds: SIGNOFF_JOBS = 2
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
@@ -227,6 +230,10 @@ xcheck-netlist: views-top
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top_DIR)/synth/bsync_top.v \
 		--group-netlist $(group_DIR)/synth/bsync_group.v
 
-signoff: signoff-group signoff-top flow-results check-floorplan-group check-floorplan-top equiv xcheck-rtl \
-	xcheck-netlist scan-shift clock-checks clock-checks-fault
+# Release 1.2.2's top and the changed top of ECO 1 are both signed off and
+# checked.
+signoff: signoff-group signoff-top signoff-eco1 flow-results check-floorplan-group check-floorplan-top \
+	check-floorplan-eco1 equiv equiv-eco1 xcheck-rtl xcheck-netlist xcheck-eco1 scan-shift scan-shift-eco1 \
+	clock-checks clock-checks-eco1 clock-checks-fault
 	$(MAKE) flat-timing
+	$(MAKE) flat-timing-eco1

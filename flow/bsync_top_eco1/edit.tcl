@@ -57,7 +57,8 @@ set chain_to {u_slot_timer.enable_q$_DFF_PP0_}
 #   clear = top_write & status_word & wdata[5].
 # Reads of STATUS return the flag in bit 5, and reads of ID return 0x42530002,
 # so bits 1:0 of a local read of word 0 are inverted before the response
-# register. Each row is {cell pin net}; a net that is not in the database yet
+# register. The read of the flag takes group 1's gates rather than the last
+# two of group 13, so that every group keeps a free gate. Each row is {cell pin net}; a net that is not in the database yet
 # is made.
 set changes [list \
     [list spare_12_nand2_1_0 A $loop_trigger] \
@@ -86,12 +87,12 @@ set changes [list \
     [list spare_13_mux2_1_0 S eco1_skip_clear] \
     [list spare_13_mux2_1_0 A0 eco1_update_skipped] \
     [list spare_13_mux2_1_0 X eco1_skip_hold] \
-    [list spare_13_nand2_1_0 A $status_word] \
-    [list spare_13_nand2_1_0 B eco1_update_skipped] \
-    [list spare_13_nand2_1_0 Y eco1_status_read_n] \
-    [list spare_13_nor2_1_0 A eco1_status_read_n] \
-    [list spare_13_nor2_1_0 B $local_read_n] \
-    [list spare_13_nor2_1_0 Y eco1_status_read] \
+    [list spare_1_nand2_1_0 A $status_word] \
+    [list spare_1_nand2_1_0 B eco1_update_skipped] \
+    [list spare_1_nand2_1_0 Y eco1_status_read_n] \
+    [list spare_1_nor2_1_0 A eco1_status_read_n] \
+    [list spare_1_nor2_1_0 B $local_read_n] \
+    [list spare_1_nor2_1_0 Y eco1_status_read] \
     [list spare_13_xor2_1_0 A $read_bit5] \
     [list spare_13_xor2_1_0 B eco1_status_read] \
     [list spare_13_xor2_1_0 X eco1_read_bit5] \
