@@ -669,6 +669,168 @@ layer. Every layer from Metal1 to TopMetal2 and every via is judged against
 the kit's limits (a cumulative metal ratio of 200 without a diode), and any
 marker fails the run.
 
+Metal change ECO 1
+------------------
+
+Release 1.3 adds the skipped-update flag (``STATUS.UPDATE_SKIPPED``, see the
+interface note) and the identifier 0x42530002 to release 1.2.2 as a
+metal-only change. Release 1.2.2's RTL, scripts and routed database stay as
+taped in. The RTL change stands as patches in ``eco/``, which make applies
+to a copy of ``rtl/`` and ``tb/``; synthesis of the copy gives the
+reference netlist, and the change is made by hand on the routed top's spare
+cells. The partitions do not change.
+
+Logic
+~~~~~
+
+The changed RTL computes, in the register unit and the loop,
+
+* ``set = update_trigger & loop_enable & ~snapshot``, where ``snapshot`` is
+  the loop's condition for starting an update,
+* ``next = set | (flag & ~clear)``, with
+  ``clear = top_write & (word == STATUS) & wdata_q[5]``, so a set wins over
+  a clear in the same cycle,
+* bit 5 of a local read of ``STATUS`` is the flag, and bits 1:0 of a local
+  read of ``ID`` are 10 in place of 01.
+
+``top_write`` and the local read are one ``clk`` cycle long: the register
+unit takes one request a cycle from the bridge, and its request register is
+high for that cycle alone.
+
+Release 1.2.2's netlist already carries most terms. They were found by
+comparing the functions of the register unit's nets with the terms above,
+and each is named in the ECO script by the cell that drives it. The script
+stops if a named cell is missing or of another kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - net (driver)
+   * - ``update_trigger``
+     - ``u_slot_timer.update_trigger_q``
+   * - ``loop_enable``
+     - ``u_registers.control_q[1]``
+   * - ``snapshot`` (the snapshot clock gate's enable)
+     - ``_00779_`` (``_14938_``)
+   * - ``word == STATUS``, whole word address
+     - ``_01664_`` (``_15823_``)
+   * - ``top_write`` (request, write, top space)
+     - ``_01654_`` (``_15813_``)
+   * - ``wdata_q[5]``
+     - ``_02818_`` (``_16977_``)
+   * - not a local read in the top space
+     - ``net46226`` (``rebuffer46234``)
+   * - a local read of word 0 (``ID``) in the top space
+     - ``_02383_`` (``_16542_``)
+
+The read path needs no new select. The response register loads its next
+value only in the cycle of a local read, and holds it otherwise. A read of
+``STATUS`` left bit 5 of that value at 0, and a read of ``ID`` left bits 1:0
+at 01, so an XOR with the new term in front of each of the three D pins gives
+the changed value and leaves every other case, the hold included, alone.
+Equivalence with the changed RTL is proved on the changed top's netlist
+(``make equiv-eco1`` and sign-off's ``equiv`` and ``rtl``).
+
+Spare cells
+~~~~~~~~~~~
+
+Thirteen cells of five groups, the groups nearest the loop's update logic
+and the register unit's decode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (centre)
+     - cells taken
+     - function
+   * - 12 (875, 1179 um), beside the loop
+     - NAND2, NOR2, MUX2
+     - ``set`` from ``update_trigger``, ``loop_enable`` and ``snapshot``;
+       the flag's next value, ``set ? set : hold`` (the MUX's select and
+       1-input both on ``set``)
+   * - 13 (1045, 1179 um), beside the register unit
+     - scan flip-flop, XOR2
+     - the flag register; bit 5 of the response
+   * - 0 (960, 1051 um), beside the register unit's decode
+     - NAND2, NOR2, MUX2, XOR2
+     - ``clear`` from ``top_write``, the ``STATUS`` word and the inverted
+       write data bit; ``hold = clear ? 0 : flag`` (the MUX's 1-input stays
+       on its tie-low cell); bit 1 of the response
+   * - 1 (1130, 1051 um)
+     - NAND2, NOR2, XOR2
+     - the local read of ``STATUS`` with the flag set; bit 0 of the response
+   * - 15 (1385, 1179 um), beside the write data register
+     - NAND2, inputs joined
+     - ``wdata_q[5]`` inverted, an early signal that may take the long way
+
+The late address terms reach the flag through group 0 and group 12, the
+early write data bit comes from group 15, and the read of the flag takes
+group 1's gates, so that group 13 keeps its MUX, NAND and NOR. Every group
+keeps a free gate: the spare reach, measured with the registers at their
+placed sites and counting a group while it keeps a free gate, stays at
+99.9 um. Group 13 has no free flip-flop left, and the registers around it
+are up to 145 um from a group that has one (plan 100 um). A second flag
+there would take the flip-flop of group 12 or 14, one grid step away.
+
+The new register takes its clock from ``clknet_leaf_95_clk``, the nearest
+``clk`` leaf with room under the Liberty fanout limit of 8 (7 sinks before).
+That leaf is driven from the ``clk`` root through buffers alone, with no
+clock gate. The nearest reset and scan enable nets of the core trees already
+drive 8 pins each, so the register takes ``reset_0_strip_2_1_out`` and
+``scan_enable_strip_0_90_out`` (7 loads each, about 100 and 160 um away).
+The reset net belongs to the core reset tree behind the ``rst_n``
+synchronizer and its test-mode bypass, so a core reset clears the flag at
+once and an AXI reset never reaches it. The register joins scan chain 2
+between ``u_slot_timer.view_slot_q[1]`` and ``u_slot_timer.enable_q``, two
+registers on the same clock leaf, so the chain needs no lockup latch and
+grows from 926 to 927 flip-flops (chain lengths now 925 to 927). While
+shifting, the flag takes scan data like every register; the tester holds the
+resets released, and test patterns must be regenerated for the new chain.
+In functional mode ``scan_en`` is 0 and the chain link is not seen.
+
+Layout
+~~~~~~
+
+The ECO stage (``flow/bsync_top_eco1``, ``make eco1-top``) starts from
+release 1.2.2's final routed top and runs in three sessions:
+
+* The netlist change: the spare cells' inputs leave their tie cells and the
+  connections above are made, by cell and pin name. No cell is added,
+  removed, moved or resized, and the filler cells stay. The flow draws no
+  metal fill.
+* The route: a copy of the layout holds every other net's wires as fixed
+  special wiring, shape for shape, so the router can neither move nor reuse
+  them. Nets that lose a pin or are new are routed again whole: the three
+  old D nets, the chain link, eight tie nets and thirteen new nets (25). An existing
+  net that only gains pins keeps its wire, and a branch from the new pins
+  to a tap on the nearest on-track Metal2 to Metal4 segment of that wire is
+  routed as a net of its own, then added to the old wire (11 nets, 14
+  pins). The route is held to Metal2 to Metal4, and draws 4.0 mm of wire
+  (0.6 mm Metal2, 2.3 mm Metal3, 1.1 mm Metal4). The router's report is judged on the change's nets
+  alone (0 violations), because the held wiring, cut into pieces, shows
+  off-grid patches and notches that are not in the drawn layout; sign-off's
+  DRC and LVS judge the whole spliced layout.
+* The spliced layout is read back, extracted and timed, and the antenna
+  rules are checked on whole nets; any antenna violation stops the stage.
+  A violation in the route would be mended by a metal bridge on Metal2 to
+  Metal4, never a diode.
+
+Metal1 to Metal4 and Via1 to Via3 change (the Metal1 shapes are the
+enclosures of new Via1 cuts and the removed tie wiring). None of the nets
+routed again climbed above Metal4 in release 1.2.2, and every net that did
+keeps its wire, so Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are reused as taped in, as are all base layers.
+
+The sign-off level ``bsync_top_eco1`` compares the result with release
+1.2.2's routed top (``[frozen]``). Base layers, ports, pins, pin order,
+outline and placement are unchanged. The netlist and the clock tree are
+unchanged but for the cells that the change lists (the thirteen spare cells,
+the three response registers, and the chain register after the new one; the
+clock tree gains the new register as a sink of leaf 95). The layers that it
+names (Via4 to TopMetal2) are unchanged. Its own goals hold cells added,
+removed, resized and moved at 0 and record the nets routed again.
+
 Verification
 ------------
 

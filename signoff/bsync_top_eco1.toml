@@ -96,11 +96,11 @@ reason = "registers are 32-bit words: the address's low bits and the write strob
 start = "build/bsync_top/final/bsync_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "netlist", "clock_tree", "placement"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_0_xor2_1_0", "spare_1_xor2_1_0", "spare_12_nand2_1_0", "spare_12_nor2_1_0", "spare_12_mux2_1_0",
-    "spare_13_sdfrbpq_1_0", "spare_13_mux2_1_0", "spare_1_nand2_1_0", "spare_1_nor2_1_0", "spare_13_xor2_1_0",
-    "spare_15_nand2_1_0", "spare_15_nor2_1_0", "u_registers.rsp_rdata_q[0]$_DFFE_PP0P_",
+except = ["spare_0_xor2_1_0", "spare_0_nand2_1_0", "spare_0_nor2_1_0", "spare_0_mux2_1_0", "spare_1_xor2_1_0",
+    "spare_1_nand2_1_0", "spare_1_nor2_1_0", "spare_12_nand2_1_0", "spare_12_nor2_1_0", "spare_12_mux2_1_0",
+    "spare_13_sdfrbpq_1_0", "spare_13_xor2_1_0", "spare_15_nand2_1_0", "u_registers.rsp_rdata_q[0]$_DFFE_PP0P_",
     "u_registers.rsp_rdata_q[1]$_DFFE_PP0P_", "u_registers.rsp_rdata_q[5]$_DFFE_PP0P_", "u_slot_timer.enable_q$_DFF_PP0_"]
-reason = "the twelve spare cells that the skipped-update flag and the new identifier take, their inputs moved off the tie cells; the three response registers whose D pins take the changed read data, and the chain register whose scan input now follows the new register"
+reason = "the thirteen spare cells that the skipped-update flag and the new identifier take, their inputs moved off the tie cells; the three response registers whose D pins take the changed read data, and the chain register whose scan input now follows the new register"
 
 [[goal]]
 figure = "cells_added"

@@ -16,9 +16,14 @@ proc find_net {name} {
     return $net
 }
 
-# The net on a pin of a cell, found by query.
-proc pin_net {inst_name pin} {
-    set net [[[find_inst $inst_name] findITerm $pin] getNet]
+# The net on a pin of a cell, found by query. A cell of another kind than the
+# one the change was derived on stops the stage.
+proc pin_net {inst_name pin {master ""}} {
+    set inst [find_inst $inst_name]
+    if {$master ne "" && [[$inst getMaster] getName] ne $master} {
+        error "eco1: $inst_name is a [[$inst getMaster] getName], not a $master"
+    }
+    set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
         error "eco1: $inst_name/$pin is open"
     }
@@ -31,12 +36,12 @@ proc pin_net {inst_name pin} {
 # here by the cell that drives it.
 set loop_trigger [pin_net {u_slot_timer.update_trigger_q$_DFF_PP0_} Q]
 set loop_enable [pin_net {u_registers.control_q\[1\]$_DFFE_PP0P_} Q]
-set update_start [pin_net u_timing_loop.u_snapshot_gate.u_cell GATE]
-set status_word [pin_net _15823_ Y]              ;# address word 2, whole word
-set identifier_read [pin_net _16542_ X]          ;# local read of word 0 in the top space
-set local_read_n [pin_net rebuffer46234 X]       ;# not a local read in the top space
-set top_write_n [pin_net _15812_ Y]              ;# not top_write
-set write_bit5 [pin_net _16977_ Y]               ;# wdata_q[5]
+set update_start [pin_net u_timing_loop.u_snapshot_gate.u_cell GATE sg13g2_slgcp_1]
+set status_word [pin_net _15823_ Y sg13g2_nor2_1]              ;# address word 2, whole word
+set identifier_read [pin_net _16542_ X sg13g2_and2_1]          ;# local read of word 0 in the top space
+set local_read_n [pin_net rebuffer46234 X sg13g2_buf_1]       ;# not a local read in the top space
+set top_write [pin_net _15813_ Y sg13g2_inv_1]                  ;# top_write
+set write_bit5 [pin_net _16977_ Y sg13g2_inv_1]               ;# wdata_q[5]
 set read_bit0 [pin_net {u_registers.rsp_rdata_q\[0\]$_DFFE_PP0P_} D]
 set read_bit1 [pin_net {u_registers.rsp_rdata_q\[1\]$_DFFE_PP0P_} D]
 set read_bit5 [pin_net {u_registers.rsp_rdata_q\[5\]$_DFFE_PP0P_} D]
@@ -57,8 +62,10 @@ set chain_to {u_slot_timer.enable_q$_DFF_PP0_}
 #   clear = top_write & status_word & wdata[5].
 # Reads of STATUS return the flag in bit 5, and reads of ID return 0x42530002,
 # so bits 1:0 of a local read of word 0 are inverted before the response
-# register. The read of the flag takes group 1's gates rather than the last
-# two of group 13, so that every group keeps a free gate. Each row is {cell pin net}; a net that is not in the database yet
+# register. The clear is decoded in group 0, beside the register unit's
+# decode, so that the late address terms take the short way to the flag; the
+# early write data bit comes from group 15, inverted there. The read of the
+# flag takes group 1's gates, so that group 13 keeps free gates. Each row is {cell pin net}; a net that is not in the database yet
 # is made.
 set changes [list \
     [list spare_12_nand2_1_0 A $loop_trigger] \
@@ -72,11 +79,17 @@ set changes [list \
     [list spare_12_mux2_1_0 A0 eco1_skip_hold] \
     [list spare_12_mux2_1_0 X eco1_skip_next] \
     [list spare_15_nand2_1_0 A $write_bit5] \
-    [list spare_15_nand2_1_0 B $status_word] \
-    [list spare_15_nand2_1_0 Y eco1_clear_n] \
-    [list spare_15_nor2_1_0 A eco1_clear_n] \
-    [list spare_15_nor2_1_0 B $top_write_n] \
-    [list spare_15_nor2_1_0 Y eco1_skip_clear] \
+    [list spare_15_nand2_1_0 B $write_bit5] \
+    [list spare_15_nand2_1_0 Y eco1_write_bit5_n] \
+    [list spare_0_nand2_1_0 A $status_word] \
+    [list spare_0_nand2_1_0 B $top_write] \
+    [list spare_0_nand2_1_0 Y eco1_status_write_n] \
+    [list spare_0_nor2_1_0 A eco1_status_write_n] \
+    [list spare_0_nor2_1_0 B eco1_write_bit5_n] \
+    [list spare_0_nor2_1_0 Y eco1_skip_clear] \
+    [list spare_0_mux2_1_0 S eco1_skip_clear] \
+    [list spare_0_mux2_1_0 A0 eco1_update_skipped] \
+    [list spare_0_mux2_1_0 X eco1_skip_hold] \
     [list spare_13_sdfrbpq_1_0 D eco1_skip_next] \
     [list spare_13_sdfrbpq_1_0 CLK $register_clock] \
     [list spare_13_sdfrbpq_1_0 RESET_B $register_reset] \
@@ -84,9 +97,6 @@ set changes [list \
     [list spare_13_sdfrbpq_1_0 SCD $chain_from] \
     [list spare_13_sdfrbpq_1_0 Q eco1_update_skipped] \
     [list $chain_to SCD eco1_update_skipped] \
-    [list spare_13_mux2_1_0 S eco1_skip_clear] \
-    [list spare_13_mux2_1_0 A0 eco1_update_skipped] \
-    [list spare_13_mux2_1_0 X eco1_skip_hold] \
     [list spare_1_nand2_1_0 A $status_word] \
     [list spare_1_nand2_1_0 B eco1_update_skipped] \
     [list spare_1_nand2_1_0 Y eco1_status_read_n] \
