@@ -15,6 +15,10 @@ review of its spare cells and antenna diodes by a reviewer given only the
 requirements and the plan. Rows 54 to 56 come from release 1.2.1: the two
 layout items that release 1.2 left open, and a weakness that its run showed.
 Row 57 comes from a study of the top's global route on that release.
+Rows 59 to 78 belong to release 1.3, the metal-only change ECO 1: rows 59 to
+66 are the change's own items, and rows 67 to 78 come from a review of the
+plan's section on the change by a reviewer given only the requirements and
+that section.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -488,3 +492,103 @@ layout runs recorded under runs/.
        a change stops the flow instead of passing on a congested map.
      - Route stage of the top on seed 1 (record 16), which stops with 18
        tracks over.
+   * - 59
+     - The frame-timing loop skips an update without a trace: an update point with the loop enabled and no record counted, or with the last update still waiting or running, starts no update, and ``LOOP_COUNT`` still shows the previous one.
+     - high
+     - ``STATUS.UPDATE_SKIPPED`` (bit 5), write 1 to clear, a set wins over a clear, cleared by a core reset alone (interface note, Skipped updates). Made as a metal-only change on release 1.2.2 (plan, Metal change ECO 1).
+     - Runs bridge, loop, resets and workload of the changed top's bench; sign-off of ``bsync_top_eco1`` (record 17).
+   * - 60
+     - Software cannot tell release 1.3 from release 1.2.2.
+     - medium
+     - ``ID`` reads 0x42530002 (interface note, Revisions).
+     - Runs bridge, resets and reset_min; the four-state reset check on the changed top's netlist.
+   * - 61
+     - A metal-only change made by hand can differ from the changed RTL.
+     - high
+     - The changed RTL is synthesized as the reference; the changed top's netlist is proved equivalent to it and to the changed RTL.
+     - ``make equiv-eco1``, which finds the changed netlist unequal to release 1.2.2's RTL (exit 2); sign-off ``equiv`` and ``rtl``.
+   * - 62
+     - An incremental route can move neighbours' wires or climb to Metal5, which would change masks that the change should reuse.
+     - high
+     - Every other net's wires stand as fixed special wiring in the router's session; existing nets that only gain pins keep their wires and get a branch; the route is held to Metal2 to Metal4.
+     - Sign-off ``frozen`` with Via4 to TopMetal2 listed (record 17). A first version that routed the loop-enable net again whole changed Metal5 and Via4 (one via gone) and failed the same check.
+   * - 63
+     - The change can break an antenna rule on an old net, since a branch adds metal to its gates.
+     - medium
+     - Taps on the old wires; antenna check on whole nets after the splice, which stops the stage; a violation would be bridged, never mended by a diode.
+     - The first branch allocation gave one violation (cumulative Metal3 ratio 253.7 of 200 at ``_15830_/A1``), found by this check; the kept one gives none. Stricter antenna run on the merged GDS (record 17).
+   * - 64
+     - The new register can be left off the scan chains or break them.
+     - medium
+     - Stitched into chain 2 between two registers of its clock leaf; the floorplan check and scan shift take the taken spare cells as design cells.
+     - Scan shift through all 8 chains on the changed top; floorplan check (scan_chains 925 to 927, scan_coverage), which fails on the changed top without the list of taken cells.
+   * - 65
+     - Taking a group's last gates leaves registers out of a spare group's reach.
+     - medium
+     - The read of the flag moved to group 1, so group 13 keeps three gates; the reach counts a group while it keeps a free gate, with the registers at their placed sites.
+     - Floorplan check on the changed top: 99.9 um; 146.0 um with group 13 emptied, which failed. Free flip-flops: up to 145 um (listed weakness).
+   * - 66
+     - The testbench can pass with the release's tests if the patched copy includes the release's test file.
+     - medium
+     - The patched bench includes the copy's test file by its path under the build folder.
+     - Sign-off build's dependency file of the changed top's bench; the release ID fails the patched runs.
+   * - 67
+     - The response XORs would flip the held value if the ID or STATUS term lasted while the response waits for ``RREADY``.
+     - high (if so)
+     - The terms carry the local-read request, which is one ``clk`` cycle long; the response register loads only in that cycle and holds otherwise.
+     - Equivalence of the changed netlist with the changed RTL; sign-off's gate-level runs of the bench on the changed top's final netlist.
+   * - 68
+     - A MUX2 needs a constant 1 for ``set ? 1 : hold``, and spare inputs are tied low.
+     - high (if so)
+     - The MUX takes ``set`` on both its select and its 1-input; the hold MUX's 1-input stays on its tie-low cell.
+     - Equivalence; loop run (set, clear, set with clear).
+   * - 69
+     - The flag's reset net could belong to the AXI reset tree.
+     - high (if so)
+     - Traced to the ``rst_n`` synchronizer through the test-mode bypass: the core tree.
+     - Resets run: core reset alone clears, AXI reset alone keeps; the four-state reset check.
+   * - 70
+     - The clock leaf could sit behind a clock gate, so a set made while it is off is lost.
+     - high (if so)
+     - Leaf 95 is driven from the ``clk`` root through buffers alone.
+     - Clock checks of the changed top; sign-off ``clocks``.
+   * - 71
+     - The clear decode ran 1 mm through groups 15, 13 and 12, the new setup paths' longest.
+     - medium
+     - The clear moved to group 0 beside the decode, with the early write data bit inverted in group 15.
+     - Flow slack through the change +0.124 ns before, +0.331 ns after (slow); sign-off setup of the changed top +0.366 ns.
+   * - 72
+     - New paths can be hold-critical: the scan links to and from the new register, the decode into the response XORs, and the reset removal at the new register.
+     - medium
+     - None needed.
+     - Sign-off hold in both modes at all corners (+0.106 ns worst, not on the change); flow hold through the change +0.281 ns at the fast corner.
+   * - 73
+     - The clock, reset and scan enable nets that the register joins are at the fanout limit of 8, with no margin.
+     - low
+     - Each had 7 loads before; the limit holds.
+     - Sign-off ``electrical``.
+   * - 74
+     - ``[frozen]`` can hide a change to the clock tree or the scan order.
+     - medium
+     - The change's cells are listed by name with a reason; the chain growth is stated.
+     - Sign-off ``frozen``, which fails on a listed name that matches no change and on any unlisted change.
+   * - 75
+     - The router's checker judges only the change's nets, so a violation elsewhere could pass the stage.
+     - medium
+     - Sign-off's DRC and LVS judge the whole spliced layout.
+     - Sign-off ``drc`` and ``lvs`` of the changed top (record 17).
+   * - 76
+     - Tests that first meet the flag in the first cycle after a reset were queued behind another access.
+     - medium
+     - The first transfer after each reset is a ``STATUS`` access.
+     - Resets run of the changed top's bench.
+   * - 77
+     - The workload's skipped-update count only compared 0 with 0.
+     - low
+     - The workload ends with an idle update point after its measured part, so the count is compared on a real skip.
+     - Workload run (``FIGURE skipped_updates``).
+   * - 78
+     - Generated net and cell names of release 1.2.2 could come out differently on a rebuild, and the ECO script would take the wrong nets.
+     - medium
+     - The layout is deterministic (a rebuild gives the same DEF byte for byte); the script stops on a missing cell or one of another kind; equivalence would fail on a wrong net.
+     - ``make eco1-top`` from a clean build in the release run (record 17); equivalence.

@@ -663,6 +663,62 @@ Which limits stand
      - 3 and 4
      - testbench in the top's sign-off, record 16
 
+Metal change ECO 1 (release 1.3)
+--------------------------------
+
+Release 1.3 is release 1.2.2 with one metal-only change on the top: the
+skipped-update flag ``STATUS.UPDATE_SKIPPED`` and ``ID`` 0x42530002 (see the
+interface note). The partitions, their views and every base layer are
+release 1.2.2's. Against release 1.2.2 the masks change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.3
+   * - all base layers (wells, diffusion, poly, implants, contacts)
+     - reused
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - new
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - reused
+
+The change takes 13 of the top's 504 spare cells, from five of its 72
+groups; the partitions' spares are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - taken
+     - left
+   * - ``spare_0``
+     - NAND2, NOR2, MUX2, XOR2
+     - scan flip-flop
+   * - ``spare_1``
+     - NAND2, NOR2, XOR2
+     - scan flip-flop, MUX2
+   * - ``spare_12``
+     - NAND2, NOR2, MUX2
+     - scan flip-flop, XOR2
+   * - ``spare_13``
+     - scan flip-flop, XOR2
+     - MUX2, NAND2, NOR2
+   * - ``spare_15``
+     - NAND2
+     - scan flip-flop, MUX2, XOR2, NOR2
+   * - the other 67 groups
+     - none
+     - all
+
+Every group keeps its two tie-low cells, and every untaken input stays on
+them. The flag's register (``spare_13_sdfrbpq_1_0``) is on scan chain 2,
+after ``u_slot_timer.view_slot_q[1]``: chain 2 has 927 top flip-flops and
+the other chains 925 or 926, so test patterns must be generated again for
+release 1.3. The tape-in package of release 1.3 holds the changed top's GDS,
+abstract, timing views, netlist, parasitics and constraints with release
+1.2.2's partition views.
+
 Open at hand-off
 ----------------
 
