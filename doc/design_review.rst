@@ -511,7 +511,7 @@ layout runs recorded under runs/.
      - An incremental route can move neighbours' wires or climb to Metal5, which would change masks that the change should reuse.
      - high
      - Every other net's wires stand as fixed special wiring in the router's session; existing nets that only gain pins keep their wires and get a branch; the route is held to Metal2 to Metal4.
-     - Sign-off ``frozen`` with Via4 to TopMetal2 listed (record 17). A first version that routed the loop-enable net again whole changed Metal5 and Via4 (one via gone) and failed the same check.
+     - Sign-off ``frozen`` with Via4 to TopMetal2 listed, and the mask comparison of ``make tapein``, which finds only Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed and fails when one of them is not named (record 17). A first version that routed the loop-enable net again whole changed Metal5 and Via4 (one via gone) and failed the frozen check.
    * - 63
      - The change can break an antenna rule on an old net, since a branch adds metal to its gates.
      - medium

@@ -678,10 +678,16 @@ release 1.2.2's. Against release 1.2.2 the masks change as follows:
      - release 1.3
    * - all base layers (wells, diffusion, poly, implants, contacts)
      - reused
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+   * - Metal1
+     - reused
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4
      - new
    * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
      - reused
+
+The table comes from a comparison of every GDS layer of the packaged top
+with release 1.2.2's, merged shape for shape (``signoff/masks.txt`` in the
+package); the package fails if another layer differs.
 
 The change takes 13 of the top's 504 spare cells, from five of its 72
 groups; the partitions' spares are untouched.

@@ -816,11 +816,14 @@ release 1.2.2's final routed top and runs in three sessions:
   A violation in the route would be mended by a metal bridge on Metal2 to
   Metal4, never a diode.
 
-Metal1 to Metal4 and Via1 to Via3 change (the Metal1 shapes are the
-enclosures of new Via1 cuts and the removed tie wiring). None of the nets
-routed again climbed above Metal4 in release 1.2.2, and every net that did
-keeps its wire, so Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
-are reused as taped in, as are all base layers.
+Six masks change: Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every
+other layer of the merged top GDS, Metal1 included, is the same shape for
+shape as release 1.2.2's (``scripts/mask_diff.py``, run by ``make tapein``,
+which fails if any other layer differs or a named one does not): the new
+Via1 cuts land on cell pins, whose Metal1 covers their enclosures, and no
+route uses Metal1. None of the nets routed again climbed above Metal4 in
+release 1.2.2, and every net that did keeps its wire, so Via4, Metal5 and
+the top metals are reused, as are all base layers.
 
 The sign-off level ``bsync_top_eco1`` compares the result with release
 1.2.2's routed top (``[frozen]``). Base layers, ports, pins, pin order,

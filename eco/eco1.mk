@@ -52,6 +52,8 @@ ECO1_STAGE_FILES := $(ECO1_SCRIPTS)/stage.tcl $(ECO1_SCRIPTS)/edit.tcl $(ECO1_SC
 	$(ECO1_SCRIPTS)/finish.tcl $(ECO1_SCRIPTS)/scratch_def.py flow/lib/flow.tcl
 ECO1_FLOW_ENV = $(subst FLOW_BUILD=$(top_DIR),FLOW_BUILD=$(ECO1_DIR),$(top_FLOW_ENV)) FLOW_STAGE=eco1
 ECO1_WORK := $(ECO1_DIR)/eco1
+# The masks that the change makes new; every other layer is reused.
+ECO1_MASKS := Via1 Metal2 Via2 Metal3 Via3 Metal4
 
 $(ECO1_DIR)/stamps/eco1: $(ECO1_FROM) FORCE
 	$(call content_stamp,$@,$(ECO1_FROM) $(ECO1_STAGE_FILES) $(top_SDC) $(SIGNOFF_SDC) $(top_LIBRARY_FILES) \

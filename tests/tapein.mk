@@ -42,7 +42,7 @@ tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 # Release 1.3 is the metal change ECO 1 on release 1.2.2's base layers: its
 # package holds the changed top with the partition's views.
 TAPEIN_ECO1 = TAPEIN_TOP_DIR=$(ECO1_DIR) TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1 \
-	TAPEIN_TOP_CONFIG=signoff/bsync_top_eco1
+	TAPEIN_TOP_CONFIG=signoff/bsync_top_eco1 TAPEIN_CHANGED_MASKS='$(ECO1_MASKS)'
 
 tapein: signoff
 	$(MAKE) tapein-antenna $(TAPEIN_ECO1)
@@ -171,6 +171,17 @@ $(TAPEIN)/signoff/antenna.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/lef/bsync_g
 
 tapein-antenna: $(TAPEIN)/signoff/antenna.txt
 
+# MASKS
+# A metal change names the masks that it makes new (TAPEIN_CHANGED_MASKS).
+# Every GDS layer of the packaged top is compared with release 1.2.2's top,
+# merged shape for shape, and any other layer that differs, or a named one
+# that does not, fails the package.
+$(TAPEIN)/signoff/masks.txt: $(TAPEIN)/gds/bsync_top.gds $(top_DIR)/final/bsync_top.gds scripts/mask_diff.py
+	@mkdir -p $(@D) $(TAPEIN_WORK)
+	$(PYTHON_EXE) scripts/mask_diff.py $(top_DIR)/final/bsync_top.gds $(TAPEIN)/gds/bsync_top.gds \
+		--map $(PLATFORM)/sg13g2.map --changed $(TAPEIN_CHANGED_MASKS) --threads 4 --out $(TAPEIN_WORK)/masks.txt
+	$(call tapein_copy,$(TAPEIN_WORK)/masks.txt)
+
 # FLAT TIMING
 # The reports of make flat-timing, which must be newer than the sign-off
 # netlists and parasitics that they time, sorted into paths inside a
@@ -200,8 +211,8 @@ $(TAPEIN)/budgets/port_budgets.txt: $(foreach mode,$(TAPEIN_MODES),$(TAPEIN)/sdc
 	$(call tapein_copy,$(TAPEIN_WORK)/port_budgets.txt)
 
 # MANIFEST
-TAPEIN_FILES := $(TAPEIN_SIGNOFF) $(TAPEIN_VIEWS) $(TAPEIN)/gds/contents.txt $(TAPEIN)/signoff/antenna.txt \
-	$(TAPEIN_FLAT) $(TAPEIN)/budgets/port_budgets.txt
+TAPEIN_FILES = $(TAPEIN_SIGNOFF) $(TAPEIN_VIEWS) $(TAPEIN)/gds/contents.txt $(TAPEIN)/signoff/antenna.txt \
+	$(TAPEIN_FLAT) $(TAPEIN)/budgets/port_budgets.txt $(if $(TAPEIN_CHANGED_MASKS),$(TAPEIN)/signoff/masks.txt)
 
 $(TAPEIN)/MANIFEST.txt: $(TAPEIN_FILES) scripts/tapein_manifest.py FORCE
 	python3 scripts/tapein_manifest.py --package $(TAPEIN) --out $@ --free flat_timing $(TAPEIN_FILES)
