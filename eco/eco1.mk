@@ -151,3 +151,12 @@ $(ECO1_CLOCK_RUNS): clock-eco1-%: signoff-eco1
 	@$(call clock_check,top,$(call clock_word,1),$(call clock_word,2),$(GROUP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(call clock_word,2)).spef,$(CLOCK_DIR)/eco1)
 
 $(ECO1_CLOCK_RUNS): TOP_SIGNOFF = $(ECO1_SIGNOFF)
+
+# PICTURE
+# The region of the change, with every shape that differs from release 1.2.2
+# drawn over the old wires.
+runs/bsync_top_eco1_change.png: $(ECO1_DIR)/final/bsync_top.gds $(top_DIR)/final/bsync_top.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(top_DIR)/final/bsync_top.gds $< $@ --window 820 1000 1520 1320 \
+		--taken $(ECO1_TAKEN)
+
+pictures: runs/bsync_top_eco1_change.png

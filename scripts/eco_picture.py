@@ -2,9 +2,13 @@
 import argparse
 import pathlib
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from layout_picture import add_text_chunks  # noqa: E402
 
 # GDS LAYERS
 WIRES = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0)}
@@ -128,6 +132,8 @@ def main():
     view.insert_layer(view.end_layers(), properties)
     view.max_hier_levels = 1
     view.save_image_with_options(args.png, width, height, 0, 1, 0, window.to_dtype(dbu), False)
+    add_text_chunks(args.png, [("Software", "scripts/eco_picture.py"),
+                               ("Description", "shapes of %s that differ from %s" % (args.after, args.before))])
     print("eco_picture: %s, %d x %d px; changed shapes %s" % (
         args.png, width, height, ", ".join("%s %d" % item for item in counts.items())))
 
