@@ -118,7 +118,7 @@ ECO1_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,clock-ec
 	$(ECO1_CLOCK_RUNS) bench-eco1
 
 # One sign-off run at a time, as the machine's memory allows.
-signoff-eco1: views-eco1 eco1-sources signoff-group signoff-top
+signoff-eco1: views-eco1 eco1-sources synth-eco1 signoff-group signoff-top
 	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
 
 bench-eco1: eco1-sources
