@@ -8,8 +8,12 @@ copies of the partition ``bsync_group`` and 26 SRAMs, runs on ``clk`` at
 places and connects it. The design, its ports and its registers are in the
 plan (doc/plan.rst) and the interface note (doc/interface.rst).
 
+Release 1.3 is release 1.2.2 with the metal change ECO 1 on the top (see
+Metal change ECO 1 below); the package of release 1.3 holds the changed top.
 Figures taken from a build carry the number of the run record they come
-from. Record 16 is the release 1.2.2 run from a clean checkout, with the
+from. Record 17 is the release 1.3 run from a clean checkout, which builds
+release 1.2.2 again, makes the change and signs off both tops; its figures
+for the base layers equal record 16's, the release 1.2.2 run, with the
 tape-in package built and read back. The partition places, pins, supply
 straps, spare cells, antennas, clock arrivals, scan chains and the limits
 below come from it; the outline and the tracks are as in record 12, since
@@ -728,6 +732,14 @@ abstract, timing views, netlist, parasitics and constraints with release
 Open at hand-off
 ----------------
 
+* Release 1.3: the changed top's worst setup path (+0.366 ns at the slow
+  corner, +0.404 ns in release 1.2.2) runs through the new XOR in front of
+  response bit 0. Group 13 has no free flip-flop left, so the registers
+  around it are up to 145 um from a group with one; a later flag there
+  takes the flip-flop of group 12 or 14. The new register's clock leaf,
+  reset net and scan enable net each drive 8 pins, the Liberty fanout
+  limit. Scan chain 2 is one flip-flop longer, so test patterns must be
+  made again.
 * ``signoff/pending`` is empty: every own check passes. The top's global
   route ends within its adjusted capacity with its tightest area at 100%
   on placement seed 2 only; seeds 1 and 3 of the same scripts end 18 and 7

@@ -142,7 +142,9 @@ xcheck-eco1: views-eco1 eco1-sources
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(ECO1_WORK)/bsync_top.v \
 		--group-netlist $(group_DIR)/synth/bsync_group.v --bench $(ECO1_SRC)/tb/bsync_xcheck_tb.sv --work netlist_eco1
 
-flat-timing-eco1: signoff-eco1
+# Like flat-timing, it times what the last sign-off run left and asks make
+# for nothing: make signoff calls it once the runs are done.
+flat-timing-eco1:
 	$(MAKE) --no-print-directory flat-timing TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1
 
 clock-checks-eco1: $(ECO1_CLOCK_RUNS)

@@ -69,3 +69,13 @@ its design commit. Dates are those of the commits, in UTC.
        route stage stops otherwise; nothing is open. The top's setup slack
        is +0.404 ns, its IR drop 0.43%.
      - Record 16, "Release 1.2.2 run"
+   * - 1.3
+     - 0fbdcb6
+     - 2026-12-25 20:34
+     - Metal-only change ECO 1 on release 1.2.2's base layers:
+       ``STATUS.UPDATE_SKIPPED`` and ``ID`` 0x42530002 on 13 of the top's
+       spare cells, routed on Metal2 to Metal4 with every other wire kept;
+       six masks new (Via1 to Metal4). The changed top ``bsync_top_eco1``
+       is signed off beside release 1.2.2's top; nothing is open. Its setup
+       slack is +0.366 ns, its hold slack +0.106 ns.
+     - Record 17, "Release 1.3 run"

@@ -223,3 +223,30 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at both levels
      - 30,612 / 32,711
      - 0.591 / 0.749
+   * - 17
+     - top
+     - ECO 1 trials in the working build: whole reroute of the touched
+       nets, branches to taps, tap layers, spare allocation (record 17's
+       table)
+     - ECO stage, sign-off frozen, slack and drc
+     - +0.126 to +0.366
+     - 0
+     - +0.106
+     - \-
+     - drc passes on the kept and the first trial
+     - 32,711
+     - 0.749
+   * - 17
+     - all three
+     - release 1.3 from a clean clone of 0fbdcb6: release 1.2.2 built
+       again, ECO 1 on its routed top (13 spare cells, Metal2 to Metal4),
+       three sign-off runs, own checks on both tops, antenna run and mask
+       comparison on the changed top, tape-in package and readback
+     - sign-off, ``--release``
+     - +0.613 / +0.404 / +0.366
+     - 0 / 0 / 0
+     - +0.129 / +0.107 / +0.106
+     - 0 / 0 (route logs); ECO: 0 router violations on its nets
+     - drc and lvs pass at all three levels
+     - 30,612 / 32,711 / 32,711
+     - 0.591 / 0.749 / 0.749
