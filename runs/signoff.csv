@@ -34,3 +34,24 @@ bsync_top,setup_slack_ns,0.404103
 bsync_top,synth_cells,21732
 bsync_top,timed_endpoints,38859
 bsync_top,wire_length_um,3.14492e+06
+bsync_top_eco1,bench_feedthrough_cycles,3
+bsync_top_eco1,bench_missed_switching_points,0
+bsync_top_eco1,bench_model_skipped_updates,1
+bsync_top_eco1,bench_search_cycles,3563
+bsync_top_eco1,bench_skipped_updates,1
+bsync_top_eco1,bench_synced_carriers,32
+bsync_top_eco1,bench_update_skipped,1
+bsync_top_eco1,bench_uplink_cycles,4
+bsync_top_eco1,cell_area_um2,748810
+bsync_top_eco1,core_area_um2,6.91674e+06
+bsync_top_eco1,die_area_um2,6.9384e+06
+bsync_top_eco1,excepted_endpoints,76
+bsync_top_eco1,exceptions,9
+bsync_top_eco1,hold_slack_ns,0.106217
+bsync_top_eco1,max_delays_ns,6.666
+bsync_top_eco1,period_ns,6.666
+bsync_top_eco1,power_mw,189.756
+bsync_top_eco1,setup_slack_ns,0.366334
+bsync_top_eco1,synth_cells,21992
+bsync_top_eco1,timed_endpoints,38864
+bsync_top_eco1,wire_length_um,3.14855e+06
