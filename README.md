@@ -9,8 +9,6 @@ partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
-![Top level after the ECO: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel](runs/bsync_top_layout.png)
-
 **Release 1.3, made from commit 0fbdcb6.** Release 1.3 is release 1.2.2 (design commit 180d01c) with one metal-only change on the top, ECO 1: the skipped-update flag `STATUS.UPDATE_SKIPPED` and `ID` 0x42530002, made on 13 of the top's spare cells and routed on Metal2 to Metal4, so that six masks (Via1, Metal2, Via2, Metal3, Via3, Metal4) are new and every other layer is release 1.2.2's (plan, Metal change ECO 1; integration notes, Metal change ECO 1). The partitions, release 1.2.2's RTL and its layout scripts are unchanged; the changed RTL and testbench stand as patches in `eco/`. All three levels give SIGNOFF PASS, also with `--release`: `bsync_group` (28 checks, 29 with `--release`), release 1.2.2's `bsync_top` (30, 31) and the changed top `bsync_top_eco1` (31, 32). Every own check passes on both tops, and nothing is listed in `signoff/pending`. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
 
 ![Top level: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel (release 1.2.2's base layers, which release 1.3 keeps)](runs/bsync_top_layout.png)
