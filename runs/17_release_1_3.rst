@@ -44,7 +44,20 @@ it time what the runs left, like the release top's flat timing, and changes
 no design file, script or layout. The changed top's flat timing, the
 stricter antenna run and the mask comparison were also run beside the
 release run on its build, with the same commands, while the second make was
-repeating the sign-off runs; their figures are given here.
+repeating the sign-off runs; the release run's own runs of them then gave
+the same figures.
+
+``make tapein`` ended with exit 0 after 8,888 s (148 minutes, about 50 of
+them in the repeated sign-off runs). It built the package of the changed top
+with the partition's release 1.2.2 views: 72 files in its manifest, one top
+cell in each GDS (``bsync_top`` with 552 cells under it, 40 layers), the
+stricter antenna run without a marker (worst 198.9 of 200 on
+``crossing_283_out``), the mask comparison passing, and the readback
+passing (every LEF and Liberty pair linked pin for pin at each corner, the
+netlists timed with their parasitics and written constraints, both GDS
+read in KLayout). The manifest names commit 0fbdcb6 "with local changes":
+the ``--record`` runs had rewritten ``runs/signoff.csv``, which the next
+commit holds.
 
 Before and after
 ----------------

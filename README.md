@@ -22,10 +22,9 @@ checkout of commit 0fbdcb6 with an empty build folder: `make tapein` (which
 runs `make signoff` on all three levels, the stricter antenna run and the
 mask comparison on the changed top, builds the tape-in package from the
 changed top and reads it back) and `signoff run ... --release` at each level.
-The changed top's flat timing, antenna run and mask comparison were run with
-the same commands on that run's build while its `make tapein` repeated the
-sign-off runs. Where the changed top differs from release 1.2.2's top, both
-are given.
+`make tapein` ended with exit 0 in 148 minutes, of which about 50 went to
+repeating the sign-off runs. Where the changed top differs from release
+1.2.2's top, both are given.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -71,9 +70,10 @@ checks, scan shift through all 8 chains, the four-state reset check on RTL
 and netlists, floorplan, scan and spare-cell targets, equivalence of each
 level's last netlist and of the changed top with the changed RTL, the flow
 results, and the stricter antenna run and the mask comparison on the changed
-top. `signoff/pending` is empty. The release run's tape-in package and its
-readback were still to come when this file was written: its second make
-repeated the three sign-off runs (record 17), which a later commit stops.
+top, and the tape-in package of the changed top with its readback (72
+files, one top cell in each GDS). `signoff/pending` is empty. The release
+run's second make repeated the three sign-off runs with the same results
+(record 17), which a later commit stops.
 
 Closed in release 1.3 (ECO 1):
 
