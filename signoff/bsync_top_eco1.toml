@@ -84,14 +84,14 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "registers are 32-bit words: the address's low bits and the write strobes are ignored (see the interface note)"
 
 # METAL-ONLY CHANGE
-# Compared with release 1.2.2's routed top. The change takes twelve spare
-# cells, and its outputs reach the D pins of three read-response registers and
-# the scan input of the register after the new one on its chain. Every other
-# cell, connection and place stays, and the listed layers, which the change
-# must not touch, stay as drawn. The change itself routes on Metal2 to Metal4;
-# the loop-enable register's output, the only net that carries the loop
-# enable, climbed to Metal5 in release 1.2.2 and, routed again for its new
-# load, no longer does, so Metal5 and Via4 lose that net's shapes.
+# Compared with release 1.2.2's routed top. The change takes thirteen spare
+# cells of five groups, and its outputs reach the D pins of three read-response
+# registers and the scan input of the register after the new one on its chain.
+# Every other cell, connection and place stays. The change routes on Metal2 to
+# Metal4, and the listed layers, Via4 to TopMetal2, stay as drawn. An
+# existing net that only gains a pin keeps its wire and takes a branch from a
+# tap on it. The loop-enable register's output climbed to Metal5 in release
+# 1.2.2 and keeps those shapes with its new load.
 [frozen]
 start = "build/bsync_top/final/bsync_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "netlist", "clock_tree", "placement"]
