@@ -77,5 +77,10 @@ its design commit. Dates are those of the commits, in UTC.
        spare cells, routed on Metal2 to Metal4 with every other wire kept;
        six masks new (Via1 to Metal4). The changed top ``bsync_top_eco1``
        is signed off beside release 1.2.2's top; nothing is open. Its setup
-       slack is +0.366 ns, its hold slack +0.106 ns.
+       slack is +0.366 ns, its hold slack +0.106 ns. ``make signoff`` last
+       ran whole on 0fbdcb6, in the release run of record 17. The later
+       commit 4006420 changes the make file ``eco/eco1.mk`` only:
+       ``flat-timing-eco1`` no longer depends on ``signoff-eco1``, so the
+       second pass of make no longer repeats the three sign-off runs. No
+       whole ``make signoff`` has run on it yet.
      - Record 17, "Release 1.3 run"

@@ -9,7 +9,7 @@ partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers: 26 SRAMs in a 2,940 x 2,360 um die.
 
-**Release 1.3, made from commit 0fbdcb6.** Release 1.3 is release 1.2.2 (design commit 180d01c) with one metal-only change on the top, ECO 1: the skipped-update flag `STATUS.UPDATE_SKIPPED` and `ID` 0x42530002, made on 13 of the top's spare cells and routed on Metal2 to Metal4, so that six masks (Via1, Metal2, Via2, Metal3, Via3, Metal4) are new and every other layer is release 1.2.2's (plan, Metal change ECO 1; integration notes, Metal change ECO 1). The partitions, release 1.2.2's RTL and its layout scripts are unchanged; the changed RTL and testbench stand as patches in `eco/`. All three levels give SIGNOFF PASS, also with `--release`: `bsync_group` (28 checks, 29 with `--release`), release 1.2.2's `bsync_top` (30, 31) and the changed top `bsync_top_eco1` (31, 32). Every own check passes on both tops, and nothing is listed in `signoff/pending`. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
+**Release 1.3, made from commit 0fbdcb6.** Release 1.3 is release 1.2.2 (design commit 180d01c) with one metal-only change on the top, ECO 1: the skipped-update flag `STATUS.UPDATE_SKIPPED` and `ID` 0x42530002, made on 13 of the top's spare cells and routed on Metal2 to Metal4, so that six masks (Via1, Metal2, Via2, Metal3, Via3, Metal4) are new and every other layer is release 1.2.2's (plan, Metal change ECO 1; integration notes, Metal change ECO 1). The partitions, release 1.2.2's RTL and its layout scripts are unchanged; the changed RTL and testbench stand as patches in `eco/`. All three levels give SIGNOFF PASS, also with `--release`: `bsync_group` (28 checks, 29 with `--release`), release 1.2.2's `bsync_top` (30, 31) and the changed top `bsync_top_eco1` (31, 32). Every own check passes on both tops, and nothing is listed in `signoff/pending`. `make signoff` last ran whole at commit 0fbdcb6, in the release run of record 17. One later commit, 4006420, changes a make file, `eco/eco1.mk`: `flat-timing-eco1` no longer depends on `signoff-eco1`, so the second pass of make no longer runs the three sign-off runs again. It changes no design file, layout script or layout, and no whole `make signoff` has run on it yet. The other commits after 0fbdcb6 add record 17, the notes, the sign-off figures and the locked limits files of the 175 MHz speed grade. The releases, each named by its design commit (the repository holds no tags), are listed in `runs/releases.rst`.
 
 ![Top level: four partitions with their SRAMs, the central strip with its two SRAMs on its south edge, and the clock channel (release 1.2.2's base layers, which release 1.3 keeps)](runs/bsync_top_layout.png)
 
@@ -212,4 +212,4 @@ merge, pictures, GDS readback) and Python 3.
 - `runs/`: the run table, the release list and a record of each run that
   decided something
 
-Figures in this file come from the release run of record 17 on commit 0fbdcb6. The commits after 0fbdcb6 add the record, the notes and the sign-off figures of that run; none changes a design file, a script or a layout.
+Figures in this file come from the release run of record 17 on commit 0fbdcb6.
