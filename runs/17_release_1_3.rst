@@ -247,3 +247,51 @@ Not run, or run elsewhere
   no separate timing simulation was run.
 * Test patterns for the changed chain 2 were not generated; the tester's
   patterns must be made again for release 1.3.
+
+Release files held by digest
+----------------------------
+
+The 175 MHz grade is built from the same tree, so ``make signoff`` also
+checks that release 1.3's files still come out as this run made them.
+``check-release-digests`` builds the netlists and final layouts of the three
+levels and compares their SHA-256 digests with
+``runs/release_1_3_digests.txt``, which ``scripts/release_digests.py`` wrote
+from this run's build folder. A file that is missing, unreadable or
+different fails the target.
+
+We digested each file in this run's build, in the working build of the same
+design, made earlier in another folder, and in a rebuild from a clean clone
+of commit 2b0fd01 with 4 threads instead of the flow's 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, for each level
+     - digest
+     - three builds
+   * - synthesized netlist (``synth/``)
+     - whole file
+     - equal
+   * - DEF of the last layout stage (``eco/``, and ``eco1/`` for the
+       changed top), and the final DEF (``final/``)
+     - whole file
+     - equal, and the two DEFs of a level equal each other
+   * - merged GDS (``final/``)
+     - whole file with the BGNLIB and BGNSTR dates zeroed
+     - equal with the dates zeroed; the dates are the time of the merge,
+       in the library and in every structure
+
+None of these files holds a path, although the three builds were made in
+different folders. The GDS merge of the top reads the partition's abstract
+by its full path, but that path does not reach the GDS.
+
+Everything else of the build is left out of the list: the routed databases,
+abstracts, timing views, parasitics, the sign-off runs' netlists and the
+tape-in package. The databases, abstracts, slow timing views and parasitics
+that we compared were equal in all three builds as well.
+
+The check failed, one line for each file, on a copy of this run's build
+with one byte of the top's netlist changed, the partition's final DEF
+missing, one bit of a coordinate changed in the top's GDS and the changed
+top's GDS cut short, and on a list with one digest altered. A GDS with only
+its dates changed passed.

@@ -230,10 +230,19 @@ xcheck-netlist: views-top
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top_DIR)/synth/bsync_top.v \
 		--group-netlist $(group_DIR)/synth/bsync_group.v
 
+# RELEASE DIGESTS
+# Release 1.3's netlists and final layouts, rebuilt, must equal those of its
+# release run. The list is written from that run's build folder.
+RELEASE_DIGESTS := runs/release_1_3_digests.txt
+.PHONY: check-release-digests
+
+check-release-digests: synth-group synth-top synth-eco1 views-group views-top views-eco1
+	python3 scripts/release_digests.py check $(BUILD) $(RELEASE_DIGESTS)
+
 # Release 1.2.2's top and the changed top of ECO 1 are both signed off and
 # checked.
 signoff: signoff-group signoff-top signoff-eco1 flow-results check-floorplan-group check-floorplan-top \
 	check-floorplan-eco1 equiv equiv-eco1 xcheck-rtl xcheck-netlist xcheck-eco1 scan-shift scan-shift-eco1 \
-	clock-checks clock-checks-eco1 clock-checks-fault
+	clock-checks clock-checks-eco1 clock-checks-fault check-release-digests
 	$(MAKE) flat-timing
 	$(MAKE) flat-timing-eco1
