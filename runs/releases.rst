@@ -12,75 +12,160 @@ its design commit. Dates are those of the commits, in UTC.
    * - release
      - design commit
      - date
-     - what changed
      - record
    * - 1.0
      - 1ff8a0e
      - 2026-12-24 07:39
-     - First release. Both levels give SIGNOFF PASS. The top's clk register
-       leaves are spread wider than the plan's 0.30 ns, which stays listed in
-       ``signoff/pending``, and the tape-in package is not built on the final
-       layouts.
      - Record 10, "Release 1.0 run", in commit ac7a842 (2026-12-24 09:08)
    * - 1.1
      - 99a74c3
      - 2026-12-24 19:00
-     - The top's clk tree is balanced on the routed tree (record 11). Each
-       west pin band has a stretch of the edge of its own, and the top's hold
-       repair reads a fast partition view budgeted like the slow one. Both
-       levels also pass with ``--release``, and the tape-in package is built
-       and read back.
      - Record 12, "Release 1.1 run: sign-off, tape-in package and
        readback", in commit 9722674 (2026-12-24 20:31)
    * - 1.2
      - c0bccf2
      - 2026-12-25 01:30
-     - Spare cells at both levels, antenna diodes on every gate of a net that
-       crosses the partition edge, the stricter antenna run on the merged top
-       GDS in ``make tapein``, tape-in GDS files with one top cell each, and
-       the top's pins and strip SRAMs moved so that its global route ends 6
-       tracks over capacity, down from 355, while the partition ends within
-       it. Open: the top's global route and the partition's clock spread
-       (0.291 ns against 0.25 ns).
      - Record 13, "Release 1.2 run"
    * - 1.2.1
      - 4417364
      - 2026-12-25 04:34
-     - Both levels laid out again on release 1.2's RTL. The partition's SRAM
-       clock chains start with a feed buffer beside their tap, and its clock
-       leaves spread 0.130 ns (0.291 ns before); the top routes its clock
-       channel without a region adjustment and keeps the AXI nets to Metal5
-       and TopMetal1, so its global route ends 4 tracks over capacity in the
-       strip (6 at the channel before). Open: the top's global route (4
-       tracks, tightest area 110%). The top's setup slack is +0.055 ns, on
-       three uplink outputs.
      - Record 14, "Release 1.2.1 run"
    * - 1.2.2
      - 180d01c
      - 2026-12-25 14:34
-     - The top laid out again on release 1.2.1's RTL and partition: edge
-       margins of 22 um give the strip 386 um, every second via stack
-       between the top's TopMetal1 straps and the rails in the strip is left
-       out, the global route keeps more of Metal3 and Metal5 for detailed
-       routing, the AXI band leaves a gcell column free in four, the
-       partition interface registers stand beside their pins, the strip
-       SRAMs two rows higher, placement seed 2. The top's global route ends
-       within its adjusted capacity with its tightest area at 100%, and the
-       route stage stops otherwise; nothing is open. The top's setup slack
-       is +0.404 ns, its IR drop 0.43%.
      - Record 16, "Release 1.2.2 run"
    * - 1.3
      - 0fbdcb6
      - 2026-12-25 20:34
-     - Metal-only change ECO 1 on release 1.2.2's base layers:
-       ``STATUS.UPDATE_SKIPPED`` and ``ID`` 0x42530002 on 13 of the top's
-       spare cells, routed on Metal2 to Metal4 with every other wire kept;
-       six masks new (Via1 to Metal4). The changed top ``bsync_top_eco1``
-       is signed off beside release 1.2.2's top; nothing is open. Its setup
-       slack is +0.366 ns, its hold slack +0.106 ns. ``make signoff`` last
-       ran whole on 0fbdcb6, in the release run of record 17. The later
-       commit 4006420 changes the make file ``eco/eco1.mk`` only:
-       ``flat-timing-eco1`` no longer depends on ``signoff-eco1``, so the
-       second pass of make no longer repeats the three sign-off runs. No
-       whole ``make signoff`` has run on it yet.
      - Record 17, "Release 1.3 run"
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release. Both levels give SIGNOFF PASS. The top's
+clk register leaves are spread wider than the plan's 0.30 ns, which stays
+listed in ``signoff/pending``, and the tape-in package is not built on the
+final layouts.
+
+Release 1.1
+-----------
+
+The top's clk tree is balanced on the routed tree (record 11). Each west pin
+band has a stretch of the edge of its own, and the top's hold repair reads a
+fast partition view budgeted like the slow one. Both levels also pass with
+``--release``, and the tape-in package is built and read back.
+
+Release 1.2
+-----------
+
+Closed in this release:
+
+* Spare cells at both levels, for metal-only changes (plan, Spare cells;
+  integration notes, Spare cells).
+* An antenna diode beside every gate of a net that crosses the partition
+  edge, and beside the first gate of every input of the block. Sign-off's
+  antenna check reads the partition by its abstract, which carries no
+  antenna areas, and so does not see these nets. The stricter antenna run
+  on the merged top GDS (``make tapein-antenna``, records 13, 14 and 16)
+  stands in for it and is part of ``make tapein``.
+* The partition's global route ends within capacity, and a global route
+  over its limit stops its stage at both levels.
+* The top's pins and strip SRAMs are moved, and its global route ends 6
+  tracks over capacity, down from 355.
+* Each tape-in GDS holds its design's hierarchy under one top cell.
+* Releases are named by their design commit in this list.
+
+The top's global route and the partition's clock spread (0.291 ns against
+0.25 ns) stayed open.
+
+Release 1.2.1
+-------------
+
+Both levels are laid out again on release 1.2's RTL. Closed in this release:
+
+* The partition's clock leaves spread 0.130 ns (0.291 ns at release 1.2)
+  and the top's, partitions included, 0.198 ns (0.301 ns). Each SRAM's
+  clock chain now starts with a feed buffer beside its tap, so that its
+  long wire holds no register back.
+* The clock channel's foot and mouth no longer overflow. The channel's
+  region adjustment, which the global route read as full rows there, is
+  gone, and the AXI nets keep to Metal5 and TopMetal1.
+
+The top's global route stayed open, 4 tracks over capacity in the strip (6
+at the channel before) with its tightest area at 110%. The top's setup slack
+is +0.055 ns, on three uplink outputs.
+
+Release 1.2.2
+-------------
+
+The top is laid out again on release 1.2.1's RTL and partition. Its edge
+margins of 22 um give the strip 386 um, every second via stack between the
+top's TopMetal1 straps and the rails in the strip is left out, and the global
+route keeps more of Metal3 and Metal5 for detailed routing. The AXI band
+leaves a gcell column free in four, the partition interface registers stand
+beside their pins, the strip SRAMs sit two rows higher, and placement uses
+seed 2. Closed in this release:
+
+* The top's global route ends within its adjusted capacity, with its
+  tightest area at 100% (4 tracks over and 110% in release 1.2.1). Its route
+  stage stops on any track over or any area above 100% (record 16).
+* The uplink outputs meet their budget by +0.598 ns or more (+0.055 ns in
+  release 1.2.1).
+
+Nothing is listed in ``signoff/pending``. The top's setup slack is +0.404 ns,
+its IR drop 0.43%.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2.2 with the metal-only change ECO 1 on the top's
+base layers (plan, Metal change ECO 1; integration notes, Metal change ECO
+1). The partitions, release 1.2.2's RTL and its layout scripts are
+unchanged, and the changed RTL and testbench stand as patches in ``eco/``.
+The changed top ``bsync_top_eco1`` is signed off beside release 1.2.2's top,
+and nothing is listed in ``signoff/pending``. Its setup slack is +0.366 ns,
+its hold slack +0.106 ns. Closed in this release:
+
+* ``STATUS.UPDATE_SKIPPED`` shows an update point that started no update,
+  and ``ID`` reads 0x42530002 (interface note, Skipped updates and
+  Revisions). The changed RTL's testbench adds the cases of the change to
+  its twelve runs, and its workload counts a real skipped update.
+* The change is made on the routed top of release 1.2.2 with 13 spare cells
+  of five groups, and no cell is added, removed, moved or resized. Every
+  other wire stays as drawn. Nets that lost a pin or are new (25) are routed
+  again, and each existing net that only gains pins (11, with 14 pins) keeps
+  its wire and gets a branch.
+* The route keeps to Metal2 to Metal4, so six masks (Via1, Metal2, Via2,
+  Metal3, Via3, Metal4) are new. Metal1, Via4, Metal5, the top metals and
+  the base layers are reused.
+* The new register joins scan chain 2 (927 top flip-flops) on its own clock
+  leaf, and takes its reset from the core tree.
+
+.. figure:: bsync_top_eco1_change.png
+
+   Region of ECO 1 in the strip: the shapes that differ from release 1.2.2
+   (blue Metal2, red Metal3, green Metal4) over the old wires, the spare
+   groups, and the taken cells in yellow.
+
+The release run started from a clean checkout of 0fbdcb6 with an empty build
+folder. ``make tapein`` ran ``make signoff`` on all three levels, the
+stricter antenna run and the mask comparison on the changed top, and built
+the tape-in package from the changed top and read it back. It ended with
+exit 0 in 148 minutes, of which about 50 went to repeating the sign-off runs
+in make's second pass, with the same results. ``signoff run ... --release``
+then ran at each level. All three levels pass with and without
+``--release``. Every own check passes on both tops: flat timing of all four
+partition copies in both modes at both corners, the clock checks, scan shift
+through all 8 chains, the four-state reset check on RTL and netlists, the
+floorplan, scan and spare-cell targets, equivalence of each level's last
+netlist and of the changed top with the changed RTL, the flow results, the
+stricter antenna run and the mask comparison on the changed top, and its
+tape-in package (72 files, one top cell in each GDS) with the readback.
+``make ci`` (through ``.ci/run``, with an empty HOME and a clean
+environment) passed from a clean clone of 0fbdcb6 in 22 minutes.
+
+``make signoff`` last ran whole on 0fbdcb6, in the release run of record 17.
+The later commit 4006420 changes only the make file ``eco/eco1.mk``, so that
+``flat-timing-eco1`` no longer depends on ``signoff-eco1`` and the second
+pass of make no longer repeats the three sign-off runs. It changes no design
+file, layout script or layout. No whole ``make signoff`` has run since.
