@@ -18,16 +18,17 @@ Release 1.3 is made from commit 0fbdcb6. It is release 1.2.2 (design commit
 skipped-update flag `STATUS.UPDATE_SKIPPED` and `ID` 0x42530002 (plan, Metal
 change ECO 1). The changed top `bsync_top_eco1` uses 13 spare cells and is
 routed on Metal2 to Metal4, so six masks are new. The changed RTL and
-testbench are patches in `eco/`. Earlier releases are described in
+testbench are patches in `eco/`, and earlier releases are described in
 `runs/releases.rst`.
 
 `make signoff` last ran whole on 0fbdcb6, in the release run of record 17.
 The later commit 4006420 changes a make file, `eco/eco1.mk`, so that
 `flat-timing-eco1` no longer depends on `signoff-eco1` and make's second pass
 no longer repeats the three sign-off runs. No design file, layout script or
-layout changed, and no whole `make signoff` has run since. The other later
-commits add record 17, notes, sign-off figures and the 175 MHz speed grade's
-locked limits.
+layout changed, and no whole `make signoff` has run since. Other later
+commits add record 17, notes, sign-off figures, the 175 MHz speed grade's
+locked limits, and a check in `make signoff` that the rebuilt netlists and
+layouts equal the release run's (record 17).
 
 ## Targets and results
 
@@ -115,6 +116,5 @@ The project's sign-off is the command `signoff` (version 1.6d), configured
 for each level in `signoff/`. Only its SIGNOFF PASS counts as signed off.
 Synthesis, the router, the simulator and the equivalence checker are
 described, with their versions and steps, in `tools/README.rst`, and their
-command lines stay in `tools/`. OpenROAD and OpenSTA (own checks, tape-in
-views), Verilator (unit benches, lane builds), KLayout (GDS merge, pictures,
-readback) and Python 3 do the rest.
+command lines stay in `tools/`. Open tools do the rest (OpenROAD, OpenSTA,
+Verilator, KLayout and Python 3).
