@@ -55,11 +55,13 @@ define content_stamp
 endef
 
 # LEVELS
-# $(1) is the short name of a level (group, top) and $(2) its design.
+# $(1) is the short name of a level (group, top), $(2) its design and $(3)
+# its build folder when that is not the design's name.
 define level_rules
-$(1)_DIR := $(BUILD)/$(2)
-$(1)_SDC ?= constraints/$(2).sdc
+$(1)_DIR := $(BUILD)/$(or $(3),$(2))
+$(1)_SDC ?= constraints/$(or $(3),$(2)).sdc
 $(1)_SCRIPTS ?= flow/$(2)
+$(1)_SETUP ?= $$($(1)_SCRIPTS)/setup.tcl
 $(1)_MACRO_LEFS := $$(call sram_lefs,$$($(1)_MACROS)) $$($(1)_BLOCK_LEFS)
 $(1)_MACRO_GDS := $$(foreach macro,$$($(1)_MACROS),$$(SRAM)/gds/$$(macro).gds) $$($(1)_BLOCK_GDS)
 $(1)_LIBS_slow := $$(STDCELL_LIB_slow) $$(call sram_libs,$$($(1)_MACROS),slow) $$($(1)_BLOCK_LIBS_slow)
@@ -93,17 +95,17 @@ $(1)_FLOW_ENV = THREADS=$$(THREADS) FLOW_DESIGN=$(2) FLOW_TOP=$(2) FLOW_BUILD=$$
 	FLOW_PLATFORM=$$(PLATFORM) FLOW_SDC=$$($(1)_SDC) FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
 	FLOW_CORNERS='slow fast' FLOW_LIBS_SLOW='$$($(1)_LIBS_slow)' FLOW_LIBS_FAST='$$($(1)_LIBS_fast)' \
 	FLOW_ABSTRACT_LAYERS='$$($(1)_ABSTRACT_LAYERS)' FLOW_BLOCK_CLOCK='$$($(1)_BLOCK_CLOCK)' \
-	FLOW_LIBS_SLOW_EARLY='$$($(1)_BLOCK_LIBS_slow_early)'
+	FLOW_LIBS_SLOW_EARLY='$$($(1)_BLOCK_LIBS_slow_early)' $$(if $$(PLACE_SEED),FLOW_PLACE_SEED=$$(PLACE_SEED))
 $(1)_FROM_floorplan := $$($(1)_DIR)/synth/$(2).v
 $(1)_FROM_place := $$($(1)_DIR)/floorplan/$(2).odb
 $(1)_FROM_cts := $$($(1)_DIR)/place/$(2).odb
 $(1)_FROM_route := $$($(1)_DIR)/cts/$(2).odb
 $(1)_FROM_eco := $$($(1)_DIR)/route/$(2).odb
-$(1)_STAGE_SCRIPTS_floorplan ?= $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pdn.tcl
-$(1)_STAGE_SCRIPTS_place := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/place.tcl
-$(1)_STAGE_SCRIPTS_cts := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/cts.tcl
-$(1)_STAGE_SCRIPTS_route := $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/route.tcl
-$(1)_STAGE_SCRIPTS_eco ?= $$($(1)_SCRIPTS)/setup.tcl $$($(1)_SCRIPTS)/eco.tcl
+$(1)_STAGE_SCRIPTS_floorplan ?= $$($(1)_SETUP) $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pdn.tcl
+$(1)_STAGE_SCRIPTS_place := $$($(1)_SETUP) $$($(1)_SCRIPTS)/place.tcl
+$(1)_STAGE_SCRIPTS_cts := $$($(1)_SETUP) $$($(1)_SCRIPTS)/cts.tcl
+$(1)_STAGE_SCRIPTS_route := $$($(1)_SETUP) $$($(1)_SCRIPTS)/route.tcl
+$(1)_STAGE_SCRIPTS_eco ?= $$($(1)_SETUP) $$($(1)_SCRIPTS)/eco.tcl
 
 $$(foreach stage,$$(STAGES),$$(eval $$(call stage_rules,$(1),$(2),$$(stage))))
 
@@ -230,6 +232,52 @@ $(eval $(call level_rules,top,bsync_top))
 
 .PHONY: synth-group synth-top
 
+# SPEED GRADE AT 175 MHZ
+# The grade builds release 1.3's function again in folders of its own, from
+# its own constraints and settings; its top reads the grade's partition.
+group175_RTL = $(group_RTL)
+group175_MACROS := $(group_MACROS)
+group175_SYNTH_EFFORT := high
+group175_FINAL_STAGE := eco
+group175_ROUTE_AREA_LIMIT := 100
+group175_ABSTRACT_LAYERS := $(group_ABSTRACT_LAYERS)
+group175_SCRIPTS := flow/bsync_group
+group175_SETUP := flow/bsync_group/setup.tcl $(wildcard flow/bsync_group_175/setup.tcl)
+
+top175_RTL = $(call design_files,bsync_top_175,)
+top175_MACROS := $(top_MACROS)
+top175_SYNTH_EFFORT := high
+top175_FINAL_STAGE := eco
+top175_ROUTE_AREA_LIMIT := 100
+top175_SCRIPTS := flow/bsync_top
+top175_SETUP := flow/bsync_top/setup.tcl $(wildcard flow/bsync_top_175/setup.tcl)
+top175_STAGE_SCRIPTS_floorplan := $(top175_SETUP) $(addprefix flow/bsync_top/,floorplan.tcl pdn.tcl pins.tcl)
+top175_STAGE_SCRIPTS_eco := $(top175_SETUP) $(addprefix flow/bsync_top/,balance.tcl eco.tcl)
+top175_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group_175/views/bsync_group.lef)
+top175_BLOCK_GDS := $(BUILD)/bsync_group_175/final/bsync_group.gds
+top175_BLOCK_LIBS_slow := $(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib
+top175_BLOCK_LIBS_slow_early := $(BUILD)/bsync_group_175/views/bsync_group_slow.lib
+top175_BLOCK_LIBS_fast := $(BUILD)/bsync_group_175/views/bsync_group_fast_budget.lib
+top175_BLOCK_LIBS_typ := $(BUILD)/bsync_group_175/views/bsync_group_typ.lib
+top175_BLOCK_CLOCK := $(BUILD)/bsync_group_175/views/bsync_group_slow.clock
+top175_BLOCK_DEPS := eco1-sources views-group175 $(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib \
+	$(BUILD)/bsync_group_175/views/bsync_group_fast_budget.lib
+
+$(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group_175/views/bsync_group_slow.lib \
+		$(BUILD)/bsync_group_175/views/bsync_group_slow.clock flow/lib/budget_view.py Makefile
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --period 5.714 --budget 1.5 --uncertainty 0.2 --input-margin 0.3 --output-margin 0.2 \
+		--exclude clk 'scan_*' test_mode
+
+$(BUILD)/bsync_group_175/views/bsync_group_fast_budget.lib: $(BUILD)/bsync_group_175/views/bsync_group_fast.lib \
+		$(BUILD)/bsync_group_175/views/bsync_group_fast.clock flow/lib/budget_view.py Makefile
+	python3 flow/lib/budget_view.py $(word 1,$^) $(word 2,$^) $@ --hold --min-budget 0 --period 5.714 --budget 1.5 \
+		--uncertainty 0.05 --exclude clk 'scan_*' test_mode
+
+$(eval $(call level_rules,group175,bsync_group,bsync_group_175))
+$(eval $(call level_rules,top175,bsync_top,bsync_top_175))
+
+.PHONY: synth-group175 synth-top175
+
 # PICTURES
 PYTHON_EXE ?= python3
 
@@ -252,3 +300,18 @@ include tests/tests.mk
 include tests/tapein.mk
 include tools/equivalence.mk
 include eco/eco1.mk
+
+# PATH STUDY
+# Worst setup slack by path class of a placed or clocked level, at the slow
+# corner: make path-study-group175-place, path-study-top175-cts and so on.
+path_study_level = $(word 1,$(subst -, ,$(1)))
+path_study_stage = $(word 2,$(subst -, ,$(1)))
+path-study-%: FORCE
+	@$(MAKE) --no-print-directory $(call path_study_stage,$*)-$(call path_study_level,$*)
+	@mkdir -p $($(call path_study_level,$*)_DIR)/logs $($(call path_study_level,$*)_DIR)/reports
+	@$($(call path_study_level,$*)_FLOW_ENV) FLOW_STAGE=study FLOW_FROM=$($(call path_study_level,$*)_DIR)/$(call path_study_stage,$*)/$(if $(filter group%,$*),bsync_group,bsync_top).odb \
+	FLOW_SCRIPTS='scripts/path_classes_$(if $(filter group%,$*),group,top).tcl scripts/path_study.tcl' \
+	PATH_STUDY_CLOCKS=$(if $(filter place,$(call path_study_stage,$*)),ideal,propagated) \
+	PATH_STUDY_OUT=$($(call path_study_level,$*)_DIR)/reports/path_study_$(call path_study_stage,$*).txt \
+	$(call run_layout,$($(call path_study_level,$*)_DIR)/logs/path_study_$(call path_study_stage,$*).log)
+	@cat $($(call path_study_level,$*)_DIR)/reports/path_study_$(call path_study_stage,$*).txt

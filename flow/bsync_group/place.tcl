@@ -147,6 +147,14 @@ spare_place $spare_kinds $logic_lines $spare_pitch $spare_reach $tie_low $fanout
     [flow_report_file spares.txt]
 
 # GLOBAL PLACEMENT
+# PLANNED SRAM LEAD
+# The tree clocks every SRAM ahead of the register leaves. With a
+# placement_sram_lead above 0, placement and repair see that lead already, so
+# they spend no area on reads that the tree will meet.
+if {$placement_sram_lead > 0} {
+    set_clock_latency [expr {-$placement_sram_lead}] [get_pins -quiet */A_CLK]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # TIE CELLS

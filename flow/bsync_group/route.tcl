@@ -11,7 +11,7 @@ detailed_placement
 global_connect
 
 # GLOBAL ROUTE
-flow_global_route [flow_report_file congestion.rpt]
+flow_global_route [flow_report_file congestion.rpt] $global_route_overflow_limit
 estimate_parasitics -global_routing
 flow_report_timing slow _global
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

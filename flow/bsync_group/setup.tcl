@@ -53,6 +53,7 @@ set tie_high sg13g2_tiehi
 
 # PLACEMENT
 set place_density 0.62
+set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
 set tie_separation 1.0
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -96,6 +97,7 @@ set hold_margin 0.1
 # routing can fill and left Metal3 edges over. With Metal5 at 0.3 and Metal3
 # at 0.15 it ends within capacity, every area under 100%.
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.3}
+set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp

@@ -301,6 +301,14 @@ spare_place $spare_kinds [list [expr {$edge_margin / 2}] [expr {$die_height - $e
 # GLOBAL PLACEMENT
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
+# PLANNED SRAM LEAD
+# The tree clocks every SRAM ahead of the register leaves. With a
+# placement_sram_lead above 0, placement and repair see that lead already, so
+# they spend no area on reads that the tree will meet.
+if {$placement_sram_lead > 0} {
+    set_clock_latency [expr {-$placement_sram_lead}] [get_pins -quiet */A_CLK]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0 -random_seed $place_seed
 foreach placement [concat $north_registers $south_registers $centre_registers $synchronizer $north_interface $south_interface $arbiter] {
     [$block findInst [lindex $placement 1]] setPlacementStatus PLACED

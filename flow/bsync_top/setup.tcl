@@ -148,6 +148,7 @@ set tie_high sg13g2_tiehi
 
 # PLACEMENT
 set place_density 0.6
+set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
 # The global route's overflow follows the placement's draw: with this
 # floorplan, seeds 1, 2 and 3 gave 18, 0 and 7 tracks over the adjusted
 # capacity, each at 100% tightest area. The layout is made with seed 2, and

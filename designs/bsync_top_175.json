@@ -1,0 +1,116 @@
+{
+  "top": "bsync_top",
+  "files": [
+    "build/bsync_top_eco1/src/rtl/common/bsync_clock_gate.sv",
+    "build/bsync_top_eco1/src/rtl/common/bsync_lockup_latch.sv",
+    "build/bsync_top_eco1/src/rtl/common/bsync_reset_sync.sv",
+    "build/bsync_top_eco1/src/rtl/common/bsync_sram_256x48.sv",
+    "build/bsync_top_eco1/src/rtl/common/bsync_sram_256x64.sv",
+    "build/bsync_top_eco1/src/rtl/common/bsync_sram_64x64.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_booth_multiplier.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_burst_buffer.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_cordic.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_correlator_lane.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_estimate_output.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_freq_estimator.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_group.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_group_regs.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_lag_correlator.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_peak_picker.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_sample_input.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_search_control.sv",
+    "build/bsync_top_eco1/src/rtl/group/bsync_tap_store.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_axi_slave.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_config_bus.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_downlink_port.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_estimate_queue.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_estimate_store.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_feedthrough.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_gain_multiplier.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_gate_schedule.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_record_arbiter.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_register_unit.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_rf_control.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_sequential_multiplier.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_slot_timer.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_switch_points.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_time_stamps.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_timing_loop.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_top.sv",
+    "build/bsync_top_eco1/src/rtl/top/bsync_uplink_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 5.714,
+      "target_ns": 5.714
+    },
+    {
+      "port": "aclk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bsync_tb",
+    "files": [
+      "build/bsync_top_eco1/src/tb/bsync_model.sv",
+      "build/bsync_top_eco1/src/tb/bsync_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=bridge",
+      "+test=search",
+      "+test=overrun",
+      "+test=schedule",
+      "+test=loop",
+      "+test=bridge +aphase=1 +seed=2",
+      "+test=reset_min +aphase=1 +seed=3",
+      "+test=resets +aphase=1 +seed=4",
+      "+test=search +aphase=1 +seed=5"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/bsync_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bsync_group"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/bsync_top_175/setup.tcl",
+    "sdc": [
+      "constraints/bsync_top_175.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Product Select Multiplier, Conway and Swartzlander"
+    ]
+  }
+}
