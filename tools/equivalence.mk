@@ -46,3 +46,19 @@ eco1_EQUIV_BLACKBOXES := $(top_EQUIV_BLACKBOXES)
 
 equiv-eco1: views-eco1 eco1-sources
 	@$(call run_equivalence,eco1,bsync_top,$(EQUIV_DIR)/bsync_top_eco1,0,$(ECO1_DIR),eco1)
+
+# The speed grade's levels, whose top is built from the changed RTL of ECO 1.
+group175_EQUIV_CLOCKS := $(group_EQUIV_CLOCKS)
+group175_EQUIV_HINTS = $(group175_DIR)/synth/stages
+top175_EQUIV_CLOCKS := $(top_EQUIV_CLOCKS)
+top175_EQUIV_BLACKBOXES := $(top_EQUIV_BLACKBOXES)
+
+.PHONY: equiv-175 equiv-group175 equiv-top175
+
+equiv-175: equiv-group175 equiv-top175
+
+equiv-group175: views-group175
+	@$(call run_equivalence,group175,bsync_group,$(EQUIV_DIR)/bsync_group_175,0,$(group175_DIR))
+
+equiv-top175: views-top175 eco1-sources
+	@$(call run_equivalence,top175,bsync_top,$(EQUIV_DIR)/bsync_top_175,0,$(top175_DIR))
