@@ -131,15 +131,19 @@ foreach inst [$block getInsts] {
 }
 
 # FLOW SETTINGS
-# The level's flow scripts are read line by line. Only plain 'set' commands are
-# run, in a separate interpreter, so that settings written as variables can be
-# resolved where a command uses them.
+# The level's flow scripts are read line by line, its setup files first. Only
+# plain 'set' commands are run, in a separate interpreter, so that settings
+# written as variables can be resolved where a command uses them. A level
+# whose settings override another's names its setup files in the order that
+# the flow sources them (CHECK_FLOW_SETUP).
 set flow_dir [env_or CHECK_FLOW_DIR $root/flow/bsync_$level]
-set flow_files [lsort [glob -nocomplain -directory $flow_dir *.tcl]]
-set setup_file [file join $flow_dir setup.tcl]
-if {$setup_file in $flow_files} {
-    set flow_files [concat [list $setup_file] [lsearch -all -inline -not -exact $flow_files $setup_file]]
+set flow_files [lmap file [lsort [glob -nocomplain -directory $flow_dir *.tcl]] {file normalize $file}]
+set setup_files [lmap file [env_or CHECK_FLOW_SETUP [file join $flow_dir setup.tcl]] {file normalize $file}]
+foreach file $setup_files {
+    if {![file readable $file]} { result 0 settings "cannot read the setup file $file" }
 }
+set flow_files [concat [lmap file $setup_files {expr {[file readable $file] ? $file : [continue]}}] \
+    [lmap file $flow_files {expr {$file in $setup_files ? [continue] : $file}}]]
 set settings [interp create]
 set commands {}
 foreach file $flow_files {

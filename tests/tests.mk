@@ -110,6 +110,8 @@ layout-top: views-top
 CLOCK_SPEF_slow := slow_1p08V_125C
 CLOCK_SPEF_fast := fast_1p32V_m40C
 CLOCK_DIR := $(BUILD)/checks/clock_checks
+CLOCK_GROUP_SDC = $(group_SDC)
+CLOCK_TOP_SDC = $(top_SDC)
 CLOCK_RUNS := $(foreach level,group top,$(foreach mode,func shift,$(foreach corner,slow fast,\
 	clock-$(level)-$(mode)-$(corner))))
 .PHONY: clock-checks clock-checks-fault $(CLOCK_RUNS)
@@ -117,9 +119,9 @@ CLOCK_RUNS := $(foreach level,group top,$(foreach mode,func shift,$(foreach corn
 # $(call clock_check,LEVEL,MODE,CORNER,GROUP_SPEF,FOLDER) prints the items and
 # fails unless the run ends with no failed item.
 clock_check = mkdir -p $(5) && CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORT_DIR=$(5) \
-	CHECK_GROUP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v CHECK_GROUP_SPEF=$(4) CHECK_GROUP_SDC=constraints/bsync_group.sdc \
+	CHECK_GROUP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v CHECK_GROUP_SPEF=$(4) CHECK_GROUP_SDC=$(CLOCK_GROUP_SDC) \
 	CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(CLOCK_SPEF_$(3)).spef \
-	CHECK_TOP_SDC=constraints/bsync_top.sdc sta -threads 1 -no_init -no_splash -exit scripts/clock_checks.tcl \
+	CHECK_TOP_SDC=$(CLOCK_TOP_SDC) sta -threads 1 -no_init -no_splash -exit scripts/clock_checks.tcl \
 	> $(5)/$(1)_$(2)_$(3).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|INFO|N/A) ' $(5)/$(1)_$(2)_$(3).log; \
 	[ $$status = 0 ] && grep -qx 'clock_checks ($(1), $(2), $(3)): 0 failed' $(5)/$(1)_$(2)_$(3).log \
 	|| { tail -1 $(5)/$(1)_$(2)_$(3).log; false; }
@@ -190,6 +192,8 @@ ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds: SIGNOFF_JOBS = 2
 GROUP_SIGNOFF ?= $(BUILD)/signoff/bsync_group
 TOP_SIGNOFF ?= $(BUILD)/signoff/bsync_top
 FLAT_TIMING_DIR ?= $(BUILD)/checks/flat_timing
+FLAT_TIMING_GROUP_SDC ?= $(group_SDC)
+FLAT_TIMING_TOP_SDC ?= $(top_SDC)
 FLAT_TIMING_THREADS ?= 2
 .PHONY: flat-timing
 
@@ -201,6 +205,7 @@ flat-timing:
 		log=$(FLAT_TIMING_DIR)/logs/flat_timing_$${mode}_$$corner.log; \
 		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_THREADS=$(FLAT_TIMING_THREADS) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
 		GROUP_SIGNOFF=$(GROUP_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+		CHECK_GROUP_SDC=$(FLAT_TIMING_GROUP_SDC) CHECK_TOP_SDC=$(FLAT_TIMING_TOP_SDC) \
 		sta -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 & \
 		sessions="$$sessions $$!"; \
 	done; done; \
@@ -239,10 +244,100 @@ RELEASE_DIGESTS := runs/release_1_3_digests.txt
 check-release-digests: synth-group synth-top synth-eco1 views-group views-top views-eco1
 	python3 scripts/release_digests.py check $(BUILD) $(RELEASE_DIGESTS)
 
+# SPEED GRADE AT 175 MHZ
+# The grade's two levels get release 1.3's sign-off runs and own checks, in
+# folders of their own. The partition's bench and the top's RTL are the
+# patched sources of ECO 1.
+GROUP175_SIGNOFF := $(BUILD)/signoff/bsync_group_175
+TOP175_SIGNOFF := $(BUILD)/signoff/bsync_top_175
+CLOCK_RUNS_175 := $(foreach level,group top,$(foreach mode,func shift,$(foreach corner,slow fast,\
+	clock-$(level)175-$(mode)-$(corner))))
+.PHONY: signoff-group175 signoff-top175 bench-175 bench-group175 bench-top175 early-group175 early-top175 \
+	check-floorplan-group175 check-floorplan-top175 flow-results-175 scan-shift-175 xcheck-175 flat-timing-175 \
+	clock-checks-175 $(CLOCK_RUNS_175)
+
+signoff-group175: views-group175 eco1-sources
+	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GROUP175_SIGNOFF)
+
+signoff-top175: views-top175 signoff-group175
+	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP175_SIGNOFF)
+
+bench-175: bench-group175 bench-top175
+
+bench-group175: eco1-sources
+	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/bench-group175
+
+bench-top175: eco1-sources
+	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/bench-top175
+
+early-group175: place-group175
+	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) --early $(group175_DIR)/place/bsync_group.def \
+		--out $(BUILD)/signoff/early-group175
+
+early-top175: place-top175
+	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --early $(top175_DIR)/place/bsync_top.def \
+		--out $(BUILD)/signoff/early-top175
+
+# The flow sources the grade's setup files after the release settings, and
+# the check reads them in that order.
+check-floorplan-group175: place-group175
+	@mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=group CHECK_DEF=$(group175_DIR)/place/bsync_group.def \
+	CHECK_FLOW_DIR=$(group175_SCRIPTS) CHECK_FLOW_SETUP='$(group175_SETUP)' \
+	CHECK_SYNTH_NETLIST=$(group175_DIR)/synth/bsync_group.v CHECK_REPORT=$(BUILD)/checks/floorplan_group175.txt \
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-top175: place-top175
+	@mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=top CHECK_DEF=$(top175_DIR)/place/bsync_top.def GROUP_VIEWS=$(group175_DIR)/views \
+	CHECK_FLOW_DIR=$(top175_SCRIPTS) CHECK_FLOW_SETUP='$(top175_SETUP)' \
+	CHECK_REPORT=$(BUILD)/checks/floorplan_top175.txt \
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+flow-results-175: views-top175
+	@$(call legalization_moves,$(group175_DIR),$(group175_DIR)/reports/moves.txt)
+	@$(call legalization_moves,$(top175_DIR),$(top175_DIR)/reports/moves.txt)
+	python3 scripts/check_flow_results.py bsync_group_175 eco bsync_top_175 eco
+
+scan-shift-175: signoff-top175
+	python3 scripts/scan_shift --top-netlist $(TOP175_SIGNOFF)/layout/final.v \
+		--group-netlist $(GROUP175_SIGNOFF)/layout/final.v --bench $(ECO1_SRC)/tb/bsync_scan_tb.sv \
+		--work $(BUILD)/checks/scan_shift_175
+
+xcheck-175: views-top175 eco1-sources
+	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top175_DIR)/synth/bsync_top.v \
+		--group-netlist $(group175_DIR)/synth/bsync_group.v --bench $(ECO1_SRC)/tb/bsync_xcheck_tb.sv --work netlist_175
+
+# Like flat-timing, it times what the last sign-off runs left and asks make
+# for nothing.
+flat-timing-175:
+	$(MAKE) --no-print-directory flat-timing GROUP_SIGNOFF=$(GROUP175_SIGNOFF) TOP_SIGNOFF=$(TOP175_SIGNOFF) \
+		FLAT_TIMING_GROUP_SDC=$(group175_SDC) FLAT_TIMING_TOP_SDC=$(top175_SDC) \
+		FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_175
+
+clock-checks-175: $(CLOCK_RUNS_175)
+
+# A run that fails stops make unless signoff/pending lists clock_checks_175.
+$(CLOCK_RUNS_175): clock-%: signoff-top175
+	@$(call clock_check,$(patsubst %175,%,$(call clock_word,1)),$(call clock_word,2),$(call clock_word,3),$(clock_spef),$(CLOCK_DIR)/175) \
+		|| { if grep -q '^clock_checks_175 ' signoff/pending 2>/dev/null; then \
+			echo "clock checks $*: OPEN (listed in signoff/pending)"; else echo "clock checks $*: failed"; exit 1; fi; }
+
+$(CLOCK_RUNS_175): GROUP_SIGNOFF = $(GROUP175_SIGNOFF)
+$(CLOCK_RUNS_175): TOP_SIGNOFF = $(TOP175_SIGNOFF)
+$(CLOCK_RUNS_175): CLOCK_GROUP_SDC = $(group175_SDC)
+$(CLOCK_RUNS_175): CLOCK_TOP_SDC = $(top175_SDC)
+
 # Release 1.2.2's top and the changed top of ECO 1 are both signed off and
-# checked.
+# checked, and so are both levels of the speed grade. The grade's benches run
+# inside its sign-off runs.
 signoff: signoff-group signoff-top signoff-eco1 flow-results check-floorplan-group check-floorplan-top \
 	check-floorplan-eco1 equiv equiv-eco1 xcheck-rtl xcheck-netlist xcheck-eco1 scan-shift scan-shift-eco1 \
-	clock-checks clock-checks-eco1 clock-checks-fault check-release-digests
+	clock-checks clock-checks-eco1 clock-checks-fault check-release-digests \
+	signoff-group175 signoff-top175 flow-results-175 check-floorplan-group175 check-floorplan-top175 equiv-175 \
+	xcheck-175 scan-shift-175 clock-checks-175
 	$(MAKE) flat-timing
 	$(MAKE) flat-timing-eco1
+	$(MAKE) flat-timing-175
