@@ -152,14 +152,16 @@ clock-checks-fault: signoff-group
 
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side, each one job at a time: the layout flow with
-# its equivalence runs, which then splits into two lanes of checks on its
-# layouts; the top's testbench; and the lane builds, unit benches, reset check
-# and the partition's testbench. Make's job slots count jobs, not cores, so
-# every job has fixed cores: THREADS (8) for the flow and the equivalence
-# runs, 4 for a Verilator build, and a sign-off run's -j plus one for the
-# command itself. That is 15 while the flow runs and 14 after it.
+# its equivalence runs and the speed grade's synthesis and placement, which
+# then splits into two lanes of checks on its layouts; the top's testbench;
+# and the lane builds, unit benches, reset check and the partition's
+# testbench, then the speed grade's testbenches. Make's job slots count jobs,
+# not cores, so every job has fixed cores: THREADS (8) for the flow and the
+# equivalence runs, 4 for a Verilator build, and a sign-off run's -j plus one
+# for the command itself. That is 15 while the flow runs and 14 after it.
 CI_JOBS := 4
-.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds
+.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds \
+	ci-bench-group175 ci-bench-top175
 
 # The EDA tools and the PDK come with the machine and not from a package
 # registry, so a missing one stops CI before any lane starts.
@@ -172,17 +174,24 @@ ci:
 ci-lanes: ci-flow ci-bench-top ci-builds
 
 ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT eco1-top .WAIT equiv-eco1 .WAIT \
-	ci-layout-top ci-layout-checks
-ci-layout-top: layout-top
+	synth-group175 .WAIT synth-top175 .WAIT place-top175 .WAIT ci-layout-top ci-layout-checks
+ci-layout-top: layout-top .WAIT early-group175 .WAIT early-top175
 ci-layout-checks: layout-group .WAIT early-group .WAIT early-top .WAIT check-floorplan-group .WAIT \
 	check-floorplan-top .WAIT flow-results
 ci-bench-top: bench-top .WAIT ci-bench-eco1
 ci-bench-eco1: eco1-sources
 	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
-ci-builds: bench-lanes-4 .WAIT bench-lanes-8 .WAIT bench-lanes-9 .WAIT unit .WAIT xcheck-rtl .WAIT bench-group
+ci-builds: bench-lanes-4 .WAIT bench-lanes-8 .WAIT bench-lanes-9 .WAIT unit .WAIT xcheck-rtl .WAIT bench-group .WAIT \
+	ci-bench-group175 .WAIT ci-bench-top175
+
+# The speed grade's benches read the patched sources of ECO 1.
+ci-bench-group175: eco1-sources
+	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-group175
+ci-bench-top175: eco1-sources
+	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-top175
 
 ci-layout-top: SIGNOFF_JOBS = 3
-ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds: SIGNOFF_JOBS = 2
+ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds ci-bench-group175 ci-bench-top175: SIGNOFF_JOBS = 2
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
