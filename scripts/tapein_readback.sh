@@ -6,11 +6,14 @@ mkdir -p "$OUT"
 python3 scripts/tapein_manifest.py --package "$PACKAGE" --out "$PACKAGE/MANIFEST.txt" --verify > "$summary" || status=1
 
 # ABSTRACTS AND TIMING VIEWS
+# The views are timed at the functional periods, which CLOCKS gives for an
+# implementation at another speed.
+clocks=${CLOCKS:-clk 6.666 aclk 13.332}
 for design in bsync_group bsync_top; do
     for corner in $CORNERS; do
         log=$OUT/views_${design}_$corner.log
         READBACK_DESIGN=$design READBACK_CORNER=$corner READBACK_PACKAGE=$PACKAGE READBACK_WORK=$OUT \
-        READBACK_TECH_LEF=$TECH_LEF READBACK_CLOCKS='clk 6.666 aclk 13.332' READBACK_CLOCK_PORTS='aclk s_axi_*' \
+        READBACK_TECH_LEF=$TECH_LEF READBACK_CLOCKS="$clocks" READBACK_CLOCK_PORTS='aclk s_axi_*' \
             openroad -threads 1 -no_init -no_splash -exit scripts/tapein_readback.tcl > "$log" 2>&1 || status=1
         grep -E '^(PASS|FAIL)' "$log" >> "$summary" || { echo "FAIL  readback $design $corner: no result in $log" >> "$summary"; status=1; }
     done

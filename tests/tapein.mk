@@ -19,12 +19,17 @@ TAPEIN_SRAMS := 26
 
 # The top's layout, views and sign-off run come from TAPEIN_TOP_DIR,
 # TOP_SIGNOFF and TAPEIN_TOP_CONFIG, which make tapein points at the changed
-# top of the latest metal change.
+# top of the latest metal change. The package of another implementation
+# also names its partition's folder and both levels' constraints.
 TAPEIN_TOP_DIR ?= $(top_DIR)
 TAPEIN_TOP_CONFIG ?= signoff/bsync_top
+TAPEIN_GROUP_DIR ?= $(group_DIR)
+TAPEIN_GROUP_SDC ?= $(group_SDC)
+TAPEIN_TOP_SDC ?= $(top_SDC)
 tapein_design = bsync_$(1)
-tapein_dir = $(if $(filter group,$(1)),$(group_DIR),$(TAPEIN_TOP_DIR))
+tapein_dir = $(if $(filter group,$(1)),$(TAPEIN_GROUP_DIR),$(TAPEIN_TOP_DIR))
 tapein_signoff = $(if $(filter group,$(1)),$(GROUP_SIGNOFF),$(TOP_SIGNOFF))
+tapein_sdc = $(if $(filter group,$(1)),$(TAPEIN_GROUP_SDC),$(TAPEIN_TOP_SDC))
 tapein_spef = $(firstword $(wildcard $(call tapein_signoff,$(1))/parasitics/$(2)_*.spef))
 
 # The top is timed with the packaged partition view, as the top's own
@@ -44,13 +49,26 @@ tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 TAPEIN_ECO1 = TAPEIN_TOP_DIR=$(ECO1_DIR) TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1 \
 	TAPEIN_TOP_CONFIG=signoff/bsync_top_eco1 TAPEIN_CHANGED_MASKS='$(ECO1_MASKS)'
 
+# The speed grade at 175 MHz has base layers of its own, so its package is
+# built from its own two levels, in folders of its own, with no mask
+# comparison.
+TAPEIN_175 = TAPEIN=$(BUILD)/tapein-175 TAPEIN_WORK=$(BUILD)/tapein-175-work TAPEIN_READBACK=$(BUILD)/tapein-175-readback \
+	TAPEIN_GROUP_DIR=$(group175_DIR) TAPEIN_TOP_DIR=$(top175_DIR) GROUP_SIGNOFF=$(GROUP175_SIGNOFF) \
+	TOP_SIGNOFF=$(TOP175_SIGNOFF) TAPEIN_GROUP_SDC=$(group175_SDC) TAPEIN_TOP_SDC=$(top175_SDC) \
+	TAPEIN_TOP_CONFIG=signoff/bsync_top_175 FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_175 \
+	ANTENNA_DIR=$(BUILD)/checks/antenna_175 TAPEIN_CLOCKS='clk 5.714 aclk 11.428'
+
 tapein: signoff
 	$(MAKE) tapein-antenna $(TAPEIN_ECO1)
 	$(MAKE) tapein-package $(TAPEIN_ECO1)
 	$(MAKE) tapein-readback $(TAPEIN_ECO1)
+	$(MAKE) tapein-antenna $(TAPEIN_175)
+	$(MAKE) tapein-package $(TAPEIN_175)
+	$(MAKE) tapein-readback $(TAPEIN_175)
 
 tapein-clean:
 	rm -rf $(TAPEIN) $(TAPEIN_WORK) $(TAPEIN_READBACK)
+	rm -rf $(BUILD)/tapein-175 $(BUILD)/tapein-175-work $(BUILD)/tapein-175-readback
 
 # COPIED VIEWS
 # $(1) is the level, $(2) its design.
@@ -85,11 +103,11 @@ endef
 # parasitics, with SIGNOFF_MODE set, and written back as plain SDC. The clock
 # arrivals come from a session of the functional mode at each corner.
 define tapein_timing
-$(TAPEIN)/sdc/$(2)_%.sdc: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_slow.spef $($(1)_SDC) \
+$(TAPEIN)/sdc/$(2)_%.sdc: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_slow.spef $(call tapein_sdc,$(1)) \
 		$(call tapein_libs,$(1),slow) scripts/tapein_views.tcl
 	@mkdir -p $$(@D) $(TAPEIN_WORK)/logs
 	TAPEIN_DESIGN=$(2) TAPEIN_MODE=$$* TAPEIN_CORNER=slow TAPEIN_LIBS='$(call tapein_libs,$(1),slow)' \
-	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_slow.spef TAPEIN_SDC=$($(1)_SDC) \
+	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_slow.spef TAPEIN_SDC=$(call tapein_sdc,$(1)) \
 	TAPEIN_SDC_OUT=$$@ sta -threads 1 -no_init -no_splash -exit scripts/tapein_views.tcl \
 		> $(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log 2>&1 || $$(call log_tail,$(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log)
 	@grep '^tapein views: .*slack' $(TAPEIN_WORK)/logs/sdc_$(2)_$$*.log
@@ -98,11 +116,11 @@ $(foreach corner,$(CORNERS),$(eval $(call tapein_clock_report,$(1),$(2),$(corner
 endef
 
 define tapein_clock_report
-$(TAPEIN)/clocks/$(2)_$(3).txt: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_$(3).spef $($(1)_SDC) \
+$(TAPEIN)/clocks/$(2)_$(3).txt: $(TAPEIN)/netlist/$(2).v $(TAPEIN)/spef/$(2)_$(3).spef $(call tapein_sdc,$(1)) \
 		$(call tapein_libs,$(1),$(3)) scripts/tapein_views.tcl
 	@mkdir -p $$(@D) $(TAPEIN_WORK)/logs
 	TAPEIN_DESIGN=$(2) TAPEIN_MODE=func TAPEIN_CORNER=$(3) TAPEIN_LIBS='$(call tapein_libs,$(1),$(3))' \
-	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_$(3).spef TAPEIN_SDC=$($(1)_SDC) \
+	TAPEIN_NETLIST=$(TAPEIN)/netlist/$(2).v TAPEIN_SPEF=$(TAPEIN)/spef/$(2)_$(3).spef TAPEIN_SDC=$(call tapein_sdc,$(1)) \
 	TAPEIN_CLOCK_OUT=$$@ sta -threads 1 -no_init -no_splash -exit scripts/tapein_views.tcl \
 		> $(TAPEIN_WORK)/logs/clocks_$(2)_$(3).log 2>&1 || $$(call log_tail,$(TAPEIN_WORK)/logs/clocks_$(2)_$(3).log)
 endef
@@ -114,7 +132,7 @@ define tapein_pins
 $(TAPEIN)/pins/$(2)_pins.txt $(TAPEIN)/pins/$(2)_pins.csv &: scripts/pin_order.tcl FORCE
 	@mkdir -p $(TAPEIN_WORK)/pins
 	tclsh scripts/pin_order.tcl $(1) $(call tapein_dir,$(1))/final/$(2).def $(TAPEIN_WORK)/pins/$(2)_pins.txt \
-		$(group_DIR)/final/bsync_group.def
+		$(TAPEIN_GROUP_DIR)/final/bsync_group.def
 	$$(call tapein_copy,$(TAPEIN_WORK)/pins/$(2)_pins.txt)
 	@cmp -s $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/$(2)_pins.csv || cp $(TAPEIN_WORK)/pins/$(2)_pins.csv $(TAPEIN)/pins/
 endef
@@ -163,7 +181,7 @@ ANTENNA_THREADS ?= 4
 $(TAPEIN)/signoff/antenna.txt: $(TAPEIN)/gds/bsync_top.gds $(TAPEIN)/lef/bsync_group.lef scripts/antenna_check.sh \
 		scripts/antenna_report.py
 	GDS=$(TAPEIN)/gds/bsync_top.gds TOP=bsync_top OUT=$(ANTENNA_DIR) THREADS=$(ANTENNA_THREADS) \
-	TOP_DEF=$(TAPEIN_TOP_DIR)/final/bsync_top.def PARTITION_DEF=$(group_DIR)/final/bsync_group.def PARTITION=bsync_group \
+	TOP_DEF=$(TAPEIN_TOP_DIR)/final/bsync_top.def PARTITION_DEF=$(TAPEIN_GROUP_DIR)/final/bsync_group.def PARTITION=bsync_group \
 	LEFS='$(STDCELL_LEF) $(call sram_lefs,$(TAPEIN_SRAM_MASTERS)) $(TAPEIN)/lef/bsync_group.lef' CELL_GDS=$(STDCELL_GDS) \
 		sh scripts/antenna_check.sh
 	@mkdir -p $(@D)
@@ -226,5 +244,6 @@ tapein-package: $(TAPEIN)/MANIFEST.txt
 # sta, and the GDS in KLayout. It reads the package as its manifest lists it.
 tapein-readback:
 	PACKAGE=$(TAPEIN) OUT=$(TAPEIN_READBACK) TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef CORNERS='$(CORNERS)' \
+	$(if $(TAPEIN_CLOCKS),CLOCKS='$(TAPEIN_CLOCKS)') \
 	MODES='$(TAPEIN_MODES)' $(foreach corner,$(CORNERS),LIBS_$(corner)='$(STDCELL_LIB_$(corner)) \
 		$(call sram_libs,$(TAPEIN_SRAM_MASTERS),$(corner))') sh scripts/tapein_readback.sh
