@@ -242,7 +242,7 @@ group175_FINAL_STAGE := eco
 group175_ROUTE_AREA_LIMIT := 100
 group175_ABSTRACT_LAYERS := $(group_ABSTRACT_LAYERS)
 group175_SCRIPTS := flow/bsync_group
-group175_SETUP := flow/bsync_group/setup.tcl $(wildcard flow/bsync_group_175/setup.tcl)
+group175_SETUP := flow/bsync_group/setup.tcl flow/bsync_group_175/setup.tcl $(wildcard flow/bsync_group_175/antenna_gates.tcl)
 
 top175_RTL = $(call design_files,bsync_top_175,)
 top175_MACROS := $(top_MACROS)
@@ -250,7 +250,7 @@ top175_SYNTH_EFFORT := high
 top175_FINAL_STAGE := eco
 top175_ROUTE_AREA_LIMIT := 100
 top175_SCRIPTS := flow/bsync_top
-top175_SETUP := flow/bsync_top/setup.tcl $(wildcard flow/bsync_top_175/setup.tcl)
+top175_SETUP := flow/bsync_top/setup.tcl flow/bsync_top_175/setup.tcl $(wildcard flow/bsync_top_175/antenna_gates.tcl)
 top175_STAGE_SCRIPTS_floorplan := $(top175_SETUP) $(addprefix flow/bsync_top/,floorplan.tcl pdn.tcl pins.tcl)
 top175_STAGE_SCRIPTS_eco := $(top175_SETUP) $(addprefix flow/bsync_top/,balance.tcl eco.tcl)
 top175_BLOCK_LEFS := $(abspath $(BUILD)/bsync_group_175/views/bsync_group.lef)

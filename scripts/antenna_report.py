@@ -256,6 +256,8 @@ def main():
     parser.add_argument("--cell-gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--listed", type=int, default=40)
+    parser.add_argument("--gates-out", help="every gate of a net at --gates-at or over, one a line")
+    parser.add_argument("--gates-at", type=float, default=185.0)
     arguments = parser.parse_args()
 
     lines = [f"antenna check of {arguments.gds}, stricter deck"]
@@ -394,6 +396,12 @@ def summarize(arguments):
             lines.append(f"worst cumulative {kind} ratio: {ratio:.1f} against {limits[letter]:g}, {where}")
         elif FLOOR in names:
             lines.append(f"worst cumulative {kind} ratio: under {limits[letter] / 2:g}, half the limit")
+    if arguments.gates_out:
+        with open(arguments.gates_out, "w") as channel:
+            for net, entry in sorted(near.items(), key=lambda pair: -pair[1]["metal"]):
+                if entry["metal"] >= arguments.gates_at:
+                    for gate in sorted(entry["gates"]):
+                        channel.write(f"{entry['metal']:.1f}\t{net if entry['known'] else '?'}\t{gate}\n")
     if near:
         ordered = sorted(near.items(), key=lambda pair: -max(pair[1]["metal"] / limits["b"],
                                                              pair[1]["via"] / limits["d"]))

@@ -2,7 +2,8 @@
 # stage (PATH_STUDY_OUT names the table). A class that matches no pin fails.
 set ::flow_saved 1
 if {[flow_env PATH_STUDY_CLOCKS ideal] eq "propagated"} {
-    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    flow_read_constraints
 }
 estimate_parasitics -placement
 

@@ -76,6 +76,50 @@ set file [open [flow_report_file summary.txt] w]
 puts $file "router violations [detailed_route_num_drvs]"
 close $file
 
+# ANTENNA MARGIN
+# The stricter deck on the merged GDS reads up to the limit on nets that the
+# router passes. A last round puts a diode beside each gate that the level's
+# antenna_gates list names, from an earlier run of that deck.
+if {[llength $antenna_gates] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set diodes [edge_diodes_place [edge_diodes_listed $antenna_gates] $antenna_diode antenna_margin 2.0]
+    puts "eco: $diodes diodes beside the listed gates"
+    detailed_placement
+    check_placement -verbose
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again for the antenna margin"
+    global_route -end_incremental -congestion_report_file [flow_report_file congestion_antenna_margin.rpt]
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc [flow_report_file drc_antenna_margin.rpt] -droute_end_iter $detailed_route_iterations -verbose 1
+    check_antennas -report_file [flow_report_file antennas_antenna_margin.rpt]
+    set file [open [flow_report_file summary.txt] w]
+    puts $file "router violations [detailed_route_num_drvs]"
+    close $file
+}
+
 # REPORTS
 flow_extract
 flow_report_timing slow

@@ -101,3 +101,4 @@ set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
+set antenna_gates {}                        ;# {instance pin} that get a diode in a last round

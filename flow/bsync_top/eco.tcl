@@ -152,6 +152,21 @@ if {[worst_slack -max -corner slow] < 0} {
     reroute_changes $before {} _second_round
 }
 
+# ANTENNA MARGIN
+# The stricter deck on the merged GDS reads up to the limit on nets that the
+# router passes. A last round puts a diode beside each gate that the level's
+# antenna_gates list names, from an earlier run of that deck.
+if {[llength $antenna_gates] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set before [cell_snapshot]
+    set diodes [edge_diodes_place [edge_diodes_listed $antenna_gates] $antenna_diode antenna_margin 2.0]
+    puts "eco: $diodes diodes beside the listed gates"
+    detailed_placement
+    check_placement -verbose
+    reroute_changes $before {} _antenna_margin
+}
+
 # REPORTS
 flow_report_timing slow
 flow_report_timing fast

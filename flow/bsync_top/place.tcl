@@ -301,6 +301,13 @@ spare_place $spare_kinds [list [expr {$edge_margin / 2}] [expr {$die_height - $e
 # GLOBAL PLACEMENT
 # The placer keeps none of its own buffers, which would fall outside the
 # fence. The reset, scan enable and test mode nets get their trees below.
+# PADDING
+# Sites kept free beside each named master, for dense multiplexers whose
+# pins crowd one area.
+foreach {masters sites} $placement_padding {
+    set_placement_padding -masters $masters -left $sites -right $sites
+}
+
 # PLANNED SRAM LEAD
 # The tree clocks every SRAM ahead of the register leaves. With a
 # placement_sram_lead above 0, placement and repair see that lead already, so

@@ -149,6 +149,7 @@ set tie_high sg13g2_tiehi
 # PLACEMENT
 set place_density 0.6
 set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
+set placement_padding {}                    ;# masters and the sites kept free beside each
 # The global route's overflow follows the placement's draw: with this
 # floorplan, seeds 1, 2 and 3 gave 18, 0 and 7 tracks over the adjusted
 # capacity, each at 100% tightest area. The layout is made with seed 2, and
@@ -202,3 +203,4 @@ set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
+set antenna_gates {}                        ;# {instance pin} that get a diode in a last round

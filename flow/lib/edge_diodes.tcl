@@ -92,3 +92,23 @@ proc edge_diodes_block_outputs {block_master} {
     }
     return $gates
 }
+
+# The gates that a list names by instance and pin. A name that the layout
+# lacks stops the stage, since the list was drawn from an earlier layout.
+proc edge_diodes_listed {names} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach entry $names {
+        lassign $entry name pin
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "antenna gates: no instance $name"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "antenna gates: no connected pin $pin on $name"
+        }
+        lappend gates $iterm
+    }
+    return $gates
+}
