@@ -18,7 +18,11 @@ Row 57 comes from a study of the top's global route on that release.
 Rows 59 to 78 belong to release 1.3, the metal-only change ECO 1: rows 59 to
 66 are the change's own items, and rows 67 to 78 come from a review of the
 plan's section on the change by a reviewer given only the requirements and
-that section.
+that section. Rows 79 to 89 belong to release 2.0, the 175 MHz speed
+grade, and come from a review of the plan's section on the grade by a
+reviewer given only the requirements and that section, who worked each
+SRAM read at the slow corner, the uplink gate's four cycles at 5.714 ns,
+the area within 7 mm2, the AXI half-rate paths and scan shift.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -592,3 +596,58 @@ layout runs recorded under runs/.
      - medium
      - The layout is deterministic (a rebuild gives the same DEF byte for byte); the script stops on a missing cell or one of another kind; equivalence would fail on a wrong net.
      - ``make eco1-top`` from a clean build in the release run (record 17); equivalence.
+   * - 79
+     - At a 0.05 ns clock slew and 10 fF the 256x48 bank's clock to output is 5.31 ns, so its read needs 0.45 to 0.58 ns of lead with clock OCV and a capture leaf ahead of the mean; at the band's low end of 0.55 ns the margin is +0.09 to -0.03 ns.
+     - high
+     - The lead stays at 0.65 ns +-0.1 ns and is judged on extracted wires, not estimates. The grade's sign-off reads the reads with the tree as built.
+     - Sign-off ``slack`` of ``bsync_group_175`` at the slow corner (path study class SRAM read, record 18) and flat timing of the four copies (record 19).
+   * - 80
+     - The flow sets the lead against the mean of all register leaves, while setup sees it against the capture register's own leaf, up to 0.15 ns earlier.
+     - medium
+     - No change. Capture registers stand beside the SRAM pins on one leaf group, and setup of every read is judged on the real clock arrivals.
+     - Sign-off ``slack`` of both grade levels; ``make clock-checks-175`` for the lead report.
+   * - 81
+     - A two-cycle read of the burst buffer doubles the search to 6,656 cycles at 4 lanes, over the 4,500-cycle budget.
+     - medium
+     - Not used; the grade keeps one-cycle reads with an early SRAM clock (plan, Speed grade at 175 MHz).
+     - Workload run of the grade's bench (``FIGURE search_cycles`` 3,563).
+   * - 82
+     - The partition's global route ends one Metal3 track over where the five banks' capture wires meet the broadcast registers, and the plan does not say so.
+     - medium
+     - Stated in the plan and listed in ``signoff/pending``; the area reads 99% and detailed routing ends with no violation. A read hub centred under the gap was tried and read 108% (record 19).
+     - ``make flow-results-175`` (``flow_route_overflow_bsync_group_175``, open) and the partition's route stage.
+   * - 83
+     - The uplink gate has no per-stage budget, and its end hops are at least 1.40 mm.
+     - low
+     - The path study gives each class's slack; the gain select into the Booth digits keeps +0.38 ns after the tree.
+     - Path study of the grade's top (record 18); sign-off ``slack`` of ``bsync_top_175``.
+   * - 84
+     - With the strip taking the outline's last 20 um, the partitions cannot grow; 0.5% more partition cells would pass 7 mm2.
+     - high
+     - The partition keeps release 1.3's RTL and outline (1,440 x 965 um, 62%); its synthesis at 5.714 ns gives 24,169 cells against release 1.3's.
+     - Floorplan checks of both grade levels (outline, utilization); sign-off ``size``.
+   * - 85
+     - The plan names no source for added area; ``LANES`` is at its smallest and the edge margins cannot shrink.
+     - medium
+     - The plan now says where the area comes from (21 um of height) and that a 30 um channel was tried and routed worse.
+     - Global route of the top on three seeds (record 19).
+   * - 86
+     - The strip's route holds on one placement seed of three in release 1.3, and the grade adds buffers and long wires.
+     - medium
+     - The grade's top keeps one free site beside each gain-select AOI and NAND4 and sets its spare groups 160 um apart; the global route is within capacity on each of three seeds (record 19).
+     - ``make BUILD=... PLACE_SEED=N route-top175`` for seeds 1 to 3 (record 19).
+   * - 87
+     - The ``aclk`` tree is aligned to the mean of all ``clk`` leaves and can end up to 0.39 ns late, leaving short clk-to-aclk paths little hold margin; no fast-corner figure is given.
+     - low
+     - No change; hold of every crossing is judged at both corners.
+     - Sign-off ``slack`` (hold, fast and slow) of ``bsync_top_175``; ``make clock-checks-175``.
+   * - 88
+     - The plan registers the AXI bus in the south margin, while the constraints place its port registers at the strip's south end behind 1 mm of TopMetal1.
+     - low
+     - The grade's constraints state the placement and its budget (5.93 ns on each side); timing keeps over 3.5 ns.
+     - Sign-off port budgets of ``bsync_top_175``; path study class AXI (record 18).
+   * - 89
+     - The 0.15 ns hold budget of a chain link into the top's lockup latch rests on a clock offset that has no fast-corner figure.
+     - low
+     - No change; the grade rebuilds both trees and judges the links flat.
+     - Flat timing of the four copies in shift and func mode at the fast corner; ``make scan-shift-175``.

@@ -834,6 +834,96 @@ clock tree gains the new register as a sink of leaf 95). The layers that it
 names (Via4 to TopMetal2) are unchanged. Its own goals hold cells added,
 removed, resized and moved at 0 and record the nets routed again.
 
+Speed grade at 175 MHz
+----------------------
+
+Release 2.0 is a second implementation of release 1.3's function, with
+``clk`` at 175 MHz (5.714 ns) and ``aclk`` at 87.5 MHz (11.428 ns). The
+uplink gate's four cycles then take 22.9 ns in place of 26.7 ns. The levels
+are ``bsync_group_175`` and ``bsync_top_175``. Both read the ECO 1 RTL
+(the patched copy of ``rtl/``) unchanged, so the netlists of release 1.3 and
+the cycle behaviour at the ports stay as they are. The grade has its own
+constraints (``constraints/bsync_*_175.sdc``) and setup files
+(``flow/bsync_*_175/setup.tcl``), which the flow reads after the release
+settings, and its own build folders.
+
+Timing
+~~~~~~
+
+* The path study (run record 18) timed every path class of both levels at
+  the slow corner after placement and after the clock tree. No class needs
+  a new pipeline stage. The uplink gate's gain selection, the estimate queue
+  into the record arbiter and the partition's CORDIC close by placement and
+  repair, so the RTL is release 1.3's.
+* SRAM clock to output is 5.15 to 5.26 ns in the kit's Liberty at the
+  lowest slew and load. At a 0.05 ns clock slew and 10 fF it is 5.20 ns
+  (64x64, 256x64) and 5.31 ns (256x48), so with the 5% late derate, a
+  short wire and the capture flop's 0.32 ns setup a 256x48 read needs its
+  clock 0.39 ns early on an ideal clock, and 0.45 to 0.58 ns with clock OCV
+  on the unshared branches and a capture leaf ahead of the mean. The SRAM
+  clock pins keep release 1.3's lead of 0.55 to 0.75 ns ahead of the
+  register leaves. The write side of the same SRAMs keeps over 2 ns, since
+  every SRAM input comes from a register beside its pins. Two-cycle reads
+  are not used, and would not fit the search budget at 4 lanes.
+* With an ideal clock the partition's reads fail by 0.36 ns, so its
+  placement and repair chased them and crowded the capture wires. The
+  grade's partition placement therefore gives the SRAM clock pins the
+  lead's lower bound (0.55 ns) as ideal latency, and the tree sets the real
+  lead as before. At the top the same setting moved the strip's logic and
+  doubled its global route overflow, so the top places on an ideal clock.
+* Partition port budgets stay at 1.5 ns in and out, since they are made of
+  the top's clock to output, a port buffer and 600 um of buffered wire,
+  none of which scales with the clock. This leaves the partition 4.0 ns of
+  the cycle on each side.
+* The AXI crossings keep one ``clk`` period, now 5.714 ns. The master's 5.3
+  ns on each side leave 5.93 ns of the 11.428 ns ``aclk`` cycle for the
+  port buffer and the wire across the south row.
+
+Area
+~~~~
+
+The partition stays at 1,440 x 965 um and starts at 62%. At 5.714 ns the
+top's placement repair adds about 500 buffers and resizes about 3,400
+cells in the strip, whose rows were 93% full in release 1.3's outline. The
+7 mm2 of the die plan leave 21 um of height over release 1.3's 2,360 um, and
+the grade takes 20 of them: the strip grows from 386 to 400 um and each edge
+margin from 22 to 25 um, which gives the margins one more row beside the
+feedthrough's first and last stages. The outline is 2,940 x 2,380 um
+(6.997 mm2, aspect 1.235). Nothing else can give area without a change to the
+plan: ``LANES`` is at its smallest, and a 30 um channel, tried once, left
+the strip's global route worse on every seed.
+
+Routing
+~~~~~~~
+
+* The uplink gate's gain table is a 32-way selection for each of four
+  samples, built from AND-OR cells beside the switch points' gain registers.
+  Its pins filled one area of the strip to 102% of what detailed routing
+  can fill. In the grade every ``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` of
+  the top keeps one free site on each side.
+* Spare groups stand 160 um apart on the strip's three lines, which are 133
+  um apart in the taller strip, so that registers at the strip's edges need
+  no groups of their own (spare cells 1.9% of the top's cells).
+* With these, the top's global route ends within capacity on placement
+  seeds 1, 2 and 3 (run record 19). The partition's ends one track over on
+  one Metal3 gcell edge under bank 0, where the capture wires of the five
+  banks meet the broadcast registers, while that area reads 99% of what
+  detailed routing can fill. The partition's flow lets that one track stand,
+  and ``signoff/pending`` lists it.
+
+Antennas
+~~~~~~~~
+
+The stricter antenna deck reads the grade's merged top GDS clean, with a
+worst cumulative metal ratio of 199.7 against 200 on a net inside the
+partition. The deck counts metal that the router's own check credits to a
+diode joined only higher up. A list of the gates at 180 or over, drawn from
+that run by ``scripts/antenna_gates.py``, can give each a diode in the
+partition's and the top's last layout round (``antenna_gates``). In the
+partition it put 12 diodes, but the partition's new timing views moved the
+top's placement enough that its global route ended two tracks over on seed
+2, so the grade is built without the list and the 5% margin is open.
+
 Verification
 ------------
 
