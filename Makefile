@@ -287,7 +287,13 @@ runs/bsync_group_layout.png: $(group_DIR)/final/bsync_group.gds scripts/layout_p
 runs/bsync_top_layout.png: $(top_DIR)/final/bsync_top.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@
 
-pictures: runs/bsync_group_layout.png runs/bsync_top_layout.png
+runs/bsync_group_175_layout.png: $(group175_DIR)/final/bsync_group.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+runs/bsync_top_175_layout.png: $(top175_DIR)/final/bsync_top.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+pictures: runs/bsync_group_layout.png runs/bsync_top_layout.png runs/bsync_group_175_layout.png runs/bsync_top_175_layout.png
 .PHONY: pictures
 
 clean-group:
