@@ -729,6 +729,52 @@ release 1.3. The tape-in package of release 1.3 holds the changed top's GDS,
 abstract, timing views, netlist, parasitics and constraints with release
 1.2.2's partition views.
 
+Speed grade at 175 MHz (release 2.0)
+------------------------------------
+
+Release 2.0 is a second implementation of release 1.3's function, with
+``clk`` at 175 MHz and ``aclk`` at 87.5 MHz (synchronous, rising edges
+aligned, as before). It has base layers of its own and a tape-in package of
+its own, built from the levels ``bsync_group_175`` and ``bsync_top_175``
+(plan, Speed grade at 175 MHz). A chip takes one grade: both packages name
+their cells ``bsync_top`` and ``bsync_group``.
+
+What differs from release 1.3 at the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - ``clk`` / ``aclk``
+     - 150 / 75 MHz
+     - 175 / 87.5 MHz
+   * - outline
+     - 2,940 x 2,360 um
+     - 2,940 x 2,380 um (6.997 mm2)
+   * - central strip, edge margins
+     - 386 um, 22 um
+     - 400 um, 25 um
+   * - port budgets
+     - as in Port budgets
+     - the same in ns; the cycle is 5.714 ns
+   * - uplink gate latency
+     - 4 cycles, 26.7 ns
+     - 4 cycles, 22.9 ns
+   * - power, workload
+     - 189.8 mW
+     - 217.5 mW
+   * - static IR drop, top share
+     - 0.43% (est.)
+     - 0.44% (est.)
+
+Pins keep their edges and their order, and move with the outline: the
+partitions of the south row stand 3 um higher, those of the north row 17
+um, and the north-edge pins 20 um.
+The package's pin table gives every position. The ports, registers and
+cycle behaviour are release 1.3's, ``ID`` 0x42530002 included.
+
 Open at hand-off
 ----------------
 
@@ -753,6 +799,13 @@ Open at hand-off
   (release 1.2.2: 53.9 um).
 * The top's farthest register stands 99.9 um from a spare group, at the
   plan's reach of about 100 um.
+* Release 2.0: the partition's global route ends one track over its
+  adjusted capacity on one gcell edge (listed in ``signoff/pending``), and
+  the stricter antenna deck's worst ratio is not held to 5% below the
+  limit (plan, Speed grade at 175 MHz). The top's route ends within
+  capacity on placement seeds 1, 2 and 3, but a partition change as small
+  as a few antenna diodes moved seed 2 two tracks over, so any change to
+  either level must be routed on all three seeds again.
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
 * Neither abstract carries antenna areas. Every gate behind an input pin of

@@ -922,7 +922,9 @@ that run by ``scripts/antenna_gates.py``, can give each a diode in the
 partition's and the top's last layout round (``antenna_gates``). In the
 partition it put 12 diodes, but the partition's new timing views moved the
 top's placement enough that its global route ended two tracks over on seed
-2, so the grade is built without the list and the 5% margin is open.
+2, and two nets into SRAM inputs stayed at 196.2 and 192.5, since the deck
+places their gates inside the SRAM and names no pin. The grade is built
+without the list, and the 5% margin is open.
 
 Verification
 ------------

@@ -146,8 +146,17 @@ list per level, and the eco stage puts a diode beside each listed gate. A
 first attempt gave the partition's route a margin with the router's own
 ``repair_antennas -ratio_margin 10``, but the router counts the nets under
 its limit and put four diodes. The list put 12 diodes in the partition.
-Since those diodes cost seed 2 of the top's route (above), the grade is
-built without a list, and the 5% antenna margin is open.
+
+The deck then ran on that partition under a top placed on seed 1 (the
+padding and spare changes in). Every listed partition net fell below 180,
+but two nets into SRAM inputs stayed at 196.2 and 192.5: the deck's marker
+lies inside the SRAM, so the report names no pin, and the list cannot take
+them. The top's own nets read up to 200.0 on that layout, which a top list
+would take next. Since the partition's diodes also cost seed 2 of the top's
+route (above), the grade is built without a list, and the 5% antenna
+margin is open. Closing it needs the SRAM input nets named from the
+layout, not from the deck's markers, and a top route with more room than
+the 7 mm2 leave.
 
 Sign-off before the release run
 -------------------------------

@@ -38,6 +38,10 @@ its design commit. Dates are those of the commits, in UTC.
      - 0fbdcb6
      - 2026-12-25 20:34
      - Record 17, "Release 1.3 run"
+   * - 2.0 (175 MHz grade)
+     - 352b4ce
+     - 2026-12-26 01:13
+     - Record 20, "Release 2.0 run"
 
 Release 1.0
 -----------
@@ -168,4 +172,29 @@ environment) passed from a clean clone of 0fbdcb6 in 22 minutes.
 The later commit 4006420 changes only the make file ``eco/eco1.mk``, so that
 ``flat-timing-eco1`` no longer depends on ``signoff-eco1`` and the second
 pass of make no longer repeats the three sign-off runs. It changes no design
-file, layout script or layout. No whole ``make signoff`` has run since.
+file, layout script or layout. The next whole ``make signoff`` ran on
+352b4ce, in the release run of release 2.0 (record 20), and gave release
+1.3's figures and files again.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 175 MHz speed grade of release 1.3's function: ``clk``
+at 175 MHz and ``aclk`` at 87.5 MHz, new base layers, and the levels
+``bsync_group_175`` and ``bsync_top_175`` (plan, Speed grade at 175 MHz).
+Release 1.3 stays released and is built and signed off from the same tree.
+The grade keeps the RTL and the testbench of release 1.3. Its top is 20 um
+taller (2,940 x 2,380 um), with the strip at 400 um and the edge margins at
+25 um, keeps a free site beside each cell of the uplink gain table's select,
+and sets its spare groups 160 um apart. Its partition places with the SRAM
+clock lead assumed. The path study is record 18 and the layout trials,
+including the three-seed route of the top, record 19.
+
+In the release run (record 20) every level gives SIGNOFF PASS, also with
+``--release``: ``bsync_group_175`` (28, 29) and ``bsync_top_175`` (30, 31)
+beside release 1.3's three levels. At 175 MHz the partition keeps +0.158 ns
+of setup and the top +0.234 ns, hold +0.130 ns and +0.099 ns; flat timing
+of the four copies passes in both modes at both corners. The grade's own
+tape-in package is built and read back. Open: the partition's global route
+ends one track over on one gcell edge (``signoff/pending``), and the
+stricter antenna deck's worst ratio is 199.7, not the 190 planned.

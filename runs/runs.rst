@@ -250,3 +250,41 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at all three levels
      - 30,612 / 32,711 / 32,711
      - 0.591 / 0.749 / 0.749
+   * - 18
+     - both, 175 MHz
+     - path study on release 1.3's floorplan: worst slack by path class
+       after placement and after the tree
+     - clock tree
+     - -0.358 (partition, ideal clock) / -0.865 (top, before repair)
+     - \-
+     - \-
+     - partition 1, top 93
+     - \-
+     - \-
+     - \-
+   * - 19
+     - both, 175 MHz
+     - grade layout: SRAM lead at placement, outline 2,940 x 2,380 um, gain
+       select padding, spares at 160 um; three seeds of the top; antenna
+       list trial
+     - sign-off
+     - +0.158 / +0.234
+     - 0 / 0
+     - +0.130 / +0.099
+     - partition 1; top 0 on seeds 1, 2 and 3
+     - drc and lvs pass at both levels
+     - 31,359 / 33,570
+     - 0.597 / 0.762
+   * - 20
+     - all five
+     - release 2.0 from a clean clone of 352b4ce: release 1.3's three levels
+       and the grade's two, own checks on both grades' tops, both tape-in
+       packages with antenna runs and readbacks
+     - sign-off, ``--release``
+     - +0.613 / +0.404 / +0.366 / +0.158 / +0.234
+     - 0 at every level
+     - +0.129 / +0.107 / +0.106 / +0.130 / +0.099
+     - 0 / 0 / 1 / 0 (route logs of group, top, group 175, top 175)
+     - drc and lvs pass at all five levels
+     - 30,612 / 32,711 / 32,711 / 31,359 / 33,570
+     - \-

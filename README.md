@@ -1,89 +1,91 @@
 # mainz-bsync
 
 mainz-bsync is the midamble-correlating burst synchronizer of a 32-carrier
-GSM-R channel-selective repeater, in IHP SG13G2 at 150 MHz. It finds the
-training sequence of every burst on the 32 carriers, measures delay, channel
-taps and frequency offset, and steers the repeater's frame timing and uplink
-gate from them. The top level `bsync_top` holds four instances of one hardened
+GSM-R channel-selective repeater, in IHP SG13G2. It finds the training
+sequence of every burst on the 32 carriers, measures delay, channel taps and
+frequency offset, and steers the repeater's frame timing and uplink gate
+from them. The top level `bsync_top` holds four instances of one hardened
 partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers.
 
-![Top level: four partitions, the central strip and the clock channel](runs/bsync_top_layout.png)
+The block comes in two speed grades of one function, built and signed off
+from this tree:
 
-## Release 1.3
+- **Release 1.3** (design commit 0fbdcb6), `clk` at 150 MHz: release 1.2.2
+  with the metal-only change ECO 1 (`STATUS.UPDATE_SKIPPED`, `ID`
+  0x42530002), levels `bsync_group`, `bsync_top` and the changed top
+  `bsync_top_eco1`.
+- **Release 2.0** (design commit 352b4ce), `clk` at 175 MHz: release 1.3's
+  function on new base layers, levels `bsync_group_175` and `bsync_top_175`
+  (plan, Speed grade at 175 MHz). Its uplink gate's four cycles take 22.9 ns
+  in place of 26.7 ns.
 
-Release 1.3 is made from commit 0fbdcb6. It is release 1.2.2 (design commit
-180d01c) with one metal-only change on the top, ECO 1, which adds the
-skipped-update flag `STATUS.UPDATE_SKIPPED` and `ID` 0x42530002 (plan, Metal
-change ECO 1). The changed top `bsync_top_eco1` uses 13 spare cells and is
-routed on Metal2 to Metal4, so six masks are new. The changed RTL and
-testbench are patches in `eco/`, and earlier releases are described in
-`runs/releases.rst`.
+After release 1.3's design commit, commit 4006420 changed a make file
+(`eco/eco1.mk`, so that make's second pass no longer repeats the sign-off
+runs) and no design file, layout script or layout. `make signoff` last ran
+whole on 352b4ce, in the release run of record 20, which rebuilt and signed
+off release 1.3 beside release 2.0.
 
-`make signoff` last ran whole on 0fbdcb6, in the release run of record 17.
-The later commit 4006420 changes a make file, `eco/eco1.mk`, so that
-`flat-timing-eco1` no longer depends on `signoff-eco1` and make's second pass
-no longer repeats the three sign-off runs. No design file, layout script or
-layout changed, and no whole `make signoff` has run since. Other later
-commits add record 17, notes, sign-off figures, the 175 MHz speed grade's
-locked limits, and a check in `make signoff` that the rebuilt netlists and
-layouts equal the release run's (record 17).
+![Release 2.0's top: four partitions, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_175_layout.png)
 
 ## Targets and results
 
-The figures come from the release run of record 17, with release 1.2.2's top
-in parentheses where it differs.
+Both grades' figures come from the release run of record 20: a clean clone
+of 352b4ce with an empty build folder, `make tapein` and `signoff run ...
+--release` at every level. Release 1.3's netlists and layouts come out of it
+equal to those of its own release run (record 17).
 
-| target | specification | release 1.3 | source |
-|---|---|---|---|
-| setup, slow corner | 150 MHz, slack >= 0 | partition +0.613 ns, top +0.366 ns (1.2.2 +0.404 ns), uplink outputs from +0.596 ns | sign-off slack |
-| hold, fast corner | slack >= 0, 50 ps uncertainty | partition +0.129 ns, top +0.106 ns (1.2.2 +0.107 ns) | sign-off slack |
-| modes | `func`, `shift` | both at slow, typical and fast corners | sign-off corners |
-| ECO 1 paths | met at both corners and modes | +0.331 ns setup, +0.281 ns hold | ECO stage report |
-| metal-only change | no cell added, removed, moved or resized, Via4 and up reused | 0 / 0 / 0 / 0, 36 nets rerouted, six masks new, 34 reused | sign-off frozen and goals, mask comparison |
-| flat timing, four copies | pins within 1.5 ns budgets | setup / hold, in +0.639 / +0.109 ns, out +0.634 / +0.116 ns, inside +0.366 / +0.106 ns (1.2.2 out +0.638, inside +0.404 ns) | `make flat-timing-eco1` |
-| clock spread / latest leaf, slow | partition 0.25 / 1.8 ns, top 0.30 / 3.0 ns, SRAM leads 0.5 to 0.8 ns | partition 0.130 / 1.605 ns, top 0.168 / 2.399 ns, leads 0.557 to 0.656 ns | `make clock-checks-eco1` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14%, 0.43% (est.) | sign-off ir |
-| power, workload | reported | 36.0 mW a partition, 189.8 mW in all | sign-off power |
-| workload | 32 synced carriers, 0 missed switching points, search at most 4,500 cycles | 32, 0, 3,563 cycles at 4 lanes as built (1,858 at 8, 1,849 at 9 in lane builds) | `FIGURE synced_carriers`, `missed_switching_points`, `search_cycles` |
-| latency | feedthrough exactly 3 cycles, uplink at most 4 | 3, 4 | `FIGURE feedthrough_cycles`, `uplink_cycles` |
-| skipped updates | equal to the model's | 1 and 1 | `FIGURE skipped_updates`, `model_skipped_updates` |
-| mutants caught | at least 85% | partition 93.3%, top 86.7% (changed RTL 86.7%, control 95.0%) | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 155,159 (4 x 30,612 + 32,711, no fill or SRAMs) | final layouts |
-| spare cells | 1 to 2% a level, every register within about 100 um of a group | partition 67 groups, 469 cells, top 72 groups, 491 of 504 left (1.56%), farthest register 98.7 and 99.9 um from a free gate | floorplan check |
-| antennas, partition edge | within the kit's limit in the merged GDS | no marker, worst metal ratio 198.9 against 200 | `make tapein-antenna` |
-| global route | within adjusted capacity, no area over 100% | 0 tracks, 100% at both levels (top on placement seed 2) | flow results |
-| SRAMs, top cells per GDS | 26, 1 | 26, 1 and 1 | netlists, GDS, `make tapein` |
-| floorplan | outline at most 7 mm2 and aspect 1.3, utilization 62%, channels at most 40 um | 2,940 x 2,360 um, 6.938 mm2, 1.246, 62.2% (1,440 x 965 um, 62.7% with spares), 39.84 um | floorplan check |
-| pin order | as the floorplan states | 196 partition and 879 top pins | `make tapein` |
+| target | specification | release 1.3 | release 2.0 | source |
+|---|---|---|---|---|
+| setup, slow corner | slack >= 0 at the grade's clock | 150 MHz: partition +0.613 ns, top +0.366 ns | 175 MHz: partition +0.158 ns, top +0.234 ns | sign-off slack |
+| hold, fast corner | slack >= 0, 50 ps uncertainty | partition +0.129 ns, top +0.106 ns | partition +0.130 ns, top +0.099 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | pins within 1.5 ns budgets | in +0.639 / +0.109 ns, out +0.634 / +0.116 ns (setup / hold) | in +0.811 / +0.111 ns, out +0.572 / +0.114 ns | `make flat-timing-eco1`, `flat-timing-175` |
+| clock spread / latest leaf, slow | partition 0.25 / 1.8 ns, top 0.30 / 3.0 ns, SRAM leads 0.5 to 0.8 ns | 0.130 / 1.605 ns, 0.168 / 2.399 ns, leads 0.557 to 0.656 ns | 0.168 / 1.719 ns, 0.271 / 2.541 ns, leads 0.594 to 0.666 ns | clock checks |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14%, 0.43% (est.) | 0.19%, 0.44% (est.) | sign-off ir |
+| power, workload | reported | 36.0 mW a partition, 189.8 mW in all | 40.8 mW a partition, 217.5 mW in all | sign-off power |
+| workload | 32 synced, 0 missed switching points, search at most 4,500 cycles | 32, 0, 3,563 cycles at 4 lanes | 32, 0, 3,563 | `FIGURE` lines of the bench |
+| latency, skipped updates | feedthrough 3 cycles, uplink at most 4, skipped updates as the model | 3, 4, 1 and 1 | 3, 4, 1 and 1 | `FIGURE` lines of the bench |
+| mutants caught | at least 85% | partition 93.3%, top 86.7% | partition 93.3%, top 86.7% | sign-off mutants |
+| cells as placed | about 125,000 (est.) | 155,159 (4 x 30,612 + 32,711) | 158,006 (4 x 31,359 + 33,570) | sign-off size |
+| spare cells | 1 to 2% a level, every register within about 100 um | partition 469 cells, top 1.56%, farthest 98.7 and 99.9 um | 1.63% partition, 1.89% top, farthest 99.9 and 97.9 um | floorplan checks |
+| outline | at most 7 mm2, aspect at most 1.3, 2x2 partitions at 62%, channels at most 40 um | 2,940 x 2,360 um, 6.938 mm2, 1.246, 62.2%, 39.84 um | 2,940 x 2,380 um, 6.997 mm2, 1.235, 62.5%, 39.84 um | floorplan checks |
+| global route | within adjusted capacity, no area over 100% | partition 0 tracks; top 0 on seed 2 only (18 and 7 over on seeds 1, 3) | partition 1 track over (open); top 0 on seeds 1, 2 and 3, 100% | flow results, record 19 |
+| antennas in the merged top GDS | no marker on the stricter deck; grade: worst ratio at most 190 | no marker, worst 198.9 against 200 | no marker, worst 199.7 against 200 (190 open) | `make tapein` |
+| tape-in package | one top cell a GDS, read back | pass | pass | `make tapein` |
 
 ## Closed
 
-- All three levels give SIGNOFF PASS, also with `--release`: `bsync_group`
-  (28 checks, 29), release 1.2.2's `bsync_top` (30, 31) and `bsync_top_eco1`
-  (31, 32). `signoff/pending` is empty.
-- Every own check passes on both tops, the tape-in package and its readback
-  included.
+- Every level gives SIGNOFF PASS in record 20, also with `--release`:
+  `bsync_group` (28 checks, 29 with `--release`), `bsync_top` (30, 31),
+  `bsync_top_eco1` (31, 32), `bsync_group_175` (28, 29) and
+  `bsync_top_175` (30, 31).
+- Every own check passes on both grades' tops: flat timing, clock checks,
+  scan shift, the four-state reset check, equivalence, floorplan and flow
+  results (but the partition's one open track), and both tape-in packages
+  with their antenna runs and readbacks.
+- `make signoff` compares release 1.3's synthesized netlists and final
+  layouts with digests of its release run (`runs/release_1_3_digests.txt`):
+  12 of 12 files equal.
+- The testbench is release 1.3's, unchanged, at both grades.
 
 ## Open
 
-- The changed top's worst setup path runs through the new XOR in front of
-  response bit 0.
-- Spare group 13 has no free flip-flop, so nearby registers are up to
-  145 um from one.
-- The new register's clock leaf, reset and scan enable nets are at the
-  Liberty fanout limit of 8.
-- Scan chain 2 is one flip-flop longer, so test patterns must be made
-  again. None were made, and the changed top had no timing simulation.
-- The ECO script finds nets by release 1.2.2's generated names. A rebuild
-  reproduces them, a changed base layout would not.
-- From release 1.2.2, the top's global route is within capacity on placement
-  seed 2 only (18 and 7 tracks over on seeds 1 and 3). Its IR drop estimate
-  is 0.43% of a 1.0% share, the worst antenna ratio 198.9 against 200, and
-  the strip's rows are 81% full.
-- IR drop assumes ideal supplies and the partitions' Liberty power. The
-  chip's share of the 3% must be agreed (integration notes, Open at
+- Release 2.0: the partition's global route ends one track over on one
+  gcell edge, listed in `signoff/pending` (record 19). The stricter antenna
+  deck's worst ratio is not held 5% below the limit: diodes from a list of
+  the deck's gates reach the partition's nets but not those into SRAM
+  inputs, and they moved the top's route two tracks over on seed 2. The
+  top's route is within capacity on three seeds with its tightest area at
+  100%, so any change must be routed on three seeds again.
+- Release 1.3: the worst setup path runs through ECO 1's new XOR; spare
+  group 13 has no free flip-flop; the new register's clock, reset and scan
+  enable nets are at the fanout limit of 8; scan chain 2 is one flip-flop
+  longer; the ECO script finds nets by release 1.2.2's generated names;
+  the top routes within capacity on seed 2 only and its worst antenna
+  ratio is 198.9.
+- Both grades: test patterns are not generated here, and the IR drop
+  assumes ideal supplies at the block's pins (integration notes, Open at
   hand-off).
 
 ## Building and testing
@@ -92,23 +94,25 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbenches, the workload at 4, 8 and 9 lanes, the unit benches,
-the layout of both levels and the ECO stage with their early sign-off runs
-and checks, equivalence and the four-state reset check. It passed on a clean
-clone of 0fbdcb6 in 22 minutes.
+It runs the testbenches, the workload at 4, 8 and 9 lanes, the unit
+benches, the layout of both release 1.3 levels and the ECO stage with their
+early sign-off runs and checks, equivalence, the four-state reset check, and
+release 2.0's benches at both levels, synthesis and placed early sign-off.
+It passed on a clean clone of 352b4ce in 27 minutes, beside the release run.
 
+`make signoff` signs off all five levels and runs every own check; `make
+tapein` then builds both packages (`build/tapein`, `build/tapein-175`).
 A stage is redone when the content of its inputs changes, and `build/` may
-be a link to a cache folder.
+be a link to a cache folder. Release history: `runs/releases.rst`.
 
 | target | what it makes |
 |---|---|
-| `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-`, `views-` + `group` or `top` | one flow stage, or the hand-off views |
+| `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-`, `views-` + `group`, `top`, `group175` or `top175` | one flow stage, or the hand-off views |
 | `synth-eco1`, `eco1-sources`, `eco1-top`, `views-eco1` | the same for ECO 1, with the patched sources |
-| `signoff`, `tapein`, `tapein-antenna`, `tapein-readback` | every level from a fresh checkout through sign-off and own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the changed top's package, antenna run and readback |
-| `bench`, `bench-eco1`, `bench-lanes`, `unit` | testbenches, lane builds, unit benches |
-| `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-group`, `check-floorplan-top`, `flow-results` | own checks |
-| `flat-timing-eco1`, `clock-checks-eco1`, `scan-shift-eco1`, `xcheck-eco1`, `equiv-eco1`, `check-floorplan-eco1` | on the changed top |
-| `clock-checks-fault`, `equiv-fault`, `pictures` | checks on a planted fault, pictures |
+| `signoff`, `tapein`, `tapein-antenna`, `tapein-readback` | sign-off of every level with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the packages |
+| `bench`, `bench-eco1`, `bench-175`, `bench-lanes`, `unit` | testbenches, lane builds, unit benches |
+| `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-*`, `flow-results`, each with `-eco1` or `-175` | own checks |
+| `path-study-LEVEL-STAGE`, `check-release-digests`, `clock-checks-fault`, `equiv-fault`, `pictures` | path study, release 1.3 digests, checks on planted faults, pictures |
 
 ## Tools
 
