@@ -599,7 +599,7 @@ layout runs recorded under runs/.
    * - 79
      - At a 0.05 ns clock slew and 10 fF the 256x48 bank's clock to output is 5.31 ns, so its read needs 0.45 to 0.58 ns of lead with clock OCV and a capture leaf ahead of the mean; at the band's low end of 0.55 ns the margin is +0.09 to -0.03 ns.
      - high
-     - The lead stays at 0.65 ns +-0.1 ns and is judged on extracted wires, not estimates. The grade's sign-off reads the reads with the tree as built.
+     - The lead stays at 0.65 ns +-0.1 ns and is judged on extracted wires. In record 20 the partition's SRAMs lead by 0.627 to 0.666 ns and the partition keeps +0.158 ns of setup.
      - Sign-off ``slack`` of ``bsync_group_175`` at the slow corner (path study class SRAM read, record 18) and flat timing of the four copies (record 19).
    * - 80
      - The flow sets the lead against the mean of all register leaves, while setup sees it against the capture register's own leaf, up to 0.15 ns earlier.
@@ -624,7 +624,7 @@ layout runs recorded under runs/.
    * - 84
      - With the strip taking the outline's last 20 um, the partitions cannot grow; 0.5% more partition cells would pass 7 mm2.
      - high
-     - The partition keeps release 1.3's RTL and outline (1,440 x 965 um, 62%); its synthesis at 5.714 ns gives 24,169 cells against release 1.3's.
+     - The partition keeps release 1.3's RTL and outline (1,440 x 965 um, 62%); its synthesis at 5.714 ns gives 24,169 cells against release 1.3's 23,771, and it starts at 62.5%.
      - Floorplan checks of both grade levels (outline, utilization); sign-off ``size``.
    * - 85
      - The plan names no source for added area; ``LANES`` is at its smallest and the edge margins cannot shrink.
