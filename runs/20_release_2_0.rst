@@ -128,7 +128,8 @@ Not run or open
   listed in ``signoff/pending``.
 * The grade's stricter antenna run is not held at 190 (record 19).
 * ``make ci`` ran from a clean clone of 352b4ce beside this run (``.ci/run``,
-  empty HOME, clean environment) and passed in 1,592 s; its time is longer
-  than alone for that reason.
+  empty HOME, clean environment) and passed in 1,592 s, longer than alone
+  for that reason. On commit 0793495, which adds this record, it passed in
+  1,190 s on a quiet machine.
 * No test patterns were generated, and no gate-level timing simulation of
   the grade was run beyond sign-off's own ``gatesim``.

@@ -98,7 +98,8 @@ It runs the testbenches, the workload at 4, 8 and 9 lanes, the unit
 benches, the layout of both release 1.3 levels and the ECO stage with their
 early sign-off runs and checks, equivalence, the four-state reset check, and
 release 2.0's benches at both levels, synthesis and placed early sign-off.
-It passed on a clean clone of 352b4ce in 27 minutes, beside the release run.
+It passed on a clean clone of 0793495 (release 2.0's records on 352b4ce) in
+20 minutes, and on 352b4ce in 27 minutes beside the release run.
 
 `make signoff` signs off all five levels and runs every own check; `make
 tapein` then builds both packages (`build/tapein`, `build/tapein-175`).
