@@ -233,8 +233,8 @@ $(eval $(call level_rules,top,bsync_top))
 .PHONY: synth-group synth-top
 
 # SPEED GRADE AT 175 MHZ
-# The grade builds release 1.3's function again in folders of its own, from
-# its own constraints and settings; its top reads the grade's partition.
+# The grade builds the same RTL in folders of its own, from its own
+# constraints and settings; its top reads the grade's partition.
 group175_RTL = $(group_RTL)
 group175_MACROS := $(group_MACROS)
 group175_SYNTH_EFFORT := high
@@ -244,7 +244,7 @@ group175_ABSTRACT_LAYERS := $(group_ABSTRACT_LAYERS)
 group175_SCRIPTS := flow/bsync_group
 group175_SETUP := flow/bsync_group/setup.tcl flow/bsync_group_175/setup.tcl $(wildcard flow/bsync_group_175/antenna_gates.tcl)
 
-top175_RTL = $(call design_files,bsync_top_175,)
+top175_RTL = $(top_RTL)
 top175_MACROS := $(top_MACROS)
 top175_SYNTH_EFFORT := high
 top175_FINAL_STAGE := eco
@@ -260,7 +260,7 @@ top175_BLOCK_LIBS_slow_early := $(BUILD)/bsync_group_175/views/bsync_group_slow.
 top175_BLOCK_LIBS_fast := $(BUILD)/bsync_group_175/views/bsync_group_fast_budget.lib
 top175_BLOCK_LIBS_typ := $(BUILD)/bsync_group_175/views/bsync_group_typ.lib
 top175_BLOCK_CLOCK := $(BUILD)/bsync_group_175/views/bsync_group_slow.clock
-top175_BLOCK_DEPS := eco1-sources views-group175 $(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib \
+top175_BLOCK_DEPS := views-group175 $(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib \
 	$(BUILD)/bsync_group_175/views/bsync_group_fast_budget.lib
 
 $(BUILD)/bsync_group_175/views/bsync_group_slow_budget.lib: $(BUILD)/bsync_group_175/views/bsync_group_slow.lib \
@@ -305,7 +305,6 @@ clean-top:
 include tests/tests.mk
 include tests/tapein.mk
 include tools/equivalence.mk
-include eco/eco1.mk
 
 # PATH STUDY
 # Worst setup slack by path class of a placed or clocked level, at the slow

@@ -36,27 +36,27 @@
   "bench": {
     "top": "bsync_tb",
     "files": [
-      "build/bsync_top_eco1/src/rtl/common/bsync_lockup_latch.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_axi_slave.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_config_bus.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_downlink_port.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_estimate_queue.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_estimate_store.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_feedthrough.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_gain_multiplier.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_gate_schedule.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_record_arbiter.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_register_unit.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_rf_control.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_sequential_multiplier.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_slot_timer.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_switch_points.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_time_stamps.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_timing_loop.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_top.sv",
-      "build/bsync_top_eco1/src/rtl/top/bsync_uplink_gate.sv",
-      "build/bsync_top_eco1/src/tb/bsync_model.sv",
-      "build/bsync_top_eco1/src/tb/bsync_tb.sv"
+      "rtl/common/bsync_lockup_latch.sv",
+      "rtl/top/bsync_axi_slave.sv",
+      "rtl/top/bsync_config_bus.sv",
+      "rtl/top/bsync_downlink_port.sv",
+      "rtl/top/bsync_estimate_queue.sv",
+      "rtl/top/bsync_estimate_store.sv",
+      "rtl/top/bsync_feedthrough.sv",
+      "rtl/top/bsync_gain_multiplier.sv",
+      "rtl/top/bsync_gate_schedule.sv",
+      "rtl/top/bsync_record_arbiter.sv",
+      "rtl/top/bsync_register_unit.sv",
+      "rtl/top/bsync_rf_control.sv",
+      "rtl/top/bsync_sequential_multiplier.sv",
+      "rtl/top/bsync_slot_timer.sv",
+      "rtl/top/bsync_switch_points.sv",
+      "rtl/top/bsync_time_stamps.sv",
+      "rtl/top/bsync_timing_loop.sv",
+      "rtl/top/bsync_top.sv",
+      "rtl/top/bsync_uplink_gate.sv",
+      "tb/bsync_model.sv",
+      "tb/bsync_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,43 +1,43 @@
 {
   "top": "bsync_top",
   "files": [
-    "build/bsync_top_eco1/src/rtl/common/bsync_clock_gate.sv",
-    "build/bsync_top_eco1/src/rtl/common/bsync_lockup_latch.sv",
-    "build/bsync_top_eco1/src/rtl/common/bsync_reset_sync.sv",
-    "build/bsync_top_eco1/src/rtl/common/bsync_sram_256x48.sv",
-    "build/bsync_top_eco1/src/rtl/common/bsync_sram_256x64.sv",
-    "build/bsync_top_eco1/src/rtl/common/bsync_sram_64x64.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_booth_multiplier.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_burst_buffer.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_cordic.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_correlator_lane.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_estimate_output.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_freq_estimator.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_group.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_group_regs.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_lag_correlator.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_peak_picker.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_sample_input.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_search_control.sv",
-    "build/bsync_top_eco1/src/rtl/group/bsync_tap_store.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_axi_slave.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_config_bus.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_downlink_port.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_estimate_queue.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_estimate_store.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_feedthrough.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_gain_multiplier.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_gate_schedule.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_record_arbiter.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_register_unit.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_rf_control.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_sequential_multiplier.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_slot_timer.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_switch_points.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_time_stamps.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_timing_loop.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_top.sv",
-    "build/bsync_top_eco1/src/rtl/top/bsync_uplink_gate.sv"
+    "rtl/common/bsync_clock_gate.sv",
+    "rtl/common/bsync_lockup_latch.sv",
+    "rtl/common/bsync_reset_sync.sv",
+    "rtl/common/bsync_sram_256x48.sv",
+    "rtl/common/bsync_sram_256x64.sv",
+    "rtl/common/bsync_sram_64x64.sv",
+    "rtl/group/bsync_booth_multiplier.sv",
+    "rtl/group/bsync_burst_buffer.sv",
+    "rtl/group/bsync_cordic.sv",
+    "rtl/group/bsync_correlator_lane.sv",
+    "rtl/group/bsync_estimate_output.sv",
+    "rtl/group/bsync_freq_estimator.sv",
+    "rtl/group/bsync_group.sv",
+    "rtl/group/bsync_group_regs.sv",
+    "rtl/group/bsync_lag_correlator.sv",
+    "rtl/group/bsync_peak_picker.sv",
+    "rtl/group/bsync_sample_input.sv",
+    "rtl/group/bsync_search_control.sv",
+    "rtl/group/bsync_tap_store.sv",
+    "rtl/top/bsync_axi_slave.sv",
+    "rtl/top/bsync_config_bus.sv",
+    "rtl/top/bsync_downlink_port.sv",
+    "rtl/top/bsync_estimate_queue.sv",
+    "rtl/top/bsync_estimate_store.sv",
+    "rtl/top/bsync_feedthrough.sv",
+    "rtl/top/bsync_gain_multiplier.sv",
+    "rtl/top/bsync_gate_schedule.sv",
+    "rtl/top/bsync_record_arbiter.sv",
+    "rtl/top/bsync_register_unit.sv",
+    "rtl/top/bsync_rf_control.sv",
+    "rtl/top/bsync_sequential_multiplier.sv",
+    "rtl/top/bsync_slot_timer.sv",
+    "rtl/top/bsync_switch_points.sv",
+    "rtl/top/bsync_time_stamps.sv",
+    "rtl/top/bsync_timing_loop.sv",
+    "rtl/top/bsync_top.sv",
+    "rtl/top/bsync_uplink_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -67,8 +67,8 @@
   "bench": {
     "top": "bsync_tb",
     "files": [
-      "build/bsync_top_eco1/src/tb/bsync_model.sv",
-      "build/bsync_top_eco1/src/tb/bsync_tb.sv"
+      "tb/bsync_model.sv",
+      "tb/bsync_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -572,12 +572,45 @@ package bsync_model_pkg;
     int      uncertainty;
     int      poll;
     bit      applied;
+    int      cut_kind;                     // event that cut the slot, -1 at the end of the log
   } tslot_t;
 
   typedef struct {
     longint at;
     int     value;
   } value_change_t;
+
+  // One AXI transfer of a top register, performed in some cycle of [low, high].
+  typedef struct {
+    longint      low;
+    longint      high;
+    logic [31:0] value;
+    int          resp;
+  } access_t;
+
+  typedef struct {
+    longint  cycle;                        // as the bench's timer puts it
+    int      uncertainty;
+    bit      unsure;                       // the point may come anywhere in its slot, or not at all
+    int      loop;                         // loop enable at the point: 0, 1, or 2 while a write lands
+    int      sure;                         // records surely counted since the point or reset before
+    int      possible;
+    bit      busy;                         // the update of an earlier point may still run
+    int      verdict;
+    int      started;                      // updates that LOOP_COUNT shows for it, -1 where no reads tell
+  } update_point_t;
+
+  localparam int POINT_QUIET = 0;          // loop off
+  localparam int POINT_UPDATE = 1;
+  localparam int POINT_SKIP = 2;
+  localparam int POINT_EITHER = 3;
+
+  typedef struct {
+    bit      raise;                        // 1 sets the flag, 0 clears it
+    bit      sure;
+    longint  low;
+    longint  high;
+  } flag_event_t;
 
   typedef struct {
     logic [63:0] value;
@@ -1114,7 +1147,7 @@ package bsync_model_pkg;
 
     function void push_tslot(longint start, longint stop, int slot, int length, int actual, int update_point,
                                        bit running, int count, bit early, bit cut, int uncertainty, int poll,
-                                       bit applied = 1'b0);
+                                       bit applied = 1'b0, int cut_kind = -1);
       tslot_t entry;
       entry.start = start;
       entry.stop = stop;
@@ -1129,6 +1162,7 @@ package bsync_model_pkg;
       entry.uncertainty = uncertainty;
       entry.poll = poll;
       entry.applied = applied;
+      entry.cut_kind = cut_kind;
       tslots.push_back(entry);
     endfunction
 
@@ -1166,8 +1200,11 @@ package bsync_model_pkg;
         timer_event_t event_entry;
         longint at;
         bit cuts;
+        int cut_kind;
+        cut_kind = -1;
         if (n < timer_events.size()) begin
           event_entry = timer_events[n];
+          cut_kind = event_entry.kind;
           at = (event_entry.low + event_entry.high) / 2;
           if (at > limit)
             at = limit;
@@ -1210,7 +1247,7 @@ package bsync_model_pkg;
             if (origin + current_actual > at || (!decided && update_point < length)) begin
               if (cuts)
                 push_tslot(origin, at, slot, length, current_actual, update_point, 1'b1, 0, current_early, 1'b1,
-                           uncertainty, current_poll, current_applied);
+                           uncertainty, current_poll, current_applied, cut_kind);
               break;
             end
             push_tslot(origin, origin + current_actual, slot, length, current_actual, update_point, 1'b1, 0, current_early,
@@ -1227,7 +1264,8 @@ package bsync_model_pkg;
           if (cuts)
             count = int'(at - origin);
         end else if (cuts && at > origin)
-          push_tslot(origin, at, slot, length, length, update_point, 1'b0, count, 1'b0, 1'b1, uncertainty, -1);
+          push_tslot(origin, at, slot, length, length, update_point, 1'b0, count, 1'b0, 1'b1, uncertainty, -1, 1'b0,
+                     cut_kind);
 
         if (n == timer_events.size())
           break;
@@ -1244,8 +1282,9 @@ package bsync_model_pkg;
             while (poll < loop_polls.size() && loop_polls[poll].cycle <= at)
               poll++;
           end
+          // A count at or past the slot's last one ends the slot in the next cycle.
           EVENT_SET: begin
-            count = event_entry.count;
+            count = (event_entry.count < length - 1) ? event_entry.count : length - 1;
             slot = event_entry.slot;
             uncertainty = int'(event_entry.high - event_entry.low) / 2 + 3;
             origin = running ? at - count : at;
@@ -1711,6 +1750,296 @@ package bsync_model_pkg;
           fail($sformatf("loop update at cycle %0d: F %0d corr %0d, expected F %0d corr %0d from error %0d, F %0d, gains %h",
                          point, entry.integrator, entry.correction, integrator_next, correction, entry.mean, integrator, entry.gain));
         integrator = entry.integrator;
+      end
+    endfunction
+
+    // SKIPPED-UPDATE FLAG
+    // The update points come from the rebuilt timer, so rebuild_timer must run first.
+    access_t       status_reads [$];
+    access_t       status_writes [$];
+    access_t       count_reads [$];
+    update_point_t points [$];
+    flag_event_t   flag_events [$];
+    int            skips_sure;
+    int            skips_unsure;
+
+    function void log_access(inout access_t log[$], input longint low, input longint high, input logic [31:0] value,
+                             input int resp);
+      access_t entry;
+      entry.low = low;
+      entry.high = high;
+      entry.value = value;
+      entry.resp = resp;
+      log.push_back(entry);
+    endfunction
+
+    // Loop enable over a window: 0, 1, or 2 where a CONTROL write may land
+    function int loop_state(longint from, longint to);
+      int value;
+      bit changing;
+      value = 0;
+      changing = 1'b0;
+      foreach (timer_events[n]) begin
+        int next;
+        if (timer_events[n].kind == EVENT_RESET)
+          next = 0;
+        else if (timer_events[n].kind == EVENT_CONTROL)
+          next = (timer_events[n].value & CONTROL_LOOP) != 0;
+        else
+          continue;
+        if (timer_events[n].high + 2 < from)
+          value = next;
+        else if (timer_events[n].low - 2 <= to) begin
+          if (next != value)
+            changing = 1'b1;
+          value = next;
+        end
+      end
+      return changing ? 2 : value;
+    endfunction
+
+    function bit changes_within(int kind, longint from, longint to);
+      foreach (timer_events[n])
+        if (timer_events[n].kind == kind && timer_events[n].high + 2 >= from && timer_events[n].low - 2 <= to)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void add_point(longint at, int uncertainty, bit unsure);
+      update_point_t entry;
+      entry = '{default: 0};
+      entry.cycle = at;
+      entry.uncertainty = uncertainty;
+      entry.unsure = unsure;
+      entry.started = -1;
+      points.push_back(entry);
+    endfunction
+
+    // A TIMER_SET or a stop does not start a new slot, so a slot that has had its update point gets no
+    // second one after a set below UPDATE_POINT.
+    function void find_points();
+      bit pointed;
+      points.delete();
+      pointed = 1'b0;
+      for (int k = 0; k < tslots.size(); k++) begin
+        tslot_t entry;
+        longint span_start;
+        int uncertainty;
+        bit unsure;
+        entry = tslots[k];
+        span_start = (k > 0 && tslots[k - 1].cut) ? tslots[k - 1].stop : entry.start;
+        uncertainty = entry.uncertainty + 3;
+        unsure = changes_within(EVENT_UPDATE_POINT, span_start, entry.stop) || changes_within(EVENT_LENGTH, span_start, entry.stop);
+        if (!pointed) begin
+          if (entry.running) begin
+            if (span_start - entry.start >= entry.update_point) begin
+              add_point(span_start, uncertainty, unsure);
+              pointed = 1'b1;
+            end else if (entry.start + entry.update_point < entry.stop) begin
+              add_point(entry.start + entry.update_point, uncertainty, unsure);
+              pointed = 1'b1;
+            end
+          end else if (entry.count >= entry.update_point && entry.stop > span_start) begin
+            add_point(span_start, uncertainty, unsure);
+            pointed = 1'b1;
+          end
+        end
+        if (!entry.cut || entry.cut_kind == EVENT_RESET)
+          pointed = 1'b0;
+      end
+    endfunction
+
+    // Record window start: the point or core reset before
+    function longint window_start(int index, output int uncertainty);
+      longint from;
+      from = 0;
+      uncertainty = 0;
+      if (index > 0) begin
+        from = points[index - 1].cycle;
+        uncertainty = points[index - 1].uncertainty;
+      end
+      foreach (timer_events[n])
+        if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= from - uncertainty &&
+            timer_events[n].low < points[index].cycle) begin
+          from = timer_events[n].high;
+          uncertainty = 0;
+        end
+      return from;
+    endfunction
+
+    // Updates started at a point, from LOOP_COUNT reads on either side with no other point between
+    function int started_at(int index, longint from, int from_uncertainty);
+      longint at;
+      int margin;
+      longint next_point;
+      int earlier;
+      int later;
+      at = points[index].cycle;
+      margin = points[index].uncertainty;
+      next_point = (index + 1 < points.size()) ? points[index + 1].cycle - points[index + 1].uncertainty : 1 << 40;
+      earlier = -1;
+      later = -1;
+      foreach (count_reads[r]) begin
+        if (count_reads[r].high < at - margin - 1 && count_reads[r].low > from + from_uncertainty + LOOP_LATENCY_MAX)
+          earlier = r;
+        if (later < 0 && count_reads[r].low > at + margin + LOOP_LATENCY_MAX && count_reads[r].high < next_point)
+          later = r;
+      end
+      if (earlier < 0 || later < 0)
+        return -1;
+      foreach (timer_events[n])
+        if (timer_events[n].kind == EVENT_RESET && timer_events[n].high >= count_reads[earlier].low &&
+            timer_events[n].low <= count_reads[later].high)
+          return -1;
+      return int'((count_reads[later].value[31:16] - count_reads[earlier].value[31:16]) & 16'hFFFF);
+    endfunction
+
+    // An update point with the loop enabled either starts an update or sets the flag. Where the records
+    // and the loop's state decide which, LOOP_COUNT must agree; elsewhere LOOP_COUNT decides it.
+    function void judge_points();
+      for (int i = 0; i < points.size(); i++) begin
+        longint at;
+        int margin;
+        longint from;
+        int from_uncertainty;
+        at = points[i].cycle;
+        margin = points[i].uncertainty;
+        from = window_start(i, from_uncertainty);
+        points[i].loop = loop_state(at - margin, at + margin);
+        points[i].sure = 0;
+        points[i].possible = 0;
+        foreach (expected[n])
+          if (expected[n].result.detected && expected[n].earliest <= at + margin + 4 &&
+              expected[n].deadline + 20 >= from - from_uncertainty) begin
+            points[i].possible++;
+            if (!expected[n].maybe && expected[n].earliest >= from + from_uncertainty + 4 &&
+                expected[n].deadline + 20 <= at - margin)
+              points[i].sure++;
+          end
+        points[i].busy = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (points[j].verdict == POINT_UPDATE || (points[j].verdict == POINT_EITHER && points[j].started != 0))
+            if (at - margin <= points[j].cycle + points[j].uncertainty + LOOP_LATENCY_MAX)
+              points[i].busy = 1'b1;
+        points[i].started = started_at(i, from, from_uncertainty);
+        if (points[i].started > 1)
+          fail($sformatf("LOOP_COUNT shows %0d updates for the update point at cycle %0d", points[i].started, at));
+        if (points[i].loop == 0)
+          points[i].verdict = POINT_QUIET;
+        else if (points[i].loop == 2 || points[i].unsure)
+          points[i].verdict = POINT_EITHER;
+        else if (points[i].possible == 0)
+          points[i].verdict = POINT_SKIP;
+        else if (points[i].sure > 0 && !points[i].busy)
+          points[i].verdict = POINT_UPDATE;
+        else
+          points[i].verdict = POINT_EITHER;
+        if (points[i].verdict == POINT_SKIP && points[i].started == 1)
+          fail($sformatf("an update started at the update point at cycle %0d, where no record was counted", at));
+        if (points[i].verdict == POINT_UPDATE && points[i].started == 0)
+          fail($sformatf("no update started at the update point at cycle %0d, with %0d records counted and the loop idle",
+                         at, points[i].sure));
+        if (verbose)
+          note($sformatf("update point %0d at %0d (+-%0d): loop %0d, records %0d..%0d, busy %0d, verdict %0d, started %0d",
+                         i, at, margin, points[i].loop, points[i].sure, points[i].possible, points[i].busy,
+                         points[i].verdict, points[i].started));
+      end
+    endfunction
+
+    function void add_flag_event(bit raise, bit sure, longint low, longint high);
+      flag_event_t entry;
+      entry.raise = raise;
+      entry.sure = sure;
+      entry.low = low;
+      entry.high = high;
+      flag_events.push_back(entry);
+    endfunction
+
+    // Flag values a read can show in one cycle of its window; a set wins over a clear in the same cycle
+    function bit flag_may_read(longint at, bit value);
+      if (value) begin
+        foreach (flag_events[e])
+          if (flag_events[e].raise && flag_events[e].low <= at) begin
+            longint set_at;
+            bit cleared;
+            set_at = (flag_events[e].high < at) ? flag_events[e].high : at;
+            cleared = 1'b0;
+            foreach (flag_events[c])
+              if (!flag_events[c].raise && flag_events[c].sure && flag_events[c].low > set_at && flag_events[c].high < at)
+                cleared = 1'b1;
+            if (!cleared)
+              return 1'b1;
+          end
+        return 1'b0;
+      end else begin
+        longint latest;
+        latest = -1;
+        foreach (flag_events[e])
+          if (flag_events[e].raise && flag_events[e].sure && flag_events[e].high < at && flag_events[e].low > latest)
+            latest = flag_events[e].low;
+        if (latest < 0)
+          return 1'b1;
+        foreach (flag_events[c])
+          if (!flag_events[c].raise && flag_events[c].high > latest && flag_events[c].low < at)
+            return 1'b1;
+        return 1'b0;
+      end
+    endfunction
+
+    // Flag prediction and STATUS read checks; skips before count_until are counted
+    function void check_flag(longint count_until = 1 << 40);
+      find_points();
+      judge_points();
+      flag_events.delete();
+      skips_sure = 0;
+      skips_unsure = 0;
+      foreach (points[i]) begin
+        bit raise;
+        bit sure;
+        raise = 1'b0;
+        sure = 1'b1;
+        case (points[i].verdict)
+          POINT_SKIP:
+            raise = 1'b1;
+          POINT_EITHER:
+            if (points[i].loop == 2 || points[i].unsure) begin
+              raise = points[i].started != 1 || points[i].unsure;
+              sure = 1'b0;
+            end else begin
+              raise = points[i].started != 1;
+              sure = points[i].started == 0;
+            end
+          default: ;
+        endcase
+        if (raise) begin
+          add_flag_event(1'b1, sure, points[i].cycle - points[i].uncertainty - 1, points[i].cycle + points[i].uncertainty + 1);
+          if (points[i].cycle + points[i].uncertainty < count_until) begin
+            if (sure)
+              skips_sure++;
+            else
+              skips_unsure++;
+          end
+        end
+      end
+      foreach (status_writes[w])
+        if (status_writes[w].value[5] && (status_writes[w].resp == RESP_OKAY || status_writes[w].resp == RESP_KILLED))
+          add_flag_event(1'b0, status_writes[w].resp == RESP_OKAY, status_writes[w].low, status_writes[w].high);
+      foreach (timer_events[n])
+        if (timer_events[n].kind == EVENT_RESET)
+          add_flag_event(1'b0, 1'b1, timer_events[n].low, timer_events[n].low + 4);
+
+      foreach (status_reads[r]) begin
+        bit value;
+        bit fits;
+        value = status_reads[r].value[5];
+        fits = 1'b0;
+        for (longint at = status_reads[r].low; at <= status_reads[r].high && !fits; at++)
+          fits = flag_may_read(at, value);
+        if (!fits)
+          fail($sformatf("STATUS read %h at cycles %0d..%0d: UPDATE_SKIPPED %0d does not fit the update points and writes before it",
+                         status_reads[r].value, status_reads[r].low, status_reads[r].high, value));
+        if (status_reads[r].value[31:6] != 0)
+          fail($sformatf("STATUS read %h has bits above its fields", status_reads[r].value));
       end
     endfunction
 

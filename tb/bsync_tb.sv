@@ -139,8 +139,14 @@ module bsync_tb;
     sb.note(message);
   endfunction
 
+  bit flag_checked = 1'b0;
+
   task automatic finish_run();
     run_done = 1'b1;
+    if (!flag_checked) begin
+      sb.rebuild_timer(cycle);
+      sb.check_flag();
+    end
     $display("SUMMARY test=%s seed=%0d aphase=%0d cycles=%0d errors=%0d", test_name, seed, aclk_phase, cycle, sb.errors);
     if (sb.errors == 0)
       $display("BENCH PASS");
@@ -164,6 +170,7 @@ module bsync_tb;
   endtask
 
   // ADDRESS MAP
+  localparam logic [31:0] DESIGN_ID         = 32'h4253_0002;
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_CONTROL       = 16'h0004;
   localparam logic [15:0] REG_STATUS        = 16'h0008;
@@ -276,6 +283,8 @@ module bsync_tb;
     foreach (sb.write_open[i]) begin
       sb.request_resp[sb.write_open[i].id] = RESP_KILLED;
       sb.request_done[sb.write_open[i].id] = cycle;
+      if ((sb.write_open[i].address & 16'hFFFC) == REG_STATUS)
+        sb.log_access(sb.status_writes, sb.write_open[i].accepted, cycle, sb.write_open[i].data, RESP_KILLED);
     end
     foreach (sb.read_open[i]) begin
       sb.request_resp[sb.read_open[i].id] = RESP_KILLED;
@@ -346,6 +355,8 @@ module bsync_tb;
         sb.request_done[request.id] = cycle;
         if (seen_bresp != 2'b00 && seen_bresp != 2'b10)
           fail($sformatf("write response %0d for %h", seen_bresp, request.address));
+        if ((request.address & 16'hFFFC) == REG_STATUS)
+          sb.log_access(sb.status_writes, request.accepted, cycle, request.data, int'(seen_bresp));
       end
     end
     if (fire_r) begin
@@ -359,6 +370,10 @@ module bsync_tb;
         sb.request_done[request.id] = cycle;
         if (seen_rresp != 2'b00 && seen_rresp != 2'b10)
           fail($sformatf("read response %0d for %h", seen_rresp, request.address));
+        if (seen_rresp == 2'b00 && (request.address & 16'hFFFC) == REG_STATUS)
+          sb.log_access(sb.status_reads, request.accepted, cycle, seen_rdata, RESP_OKAY);
+        if (seen_rresp == 2'b00 && (request.address & 16'hFFFC) == REG_LOOP_COUNT)
+          sb.log_access(sb.count_reads, request.accepted, cycle, seen_rdata, RESP_OKAY);
       end
     end
 
@@ -735,6 +750,29 @@ module bsync_tb;
   endtask
 
   // LOOP POLLING
+  bit       flag_counting = 1'b0;
+  int       skipped_seen = 0;
+  access_t  counting_windows [$];
+
+  initial begin
+    flag_checked = 1'b0;
+    flag_counting = 1'b0;
+    skipped_seen = 0;
+  end
+
+  // skipped updates seen and cleared
+  task automatic count_skipped();
+    int read_id;
+    int clear_id;
+    read_id = sb.submit_read(REG_STATUS);
+    sb.wait_request(read_id);
+    if (sb.request_resp[read_id] != RESP_OKAY || !sb.request_data[read_id][5])
+      return;
+    skipped_seen++;
+    clear_id = sb.submit_write(REG_STATUS, 32'h20);
+    sb.wait_request(clear_id);
+    sb.log_access(counting_windows, sb.request_accepted[read_id], sb.request_done[clear_id], 0, sb.request_resp[clear_id]);
+  endtask
 
   task automatic loop_poll_once();
     logic [31:0] count_word;
@@ -744,6 +782,8 @@ module bsync_tb;
     longint previous;
     int resp;
     int total;
+    if (flag_counting)
+      count_skipped();
     previous = cycle;
     sb.axi_read(REG_LOOP_COUNT, count_word, resp);
     if (resp != RESP_OKAY)

@@ -3,6 +3,8 @@
   bit sweeper_idle = 1'b1;
   bit chatter_on = 1'b0;
   bit chatter_idle = 1'b1;
+  bit chatter_paused = 1'b0;
+  bit chatter_waiting = 1'b0;
 
   task automatic estimate_sweeper();
     int word;
@@ -35,9 +37,16 @@
     while (chatter_on) begin
       logic [31:0] data;
       int resp;
+      while (chatter_paused && chatter_on) begin
+        chatter_waiting = 1'b1;
+        @(negedge clk);
+      end
+      chatter_waiting = 1'b0;
+      if (!chatter_on)
+        break;
       if (rng.chance(50)) begin
         sb.axi_read(REG_ID, data, resp);
-        if (resp == RESP_OKAY && data !== 32'h4253_0001)
+        if (resp == RESP_OKAY && data !== DESIGN_ID)
           fail($sformatf("ID read %h during traffic", data));
       end else begin
         sb.axi_read(group_address(rng.below(4), GROUP_LANES), data, resp);
@@ -126,6 +135,7 @@
     int instance_of [4][8];
     int synced;
     int missed;
+    bit final_flag;
     cycle_limit = 120000;
     slots = 8;
     if ($value$plusargs("slots=%d", value))
@@ -169,6 +179,7 @@
     end
 
     loop_polling = 1'b1;
+    flag_counting = 1'b1;
     sweeping = 1'b1;
     fork
       loop_poller();
@@ -266,11 +277,88 @@
 
     ft_measured = best_latency(ft_latency_hits);
     ul_measured = best_latency(ul_latency_hits);
+
+    // SKIPPED UPDATES
+    // LOOP_COUNT is read ahead of STATUS, so that the model knows whether the last update point of the
+    // bursts started an update. Update points then pass until one starts no update: with every record
+    // read back, that is the first or second point from here, and it must set UPDATE_SKIPPED.
+    flag_counting = 1'b0;
+    loop_poll_once();
+    count_skipped();
+    begin
+      int read_id;
+      int clear_id;
+      int last;
+      bit idle;
+      logic [31:0] data;
+      int resp;
+
+      // idle slot
+      idle = 1'b0;
+      for (int n = 0; n < 2 && !idle; n++) begin
+        int updates;
+        int wait_for;
+        logic [31:0] timer_word;
+        sb.reg_read(REG_TIMER, timer_word);
+        wait_for = sb.update_point_mirror - int'(timer_word[12:0]);
+        if (wait_for <= 0)
+          wait_for += sb.slot_length_mirror;
+        sb.wait_cycles(wait_for + LOOP_LATENCY_MAX + 40);
+        updates = loop_total_seen;
+        loop_poll_once();
+        idle = loop_total_seen == updates;
+      end
+
+      // flag read, then cleared
+      read_id = sb.submit_read(REG_STATUS);
+      sb.wait_request(read_id);
+      final_flag = sb.request_data[read_id][5];
+      if (sb.request_resp[read_id] != RESP_OKAY)
+        fail($sformatf("last STATUS read of the workload answered %0d", sb.request_resp[read_id]));
+      else if (final_flag)
+        skipped_seen++;
+      clear_id = sb.submit_write(REG_STATUS, 32'h20);
+      sb.wait_request(clear_id);
+      if (sb.request_resp[clear_id] != RESP_OKAY)
+        fail($sformatf("last STATUS clear of the workload answered %0d", sb.request_resp[clear_id]));
+      sb.log_access(counting_windows, sb.request_accepted[read_id], sb.request_done[clear_id], 0, sb.request_resp[clear_id]);
+      sb.axi_read(REG_STATUS, data, resp);
+      if (resp != RESP_OKAY || data[5] !== 1'b0)
+        fail($sformatf("STATUS after the last clear of the workload answered %0d with %h", resp, data));
+
+      sb.rebuild_timer(cycle);
+      sb.check_loop();
+      sb.check_flag(sb.request_accepted[read_id]);
+      flag_checked = 1'b1;
+      foreach (sb.points[i])
+        if (sb.points[i].verdict != POINT_QUIET) begin
+          if (sb.points[i].cycle + sb.points[i].uncertainty >= sb.request_accepted[read_id] &&
+              sb.points[i].cycle - sb.points[i].uncertainty <= sb.request_done[read_id])
+            fail($sformatf("bench: update point at %0d meets the last STATUS read", sb.points[i].cycle));
+          foreach (counting_windows[w])
+            if (sb.points[i].cycle + sb.points[i].uncertainty >= counting_windows[w].low &&
+                sb.points[i].cycle - sb.points[i].uncertainty <= counting_windows[w].high)
+              fail($sformatf("bench: update point at %0d falls between a STATUS read and its clear", sb.points[i].cycle));
+        end
+      last = sb.points.size() - 1;
+      if (!idle || last < 0 ||
+          !(sb.points[last].verdict == POINT_SKIP || (sb.points[last].verdict == POINT_EITHER && sb.points[last].loop == 1 &&
+            !sb.points[last].unsure && sb.points[last].started == 0)))
+        fail("bench: the idle slot of the workload has no update point that must set UPDATE_SKIPPED");
+    end
+
     $display("FIGURE synced_carriers %0d", synced);
     $display("FIGURE missed_switching_points %0d", missed);
     $display("FIGURE search_cycles %0d", sb.largest_elapsed);
     $display("FIGURE feedthrough_cycles %0d", ft_measured);
     $display("FIGURE uplink_cycles %0d", ul_measured);
+    $display("FIGURE update_skipped %0d", final_flag);
+    $display("FIGURE skipped_updates %0d", skipped_seen);
+    $display("FIGURE model_skipped_updates %0d", sb.skips_sure);
+    if (sb.skips_unsure != 0)
+      fail($sformatf("bench: %0d update points of the workload leave UPDATE_SKIPPED open", sb.skips_unsure));
+    if (skipped_seen != sb.skips_sure)
+      fail($sformatf("%0d skipped updates seen in STATUS, the model predicts %0d", skipped_seen, sb.skips_sure));
     if (synced != 32)
       fail($sformatf("%0d of 32 carriers synced", synced));
     if (missed != 0)
@@ -289,13 +377,29 @@
         void'(sb.plan_light_slot(g, first_strobe + longint'(period) * j, carriers, sample_period, 1'b1));
   endtask
 
-  task automatic timer_gate_start(int length, int set_count, output longint slot_start);
+  task automatic timer_gate_start(int length, int set_count, output longint slot_start,
+                                  input int control = CONTROL_TIMER | CONTROL_GATE);
     write_slot_length(length);
     write_update_point(length - 100);
-    write_control(CONTROL_TIMER | CONTROL_GATE);
+    write_control(control);
     timer_set(set_count, 0);
     slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2 - set_count;
   endtask
+
+  // The chatter holds its next read, so that the requests queued after a reset are its first transfers.
+  task automatic pause_chatter();
+    chatter_paused = 1'b1;
+    while (chatter_on && !chatter_waiting)
+      @(negedge clk);
+  endtask
+
+  function automatic void check_first(int id, longint released, string what);
+    if (!sb.request_accepted.exists(id))
+      return;
+    foreach (sb.request_accepted[other])
+      if (other != id && sb.request_accepted[other] >= released && sb.request_accepted[other] <= sb.request_accepted[id])
+        fail($sformatf("bench: %s was not the first transfer after the reset", what));
+  endfunction
 
   task automatic test_resets();
     longint slot_start;
@@ -304,6 +408,8 @@
     longint second_from;
     int id;
     int first_id;
+    int status_id;
+    longint released;
     logic [31:0] data;
     int resp;
     cycle_limit = 60000;
@@ -313,7 +419,11 @@
       set_carrier(gc, rng.below(8), 10);
     schedule_fill(0, 31, 200, 900, 1000, 1800, 90);
     random_axi();
-    timer_gate_start(2400, 0, slot_start);
+
+    // The loop runs with no gain, so its updates leave the timer alone. Slot 0 has no records, so its
+    // update point sets UPDATE_SKIPPED.
+    write_loop_gain(0, 0);
+    timer_gate_start(2400, 0, slot_start, CONTROL_TIMER | CONTROL_GATE | CONTROL_LOOP);
     gate_from = cycle;
     plan_light_frame(slot_start + 2400 + 300, 2400, 5, 8'h07, 8);
     chatter_on = 1'b1;
@@ -321,8 +431,12 @@
       chatter();
     join_none
     sb.wait_until(slot_start + 2400 * 5 + 1300);
+    sb.axi_read(REG_STATUS, data, resp);
+    if (resp != RESP_OKAY || data !== 32'h3F)
+      fail($sformatf("STATUS before the core reset answered %0d with %h, expected 3f", resp, data));
 
     // core reset alone in mid-symbol: carrier 1 of stream 0 stops with the first sample of a pair held
+    pause_chatter();
     begin
       longint planned [$];
       sample_t lone;
@@ -347,14 +461,24 @@
       @(negedge clk);
     gate_to = cycle - 10;
     core_reset(40);
+    released = cycle;
+    sb.valid_wait_max = 0;
+    status_id = sb.submit_read(REG_STATUS);
     first_id = sb.submit_read(group_address(1, GROUP_THRESHOLD));
+    sb.valid_wait_max = 2;
+    chatter_paused = 1'b0;
     sb.clear_plans_from(cycle);
     sb.wait_request(id);
     if (sb.request_resp[id] != RESP_SLVERR)
       fail($sformatf("group read accepted before the core reset answered %0d, expected SLVERR", sb.request_resp[id]));
+    sb.wait_request(status_id);
+    if (sb.request_resp[status_id] != RESP_OKAY || sb.request_data[status_id] !== 32'h1F)
+      fail($sformatf("STATUS read first after the core reset answered %0d with %h, expected 1f",
+                     sb.request_resp[status_id], sb.request_data[status_id]));
+    check_first(status_id, released, "the STATUS read after the core reset");
     sb.wait_request(first_id);
     if (sb.request_resp[first_id] != RESP_OKAY || sb.request_data[first_id] !== 32'h40)
-      fail($sformatf("first read after the core reset answered %0d with %h", sb.request_resp[first_id], sb.request_data[first_id]));
+      fail($sformatf("group read right after the core reset answered %0d with %h", sb.request_resp[first_id], sb.request_data[first_id]));
     chatter_on = 1'b0;
     while (!chatter_idle)
       @(negedge clk);
@@ -388,9 +512,13 @@
       set_carrier(gc, sb.mirror_code[gc / 8][gc % 8], 10);
     schedule_fill(0, 31, 200, 900, 1000, 1800, 0, 0, 1);
     random_axi();
+
+    // The update point comes before the strobes at count 300, so slot 1's point finds no record since
+    // slot 0's and sets UPDATE_SKIPPED ahead of the AXI reset.
+    write_loop_gain(0, 0);
     write_slot_length(2400);
-    write_update_point(2300);
-    write_control(CONTROL_TIMER | CONTROL_GATE);
+    write_update_point(200);
+    write_control(CONTROL_TIMER | CONTROL_GATE | CONTROL_LOOP);
     slot_start = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
     second_from = cycle;
     plan_light_frame(slot_start + 2400 + 300, 2400, 6, 8'h0B, 8);
@@ -405,19 +533,31 @@
       int write_id;
       int read_id;
       int after_id;
+      int status_after_id;
+      pause_chatter();
       write_id = sb.submit_write(REG_BURST_TIME, 1234);
       read_id = sb.submit_read(group_address(3, GROUP_CARRIER + 1));
-      while (!sb.request_accepted.exists(write_id))
+      while (!sb.request_accepted.exists(write_id) || !sb.request_accepted.exists(read_id))
         @(negedge clk);
       axi_reset(4);
+      released = cycle;
+      sb.valid_wait_max = 0;
+      status_after_id = sb.submit_read(REG_STATUS);
       after_id = sb.submit_read(REG_CONTROL);
+      sb.valid_wait_max = 2;
+      chatter_paused = 1'b0;
       sb.wait_request(write_id);
       sb.wait_request(read_id);
+      sb.wait_request(status_after_id);
       sb.wait_request(after_id);
+      check_first(status_after_id, released, "the STATUS read after the AXI reset");
       if (sb.request_resp[write_id] != RESP_KILLED)
         fail($sformatf("write in flight at the AXI reset answered %0d after it", sb.request_resp[write_id]));
-      if (sb.request_resp[after_id] != RESP_OKAY || sb.request_data[after_id] !== (CONTROL_TIMER | CONTROL_GATE))
-        fail($sformatf("first read after the AXI reset answered %0d with %h", sb.request_resp[after_id], sb.request_data[after_id]));
+      if (sb.request_resp[after_id] != RESP_OKAY || sb.request_data[after_id] !== (CONTROL_TIMER | CONTROL_GATE | CONTROL_LOOP))
+        fail($sformatf("read right after the AXI reset answered %0d with %h", sb.request_resp[after_id], sb.request_data[after_id]));
+      if (sb.request_resp[status_after_id] != RESP_OKAY || sb.request_data[status_after_id] !== 32'h3F)
+        fail($sformatf("STATUS read first after the AXI reset answered %0d with %h, expected 3f",
+                       sb.request_resp[status_after_id], sb.request_data[status_after_id]));
       sb.axi_read(REG_BURST_TIME, data, resp);
       if (data !== 1234 && data !== 2342)
         fail($sformatf("BURST_TIME %0d after a write cut by the AXI reset, expected 2342 or 1234", data));
@@ -432,6 +572,34 @@
     final_checks(1'b0, 1'b0);
     sb.check_gate(gate_from, gate_to);
     sb.check_gate(second_from, cycle - 400, 1'b1);
+
+    // STATUS writes first after each reset
+    // The flag is still set from the slots before the AXI reset. The loop stops before the AXI reset, so
+    // that no update point sets the flag again before the read that follows the clear.
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    status_write_first(1'b0);
+    write_control(CONTROL_TIMER | CONTROL_GATE | CONTROL_LOOP);
+    sb.wait_cycles(2400 + 100);
+    status_write_first(1'b1);
+  endtask
+
+  task automatic status_write_first(bit core);
+    int id;
+    longint released;
+    string name;
+    name = core ? "core" : "AXI";
+    sb.reg_expect(REG_STATUS, 32'h3F, $sformatf("STATUS before the last %s reset", name));
+    if (core)
+      core_reset(40);
+    else
+      axi_reset(4);
+    released = cycle;
+    id = sb.submit_write(REG_STATUS, 32'h20);
+    sb.wait_request(id);
+    if (sb.request_resp[id] != RESP_OKAY)
+      fail($sformatf("STATUS write first after the %s reset answered %0d", name, sb.request_resp[id]));
+    check_first(id, released, $sformatf("the STATUS write after the %s reset", name));
+    sb.reg_expect(REG_STATUS, 32'h1F, $sformatf("STATUS after a clear first after the %s reset", name));
   endtask
 
   // MINIMUM RESETS
@@ -556,7 +724,7 @@
     sb.timer_event(EVENT_RESET, 0, cycle, 0, 0, 0);
     wait_ready();
     read_lanes();
-    sb.reg_expect(REG_ID, 32'h4253_0001, "ID");
+    sb.reg_expect(REG_ID, DESIGN_ID, "ID");
     sb.reg_expect(REG_CONTROL, 0, "CONTROL");
     sb.reg_expect(group_address(1, GROUP_THRESHOLD), 32'h40, "THRESHOLD");
 
@@ -679,7 +847,7 @@
   task automatic check_register_map();
     logic [15:0] unmapped_top [6] = '{16'h0034, 16'h0FFC, 16'h3000, 16'h3FFC, 16'h8000, 16'hFFFC};
     int unmapped_group [6] = '{12'h006, 12'h00F, 12'h018, 12'h0FF, 12'h180, 12'h3FF};
-    sb.reg_expect(REG_ID, 32'h4253_0001, "ID");
+    sb.reg_expect(REG_ID, DESIGN_ID, "ID");
     sb.reg_expect(REG_CONTROL, 0, "CONTROL");
     sb.reg_expect(REG_STATUS, 32'h1F, "STATUS");
     sb.reg_expect(REG_SLOT_LENGTH, 6000, "SLOT_LENGTH");
@@ -732,7 +900,7 @@
     sb.reg_write(group_address(1, GROUP_LATE), 32'h77);
     sb.reg_write(group_address(1, GROUP_STATUS), 32'h77);
     sb.reg_write(group_address(1, GROUP_LANES), 32'h3);
-    sb.reg_expect(REG_ID, 32'h4253_0001, "ID after a write");
+    sb.reg_expect(REG_ID, DESIGN_ID, "ID after a write");
     sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after a write");
     sb.reg_expect(REG_TIMER, 0, "TIMER after a write");
     sb.reg_expect(REG_LOOP_ERROR, 0, "LOOP_ERROR after a write");
@@ -754,8 +922,8 @@
     end
 
     // byte-address bits 1:0 and the write strobes are ignored
-    sb.reg_expect(16'h0001, 32'h4253_0001, "ID at byte offset 1");
-    sb.reg_expect(16'h0003, 32'h4253_0001, "ID at byte offset 3");
+    sb.reg_expect(16'h0001, DESIGN_ID, "ID at byte offset 1");
+    sb.reg_expect(16'h0003, DESIGN_ID, "ID at byte offset 3");
     sb.reg_write(16'h000E, 4321);
     sb.reg_expect(REG_SLOT_LENGTH, 4321, "SLOT_LENGTH written at byte offset 2");
     begin
@@ -875,6 +1043,55 @@
     stress_idle = 1'b1;
   endtask
 
+  // SKIPPED-UPDATE FLAG
+  // 64-cycle slots with no records, the timer stopped again before the STATUS writes
+  task automatic pass_update_points(int control);
+    write_control(control);
+    timer_set(0, 0);
+    sb.wait_cycles(260);
+    write_control(control & CONTROL_LOOP);
+  endtask
+
+  task automatic check_status_flag();
+    int id;
+    write_slot_length(64);
+    write_update_point(10);
+
+    // The pass with the loop off also clears the records that the searches left in N.
+    pass_update_points(CONTROL_TIMER);
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after update points with the loop off");
+    pass_update_points(CONTROL_TIMER | CONTROL_LOOP);
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS after update points with no record");
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS read a second time");
+    sb.reg_expect(REG_LOOP_COUNT, 0, "LOOP_COUNT after skipped updates");
+
+    // writes that must leave the flag
+    sb.reg_write(REG_STATUS, 0);
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS after writing 0");
+    sb.reg_write(REG_STATUS, 32'hFFFF_FFDF);
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS after writing every bit but bit 5");
+    sb.reg_write(16'h0034, 32'hFFFF_FFFF);
+    sb.reg_write(REG_LOOP_COUNT, 32'h20);
+    sb.reg_write(REG_BURST_TIME, 32'h20);
+    sb.reg_write(16'h4008, 32'h20);
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS after writing bit 5 to other addresses");
+
+    // writes that clear it
+    sb.reg_write(16'h000B, 32'h0000_0020);
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after writing bit 5 at byte offset 3");
+    pass_update_points(CONTROL_TIMER | CONTROL_LOOP);
+    sb.reg_expect(REG_STATUS, 32'h3F, "STATUS set again");
+    id = sb.submit_write(REG_STATUS, 32'hFFFF_FFFF, 4'h0);
+    sb.wait_request(id);
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after writing all ones with no strobes");
+    sb.reg_expect(REG_LOOP_COUNT, 0, "LOOP_COUNT after the flag test");
+
+    write_control(0);
+    write_slot_length(6000);
+    write_update_point(5800);
+    sb.reg_write(REG_BURST_TIME, 2342);
+  endtask
+
   task automatic test_bridge();
     int period;
     longint strobe;
@@ -922,6 +1139,7 @@
     check_counters();
     check_idle_status();
     final_checks(1'b1, 1'b1);
+    check_status_flag();
   endtask
 
   // SEARCH
@@ -1681,4 +1899,269 @@
               sb.instances[i].first_complete + sb.expected[n].elapsed_seen <= next_strobe_of(i))
             fail($sformatf("bench: the record of the slot with its strobe at %0d did not leave after the next strobe",
                            sb.instances[i].strobe_cycle));
+
+    loop_flag_checks();
+  endtask
+
+  // SKIPPED UPDATES IN THE LOOP RUN
+  // A TIMER_SET `shift` cycles short of the slot's end starts a fresh slot, so the update point comes a
+  // fixed number of cycles after the set's handshake. No record is in flight, so that point is skipped.
+  localparam int FLAG_SLOT = 3000;
+  localparam int FLAG_POINT = 100;
+
+  typedef struct {
+    int shift;
+    int offset;                            // handshake of the read or clear after the set's
+    bit seen;                              // UPDATE_SKIPPED as the read returned it
+    bit after;                             // UPDATE_SKIPPED once the point has passed
+  } flag_trial_t;
+
+  int access_lead = 4;
+
+  task automatic flag_trial(int shift, int target, bit clear, output flag_trial_t result);
+    longint set_at;
+    int id;
+    logic [31:0] data;
+    sb.reg_write(REG_STATUS, 32'h20);
+    sb.reg_expect(REG_STATUS, 32'h1F, "STATUS after a clear between update points");
+    timer_set(FLAG_SLOT - 1 - shift, 0);
+    set_at = sb.timer_events[sb.timer_events.size() - 1].low;
+    sb.wait_until(set_at + target - access_lead);
+    id = clear ? sb.submit_write(REG_STATUS, 32'h20) : sb.submit_read(REG_STATUS);
+    sb.wait_request(id);
+    if (sb.request_resp[id] != RESP_OKAY)
+      fail($sformatf("STATUS %s in a flag trial answered %0d", clear ? "write" : "read", sb.request_resp[id]));
+    result.shift = shift;
+    result.offset = int'(sb.request_accepted[id] - set_at);
+    result.seen = clear ? 1'b0 : sb.request_data[id][5];
+    access_lead += result.offset - target;
+    sb.wait_until(set_at + FLAG_POINT + shift + 80);
+    sb.reg_read(REG_STATUS, data);
+    result.after = data[5];
+  endtask
+
+  // A read returns the flag as it stood at the start of its cycle, and the bench takes a read and a
+  // write to be performed equally long after their handshakes. Reads then give the point's cycle, and
+  // clears go 4 cycles before it, into it and 4 cycles after it.
+  task automatic flag_collision();
+    flag_trial_t result;
+    int low;
+    int high;
+    int point;
+    int shift;
+    bit met;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    low = -1000;
+    high = 1000;
+    sb.reg_read(REG_LOOP_COUNT, count_before);
+
+    // point from reads
+    for (int target = FLAG_POINT - 8; target <= FLAG_POINT + 40 && high - low > 3; target += 4) begin
+      flag_trial(0, target, 1'b0, result);
+      if (!result.after)
+        fail($sformatf("update point %0d cycles after a TIMER_SET left UPDATE_SKIPPED clear", FLAG_POINT + 1));
+      if (result.seen && result.offset - 1 < high)
+        high = result.offset - 1;
+      if (!result.seen && result.offset > low)
+        low = result.offset;
+      if (result.seen)
+        break;
+    end
+    for (int tries = 0; tries < 16 && low < high; tries++) begin
+      int wanted;
+      wanted = low + 1;
+      shift = tries % 4;
+      flag_trial(shift, wanted + shift, 1'b0, result);
+      if (!result.after)
+        fail($sformatf("update point %0d cycles after a TIMER_SET left UPDATE_SKIPPED clear", FLAG_POINT + 1 + shift));
+      if (result.seen && result.offset - shift - 1 < high)
+        high = result.offset - shift - 1;
+      if (!result.seen && result.offset - shift > low)
+        low = result.offset - shift;
+    end
+    if (low != high) begin
+      fail($sformatf("bench: reads of STATUS put the update point %0d..%0d cycles after the TIMER_SET handshake", low, high));
+      return;
+    end
+    point = low;
+    note($sformatf("update point %0d cycles after the TIMER_SET handshake, as STATUS reads show it", point));
+
+    // clears around the point
+    met = 1'b0;
+    for (int delta = -4; delta <= 4; delta += 4) begin
+      bit done;
+      done = 1'b0;
+      for (int tries = 0; tries < 8 && !done; tries++) begin
+        shift = tries % 4;
+        flag_trial(shift, point + shift + delta, 1'b1, result);
+        if (result.offset - shift != point + delta)
+          continue;
+        done = 1'b1;
+        note($sformatf("STATUS clear %0d cycles after the update point (TIMER_SET %0d short of the end): UPDATE_SKIPPED %0d",
+                       delta, shift, result.after));
+        if (delta == 0)
+          met = 1'b1;
+        if (result.after != (delta <= 0))
+          fail($sformatf("clear %0d cycles after the update point left UPDATE_SKIPPED %0d", delta, result.after));
+      end
+      if (!done)
+        fail($sformatf("bench: no clear landed %0d cycles after the update point", delta));
+    end
+    if (!met)
+      fail("bench: no clear landed in the cycle of the update point");
+    sb.reg_read(REG_LOOP_COUNT, count_after);
+    if (count_after !== count_before)
+      fail($sformatf("LOOP_COUNT went from %h to %h over update points that found no record", count_before, count_after));
+  endtask
+
+  // Update points that meet a running update. Two TIMER_SETs give two update points a few cycles
+  // apart (UPDATE_POINT is 0) while four records reach the loop. Records counted at a skipped point are
+  // lost, and show as records that no update took. The sets go to count 8191, which also ends a slot
+  // that a correction has lengthened: F stays from the loop run and no gain brings it back to 0.
+  localparam int FLAG_END = 8191;
+
+  task automatic timer_set_pair(int count);
+    int first;
+    int second;
+    first = sb.submit_write(REG_TIMER_SET, count);
+    second = sb.submit_write(REG_TIMER_SET, count);
+    sb.wait_request(first);
+    sb.wait_request(second);
+    if (sb.request_resp[first] != RESP_OKAY || sb.request_resp[second] != RESP_OKAY)
+      fail($sformatf("TIMER_SET pair answered %0d %0d", sb.request_resp[first], sb.request_resp[second]));
+    sb.timer_event(EVENT_SET, sb.request_accepted[first], sb.request_done[first], count, 0, 0);
+    sb.timer_event(EVENT_SET, sb.request_accepted[second], sb.request_done[second], count, 0, 0);
+  endtask
+
+  // Outcome: -1 pair before every record, 1 after every record, 2 records lost at a skipped point
+  task automatic flag_busy_trial(int offset, output int outcome);
+    logic [31:0] count_start;
+    logic [31:0] count_pair;
+    logic [31:0] count_third;
+    logic [31:0] status;
+    logic [31:0] third_status;
+    longint strobe;
+    longint complete;
+    int first_entry;
+    int delivered;
+    int updates;
+    int third;
+    int taken;
+    int lost;
+
+    // records after a first point
+    timer_set(FLAG_END, 0);
+    sb.wait_cycles(LOOP_LATENCY_MAX + 20);
+    sb.reg_write(REG_STATUS, 32'h20);
+    sb.reg_read(REG_LOOP_COUNT, count_start);
+    first_entry = sb.expected.size();
+    strobe = cycle + 20;
+    for (int g = 0; g < 4; g++) begin
+      sb.clear_content();
+      content_clean(0, 2 * WINDOW_WORDS, sb.mirror_code[g][0], rng.range(10, 50), 900.0, 10.0);
+      sb.plan_slot(g, strobe, 0, 1, 1, 1, 1'b1);
+    end
+    complete = strobe + 2 * WINDOW_WORDS - 1;
+
+    // two points close together
+    sb.wait_until(complete + sb.read_cycles + offset - access_lead);
+    timer_set_pair(FLAG_END);
+    wait_records();
+    sb.wait_cycles(100);
+    sb.reg_read(REG_LOOP_COUNT, count_pair);
+    sb.reg_read(REG_STATUS, status);
+    sb.reg_write(REG_STATUS, 32'h20);
+
+    // a third point takes the rest
+    timer_set(FLAG_END, 0);
+    sb.wait_cycles(LOOP_LATENCY_MAX + 40);
+    sb.reg_read(REG_LOOP_COUNT, count_third);
+    sb.reg_read(REG_STATUS, third_status);
+
+    delivered = 0;
+    for (int n = first_entry; n < sb.expected.size(); n++)
+      delivered += sb.expected[n].result.detected;
+    updates = (count_pair[31:16] - count_start[31:16]) & 16'hFFFF;
+    third = (count_third[31:16] - count_pair[31:16]) & 16'hFFFF;
+    taken = (updates > 0) ? count_pair[7:0] : 0;
+    lost = delivered - taken - ((third > 0) ? count_third[7:0] : 0);
+    if (delivered != 4)
+      fail($sformatf("bench: busy trial at offset %0d delivered %0d detected records", offset, delivered));
+    if (updates > 2 || third > 1)
+      fail($sformatf("LOOP_COUNT counted %0d updates over two update points and %0d over one", updates, third));
+    if (status[5] != (updates < 2))
+      fail($sformatf("UPDATE_SKIPPED %0d after two update points that started %0d updates", status[5], updates));
+    if (third_status[5] != (third == 0))
+      fail($sformatf("UPDATE_SKIPPED %0d after an update point that started %0d updates", third_status[5], third));
+    if (updates < 2 && lost < 0)
+      fail($sformatf("updates took %0d records more than were delivered", -lost));
+    if (updates == 0 && lost != 0)
+      fail($sformatf("%0d records lost at update points that met no running update", lost));
+    note($sformatf("busy trial at offset %0d: %0d updates, %0d records, then %0d updates, %0d records; %0d records lost",
+                   offset, updates, count_pair[7:0], third, count_third[7:0], (updates < 2) ? lost : -1));
+    if (updates == 1 && lost > 0)
+      outcome = 2;
+    else if (taken == 0 && lost == 0)
+      outcome = -1;
+    else if (taken == delivered)
+      outcome = 1;
+    else
+      outcome = 0;
+  endtask
+
+  // The pair moves until it meets the records, whose arrival the bench knows only roughly.
+  task automatic flag_busy_trials();
+    int offset;
+    int low;
+    int high;
+    int met;
+    int outcome;
+    met = 0;
+    low = -1000;
+    high = 1000;
+    offset = 120;
+    if ($value$plusargs("busy_offset=%d", offset))
+      ;
+    write_update_point(0);
+    for (int g = 0; g < 4; g++)
+      set_carrier(8 * g, g, 0);
+    for (int trial = 0; trial < 10 && met < 2; trial++) begin
+      flag_busy_trial(offset, outcome);
+      if (outcome == -1)
+        low = offset;
+      else if (outcome == 1)
+        high = offset;
+      if (outcome == 2) begin
+        met++;
+        offset += 7;
+      end else if (outcome == 0)
+        offset += 3;
+      else if (low > -1000 && high < 1000)
+        offset = (low + high) / 2;
+      else
+        offset += (outcome == -1) ? 40 : -40;
+    end
+    if (met == 0)
+      fail("bench: no update point met a running update with records counted");
+  endtask
+
+  task automatic loop_flag_checks();
+    flag_trial_t result;
+    access_lead = 4;
+    fast_axi();
+    write_loop_gain(0, 0);
+    write_control(CONTROL_TIMER);
+    write_slot_length(FLAG_SLOT);
+    write_update_point(FLAG_POINT);
+    timer_set(FLAG_END, 0);
+
+    // loop off
+    flag_trial(0, FLAG_POINT + 60, 1'b0, result);
+    if (result.after)
+      fail("update point with the loop off set UPDATE_SKIPPED");
+
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    flag_collision();
+    flag_busy_trials();
   endtask

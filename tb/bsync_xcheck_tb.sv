@@ -260,7 +260,7 @@ module bsync_xcheck_tb;
     aresetn = 1'b1;
 
     axi_read(16'h0000, data);
-    if (data !== 32'h42530001)
+    if (data !== 32'h42530002)
       fail($sformatf("ID reads %h", data));
     for (int poll = 0; poll < 16; poll++) begin
       axi_read(16'h0008, data);
@@ -269,6 +269,8 @@ module bsync_xcheck_tb;
     end
     if (data[4:0] !== 5'h1f)
       fail($sformatf("STATUS reads %h, core and groups not ready", data));
+    if (data[31:5] !== '0)
+      fail($sformatf("STATUS reads %h, UPDATE_SKIPPED set with the timer stopped", data));
     axi_read(16'h000C, data);
     axi_write(16'h000C, 32'd6000);
     for (int g = 0; g < 4; g++) begin

@@ -18,8 +18,7 @@ TAPEIN_PARTITION_SRAMS := 6
 TAPEIN_SRAMS := 26
 
 # The top's layout, views and sign-off run come from TAPEIN_TOP_DIR,
-# TOP_SIGNOFF and TAPEIN_TOP_CONFIG, which make tapein points at the changed
-# top of the latest metal change. The package of another implementation
+# TOP_SIGNOFF and TAPEIN_TOP_CONFIG. The package of another implementation
 # also names its partition's folder and both levels' constraints.
 TAPEIN_TOP_DIR ?= $(top_DIR)
 TAPEIN_TOP_CONFIG ?= signoff/bsync_top
@@ -44,14 +43,8 @@ tapein_copy = @mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 
 .PHONY: tapein tapein-package tapein-readback tapein-antenna tapein-clean
 
-# Release 1.3 is the metal change ECO 1 on release 1.2.2's base layers: its
-# package holds the changed top with the partition's views.
-TAPEIN_ECO1 = TAPEIN_TOP_DIR=$(ECO1_DIR) TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_TIMING_DIR=$(BUILD)/checks/flat_timing_eco1 \
-	TAPEIN_TOP_CONFIG=signoff/bsync_top_eco1 TAPEIN_CHANGED_MASKS='$(ECO1_MASKS)'
-
-# The speed grade at 175 MHz has base layers of its own, so its package is
-# built from its own two levels, in folders of its own, with no mask
-# comparison.
+# The speed grade at 175 MHz has layouts of its own, so its package is built
+# from its own two levels, in folders of its own.
 TAPEIN_175 = TAPEIN=$(BUILD)/tapein-175 TAPEIN_WORK=$(BUILD)/tapein-175-work TAPEIN_READBACK=$(BUILD)/tapein-175-readback \
 	TAPEIN_GROUP_DIR=$(group175_DIR) TAPEIN_TOP_DIR=$(top175_DIR) GROUP_SIGNOFF=$(GROUP175_SIGNOFF) \
 	TOP_SIGNOFF=$(TOP175_SIGNOFF) TAPEIN_GROUP_SDC=$(group175_SDC) TAPEIN_TOP_SDC=$(top175_SDC) \
@@ -59,9 +52,9 @@ TAPEIN_175 = TAPEIN=$(BUILD)/tapein-175 TAPEIN_WORK=$(BUILD)/tapein-175-work TAP
 	ANTENNA_DIR=$(BUILD)/checks/antenna_175 TAPEIN_CLOCKS='clk 5.714 aclk 11.428'
 
 tapein: signoff
-	$(MAKE) tapein-antenna $(TAPEIN_ECO1)
-	$(MAKE) tapein-package $(TAPEIN_ECO1)
-	$(MAKE) tapein-readback $(TAPEIN_ECO1)
+	$(MAKE) tapein-antenna
+	$(MAKE) tapein-package
+	$(MAKE) tapein-readback
 	$(MAKE) tapein-antenna $(TAPEIN_175)
 	$(MAKE) tapein-package $(TAPEIN_175)
 	$(MAKE) tapein-readback $(TAPEIN_175)

@@ -160,7 +160,7 @@ clock-checks-fault: signoff-group
 # equivalence runs, 4 for a Verilator build, and a sign-off run's -j plus one
 # for the command itself. That is 15 while the flow runs and 14 after it.
 CI_JOBS := 4
-.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds \
+.PHONY: ci ci-lanes ci-flow ci-layout-top ci-layout-checks ci-bench-top ci-builds \
 	ci-bench-group175 ci-bench-top175
 
 # The EDA tools and the PDK come with the machine and not from a package
@@ -173,25 +173,22 @@ ci:
 
 ci-lanes: ci-flow ci-bench-top ci-builds
 
-ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT eco1-top .WAIT equiv-eco1 .WAIT \
+ci-flow: views-top .WAIT equiv-group .WAIT equiv-top .WAIT equiv-fault .WAIT \
 	synth-group175 .WAIT synth-top175 .WAIT place-top175 .WAIT ci-layout-top ci-layout-checks
 ci-layout-top: layout-top .WAIT early-group175 .WAIT early-top175
 ci-layout-checks: layout-group .WAIT early-group .WAIT early-top .WAIT check-floorplan-group .WAIT \
 	check-floorplan-top .WAIT flow-results
-ci-bench-top: bench-top .WAIT ci-bench-eco1
-ci-bench-eco1: eco1-sources
-	signoff run signoff/bsync_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
+ci-bench-top: bench-top
 ci-builds: bench-lanes-4 .WAIT bench-lanes-8 .WAIT bench-lanes-9 .WAIT unit .WAIT xcheck-rtl .WAIT bench-group .WAIT \
 	ci-bench-group175 .WAIT ci-bench-top175
 
-# The speed grade's benches read the patched sources of ECO 1.
-ci-bench-group175: eco1-sources
+ci-bench-group175:
 	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-group175
-ci-bench-top175: eco1-sources
+ci-bench-top175:
 	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-top175
 
 ci-layout-top: SIGNOFF_JOBS = 3
-ci-layout-checks ci-bench-top ci-bench-eco1 ci-builds ci-bench-group175 ci-bench-top175: SIGNOFF_JOBS = 2
+ci-layout-checks ci-bench-top ci-builds ci-bench-group175 ci-bench-top175: SIGNOFF_JOBS = 2
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
@@ -244,19 +241,9 @@ xcheck-netlist: views-top
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top_DIR)/synth/bsync_top.v \
 		--group-netlist $(group_DIR)/synth/bsync_group.v
 
-# RELEASE DIGESTS
-# Release 1.3's netlists and final layouts, rebuilt, must equal those of its
-# release run. The list is written from that run's build folder.
-RELEASE_DIGESTS := runs/release_1_3_digests.txt
-.PHONY: check-release-digests
-
-check-release-digests: synth-group synth-top synth-eco1 views-group views-top views-eco1
-	python3 scripts/release_digests.py check $(BUILD) $(RELEASE_DIGESTS)
-
 # SPEED GRADE AT 175 MHZ
-# The grade's two levels get release 1.3's sign-off runs and own checks, in
-# folders of their own. The partition's bench and the top's RTL are the
-# patched sources of ECO 1.
+# The grade's two levels get the same sign-off runs and own checks, in
+# folders of their own.
 GROUP175_SIGNOFF := $(BUILD)/signoff/bsync_group_175
 TOP175_SIGNOFF := $(BUILD)/signoff/bsync_top_175
 CLOCK_RUNS_175 := $(foreach level,group top,$(foreach mode,func shift,$(foreach corner,slow fast,\
@@ -265,7 +252,7 @@ CLOCK_RUNS_175 := $(foreach level,group top,$(foreach mode,func shift,$(foreach 
 	check-floorplan-group175 check-floorplan-top175 flow-results-175 scan-shift-175 xcheck-175 flat-timing-175 \
 	clock-checks-175 $(CLOCK_RUNS_175)
 
-signoff-group175: views-group175 eco1-sources
+signoff-group175: views-group175
 	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GROUP175_SIGNOFF)
 
 signoff-top175: views-top175 signoff-group175
@@ -273,11 +260,11 @@ signoff-top175: views-top175 signoff-group175
 
 bench-175: bench-group175 bench-top175
 
-bench-group175: eco1-sources
+bench-group175:
 	signoff run signoff/bsync_group_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/bench-group175
 
-bench-top175: eco1-sources
+bench-top175:
 	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/bench-top175
 
@@ -312,12 +299,12 @@ flow-results-175: views-top175
 
 scan-shift-175: signoff-top175
 	python3 scripts/scan_shift --top-netlist $(TOP175_SIGNOFF)/layout/final.v \
-		--group-netlist $(GROUP175_SIGNOFF)/layout/final.v --bench $(ECO1_SRC)/tb/bsync_scan_tb.sv \
+		--group-netlist $(GROUP175_SIGNOFF)/layout/final.v --bench tb/bsync_scan_tb.sv \
 		--work $(BUILD)/checks/scan_shift_175
 
-xcheck-175: views-top175 eco1-sources
+xcheck-175: views-top175
 	XCHECK_SIM='$(XCHECK_SIM)' python3 scripts/xcheck netlist --top-netlist $(top175_DIR)/synth/bsync_top.v \
-		--group-netlist $(group175_DIR)/synth/bsync_group.v --bench $(ECO1_SRC)/tb/bsync_xcheck_tb.sv --work netlist_175
+		--group-netlist $(group175_DIR)/synth/bsync_group.v --bench tb/bsync_xcheck_tb.sv --work netlist_175
 
 # Like flat-timing, it times what the last sign-off runs left and asks make
 # for nothing.
@@ -339,14 +326,11 @@ $(CLOCK_RUNS_175): TOP_SIGNOFF = $(TOP175_SIGNOFF)
 $(CLOCK_RUNS_175): CLOCK_GROUP_SDC = $(group175_SDC)
 $(CLOCK_RUNS_175): CLOCK_TOP_SDC = $(top175_SDC)
 
-# Release 1.2.2's top and the changed top of ECO 1 are both signed off and
-# checked, and so are both levels of the speed grade. The grade's benches run
-# inside its sign-off runs.
-signoff: signoff-group signoff-top signoff-eco1 flow-results check-floorplan-group check-floorplan-top \
-	check-floorplan-eco1 equiv equiv-eco1 xcheck-rtl xcheck-netlist xcheck-eco1 scan-shift scan-shift-eco1 \
-	clock-checks clock-checks-eco1 clock-checks-fault check-release-digests \
+# Both grades are signed off and checked at both levels. The grade's benches
+# run inside its sign-off runs.
+signoff: signoff-group signoff-top flow-results check-floorplan-group check-floorplan-top \
+	equiv xcheck-rtl xcheck-netlist scan-shift clock-checks clock-checks-fault \
 	signoff-group175 signoff-top175 flow-results-175 check-floorplan-group175 check-floorplan-top175 equiv-175 \
 	xcheck-175 scan-shift-175 clock-checks-175
 	$(MAKE) flat-timing
-	$(MAKE) flat-timing-eco1
 	$(MAKE) flat-timing-175

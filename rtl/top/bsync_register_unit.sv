@@ -37,6 +37,7 @@ module bsync_register_unit (
   input  logic signed [10:0] loop_correction,
   input  logic [7:0]         loop_records,
   input  logic [15:0]        loop_updates,
+  input  logic               update_skipped,
 
   // estimate window
   output logic               estimate_request,
@@ -64,7 +65,7 @@ module bsync_register_unit (
   input  logic [31:0]        config_rdata
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4253_0001;
+  localparam logic [31:0] IDENTIFIER = 32'h4253_0002;
 
   localparam logic [9:0] WORD_ID            = 10'd0;
   localparam logic [9:0] WORD_CONTROL       = 10'd1;
@@ -94,6 +95,7 @@ module bsync_register_unit (
   logic [3:0]  group_ready_q;
   logic        core_alive_q;
   logic        core_ready_q;
+  logic        update_skipped_q;
   logic [2:0]  control_q;
   logic [12:0] slot_length_q;
   logic [12:0] update_point_q;
@@ -167,7 +169,7 @@ module bsync_register_unit (
       case (word)
         WORD_ID:            local_rdata = IDENTIFIER;
         WORD_CONTROL:       local_rdata = {29'd0, control_q};
-        WORD_STATUS:        local_rdata = {27'd0, core_alive_q, group_ready_q};
+        WORD_STATUS:        local_rdata = {26'd0, update_skipped_q, core_alive_q, group_ready_q};
         WORD_SLOT_LENGTH:   local_rdata = {19'd0, slot_length_q};
         WORD_UPDATE_POINT:  local_rdata = {19'd0, update_point_q};
         WORD_BURST_TIME:    local_rdata = {19'd0, burst_time_q};
@@ -210,6 +212,18 @@ module bsync_register_unit (
       end else if (waiting_q & unit_done) begin
         rsp_rdata_q <= unit_rdata;
       end
+    end
+  end
+
+  // SKIPPED UPDATE
+  // Set by an update point that starts no update, cleared by writing STATUS with bit 5 at
+  // 1; a set in the cycle of a clear wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_skipped_q <= 1'b0;
+    end else begin
+      update_skipped_q <= update_skipped
+        | (update_skipped_q & ~(top_write & (word == WORD_STATUS) & wdata_q[5]));
     end
   end
 

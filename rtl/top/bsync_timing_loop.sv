@@ -31,7 +31,8 @@ module bsync_timing_loop (
   output logic signed [11:0] status_error,
   output logic signed [11:0] status_integral,
   output logic [7:0]         status_records,
-  output logic [15:0]        status_updates
+  output logic [15:0]        status_updates,
+  output logic               update_skipped
 );
 
   typedef enum logic [3:0] {
@@ -124,6 +125,10 @@ module bsync_timing_loop (
   assign update_busy = update_pending_q | (state_q >= UPDATE_MAGNITUDE);
   assign snapshot = update_trigger & loop_enable & (count_q != 8'd0) & ~update_busy;
   assign loop_ready = (state_q == IDLE) & ~update_pending_q;
+
+  // An update point with the loop enabled that starts no update: no record was counted
+  // since the last update, or the last update is still running.
+  assign update_skipped = update_trigger & loop_enable & ~snapshot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -112,6 +112,7 @@ module bsync_top (
   logic signed [10:0] loop_correction;
   logic [7:0]         loop_records;
   logic [15:0]        loop_updates;
+  logic               update_skipped;
   logic               estimate_request;
   logic               estimate_high;
   logic [7:0]         estimate_index;
@@ -193,6 +194,7 @@ module bsync_top (
     .loop_correction   (loop_correction),
     .loop_records      (loop_records),
     .loop_updates      (loop_updates),
+    .update_skipped    (update_skipped),
     .estimate_request  (estimate_request),
     .estimate_high     (estimate_high),
     .estimate_index    (estimate_index),
@@ -357,7 +359,8 @@ module bsync_top (
     .status_error      (loop_error),
     .status_integral   (loop_integral),
     .status_records    (loop_records),
-    .status_updates    (loop_updates)
+    .status_updates    (loop_updates),
+    .update_skipped    (update_skipped)
   );
 
   // ESTIMATE STORE
