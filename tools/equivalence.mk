@@ -21,7 +21,7 @@ run_equivalence = EQUIV_DESIGN=$(2) EQUIV_BUILD=$(or $(5),$(BUILD)/$(2)) EQUIV_O
 	EQUIV_HINTS=$($(1)_EQUIV_HINTS) \
 	EQUIV_FAULT=$(4) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) sh tools/equivalence.sh
 
-.PHONY: equiv equiv-group equiv-top equiv-fault equiv-eco1
+.PHONY: equiv equiv-group equiv-top equiv-fault
 
 equiv: equiv-group equiv-top
 
@@ -39,15 +39,7 @@ equiv-fault: views-group
 		|| { echo "equivalence fault test: the changed netlist was not found unequal"; exit 1; }
 	@echo "equivalence fault test: the changed netlist was found unequal"
 
-# The changed top of ECO 1 against the changed RTL.
-eco1_MACROS := $(top_MACROS)
-eco1_EQUIV_CLOCKS := $(top_EQUIV_CLOCKS)
-eco1_EQUIV_BLACKBOXES := $(top_EQUIV_BLACKBOXES)
-
-equiv-eco1: views-eco1 eco1-sources
-	@$(call run_equivalence,eco1,bsync_top,$(EQUIV_DIR)/bsync_top_eco1,0,$(ECO1_DIR),eco1)
-
-# The speed grade's levels, whose top is built from the changed RTL of ECO 1.
+# The speed grade's levels.
 group175_EQUIV_CLOCKS := $(group_EQUIV_CLOCKS)
 group175_EQUIV_HINTS = $(group175_DIR)/synth/stages
 top175_EQUIV_CLOCKS := $(top_EQUIV_CLOCKS)
@@ -60,5 +52,5 @@ equiv-175: equiv-group175 equiv-top175
 equiv-group175: views-group175
 	@$(call run_equivalence,group175,bsync_group,$(EQUIV_DIR)/bsync_group_175,0,$(group175_DIR))
 
-equiv-top175: views-top175 eco1-sources
+equiv-top175: views-top175
 	@$(call run_equivalence,top175,bsync_top,$(EQUIV_DIR)/bsync_top_175,0,$(top175_DIR))
