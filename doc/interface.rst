@@ -5,7 +5,7 @@ This note gives what is seen at the ports and registers of ``bsync_top`` and
 of its partition ``bsync_group``. It is written to verify from: every field,
 reset value, latency and the outcome of every collision of requests on one
 address or resource is stated here, or it is stated that the order is free.
-The plan (doc/plan.rst) gives the architecture and the reasons.
+The plan gives the architecture and the reasons.
 
 Clocks and resets
 -----------------
@@ -26,7 +26,9 @@ assertion and release alike, by two flops of their own domain.
      - minimum low time
    * - ``rst_n``
      - the ``clk`` domain: registers, slot timer, loop, gate, estimate queues,
-       the ``clk`` half of the register bridge and all four partitions
+       the feedthrough and uplink gate stages, the ``clk`` half of the
+       register bridge and all four partitions. ``ft_out``, ``ul_out_valid``
+       and ``ul_out_data`` are 0 while the core is in reset.
      - 8 ``clk`` cycles
    * - ``aresetn``
      - the ``aclk`` domain: the AXI4-Lite slave only
@@ -36,13 +38,16 @@ The minimum lengths cover the two-flop synchronizer, the partition's pin flop
 with cycles to spare (``rst_n``), and the
 synchronizer plus one full request and response handshake of the register
 bridge (``aresetn``). Both resets may be asserted and released independently,
-in any order and at any time.
+in any order and at any time. After ``rst_n`` rises, the port registers take
+inputs from the third rising ``clk`` edge at which ``rst_n`` is high.
 
 * A core reset alone clears the core, its registers and the groups. While the
   core or any group is in reset, ``s_axi_awready`` and ``s_axi_arready`` stay
   low. A transfer that was accepted before the core reset and not yet answered
   is answered with SLVERR, once, after its handshake has completed on the
-  ``aclk`` side. No request reaches the core while it is in reset.
+  ``aclk`` side. No request reaches the core while it is in reset. A write
+  counts as accepted at its AW handshake, and its W may be accepted while the
+  core is in reset.
 * An AXI reset alone clears the AXI slave. Registers, SRAM contents and the
   core run on. A request that the ``clk`` side was serving completes there
   (a write is performed, a read is discarded), and its response is dropped.
@@ -311,7 +316,8 @@ Estimate record
      - a lag 0, 1, 62 or 63 has a larger metric than the chosen lag
    * - 37
      - ``overrun``
-     - samples of this carrier were dropped at word 159 in the searched slot
+     - samples of this carrier were dropped at word 159 since its previous
+       search started
    * - 38
      - ``late``
      - a search read met a word already overwritten by the next slot
@@ -352,7 +358,9 @@ Group registers
      - ``GROUP_CONTROL``
      - RW
      - 0x1
-     - [0] search enable: 0 stops new searches (a running one finishes)
+     - [0] search enable: 0 stops new searches (a running one finishes).
+       Searches queued when it goes to 0, and windows that complete while it
+       is 0, are never searched.
    * - 0x001
      - ``THRESHOLD``
      - RW
@@ -372,7 +380,8 @@ Group registers
      - ``GROUP_STATUS``
      - RO
      - 0
-     - [0] a search is running; [15:8] carriers queued for search
+     - [0] a search is running; [15:8] bit ``8 + c`` is set while carrier
+       ``c`` waits for a search
    * - 0x005
      - ``LANES``
      - RO
@@ -396,10 +405,16 @@ Group registers
      -
      - the high-half holding register, whatever ``n`` is
 
-A change of ``CARRIER_c`` takes effect at the next strobe. The tap word holds
-five taps and a shared exponent (see the plan, Search arithmetic):
-tap ``k`` (lag ``best - 2 + k``) has its real part in bits ``12k+5:12k`` and its
-imaginary part in ``12k+11:12k+6``, and bits 63:60 hold the exponent.
+A change of ``CARRIER_c`` takes effect at the next strobe. A strobe that the
+top's port register takes before the write's AW and W handshakes gives its
+slot the old value, one taken after the write's B response the new one, and
+one between them either value. The code and the window of one write take
+effect together.
+
+The tap word holds five taps and a shared exponent (see the plan, Search
+arithmetic): tap ``k`` (lag ``best - 2 + k``) has its real part in bits
+``12k+5:12k`` and its imaginary part in ``12k+11:12k+6``, and bits 63:60 hold
+the exponent.
 
 The tap store has one port. When a search writes a tap word in the cycle in
 which a configuration read wants the store, the write goes first and the read
@@ -540,6 +555,12 @@ Collisions and order
   AXI transfers were accepted.
 * A write of ``SCHEDULE_LO`` followed by a read of any schedule word returns
   the SRAM contents, not the holding register.
+* The order is free between a write and the use of its register:
+  ``THRESHOLD`` against a search's record, ``SAMPLE_PERIOD`` and
+  ``BURST_TIME`` against a record's error, and ``LOOP_GAIN``,
+  ``UPDATE_POINT`` and ``CONTROL.loop_enable`` against an update point. Each
+  field takes its old or its new value, and KP and KI of one update may come
+  from different writes.
 
 Slot timer and switching points
 -------------------------------
@@ -547,8 +568,8 @@ Slot timer and switching points
 The slot timer counts ``clk`` cycles from 0; the slot ends when the count
 reaches the current slot length minus one (compared with ``>=``), the count
 returns to 0 and the slot number (0 to 7) advances. The current slot length
-is ``SLOT_LENGTH`` plus the loop's correction for that slot. The timer runs
-while ``CONTROL.timer_enable`` is 1.
+is ``SLOT_LENGTH`` plus the loop's correction for that slot, at most 8192
+cycles. The timer runs while ``CONTROL.timer_enable`` is 1.
 
 Gate schedule word ``n = 8c + s`` describes carrier ``c`` in slot ``s``:
 
@@ -581,7 +602,9 @@ carrier is closed after that cycle, without opening in between.
 
 Each carrier has a gain ``g`` from 0 to 256. While open, ``g`` rises by
 ``ramp_step`` a cycle up to 256; while closed it falls by ``ramp_step`` to 0
-(``ramp_step`` 0 moves it at once). ``rf_gate[c]`` is 1 while the carrier is
+(``ramp_step`` 0 moves it at once). A point changes the carrier's open state
+two cycles after the cycle in which it fires, and the gain moves one cycle
+after the open state. ``rf_gate[c]`` is 1 while the carrier is
 open or its gain is above 0. ``rf_gate[32]`` is the OR of bits 31:0. With
 ``CONTROL.gate_enable`` at 0 every carrier is closed and every gain is 0.
 
@@ -602,11 +625,10 @@ cycles in the same sense.
 Frame-timing loop
 -----------------
 
-At each strobe of stream ``g`` the top records a time stamp ``ts``: the slot
-timer's count when the strobe sample passes the top's port register, as a
-signed value, ``count`` if below half the current slot length, else
-``count - length``. Time stamps are kept per stream and slot number, eight
-each.
+At each strobe of stream ``g`` the top records a time stamp ``ts``, the slot
+timer's count in the cycle in which the top's port register holds the strobe
+sample. It is kept as a signed value, ``count`` if below half the current slot
+length, else ``count - length``, per stream and slot number, eight each.
 
 Records leave the four estimate queues one at a time, lowest stream first. A
 record with ``detected`` set adds the error
@@ -621,10 +643,11 @@ the count is at or above ``UPDATE_POINT``, if ``N`` is above 0 and
 * ``F = F + ((KI * m) >>> 4)``, limited to -2048..2047,
 * ``corr = ((KP * m) >>> 4) + F``, limited to -1024..1023,
 
-and the current slot's length becomes ``SLOT_LENGTH + corr``. ``S`` and ``N``
-are cleared at every update point, applied or not. ``LOOP_ERROR``,
-``LOOP_STATE`` and ``LOOP_COUNT`` show the last update. If the new length is
-at or below the count, the slot ends in the next cycle.
+and ``corr`` becomes the correction of the current slot. The new slot length
+takes effect within 64 cycles of the update point, and if it is at or below
+the count, the slot ends in the next cycle. ``S`` and ``N`` are cleared at
+every update point, applied or not. ``LOOP_ERROR``, ``LOOP_STATE`` and
+``LOOP_COUNT`` show the last update.
 
 An update also needs the last one to have finished. An update point that
 comes while the last update is still waiting behind records or running (in

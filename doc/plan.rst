@@ -9,7 +9,7 @@ hardened partition, ``bsync_group``, each serving eight carriers. Core logic
 runs on ``clk`` at 150 MHz and the register interface on ``aclk`` at 75 MHz.
 This note is the specification: it gives the architecture, the arithmetic,
 the schedules and the budgets. What is seen at the ports and registers is
-given in the interface note (doc/interface.rst).
+given in the interface note.
 
 Levels and sizes
 ----------------
@@ -273,9 +273,9 @@ prefix words are read once, before it (the prefill). Reads beyond word
 A burst therefore takes ``m + 26 ceil(64 / L)`` read cycles, plus the stalls
 below. The next search starts in the cycle after the previous search's last
 read, and the lanes' accumulations and the picker's work overlap with it.
-With writes idle, consecutive records of a partition are
-``m + 26 ceil(64 / L)`` cycles apart, within 2 cycles, when their searches run
-back to back:
+With writes idle during both searches, consecutive records of a partition
+are ``m + 26 ceil(64 / L)`` cycles apart, within 2 cycles, when their searches
+run back to back:
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +308,10 @@ back to back:
      - 2,104
      - 1,688
      - 1,696
+
+The requirements (item 1) ask for 1,664/L cycles a burst. At the built 4 lanes
+a burst takes 417 cycles against 416 (211 against 208 at 8 lanes, 212 against
+about 185 at 9), so that requirement is missed.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -932,10 +936,18 @@ Verification
 The reference model (tb/bsync_model.sv) follows this note and the interface
 note. The top-level testbench checks the design against it from the ports
 alone, and tests each partition where it stands. Its runs are listed in the
-testbench's own notes and in the design review table (doc/design_review.rst).
+testbench's own notes and in the design review table.
 One run is the sustained workload: slot timer at 6,000 cycles, all 32
 carriers, eight slots, the timer started off the bursts' timing and new
 samples in every slot. It prints ``FIGURE synced_carriers``,
 ``FIGURE missed_switching_points``, ``FIGURE search_cycles`` (the largest
 ``elapsed`` of any record), ``FIGURE feedthrough_cycles`` and
 ``FIGURE uplink_cycles``.
+
+A carrier counts as synced when its records of the last two slots are
+detected and match the model, and the timer slots that carry those bursts
+start within one symbol (38 cycles) of the true training sequence less
+``BURST_TIME``, with their ``rf_gate`` edges where the schedule puts them. The
+workload programs ``LOOP_GAIN`` to KP 9/16 and KI 0, so the loop runs first
+order in it. Exit criterion 2 of the requirements is met with the loop first
+order only, and is missed with it second order.
