@@ -69,8 +69,8 @@
       "+test=bridge",
       "+test=search",
       "+test=overrun",
-      "+test=schedule",
       "+test=loop",
+      "+test=search_queue",
       "+test=bridge +aphase=1 +seed=2",
       "+test=reset_min +aphase=1 +seed=3",
       "+test=resets +aphase=1 +seed=4",

@@ -82,10 +82,10 @@
       "+test=overrun",
       "+test=schedule",
       "+test=loop",
-      "+test=bridge +aphase=1 +seed=2",
-      "+test=reset_min +aphase=1 +seed=3",
-      "+test=resets +aphase=1 +seed=4",
-      "+test=search +aphase=1 +seed=5"
+      "+test=disabled_word",
+      "+test=search_queue",
+      "+test=late_fetch",
+      "+test=bridge +aphase=1 +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -270,12 +270,20 @@ Search and estimate record
 --------------------------
 
 A carrier's search starts once the last word of its window (window offset
-``w`` plus 56) has been written in the current slot. Searches run one at a
-time in the order in which windows complete. A carrier whose window is not
-complete when the next strobe arrives is not searched in that slot, and gives
-no record. Each search gives one record on ``est_data`` with ``est_valid`` high
-for one cycle. Records leave the partition in search order, at most one every
-100 cycles.
+``w`` plus 56) has been written in the current slot. Every completed window is
+searched, one search at a time, in the order in which windows complete. A
+carrier whose window completes again while its earlier window still waits is
+searched twice. Completed windows wait in a queue of 16 entries beside the
+search that runs and the one staged next. The queue does not fill while every
+slot lasts at least eight search times (``8 (m + 26 ceil(64/L))`` cycles,
+3,336 at ``LANES`` 4, plus one cycle for each word written during those
+searches), because at most eight windows then wait at a strobe and at most
+eight more complete before the next. A window that completes while 16 wait is
+not searched and gives no record. A carrier whose window is not complete when
+the next strobe arrives is not searched in that slot, and gives no record.
+Each search gives one record on ``est_data`` with ``est_valid`` high for one
+cycle. Records leave the partition in search order, at most one every 100
+cycles.
 
 The correlation, the peak choice, the taps and the frequency estimate are
 defined in the plan (Search arithmetic). A bench checks ``delay``, ``quality``,
@@ -593,7 +601,19 @@ Gate schedule word ``n = 8c + s`` describes carrier ``c`` in slot ``s``:
      - 0: the carrier stays closed in this slot
 
 Each slot's 32 words are fetched during the previous slot and take effect at
-the slot start. A switching point fires in the cycle in which the count equals
+the slot start. The fetch of the next slot's words starts in the first cycle of
+a slot, in the cycle after a ``TIMER_SET`` is performed and in the cycle after
+``CONTROL.timer_enable`` goes to 1, and fetches carrier ``c``'s word by the
+end of its cycle ``5 + c``. A ``TIMER_SET`` leaves the words of the slot in
+progress unchanged. A slot that starts before its word for carrier ``c`` has
+been fetched (a ``TIMER_SET``, a timer start or a loop correction left fewer
+than ``6 + c`` cycles of the slot before it) keeps carrier ``c`` closed until
+the word arrives, at most 37 cycles after the fetch started. The word then
+takes effect, and its points whose counts have passed fire at once. The fetch
+goes on into that slot and then fetches the following slot's words. A
+``TIMER_SET`` or timer start while carriers wait in this way starts the fetch
+of the next slot's words, and the carriers still waiting stay closed until
+the slot ends. A switching point fires in the cycle in which the count equals
 its offset. Any point of the slot that the count has not reached when the slot
 ends fires in the last cycle of the slot, an ``on`` point before an ``off``
 point, so a corrected slot length never skips a point. When ``on`` and ``off``

@@ -11,6 +11,7 @@ package bsync_model_pkg;
   localparam int SAMPLES_PER_CARRIER = 2 * WORDS_PER_CARRIER;
   localparam int WINDOW_WORDS = 57;
   localparam int MAX_OFFSET = 103;
+  localparam int QUEUE_DEPTH = 16;
   localparam real PI = 3.14159265358979323846;
 
   typedef struct {
@@ -768,7 +769,6 @@ package bsync_model_pkg;
     bit         overrun_pending [4][8];
     bit         late_expected [4][8];
     int         late_total [4];
-    int         late_optional [4];
     bit         overrun_unsure_next [4][8];
     int         overrun_total [4];
     int         mirror_offset [4][8];
@@ -780,6 +780,20 @@ package bsync_model_pkg;
     bit         next_follows [4];
     int         lanes = 8;
     int         read_cycles = 211;
+    longint     start_low [4][$];                  // earliest and latest start of each queued search
+    longint     start_high [4][$];
+
+    // Searches of the group that have not started by cycle `at`: surely, and possibly.
+    function void waiting_searches(int group, longint at, output int sure, output int possible);
+      sure = 0;
+      possible = 0;
+      for (int n = 0; n < start_low[group].size(); n++) begin
+        if (start_low[group][n] > at)
+          sure++;
+        if (start_high[group][n] >= at)
+          possible++;
+      end
+    endfunction
 
     function void model_new_instance(int group, longint strobe_cycle, int fixed_slot);
       instance_t entry;
@@ -822,8 +836,24 @@ package bsync_model_pkg;
       expected_t entry;
       sample_t window [];
       int index;
+      int sure;
+      int possible;
       longint start;
+      longint start_earliest;
       index = stream_instance[group];
+
+      // 16 queue entries wait beside the staged and the running search, so 17 searches that have not
+      // started fill it, and a window that completes then is dropped.
+      waiting_searches(group, now, sure, possible);
+      if (sure >= QUEUE_DEPTH + 1) begin
+        if (verbose)
+          note($sformatf("window complete: group %0d carrier %0d dropped, the search queue is full", group, carrier));
+        return;
+      end
+      if (possible >= QUEUE_DEPTH + 1)
+        fail($sformatf("bench: the search queue of group %0d may be full or not when carrier %0d completes at %0d",
+                       group, carrier, now));
+
       window = new[carrier_samples[group][carrier].size()];
       foreach (window[n])
         window[n] = carrier_samples[group][carrier][n];
@@ -848,6 +878,15 @@ package bsync_model_pkg;
       // so at most half the samples of the stream arrive as stalls; 300 cycles of pipeline follow.
       start = (now + 12 > search_free[group]) ? now + 12 : search_free[group];
       search_free[group] = start + read_cycles + (samples_between(group, start, start + 2 * read_cycles) + 1) / 2 + 24;
+      start_earliest = now;
+      if (start_low[group].size() > 0 && start_low[group][start_low[group].size() - 1] + read_cycles - 4 > now)
+        start_earliest = start_low[group][start_low[group].size() - 1] + read_cycles - 4;
+      start_low[group].push_back(start_earliest);
+      start_high[group].push_back(start);
+      while (start_high[group].size() > 0 && start_high[group][0] + 20 * read_cycles < now) begin
+        void'(start_low[group].pop_front());
+        void'(start_high[group].pop_front());
+      end
       entry.earliest = now + read_cycles - 4;
       entry.deadline = search_free[group] + 300;
       entry.slot = -1;
@@ -901,7 +940,6 @@ package bsync_model_pkg;
         mirror_search[g] = 1'b1;
         overrun_total[g] = 0;
         late_total[g] = 0;
-        late_optional[g] = 0;
       end
     endfunction
 
@@ -913,6 +951,8 @@ package bsync_model_pkg;
       model_reset_mirrors();
       for (int g = 0; g < 4; g++) begin
         search_free[g] = release_cycle;
+        start_low[g].delete();
+        start_high[g].delete();
         model_new_instance(g, -1, 0);
       end
     endfunction
@@ -1008,6 +1048,8 @@ package bsync_model_pkg;
     endfunction
 
     gain_check_t gain_checks [$];
+    gain_check_t uplink_log [$];                  // every uplink sample of the carriers in uplink_logged
+    bit          uplink_logged [32];
 
     // Keyed arrays: an unpacked array of more than 32 queues loses entries on push_back in some simulators.
     rf_edge_t    rf_edges [int][$];
@@ -1102,6 +1144,8 @@ package bsync_model_pkg;
           check.low = low[c];
           check.high = high[c];
           gain_checks.push_back(check);
+          if (uplink_logged[c])
+            uplink_log.push_back(check);
         end
     endfunction
 

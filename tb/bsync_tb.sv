@@ -461,6 +461,7 @@ module bsync_tb;
   int           ul_measured = -1;
   int           ul_checked = 0;
   int           ul_percent = 70;
+  int           ul_focus [$];                       // carriers put into every uplink word while set
 
   logic [32:0] rf_previous = '0;
   bit          rf_started = 1'b0;
@@ -501,6 +502,9 @@ module bsync_tb;
 
     ft_word = {rng.next(), rng.next(), rng.next()};
     ul_word = {rng.next(), rng.next()};
+    if (ul_focus.size() > 0)
+      for (int k = 0; k < 4; k++)
+        ul_word[32 * k + 24 +: 5] = 5'(ul_focus[(cycle + k) % ul_focus.size()]);
     ft_in = ft_word;
     ul_in_valid = rng.chance(ul_percent);
     ul_in_data = ul_word;
@@ -928,14 +932,9 @@ module bsync_tb;
                    sb.records_checked, sb.taps_checked, sb.records_in_rewrite, sb.taps_in_rewrite));
   endtask
 
-  // LATE_COUNT may leave out the searches that a newer window of their carrier replaced before they began.
   task automatic check_counters();
     for (int g = 0; g < 4; g++) begin
-      logic [31:0] late_count;
-      sb.reg_read(group_address(g, GROUP_LATE), late_count);
-      if (late_count < sb.late_total[g] || late_count > sb.late_total[g] + sb.late_optional[g])
-        fail($sformatf("group %0d LATE_COUNT read %0d, expected %0d%s", g, late_count, sb.late_total[g],
-                       (sb.late_optional[g] == 0) ? "" : $sformatf(" to %0d", sb.late_total[g] + sb.late_optional[g])));
+      sb.reg_expect(group_address(g, GROUP_LATE), sb.late_total[g], $sformatf("group %0d LATE_COUNT", g));
       sb.reg_expect(group_address(g, GROUP_OVERRUN), sb.overrun_total[g], $sformatf("group %0d OVERRUN_COUNT", g));
     end
   endtask
@@ -1018,7 +1017,32 @@ module bsync_tb;
 
   initial begin
     @(negedge clk);
-    if (!(test_name inside {"workload", "resets", "reset_min", "bridge", "search", "overrun", "schedule", "loop"})) begin
+    if (test_name == "disabled_word") begin
+      test_disabled_word();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    if (test_name == "search_queue") begin
+      test_search_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    if (test_name == "late_fetch") begin
+      test_late_fetch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    if (!(test_name inside {"workload", "resets", "reset_min", "bridge", "search", "overrun", "schedule", "loop",
+                            "disabled_word", "search_queue", "late_fetch"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -144,6 +144,10 @@
       workload_kp = value;
     if ($value$plusargs("ki=%d", value))
       workload_ki = value;
+    if ($value$plusargs("loop_gain=0x%h", value) || $value$plusargs("loop_gain=%h", value)) begin
+      workload_kp = value & 8'hFF;
+      workload_ki = (value >> 8) & 8'hFF;
+    end
     start_run();
 
     fast_axi();
@@ -263,6 +267,10 @@
         note($sformatf("carrier %0d is not synced", gc));
     end
     missed = sb.gate_missed;
+    foreach (sb.loop_polls[n])
+      note($sformatf("loop update %0d with LOOP_GAIN %h: %0d records, error %0d, F %0d, correction %0d",
+                     sb.loop_polls[n].total, sb.loop_polls[n].gain[15:0], sb.loop_polls[n].records, sb.loop_polls[n].mean,
+                     sb.loop_polls[n].integrator, sb.loop_polls[n].correction));
     if (sb.loop_polls.size() >= 3) begin
       int last;
       last = sb.loop_polls.size() - 1;
@@ -1376,11 +1384,11 @@
     check_counters();
 
     // slot F: carrier 4 completes its window behind carriers 0 and 1, and again with the same samples in the
-    // next slot about when its first search leaves the queue. If the newer window comes first, the design may
-    // search only the newer slot; else the older search runs late and the newer one follows. The last record
-    // of carrier 4 is the newer slot's either way. Carrier 1's record may leave after the newer slot's first
-    // search has begun, so its elapsed is not judged. The newer window comes later in the first rounds and
-    // earlier in the last, so that a queue left wrong by a replaced search cannot hide the rounds before.
+    // next slot about when its first search leaves the queue. Both windows are searched in completion order:
+    // the older search reads words that the new slot has already written, so its record is late, and the
+    // newer one follows it into the same store word. The older record leaves after the newer slot's first
+    // search could have begun, so its elapsed is not judged. The newer window comes later in the first rounds
+    // and earlier in the last, so that a queue left wrong by one round cannot hide the rounds before.
     for (int g = 0; g < 4; g++) begin
       set_carrier(8 * g + 1, rng.below(8), 0);
       set_carrier(8 * g + 4, rng.below(8), 0);
@@ -1418,9 +1426,8 @@
                          g, fours.size(), ones.size()));
         else begin
           sb.expected[fours[0]].late = 1'b1;
-          sb.expected[fours[0]].maybe = 1'b1;
           sb.expected[fours[0]].elapsed_unsure = 1'b1;
-          sb.late_optional[g]++;
+          sb.late_total[g]++;
         end
       end
       read_back_expected(1'b1);
@@ -2164,4 +2171,330 @@
     write_control(CONTROL_TIMER | CONTROL_LOOP);
     flag_collision();
     flag_busy_trials();
+  endtask
+
+  // SCHEDULE WORDS IN ONE BATCH
+  // Both halves of a word go out back to back, with up to eight words in flight.
+  task automatic schedule_batch(int words [$], logic [63:0] values [$]);
+    int high_ids [$];
+    foreach (words[m]) begin
+      int high_id;
+      schedule_send(words[m], values[m], high_id);
+      high_ids.push_back(high_id);
+      if (m >= 8)
+        sb.wait_request(high_ids[m - 8]);
+    end
+    foreach (words[m]) begin
+      sb.wait_request(high_ids[m]);
+      sb.wait_request(high_ids[m] - 1);
+      if (sb.request_resp[high_ids[m]] != RESP_OKAY || sb.request_resp[high_ids[m] - 1] != RESP_OKAY)
+        fail($sformatf("schedule write of word %0d answered %0d %0d", words[m], sb.request_resp[high_ids[m] - 1],
+                       sb.request_resp[high_ids[m]]));
+      sb.schedule_written(words[m], values[m], high_ids[m]);
+    end
+  endtask
+
+  // First rf_gate edge of the carrier with the given value in [from, to), or -1.
+  function automatic longint gate_edge(int carrier, bit value, longint from, longint to);
+    if (sb.rf_edges.exists(carrier))
+      for (int n = 0; n < sb.rf_edges[carrier].size(); n++)
+        if (sb.rf_edges[carrier][n].value == value && sb.rf_edges[carrier][n].cycle >= from &&
+            sb.rf_edges[carrier][n].cycle < to)
+          return sb.rf_edges[carrier][n].cycle;
+    return -1;
+  endfunction
+
+  function automatic void last_set(output longint low, output longint high);
+    low = sb.timer_events[sb.timer_events.size() - 1].low;
+    high = sb.timer_events[sb.timer_events.size() - 1].high;
+  endfunction
+
+  // DISABLED SCHEDULE WORDS
+  // Carriers 5 to 8 are disabled in slot 0 with an on point past the slot end, at its last count, before the
+  // off point, and with both points past the end; slot 1 opens them at count 100.
+  task automatic test_disabled_word();
+    int disabled_on [4] = '{210, 199, 10, 250};
+    int disabled_off [4] = '{10, 20, 210, 260};
+    int words [$];
+    logic [63:0] values [$];
+    longint gate_from;
+    longint base;
+    int checked;
+    cycle_limit = 40000;
+    start_run();
+    fast_axi();
+
+    // every other word keeps its carrier closed
+    for (int word = 0; word < 256; word++) begin
+      int c;
+      int s;
+      c = word / 8;
+      s = word % 8;
+      words.push_back(word);
+      if (c >= 5 && c <= 8 && s == 0)
+        values.push_back(schedule_entry(disabled_on[c - 5], disabled_off[c - 5], 0, 1'b0));
+      else if (c >= 5 && c <= 8 && s == 1)
+        values.push_back(schedule_entry(100, 150, (c == 8) ? 16 : 0, 1'b1));
+      else
+        values.push_back(schedule_entry(40, 60, 0, 1'b0));
+    end
+    schedule_batch(words, values);
+
+    ul_focus = '{5, 6, 7, 8};
+    for (int c = 5; c <= 8; c++)
+      sb.uplink_logged[c] = 1'b1;
+    write_slot_length(200);
+    write_update_point(100);
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    gate_from = cycle;
+    timer_set(0, 6);
+    sb.wait_until(cycle + 6 * 200 + 300);
+    sb.rebuild_timer(cycle);
+    sb.check_gate(gate_from, cycle - 250);
+
+    // slot 1 as the gate check placed it
+    base = -1;
+    foreach (sb.gate_slot_index[m])
+      if (base < 0 && sb.tslots[sb.gate_slot_index[m]].slot == 1)
+        base = sb.gate_slot_base[m];
+    if (base < 0) begin
+      fail("bench: slot 1 was not checked");
+      return;
+    end
+    for (int c = 5; c <= 8; c++) begin
+      longint rise;
+      rise = gate_edge(c, 1'b1, base - 200, base + 200);
+      if (rise < 0)
+        fail($sformatf("rf_gate[%0d] did not rise in slots 0 and 1, expected at count 100 of slot 1", c));
+      else if (rise != base + 100)
+        fail($sformatf("rf_gate[%0d] rose %0d cycles after the start of slot 1, expected at its on point 100", c,
+                       rise - base));
+    end
+    checked = 0;
+    foreach (sb.uplink_log[n])
+      if (sb.uplink_log[n].cycle >= base - 200 + 12 && sb.uplink_log[n].cycle <= base + 100 - 12) begin
+        checked++;
+        if (sb.uplink_log[n].low > 0)
+          fail($sformatf("uplink sample of carrier %0d at count %0d of slot 1 scaled by %0d..%0d before the on point",
+                         sb.uplink_log[n].carrier, sb.uplink_log[n].cycle - base, sb.uplink_log[n].low,
+                         sb.uplink_log[n].high));
+      end
+    if (checked < 100)
+      fail($sformatf("bench: only %0d uplink samples of carriers 5 to 8 before their on point", checked));
+    note($sformatf("%0d switching points and %0d uplink samples of carriers 5 to 8 checked", sb.gate_points, checked));
+  endtask
+
+  // SEARCH QUEUE
+  // Stream 0 sends sample n of carrier c at base + floor((8n + c) 12 / 5), 312 samples a carrier, at the
+  // workload's sample rate.
+  task automatic plan_queue_slot(longint base, int offset);
+    sb.clear_content();
+    for (int c = 0; c < 8; c++)
+      sb.content_burst(c, 312, sb.mirror_code[0][c], 2 * offset + rng.range(2, 61));
+    for (int n = 0; n < 312; n++)
+      for (int c = 0; c < 8; c++)
+        void'(sb.plan_sample(0, base + floor_div(longint'(8 * n + c) * 12, 5),
+                             sample_word(sb.slot_content[c][n], c, n == 0 && c == 0)));
+  endtask
+
+  task automatic queue_sweeper();
+    int c;
+    c = 0;
+    sweeper_idle = 1'b0;
+    while (sweeping) begin
+      read_estimate(8 * c + 2);
+      c = (c + 1) % 8;
+    end
+    sweeper_idle = 1'b1;
+  endtask
+
+  // Slot s has its windows at 98, complete at about t0 + 5,940, and searched back to back. The offsets move
+  // to 5 in mid-slot, so the windows of slot s + 1 complete at about t0 + 8,370, while the searches of
+  // carriers 6 and 7 of slot s still wait. The timer stands at slot 2, so both slots write the same store
+  // words, which are read continuously to see every record between its write and the next.
+  task automatic test_search_queue();
+    longint t0;
+    int first_entry;
+    int entries [$];
+    cycle_limit = 40000;
+    start_run();
+    fast_axi();
+    timer_set(0, 2);
+    for (int c = 0; c < 8; c++)
+      set_carrier(c, rng.below(8), 98);
+    t0 = cycle + 40;
+    first_entry = sb.expected.size();
+    plan_queue_slot(t0, 98);
+    plan_queue_slot(t0 + 6000, 5);
+    sweeping = 1'b1;
+    fork
+      queue_sweeper();
+    join_none
+    sb.wait_until(t0 + 3000);
+    for (int c = 0; c < 8; c++)
+      set_carrier(c, sb.mirror_code[0][c], 5);
+    wait_records();
+    stop_background();
+    read_back_expected(1'b1);
+    check_counters();
+    check_idle_status();
+    final_checks(1'b1, 1'b1);
+
+    // all 16 records, each seen in the store, in the order in which their windows completed
+    for (int n = first_entry; n < sb.expected.size(); n++)
+      if (sb.expected[n].group == 0)
+        entries.push_back(n);
+    if (entries.size() != 16)
+      fail($sformatf("bench: %0d windows of stream 0 completed, expected 16", entries.size()));
+    foreach (entries[k]) begin
+      int n;
+      n = entries[k];
+      if (!sb.expected[n].verified)
+        fail($sformatf("record of carrier %0d, slot %0d of the run (window complete at %0d), never seen in the store",
+                       sb.expected[n].carrier, k / 8, sb.expected[n].complete));
+      else if (k % 8 > 0 && sb.expected[entries[k - 1]].verified &&
+               sb.expected[n].elapsed_seen <= sb.expected[entries[k - 1]].elapsed_seen)
+        fail($sformatf("record of carrier %0d, slot %0d of the run, has elapsed %0d, not after the %0d of carrier %0d before it",
+                       sb.expected[n].carrier, k / 8, sb.expected[n].elapsed_seen,
+                       sb.expected[entries[k - 1]].elapsed_seen, sb.expected[entries[k - 1]].carrier));
+    end
+  endtask
+
+  // LATE SCHEDULE FETCH
+  // Carriers 0, 15 and 31 open for two counts at 10 + 20 s + floor(c / 5) in slot s. In slots 3 and 7 every
+  // carrier opens at count 1 and closes at 200. All other words are disabled.
+  function automatic int pattern_on(int carrier, int slot);
+    return 10 + 20 * slot + carrier / 5;
+  endfunction
+
+  // Edges of carrier c in a pattern slot that starts at base.
+  function automatic void check_pattern(int c, int slot, longint base, string what);
+    longint rise;
+    longint fall;
+    rise = gate_edge(c, 1'b1, base, base + 300);
+    fall = gate_edge(c, 1'b0, base, base + 300);
+    if (rise != base + pattern_on(c, slot) || fall < rise + 2 || fall > rise + 3)
+      fail($sformatf("%s: rf_gate[%0d] opened at count %0d and closed at %0d of slot %0d, expected %0d and %0d",
+                     what, c, (rise < 0) ? -1 : rise - base, (fall < 0) ? -1 : fall - base, slot,
+                     pattern_on(c, slot), pattern_on(c, slot) + 2));
+  endfunction
+
+  task automatic test_late_fetch();
+    int words [$];
+    logic [63:0] values [$];
+    int pattern [3] = '{0, 15, 31};
+    longint low;
+    longint high;
+    longint set_low [4];
+    longint set_high [4];
+    longint rise;
+    longint base;
+    int previous;
+    int opened;
+    cycle_limit = 40000;
+    start_run();
+    fast_axi();
+    for (int word = 0; word < 256; word++) begin
+      int c;
+      int s;
+      c = word / 8;
+      s = word % 8;
+      words.push_back(word);
+      if (s == 3 || s == 7)
+        values.push_back(schedule_entry(1, 200, 0, 1'b1));
+      else if (c inside {0, 15, 31})
+        values.push_back(schedule_entry(pattern_on(c, s), pattern_on(c, s) + 2, 0, 1'b1));
+      else
+        values.push_back(schedule_entry(40, 60, 0, 1'b0));
+    end
+    schedule_batch(words, values);
+    write_slot_length(300);
+    write_update_point(200);
+    write_control(CONTROL_TIMER | CONTROL_GATE);
+    timer_set(0, 0);
+    last_set(low, high);
+
+    // A: at count 80 or more of slot 1, a set to count 290 of slot 4. Slot 5 starts 10 cycles later and must
+    // run its own words, not the words of slot 2 fetched in slot 1.
+    sb.wait_until(high + 300 + 80);
+    timer_set(290, 4);
+    last_set(set_low[0], set_high[0]);
+
+    // B: at count 100 of slot 1, a set that leaves 3 cycles before slot 7, so every carrier waits for its word
+    sb.wait_until(set_high[0] + 10 + 1200 + 100);
+    timer_set(297, 6);
+    last_set(set_low[1], set_high[1]);
+
+    // C: the same at count 100 of slot 1 before slot 3, then a set to count 100 of slot 3 while carriers wait
+    sb.wait_until(set_high[1] + 3 + 600 + 100);
+    timer_set(297, 2);
+    last_set(set_low[2], set_high[2]);
+    timer_set(100, 3);
+    last_set(set_low[3], set_high[3]);
+    if (set_low[3] <= set_high[2] + 3 || set_high[3] >= set_low[2] + 30)
+      fail($sformatf("bench: the second set of case C was performed in %0d..%0d, after the first in %0d..%0d",
+                     set_low[3], set_high[3], set_low[2], set_high[2]));
+    sb.wait_until(set_high[3] + 200 + 900 + 50);
+    sb.rebuild_timer(cycle);
+
+    // A: the slots after slot 5, then slot 5 from carrier 0's edge
+    sb.check_gate(set_high[0] + 20, set_low[1] - 1);
+    rise = gate_edge(0, 1'b1, set_low[0], set_high[0] + 200);
+    if (rise < set_low[0] + 10 + 110 - 4 || rise > set_high[0] + 10 + 110 + 24)
+      fail($sformatf("case A: rf_gate[0] opened at cycle %0d, not near count 110 of slot 5 (set in %0d..%0d)", rise,
+                     set_low[0], set_high[0]));
+    else
+      foreach (pattern[p])
+        check_pattern(pattern[p], 5, rise - 110, "case A");
+
+    // B: slot 0 places slot 7, whose carriers take their late words one by one
+    sb.check_gate(set_high[1] + 10, set_low[2] - 1);
+    rise = gate_edge(0, 1'b1, set_low[1] + 250, set_high[1] + 600);
+    base = rise - 300 - pattern_on(0, 0);
+    previous = 0;
+    for (int c = 0; c < 32; c++) begin
+      longint open_at;
+      longint close_at;
+      open_at = gate_edge(c, 1'b1, base - 4, base + 100);
+      close_at = gate_edge(c, 1'b0, base - 4, base + 300);
+      if (rise < 0 || open_at < 0) begin
+        fail($sformatf("case B: rf_gate[%0d] never opened in slot 7", c));
+        continue;
+      end
+      // the set was performed at count 297, so the fetch runs its cycle 1 at count 298
+      note($sformatf("case B: rf_gate[%0d] opens at count %0d of slot 7, in cycle %0d of the fetch",
+                     c, open_at - base, open_at - base + 3));
+      if (open_at - base <= 1 || open_at - base + 3 > 6 + c || open_at - base < previous)
+        fail($sformatf("case B: rf_gate[%0d] opened at count %0d of slot 7; its word is late, so it must open after its on point 1, by cycle %0d of the fetch and not before carrier %0d",
+                       c, open_at - base, 6 + c, c - 1));
+      if (close_at < base + 200 || close_at > base + 201)
+        fail($sformatf("case B: rf_gate[%0d] closed at count %0d of slot 7, expected 200", c, close_at - base));
+      previous = int'(open_at - base);
+    end
+
+    // C: slot 4 places the second set 200 cycles before it; no carrier may open after that set
+    sb.check_gate(set_high[3] + 10, cycle - 20);
+    rise = gate_edge(0, 1'b1, set_low[3] + 150, set_high[3] + 400);
+    base = rise - pattern_on(0, 4);
+    opened = 0;
+    for (int c = 0; c < 32 && rise >= 0; c++) begin
+      longint open_at;
+      longint close_at;
+      open_at = gate_edge(c, 1'b1, set_low[2], base);
+      close_at = gate_edge(c, 1'b0, set_low[2], base);
+      if (open_at >= base - 200 + 2)
+        fail($sformatf("case C: rf_gate[%0d] opened %0d cycles after the set that found it waiting",
+                       c, open_at - (base - 200)));
+      else if (open_at >= 0) begin
+        opened++;
+        if (close_at < base - 100 || close_at > base - 99)
+          fail($sformatf("case C: rf_gate[%0d] closed %0d cycles before slot 4, expected 100 (count 200 of slot 3)",
+                         c, base - close_at));
+      end
+    end
+    note($sformatf("case C: %0d carriers opened before the second set", opened));
+    if (rise < 0)
+      fail("case C: rf_gate[0] did not open in slot 4");
+    else if (opened == 0 || opened == 32)
+      fail($sformatf("bench: %0d carriers opened before the second set of case C, so none waited or none arrived", opened));
   endtask

@@ -38,7 +38,7 @@ module bsync_search_control (
 
   // SLOT STATE
   logic [2:0] slot_now;
-  logic [2:0] epoch;       // counts strobes, ages queued searches
+  logic [2:0] epoch;       // counts strobes, tells slots apart
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,52 +145,28 @@ module bsync_search_control (
   end
 
   // QUEUE
-  // One entry per carrier at most. A carrier whose window completes again
-  // while it still waits keeps its place and takes the newer slot. Clearing
-  // the search enable empties the queue, so no stale slot is searched later.
-  logic [7:0] in_queue;
-  logic [2:0] order [8];
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [2:0] entry_slot [8];
-  logic [6:0] entry_window [8];
-  logic [2:0] entry_tsc [8];
-  logic [2:0] entry_epoch [8];
+  // Every completed window gets an entry, in completion order. Clearing the
+  // search enable empties the queue, so no stale slot is searched later.
+  localparam int DEPTH = 16;
+
+  logic [3:0] head;
+  logic [3:0] tail;
+  logic [4:0] waiting;
+  logic [2:0] entry_carrier [DEPTH];
+  logic [2:0] entry_slot [DEPTH];
+  logic [6:0] entry_window [DEPTH];
+  logic [2:0] entry_tsc [DEPTH];
+  logic [2:0] entry_epoch [DEPTH];
+  logic [1:0] entry_age [DEPTH];   // strobes since its slot began, 3 for three or more
   logic       stage_valid;
   logic       fill;
-  logic [7:0] popped;
-  logic [7:0] refresh;
-  logic [7:0] push;
+  logic       push;
+  logic       completed;
   logic [2:0] push_carrier;
 
-  assign fill = !stage_valid && (|in_queue) && search_enable;
-
-  for (genvar c = 0; c < 8; c++) begin : g_entry
-    assign popped[c] = fill && (order[head] == 3'(c));
-    assign refresh[c] = complete[c] && search_enable && in_queue[c] && !popped[c];
-    assign push[c] = complete[c] && search_enable && !(in_queue[c] && !popped[c]);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        in_queue[c] <= 1'b0;
-      end else if (!search_enable) begin
-        in_queue[c] <= 1'b0;
-      end else if (push[c]) begin
-        in_queue[c] <= 1'b1;
-      end else if (popped[c]) begin
-        in_queue[c] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (push[c] || refresh[c]) begin
-        entry_slot[c] <= slot_now;
-        entry_window[c] <= window_now[c];
-        entry_tsc[c] <= tsc_now[c];
-        entry_epoch[c] <= epoch;
-      end
-    end
-  end
+  assign completed = |complete;
+  assign fill = !stage_valid && (waiting != 5'd0) && search_enable;
+  assign push = completed && search_enable && ((waiting != 5'(DEPTH)) || fill);
 
   // Only one write a cycle, so at most one carrier completes at a time.
   always_comb begin
@@ -206,22 +182,50 @@ module bsync_search_control (
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
+      waiting <= '0;
     end else if (!search_enable) begin
       head <= '0;
       tail <= '0;
+      waiting <= '0;
     end else begin
-      if (|push) begin
-        tail <= tail + 3'd1;
+      if (push) begin
+        tail <= tail + 4'd1;
       end
       if (fill) begin
-        head <= head + 3'd1;
+        head <= head + 4'd1;
       end
+      waiting <= waiting + 5'(push) - 5'(fill);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|push) begin
-      order[tail] <= push_carrier;
+  // A strobe in the push cycle ages the new entry at once, like its epoch.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic written;
+    logic entry_clk;
+
+    assign written = push && (tail == 4'(i));
+
+    bsync_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (written),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_carrier[i] <= push_carrier;
+      entry_slot[i] <= slot_now;
+      entry_window[i] <= window_now[push_carrier];
+      entry_tsc[i] <= tsc_now[push_carrier];
+      entry_epoch[i] <= epoch;
+    end
+
+    always_ff @(posedge clk) begin
+      if (written) begin
+        entry_age[i] <= {1'b0, strobe};
+      end else if (strobe && (entry_age[i] != 2'd3)) begin
+        entry_age[i] <= entry_age[i] + 2'd1;
+      end
     end
   end
 
@@ -234,10 +238,11 @@ module bsync_search_control (
   logic [6:0] stage_window;
   logic [2:0] stage_tsc;
   logic [2:0] stage_epoch;
+  logic [1:0] stage_age;
   logic [10:0] stage_base;
-  logic [2:0] head_carrier;
+  logic [1:0] head_age;
 
-  assign head_carrier = order[head];
+  assign head_age = entry_age[head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,11 +261,14 @@ module bsync_search_control (
 
   always_ff @(posedge clk) begin
     if (fill) begin
-      stage_carrier <= head_carrier;
-      stage_slot <= entry_slot[head_carrier];
-      stage_window <= entry_window[head_carrier];
-      stage_tsc <= entry_tsc[head_carrier];
-      stage_epoch <= entry_epoch[head_carrier];
+      stage_carrier <= entry_carrier[head];
+      stage_slot <= entry_slot[head];
+      stage_window <= entry_window[head];
+      stage_tsc <= entry_tsc[head];
+      stage_epoch <= entry_epoch[head];
+      stage_age <= (strobe && (head_age != 2'd3)) ? head_age + 2'd1 : head_age;
+    end else if (strobe && (stage_age != 2'd3)) begin
+      stage_age <= stage_age + 2'd1;
     end
     stage_base <= {1'b0, stage_carrier, 7'd0} + {3'd0, stage_carrier, 5'd0} + {4'd0, stage_window};
   end
@@ -282,14 +290,9 @@ module bsync_search_control (
   logic [2:0] run_carrier;
   logic [1:0] run_age;        // strobes since the searched slot began, 3 for three or more
   logic       run_late;
-  logic [2:0] stage_age;
-  logic [1:0] take_age;
   logic [7:0] overwritten_now;
   logic [7:0] overwritten_before;
   logic       late_read;
-
-  assign stage_age = epoch - stage_epoch;
-  assign take_age = (stage_age > 3'd2) ? 2'd3 : stage_age[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,9 +307,9 @@ module bsync_search_control (
         running <= 1'b0;
       end
       if (take && strobe) begin
-        run_age <= (take_age == 2'd3) ? 2'd3 : take_age + 2'd1;
+        run_age <= (stage_age == 2'd3) ? 2'd3 : stage_age + 2'd1;
       end else if (take) begin
-        run_age <= take_age;
+        run_age <= stage_age;
       end else if (strobe && (run_age != 2'd3)) begin
         run_age <= run_age + 2'd1;
       end
@@ -394,13 +397,26 @@ module bsync_search_control (
   assign elapsed = count[record_parity];
 
   // STATUS
-  logic [7:0] staged_mask;
+  logic [DEPTH-1:0] entry_waits;
 
-  for (genvar c = 0; c < 8; c++) begin : g_status
-    assign staged_mask[c] = stage_valid && (stage_carrier == 3'(c));
+  for (genvar i = 0; i < DEPTH; i++) begin : g_waits
+    logic [3:0] position;
+
+    assign position = 4'(i) - head;
+    assign entry_waits[i] = {1'b0, position} < waiting;
   end
 
-  assign queued = in_queue | staged_mask;
+  always_comb begin
+    queued = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_waits[i]) begin
+        queued[entry_carrier[i]] = 1'b1;
+      end
+    end
+    if (stage_valid) begin
+      queued[stage_carrier] = 1'b1;
+    end
+  end
   assign busy = running;
 
 endmodule

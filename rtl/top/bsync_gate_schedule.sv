@@ -6,6 +6,7 @@ module bsync_gate_schedule (
 
   // slot timer
   input  logic              prefetch_start,
+  input  logic              prefetch_restart,
   input  logic [2:0]        timer_slot,
 
   // register window
@@ -21,12 +22,16 @@ module bsync_gate_schedule (
   output logic [31:0][12:0] next_on,
   output logic [31:0][12:0] next_off,
   output logic [31:0][7:0]  next_step,
-  output logic [31:0]       next_enable
+  output logic [31:0]       next_enable,
+  output logic [31:0]       next_valid,
+  output logic [31:0]       late_word
 );
 
   logic        prefetch_active_q;
   logic [4:0]  prefetch_carrier_q;
   logic [2:0]  prefetch_slot_q;
+  logic        prefetch_current_q;  // fetching the words of the slot in progress
+  logic        prefetch_then_next_q;
   logic        pending_q;
   logic        pending_write_q;
   logic [7:0]  pending_index_q;
@@ -42,18 +47,44 @@ module bsync_gate_schedule (
   logic        write_done_q;
 
   // PREFETCH SEQUENCER
+  // A slot that starts before its words are all fetched takes the rest as they
+  // arrive, and the next slot's fetch follows. A TIMER_SET or timer start
+  // drops whatever is in flight and fetches the next slot's words.
+  logic slot_start;
+  logic prefetch_last;
+
+  assign slot_start = prefetch_start & ~prefetch_restart;
+  assign prefetch_last = prefetch_carrier_q == 5'd31;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_active_q <= 1'b0;
       prefetch_carrier_q <= '0;
       prefetch_slot_q <= '0;
-    end else if (prefetch_start) begin
+      prefetch_current_q <= 1'b0;
+      prefetch_then_next_q <= 1'b0;
+    end else if (prefetch_restart || (slot_start && !prefetch_active_q)) begin
       prefetch_active_q <= 1'b1;
       prefetch_carrier_q <= '0;
       prefetch_slot_q <= timer_slot + 3'd1;
+      prefetch_current_q <= 1'b0;
+      prefetch_then_next_q <= 1'b0;
+    end else if (slot_start && prefetch_current_q) begin
+      prefetch_carrier_q <= '0;
+      prefetch_slot_q <= timer_slot;
+      prefetch_then_next_q <= 1'b1;
     end else if (prefetch_active_q) begin
-      prefetch_active_q <= prefetch_carrier_q != 5'd31;
       prefetch_carrier_q <= prefetch_carrier_q + 5'd1;
+      if (prefetch_last && (prefetch_then_next_q || slot_start)) begin
+        prefetch_slot_q <= prefetch_slot_q + 3'd1;
+        prefetch_current_q <= 1'b0;
+        prefetch_then_next_q <= 1'b0;
+      end else if (prefetch_last) begin
+        prefetch_active_q <= 1'b0;
+      end else if (slot_start) begin
+        prefetch_current_q <= 1'b1;
+        prefetch_then_next_q <= 1'b1;
+      end
     end
   end
 
@@ -136,36 +167,56 @@ module bsync_gate_schedule (
   );
 
   // READ PIPELINE
+  // A slot start turns the next slot's words in flight into the current
+  // slot's and drops those fetched for the slot that ends. A restart drops all.
   logic       issued_q;
   logic       issued_prefetch_q;
+  logic       issued_kept_q;
+  logic       issued_current_q;
   logic [4:0] issued_carrier_q;
   logic       returning_q;
   logic       returning_prefetch_q;
+  logic       returning_kept_q;
+  logic       returning_current_q;
   logic [4:0] returning_carrier_q;
   logic       captured_q;
   logic       captured_prefetch_q;
+  logic       captured_kept_q;
+  logic       captured_current_q;
   logic [4:0] captured_carrier_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_q <= 1'b0;
       issued_prefetch_q <= 1'b0;
+      issued_kept_q <= 1'b0;
+      issued_current_q <= 1'b0;
       issued_carrier_q <= '0;
       returning_q <= 1'b0;
       returning_prefetch_q <= 1'b0;
+      returning_kept_q <= 1'b0;
+      returning_current_q <= 1'b0;
       returning_carrier_q <= '0;
       captured_q <= 1'b0;
       captured_prefetch_q <= 1'b0;
+      captured_kept_q <= 1'b0;
+      captured_current_q <= 1'b0;
       captured_carrier_q <= '0;
     end else begin
       issued_q <= prefetch_active_q | (issue_window & ~pending_write_q);
       issued_prefetch_q <= prefetch_active_q;
+      issued_kept_q <= ~prefetch_restart & ~(slot_start & prefetch_current_q);
+      issued_current_q <= prefetch_current_q | slot_start;
       issued_carrier_q <= prefetch_carrier_q;
       returning_q <= issued_q;
       returning_prefetch_q <= issued_prefetch_q;
+      returning_kept_q <= issued_kept_q & ~prefetch_restart & ~(slot_start & issued_current_q);
+      returning_current_q <= issued_current_q | slot_start;
       returning_carrier_q <= issued_carrier_q;
       captured_q <= returning_q;
       captured_prefetch_q <= returning_prefetch_q;
+      captured_kept_q <= returning_kept_q & ~prefetch_restart & ~(slot_start & returning_current_q);
+      captured_current_q <= returning_current_q | slot_start;
       captured_carrier_q <= returning_carrier_q;
     end
   end
@@ -209,6 +260,15 @@ module bsync_gate_schedule (
   end
 
   // NEXT SLOT WORDS
+  // A word of the slot in progress passes through these registers to the
+  // switching points, which take it a cycle later.
+  logic word_arrives;
+  logic word_current;
+
+  assign word_arrives = captured_q & captured_prefetch_q & captured_kept_q & ~prefetch_restart
+                      & ~(slot_start & captured_current_q);
+  assign word_current = captured_current_q | slot_start;
+
   for (genvar c = 0; c < 32; c++) begin : g_carrier
     logic        word_enable;
     logic        word_clock;
@@ -216,8 +276,10 @@ module bsync_gate_schedule (
     logic [12:0] off_q;
     logic [7:0]  step_q;
     logic        enable_q;
+    logic        valid_q;
+    logic        late_q;
 
-    assign word_enable = captured_q & captured_prefetch_q & (captured_carrier_q == 5'(c));
+    assign word_enable = word_arrives & (captured_carrier_q == 5'(c));
 
     bsync_clock_gate u_word_gate (
       .clk       (clk),
@@ -240,10 +302,23 @@ module bsync_gate_schedule (
       end
     end
 
+    // A slot start or a restart uses up the next slot's word.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        late_q <= 1'b0;
+      end else begin
+        valid_q <= (word_enable & ~word_current) | (valid_q & ~prefetch_start);
+        late_q <= word_enable & word_current;
+      end
+    end
+
     assign next_on[c] = on_q;
     assign next_off[c] = off_q;
     assign next_step[c] = step_q;
     assign next_enable[c] = enable_q;
+    assign next_valid[c] = valid_q;
+    assign late_word[c] = late_q;
   end
 
   // RESPONSE

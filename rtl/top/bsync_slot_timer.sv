@@ -20,6 +20,7 @@ module bsync_slot_timer (
   output logic [2:0]         slot,
   output logic               update_trigger,
   output logic               prefetch_start,
+  output logic               prefetch_restart,
 
   // view one cycle behind the count
   output logic [12:0]        view_count,
@@ -43,6 +44,7 @@ module bsync_slot_timer (
   logic               update_trigger_q;
   logic               enable_q;
   logic               prefetch_start_q;
+  logic               prefetch_restart_q;
   logic [12:0]        view_count_q;
   logic [2:0]         view_slot_q;
   logic               view_below_half_q;
@@ -122,13 +124,17 @@ module bsync_slot_timer (
   end
 
   // SCHEDULE PREFETCH
+  // A slot start fetches the next slot's words, a TIMER_SET or a timer start
+  // fetches them again from scratch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
       prefetch_start_q <= 1'b0;
+      prefetch_restart_q <= 1'b0;
     end else begin
       enable_q <= timer_enable;
       prefetch_start_q <= slot_end | timer_set | (timer_enable & ~enable_q);
+      prefetch_restart_q <= timer_set | (timer_enable & ~enable_q);
     end
   end
 
@@ -166,6 +172,7 @@ module bsync_slot_timer (
   assign slot = slot_q;
   assign update_trigger = update_trigger_q;
   assign prefetch_start = prefetch_start_q;
+  assign prefetch_restart = prefetch_restart_q;
   assign view_count = view_count_q;
   assign view_slot = view_slot_q;
   assign view_below_half = view_below_half_q;

@@ -14,6 +14,8 @@ module bsync_switch_points (
   input  logic [31:0][12:0] next_off,
   input  logic [31:0][7:0]  next_step,
   input  logic [31:0]       next_enable,
+  input  logic [31:0]       next_valid,
+  input  logic [31:0]       late_word,
 
   // carrier state
   output logic [31:0]       open,
@@ -37,11 +39,16 @@ module bsync_switch_points (
     assign last_cycle = view_last_cycle[c / 8];
 
     // CURRENT WORD
+    // A carrier whose word is not there at the slot start stays closed until
+    // it arrives, and its points wait for it.
     logic word_clock;
+    logic enable_next;
+
+    assign enable_next = next_enable[c] & next_valid[c];
 
     bsync_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (last_cycle),
+      .enable    (last_cycle | late_word[c]),
       .test_mode (test_mode),
       .gclk      (word_clock)
     );
@@ -56,21 +63,22 @@ module bsync_switch_points (
         on_q <= next_on[c];
         off_q <= next_off[c];
         step_q <= next_step[c];
-        enable_q <= next_enable[c];
+        enable_q <= last_cycle ? enable_next : next_enable[c];
       end
     end
 
     // POINTS
     // Points still pending in the last cycle of a slot fire there, and off wins over on.
+    // A disabled word fires none.
     logic fire_on;
     logic fire_off;
     logic open_after_points;
     logic enable_following;
 
-    assign fire_on = on_pending_q & ((count >= on_q) | last_cycle);
-    assign fire_off = off_pending_q & ((count >= off_q) | last_cycle);
+    assign fire_on = enable_q & on_pending_q & ((count >= on_q) | last_cycle);
+    assign fire_off = enable_q & off_pending_q & ((count >= off_q) | last_cycle);
     assign open_after_points = ~fire_off & (fire_on | open_q);
-    assign enable_following = last_cycle ? next_enable[c] : enable_q;
+    assign enable_following = last_cycle ? enable_next : enable_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

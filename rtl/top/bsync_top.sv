@@ -220,6 +220,7 @@ module bsync_top (
   logic               correction_apply;
   logic               update_trigger;
   logic               prefetch_start;
+  logic               prefetch_restart;
   logic [12:0]        view_count;
   logic [2:0]         view_slot;
   logic               view_below_half;
@@ -242,6 +243,7 @@ module bsync_top (
     .slot             (timer_slot),
     .update_trigger   (update_trigger),
     .prefetch_start   (prefetch_start),
+    .prefetch_restart (prefetch_restart),
     .view_count       (view_count),
     .view_slot        (view_slot),
     .view_below_half  (view_below_half),
@@ -392,24 +394,29 @@ module bsync_top (
   logic [31:0][12:0] next_off;
   logic [31:0][7:0]  next_step;
   logic [31:0]       next_enable;
+  logic [31:0]       next_valid;
+  logic [31:0]       late_word;
 
   bsync_gate_schedule u_gate_schedule (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
-    .prefetch_start (prefetch_start),
-    .timer_slot     (timer_slot),
-    .request        (schedule_request),
-    .request_write  (schedule_write),
-    .request_high   (schedule_high),
-    .request_index  (schedule_index),
-    .request_wdata  (schedule_wdata),
-    .done           (schedule_done),
-    .rdata          (schedule_rdata),
-    .next_on        (next_on),
-    .next_off       (next_off),
-    .next_step      (next_step),
-    .next_enable    (next_enable)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .prefetch_start   (prefetch_start),
+    .prefetch_restart (prefetch_restart),
+    .timer_slot       (timer_slot),
+    .request          (schedule_request),
+    .request_write    (schedule_write),
+    .request_high     (schedule_high),
+    .request_index    (schedule_index),
+    .request_wdata    (schedule_wdata),
+    .done             (schedule_done),
+    .rdata            (schedule_rdata),
+    .next_on          (next_on),
+    .next_off         (next_off),
+    .next_step        (next_step),
+    .next_enable      (next_enable),
+    .next_valid       (next_valid),
+    .late_word        (late_word)
   );
 
   // SWITCHING POINTS AND RF CONTROL
@@ -427,6 +434,8 @@ module bsync_top (
     .next_off        (next_off),
     .next_step       (next_step),
     .next_enable     (next_enable),
+    .next_valid      (next_valid),
+    .late_word       (late_word),
     .open            (carrier_open),
     .gain            (carrier_gain)
   );
