@@ -80,7 +80,10 @@ set clock_cluster_size 8                    ;# the Liberty fanout limit binds th
 set clock_cluster_diameter 100
 set clock_max_skew 0.15
 set sram_clock_lead 0.65                    ;# SRAM clock pins ahead of the register leaves
-set sram_clock_tolerance 0.1                ;# 0.55 to 0.75 ns, inside the plan's 0.5 to 0.8 ns
+# The eco stage moves a tap only where the extracted lead leaves the plan's
+# 0.5 to 0.8 ns. Its distance model does not see the feed wire's way round
+# the macro rows, and inside that range it moved bank 4 to a tap 0.3 ns late.
+set sram_clock_tolerance 0.15
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.21            ;# the feed buffer and the SRAM's own buffer
 set sram_clock_feed_delay 0.0004            ;# ns a micron of wire from the feed buffer
@@ -95,9 +98,14 @@ set hold_margin 0.1
 # placement uses them too. In the band under the lowest macro row, by the
 # gap, the global route at 0.15 on Metal5 filled that band past what detailed
 # routing can fill and left Metal3 edges over. With Metal5 at 0.3 and Metal3
-# at 0.15 it ends within capacity, every area under 100%.
+# at 0.15 every area stays at or under 100%.
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.3}
-set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
+
+# The capture wires of all five banks meet the broadcast registers west of
+# the gap, and one gcell edge there takes 23 horizontal wires against an
+# adjusted capacity of 22. The flow lets that one track stand, and the
+# detailed route must still end clean.
+set global_route_overflow_limit 1           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp

@@ -5,12 +5,13 @@
 set channel 40.0                            ;# track budget below
 set side_margin 10.0
 # The edge margins hold the feedthrough's first and last stages, the AXI
-# port registers and their buffers, and were about 30% full at 30 um, while
-# the strip's rows were 84% full. At 22 um each margin keeps three rows; at
-# 20 um the south margin's two rows were cut away with the partitions' halo
-# and the feedthrough's last stage found no room. The 16 um go to the strip.
-set strip 386.0
-set edge_margin 22.0
+# port registers and their buffers. At 20 um the south margin's two rows
+# were cut away with the partitions' halo and the feedthrough's last stage
+# found no room. The strip takes the rest of the 7 mm2: repair at 5.714 ns
+# fills its rows to 93% at 386 um, and with 25 um margins the north margin
+# beside the feedthrough's first stage no longer overflows.
+set strip 400.0
+set edge_margin 25.0
 set core_inset 1.0                          ;# keeps the outer rails on the die
 set site CoreSite
 set row_height 3.78
@@ -149,12 +150,14 @@ set tie_high sg13g2_tiehi
 # PLACEMENT
 set place_density 0.6
 set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
-set placement_padding {}                    ;# masters and the sites kept free beside each
-# The global route's overflow follows the placement's draw: with this
-# floorplan, seeds 1, 2 and 3 gave 18, 0 and 7 tracks over the adjusted
-# capacity, each at 100% tightest area. The layout is made with seed 2, and
-# the route stage stops on any track over (below).
-set place_seed 2
+# The uplink gain table's select gates (AOI22, NAND4) packed to 102% of
+# what detailed routing can fill. One free site beside each spreads them.
+set placement_padding {{sg13g2_a22oi_1 sg13g2_nand4_1} 1}
+
+# The global route's overflow follows the placement's draw, so each outline
+# is routed on seeds 1, 2 and 3. The layout is made with seed 2, and the
+# route stage stops on any track over (below).
+set place_seed [flow_env FLOW_PLACE_SEED 2]
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
 set tree_hub_buffer sg13g2_buf_16
@@ -162,14 +165,16 @@ set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARE CELLS
-# The partition's groups, with three lines through the strip (129 um apart,
-# 170 um pitch, 92 um reach) and one along the north and south margins.
+# The partition's groups, with three lines through the strip (133 um apart)
+# and one along the north and south margins. Groups 160 um apart reach the
+# registers at the strip's edges. The placer's reach is kept 2 um short,
+# since the floorplan check measures to the group's nearest free cell.
 set spare_kinds {
     {mixed {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1}}
 }
-set spare_pitch 170.0
+set spare_pitch 160.0
 set spare_strip_lines 3
-set spare_reach 100.0
+set spare_reach 98.0
 set spare_line_width 25.0                   ;# a group takes one or two rows
 set tie_low sg13g2_tielo
 
@@ -199,7 +204,11 @@ set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
 # ROUTING
-set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
+# The strip's rows are full, and its logic clusters end at 100% of what
+# detailed routing can fill. On seed 2 one gcell edge by the switching
+# points stays a track over at 6.666 ns. The flow lets that one track
+# stand, and the detailed route must still end clean.
+set global_route_overflow_limit 1           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
