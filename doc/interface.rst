@@ -273,13 +273,14 @@ A carrier's search starts once the last word of its window (window offset
 ``w`` plus 56) has been written in the current slot. Every completed window is
 searched, one search at a time, in the order in which windows complete. A
 carrier whose window completes again while its earlier window still waits is
-searched twice. Completed windows wait in a queue of 16 entries beside the
+searched twice. Completed windows wait in a queue of 14 entries beside the
 search that runs and the one staged next. The queue does not fill while every
 slot lasts at least eight search times (``8 (m + 26 ceil(64/L))`` cycles,
 3,336 at ``LANES`` 4, plus one cycle for each word written during those
-searches), because at most eight windows then wait at a strobe and at most
-eight more complete before the next. A window that completes while 16 wait is
-not searched and gives no record. A carrier whose window is not complete when
+searches), because at most eight windows then wait at a strobe, the running
+and the staged search included, and at most eight more complete before the
+next. A window that completes while 14 wait is not searched and gives no
+record. A carrier whose window is not complete when
 the next strobe arrives is not searched in that slot, and gives no record.
 Each search gives one record on ``est_data`` with ``est_valid`` high for one
 cycle. Records leave the partition in search order, at most one every 100

@@ -38,15 +38,12 @@ module bsync_search_control (
 
   // SLOT STATE
   logic [2:0] slot_now;
-  logic [2:0] epoch;       // counts strobes, tells slots apart
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_now <= '0;
-      epoch <= '0;
     end else if (strobe) begin
       slot_now <= strobe_slot;
-      epoch <= epoch + 3'd1;
     end
   end
 
@@ -147,26 +144,29 @@ module bsync_search_control (
   // QUEUE
   // Every completed window gets an entry, in completion order. Clearing the
   // search enable empties the queue, so no stale slot is searched later.
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 14;
+  localparam logic [3:0] LAST = 4'(DEPTH - 1);
 
   logic [3:0] head;
   logic [3:0] tail;
-  logic [4:0] waiting;
+  logic [3:0] waiting;
   logic [2:0] entry_carrier [DEPTH];
   logic [2:0] entry_slot [DEPTH];
   logic [6:0] entry_window [DEPTH];
   logic [2:0] entry_tsc [DEPTH];
-  logic [2:0] entry_epoch [DEPTH];
-  logic [1:0] entry_age [DEPTH];   // strobes since its slot began, 3 for three or more
+  logic       entry_first [DEPTH];  // the first entry of its slot since a search of that slot
+  logic [1:0] entry_age [DEPTH];    // strobes since its slot began, 3 for three or more
   logic       stage_valid;
   logic       fill;
   logic       push;
   logic       completed;
   logic [2:0] push_carrier;
+  logic       slot_pushed;          // the current slot has an entry, or a search has started
+  logic       slot_taken;           // a search of the current slot has started
 
   assign completed = |complete;
-  assign fill = !stage_valid && (waiting != 5'd0) && search_enable;
-  assign push = completed && search_enable && ((waiting != 5'(DEPTH)) || fill);
+  assign fill = !stage_valid && (waiting != 4'd0) && search_enable;
+  assign push = completed && search_enable && ((waiting != 4'(DEPTH)) || fill);
 
   // Only one write a cycle, so at most one carrier completes at a time.
   always_comb begin
@@ -189,16 +189,36 @@ module bsync_search_control (
       waiting <= '0;
     end else begin
       if (push) begin
-        tail <= tail + 4'd1;
+        tail <= (tail == LAST) ? 4'd0 : tail + 4'd1;
       end
       if (fill) begin
-        head <= head + 4'd1;
+        head <= (head == LAST) ? 4'd0 : head + 4'd1;
       end
-      waiting <= waiting + 5'(push) - 5'(fill);
+      waiting <= waiting + 4'(push) - 4'(fill);
     end
   end
 
-  // A strobe in the push cycle ages the new entry at once, like its epoch.
+  // FIRST OF A SLOT
+  // An entry restarts the elapsed count when no search of its slot has
+  // started before it. Entries that a cleared search enable drops leave
+  // that decision to the next entry of the slot. A push or a take in the
+  // cycle of a strobe belongs to the slot that ends.
+  logic stage_age_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_pushed <= 1'b0;
+      slot_taken <= 1'b0;
+    end else if (strobe) begin
+      slot_pushed <= 1'b0;
+      slot_taken <= 1'b0;
+    end else begin
+      slot_taken <= slot_taken | (take && stage_age_zero);
+      slot_pushed <= search_enable ? (slot_pushed | push) : (slot_taken | (take && stage_age_zero));
+    end
+  end
+
+  // A strobe in the push cycle ages the new entry at once.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic written;
     logic entry_clk;
@@ -217,7 +237,7 @@ module bsync_search_control (
       entry_slot[i] <= slot_now;
       entry_window[i] <= window_now[push_carrier];
       entry_tsc[i] <= tsc_now[push_carrier];
-      entry_epoch[i] <= epoch;
+      entry_first[i] <= !slot_pushed;
     end
 
     always_ff @(posedge clk) begin
@@ -237,7 +257,7 @@ module bsync_search_control (
   logic [2:0] stage_slot;
   logic [6:0] stage_window;
   logic [2:0] stage_tsc;
-  logic [2:0] stage_epoch;
+  logic       stage_first;
   logic [1:0] stage_age;
   logic [10:0] stage_base;
   logic [1:0] head_age;
@@ -265,7 +285,7 @@ module bsync_search_control (
       stage_slot <= entry_slot[head];
       stage_window <= entry_window[head];
       stage_tsc <= entry_tsc[head];
-      stage_epoch <= entry_epoch[head];
+      stage_first <= entry_first[head];
       stage_age <= (strobe && (head_age != 2'd3)) ? head_age + 2'd1 : head_age;
     end else if (strobe && (stage_age != 2'd3)) begin
       stage_age <= stage_age + 2'd1;
@@ -277,6 +297,7 @@ module bsync_search_control (
     assign overrun_taken[c] = take && (stage_carrier == 3'(c));
   end
 
+  assign stage_age_zero = stage_age == 2'd0;
   assign next_valid = stage_ready;
   assign next_base = stage_base;
   assign next_window = stage_window;
@@ -359,25 +380,17 @@ module bsync_search_control (
   // search carries the parity of its count to the picker's output, which
   // selects the count for its record. Only the search before the running one
   // can still be in flight, so two counts suffice.
-  logic        started;
-  logic [2:0]  last_epoch;
   logic        parity;          // count of the latest slot taken
-  logic        stage_new_slot;
   logic        restart;
   logic [12:0] count [2];
 
-  assign stage_new_slot = !started || (stage_epoch != last_epoch);
-  assign restart = take && stage_new_slot;
-  assign next_parity = stage_new_slot ? !parity : parity;
+  assign restart = take && stage_first;
+  assign next_parity = stage_first ? !parity : parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started <= 1'b0;
-      last_epoch <= '0;
       parity <= 1'b0;
     end else if (restart) begin
-      started <= 1'b1;
-      last_epoch <= stage_epoch;
       parity <= !parity;
     end
   end
@@ -402,8 +415,8 @@ module bsync_search_control (
   for (genvar i = 0; i < DEPTH; i++) begin : g_waits
     logic [3:0] position;
 
-    assign position = 4'(i) - head;
-    assign entry_waits[i] = {1'b0, position} < waiting;
+    assign position = (4'(i) >= head) ? 4'(i) - head : 4'(i + DEPTH) - head;
+    assign entry_waits[i] = position < waiting;
   end
 
   always_comb begin
@@ -417,6 +430,7 @@ module bsync_search_control (
       queued[stage_carrier] = 1'b1;
     end
   end
+
   assign busy = running;
 
 endmodule
