@@ -83,7 +83,8 @@ module bsync_search_control (
   logic [7:0] written_now [8];
   logic [7:0] written_before [8];
   logic [7:0] window_done;
-  logic [7:0] complete;
+  logic       completed;      // a window completed a cycle ago
+  logic [2:0] push_carrier;   // and its carrier
   logic [7:0] word_start;
 
   assign word_start = wr_word - 8'd56;
@@ -111,9 +112,11 @@ module bsync_search_control (
   // changed the slot state, so the entry still gets its own slot's values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      complete <= '0;
+      completed <= 1'b0;
+      push_carrier <= '0;
     end else begin
-      complete <= window_done;
+      completed <= |window_done;
+      push_carrier <= wr_carrier;
     end
   end
 
@@ -149,7 +152,7 @@ module bsync_search_control (
 
   logic [3:0] head;
   logic [3:0] tail;
-  logic [3:0] waiting;
+  logic       full;
   logic [2:0] entry_carrier [DEPTH];
   logic [2:0] entry_slot [DEPTH];
   logic [6:0] entry_window [DEPTH];
@@ -159,34 +162,21 @@ module bsync_search_control (
   logic       stage_valid;
   logic       fill;
   logic       push;
-  logic       completed;
-  logic [2:0] push_carrier;
   logic       slot_pushed;          // the current slot has an entry, or a search has started
   logic       slot_taken;           // a search of the current slot has started
 
-  assign completed = |complete;
-  assign fill = !stage_valid && (waiting != 4'd0) && search_enable;
-  assign push = completed && search_enable && ((waiting != 4'(DEPTH)) || fill);
-
-  // Only one write a cycle, so at most one carrier completes at a time.
-  always_comb begin
-    push_carrier = '0;
-    for (int c = 0; c < 8; c++) begin
-      if (complete[c]) begin
-        push_carrier = 3'(c);
-      end
-    end
-  end
+  assign fill = !stage_valid && ((head != tail) || full) && search_enable;
+  assign push = completed && search_enable && (!full || fill);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
-      waiting <= '0;
+      full <= 1'b0;
     end else if (!search_enable) begin
       head <= '0;
       tail <= '0;
-      waiting <= '0;
+      full <= 1'b0;
     end else begin
       if (push) begin
         tail <= (tail == LAST) ? 4'd0 : tail + 4'd1;
@@ -194,7 +184,11 @@ module bsync_search_control (
       if (fill) begin
         head <= (head == LAST) ? 4'd0 : head + 4'd1;
       end
-      waiting <= waiting + 4'(push) - 4'(fill);
+      if (push && !fill) begin
+        full <= (tail == LAST) ? (head == 4'd0) : (tail + 4'd1 == head);
+      end else if (fill && !push) begin
+        full <= 1'b0;
+      end
     end
   end
 
@@ -413,10 +407,12 @@ module bsync_search_control (
   logic [DEPTH-1:0] entry_waits;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_waits
-    logic [3:0] position;
+    logic above_head;
+    logic below_tail;
 
-    assign position = (4'(i) >= head) ? 4'(i) - head : 4'(i + DEPTH) - head;
-    assign entry_waits[i] = position < waiting;
+    assign above_head = 4'(i) >= head;
+    assign below_tail = 4'(i) < tail;
+    assign entry_waits[i] = full || ((tail >= head) ? (above_head && below_tail) : (above_head || below_tail));
   end
 
   always_comb begin
