@@ -11,7 +11,7 @@ package bsync_model_pkg;
   localparam int SAMPLES_PER_CARRIER = 2 * WORDS_PER_CARRIER;
   localparam int WINDOW_WORDS = 57;
   localparam int MAX_OFFSET = 103;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 14;
   localparam real PI = 3.14159265358979323846;
 
   typedef struct {
@@ -517,6 +517,10 @@ package bsync_model_pkg;
     bit             overrun;
     bit             overrun_unsure;
     bit             late;
+    bit             late_unsure;
+    int             offset;
+    longint         start_low;
+    longint         start_high;
     bit             elapsed_unsure;
     bit             elapsed_saturated;             // starts more than 8,191 cycles after the slot's first search
     bit             maybe;
@@ -782,6 +786,39 @@ package bsync_model_pkg;
     int         read_cycles = 211;
     longint     start_low [4][$];                  // earliest and latest start of each queued search
     longint     start_high [4][$];
+    longint     free_low [4];                      // earliest cycle the search engine can take the next search
+    longint     lock_from [4] = '{-1, -1, -1, -1}; // every write meets the read bank, one every second cycle
+    longint     lock_to [4];
+    int         late_unsure_total [4];
+    longint     dropped [4][$];                    // completion cycles of windows the full queue turned away
+    bit         log_words = 1'b0;
+    longint     word_cycle [longint];              // by instance, carrier and word: cycle of its second sample
+
+    // Reads of a search in order: word offset from w, or -1 where the read is not issued.
+    function int read_word(int index);
+      int spread;
+      int pass;
+      int word;
+      spread = (lanes - 1) / 2;
+      if (index < spread)
+        return index;
+      pass = (index - spread) / 26;
+      word = (pass * lanes) / 2 + spread + (index - spread) % 26;
+      return (word < WINDOW_WORDS) ? word : -1;
+    endfunction
+
+    function int issued_reads();
+      int count;
+      count = 0;
+      for (int index = 0; index < read_cycles; index++)
+        if (read_word(index) >= 0)
+          count++;
+      return count;
+    endfunction
+
+    function longint word_key(int index, int carrier, int word);
+      return (longint'(index) * 8 + carrier) * WORDS_PER_CARRIER + word;
+    endfunction
 
     // Searches of the group that have not started by cycle `at`: surely, and possibly.
     function void waiting_searches(int group, longint at, output int sure, output int possible);
@@ -842,12 +879,13 @@ package bsync_model_pkg;
       longint start_earliest;
       index = stream_instance[group];
 
-      // 16 queue entries wait beside the staged and the running search, so 17 searches that have not
-      // started fill it, and a window that completes then is dropped.
+      // The queue's entries wait beside the staged and the running search, so QUEUE_DEPTH + 1 searches
+      // that have not started fill it, and a window that completes then is dropped.
       waiting_searches(group, now, sure, possible);
       if (sure >= QUEUE_DEPTH + 1) begin
         if (verbose)
           note($sformatf("window complete: group %0d carrier %0d dropped, the search queue is full", group, carrier));
+        dropped[group].push_back(now);
         return;
       end
       if (possible >= QUEUE_DEPTH + 1)
@@ -877,24 +915,49 @@ package bsync_model_pkg;
       // Bound on the record time: a read yields at most once for each word written while the search runs,
       // so at most half the samples of the stream arrive as stalls; 300 cycles of pipeline follow.
       start = (now + 12 > search_free[group]) ? now + 12 : search_free[group];
-      search_free[group] = start + read_cycles + (samples_between(group, start, start + 2 * read_cycles) + 1) / 2 + 24;
-      start_earliest = now;
-      if (start_low[group].size() > 0 && start_low[group][start_low[group].size() - 1] + read_cycles - 4 > now)
-        start_earliest = start_low[group][start_low[group].size() - 1] + read_cycles - 4;
+      if (lock_from[group] >= 0 && now >= lock_from[group] && now <= lock_to[group]) begin
+        int locked;
+        bit follows;
+        // Every read that meets a write yields, so reads fall between the writes and a search takes
+        // read_cycles + issued reads. One started from idle may begin between two writes and take a cycle less.
+        locked = read_cycles + issued_reads();
+        follows = now + 12 <= free_low[group];
+        start_earliest = (now > free_low[group]) ? now : free_low[group];
+        if (start + locked <= lock_to[group]) begin
+          free_low[group] = start_earliest + locked - (follows ? 0 : 1);
+          search_free[group] = start + locked;
+        end else begin
+          // the reads up to the last write still yield to every write
+          free_low[group] = (start_earliest + locked - 1 < lock_to[group]) ? start_earliest + locked - 1 : lock_to[group];
+          if (free_low[group] < start_earliest + read_cycles - 2)
+            free_low[group] = start_earliest + read_cycles - 2;
+          search_free[group] = start + locked + 2;
+        end
+        entry.earliest = free_low[group];
+      end else begin
+        search_free[group] = start + read_cycles + (samples_between(group, start, start + 2 * read_cycles) + 1) / 2 + 24;
+        start_earliest = now;
+        if (start_low[group].size() > 0 && start_low[group][start_low[group].size() - 1] + read_cycles - 4 > now)
+          start_earliest = start_low[group][start_low[group].size() - 1] + read_cycles - 4;
+        free_low[group] = start_earliest + read_cycles - 4;
+        entry.earliest = now + read_cycles - 4;
+      end
+      entry.offset = active_offset[group][carrier] > MAX_OFFSET ? MAX_OFFSET : active_offset[group][carrier];
+      entry.start_low = start_earliest;
+      entry.start_high = start;
       start_low[group].push_back(start_earliest);
       start_high[group].push_back(start);
       while (start_high[group].size() > 0 && start_high[group][0] + 20 * read_cycles < now) begin
         void'(start_low[group].pop_front());
         void'(start_high[group].pop_front());
       end
-      entry.earliest = now + read_cycles - 4;
       entry.deadline = search_free[group] + 300;
       entry.slot = -1;
       entry.elapsed_seen = -1;
       expected.push_back(entry);
       if (verbose)
-        note($sformatf("window complete: group %0d carrier %0d, search %0d of its slot, quality %0d delay %0d",
-                       group, carrier, entry.order, entry.result.quality, entry.result.delay));
+        note($sformatf("window complete: group %0d carrier %0d, search %0d of its slot, quality %0d delay %0d, start %0d..%0d",
+                       group, carrier, entry.order, entry.result.quality, entry.result.delay, start_earliest, start));
     endfunction
 
     function void model_sample(int group, logic [31:0] word);
@@ -909,6 +972,8 @@ package bsync_model_pkg;
         x.i = int'($signed(word[11:0]));
         x.q = int'($signed(word[23:12]));
         carrier_samples[group][carrier].push_back(x);
+        if (log_words && carrier_samples[group][carrier].size() % 2 == 0)
+          word_cycle[word_key(stream_instance[group], carrier, carrier_samples[group][carrier].size() / 2 - 1)] = now;
         if (!window_done[group][carrier] && carrier_samples[group][carrier].size() == 2 * (offset + WINDOW_WORDS)) begin
           window_done[group][carrier] = 1'b1;
           if (mirror_search[group])
@@ -940,6 +1005,7 @@ package bsync_model_pkg;
         mirror_search[g] = 1'b1;
         overrun_total[g] = 0;
         late_total[g] = 0;
+        late_unsure_total[g] = 0;
       end
     endfunction
 
@@ -951,6 +1017,7 @@ package bsync_model_pkg;
       model_reset_mirrors();
       for (int g = 0; g < 4; g++) begin
         search_free[g] = release_cycle;
+        free_low[g] = release_cycle;
         start_low[g].delete();
         start_high[g].delete();
         model_new_instance(g, -1, 0);
@@ -1478,6 +1545,8 @@ package bsync_model_pkg;
       mask = RECORD_EXACT_MASK;
       if (entry.overrun_unsure)
         mask[37] = 1'b0;
+      if (entry.late_unsure)
+        mask[38] = 1'b0;
       why = "";
       if ((actual & mask) !== (model & mask)) begin
         why = $sformatf("fields %h, model %h (carrier/slot/delay/quality/detected/edge/overrun/late/global)", actual & mask, model & mask);
@@ -1664,6 +1733,54 @@ package bsync_model_pkg;
         if (m != n && !expected[m].maybe && store_word_of(m) == store_word_of(n) && expected[m].complete > expected[n].complete)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    // LATE FLAGS
+    // A read of word a is late once a newer slot of the stream has written word a of that carrier. Read i
+    // comes at least i and at most 2i + 2 cycles after the search starts, and a word reaches its bank within
+    // 16 cycles of its second sample. Where the bounds leave both outcomes open, the flag is not compared.
+    function void predict_late(int n, output bit late, output bit unsure);
+      expected_t entry;
+      bit maybe;
+      entry = expected[n];
+      late = 1'b0;
+      maybe = 1'b0;
+      for (int index = 0; index < read_cycles; index++) begin
+        int word;
+        longint rewrite;
+        word = read_word(index);
+        if (word < 0)
+          continue;
+        word += entry.offset;
+        rewrite = -1;
+        for (int j = entry.instance_index + 1; j < instances.size() && rewrite < 0; j++)
+          if (instances[j].group == entry.group && word_cycle.exists(word_key(j, entry.carrier, word)))
+            rewrite = word_cycle[word_key(j, entry.carrier, word)];
+        if (rewrite < 0)
+          continue;
+        if (entry.start_low + index > rewrite + 16)
+          late = 1'b1;
+        if (entry.start_high + 2 * index + 2 >= rewrite)
+          maybe = 1'b1;
+      end
+      unsure = maybe && !late;
+    endfunction
+
+    function void apply_late(int first);
+      for (int n = first; n < expected.size(); n++) begin
+        bit late;
+        bit unsure;
+        predict_late(n, late, unsure);
+        if (late && !expected[n].late) begin
+          expected[n].late = 1'b1;
+          if (late_total[expected[n].group] < 65535)
+            late_total[expected[n].group]++;
+        end
+        if (unsure && !expected[n].late_unsure) begin
+          expected[n].late_unsure = 1'b1;
+          late_unsure_total[expected[n].group]++;
+        end
+      end
     endfunction
 
     function void check_records_complete(bit records, bit taps);

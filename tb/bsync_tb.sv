@@ -934,7 +934,15 @@ module bsync_tb;
 
   task automatic check_counters();
     for (int g = 0; g < 4; g++) begin
-      sb.reg_expect(group_address(g, GROUP_LATE), sb.late_total[g], $sformatf("group %0d LATE_COUNT", g));
+      if (sb.late_unsure_total[g] == 0)
+        sb.reg_expect(group_address(g, GROUP_LATE), sb.late_total[g], $sformatf("group %0d LATE_COUNT", g));
+      else begin
+        logic [31:0] late_count;
+        sb.reg_read(group_address(g, GROUP_LATE), late_count);
+        if (late_count < sb.late_total[g] || late_count > sb.late_total[g] + sb.late_unsure_total[g])
+          fail($sformatf("group %0d LATE_COUNT reads %0d, expected %0d to %0d", g, late_count, sb.late_total[g],
+                         sb.late_total[g] + sb.late_unsure_total[g]));
+      end
       sb.reg_expect(group_address(g, GROUP_OVERRUN), sb.overrun_total[g], $sformatf("group %0d OVERRUN_COUNT", g));
     end
   endtask

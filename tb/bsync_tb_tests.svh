@@ -1308,9 +1308,16 @@
       sb.next_follows[g] = 1'b1;
     sb.wait_until(strobe + 8 * 2 * (4 + WINDOW_WORDS) + 2 * sb.read_cycles);
     sb.reg_read(group_address(1, GROUP_STATUS), status);
-    // [15:8] may count the queued carriers or mark them one bit each; either way some are queued now.
-    if (status[0] !== 1'b1 || status[15:8] == 0 || $countones(status[15:8]) > 7 || status[7:1] != 0 || status[31:16] != 0)
-      fail($sformatf("GROUP_STATUS %h in the middle of eight back-to-back searches", status));
+    // Windows completed in carrier order, so the carriers still waiting are the last ones.
+    begin
+      bit tail_waits;
+      tail_waits = 1'b0;
+      for (int k = 1; k < 8; k++)
+        if (status[15:8] === 8'(8'hFF << k))
+          tail_waits = 1'b1;
+      if (status[0] !== 1'b1 || !tail_waits || status[7:1] != 0 || status[31:16] != 0)
+        fail($sformatf("GROUP_STATUS %h in the middle of eight back-to-back searches", status));
+    end
     wait_records();
     read_back_expected(1'b1);
 
@@ -2297,26 +2304,218 @@
                              sample_word(sb.slot_content[c][n], c, n == 0 && c == 0)));
   endtask
 
+  int queue_words [$];
+
   task automatic queue_sweeper();
-    int c;
-    c = 0;
+    int k;
+    k = 0;
     sweeper_idle = 1'b0;
     while (sweeping) begin
-      read_estimate(8 * c + 2);
-      c = (c + 1) % 8;
+      read_estimate(queue_words[k]);
+      k = (k + 1) % queue_words.size();
     end
     sweeper_idle = 1'b1;
   endtask
 
-  // Slot s has its windows at 98, complete at about t0 + 5,940, and searched back to back. The offsets move
-  // to 5 in mid-slot, so the windows of slot s + 1 complete at about t0 + 8,370, while the searches of
-  // carriers 6 and 7 of slot s still wait. The timer stands at slot 2, so both slots write the same store
-  // words, which are read continuously to see every record between its write and the next.
+  task automatic start_queue_sweeper(int words [$]);
+    queue_words = words;
+    sweeping = 1'b1;
+    fork
+      queue_sweeper();
+    join_none
+  endtask
+
+  // Stream 0 at one sample a cycle from `base`, carriers in turn from `first`, `count` samples of each from
+  // the slot content; returns the cycle after the last sample.
+  function automatic longint plan_fast_slot(longint base, int carriers, int first, int count);
+    for (int n = 0; n < count; n++)
+      for (int k = 0; k < carriers; k++) begin
+        int c;
+        c = (first + k) % carriers;
+        void'(sb.plan_sample(0, base + carriers * n + k, sample_word(sb.slot_content[c][n], c, n == 0 && k == 0)));
+      end
+    return base + carriers * count;
+  endfunction
+
+  // Records of entries first..last-1 of stream 0, each read back, in the order their windows completed.
+  function automatic void check_queue_order(int first, int last, string what);
+    int entries [$];
+    for (int n = first; n < last; n++)
+      if (sb.expected[n].group == 0)
+        entries.push_back(n);
+    foreach (entries[k]) begin
+      int n;
+      n = entries[k];
+      if (!sb.expected[n].verified)
+        fail($sformatf("%s: record of carrier %0d, slot %0d (window complete at %0d) never seen in the store",
+                       what, sb.expected[n].carrier, sb.expected[n].slot, sb.expected[n].complete));
+      else if (k > 0 && sb.expected[entries[k - 1]].instance_index == sb.expected[n].instance_index &&
+               sb.expected[entries[k - 1]].verified &&
+               sb.expected[n].elapsed_seen <= sb.expected[entries[k - 1]].elapsed_seen)
+        fail($sformatf("%s: record of carrier %0d, slot %0d, has elapsed %0d, not after the %0d of carrier %0d before it",
+                       what, sb.expected[n].carrier, sb.expected[n].slot, sb.expected[n].elapsed_seen,
+                       sb.expected[entries[k - 1]].elapsed_seen, sb.expected[entries[k - 1]].carrier));
+    end
+  endfunction
+
+  // QUEUE FILL
+  // Carrier 0 alone, window at 0, one sample a cycle: every write lands in bank 0, where the search reads,
+  // so each search takes a known time and the queue's state is known at every completion. Slots of at
+  // least 114 samples complete k windows in the time of one search, so the queue fills and then takes one
+  // window of every k. The samples repeat, so a late search reads the same samples, and the code steps by
+  // one slot by slot. At most 7 slots lie between two searched windows, so each record in store word 5
+  // differs from the one before it and from that of any window between them.
+  longint fill_slot_start [$];
+  int     fill_code_first;
+  int     fill_first_entry;
+  int     fill_last_entry;
+
+  task automatic fill_code_writer();
+    for (int j = 0; j + 1 < fill_slot_start.size(); j++) begin
+      int id;
+      int code;
+      sb.wait_until(fill_slot_start[j] + 2);
+      code = (fill_code_first + j + 1) % 8;
+      id = sb.submit_write(group_address(0, GROUP_CARRIER), code);
+      sb.wait_request(id);
+      if (sb.request_resp[id] != RESP_OKAY || sb.request_accepted[id] <= fill_slot_start[j] + 1 ||
+          sb.request_done[id] + 2 >= fill_slot_start[j + 1])
+        fail($sformatf("bench: CARRIER_0 write for fill slot %0d performed in cycles %0d..%0d, outside the slot %0d..%0d",
+                       j + 1, sb.request_accepted[id], sb.request_done[id], fill_slot_start[j], fill_slot_start[j + 1]));
+      sb.set_mirror(0, 0, code, 0);
+    end
+  endtask
+
+  task automatic queue_fill();
+    int issued;
+    int locked;
+    int k;
+    int base;
+    int extra;
+    int phase;
+    int slots;
+    int lengths [$];
+    int first_entry;
+    int accepted;
+    longint at;
+    longint fill_start;
+    search_result_t results [8];
+    sample_t window [];
+
+    issued = sb.issued_reads();
+    locked = sb.read_cycles + issued;
+    k = locked / (2 * WINDOW_WORDS);
+    base = (locked / k) / 2 * 2;
+    extra = (locked - k * base) / 2;
+    for (int i = 0; i < k; i++)
+      lengths.push_back(base + ((i < extra) ? 2 : 0));
+    phase = base / 4 * 2;
+    slots = k * ((QUEUE_DEPTH + 2 + k - 2) / (k - 1) + 2);
+    note($sformatf("queue fill: searches of %0d cycles, %0d slots of about %0d samples, %0d windows a search",
+                   locked, slots, base, k));
+
+    fill_code_first = rng.below(8);
+    sb.clear_content();
+    sb.content_burst(0, 2 * WORDS_PER_CARRIER, fill_code_first, rng.range(2, 61));
+    window = new[2 * WINDOW_WORDS];
+    foreach (window[n])
+      window[n] = sb.slot_content[0][n];
+    foreach (results[code]) begin
+      results[code] = search(window, 0, code, sb.mirror_threshold[0]);
+      for (int other = 0; other < code; other++)
+        if (results[code].delay == results[other].delay && results[code].quality == results[other].quality)
+          fail($sformatf("bench: codes %0d and %0d give the same record in the queue fill", other, code));
+    end
+
+    timer_set(0, 5);
+    set_carrier(0, fill_code_first, 0);
+    first_entry = sb.expected.size();
+    sb.dropped[0].delete();
+    fill_start = cycle + 40;
+
+    // slot 0 alone, searched before the next strobe and with no write in the time the model allows it
+    fill_slot_start.delete();
+    fill_slot_start.push_back(fill_start);
+    at = plan_fast_slot(fill_start, 1, 0, 2 * WINDOW_WORDS);
+    at += 2 * sb.read_cycles + 40;
+
+    // back-to-back slots, the first longer so that windows complete away from search starts
+    sb.lock_from[0] = at;
+    for (int j = 1; j <= slots; j++) begin
+      int length;
+      length = lengths[(j - 1) % k] + ((j == 1) ? phase : 0);
+      fill_slot_start.push_back(at);
+      at = plan_fast_slot(at, 1, 0, length);
+    end
+    sb.lock_to[0] = at - 1;
+
+    start_queue_sweeper('{5});
+    fork
+      fill_code_writer();
+    join_none
+    wait_records();
+    stop_background();
+    sb.lock_from[0] = -1;
+
+    accepted = 0;
+    for (int n = first_entry; n < sb.expected.size(); n++)
+      accepted += (sb.expected[n].group == 0);
+    note($sformatf("queue fill: %0d windows completed, %0d searched, %0d turned away by the full queue",
+                   slots + 1, accepted, sb.dropped[0].size()));
+    if (accepted + sb.dropped[0].size() != slots + 1)
+      fail($sformatf("bench: %0d windows searched and %0d dropped, expected %0d together", accepted,
+                     sb.dropped[0].size(), slots + 1));
+    if (sb.dropped[0].size() < k)
+      fail($sformatf("bench: the queue fill dropped only %0d windows", sb.dropped[0].size()));
+    fill_first_entry = first_entry;
+    fill_last_entry = sb.expected.size();
+  endtask
+
+  // Store word 5 shows the searched windows one after another, each until the next is written; no other
+  // record may appear between them.
+  function automatic void check_fill_sequence();
+    int entries [$];
+    int current;
+    for (int n = fill_first_entry; n < fill_last_entry; n++)
+      if (sb.expected[n].group == 0)
+        entries.push_back(n);
+    current = -1;
+    foreach (sb.estimate_reads[r]) begin
+      string why;
+      if (sb.estimate_reads[r].word != 5 || sb.estimate_reads[r].low < fill_slot_start[0])
+        continue;
+      if (current >= 0 && sb.record_matches(sb.estimate_reads[r].value, entries[current], why))
+        continue;
+      if (current + 1 < entries.size() && sb.record_matches(sb.estimate_reads[r].value, entries[current + 1], why)) begin
+        current++;
+        continue;
+      end
+      if (current >= 0) begin
+        fail($sformatf("queue fill: store word 5 read at %0d shows %h, neither searched window %0d nor the next (%s)",
+                       sb.estimate_reads[r].low, sb.estimate_reads[r].value, current, why));
+        break;
+      end
+    end
+    if (current + 1 != entries.size())
+      fail($sformatf("queue fill: store word 5 showed %0d of the %0d searched windows in turn", current + 1,
+                     entries.size()));
+  endfunction
+
+  // Part one: slot s has its windows at 98, complete at about t0 + 5,940, and searched back to back. The
+  // offsets move to 5 in mid-slot, so the windows of slot s + 1 complete at about t0 + 8,370, while the
+  // searches of carriers 6 and 7 of slot s still wait. The timer stands at slot 2, so both slots write the
+  // same store words, which are read continuously to see every record between its write and the next.
+  // Part two: one sample a cycle from carrier 2 on, windows at 54 and slot s + 1 straight after slot s, the
+  // same samples in both. Slot s + 1 has slot number 7, so all 16 records stay in the store.
   task automatic test_search_queue();
     longint t0;
+    longint at;
     int first_entry;
-    int entries [$];
-    cycle_limit = 40000;
+    int second_entry;
+    int third_entry;
+    int words [$];
+    cycle_limit = 70000;
+    sb.log_words = 1'b1;
     start_run();
     fast_axi();
     timer_set(0, 2);
@@ -2326,38 +2525,58 @@
     first_entry = sb.expected.size();
     plan_queue_slot(t0, 98);
     plan_queue_slot(t0 + 6000, 5);
-    sweeping = 1'b1;
-    fork
-      queue_sweeper();
-    join_none
+    for (int c = 0; c < 8; c++)
+      words.push_back(8 * c + 2);
+    start_queue_sweeper(words);
     sb.wait_until(t0 + 3000);
     for (int c = 0; c < 8; c++)
       set_carrier(c, sb.mirror_code[0][c], 5);
     wait_records();
     stop_background();
+
+    // two slots at one sample a cycle
+    timer_set(0, 6);
+    for (int c = 0; c < 8; c++)
+      set_carrier(c, sb.mirror_code[0][c], 54);
+    second_entry = sb.expected.size();
+    sb.clear_content();
+    for (int c = 0; c < 8; c++)
+      sb.content_burst(c, 2 * (54 + WINDOW_WORDS), sb.mirror_code[0][c], 2 * 54 + rng.range(2, 61));
+    t0 = cycle + 40;
+    at = plan_fast_slot(t0, 8, 2, 2 * (54 + WINDOW_WORDS));
+    void'(plan_fast_slot(at, 8, 2, 2 * (54 + WINDOW_WORDS)));
+    words.delete();
+    for (int c = 0; c < 8; c++) begin
+      words.push_back(8 * c + 6);
+      words.push_back(8 * c + 7);
+    end
+    start_queue_sweeper(words);
+    sb.wait_until(t0 + 100);
+    timer_set(0, 7);
+    if (cycle + 20 >= at)
+      fail("bench: the timer set for the second fast slot came too late");
+    wait_records();
+    stop_background();
+
+    third_entry = sb.expected.size();
+    queue_fill();
+    sb.apply_late(second_entry);
+    note($sformatf("searches predicted late: %0d, either way: %0d", sb.late_total[0], sb.late_unsure_total[0]));
+
     read_back_expected(1'b1);
     check_counters();
     check_idle_status();
     final_checks(1'b1, 1'b1);
 
-    // all 16 records, each seen in the store, in the order in which their windows completed
-    for (int n = first_entry; n < sb.expected.size(); n++)
-      if (sb.expected[n].group == 0)
-        entries.push_back(n);
-    if (entries.size() != 16)
-      fail($sformatf("bench: %0d windows of stream 0 completed, expected 16", entries.size()));
-    foreach (entries[k]) begin
-      int n;
-      n = entries[k];
-      if (!sb.expected[n].verified)
-        fail($sformatf("record of carrier %0d, slot %0d of the run (window complete at %0d), never seen in the store",
-                       sb.expected[n].carrier, k / 8, sb.expected[n].complete));
-      else if (k % 8 > 0 && sb.expected[entries[k - 1]].verified &&
-               sb.expected[n].elapsed_seen <= sb.expected[entries[k - 1]].elapsed_seen)
-        fail($sformatf("record of carrier %0d, slot %0d of the run, has elapsed %0d, not after the %0d of carrier %0d before it",
-                       sb.expected[n].carrier, k / 8, sb.expected[n].elapsed_seen,
-                       sb.expected[entries[k - 1]].elapsed_seen, sb.expected[entries[k - 1]].carrier));
-    end
+    if (second_entry - first_entry != 16)
+      fail($sformatf("bench: %0d windows of stream 0 completed in the first part, expected 16",
+                     second_entry - first_entry));
+    check_queue_order(first_entry, second_entry, "windows at 98 then 5");
+    if (third_entry - second_entry != 16)
+      fail($sformatf("bench: %0d windows searched in the two slots at one sample a cycle, expected 16",
+                     third_entry - second_entry));
+    check_queue_order(second_entry, third_entry, "one sample a cycle");
+    check_fill_sequence();
   endtask
 
   // LATE SCHEDULE FETCH
