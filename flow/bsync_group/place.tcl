@@ -147,6 +147,44 @@ spare_place $spare_kinds $logic_lines $spare_pitch $spare_reach $tie_low $fanout
     [flow_report_file spares.txt]
 
 # GLOBAL PLACEMENT
+# READ MULTIPLEXER PADDING
+# The cells within two levels of the registers that match read_mux_registers
+# form a wide read multiplexer whose pins crowd one area. Each keeps
+# read_mux_sites free on either side.
+set read_mux_cells [dict create]
+set level_nets {}
+foreach inst [$block getInsts] {
+    if {[string match $read_mux_registers [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend level_nets [$iterm getNet]
+            }
+        }
+    }
+}
+foreach level {1 2} {
+    set next_nets {}
+    foreach net $level_nets {
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [[$cell getMaster] isSequential] || [dict exists $read_mux_cells [$cell getName]]} {
+                continue
+            }
+            dict set read_mux_cells [$cell getName] 1
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next_nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    set level_nets $next_nets
+}
+if {[dict size $read_mux_cells] > 0 && $read_mux_sites > 0} {
+    set_placement_padding -instances [get_cells [dict keys $read_mux_cells]] -left $read_mux_sites -right $read_mux_sites
+}
+puts "place: [dict size $read_mux_cells] read multiplexer cells, $read_mux_sites sites padded each side"
+
 # PLANNED SRAM LEAD
 # The tree clocks every SRAM ahead of the register leaves. With a
 # placement_sram_lead above 0, placement and repair see that lead already, so

@@ -204,11 +204,7 @@ set axi_clock_tolerance 0.05
 set hold_margin 0.1
 
 # ROUTING
-# The strip's rows are full, and its logic clusters end at 100% of what
-# detailed routing can fill. On seed 2 one gcell edge by the switching
-# points stays a track over at 6.666 ns. The flow lets that one track
-# stand, and the detailed route must still end clean.
-set global_route_overflow_limit 1           ;# tracks over the adjusted capacity
+set global_route_overflow_limit 0           ;# tracks over the adjusted capacity
 set detailed_route_iterations 16             ;# a route that has not closed by then will not
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_diode sg13g2_antennanp
