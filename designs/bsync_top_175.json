@@ -98,7 +98,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/bsync_top/setup.tcl",
+    "config": "flow/bsync_top_175/setup.tcl",
     "sdc": [
       "constraints/bsync_top_175.sdc"
     ]

@@ -734,5 +734,8 @@ Revisions
      - 1.2.2 and earlier
      - ``STATUS`` bit 5 reads 0 and writes to ``STATUS`` are ignored
    * - 0x42530002
-     - 1.3 (metal change ECO 1 on release 1.2.2)
-     - ``STATUS.UPDATE_SKIPPED``
+     - 1.3 (metal change ECO 1 on release 1.2.2), 2.0 and 2.1
+     - ``STATUS.UPDATE_SKIPPED``; release 2.1 also carries three repairs that
+       no register shows (a disabled schedule word fires no point, every
+       completed window is searched in completion order, a slot keeps a
+       carrier closed until its late-fetched word arrives)

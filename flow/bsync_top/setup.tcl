@@ -5,13 +5,12 @@
 set channel 40.0                            ;# track budget below
 set side_margin 10.0
 # The edge margins hold the feedthrough's first and last stages, the AXI
-# port registers and their buffers. At 20 um the south margin's two rows
-# were cut away with the partitions' halo and the feedthrough's last stage
-# found no room. The strip takes the rest of the 7 mm2: repair at 5.714 ns
-# fills its rows to 93% at 386 um, and with 25 um margins the north margin
-# beside the feedthrough's first stage no longer overflows.
-set strip 400.0
-set edge_margin 25.0
+# port registers and their buffers, and were about 30% full at 30 um, while
+# the strip's rows were 84% full. At 22 um each margin keeps three rows; at
+# 20 um the south margin's two rows were cut away with the partitions' halo
+# and the feedthrough's last stage found no room. The 16 um go to the strip.
+set strip 386.0
+set edge_margin 22.0
 set core_inset 1.0                          ;# keeps the outer rails on the die
 set site CoreSite
 set row_height 3.78
@@ -150,13 +149,15 @@ set tie_high sg13g2_tiehi
 # PLACEMENT
 set place_density 0.6
 set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
-# The uplink gain table's select gates (AOI22, NAND4) packed to 102% of
-# what detailed routing can fill. One free site beside each spreads them.
+# The uplink gain table's select gates (AOI22, NAND4) pack the strip beside
+# the switching points' gain registers: without free sites the global route
+# read 111% of what detailed routing can fill there and ended two tracks
+# over. One free site beside each spreads them.
 set placement_padding {{sg13g2_a22oi_1 sg13g2_nand4_1} 1}
 
-# The global route's overflow follows the placement's draw, so each outline
-# is routed on seeds 1, 2 and 3. The layout is made with seed 2, and the
-# route stage stops on any track over (below).
+# The global route's overflow follows the placement's draw, so the top is
+# routed on seeds 1, 2 and 3. The layout is made with seed 2, and the route
+# stage stops on any track over (below).
 set place_seed [flow_env FLOW_PLACE_SEED 2]
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
@@ -165,16 +166,14 @@ set crossing_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARE CELLS
-# The partition's groups, with three lines through the strip (133 um apart)
-# and one along the north and south margins. Groups 160 um apart reach the
-# registers at the strip's edges. The placer's reach is kept 2 um short,
-# since the floorplan check measures to the group's nearest free cell.
+# The partition's groups, with three lines through the strip (129 um apart,
+# 170 um pitch, 92 um reach) and one along the north and south margins.
 set spare_kinds {
     {mixed {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1}}
 }
-set spare_pitch 160.0
+set spare_pitch 170.0
 set spare_strip_lines 3
-set spare_reach 98.0
+set spare_reach 100.0
 set spare_line_width 25.0                   ;# a group takes one or two rows
 set tie_low sg13g2_tielo
 
