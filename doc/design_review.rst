@@ -22,7 +22,11 @@ that section. Rows 79 to 89 belong to release 2.0, the 175 MHz speed
 grade, and come from a review of the plan's section on the grade by a
 reviewer given only the requirements and that section, who worked each
 SRAM read at the slow corner, the uplink gate's four cycles at 5.714 ns,
-the area within 7 mm2, the AXI half-rate paths and scan shift.
+the area within 7 mm2, the AXI half-rate paths and scan shift. Rows 90 to 95
+belong to the repairs laid out for both grades at once: three faults that
+broke the interface note with legal input, each with the run that fails
+before its mend, and what their layout and the requirements' eased targets
+showed.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -293,7 +297,9 @@ layout runs recorded under runs/.
      - Feedthrough and AXI pins on one track of each gcell column, AXI pins
        clear of the channel, strip SRAMs on the strip's south edge, partition
        layer adjustments; a route over its limit stops its stage. The
-       partition closes (0 tracks, 99%). The top closed in release 1.2.2
+       partition closed (0 tracks, 99%); now its flow allows one track over,
+       and at 6.666 ns it ends one over under bank 0 (``signoff/pending``,
+       record 22). The top closed in release 1.2.2
        (0 tracks, 100%): edge margins of 22 um for a 386 um strip, every
        second strap via stack in the strip left out, Metal3 and Metal5
        adjustments of 0.35 and 0.3, one free gcell column in four in the
@@ -500,7 +506,7 @@ layout runs recorded under runs/.
      - The frame-timing loop skips an update without a trace: an update point with the loop enabled and no record counted, or with the last update still waiting or running, starts no update, and ``LOOP_COUNT`` still shows the previous one.
      - high
      - ``STATUS.UPDATE_SKIPPED`` (bit 5), write 1 to clear, a set wins over a clear, cleared by a core reset alone (interface note, Skipped updates). Made as a metal-only change on release 1.2.2 (plan, Metal change ECO 1).
-     - Runs bridge, loop, resets and workload of the changed top's bench; sign-off of ``bsync_top_eco1`` (record 17).
+     - Runs bridge, loop, resets and workload of the changed top's bench; sign-off of ``bsync_top_eco1`` (at 0fbdcb6, record 17). Now: the flag is in ``rtl/``, and the same runs of the bench cover both grades.
    * - 60
      - Software cannot tell release 1.3 from release 1.2.2.
      - medium
@@ -510,12 +516,12 @@ layout runs recorded under runs/.
      - A metal-only change made by hand can differ from the changed RTL.
      - high
      - The changed RTL is synthesized as the reference; the changed top's netlist is proved equivalent to it and to the changed RTL.
-     - ``make equiv-eco1``, which finds the changed netlist unequal to release 1.2.2's RTL (exit 2); sign-off ``equiv`` and ``rtl``.
+     - ``make equiv-eco1`` (at 0fbdcb6 and 352b4ce), which finds the changed netlist unequal to release 1.2.2's RTL (exit 2); sign-off ``equiv`` and ``rtl``.
    * - 62
      - An incremental route can move neighbours' wires or climb to Metal5, which would change masks that the change should reuse.
      - high
      - Every other net's wires stand as fixed special wiring in the router's session; existing nets that only gain pins keep their wires and get a branch; the route is held to Metal2 to Metal4.
-     - Sign-off ``frozen`` with Via4 to TopMetal2 listed, and the mask comparison of ``make tapein``, which finds only Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed and fails when one of them is not named (record 17). A first version that routed the loop-enable net again whole changed Metal5 and Via4 (one via gone) and failed the frozen check.
+     - Sign-off ``frozen`` with Via4 to TopMetal2 listed, and the mask comparison of release 1.3's ``make tapein``, which finds only Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed and fails when one of them is not named (record 17). A first version that routed the loop-enable net again whole changed Metal5 and Via4 (one via gone) and failed the frozen check.
    * - 63
      - The change can break an antenna rule on an old net, since a branch adds metal to its gates.
      - medium
@@ -595,11 +601,11 @@ layout runs recorded under runs/.
      - Generated net and cell names of release 1.2.2 could come out differently on a rebuild, and the ECO script would take the wrong nets.
      - medium
      - The layout is deterministic (a rebuild gives the same DEF byte for byte); the script stops on a missing cell or one of another kind; equivalence would fail on a wrong net.
-     - ``make eco1-top`` from a clean build in the release run (record 17); equivalence.
+     - ``make eco1-top`` (at 0fbdcb6 and 352b4ce) from a clean build in the release run (record 17); equivalence.
    * - 79
      - At a 0.05 ns clock slew and 10 fF the 256x48 bank's clock to output is 5.31 ns, so its read needs 0.45 to 0.58 ns of lead with clock OCV and a capture leaf ahead of the mean; at the band's low end of 0.55 ns the margin is +0.09 to -0.03 ns.
      - high
-     - The lead stays at 0.65 ns +-0.1 ns and is judged on extracted wires. In record 20 the partition's SRAMs lead by 0.627 to 0.666 ns and the partition keeps +0.158 ns of setup.
+     - The lead stays at 0.65 ns +-0.1 ns and is judged on extracted wires. In record 20 the partition's SRAMs lead by 0.627 to 0.666 ns and the partition keeps +0.158 ns of setup. Now: the partition's eco stage moves a tap only outside 0.65 ns +-0.15 ns, and setup of every read is judged by sign-off (leads of 0.622 to 0.756 ns in record 22).
      - Sign-off ``slack`` of ``bsync_group_175`` at the slow corner (path study class SRAM read, record 18) and flat timing of the four copies (record 19).
    * - 80
      - The flow sets the lead against the mean of all register leaves, while setup sees it against the capture register's own leaf, up to 0.15 ns earlier.
@@ -615,7 +621,7 @@ layout runs recorded under runs/.
      - The partition's global route ends one Metal3 track over where the five banks' capture wires meet the broadcast registers, and the plan does not say so.
      - medium
      - Stated in the plan and listed in ``signoff/pending``; the area reads 99% and detailed routing ends with no violation. A read hub centred under the gap was tried and read 108% (record 19).
-     - ``make flow-results-175`` (``flow_route_overflow_bsync_group_175``, open) and the partition's route stage.
+     - ``make flow-results-175`` (``flow_route_overflow_bsync_group_175``, listed at 352b4ce) and the partition's route stage. Now: the 5.714 ns partition ends within capacity and that key is closed; the 6.666 ns partition ends one track over under bank 0 (``flow_route_overflow_bsync_group``, record 22).
    * - 83
      - The uplink gate has no per-stage budget, and its end hops are at least 1.40 mm.
      - low
@@ -624,7 +630,7 @@ layout runs recorded under runs/.
    * - 84
      - With the strip taking the outline's last 20 um, the partitions cannot grow; 0.5% more partition cells would pass 7 mm2.
      - high
-     - The partition keeps release 1.3's RTL and outline (1,440 x 965 um, 62%); its synthesis at 5.714 ns gives 24,169 cells against release 1.3's 23,771, and it starts at 62.5%.
+     - The partition keeps release 1.3's RTL and outline (1,440 x 965 um, 62%); its synthesis at 5.714 ns gives 24,169 cells against release 1.3's 23,771, and it starts at 62.5%. Now: with the repaired RTL it gives 24,416 cells and starts at 63.0% (record 22, row 93).
      - Floorplan checks of both grade levels (outline, utilization); sign-off ``size``.
    * - 85
      - The plan names no source for added area; ``LANES`` is at its smallest and the edge margins cannot shrink.
@@ -634,7 +640,7 @@ layout runs recorded under runs/.
    * - 86
      - The strip's route holds on one placement seed of three in release 1.3, and the grade adds buffers and long wires.
      - medium
-     - The grade's top keeps one free site beside each gain-select AOI and NAND4 and sets its spare groups 160 um apart; the global route is within capacity on each of three seeds (record 19).
+     - The grade's top keeps one free site beside each gain-select AOI and NAND4 and sets its spare groups 160 um apart; the global route is within capacity on each of three seeds (record 19). Now: the free sites are kept at both grades, and with the repaired RTL the grade's top ends 0, 0 and 14 tracks over on seeds 1 to 3 (record 22).
      - ``make BUILD=... PLACE_SEED=N route-top175`` for seeds 1 to 3 (record 19).
    * - 87
      - The ``aclk`` tree is aligned to the mean of all ``clk`` leaves and can end up to 0.39 ns late, leaving short clk-to-aclk paths little hold margin; no fast-corner figure is given.
@@ -651,3 +657,33 @@ layout runs recorded under runs/.
      - low
      - No change; the grade rebuilds both trees and judges the links flat.
      - Flat timing of the four copies in shift and func mode at the fast corner; ``make scan-shift-175``.
+   * - 90
+     - A schedule word with ``enable`` 0 whose on point is still pending in the slot's last cycle fires there and opens its carrier into the next slot with the next word's enable.
+     - high
+     - A disabled word fires neither point.
+     - ``disabled_word``: carriers 5 to 8 disabled with the on point past the end, at the last count, before the off point and both past the end; ``rf_gate`` and the uplink gain must stay 0 until count 100 of slot 1.
+   * - 91
+     - A carrier whose window completes again while its older window still waits has its entry refreshed, so the older search is lost and the newer one runs ahead of windows that completed before it.
+     - high
+     - A queue of 14 entries in completion order, the size that slots of at least eight search times need; a window that completes while 14 wait gives no record (interface note, Search and estimate record).
+     - ``search_queue``: windows at 98 then 5 at the workload's rate, the one-sample-a-cycle case with windows at 54, and a queue filled past 14 at one sample a cycle; at 4, 8 and 9 lanes.
+   * - 92
+     - A ``TIMER_SET`` or timer start that leaves fewer than about 36 cycles of a slot leaves the next slot running the words of another slot for the carriers not yet fetched.
+     - high
+     - Each next-slot word carries a valid bit; a carrier whose word has not arrived at the slot start stays closed until it does, and the fetch goes on into the slot.
+     - ``late_fetch``: a set to count 290 of slot 4 (carriers 0, 15 and 31 at 110, 113 and 116 of slot 5), a set leaving 3 cycles, and a second set while carriers wait.
+   * - 93
+     - The 16-entry queue raised the partition's starting utilization to 63.1% at 6.666 ns and 63.4% at 5.714 ns, outside the plan's 62% within a point, and the 7 mm2 outline leaves the partition no room to grow.
+     - high
+     - 14 entries, each with a clock gate, a strobe age and a first-of-slot bit; a full flag in place of the count: 62.7% and 63.0%.
+     - Floorplan checks of both partitions (``utilization``); record 22.
+   * - 94
+     - The partition's eco-stage SRAM retap moved bank 4 from a lead inside the plan's range to one 0.3 ns short, and bank 4's reads missed setup at 5.714 ns.
+     - high
+     - The eco stage moves a tap only where the extracted lead leaves 0.5 to 0.8 ns.
+     - ``make clock-checks``, ``clock-checks-175`` (SRAM leads); sign-off ``slack`` of both partitions; record 22.
+   * - 95
+     - The sustained workload synchronizes 32 carriers only with the loop first order (KI 0), and a burst's search takes 417 cycles at 4 lanes against 1,664/L = 416.
+     - medium
+     - Listed as misses of the requirements, with the figures of record 21; the loop's arithmetic is unchanged.
+     - ``workload`` with ``+loop_gain=0x0109`` and ``0x0210`` (record 21); the record spacing check of the bench.

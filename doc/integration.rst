@@ -1,26 +1,39 @@
 Integration notes
 =================
 
-``bsync_top`` is a hard block of 2,940 x 2,360 um in IHP SG13G2. It holds four
-copies of the partition ``bsync_group`` and 26 SRAMs, runs on ``clk`` at
-150 MHz and ``aclk`` at 75 MHz, and is signed off at the slow (1.08 V,
-125 C), typical and fast corners. These notes are for the chip team that
-places and connects it. The design, its ports and its registers are in the
-plan (doc/plan.rst) and the interface note (doc/interface.rst).
+``bsync_top`` is a hard block in IHP SG13G2. It holds four copies of the
+partition ``bsync_group`` and 26 SRAMs, and its sign-off covers the slow
+(1.08 V, 125 C), typical and fast corners. It comes in two grades, which
+release 2.1 builds from one design commit and one RTL, each laid out from
+its own synthesis:
 
-Release 1.3 is release 1.2.2 with the metal change ECO 1 on the top (see
-Metal change ECO 1 below); the package of release 1.3 holds the changed top.
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` / ``aclk``
+     - outline
+   * - 150 MHz
+     - 150 / 75 MHz
+     - 2,940 x 2,360 um
+   * - 175 MHz
+     - 175 / 87.5 MHz
+     - 2,940 x 2,380 um
+
+These notes are for the chip team that places and connects it, and give the
+150 MHz grade unless they say otherwise (see Speed grade at 175 MHz). The
+design, its ports and its registers are in the plan and the interface note.
+
 Figures taken from a build carry the number of the run record they come
-from. Record 17 is the release 1.3 run from a clean checkout, which builds
-release 1.2.2 again, makes the change and signs off both tops; its figures
-for the base layers equal record 16's, the release 1.2.2 run, with the
-tape-in package built and read back. The partition places, pins, supply
-straps, spare cells, antennas, clock arrivals, scan chains and the limits
-below come from it; the outline and the tracks are as in record 12, since
-no release since has changed them. A figure marked (est.) rests on
-an abstract, in practice on the partition's Liberty or LEF view at the top. Every SRAM has slow, typical and fast views in the kit,
-so no figure rests on a typical-only SRAM view. Note that the kit's fast SRAM
-view is characterized at -55 C and the cells' at -40 C.
+from. Release 2.1 lays both grades out anew, with the same floorplan at 150
+MHz, so figures of placement, routing, timing and power are marked with the
+release whose layout they come from, and release 2.1's own come with its
+release run. Release 1.3's base layers are release 1.2.2's (record 16), and
+release 2.0's figures are in record 20. A figure marked (est.) rests on an
+abstract, in practice on the partition's Liberty or LEF view at the top.
+Every SRAM has slow, typical and fast views in the kit, so no figure rests
+on a typical-only SRAM view. Note that the kit's fast SRAM view is
+characterized at -55 C and the cells' at -40 C.
 
 Placing the block
 -----------------
@@ -38,7 +51,7 @@ rows and two columns. The rows are 386 um apart, and the central strip
 between them holds the top's own logic and its two SRAMs, which stand on
 its south edge. The columns are
 40 um apart, and the margins are 10 um at the west and east edges and 22 um
-at the north and south edges (370 and 30 um up to release 1.2.1). Each copy is turned so that its pins face the
+at the north and south edges. Each copy is turned so that its pins face the
 strip:
 
 .. list-table::
@@ -65,7 +78,8 @@ strip:
      - R180
      - 1,489.92, 22.00
 
-(record 16, ``bsync_top.def``)
+(release 1.3, record 16, ``bsync_top.def``; the 150 MHz floorplan of
+release 2.1 keeps the outline, strip and margins that set these corners)
 
 The block's tracks start at its origin. It must be placed so that they fall
 on the chip's own tracks:
@@ -94,8 +108,9 @@ on the chip's own tracks:
      - 4.0
      - 2.0
 
-The pin edges of record 16 are below. The full order, with layer and
-position of every pin, is in ``pins/bsync_top_pins.txt`` of the package.
+The pin edges of release 1.3 (record 16) are below. The full order, with
+layer and position of every pin, is in ``pins/bsync_top_pins.txt`` of the
+package.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +198,7 @@ pins, and each partition feeds its cells and SRAMs from there.
      - y = 17.28 to 2,355.36
      - 1.44 to 2,938.56
 
-(record 16, ``bsync_top.def``; 10.0 um wide at a pitch of 97.08 um up to
-release 1.2.1)
+(release 1.3, record 16, ``bsync_top.def``)
 
 TopMetal2 is the kit's top metal, and the block obstructs it between the
 straps, so the chip's grid lands on the strap ends at the west and east edges.
@@ -196,7 +210,7 @@ ideal supply at every pin shape.
 The specification allows 3% static IR drop per rail. The plan shares it
 between the levels as 2.0% for the partition and 1.0% for the top, which uses
 the whole 3% inside the block and leaves nothing to the chip's grid. The
-measured drops are far lower:
+drops measured on release 1.3's layout are far lower:
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +228,7 @@ measured drops are far lower:
      - 0.43% (5.2 mV) (est.)
      - top sign-off, record 16; partitions by their Liberty power
 
-The top's drop was 0.25% up to release 1.2.1; release 1.2.2 leaves every
-second via stack between its TopMetal1 straps and the rails out in the
-strip, and its TopMetal2 straps are 7.5 um wide instead of 10. The drops of
-the two levels add to 0.57%, so on these figures 2.43% of the
+The drops of the two levels add to 0.57%, so on these figures 2.43% of the
 3% is left to the chip's grid between its supply and the strap ends. The
 plan's shares still give the whole 3% to the block, so the chip's share must
 be agreed with the chip team (see Open at hand-off).
@@ -261,29 +272,29 @@ uses when the clocks are propagated.
      - 1.50 to 1.51 (est.)
      - 1.00 to 1.02 (est.)
 
-(record 16, ``clocks/bsync_top_*.txt`` and ``clocks/bsync_group_*.txt``;
-earliest and latest include the 5% OCV of the early and late arrivals)
+(release 1.3, record 16, ``clocks/bsync_top_*.txt`` and
+``clocks/bsync_group_*.txt``; earliest and latest include the 5% OCV of the
+early and late arrivals)
 
 The top's tree feeds each partition's clock pin ahead of the mean arrival at
 its own registers by the partition's mean register arrival at the slow
-corner, 1.42 ns in record 12 and 1.55 ns in records 13, 14 and 16. The partition's
-timing view stage writes that
-figure to ``views/bsync_group_slow.clock``, and the top's clock tree stage
-reads it from there, so the lead follows every new partition layout.
+corner (1.55 ns in release 1.3). The partition's timing view stage writes
+that figure to ``views/bsync_group_slow.clock``, and the top's clock tree
+stage reads it from there, so the lead follows every new partition layout.
 ``aclk`` is held back by delay cells to the mean arrival of the ``clk``
-registers it talks to. The SRAM clock pins are taken from the tree 0.56 to
-0.68 ns ahead of the mean of their tree's registers at the slow corner, at
-both levels; in the partition each SRAM's chain starts with a feed buffer
-beside a net high in the tree, so that the long wire to the SRAM holds no
-register back (record 16, clock checks). At the slow corner the ``clk``
-register leaves of the whole block, partitions included, lie within 0.168
-ns of each other and end 2.399 ns after the pin, against the plan's 0.30 ns
-and 3.0 ns; each partition's own leaves spread 0.130 ns (0.25 ns), and each
-partition copy's mean lies within 0.018 ns of the top's registers (record
-16, clock checks). The clock checks of
-``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees to
-the figures of the plan (doc/plan.rst, Timing plan) in both modes at the slow
-and fast corners.
+registers it talks to. The SRAM clock pins are taken from the tree ahead of
+the mean of their tree's registers at the slow corner, within 0.5 to 0.8 ns
+in the partition and 0.55 to 0.75 ns at the top; in the partition each
+SRAM's chain starts with a feed buffer beside a net high in the tree, so
+that the long wire to the SRAM holds no register back. In release 1.3, at
+the slow corner, the ``clk`` register leaves of the whole block, partitions
+included, lay within 0.168 ns of each other and ended 2.399 ns after the
+pin, against the plan's 0.30 ns and 3.0 ns; each partition's own leaves
+spread 0.130 ns (0.25 ns), and each partition copy's mean lay within
+0.018 ns of the top's registers (record 16, clock checks). The clock checks
+of ``make signoff`` (``scripts/clock_checks.tcl``) hold both levels' trees
+to the figures of the plan (Timing plan) in both modes at the slow and fast
+corners.
 
 Phase rule. At the pins, each rising edge of ``aclk`` must meet a rising edge
 of ``clk``. Their skew at the pins shifts every path between the clocks, so
@@ -306,10 +317,11 @@ it is bounded by the worst slack of those paths:
      - 0.20
 
 A late ``aclk`` is bounded by the hold slack from ``clk`` to ``aclk`` and the
-setup slack from ``aclk`` to ``clk``, an early one by the other two (record 16,
-``clocks/bsync_top_*.txt``, rounded down). ``aclk`` may therefore reach its
-pin at most 0.20 ns before and 0.18 ns after ``clk``, so both are best taken
-from one branch of the chip's tree.
+setup slack from ``aclk`` to ``clk``, an early one by the other two (release
+1.3, record 16, ``clocks/bsync_top_*.txt``, rounded down). On those figures
+``aclk`` may reach its pin at most 0.20 ns before and 0.18 ns after ``clk``,
+so both are best taken from one branch of the chip's tree. The package's
+``clocks/`` files give the bounds of the layout it holds.
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the constraints without the slow library's driving cells, so that the
@@ -382,8 +394,13 @@ latch, and then through the top's own segment ``i``:
      - 678 in each partition, 926 in the top
      - 6
 
-(record 16, chains traced through both final netlists and shifted through
-all 8 in simulation; the same as in records 12 and 14)
+(release 1.2.2, record 16, chains traced through both final netlists and
+shifted through all 8 in simulation)
+
+Release 2.1 holds the skipped-update flag's register and the repaired
+search queue in the RTL, and stitches the chains anew on each grade's
+layout, so these lengths are not its own. The scan shift runs of ``make
+signoff`` trace and shift every chain of each grade's final netlist.
 
 The tester has a quarter of the 40 ns shift cycle on each side of every
 port. In functional mode the scan ports keep the budgets of the west inputs
@@ -479,12 +496,13 @@ Spare cells
 Both levels hold spare cells for a metal-only change on the released base
 layers. Every group holds one scan flip-flop with reset
 (``sg13g2_sdfrbpq_1``), one 2:1 mux, one XOR2, one NAND2 and one NOR2, with
-all 14 inputs on the group's two tie-low cells and every output open. A
-partition holds 67 groups (469 cells) and the top 72 (504 cells); every
-register of either level stands within 100 um of a group's centre (record
-16; the farthest 98.7 um in the partition, 99.9 um at the top). The cells are named ``spare_N_<cell>_K`` and the tie nets
-``spare_N_low_K``; ``reports/place_spares.txt`` of each level's build lists
-every group with its place. In the partition the groups stand on four lines
+all 14 inputs on the group's two tie-low cells and every output open.
+Every register of either level stands within 100 um of a group's centre,
+which the floorplan check measures on the placed design (in release 1.2.2
+a partition held 67 groups and the top 72, record 16). The cells are named
+``spare_N_<cell>_K`` and the tie nets ``spare_N_low_K``;
+``reports/place_spares.txt`` of each level's build lists every group with
+its place. In the partition the groups stand on four lines
 over the logic and along the two upper bands of SRAM registers; at the top
 on three lines through the strip, along the north and south margins beside
 the port registers, and wherever a register was out of reach.
@@ -518,20 +536,21 @@ the router judges a net across its edge as one net. Every first gate behind
 a partition input, every top gate that a partition output drives, and every
 first gate behind an input pin of the block has an antenna diode
 (``sg13g2_antennanp``) beside it. ``make tapein`` runs a stricter form of the
-kit's antenna deck on the merged top GDS, in which a diode protects a gate
-only from the layer where it joins the gate's net; it found no marker on
-releases 1.2, 1.2.1 and 1.2.2, and the worst cumulative metal ratio is given in
-records 13, 14 and 16.
+kit's antenna deck on the merged top GDS of each grade, in which a diode
+protects a gate only from the layer where it joins the gate's net, and
+fails on any marker. Each release's worst cumulative metal ratio is given
+in its release record.
 The block's abstract carries no antenna areas either, so the chip must
 protect its own gates that the block's outputs drive.
 
 Tape-in package
 ---------------
 
-``make tapein`` runs the whole sign-off (``make signoff``, which ends with the
-flat timing), then ``make tapein-package``, which builds ``build/tapein/``
-from the build and fails on every part that is missing, stale or wrong, and
-then ``make tapein-readback``, which reads the package back. It stops where
+``make tapein`` runs the whole sign-off of both grades (``make signoff``,
+which ends with the flat timing). Then, for each grade, ``make
+tapein-package`` builds ``build/tapein/`` (``build/tapein-175/`` at
+175 MHz) from the build and fails on every part that is missing, stale or
+wrong, and ``make tapein-readback`` reads the package back. It stops where
 the sign-off fails, so its package is always one of a passing sign-off;
 ``make tapein-package`` alone packages any build for review. Nothing built
 is committed.
@@ -613,6 +632,9 @@ is committed.
 Which limits stand
 ------------------
 
+The figures are those of release 1.3 at 150 MHz (record 16), except the
+outline, which release 2.1 keeps at 150 MHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -661,97 +683,35 @@ Which limits stand
    * - outline
      - at most 7 mm2, aspect at most 1.3
      - 2,940 x 2,360 um, 6.938 mm2, 1.246
-     - record 16
+     - the floorplan; the top's limits cap the die at 6,940,000 um2
    * - feedthrough and uplink latency
      - exactly 3 cycles, at most 4
      - 3 and 4
      - testbench in the top's sign-off, record 16
 
-Metal change ECO 1 (release 1.3)
---------------------------------
+Speed grade at 175 MHz
+----------------------
 
-Release 1.3 is release 1.2.2 with one metal-only change on the top: the
-skipped-update flag ``STATUS.UPDATE_SKIPPED`` and ``ID`` 0x42530002 (see the
-interface note). The partitions, their views and every base layer are
-release 1.2.2's. Against release 1.2.2 the masks change as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - masks
-     - release 1.3
-   * - all base layers (wells, diffusion, poly, implants, contacts)
-     - reused
-   * - Metal1
-     - reused
-   * - Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - new
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - reused
-
-The table comes from a comparison of every GDS layer of the packaged top
-with release 1.2.2's, merged shape for shape (``signoff/masks.txt`` in the
-package); the package fails if another layer differs.
-
-The change takes 13 of the top's 504 spare cells, from five of its 72
-groups; the partitions' spares are untouched.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - taken
-     - left
-   * - ``spare_0``
-     - NAND2, NOR2, MUX2, XOR2
-     - scan flip-flop
-   * - ``spare_1``
-     - NAND2, NOR2, XOR2
-     - scan flip-flop, MUX2
-   * - ``spare_12``
-     - NAND2, NOR2, MUX2
-     - scan flip-flop, XOR2
-   * - ``spare_13``
-     - scan flip-flop, XOR2
-     - MUX2, NAND2, NOR2
-   * - ``spare_15``
-     - NAND2
-     - scan flip-flop, MUX2, XOR2, NOR2
-   * - the other 67 groups
-     - none
-     - all
-
-Every group keeps its two tie-low cells, and every untaken input stays on
-them. The flag's register (``spare_13_sdfrbpq_1_0``) is on scan chain 2,
-after ``u_slot_timer.view_slot_q[1]``: chain 2 has 927 top flip-flops and
-the other chains 925 or 926, so test patterns must be generated again for
-release 1.3. The tape-in package of release 1.3 holds the changed top's GDS,
-abstract, timing views, netlist, parasitics and constraints with release
-1.2.2's partition views.
-
-Speed grade at 175 MHz (release 2.0)
-------------------------------------
-
-Release 2.0 is a second implementation of release 1.3's function, with
-``clk`` at 175 MHz and ``aclk`` at 87.5 MHz (synchronous, rising edges
-aligned, as before). It has base layers of its own and a tape-in package of
-its own, built from the levels ``bsync_group_175`` and ``bsync_top_175``
-(plan, Speed grade at 175 MHz). A chip takes one grade: both packages name
+The 175 MHz grade runs ``clk`` at 175 MHz and ``aclk`` at 87.5 MHz
+(synchronous, rising edges aligned, as at 150 MHz). It is built from the
+same RTL as the 150 MHz grade, from the levels ``bsync_group_175`` and
+``bsync_top_175`` (plan, Speed grade at 175 MHz), and has base layers and a
+tape-in package of its own. A chip takes one grade: both packages name
 their cells ``bsync_top`` and ``bsync_group``.
 
-What differs from release 1.3 at the chip:
+What differs between the grades at the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.3
-     - release 2.0
+     - 150 MHz
+     - 175 MHz
    * - ``clk`` / ``aclk``
      - 150 / 75 MHz
      - 175 / 87.5 MHz
    * - outline
-     - 2,940 x 2,360 um
+     - 2,940 x 2,360 um (6.938 mm2)
      - 2,940 x 2,380 um (6.997 mm2)
    * - central strip, edge margins
      - 386 um, 22 um
@@ -762,50 +722,51 @@ What differs from release 1.3 at the chip:
    * - uplink gate latency
      - 4 cycles, 26.7 ns
      - 4 cycles, 22.9 ns
-   * - power, workload
+   * - power, workload (release 1.3 and 2.0, record 20)
      - 189.8 mW
      - 217.5 mW
-   * - static IR drop, top share
+   * - static IR drop, top share (release 1.3 and 2.0, record 20)
      - 0.43% (est.)
      - 0.44% (est.)
 
-Pins keep their edges and their order, and move with the outline: the
-partitions of the south row stand 3 um higher, those of the north row 17
-um, and the north-edge pins 20 um.
-The package's pin table gives every position. The ports, registers and
-cycle behaviour are release 1.3's, ``ID`` 0x42530002 included.
+At 175 MHz the pins keep their edges and their order, and move with the
+outline: the partitions of the south row stand 3 um higher, those of the
+north row 17 um, and the north-edge pins 20 um. The package's pin table
+gives every position. The ports, registers and cycle behaviour are the same
+at both grades, ``ID`` 0x42530002 included.
+
+Earlier releases
+----------------
+
+Release 1.3 (design commit 0fbdcb6) was release 1.2.2 with the metal change
+ECO 1 on the top's spare cells, and release 2.0 (352b4ce) was the 175 MHz
+grade of the same function. Release 2.1 folds the change into the RTL, adds
+three repairs (plan, Floorplan) and lays both grades out anew, so every mask
+is new, and scan patterns must be generated from its own netlists.
 
 Open at hand-off
 ----------------
 
-* Release 1.3: the changed top's worst setup path (+0.366 ns at the slow
-  corner, +0.404 ns in release 1.2.2) runs through the new XOR in front of
-  response bit 0. Group 13 has no free flip-flop left, so the registers
-  around it are up to 145 um from a group with one; a later flag there
-  takes the flip-flop of group 12 or 14. The new register's clock leaf,
-  reset net and scan enable net each drive 8 pins, the Liberty fanout
-  limit. Scan chain 2 is one flip-flop longer, so test patterns must be
-  made again.
-* ``signoff/pending`` is empty: every own check passes. The top's global
-  route ends within its adjusted capacity with its tightest area at 100%
-  on placement seed 2 only; seeds 1 and 3 of the same scripts end 18 and 7
-  tracks over (record 16). A base-layer change to the top's placement must
-  expect to look for a seed again; the route stage stops on any track over.
-* The strip's rows are about 81% full at the end of the layout. A
-  base-layer change that adds cells to the strip can make legalization move
-  registers far from their place: in a study of the global route (record
-  15) registers moved 585 to 990 um and failed the clock slew limit. ``make
-  flow-results`` fails on a move over 150 um after global placement
-  (release 1.2.2: 53.9 um).
-* The top's farthest register stands 99.9 um from a spare group, at the
-  plan's reach of about 100 um.
-* Release 2.0: the partition's global route ends one track over its
-  adjusted capacity on one gcell edge (listed in ``signoff/pending``), and
-  the stricter antenna deck's worst ratio is not held to 5% below the
-  limit (plan, Speed grade at 175 MHz). The top's route ends within
-  capacity on placement seeds 1, 2 and 3, but a partition change as small
-  as a few antenna diodes moved seed 2 two tracks over, so any change to
-  either level must be routed on all three seeds again.
+* ``signoff/pending`` lists one item, ``flow_route_overflow_bsync_group``:
+  at 150 MHz the partition's global route ends one track over its adjusted
+  Metal3 capacity on one gcell edge under bank 0, where the capture wires of
+  the five banks meet the broadcast registers, and detailed routing ends
+  with no violation. The 175 MHz partition ends within capacity (record
+  22).
+* The top's global route depends on the placement seed, and the layout is
+  made with seed 2. At 175 MHz seed 3 ends 14 tracks over (record 22). A
+  base-layer change to either level must be routed on seeds 1, 2 and 3
+  again, since a partition change as small as a few antenna diodes moved
+  the 175 MHz top's seed 2 two tracks over in release 2.0; the route stage
+  stops on any track over.
+* The strip's rows were about 81% full at the end of release 1.2.2's
+  layout. A base-layer change that adds cells to the strip can make
+  legalization move registers far from their place: in a study of the
+  global route (record 15) registers moved 585 to 990 um and failed the
+  clock slew limit. ``make flow-results`` fails on a move over 150 um after
+  global placement.
+* At 175 MHz the stricter antenna deck's worst ratio is not held to 5% below
+  the limit (plan, Speed grade at 175 MHz).
 * The IR-drop shares of the plan use the whole 3% inside the block. The share
   left to the chip's grid must be agreed with the chip team.
 * Neither abstract carries antenna areas. Every gate behind an input pin of

@@ -31,7 +31,7 @@ Levels and sizes
    * - top
      - ``bsync_top``
      - one
-     - 17,000 of its own at planning; 21,763 synthesized and 32,845 placed
+     - 17,000 of its own
      - 2 x 256x64 (estimate store, gate schedule)
 
 The partition's size is set by the lane count ``LANES`` (planned 8, accepted 4
@@ -41,9 +41,9 @@ placement with repair, because the tree, the hold buffers on the SRAM inputs
 and repair add 15 to 20%, and set ``LANES`` so that the placed partition comes
 nearest 27,000. The counts are kept in the run records (runs/).
 
-The top's own logic was planned at 17,000 cells. It synthesizes to 21,732
-cells (record 14; 21,763 in record 13), 7,407 of them flops, since most of its functions are wide
-registers:
+The top's own logic was planned at 17,000 cells. In release 1.2.1 it
+synthesized to 21,732 cells (record 14), 7,407 of them flops, since most of
+its functions are wide registers:
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +77,12 @@ end to end), 2,055 buffers in the reset, scan enable and test mode trees,
 1,737 clock tree cells (with the aclk root's delay cells and the balance
 buffers of the ECO), 866 port buffers, 338 buffers on the partition
 crossings, 428 tie cells, 147 antenna diodes, 132 clock gates and 36 lockup
-latches. Release 1.2 adds the spare cells and the diodes beside the gates of
-nets that cross the partition edge: in release 1.2.2 the top places 32,711
-cells (504 spare cells, 1,265 antenna diodes) and each partition 30,612 (469
-spare cells, 84 antenna diodes), so the design places 155,159 against the
-125,000 estimated (record 16, every cell of the final layouts but fill and
-SRAMs; 155,442 in record 14, 155,973 in record 13). Nothing is padded or cut to
-meet an estimate.
+latches. Release 1.2 added the spare cells and the diodes beside the gates
+of nets that cross the partition edge: in release 1.2.2 the top placed
+32,711 cells (504 spare cells, 1,265 antenna diodes) and each partition
+30,612 (469 spare cells, 84 antenna diodes), so the design placed 155,159
+against the 125,000 estimated (record 16, every cell of the final layouts but
+fill and SRAMs). Nothing is padded or cut to meet an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +158,8 @@ Data flow
    carrier ``c`` is at word ``160c + s``, bank ``(160c + s) / 256``. A word holds
    the first sample in bits 23:0 (``i`` 11:0, ``q`` 23:12) and the second in
    47:24.
-#. Search control: queues carriers as their windows complete and runs one
-   search at a time.
+#. Search control: queues every completed window and searches them one at
+   a time, in completion order.
 #. Lag correlator: ``LANES`` lanes, each with its own half-correlation and
    energy accumulators.
 #. Peak picker: chooses the lag and takes the five taps.
@@ -330,9 +329,13 @@ Search schedule and deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer holds one slot, and the next slot's samples overwrite it from word
-0 onward. A carrier is therefore queued as soon as word ``w + 56`` has been
-written in the current slot, and carriers are searched in the order their
-windows complete. Each carrier's reads must end before the next slot's write
+0 onward. A window is therefore queued as soon as word ``w + 56`` has been
+written in the current slot, and windows are searched in the order they
+complete. A carrier whose window completes again while its earlier window
+still waits is searched twice. Completed windows wait in a queue of 14
+entries, whose rule when full is given in the interface note (Search and
+estimate record). Each carrier's
+reads must end before the next slot's write
 pointer has written word ``w`` of that carrier again. A search read of word
 ``a`` is late when a strobe has arrived since its slot began and the new slot
 has written word ``a`` of that carrier; the record then carries the ``late``
@@ -413,9 +416,11 @@ Timing plan
   clock pin has a buffer of its own beside it, fed from a net high in the
   tree through a feed buffer that stands beside that net's driver and takes
   the long wire, on Metal4 and Metal5, so that the registers below the same
-  net see one short load. SRAM data
-  inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast
-  one; the early clock eases this and the rest is hold buffering.
+  net see one short load. The tree aims the lead at 0.65 ns, and after
+  the route the partition's eco stage moves a tap only where the extracted
+  lead has left 0.5 to 0.8 ns. SRAM data inputs need about 1.0 ns of hold
+  at the slow corner and 0.4 ns at the fast one; the early clock eases this
+  and the rest is hold buffering.
 * The ``aclk`` tree's insertion delay is targeted at the latency of the ``clk``
   registers it talks to, so the crossings need no large hold repair.
 * Clock trees are held to the figures below at both corners. The top's own
@@ -470,52 +475,61 @@ Floorplan
 
 RTL freeze. The RTL is frozen with ``LANES`` at 4 and the outline below, from
 the partition and top layouts of the run records 04 and 05. A later RTL
-change needs a reason from a report, a review or a failing test.
-Two changes were made after the freeze, both in the top (record 08):
+change needs a reason from a report, a review or a failing test. The RTL
+changes since the freeze are these:
 
 * Lockup latches after each partition's scan segment, because sign-off's
   comparison of RTL and layout found the partitions' scan inputs fed through
-  latches that only the layout had.
+  latches that only the layout had (record 08).
 * Four copies of the slot timer's view register for the switching points,
   because the routed top missed setup by 0.49 ns on the path from the single
-  view register to the carriers' open flags.
+  view register to the carriers' open flags (record 08).
+* The skipped-update flag ``STATUS.UPDATE_SKIPPED``, first made as the metal
+  change ECO 1 (see below) and now part of the RTL.
+* Three repairs of faults that legal input showed (design review, rows 90 to
+  92): a disabled schedule word fires no point; every completed window is
+  searched, in completion order, from a queue; a slot keeps a carrier closed
+  until its late-fetched schedule word arrives. ``ID`` still reads
+  0x42530002 (interface note, Revisions).
 
-The outline follows from the synthesized partition at ``LANES`` 4 (see Levels
-and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a partition.
-Starting utilization is taken on the synthesized netlist that enters the
-floorplan. The first outline of 1,440 x 940 um gave 63.5% of its 1.330 mm2
-core, so the partitions were made 25 um taller and the strip 50 um shorter:
-the 1.363 mm2 core of 252 rows starts at 62.0%. Scan replacement then adds
-about 6 points, and the tree, hold buffers and repair about 5 more.
-The die is 2,940 x 2,360 um (6.94 mm2, aspect 1.25), inside the 7 mm2 of the
-die plan.
+The outline follows from the synthesized partition at ``LANES`` 4 (see
+Levels and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a
+partition. Starting utilization is taken on the synthesized netlist that
+enters the floorplan. The first outline of 1,440 x 940 um gave 63.5% of its
+1.330 mm2 core, so the partitions were made 25 um taller and the strip 50 um
+shorter: the 1.363 mm2 core of 252 rows started at 62.0% at the freeze. Scan
+replacement then adds about 6 points, and the tree, hold buffers and repair
+about 5 more. At 150 MHz the die is 2,940 x 2,360 um (6.938 mm2, aspect
+1.246), inside the 7 mm2 of the die plan. The top's limits, locked with this
+outline at the freeze, cap the die at 6,940,000 um2, so the 150 MHz top
+keeps it. The 175 MHz grade's outline is given in its own section.
 
 * Partitions are 1,440 x 965 um, placed 2x2: NW in R0, NE in MY, SW in MX, SE
   in R180. One layout serves all four, its pins face the central strip and its
   clock pin is at the corner next to the die centre.
 * Width: two partitions, a 40 um channel and two 10 um margins give
   ``2 x 1,440 + 40 + 20 = 2,940`` um. Height: two partitions, a 386 um strip
-  and two 22 um margins give ``2 x 965 + 386 + 44 = 2,360`` um. Up to
-  release 1.2.1 the strip was 370 um and the margins 30 um; at the end of
-  that layout the strip's rows were 84% full and the margins' about 30%, and
-  the 16 um went to the strip in release 1.2.2 (record 16). At 22 um each
-  margin keeps three rows.
+  and two 22 um margins give ``2 x 965 + 386 + 44 = 2,360`` um. With a
+  370 um strip and 30 um margins the strip's rows ended 84% full and the
+  margins' about 30% (record 14), so 16 um of the margins went to the
+  strip. At 22 um each margin keeps three rows.
 * The central strip holds the top logic, about 23,000 cells (33,000 with the
-  trees, scan, repair, spares and diodes); its rows are 81% full at the end
-  of the layout. The two 256x64 SRAMs stand on its south edge in its west
-  and east halves, pins facing north, clear of the south partitions' pins,
-  which take the 420 um of their edge next to the channel. Each stands two
-  rows above the partitions' halo, so that two gcells of the global route
-  run under it: with one, the global route took that single row as the way
-  from the west ports to the south partitions' pins and overflowed it. At
-  mid-height, as first planned, each SRAM split its half of the strip into
-  two bands that talked across it on TopMetal1 alone, and the global route
-  overflowed there (record 13). West ports enter the strip's west end and
-  east ports leave its east end. The loop, slot timer, record arbiter and
-  uplink multiplier sit at its centre. The top's side of every partition
-  data port (its interface register) stands in the rows along the strip's
-  edge beside its pin: twelve rows at the north edge below the feedthrough's
-  stage 2, twelve at the south edge from the second row up.
+  trees, scan, repair, spares and diodes); in release 1.2.2 its rows were
+  81% full at the end of the layout (record 16). The two 256x64 SRAMs stand
+  on its south edge in its west and east halves, pins facing north, clear of
+  the south partitions' pins, which take the 420 um of their edge next to
+  the channel. Each stands two rows above the partitions' halo, so that two
+  gcells of the global route run under it: with one, the global route took
+  that single row as the way from the west ports to the south partitions'
+  pins and overflowed it. At mid-height, as first planned, each SRAM split
+  its half of the strip into two bands that talked across it on TopMetal1
+  alone, and the global route overflowed there (record 13). West ports enter
+  the strip's west end and east ports leave its east end. The loop, slot
+  timer, record arbiter and uplink multiplier sit at its centre. The top's
+  side of every partition data port (its interface register) stands in the
+  rows along the strip's edge beside its pin: twelve rows at the north edge
+  below the feedthrough's stage 2, twelve at the south edge from the second
+  row up.
 * The 40 um channel between the partition columns carries the clock trunk from
   the south edge, the resets and the test signals, with a written track
   budget: Metal2 and Metal4 give 166 vertical tracks before power.
@@ -558,9 +572,25 @@ die plan.
   detailed routing (0.3 of Metal2, 0.15 of Metal4), so that it does not
   fill the strip's logic clusters beyond what detailed routing can fill,
   and half of Metal5 and TopMetal1 over the strip SRAMs. The overflow still
-  depends on the placement's seed (record 16: 18, 0 and 7 tracks on seeds
-  1 to 3); the layout uses seed 2, and the route stage stops on any track
-  over the adjusted capacity or any area above 100%.
+  depends on the placement's seed, so the top is routed on seeds 1 to 3.
+  The layout uses seed 2, and the route stage stops on any track over the
+  adjusted capacity or any area above 100%.
+* The uplink gate's gain table is a 32-way selection for each of four
+  samples, built from AND-OR cells beside the switching points' gain
+  registers. Every ``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` of the top keeps
+  one free site on each side, at both grades. Without it the global route
+  at 150 MHz read 111% of what detailed routing can fill beside the gain
+  registers and ended two tracks over.
+* The partition's route stage allows one global-route track over the
+  adjusted capacity. At 6.666 ns the route ends one Metal3 track over on one
+  gcell edge under bank 0, by the gap where the capture wires of the five
+  banks meet the broadcast registers, and detailed routing ends with no
+  violation; ``signoff/pending`` lists it
+  (``flow_route_overflow_bsync_group``). At 6.666 ns the place stage also
+  pads the search queue's read multiplexer (the cells within two levels of
+  the entry registers) with one free site on each side, since without it the
+  multiplexer packed one area to 101%. At 5.714 ns it is not padded (Speed
+  grade at 175 MHz).
 
 Spare cells
 -----------
@@ -606,8 +636,7 @@ taken from the floorplan:
   the two upper bands of SRAM registers, where only points within 100 um of
   a register keep a group. The lowest band keeps none, since its Metal3 and
   Metal5 are the partition's most crowded.
-* Top: three lines through the strip, 129 um apart (a reach of 92 um; 123
-  and 91 um with the 370 um strip up to release 1.2.1), and
+* Top: three lines through the strip, 129 um apart (a reach of 92 um), and
   one along the north and south margins, where only points within 100 um of
   a port register keep a group. The side margins have no rows.
 
@@ -616,7 +645,8 @@ After placement and repair, any register still more than 100 um
 group of its own within 90 um of it. This covers the strip's ends, the
 rows around the strip SRAMs and the channel. The floorplan check measures
 the reach on the placed design and counts the spares against the level's
-placed cells, which must be 1 to 2%.
+placed cells, which must be 1 to 2%. Release 1.2.2's layouts held these
+(record 16):
 
 .. list-table::
    :header-rows: 1
@@ -624,21 +654,22 @@ placed cells, which must be 1 to 2%.
    * - level
      - groups
      - cells
-     - share of the cells at placement (after the ECO)
+     - share of the cells at placement
      - farthest register
    * - partition
      - 67
      - 469
-     - 1.65% (1.5%)
+     - 1.65%
      - 98.7 um
    * - top
      - 72
      - 504
-     - 1.83% (1.5%)
+     - 1.83%
      - 99.9 um
 
-The partition starts at 62.2% utilization without the spares, the figure
-that the floorplan check holds to 62%, and at 62.7% with them. Spares,
+Without the spares the partition starts at 62.7% utilization at 6.666 ns
+and 63.0% at 5.714 ns (record 22), the figure that the floorplan check
+holds to 62% within one point. Spares,
 like scan, the tree and the antenna diodes, are layout additions that the
 synthesized netlist does not hold.
 
@@ -676,13 +707,14 @@ marker fails the run.
 Metal change ECO 1
 ------------------
 
-Release 1.3 adds the skipped-update flag (``STATUS.UPDATE_SKIPPED``, see the
+Release 1.3 added the skipped-update flag (``STATUS.UPDATE_SKIPPED``, see the
 interface note) and the identifier 0x42530002 to release 1.2.2 as a
-metal-only change. Release 1.2.2's RTL, scripts and routed database stay as
-taped in. The RTL change stands as patches in ``eco/``, which make applies
-to a copy of ``rtl/`` and ``tb/``; synthesis of the copy gives the
-reference netlist, and the change is made by hand on the routed top's spare
-cells. The partitions do not change.
+metal-only change on the routed top's spare cells. The partitions did not
+change. The flag is now part of ``rtl/``, and release 2.1 lays both grades
+out from it, so this section describes release 1.3's top. Its patches and
+stage scripts are kept as they ran (``eco/``) and build only at commits
+0fbdcb6 and 352b4ce, where make applied the patches to a copy of ``rtl/``
+and ``tb/`` and synthesized the copy as the reference netlist.
 
 Logic
 ~~~~~
@@ -733,8 +765,9 @@ value only in the cycle of a local read, and holds it otherwise. A read of
 ``STATUS`` left bit 5 of that value at 0, and a read of ``ID`` left bits 1:0
 at 01, so an XOR with the new term in front of each of the three D pins gives
 the changed value and leaves every other case, the hold included, alone.
-Equivalence with the changed RTL is proved on the changed top's netlist
-(``make equiv-eco1`` and sign-off's ``equiv`` and ``rtl``).
+Equivalence with the changed RTL was proved on the changed top's netlist
+(``make equiv-eco1`` at 0fbdcb6 and 352b4ce, and sign-off's ``equiv`` and
+``rtl``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -796,8 +829,9 @@ In functional mode ``scan_en`` is 0 and the chain link is not seen.
 Layout
 ~~~~~~
 
-The ECO stage (``flow/bsync_top_eco1``, ``make eco1-top``) starts from
-release 1.2.2's final routed top and runs in three sessions:
+The ECO stage (``flow/bsync_top_eco1``, ``make eco1-top`` at 0fbdcb6 and
+352b4ce) starts from release 1.2.2's final routed top and runs in three
+sessions:
 
 * The netlist change: the spare cells' inputs leave their tie cells and the
   connections above are made, by cell and pin name. No cell is added,
@@ -820,36 +854,37 @@ release 1.2.2's final routed top and runs in three sessions:
   A violation in the route would be mended by a metal bridge on Metal2 to
   Metal4, never a diode.
 
-Six masks change: Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every
-other layer of the merged top GDS, Metal1 included, is the same shape for
-shape as release 1.2.2's (``scripts/mask_diff.py``, run by ``make tapein``,
-which fails if any other layer differs or a named one does not): the new
-Via1 cuts land on cell pins, whose Metal1 covers their enclosures, and no
-route uses Metal1. None of the nets routed again climbed above Metal4 in
-release 1.2.2, and every net that did keeps its wire, so Via4, Metal5 and
+Six masks change: Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every other
+layer of the merged top GDS, Metal1 included, is the same shape for shape as
+release 1.2.2's (``scripts/mask_diff.py``, run by release 1.3's ``make
+tapein``, which failed if any other layer differed or a named one did not):
+the new Via1 cuts land on cell pins, whose Metal1 covers their enclosures,
+and no route uses Metal1. None of the nets routed again climbed above Metal4
+in release 1.2.2, and every net that did keeps its wire, so Via4, Metal5 and
 the top metals are reused, as are all base layers.
 
-The sign-off level ``bsync_top_eco1`` compares the result with release
-1.2.2's routed top (``[frozen]``). Base layers, ports, pins, pin order,
-outline and placement are unchanged. The netlist and the clock tree are
-unchanged but for the cells that the change lists (the thirteen spare cells,
-the three response registers, and the chain register after the new one; the
-clock tree gains the new register as a sink of leaf 95). The layers that it
-names (Via4 to TopMetal2) are unchanged. Its own goals hold cells added,
-removed, resized and moved at 0 and record the nets routed again.
+The sign-off level ``bsync_top_eco1``, signed off at 0fbdcb6 and 352b4ce and
+not run since, compares the result with release 1.2.2's routed top
+(``[frozen]``). Base layers, ports, pins, pin order, outline and placement
+are unchanged. The netlist and the clock tree are unchanged but for the
+cells that the change lists (the thirteen spare cells, the three response
+registers, and the chain register after the new one; the clock tree gains
+the new register as a sink of leaf 95). The layers that it names (Via4 to
+TopMetal2) are unchanged. Its own goals hold cells added, removed, resized
+and moved at 0 and record the nets routed again.
 
 Speed grade at 175 MHz
 ----------------------
 
-Release 2.0 is a second implementation of release 1.3's function, with
-``clk`` at 175 MHz (5.714 ns) and ``aclk`` at 87.5 MHz (11.428 ns). The
-uplink gate's four cycles then take 22.9 ns in place of 26.7 ns. The levels
-are ``bsync_group_175`` and ``bsync_top_175``. Both read the ECO 1 RTL
-(the patched copy of ``rtl/``) unchanged, so the netlists of release 1.3 and
-the cycle behaviour at the ports stay as they are. The grade has its own
-constraints (``constraints/bsync_*_175.sdc``) and setup files
-(``flow/bsync_*_175/setup.tcl``), which the flow reads after the release
-settings, and its own build folders.
+Both grades are built from one design commit and one RTL (``rtl/``), and
+each is laid out from its own synthesis. The speed grade runs ``clk`` at
+175 MHz (5.714 ns) and ``aclk`` at 87.5 MHz (11.428 ns), so the uplink
+gate's four cycles take 22.9 ns in place of 26.7 ns. Its levels are
+``bsync_group_175`` and ``bsync_top_175``, with the cycle behaviour at the
+ports of the 150 MHz levels. The grade has its own constraints
+(``constraints/bsync_*_175.sdc``), setup files
+(``flow/bsync_group_175/setup.tcl``, ``flow/bsync_top_175/setup.tcl``),
+which the flow reads after the level's shared settings, and build folders.
 
 Timing
 ~~~~~~
@@ -858,17 +893,19 @@ Timing
   the slow corner after placement and after the clock tree. No class needs
   a new pipeline stage. The uplink gate's gain selection, the estimate queue
   into the record arbiter and the partition's CORDIC close by placement and
-  repair, so the RTL is release 1.3's.
-* SRAM clock to output is 5.15 to 5.26 ns in the kit's Liberty at the
-  lowest slew and load. At a 0.05 ns clock slew and 10 fF it is 5.20 ns
-  (64x64, 256x64) and 5.31 ns (256x48), so with the 5% late derate, a
-  short wire and the capture flop's 0.32 ns setup a 256x48 read needs its
-  clock 0.39 ns early on an ideal clock, and 0.45 to 0.58 ns with clock OCV
-  on the unshared branches and a capture leaf ahead of the mean. The SRAM
-  clock pins keep release 1.3's lead of 0.55 to 0.75 ns ahead of the
-  register leaves. The write side of the same SRAMs keeps over 2 ns, since
-  every SRAM input comes from a register beside its pins. Two-cycle reads
-  are not used, and would not fit the search budget at 4 lanes.
+  repair, so the grade needs no RTL of its own.
+* SRAM clock to output is 5.15 to 5.26 ns in the kit's Liberty at the lowest
+  slew and load. At a 0.05 ns clock slew and 10 fF it is 5.20 ns (64x64,
+  256x64) and 5.31 ns (256x48), so with the 5% late derate, a short wire and
+  the capture flop's 0.32 ns setup a 256x48 read needs its clock 0.39 ns
+  early on an ideal clock, and 0.45 to 0.58 ns with clock OCV on the
+  unshared branches and a capture leaf ahead of the mean. The partition's
+  SRAM clock pins keep the lead of the timing plan (0.65 ns, moved at the
+  eco stage only outside 0.5 to 0.8 ns). Near the low end of that range a
+  256x48 read has no margin left, so sign-off judges every read's setup on
+  the extracted clock. The write side of the same SRAMs keeps over 2 ns,
+  since every SRAM input comes from a register beside its pins. Two-cycle
+  reads are not used, and would not fit the search budget at 4 lanes.
 * With an ideal clock the partition's reads fail by 0.36 ns, so its
   placement and repair chased them and crowded the capture wires. The
   grade's partition placement therefore gives the SRAM clock pins the
@@ -886,49 +923,52 @@ Timing
 Area
 ~~~~
 
-The partition stays at 1,440 x 965 um and starts at 62%. At 5.714 ns the
-top's placement repair adds about 500 buffers and resizes about 3,400
-cells in the strip, whose rows were 93% full in release 1.3's outline. The
-7 mm2 of the die plan leave 21 um of height over release 1.3's 2,360 um, and
-the grade takes 20 of them: the strip grows from 386 to 400 um and each edge
-margin from 22 to 25 um, which gives the margins one more row beside the
-feedthrough's first and last stages. The outline is 2,940 x 2,380 um
-(6.997 mm2, aspect 1.235). Nothing else can give area without a change to the
-plan: ``LANES`` is at its smallest, and a 30 um channel, tried once, left
-the strip's global route worse on every seed.
+The partition keeps its 1,440 x 965 um outline (starting utilization under
+Spare cells). At 5.714 ns the top's placement repair adds about 500 buffers
+and resizes about 3,400 cells in the strip, whose rows were 93% full in the
+150 MHz outline (release 1.3). The 7 mm2 of the die plan leave 21 um of
+height over that outline's 2,360 um, and the grade takes 20 of them: the
+strip grows from 386 to 400 um and each edge margin from 22 to 25 um, which
+gives the margins one more row beside the feedthrough's first and last
+stages. The outline is 2,940 x 2,380 um (6.997 mm2, aspect 1.235). Nothing
+else can give area without a change to the plan: ``LANES`` is at its
+smallest, and a 30 um channel, tried once, left the strip's global route
+worse on every seed.
 
 Routing
 ~~~~~~~
 
-* The uplink gate's gain table is a 32-way selection for each of four
-  samples, built from AND-OR cells beside the switch points' gain registers.
-  Its pins filled one area of the strip to 102% of what detailed routing
-  can fill. In the grade every ``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` of
-  the top keeps one free site on each side.
+* The gain table's cells keep their free sites as at 150 MHz (Floorplan).
+  Without them one area of the grade's strip read 102% of what detailed
+  routing can fill.
 * Spare groups stand 160 um apart on the strip's three lines, which are 133
   um apart in the taller strip, so that registers at the strip's edges need
-  no groups of their own (spare cells 1.9% of the top's cells).
-* With these, the top's global route ends within capacity on placement
-  seeds 1, 2 and 3 (run record 19). The partition's ends one track over on
-  one Metal3 gcell edge under bank 0, where the capture wires of the five
-  banks meet the broadcast registers, while that area reads 99% of what
-  detailed routing can fill. The partition's flow lets that one track stand,
-  and ``signoff/pending`` lists it.
+  no groups of their own (spare cells 1.9% of the top's cells in release
+  2.0).
+* The top's global route still depends on the placement seed. In record
+  22 it ends within capacity on seeds 1 and 2 and 14 tracks over on seed 3;
+  the layout is made with seed 2, and the route stage stops on any track
+  over.
+* The partition's global route ends within capacity. Its search queue's
+  read multiplexer takes no padding at this grade, because the
+  timing-driven placement does not crowd it there, and the padding moved
+  the gap under bank 0 to three tracks over (record 22).
 
 Antennas
 ~~~~~~~~
 
-The stricter antenna deck reads the grade's merged top GDS clean, with a
-worst cumulative metal ratio of 199.7 against 200 on a net inside the
-partition. The deck counts metal that the router's own check credits to a
-diode joined only higher up. A list of the gates at 180 or over, drawn from
-that run by ``scripts/antenna_gates.py``, can give each a diode in the
-partition's and the top's last layout round (``antenna_gates``). In the
-partition it put 12 diodes, but the partition's new timing views moved the
-top's placement enough that its global route ended two tracks over on seed
-2, and two nets into SRAM inputs stayed at 196.2 and 192.5, since the deck
-places their gates inside the SRAM and names no pin. The grade is built
-without the list, and the 5% margin is open.
+In release 2.0 (record 20) the stricter antenna deck read the grade's merged
+top GDS clean, with a worst cumulative metal ratio of 199.7 against 200 on a
+net inside the partition. The deck counts metal that the router's own check
+credits to a diode joined only higher up. A list of the gates at 180 or
+over, drawn from that run by ``scripts/antenna_gates.py``, can give each a
+diode in the partition's and the top's last layout round
+(``antenna_gates``). In the partition it put 12 diodes, but the partition's
+new timing views moved the top's placement enough that its global route
+ended two tracks over on seed 2, and two nets into SRAM inputs stayed at
+196.2 and 192.5, since the deck places their gates inside the SRAM and names
+no pin. The grade is built without the list, and a 5% margin below the limit
+is not held.
 
 Verification
 ------------

@@ -184,9 +184,10 @@ tapein-antenna: $(TAPEIN)/signoff/antenna.txt
 
 # MASKS
 # A metal change names the masks that it makes new (TAPEIN_CHANGED_MASKS).
-# Every GDS layer of the packaged top is compared with release 1.2.2's top,
-# merged shape for shape, and any other layer that differs, or a named one
-# that does not, fails the package.
+# Every GDS layer of the packaged top is compared with the base layout's
+# top, merged shape for shape, and any other layer that differs, or a named
+# one that does not, fails the package. Release 1.3's package (ECO 1) was
+# the only one to set the list.
 $(TAPEIN)/signoff/masks.txt: $(TAPEIN)/gds/bsync_top.gds $(top_DIR)/final/bsync_top.gds scripts/mask_diff.py
 	@mkdir -p $(@D) $(TAPEIN_WORK)
 	$(PYTHON_EXE) scripts/mask_diff.py $(top_DIR)/final/bsync_top.gds $(TAPEIN)/gds/bsync_top.gds \

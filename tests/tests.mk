@@ -276,7 +276,7 @@ early-top175: place-top175
 	signoff run signoff/bsync_top_175.toml -j $(SIGNOFF_JOBS) --early $(top175_DIR)/place/bsync_top.def \
 		--out $(BUILD)/signoff/early-top175
 
-# The flow sources the grade's setup files after the release settings, and
+# The flow sources the grade's setup file after the level's shared one, and
 # the check reads them in that order.
 check-floorplan-group175: place-group175
 	@mkdir -p $(BUILD)/checks
