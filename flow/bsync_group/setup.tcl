@@ -57,7 +57,7 @@ set placement_sram_lead 0                   ;# ns of SRAM clock lead that placem
 # At 6.666 ns the search queue's read multiplexer (65 AOI22 and 16 NAND4 in
 # 60 x 70 um by the south-east corner) read 101% of what detailed routing can
 # fill. One free site beside each of its cells brings that corner under 99%.
-set read_mux_registers {u_search_control.entry_*}
+set read_mux_registers {u_search_control.g_entry*}
 set read_mux_sites 1
 set tie_separation 1.0
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

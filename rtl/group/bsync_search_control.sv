@@ -226,21 +226,35 @@ module bsync_search_control (
       .gclk      (entry_clk)
     );
 
+    logic [2:0] carrier_q;
+    logic [2:0] slot_q;
+    logic [6:0] window_q;
+    logic [2:0] tsc_q;
+    logic       first_q;
+    logic [1:0] age_q;
+
     always_ff @(posedge entry_clk) begin
-      entry_carrier[i] <= push_carrier;
-      entry_slot[i] <= slot_now;
-      entry_window[i] <= window_now[push_carrier];
-      entry_tsc[i] <= tsc_now[push_carrier];
-      entry_first[i] <= !slot_pushed;
+      carrier_q <= push_carrier;
+      slot_q <= slot_now;
+      window_q <= window_now[push_carrier];
+      tsc_q <= tsc_now[push_carrier];
+      first_q <= !slot_pushed;
     end
 
     always_ff @(posedge clk) begin
       if (written) begin
-        entry_age[i] <= {1'b0, strobe};
-      end else if (strobe && (entry_age[i] != 2'd3)) begin
-        entry_age[i] <= entry_age[i] + 2'd1;
+        age_q <= {1'b0, strobe};
+      end else if (strobe && (age_q != 2'd3)) begin
+        age_q <= age_q + 2'd1;
       end
     end
+
+    assign entry_carrier[i] = carrier_q;
+    assign entry_slot[i] = slot_q;
+    assign entry_window[i] = window_q;
+    assign entry_tsc[i] = tsc_q;
+    assign entry_first[i] = first_q;
+    assign entry_age[i] = age_q;
   end
 
   // STAGED SEARCH
