@@ -154,7 +154,7 @@ endef
 define stage_rules
 $$($(1)_DIR)/stamps/$(3): $$($(1)_FROM_$(3)) FORCE
 	$$(call content_stamp,$$@,$$($(1)_FROM_$(3)) $$(STAGE_LIBRARY) $$(ROUTER_HOOKS) $$($(1)_STAGE_SCRIPTS_$(3)) $$($(1)_SDC) \
-		$$(SIGNOFF_SDC) $$($(1)_LIBRARY_FILES) $$(PARASITIC_MODEL),threads=$$(THREADS) $$(ROUTER_VERSION))
+		$$(SIGNOFF_SDC) $$($(1)_LIBRARY_FILES) $$(PARASITIC_MODEL),threads=$$(THREADS) $$(if $$(PLACE_SEED),seed=$$(PLACE_SEED)) $$(ROUTER_VERSION))
 
 $$($(1)_DIR)/$(3)/$(2).odb $$($(1)_DIR)/$(3)/$(2).def &: $$($(1)_DIR)/stamps/$(3)
 	@mkdir -p $$($(1)_DIR)/logs

@@ -156,9 +156,10 @@ set placement_sram_lead 0                   ;# ns of SRAM clock lead that placem
 set placement_padding {{sg13g2_a22oi_1 sg13g2_nand4_1} 1}
 
 # The global route's overflow follows the placement's draw, so the top is
-# routed on seeds 1, 2 and 3. The layout is made with seed 2, and the route
-# stage stops on any track over (below).
-set place_seed [flow_env FLOW_PLACE_SEED 2]
+# routed on seeds 1, 2 and 3 and laid out with one that ends within the
+# adjusted capacity: at 6.666 ns seeds 1, 2 and 3 gave 0, 5 and 55 tracks
+# over. The route stage stops on any track over (below).
+set place_seed [flow_env FLOW_PLACE_SEED 1]
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
 set tree_hub_buffer sg13g2_buf_16
