@@ -35,12 +35,19 @@ def remove_port(module, port):
     return header + body
 
 
+# The changed gate is the first one that drives a flip-flop's D pin, so the
+# fault lands in the data and not in the reset network, where the prover
+# finds no pairing of the registers and gives no answer.
 def change_one_gate(module):
-    match = re.search(r"^(\s*)" + FAULT_CELL[0] + r"\s+(\S+)", module, re.M)
-    if not match:
-        sys.exit(f"netlist_copy: no {FAULT_CELL[0]} to change")
-    print(f"changed {match.group(2)} from {FAULT_CELL[0]} to {FAULT_CELL[1]}")
-    return module[:match.start()] + match.group(1) + FAULT_CELL[1] + " " + match.group(2) + module[match.end():]
+    data_nets = set(re.findall(r"\.D\(\s*([^()\s]+(?:\s*\[[^]]*\])?)\s*\)", module))
+    gate = re.compile(r"^(\s*)" + FAULT_CELL[0] + r"\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+    for match in gate.finditer(module):
+        output = re.search(r"\.Y\(\s*([^()\s]+(?:\s*\[[^]]*\])?)\s*\)", match.group(3))
+        if output and output.group(1) in data_nets:
+            print(f"changed {match.group(2)} from {FAULT_CELL[0]} to {FAULT_CELL[1]}")
+            start = match.start() + len(match.group(1))
+            return module[:start] + FAULT_CELL[1] + module[start + len(FAULT_CELL[0]):]
+    sys.exit(f"netlist_copy: no {FAULT_CELL[0]} that drives a flip-flop's D pin")
 
 
 def main():
