@@ -42,6 +42,10 @@ its design commit. Dates are those of the commits, in UTC.
      - 352b4ce
      - 2026-12-26 01:13
      - Record 20, "Release 2.0 run"
+   * - 2.1 (both grades)
+     - a82c1d1
+     - 2026-12-26 13:22
+     - Record 23, "Release 2.1 run"
 
 Release 1.0
 -----------
@@ -198,3 +202,32 @@ of the four copies passes in both modes at both corners. The grade's own
 tape-in package is built and read back. Open: the partition's global route
 ends one track over on one gcell edge (``signoff/pending``), and the
 stricter antenna deck's worst ratio is 199.7, not the 190 planned.
+
+Release 2.1
+-----------
+
+Release 2.1 builds both grades from one design commit and one RTL, with
+ECO 1's flag folded into ``rtl/`` and three repairs: a disabled schedule
+word fires no point, every completed window is searched in completion order
+(a queue of 14 entries), and a slot keeps a carrier closed until its
+late-fetched word arrives. Each grade is laid out anew (record 22). The
+150 MHz top keeps release 1.3's outline, and both tops keep one free site
+beside the gain table's select gates; each top is placed on the seed of
+three whose route ends within capacity. ``ID`` stays 0x42530002. ECO 1's
+scripts no longer build; releases 1.3 and 2.0 build only from their own
+commits.
+
+In the release run (record 23) every level gives SIGNOFF PASS, also with
+``--release``: ``bsync_group`` (28, 29), ``bsync_top`` (30, 31),
+``bsync_group_175`` (28, 29) and ``bsync_top_175`` (30, 31). Setup keeps
++0.460 / +0.459 ns at 150 MHz and +0.166 / +0.197 ns at 175 MHz (partition
+/ top), hold +0.129 / +0.095 and +0.132 / +0.103 ns; flat timing of the
+four copies passes in both modes at both corners at each grade. Both
+packages are built and read back. Open, and listed in ``signoff/pending``:
+at 150 MHz the partition's bank 4 SRAM clock lead on the sign-off
+extraction (0.016 ns) and the top's leaf spread (0.314 ns), at 175 MHz
+the tap store's lead (0.494 ns), the 150 MHz partition's one track over,
+and the 175 MHz top's one legalization move of 192.4 um. The loop's
+second order in the workload and the search time per burst stay misses
+(record 21).
+

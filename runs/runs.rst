@@ -288,3 +288,39 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at all five levels
      - 30,612 / 32,711 / 32,711 / 31,359 / 33,570
      - \-
+   * - 21
+     - top
+     - sustained workload with ``LOOP_GAIN`` 0x0009, 0x0109 and 0x0210 at 4
+       lanes (Verilator)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - \-
+   * - 22
+     - all four
+     - repairs laid out anew: queue size and registers, read-multiplexer
+       padding, SRAM retap, both tops' outlines and seeds
+     - global route, detailed route
+     - see record
+     -
+     -
+     - 1 / 0 / 0 / 0 (group, top, group 175, top 175)
+     - 0 at every level
+     -
+     - \-
+   * - 23
+     - all four
+     - release 2.1 from a clean clone of a82c1d1: both grades, own checks,
+       both tape-in packages with antenna runs and readbacks
+     - sign-off, ``--release``
+     - +0.460 / +0.459 / +0.166 / +0.197
+     - 0 at every level
+     - +0.129 / +0.095 / +0.132 / +0.103
+     - 1 / 0 / 0 / 0 (route logs of group, top, group 175, top 175)
+     - drc and lvs pass at all four levels
+     - 31,484 / 35,882 / 31,849 / 34,454
+     - \-

@@ -9,84 +9,100 @@ partition `bsync_group` (eight carriers each, five burst-buffer SRAMs and a
 tap store), the slot timer, the frame-timing loop, the uplink gate and the
 AXI4-Lite registers.
 
-The block comes in two speed grades of one function, built and signed off
-from this tree:
+**Release 2.1** (design commit a82c1d1) builds both speed grades from one
+RTL in this tree, each laid out from its own synthesis:
 
-- **Release 1.3** (design commit 0fbdcb6), `clk` at 150 MHz: release 1.2.2
-  with the metal-only change ECO 1 (`STATUS.UPDATE_SKIPPED`, `ID`
-  0x42530002), levels `bsync_group`, `bsync_top` and the changed top
-  `bsync_top_eco1`.
-- **Release 2.0** (design commit 352b4ce), `clk` at 175 MHz: release 1.3's
-  function on new base layers, levels `bsync_group_175` and `bsync_top_175`
-  (plan, Speed grade at 175 MHz). Its uplink gate's four cycles take 22.9 ns
-  in place of 26.7 ns.
+- `clk` at 150 MHz: levels `bsync_group` and `bsync_top`, 2,940 x 2,360 um;
+- `clk` at 175 MHz: levels `bsync_group_175` and `bsync_top_175`, 2,940 x
+  2,380 um (plan, Speed grade at 175 MHz); the uplink gate's four cycles
+  take 22.9 ns in place of 26.7 ns.
 
-After release 1.3's design commit, commit 4006420 changed a make file
-(`eco/eco1.mk`, so that make's second pass no longer repeats the sign-off
-runs) and no design file, layout script or layout. `make signoff` last ran
-whole on 352b4ce, in the release run of record 20, which rebuilt and signed
-off release 1.3 beside release 2.0.
+Release 2.1 carries three repairs of the RTL that releases 1.3 and 2.0
+share: a disabled schedule word no longer opens its carrier, every
+completed search window is searched, in completion order, and a slot whose
+schedule words arrive late keeps those carriers closed until they do
+(design review, rows 90 to 92). ECO 1's skipped-update flag is part of the
+RTL. Releases 1.3 (0fbdcb6) and 2.0 (352b4ce) build only from their own
+commits: ECO 1's patches and scripts stay in `eco/` and
+`flow/bsync_top_eco1/` as they ran there, outside the build and CI
+(`eco/README.rst`, `runs/releases.rst`).
 
-![Release 2.0's top: four partitions, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_175_layout.png)
+![Release 2.1's 150 MHz top: four partitions, the central strip with its two SRAMs, and the clock channel](runs/bsync_top_layout.png)
 
 ## Targets and results
 
-Both grades' figures come from the release run of record 20: a clean clone
-of 352b4ce with an empty build folder, `make tapein` and `signoff run ...
---release` at every level. Release 1.3's netlists and layouts come out of it
-equal to those of its own release run (record 17).
+The figures come from the release run of record 23: a clean clone of
+a82c1d1 with an empty build folder, `make tapein`, then `signoff run ...
+--release` at every level. The run stopped once in the own clock checks,
+whose misses were then listed in `signoff/pending` (commits 15e2a54 and
+11ab728), and the rest of `make tapein` ran on the same build.
 
-| target | specification | release 1.3 | release 2.0 | source |
+| target | specification | 150 MHz | 175 MHz | source |
 |---|---|---|---|---|
-| setup, slow corner | slack >= 0 at the grade's clock | 150 MHz: partition +0.613 ns, top +0.366 ns | 175 MHz: partition +0.158 ns, top +0.234 ns | sign-off slack |
-| hold, fast corner | slack >= 0, 50 ps uncertainty | partition +0.129 ns, top +0.106 ns | partition +0.130 ns, top +0.099 ns | sign-off slack |
-| flat timing, four copies, both modes and corners | pins within 1.5 ns budgets | in +0.639 / +0.109 ns, out +0.634 / +0.116 ns (setup / hold) | in +0.811 / +0.111 ns, out +0.572 / +0.114 ns | `make flat-timing-eco1`, `flat-timing-175` |
-| clock spread / latest leaf, slow | partition 0.25 / 1.8 ns, top 0.30 / 3.0 ns, SRAM leads 0.5 to 0.8 ns | 0.130 / 1.605 ns, 0.168 / 2.399 ns, leads 0.557 to 0.656 ns | 0.168 / 1.719 ns, 0.271 / 2.541 ns, leads 0.594 to 0.666 ns | clock checks |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.14%, 0.43% (est.) | 0.19%, 0.44% (est.) | sign-off ir |
-| power, workload | reported | 36.0 mW a partition, 189.8 mW in all | 40.8 mW a partition, 217.5 mW in all | sign-off power |
-| workload | 32 synced, 0 missed switching points, search at most 4,500 cycles | 32, 0, 3,563 cycles at 4 lanes | 32, 0, 3,563 | `FIGURE` lines of the bench |
+| setup, slow corner | slack >= 0 | partition +0.460 ns, top +0.459 ns | partition +0.166 ns, top +0.197 ns | sign-off slack |
+| hold, fast corner | slack >= 0, 50 ps uncertainty | partition +0.129 ns, top +0.095 ns | partition +0.132 ns, top +0.103 ns | sign-off slack |
+| flat timing, four copies, both modes and corners | pins within 1.5 ns budgets | in +0.408 / +0.040 ns, out +0.466 / +0.094 ns (setup / hold) | in +0.478 / +0.110 ns, out +0.629 / +0.133 ns | `make flat-timing`, `flat-timing-175` |
+| clock spread / latest leaf, slow; SRAM leads | partition 0.25 / 1.8 ns, top 0.30 / 3.0 ns, leads 0.5 to 0.8 ns | 0.125 / 1.444 ns; top **0.314** / 2.833 ns (open); leads 0.590 to 0.702 ns but bank 4 **0.016 ns** (open) | 0.128 / 1.502 ns; top 0.202 / 2.477 ns; leads 0.662 to 0.706 ns but the tap store **0.494 ns** (open) | clock checks |
+| static IR drop | 3% (2.0% partition, 1.0% top) | 0.13%, 0.45% (est.) | 0.14%, 0.38% (est.) | sign-off ir |
+| power, workload | reported | 34.2 mW a partition, 185.7 mW in all | 39.7 mW a partition, 214.5 mW in all | sign-off power |
+| workload: synced carriers, missed points, search | 32 synced, 0 missed, the slot's searches within 4,500 cycles | 32, 0, 3,563 cycles at 4 lanes, with the loop first order (below) | 32, 0, 3,563 | `FIGURE` lines of the bench |
+| frame-timing loop in the workload | second order, 32 synced over eight slots | **missed**: 32 only with `LOOP_GAIN` KP 9/16, KI 0 (first order); 0 synced with KI 1/16 (error 48 cycles after eight slots) and the bench stops at the reset gains | same RTL | record 21 |
+| search time per burst | 1,664/L cycles (416 at 4 lanes) | **missed**: 417 at the built 4 lanes (211 at 8, 212 at 9) | same RTL | record 21, plan (Correlator passes) |
 | latency, skipped updates | feedthrough 3 cycles, uplink at most 4, skipped updates as the model | 3, 4, 1 and 1 | 3, 4, 1 and 1 | `FIGURE` lines of the bench |
-| mutants caught | at least 85% | partition 93.3%, top 86.7% | partition 93.3%, top 86.7% | sign-off mutants |
-| cells as placed | about 125,000 (est.) | 155,159 (4 x 30,612 + 32,711) | 158,006 (4 x 31,359 + 33,570) | sign-off size |
-| spare cells | 1 to 2% a level, every register within about 100 um | partition 469 cells, top 1.56%, farthest 98.7 and 99.9 um | 1.63% partition, 1.89% top, farthest 99.9 and 97.9 um | floorplan checks |
-| outline | at most 7 mm2, aspect at most 1.3, 2x2 partitions at 62%, channels at most 40 um | 2,940 x 2,360 um, 6.938 mm2, 1.246, 62.2%, 39.84 um | 2,940 x 2,380 um, 6.997 mm2, 1.235, 62.5%, 39.84 um | floorplan checks |
-| global route | within adjusted capacity, no area over 100% | partition 0 tracks; top 0 on seed 2 only (18 and 7 over on seeds 1, 3) | partition 1 track over (open); top 0 on seeds 1, 2 and 3, 100% | flow results, record 19 |
-| antennas in the merged top GDS | no marker on the stricter deck; grade: worst ratio at most 190 | no marker, worst 198.9 against 200 | no marker, worst 199.7 against 200 (190 open) | `make tapein` |
-| tape-in package | one top cell a GDS, read back | pass | pass | `make tapein` |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | the same | sign-off mutants |
+| cells as placed | about 125,000 (est.) | 161,818 (4 x 31,484 + 35,882) | 161,850 (4 x 31,849 + 34,454) | final layouts, fill and SRAMs aside |
+| partition starting utilization | 62% (the plan holds it within a point) | 62.7% | 63.0% | floorplan checks |
+| spare cells | 1 to 2% a level, every register within about 100 um | 1.59% partition, 1.81% top, farthest 99.3 and 99.9 um | 1.59%, 1.88%, farthest 99.9 and 97.9 um | floorplan checks |
+| outline | at most 7 mm2, aspect at most 1.3, 2x2, channels at most 40 um | 6.938 mm2, 1.246, 39.84 um | 6.997 mm2, 1.235, 39.84 um | floorplan checks |
+| global route | within adjusted capacity, no area over 100% | partition 1 track over (open), 96%; top 0 on seed 1 (5 and 55 on seeds 2 and 3), 100% | partition 0, 98%; top 0 on seed 3 (5 and 1 on seeds 1 and 2), 100% | flow results, record 22 |
+| antennas in the merged top GDS | no marker on the stricter deck; 175 MHz: worst ratio at most 190 | no marker, worst 199.9 against 200 | no marker, worst 199.8 against 200 (190 open) | `make tapein` |
+| tape-in package | one top cell a GDS, read back | pass, 71 files | pass, 71 files | `make tapein` |
 
 ## Closed
 
-- Every level gives SIGNOFF PASS in record 20, also with `--release`:
+- Every level gives SIGNOFF PASS in record 23, also with `--release`:
   `bsync_group` (28 checks, 29 with `--release`), `bsync_top` (30, 31),
-  `bsync_top_eco1` (31, 32), `bsync_group_175` (28, 29) and
-  `bsync_top_175` (30, 31).
-- Every own check passes on both grades' tops: flat timing, clock checks,
-  scan shift, the four-state reset check, equivalence, floorplan and flow
-  results (but the partition's one open track), and both tape-in packages
-  with their antenna runs and readbacks.
-- `make signoff` compares release 1.3's synthesized netlists and final
-  layouts with digests of its release run (`runs/release_1_3_digests.txt`):
-  12 of 12 files equal.
-- The testbench is release 1.3's, unchanged, at both grades.
+  `bsync_group_175` (28, 29) and `bsync_top_175` (30, 31).
+- The three repairs hold in the testbench's runs `disabled_word`,
+  `search_queue` and `late_fetch`, each of which fails on the RTL before
+  them (`tb/README.rst`); the queue's run passes at 4, 8 and 9 lanes.
+- Own checks pass at both grades: flat timing of the four copies, scan
+  shift, the four-state reset check, equivalence (with its planted fault
+  found unequal), floorplan checks, and both tape-in packages with their
+  antenna runs and readbacks; the clock checks and flow results pass but
+  for the items below, which `signoff/pending` lists.
+- The documents give what the RTL does (interface note, plan), including
+  the queue's size and what overruns it, and what a slot does while its
+  schedule words are late.
 
 ## Open
 
-- Release 2.0: the partition's global route ends one track over on one
-  gcell edge, listed in `signoff/pending` (record 19). The stricter antenna
-  deck's worst ratio is not held 5% below the limit: diodes from a list of
-  the deck's gates reach the partition's nets but not those into SRAM
-  inputs, and they moved the top's route two tracks over on seed 2. The
-  top's route is within capacity on three seeds with its tightest area at
-  100%, so any change must be routed on three seeds again.
-- Release 1.3: the worst setup path runs through ECO 1's new XOR; spare
-  group 13 has no free flip-flop; the new register's clock, reset and scan
-  enable nets are at the fanout limit of 8; scan chain 2 is one flip-flop
-  longer; the ECO script finds nets by release 1.2.2's generated names;
-  the top routes within capacity on seed 2 only and its worst antenna
-  ratio is 198.9.
-- Both grades: test patterns are not generated here, and the IR drop
-  assumes ideal supplies at the block's pins (integration notes, Open at
-  hand-off).
+- Clock targets of the plan, on the sign-off extraction at the slow corner:
+  the 150 MHz partition's bank 4 SRAM is clocked 0.016 ns ahead of the
+  register mean (0.5 to 0.8 ns wanted; the flow's own extraction reads
+  0.604 ns, and the cause of the gap is not found), the 150 MHz top's
+  leaves spread 0.314 ns (0.30 wanted), and the 175 MHz partition's tap
+  store SRAM is 0.494 ns ahead. Sign-off slack passes at every level.
+- Global route: the 150 MHz partition ends one track over on one gcell
+  edge under bank 0 (detailed route clean). Each top routes within
+  capacity on one placement seed of three (seed 1 at 150 MHz, seed 3 at
+  175 MHz), and at 175 MHz that seed's legalization moves one cell 192.4
+  um, past the flow's 150 um (record 22).
+- Two requirements are missed (record 21): the sustained workload
+  synchronizes all 32 carriers only with the loop first order (`LOOP_GAIN`
+  KP 9/16, KI 0), and a burst's search takes 417 cycles at 4 lanes, one
+  over 1,664/L.
+- `ID` stays 0x42530002, so software cannot tell release 2.1 from 1.3 or
+  2.0: a new identifier moved both tops' routes far over capacity.
+- The 175 MHz partition starts at 63.0%, at the edge of the plan's 62%
+  within a point.
+- The 175 MHz grade's antenna margin: the stricter deck reads no marker,
+  but a worst ratio of 199.8 against the 190 planned.
+- Group mutant 19 (a waiting-carrier bit of `GROUP_STATUS` held at 1)
+  survives: no run reads those bits with carrier 4 known idle
+  (`tb/README.rst`).
+- Test patterns are not generated here, and the IR drop assumes ideal
+  supplies at the block's pins (integration notes, Open at hand-off).
 
 ## Building and testing
 
@@ -95,25 +111,27 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the testbenches, the workload at 4, 8 and 9 lanes, the unit
-benches, the layout of both release 1.3 levels and the ECO stage with their
-early sign-off runs and checks, equivalence, the four-state reset check, and
-release 2.0's benches at both levels, synthesis and placed early sign-off.
-It passed on a clean clone of 0793495 (release 2.0's records on 352b4ce) in
-20 minutes, and on 352b4ce in 27 minutes beside the release run.
+benches, the layout of both 150 MHz levels with their early sign-off runs
+and checks, equivalence with its planted fault, the four-state reset check,
+and the 175 MHz grade's benches at both levels, its synthesis and placed
+early sign-off. It passed on a clean clone of e0b66ec (the design commit
+with the fault test's new choice of gate) with an empty `HOME`, in 31
+minutes beside the release run.
 
-`make signoff` signs off all five levels and runs every own check; `make
+`make signoff` signs off all four levels and runs every own check; `make
 tapein` then builds both packages (`build/tapein`, `build/tapein-175`).
 A stage is redone when the content of its inputs changes, and `build/` may
-be a link to a cache folder. Release history: `runs/releases.rst`.
+be a link to a cache folder. `PLACE_SEED=N` places a top on another seed,
+in a build folder of its own (`make BUILD=FOLDER PLACE_SEED=N route-top`).
+Release history: `runs/releases.rst`.
 
 | target | what it makes |
 |---|---|
 | `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-`, `views-` + `group`, `top`, `group175` or `top175` | one flow stage, or the hand-off views |
-| `synth-eco1`, `eco1-sources`, `eco1-top`, `views-eco1` | the same for ECO 1, with the patched sources |
 | `signoff`, `tapein`, `tapein-antenna`, `tapein-readback` | sign-off of every level with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the packages |
-| `bench`, `bench-eco1`, `bench-175`, `bench-lanes`, `unit` | testbenches, lane builds, unit benches |
-| `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-*`, `flow-results`, each with `-eco1` or `-175` | own checks |
-| `path-study-LEVEL-STAGE`, `check-release-digests`, `clock-checks-fault`, `equiv-fault`, `pictures` | path study, release 1.3 digests, checks on planted faults, pictures |
+| `bench`, `bench-175`, `bench-lanes`, `unit` | testbenches, lane builds, unit benches |
+| `flat-timing`, `clock-checks`, `scan-shift`, `xcheck-rtl`, `xcheck-netlist`, `equiv`, `check-floorplan-*`, `flow-results`, each with `-175` | own checks |
+| `path-study-LEVEL-STAGE`, `clock-checks-fault`, `equiv-fault`, `pictures` | path study, checks on planted faults, pictures |
 
 ## Tools
 
