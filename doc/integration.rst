@@ -747,18 +747,23 @@ is new, and scan patterns must be generated from its own netlists.
 Open at hand-off
 ----------------
 
-* ``signoff/pending`` lists one item, ``flow_route_overflow_bsync_group``:
-  at 150 MHz the partition's global route ends one track over its adjusted
-  Metal3 capacity on one gcell edge under bank 0, where the capture wires of
-  the five banks meet the broadcast registers, and detailed routing ends
-  with no violation. The 175 MHz partition ends within capacity (record
-  22).
-* The top's global route depends on the placement seed, and the layout is
-  made with seed 2. At 175 MHz seed 3 ends 14 tracks over (record 22). A
-  base-layer change to either level must be routed on seeds 1, 2 and 3
-  again, since a partition change as small as a few antenna diodes moved
-  the 175 MHz top's seed 2 two tracks over in release 2.0; the route stage
-  stops on any track over.
+* ``signoff/pending`` lists four items (run records 22 and 23). At 150 MHz
+  the partition's global route ends one track over its adjusted Metal3
+  capacity on one gcell edge under bank 0, where the capture wires of the
+  five banks meet the broadcast registers, and detailed routing ends with no
+  violation. The clock checks read, on the sign-off extraction at the slow
+  corner, the 150 MHz partition's bank 4 SRAM only 0.016 ns ahead of the
+  register mean and the 150 MHz top's leaves spread 0.314 ns (0.30 wanted),
+  and the 175 MHz partition's tap store SRAM 0.494 ns ahead; the sign-off
+  slack passes at every level. At 175 MHz one cell of the top moves 192.4 um
+  in the place stage's legalization.
+* The top's global route depends on the placement seed. Each grade's top is
+  laid out on the one seed of three that routes within capacity: seed 1 at
+  150 MHz (seeds 2 and 3 end 5 and 55 tracks over) and seed 3 at 175 MHz
+  (5 and 1 over on seeds 1 and 2). A change to either level, however
+  small, must be routed on seeds 1, 2 and 3 again: a new ``ID`` value moved
+  both tops' routes 28 and 53 tracks over (record 22). The route stage stops
+  on any track over.
 * The strip's rows were about 81% full at the end of release 1.2.2's
   layout. A base-layer change that adds cells to the strip can make
   legalization move registers far from their place: in a study of the
