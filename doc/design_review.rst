@@ -681,7 +681,7 @@ layout runs recorded under runs/.
      - The partition's eco-stage SRAM retap moved bank 4 from a lead inside the plan's range to one 0.3 ns short, and bank 4's reads missed setup at 5.714 ns.
      - high
      - The eco stage moves a tap only where the extracted lead leaves 0.5 to 0.8 ns.
-     - ``make clock-checks``, ``clock-checks-175`` (SRAM leads); sign-off ``slack`` of both partitions; record 22.
+     - ``make clock-checks``, ``clock-checks-175`` (SRAM leads); sign-off ``slack`` of both partitions; record 22. Open on the sign-off extraction: bank 4 at 150 MHz (0.016 ns) and the tap store at 175 MHz (0.494 ns), listed in ``signoff/pending`` (record 23).
    * - 95
      - The sustained workload synchronizes 32 carriers only with the loop first order (KI 0), and a burst's search takes 417 cycles at 4 lanes against 1,664/L = 416.
      - medium
