@@ -17,6 +17,9 @@ RTL in this tree, each laid out from its own synthesis:
   2,380 um (plan, Speed grade at 175 MHz); the uplink gate's four cycles
   take 22.9 ns in place of 26.7 ns.
 
+Release 2.1 is not signed off while the clock checks miss the three targets
+listed under Open.
+
 Release 2.1 carries three repairs of the RTL that releases 1.3 and 2.0
 share: a disabled schedule word no longer opens its carrier, every
 completed search window is searched, in completion order, and a slot whose
@@ -136,7 +139,7 @@ Release history: `runs/releases.rst`.
 ## Tools
 
 The project's sign-off is the command `signoff` (version 1.6d), configured
-for each level in `signoff/`. Only its SIGNOFF PASS counts as signed off.
+for each level in `signoff/`.
 Synthesis, the router, the simulator and the equivalence checker are
 described, with their versions and steps, in `tools/README.rst`, and their
 command lines stay in `tools/`. Open tools do the rest (OpenROAD, OpenSTA,
