@@ -450,7 +450,7 @@ SLVERR of `Clocks and resets`_.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x42530002
+     - 0x42530003
      - design identifier and version (see `Revisions`_)
    * - 0x0004
      - ``CONTROL``
@@ -652,23 +652,38 @@ sample. It is kept as a signed value, ``count`` if below half the current slot
 length, else ``count - length``, per stream and slot number, eight each.
 
 Records leave the four estimate queues one at a time, lowest stream first. A
-record with ``detected`` set adds the error
+record with ``detected`` set has the error
 
 ``e = ts[g][slot] + floor(delay * SAMPLE_PERIOD / 256) - BURST_TIME``
 
-to a sum ``S`` and 1 to a count ``N``. In the first cycle of a slot in which
-the count is at or above ``UPDATE_POINT``, if ``N`` is above 0 and
+and adds it to a sum ``S`` and 1 to a count ``N`` of its own slot number. The
+loop keeps ``S`` and ``N`` for two slot numbers, one even and one odd. A
+record whose slot number differs from the one kept for its parity starts that
+sum and count afresh, so only one timeslot's records are ever summed together.
+
+Every slot has one update point: the first cycle in which the count is at or
+above ``UPDATE_POINT``, or the slot's last cycle if the slot ends before that.
+At the update point of slot ``s`` the loop takes ``S`` and ``N`` of slot
+``s - 1`` (modulo 8) and clears them. Records of slot ``s - 1`` summed in the
+cycle of that point or later count toward no update. If ``N`` is above 0 and
 ``CONTROL.loop_enable`` is 1, the loop computes
 
 * ``m = S / N``, rounded toward zero, then limited to -2048..2047,
-* ``F = F + ((KI * m) >>> 4)``, limited to -2048..2047,
-* ``corr = ((KP * m) >>> 4) + F``, limited to -1024..1023,
+* ``p = m - c[s - 1] - c[s]``, limited to -2048..2047,
+* ``F = F + ((KI * p) >>> 4)``, limited to -2048..2047,
+* ``corr = ((KP * p) >>> 4) + F``, limited to -1024..1023,
 
-and ``corr`` becomes the correction of the current slot. The new slot length
-takes effect within 64 cycles of the update point, and if it is at or below
-the count, the slot ends in the next cycle. ``S`` and ``N`` are cleared at
-every update point, applied or not. ``LOOP_ERROR``, ``LOOP_STATE`` and
-``LOOP_COUNT`` show the last update.
+where ``c[k]`` is the correction of slot ``k``. The records of slot ``s - 1``
+measure the timer as it stood when that slot started, and ``p`` is the error
+with which slot ``s + 1`` will start, so an update never repeats a correction
+that has not yet shown in the records. ``corr`` becomes the correction of slot ``s + 1``.
+It is normally ready within 64 cycles of the update point and takes effect at
+that slot's start. If slot ``s + 1`` has already begun, it takes effect at
+once, and if the new length is at or below the count, the slot ends in the
+next cycle. A slot gets correction 0 when the update point before it started
+no update. ``S`` and ``N`` of slot ``s - 1`` are cleared at every update
+point, applied or not. ``LOOP_ERROR`` shows ``m`` of the last update, and
+``LOOP_STATE`` and ``LOOP_COUNT`` show its ``F``, ``corr`` and ``N``.
 
 An update also needs the last one to have finished. An update point that
 comes while the last update is still waiting behind records or running (in
@@ -680,8 +695,8 @@ Skipped updates
 
 ``STATUS.UPDATE_SKIPPED`` (bit 5) shows that a slot went without a
 correction. It is set in the cycle of an update point at which
-``CONTROL.loop_enable`` is 1 and no update starts, because ``N`` is 0 or the
-last update is still running. An update point with the loop disabled never
+``CONTROL.loop_enable`` is 1 and no update starts, because ``N`` of slot
+``s - 1`` is 0 or the last update is still running. An update point with the loop disabled never
 sets it. It stays set until a write to ``STATUS`` with bit 5 at 1. A write
 with bit 5 at 0 leaves it as it is, and the other bits of a write to
 ``STATUS`` have no effect. A read has no side effect. A core reset clears
@@ -739,3 +754,8 @@ Revisions
        no register shows (a disabled schedule word fires no point, every
        completed window is searched in completion order, a slot keeps a
        carrier closed until its late-fetched word arrives)
+   * - 0x42530003
+     - 2.2
+     - the frame-timing loop as described here: each update takes one slot's
+       records and sets the next slot's correction, and every slot has an
+       update point

@@ -351,7 +351,9 @@ without stalls, and reads its own window's first words much earlier, so every
 word is read before it is rewritten. Each search's deadline is met at every
 ``LANES`` value from 4 to 9 with the windows at 32 and 45. The searches of one
 slot end within 3,400 cycles of the first search start at ``LANES`` 4 and
-1,700 at ``LANES`` 8, inside the 4,500 cycles before the loop must update.
+1,700 at ``LANES`` 8, so every record of a slot has reached the loop about
+1,300 cycles into the next slot at ``LANES`` 4, well before that slot's
+update point takes them.
 
 A search belongs to the slot of the strobe that started the slot it read, and
 its record carries that slot number. Time stamps at the top are kept for all
@@ -380,7 +382,8 @@ Top
        sample for the partition
    * - frame-timing loop
      - second order, updated once a slot at ``UPDATE_POINT`` from the errors
-       of the detected records, with one shared sequential multiplier
+       of the previous slot's detected records, with one shared sequential
+       multiplier
    * - estimate queues
      - one queue of four records per group, since the groups run in step and
        deliver records in the same cycle
@@ -401,10 +404,18 @@ Top
 
 The loop's error of a record is measured from its own stream's strobe time
 stamp, so the loop sees the timer's own phase: a timer started 1,000 cycles
-off the bursts gives an error of about 1,000 at the first update, and a
-constant delay offset is absorbed by the integrator. Corrections change only
-the length of the current slot, and the switching points of a slot that ends
-early fire in its last cycle, so no point is skipped or fired twice.
+off the bursts gives an error of about 1,000 at the first update. At
+``LANES`` 4 a slot's records arrive until about 1,300 cycles into the next
+slot, after that slot's update point would have been reached had the loop
+used its own slot's records. Each update therefore takes the records of the
+slot before, all of which have arrived, and sets the length of the slot
+after. The two corrections that the records have not yet seen are
+subtracted from their mean, so the loop never corrects twice for one error
+and behaves as a loop without delay, only two slots later. A correction
+changes the length of a slot that has not started, so a negative one is
+never cut short by the end of the slot in progress. The switching points of
+a slot that ends early fire in its last cycle, so no point is skipped or
+fired twice.
 
 Timing plan
 -----------

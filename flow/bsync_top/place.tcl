@@ -308,6 +308,26 @@ foreach {masters sites} $placement_padding {
     set_placement_padding -masters $masters -left $sites -right $sites
 }
 
+# SRAM CORNERS
+# The capture registers along each strip SRAM's pin edge send their bits
+# toward the strip's centre, and the wires turn round the SRAM's inner end
+# into the logic beyond it. Cells that global placement packs over that end
+# take the tracks those wires need, so a soft blockage keeps it free.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set inner_end [expr {[$box xCenter] < $channel_x ? [$box xMax] : [$box xMin]}]
+    set reach [expr {[$box xCenter] < $channel_x ? 1 : -1}]
+    lassign $sram_corner_keepout along beyond height
+    set x1 [expr {$inner_end - $reach * [dbu $along]}]
+    set x2 [expr {$inner_end + $reach * [dbu $beyond]}]
+    set keepout [odb::dbBlockage_create $block [expr {min($x1, $x2)}] [$box yMax] [expr {max($x1, $x2)}] \
+        [expr {[$box yMax] + [dbu $height]}]]
+    $keepout setSoft
+}
+
 # PLANNED SRAM LEAD
 # The tree clocks every SRAM ahead of the register leaves. With a
 # placement_sram_lead above 0, placement and repair see that lead already, so

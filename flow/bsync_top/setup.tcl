@@ -154,6 +154,7 @@ set placement_sram_lead 0                   ;# ns of SRAM clock lead that placem
 # read 111% of what detailed routing can fill there and ended two tracks
 # over. One free site beside each spreads them.
 set placement_padding {{sg13g2_a22oi_1 sg13g2_nand4_1} 1}
+set sram_corner_keepout {150.0 30.0 30.0}   ;# um along the SRAM, beyond its end, above it
 
 # The global route's overflow follows the placement's draw, so the top is
 # routed on seeds 1, 2 and 3 and laid out with one that ends within the

@@ -14,11 +14,14 @@ module bsync_slot_timer (
   // loop correction
   input  logic               correction_apply,
   input  logic signed [10:0] correction,
+  input  logic [2:0]         correction_slot,
 
   // timer state
   output logic [12:0]        count,
   output logic [2:0]         slot,
   output logic               update_trigger,
+  output logic [2:0]         update_slot,
+  output logic signed [11:0] update_corrections,
   output logic               prefetch_start,
   output logic               prefetch_restart,
 
@@ -37,11 +40,15 @@ module bsync_slot_timer (
 
   logic [12:0]        count_q;
   logic [2:0]         slot_q;
-  logic               corrected_q;       // the current slot carries a loop correction
-  logic signed [14:0] nominal_last_q;
-  logic signed [14:0] corrected_last_q;
+  logic signed [10:0] slot_correction_q;      // in the current slot's length
+  logic signed [10:0] previous_correction_q;
+  logic signed [10:0] next_correction_q;
+  logic               next_valid_q;
+  logic signed [14:0] last_q;
   logic               update_done_q;
   logic               update_trigger_q;
+  logic [2:0]         update_slot_q;
+  logic signed [11:0] update_corrections_q;
   logic               enable_q;
   logic               prefetch_start_q;
   logic               prefetch_restart_q;
@@ -53,22 +60,25 @@ module bsync_slot_timer (
   (* keep *) logic [3:0]       point_last_cycle_q;
 
   // LENGTH OPTIONS
-  // The corrected length is limited to 8192 cycles so that the count stays within 13 bits.
-  logic signed [15:0] corrected_length;
-  logic signed [15:0] limited_length;
+  // The last count is registered, so both lengths the next cycle can need are formed
+  // ahead of the slot end: the current slot's, and the next slot's if this cycle ends it.
+  // Lengths are limited to 8192 cycles so that the count stays within 13 bits.
+  logic signed [10:0] stay_correction;
+  logic signed [10:0] roll_correction;
+  logic signed [15:0] stay_length;
+  logic signed [15:0] roll_length;
+  logic signed [14:0] stay_last;
+  logic signed [14:0] roll_last;
 
-  assign corrected_length = signed'({3'b000, slot_length}) + 16'(correction);
-  assign limited_length = (corrected_length > LONGEST_SLOT) ? LONGEST_SLOT : corrected_length;
+  logic               correction_waits;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nominal_last_q <= '0;
-      corrected_last_q <= '0;
-    end else begin
-      nominal_last_q <= signed'({2'b00, slot_length}) - 15'sd1;
-      corrected_last_q <= 15'(limited_length - 16'sd1);
-    end
-  end
+  assign correction_waits = correction_apply & (correction_slot == slot_q);
+  assign stay_correction = (correction_apply & ~correction_waits) ? correction : slot_correction_q;
+  assign roll_correction = correction_apply ? correction : (next_valid_q ? next_correction_q : 11'sd0);
+  assign stay_length = signed'({3'b000, slot_length}) + 16'(stay_correction);
+  assign roll_length = signed'({3'b000, slot_length}) + 16'(roll_correction);
+  assign stay_last = 15'(((stay_length > LONGEST_SLOT) ? LONGEST_SLOT : stay_length) - 16'sd1);
+  assign roll_last = 15'(((roll_length > LONGEST_SLOT) ? LONGEST_SLOT : roll_length) - 16'sd1);
 
   // SLOT END
   logic signed [14:0] last_count;
@@ -76,10 +86,18 @@ module bsync_slot_timer (
   logic signed [15:0] count_doubled;
   logic               slot_end;
 
-  assign last_count = corrected_q ? corrected_last_q : nominal_last_q;
+  assign last_count = last_q;
   assign count_signed = signed'({2'b00, count_q});
   assign count_doubled = signed'({2'b00, count_q, 1'b0});
   assign slot_end = timer_enable & ~timer_set & (count_signed >= last_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= '0;
+    end else begin
+      last_q <= slot_end ? roll_last : stay_last;
+    end
+  end
 
   // COUNTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,29 +115,49 @@ module bsync_slot_timer (
     end
   end
 
-  // A correction that arrives in the last cycle of a slot belongs to the next slot.
+  // CORRECTIONS
+  // An update's correction belongs to the slot after its update point. It waits while the
+  // point's own slot runs, and otherwise takes effect at once. One that arrives in the last
+  // cycle of a slot belongs to the next slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corrected_q <= 1'b0;
-    end else if (correction_apply) begin
-      corrected_q <= 1'b1;
+      slot_correction_q <= '0;
+      previous_correction_q <= '0;
+      next_correction_q <= '0;
+      next_valid_q <= 1'b0;
     end else if (slot_end) begin
-      corrected_q <= 1'b0;
+      slot_correction_q <= roll_correction;
+      previous_correction_q <= slot_correction_q;
+      next_valid_q <= 1'b0;
+    end else if (correction_waits) begin
+      next_correction_q <= correction;
+      next_valid_q <= 1'b1;
+    end else begin
+      slot_correction_q <= stay_correction;
     end
   end
 
   // UPDATE POINT
+  // A slot that ends before its count reaches the update point has its point in its last
+  // cycle. The point passes on its slot number and the corrections of that slot and the one
+  // before, which the loop's records have not yet seen.
   logic update_reached;
 
-  assign update_reached = (count_q >= update_point) & ~update_done_q;
+  assign update_reached = ((count_q >= update_point) | slot_end) & ~update_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_done_q <= 1'b0;
       update_trigger_q <= 1'b0;
+      update_slot_q <= '0;
+      update_corrections_q <= '0;
     end else begin
       update_done_q <= ~slot_end & (update_done_q | update_reached);
       update_trigger_q <= update_reached;
+      if (update_reached) begin
+        update_slot_q <= slot_q;
+        update_corrections_q <= 12'(previous_correction_q) + 12'(slot_correction_q);
+      end
     end
   end
 
@@ -171,6 +209,8 @@ module bsync_slot_timer (
   assign count = count_q;
   assign slot = slot_q;
   assign update_trigger = update_trigger_q;
+  assign update_slot = update_slot_q;
+  assign update_corrections = update_corrections_q;
   assign prefetch_start = prefetch_start_q;
   assign prefetch_restart = prefetch_restart_q;
   assign view_count = view_count_q;

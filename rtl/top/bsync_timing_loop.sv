@@ -24,8 +24,11 @@ module bsync_timing_loop (
 
   // slot timer
   input  logic               update_trigger,
+  input  logic [2:0]         update_slot,
+  input  logic signed [11:0] update_corrections,
   output logic               correction_apply,
   output logic signed [10:0] correction,
+  output logic [2:0]         correction_slot,
 
   // status
   output logic signed [11:0] status_error,
@@ -43,6 +46,7 @@ module bsync_timing_loop (
     UPDATE_RANGE,
     UPDATE_DIVIDE,
     UPDATE_MEAN,
+    UPDATE_PREDICT,
     UPDATE_INTEGRAL_START,
     UPDATE_INTEGRAL,
     UPDATE_PROPORTIONAL_START,
@@ -54,10 +58,14 @@ module bsync_timing_loop (
   logic               update_pending_q;
   logic signed [13:0] stamp_q;
   logic signed [18:0] error_q;
-  logic signed [26:0] sum_q;
-  logic [7:0]         count_q;
+  logic [2:0]         record_slot_q;
+  logic [1:0][2:0]    tag;             // slot number summed, one even and one odd
+  logic [1:0][26:0]   sum;
+  logic [1:0][7:0]    count;
   logic signed [26:0] sum_snapshot_q;
   logic [7:0]         count_snapshot_q;
+  logic [2:0]         slot_snapshot_q;
+  logic signed [11:0] corrections_snapshot_q;
   logic [26:0]        magnitude_q;
   logic               negative_q;
   logic               saturated_q;
@@ -65,6 +73,7 @@ module bsync_timing_loop (
   logic [11:0]        dividend_q;      // dividend bits out, quotient bits in
   logic [3:0]         step_q;
   logic signed [11:0] mean_q;
+  logic signed [11:0] predicted_q;
   logic signed [11:0] integral_next_q;
   logic signed [11:0] integral_q;
   logic signed [10:0] correction_q;
@@ -94,7 +103,7 @@ module bsync_timing_loop (
 
   assign record_start = (state_q == IDLE) & record_valid & record_detected;
   assign multiplier_start = record_start | (state_q == UPDATE_INTEGRAL_START) | (state_q == UPDATE_PROPORTIONAL_START);
-  assign multiplicand = (state_q == IDLE) ? signed'({1'b0, sample_period}) : 17'(mean_q);
+  assign multiplicand = (state_q == IDLE) ? signed'({1'b0, sample_period}) : 17'(predicted_q);
 
   always_comb begin
     if (state_q == IDLE) begin
@@ -119,15 +128,21 @@ module bsync_timing_loop (
   // STATE MACHINE
   // Records go ahead of a pending update, because the arbiter hands over a record only
   // when the loop was ready in the cycle before.
-  logic update_busy;
-  logic snapshot;
+  logic       update_busy;
+  logic       snapshot;
+  logic [2:0] update_records_slot;
+  logic       taken;
+  logic [7:0] taken_count;
 
+  assign update_records_slot = update_slot - 3'd1;
+  assign taken = update_records_slot[0];
+  assign taken_count = (tag[taken] == update_records_slot) ? count[taken] : 8'd0;
   assign update_busy = update_pending_q | (state_q >= UPDATE_MAGNITUDE);
-  assign snapshot = update_trigger & loop_enable & (count_q != 8'd0) & ~update_busy;
+  assign snapshot = update_trigger & loop_enable & (taken_count != 8'd0) & ~update_busy;
   assign loop_ready = (state_q == IDLE) & ~update_pending_q;
 
-  // An update point with the loop enabled that starts no update: no record was counted
-  // since the last update, or the last update is still running.
+  // An update point with the loop enabled that starts no update: no record of the slot
+  // before was counted, or the last update is still running.
   assign update_skipped = update_trigger & loop_enable & ~snapshot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,6 +178,9 @@ module bsync_timing_loop (
           end
         end
         UPDATE_MEAN: begin
+          state_q <= UPDATE_PREDICT;
+        end
+        UPDATE_PREDICT: begin
           state_q <= UPDATE_INTEGRAL_START;
         end
         UPDATE_INTEGRAL_START: begin
@@ -217,6 +235,14 @@ module bsync_timing_loop (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_slot_q <= '0;
+    end else if (record_start) begin
+      record_slot_q <= record_slot;
+    end
+  end
+
   bsync_clock_gate u_error_gate (
     .clk       (clk),
     .enable    ((state_q == RECORD_PRODUCT) & product_done),
@@ -232,37 +258,53 @@ module bsync_timing_loop (
     end
   end
 
-  // ERROR SUM
-  // A record summed in the cycle of the update point counts toward the next update. The
-  // restart is selected after the adder, so the trigger stays out of the carry chain, and
-  // the 255-record limit is taken from the count before any restart.
-  logic               sum_clock;
-  logic               accumulate;
-  logic signed [26:0] addend;
-  logic signed [26:0] running_sum;
+  // ERROR SUMS
+  // One sum for an even and one for an odd slot number. A record of a newer slot of the same
+  // parity restarts its sum, and the update point takes and clears the sum of the slot
+  // before its own. A record summed in that cycle for that slot counts toward no update.
+  for (genvar a = 0; a < 2; a++) begin : g_sum
+    logic               sum_clock;
+    logic               summing;
+    logic               restart;
+    logic               accumulate;
+    logic               clear;
+    logic [2:0]         tag_q;
+    logic signed [26:0] sum_q;
+    logic [7:0]         count_q;
 
-  assign accumulate = (state_q == RECORD_SUM) & (count_q != 8'd255);
-  assign addend = accumulate ? 27'(error_q) : 27'sd0;
-  assign running_sum = sum_q + addend;
+    assign summing = (state_q == RECORD_SUM) & (record_slot_q[0] == 1'(a));
+    assign restart = summing & (tag_q != record_slot_q);
+    assign accumulate = summing & ~restart & (count_q != 8'd255);
+    assign clear = update_trigger & (taken == 1'(a)) & (tag_q == update_records_slot);
 
-  bsync_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (update_trigger | (state_q == RECORD_SUM)),
-    .test_mode (test_mode),
-    .gclk      (sum_clock)
-  );
+    bsync_clock_gate u_sum_gate (
+      .clk       (clk),
+      .enable    (summing | clear),
+      .test_mode (test_mode),
+      .gclk      (sum_clock)
+    );
 
-  always_ff @(posedge sum_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_q <= '0;
-      count_q <= '0;
-    end else if (update_trigger) begin
-      sum_q <= addend;
-      count_q <= 8'(accumulate);
-    end else begin
-      sum_q <= running_sum;
-      count_q <= count_q + 8'(accumulate);
+    always_ff @(posedge sum_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_q <= '0;
+        sum_q <= '0;
+        count_q <= '0;
+      end else if (restart) begin
+        tag_q <= record_slot_q;
+        sum_q <= 27'(error_q);
+        count_q <= 8'd1;
+      end else if (clear) begin
+        sum_q <= '0;
+        count_q <= '0;
+      end else if (accumulate) begin
+        sum_q <= sum_q + 27'(error_q);
+        count_q <= count_q + 8'd1;
+      end
     end
+
+    assign tag[a] = tag_q;
+    assign sum[a] = sum_q;
+    assign count[a] = count_q;
   end
 
   // SNAPSHOT AT THE UPDATE POINT
@@ -279,15 +321,20 @@ module bsync_timing_loop (
     if (!rst_n) begin
       sum_snapshot_q <= '0;
       count_snapshot_q <= '0;
+      slot_snapshot_q <= '0;
+      corrections_snapshot_q <= '0;
     end else begin
-      sum_snapshot_q <= sum_q;
-      count_snapshot_q <= count_q;
+      sum_snapshot_q <= signed'(sum[taken]);
+      count_snapshot_q <= taken_count;
+      slot_snapshot_q <= update_slot;
+      corrections_snapshot_q <= update_corrections;
     end
   end
 
   // MEAN BY LONG DIVISION
   // Quotients of 4096 and above saturate, so the division only needs 12 quotient bits.
-  // The clock runs only in the four division states, and the last branch is the mean.
+  // The clock runs only in the division states. The mean then loses the corrections that its
+  // records have not yet seen.
   logic        divide_clock;
   logic        divide_active;
   logic [8:0]  trial;
@@ -296,8 +343,11 @@ module bsync_timing_loop (
   logic        quotient_high;
   logic        quotient_low;
   logic signed [11:0] mean;
+  logic signed [12:0] predicted;
+  logic signed [11:0] predicted_limited;
 
-  assign divide_active = (state_q == UPDATE_MAGNITUDE) | (state_q == UPDATE_RANGE) | (state_q == UPDATE_DIVIDE) | (state_q == UPDATE_MEAN);
+  assign divide_active = (state_q == UPDATE_MAGNITUDE) | (state_q == UPDATE_RANGE) | (state_q == UPDATE_DIVIDE) | (state_q == UPDATE_MEAN)
+    | (state_q == UPDATE_PREDICT);
   assign trial = {remainder_q, dividend_q[11]};
   assign trial_fits = trial >= {1'b0, count_snapshot_q};
   assign quotient = dividend_q;
@@ -311,6 +361,9 @@ module bsync_timing_loop (
       mean = quotient_high ? 12'sd2047 : signed'(quotient);
     end
   end
+
+  assign predicted = 13'(mean_q) - 13'(corrections_snapshot_q);
+  assign predicted_limited = (predicted > 13'sd2047) ? 12'sd2047 : ((predicted < -13'sd2048) ? -12'sd2048 : 12'(predicted));
 
   bsync_clock_gate u_divide_gate (
     .clk       (clk),
@@ -328,6 +381,7 @@ module bsync_timing_loop (
       dividend_q <= '0;
       step_q <= '0;
       mean_q <= '0;
+      predicted_q <= '0;
     end else begin
       if (state_q == UPDATE_MAGNITUDE) begin
         magnitude_q <= sum_snapshot_q[26] ? 27'(-sum_snapshot_q) : 27'(sum_snapshot_q);
@@ -341,8 +395,10 @@ module bsync_timing_loop (
         remainder_q <= trial_fits ? 8'(trial - {1'b0, count_snapshot_q}) : trial[7:0];
         dividend_q <= {dividend_q[10:0], trial_fits};
         step_q <= step_q + 4'd1;
-      end else begin
+      end else if (state_q == UPDATE_MEAN) begin
         mean_q <= mean;
+      end else begin
+        predicted_q <= predicted_limited;
       end
     end
   end
@@ -406,6 +462,7 @@ module bsync_timing_loop (
 
   assign correction_apply = state_q == UPDATE_APPLY;
   assign correction = correction_q;
+  assign correction_slot = slot_snapshot_q;
   assign status_error = status_error_q;
   assign status_integral = integral_q;
   assign status_records = status_records_q;

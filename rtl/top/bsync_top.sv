@@ -219,6 +219,9 @@ module bsync_top (
   // SLOT TIMER
   logic               correction_apply;
   logic               update_trigger;
+  logic [2:0]         update_slot;
+  logic signed [11:0] update_corrections;
+  logic [2:0]         correction_slot;
   logic               prefetch_start;
   logic               prefetch_restart;
   logic [12:0]        view_count;
@@ -229,27 +232,30 @@ module bsync_top (
   logic [3:0]         point_last_cycle;
 
   bsync_slot_timer u_slot_timer (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .timer_enable     (timer_enable),
-    .slot_length      (slot_length),
-    .update_point     (update_point),
-    .timer_set        (timer_set),
-    .timer_set_count  (timer_set_count),
-    .timer_set_slot   (timer_set_slot),
-    .correction_apply (correction_apply),
-    .correction       (loop_correction),
-    .count            (timer_count),
-    .slot             (timer_slot),
-    .update_trigger   (update_trigger),
-    .prefetch_start   (prefetch_start),
-    .prefetch_restart (prefetch_restart),
-    .view_count       (view_count),
-    .view_slot        (view_slot),
-    .view_below_half  (view_below_half),
-    .view_last        (view_last),
-    .point_count      (point_count),
-    .point_last_cycle (point_last_cycle)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .timer_enable       (timer_enable),
+    .slot_length        (slot_length),
+    .update_point       (update_point),
+    .timer_set          (timer_set),
+    .timer_set_count    (timer_set_count),
+    .timer_set_slot     (timer_set_slot),
+    .correction_apply   (correction_apply),
+    .correction         (loop_correction),
+    .correction_slot    (correction_slot),
+    .count              (timer_count),
+    .slot               (timer_slot),
+    .update_trigger     (update_trigger),
+    .update_slot        (update_slot),
+    .update_corrections (update_corrections),
+    .prefetch_start     (prefetch_start),
+    .prefetch_restart   (prefetch_restart),
+    .view_count         (view_count),
+    .view_slot          (view_slot),
+    .view_below_half    (view_below_half),
+    .view_last          (view_last),
+    .point_count        (point_count),
+    .point_last_cycle   (point_last_cycle)
   );
 
   // DOWNLINK STREAMS
@@ -340,29 +346,32 @@ module bsync_top (
 
   // FRAME-TIMING LOOP
   bsync_timing_loop u_timing_loop (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
-    .loop_enable       (loop_enable),
-    .sample_period     (sample_period),
-    .burst_time        (burst_time),
-    .gain_proportional (gain_proportional),
-    .gain_integral     (gain_integral),
-    .record_valid      (record_valid),
-    .record_stream     (record_stream),
-    .record_data       (record_data),
-    .loop_ready        (loop_ready),
-    .stamp_stream      (stamp_read_stream),
-    .stamp_slot        (stamp_read_slot),
-    .stamp_value       (stamp_read_value),
-    .update_trigger    (update_trigger),
-    .correction_apply  (correction_apply),
-    .correction        (loop_correction),
-    .status_error      (loop_error),
-    .status_integral   (loop_integral),
-    .status_records    (loop_records),
-    .status_updates    (loop_updates),
-    .update_skipped    (update_skipped)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .loop_enable        (loop_enable),
+    .sample_period      (sample_period),
+    .burst_time         (burst_time),
+    .gain_proportional  (gain_proportional),
+    .gain_integral      (gain_integral),
+    .record_valid       (record_valid),
+    .record_stream      (record_stream),
+    .record_data        (record_data),
+    .loop_ready         (loop_ready),
+    .stamp_stream       (stamp_read_stream),
+    .stamp_slot         (stamp_read_slot),
+    .stamp_value        (stamp_read_value),
+    .update_trigger     (update_trigger),
+    .update_slot        (update_slot),
+    .update_corrections (update_corrections),
+    .correction_apply   (correction_apply),
+    .correction         (loop_correction),
+    .correction_slot    (correction_slot),
+    .status_error       (loop_error),
+    .status_integral    (loop_integral),
+    .status_records     (loop_records),
+    .status_updates     (loop_updates),
+    .update_skipped     (update_skipped)
   );
 
   // ESTIMATE STORE
