@@ -26,7 +26,7 @@ the area within 7 mm2, the AXI half-rate paths and scan shift. Rows 90 to 95
 belong to the repairs laid out for both grades at once: three faults that
 broke the interface note with legal input, each with the run that fails
 before its mend, and what their layout and the requirements' eased targets
-showed.
+showed. Row 96 belongs to release 2.2, the mended frame-timing loop.
 
 The runs named here are the top testbench's runs (``+test=NAME``), the lane
 builds of ``make bench-lanes`` (the workload at ``LANES`` 4, 8 and 9), and the
@@ -685,5 +685,10 @@ layout runs recorded under runs/.
    * - 95
      - The sustained workload synchronizes 32 carriers only with the loop first order (KI 0), and a burst's search takes 417 cycles at 4 lanes against 1,664/L = 416.
      - medium
-     - Listed as misses of the requirements, with the figures of record 21; the loop's arithmetic is unchanged.
+     - The search time stays listed as a miss of the requirements (record 21). The loop is mended by row 96.
      - ``workload`` with ``+loop_gain=0x0109`` and ``0x0210`` (record 21); the record spacing check of the bench.
+   * - 96
+     - At 4 lanes a slot's records reach the loop until about 1,300 cycles into the next slot, so each update summed the end of one slot and the start of the next and corrected twice for one error. A negative correction larger than what was left of the slot only ended it. The workload then synchronized 32 carriers only with the timer ahead of the bursts and the training sequences at most 4 samples after ``BURST_TIME``, and none with the timer behind them (record 24).
+     - high
+     - Each update takes only the previous slot's records, less the two corrections that they have not seen, and sets the next slot's length; every slot has an update point (interface note, Frame-timing loop). ``ID`` 0x42530003.
+     - ``workload`` from a timer 1,000 cycles behind the bursts with the training sequences 4 samples late (its default), and the matrix of both sides and shifts 0 to 8 at 4 and 9 lanes (record 24).

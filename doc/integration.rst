@@ -733,7 +733,7 @@ At 175 MHz the pins keep their edges and their order, and move with the
 outline: the partitions of the south row stand 3 um higher, those of the
 north row 17 um, and the north-edge pins 20 um. The package's pin table
 gives every position. The ports, registers and cycle behaviour are the same
-at both grades, ``ID`` 0x42530002 included.
+at both grades, ``ID`` 0x42530003 included.
 
 Earlier releases
 ----------------

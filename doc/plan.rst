@@ -500,8 +500,10 @@ changes since the freeze are these:
 * Three repairs of faults that legal input showed (design review, rows 90 to
   92): a disabled schedule word fires no point; every completed window is
   searched, in completion order, from a queue; a slot keeps a carrier closed
-  until its late-fetched schedule word arrives. ``ID`` still reads
-  0x42530002 (interface note, Revisions).
+  until its late-fetched schedule word arrives.
+* The frame-timing loop of release 2.2 (design review, row 96): each update
+  takes the previous slot's records and sets the next slot's length.
+  ``ID`` reads 0x42530003 (interface note, Revisions).
 
 The outline follows from the synthesized partition at ``LANES`` 4 (see
 Levels and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a

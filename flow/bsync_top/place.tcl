@@ -309,10 +309,8 @@ foreach {masters sites} $placement_padding {
 }
 
 # SRAM CORNERS
-# The capture registers along each strip SRAM's pin edge send their bits
-# toward the strip's centre, and the wires turn round the SRAM's inner end
-# into the logic beyond it. Cells that global placement packs over that end
-# take the tracks those wires need, so a soft blockage keeps it free.
+# Global placement keeps out of the strip over each SRAM's inner end, where
+# the wires from its capture registers turn toward the strip's centre.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue

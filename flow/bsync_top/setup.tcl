@@ -154,11 +154,15 @@ set placement_sram_lead 0                   ;# ns of SRAM clock lead that placem
 # read 111% of what detailed routing can fill there and ended two tracks
 # over. One free site beside each spreads them.
 set placement_padding {{sg13g2_a22oi_1 sg13g2_nand4_1} 1}
+# The bits from the capture registers along each strip SRAM turn round its
+# inner end. With the loop of release 2.2 packed over the estimate store's
+# end, the global route ended two tracks over there; a soft blockage 150 um
+# along the SRAM, 30 um beyond its end and 30 um above it keeps those tracks.
 set sram_corner_keepout {150.0 30.0 30.0}   ;# um along the SRAM, beyond its end, above it
 
 # The global route's overflow follows the placement's draw, so the top is
 # routed on seeds 1, 2 and 3 and laid out with one that ends within the
-# adjusted capacity: at 6.666 ns seeds 1, 2 and 3 gave 0, 5 and 55 tracks
+# adjusted capacity: at 6.666 ns seeds 1, 2 and 3 gave 0, 44 and 7 tracks
 # over. The route stage stops on any track over (below).
 set place_seed [flow_env FLOW_PLACE_SEED 1]
 set fanout_limit 8                           ;# the Liberty limit
