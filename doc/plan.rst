@@ -991,16 +991,24 @@ note. The top-level testbench checks the design against it from the ports
 alone, and tests each partition where it stands. Its runs are listed in the
 testbench's own notes and in the design review table.
 One run is the sustained workload: slot timer at 6,000 cycles, all 32
-carriers, eight slots, the timer started off the bursts' timing and new
-samples in every slot. It prints ``FIGURE synced_carriers``,
-``FIGURE missed_switching_points``, ``FIGURE search_cycles`` (the largest
-``elapsed`` of any record), ``FIGURE feedthrough_cycles`` and
-``FIGURE uplink_cycles``.
+carriers, eight slots and new samples in every slot. The first strobe comes
+1,000 cycles before a timer slot starts, and every training sequence sits
+four samples (77 cycles) after ``BURST_TIME``. Options of the run start the
+timer on either side of the bursts and move the training sequences, and the
+early search window then moves up only as far as they need. It prints
+``FIGURE synced_carriers``, ``FIGURE missed_switching_points``,
+``FIGURE search_cycles`` (the largest ``elapsed`` of any record),
+``FIGURE feedthrough_cycles`` and ``FIGURE uplink_cycles``.
 
 A carrier counts as synced when its records of the last two slots are
 detected and match the model, and the timer slots that carry those bursts
 start within one symbol (38 cycles) of the true training sequence less
 ``BURST_TIME``, with their ``rf_gate`` edges where the schedule puts them. The
-workload programs ``LOOP_GAIN`` to KP 9/16 and KI 0, so the loop runs first
-order in it. Exit criterion 2 of the requirements is met with the loop first
-order only, and is missed with it second order.
+workload programs ``LOOP_GAIN`` to 0x1010 (KP and KI both 1), so the loop
+runs second order with both poles at 0. Each correction reaches the timer
+two slots after the bursts that it answers, so from a timer 1,000 cycles off
+the error is within a symbol from the seventh update, in time for the last
+two of eight slots and with none to spare. With KP 9/16 and KI 0 the loop
+needs more than eight slots. The bursts' slots alternate between 312 and
+313 samples, and at these gains the timer follows that alternation with
+about twice its size, up to 18 cycles.

@@ -297,13 +297,16 @@ package bsync_model_pkg;
   localparam logic [63:0] RECORD_EXACT_MASK = ~(64'h000F_FF80_0000_0000 | 64'h0000_0000_07FF_8000);
 
   // FRAME-TIMING LOOP
-  function automatic void loop_update(longint sum, int count, int integrator, int kp, int ki,
+  // corrections: those of the records' slot and the one after, which the records have not seen
+  function automatic void loop_update(longint sum, int count, int corrections, int integrator, int kp, int ki,
                                       output int mean, output int integrator_next, output int correction);
     longint quotient;
+    int predicted;
     quotient = sum / count;
     mean = clamp(quotient, -2048, 2047);
-    integrator_next = clamp(longint'(integrator) + ((ki * mean) >>> 4), -2048, 2047);
-    correction = clamp(longint'((kp * mean) >>> 4) + integrator_next, -1024, 1023);
+    predicted = clamp(longint'(mean) - corrections, -2048, 2047);
+    integrator_next = clamp(longint'(integrator) + ((ki * predicted) >>> 4), -2048, 2047);
+    correction = clamp(longint'((kp * predicted) >>> 4) + integrator_next, -1024, 1023);
   endfunction
 
   function automatic int loop_error(int stamp, int delay, int sample_period, int burst_time);
@@ -461,7 +464,6 @@ package bsync_model_pkg;
   localparam int CONTROL_GATE = 4;
   // Loop latency from the update point to the new slot length, bounded here, not by the specification.
   localparam int LOOP_LATENCY_MAX = 64;
-  localparam int LOOP_LATENCY_GUESS = 16;
 
   // GATE SCHEDULE WORD
   function automatic logic [63:0] schedule_entry(int on_count, int off_count, int ramp, bit enable);
@@ -554,7 +556,7 @@ package bsync_model_pkg;
 
   typedef struct {
     longint  cycle;                        // response of the read that first showed the update
-    longint  previous_poll;
+    longint  previous_poll;                // start of the last poll that did not show it
     int      total;
     int      records;
     int      mean;
@@ -572,11 +574,17 @@ package bsync_model_pkg;
     int      update_point;
     bit      running;
     int      count;                        // held count
-    bit      early;
+    bit      early;                        // a late correction ended the slot at once
+    int      early_low;                    // length range of an early slot
+    int      early_high;
+    longint  late_at;                      // first cycle of the late correction, -1 where it came at the start
     bit      cut;
     int      uncertainty;
     int      poll;
-    bit      applied;
+    bit      applied;                      // the update at this slot's point gave the next slot its correction
+    int      correction;                   // this slot's own correction
+    longint  point;                        // update point in this piece, -1 for none
+    int      corrections;                  // corrections of this slot and the one before, at the point
     int      cut_kind;                     // event that cut the slot, -1 at the end of the log
   } tslot_t;
 
@@ -596,9 +604,10 @@ package bsync_model_pkg;
   typedef struct {
     longint  cycle;                        // as the bench's timer puts it
     int      uncertainty;
+    int      slot;                         // slot number of the timer at the point
     bit      unsure;                       // the point may come anywhere in its slot, or not at all
     int      loop;                         // loop enable at the point: 0, 1, or 2 while a write lands
-    int      sure;                         // records surely counted since the point or reset before
+    int      sure;                         // records of the slot before, surely counted
     int      possible;
     bit      busy;                         // the update of an earlier point may still run
     int      verdict;
@@ -1257,9 +1266,9 @@ package bsync_model_pkg;
     endfunction
 
     function void push_tslot(longint start, longint stop, int slot, int length, int actual, int update_point,
-                                       bit running, int count, bit early, bit cut, int uncertainty, int poll,
-                                       bit applied = 1'b0, int cut_kind = -1);
+                             bit running, int count, bit cut, int uncertainty, int cut_kind = -1);
       tslot_t entry;
+      entry = '{default: 0};
       entry.start = start;
       entry.stop = stop;
       entry.slot = slot;
@@ -1268,15 +1277,24 @@ package bsync_model_pkg;
       entry.update_point = update_point;
       entry.running = running;
       entry.count = count;
-      entry.early = early;
       entry.cut = cut;
       entry.uncertainty = uncertainty;
-      entry.poll = poll;
-      entry.applied = applied;
+      entry.poll = -1;
+      entry.late_at = -1;
+      entry.point = -1;
       entry.cut_kind = cut_kind;
       tslots.push_back(entry);
     endfunction
 
+    bit predicting = 1'b0;                 // a rebuild ahead of time reports nothing
+
+    // Corrected length, limited as the timer limits it
+    function int corrected_length(int length, int correction);
+      return (length + correction > 8192) ? 8192 : length + correction;
+    endfunction
+
+    // The update at the point of slot s sets the correction of slot s + 1. One that is ready before
+    // s + 1 starts waits for it; a later one takes effect at once and may end s + 1 in the next cycle.
     function void rebuild_timer(longint limit);
       bit running;
       int count;
@@ -1284,28 +1302,52 @@ package bsync_model_pkg;
       int length;
       int update_point;
       longint origin;
+      longint span_from;
       int uncertainty;
       int poll;
       bit loop_on;
-      bit decided;
-      bit current_applied;
-      bit current_early;
-      int current_actual;
-      int current_poll;
+      bit point_done;
+      longint point_at;
+      int point_poll;
+      bit point_applied;
+      int point_corrections;
+      int correction;                      // the current slot's
+      int previous_correction;
+      int next_correction;
+      bit late;                            // next_correction reaches the next slot after its start
+      longint late_low;
+      longint late_high;
+      bit slot_late;
+      longint slot_late_low;
+      longint slot_late_high;
+      bit slot_early;
+      int early_low;
+      int early_high;
+      int actual;
       loop_on = 1'b0;
-      decided = 1'b0;
-      current_applied = 1'b0;
-      current_early = 1'b0;
-      current_actual = 6000;
-      current_poll = -1;
       running = 1'b0;
       count = 0;
       slot = 0;
       length = 6000;
       update_point = 5800;
       origin = 0;
+      span_from = 0;
       uncertainty = 0;
       poll = 0;
+      point_done = 1'b0;
+      point_at = -1;
+      point_poll = -1;
+      point_applied = 1'b0;
+      point_corrections = 0;
+      correction = 0;
+      previous_correction = 0;
+      next_correction = 0;
+      late = 1'b0;
+      late_low = 0;
+      late_high = 0;
+      slot_late = 1'b0;
+      slot_late_low = 0;
+      slot_late_high = 0;
       tslots.delete();
       for (int n = 0; n <= timer_events.size(); n++) begin
         timer_event_t event_entry;
@@ -1326,57 +1368,97 @@ package bsync_model_pkg;
           cuts = 1'b1;
         end
 
-        // slots up to this event; a slot's update is decided once its update point has passed
+        // slots up to this event
         if (running) begin
           forever begin
-            if (!decided && update_point < length && origin + update_point < at) begin
-              longint point;
-              point = origin + update_point;
-              decided = 1'b1;
-              while (poll < loop_polls.size() && loop_polls[poll].cycle <= point) begin
-                fail($sformatf("loop update seen at cycle %0d with no update point before it", loop_polls[poll].cycle));
+            actual = corrected_length(length, correction);
+            slot_early = 1'b0;
+            early_low = actual;
+            early_high = actual;
+            if (slot_late) begin
+              int low_end;
+              int high_end;
+              low_end = int'(slot_late_low - origin) + 2;
+              high_end = int'(slot_late_high - origin) + 2;
+              if (low_end < 1)
+                low_end = 1;
+              if (actual < high_end) begin
+                slot_early = 1'b1;
+                early_low = (actual > low_end) ? actual : low_end;
+                early_high = high_end;
+                actual = (early_low + early_high) / 2;
+              end
+            end
+
+            // the point: count at UPDATE_POINT, or the slot's last cycle
+            if (!point_done) begin
+              point_at = origin + ((update_point < actual) ? update_point : actual - 1);
+              if (point_at < span_from)
+                point_at = span_from;
+            end
+            if (!point_done && point_at < at) begin
+              point_done = 1'b1;
+              point_poll = -1;
+              point_applied = 1'b0;
+              point_corrections = previous_correction + correction;
+              next_correction = 0;
+              late = 1'b0;
+              while (poll < loop_polls.size() && loop_polls[poll].cycle <= point_at) begin
+                if (!predicting)
+                  fail($sformatf("loop update seen at cycle %0d with no update point before it", loop_polls[poll].cycle));
                 poll++;
               end
-              if (poll < loop_polls.size() && loop_polls[poll].cycle <= origin + length + update_point) begin
-                current_poll = poll;
+              // An update shows in the first LOOP_COUNT poll after it, so the poll belongs to this point
+              // when the read before it may have come ahead of the update.
+              if (poll < loop_polls.size() && loop_polls[poll].previous_poll <= point_at + LOOP_LATENCY_MAX) begin
+                point_poll = poll;
                 poll++;
-                if (loop_polls[current_poll].records > 0 && loop_on) begin
-                  int corrected;
-                  current_applied = 1'b1;
-                  corrected = length + loop_polls[current_poll].correction;
-                  if (corrected - 1 > update_point + LOOP_LATENCY_MAX)
-                    current_actual = corrected;
-                  else begin
-                    current_actual = update_point + LOOP_LATENCY_GUESS;
-                    current_early = 1'b1;
-                  end
+              end
+              if (point_poll >= 0 && loop_polls[point_poll].records > 0 && loop_on) begin
+                longint ready;
+                point_applied = 1'b1;
+                next_correction = loop_polls[point_poll].correction;
+                ready = point_at + LOOP_LATENCY_MAX;
+                if (loop_polls[point_poll].cycle < ready)
+                  ready = loop_polls[point_poll].cycle;
+                if (ready >= origin + actual) begin
+                  late = 1'b1;
+                  late_low = point_at + 4;
+                  late_high = ready;
                 end
               end
             end
-            if (!current_applied)
-              current_actual = length;
-            if (origin + current_actual > at || (!decided && update_point < length)) begin
+
+            if (origin + actual > at) begin
               if (cuts)
-                push_tslot(origin, at, slot, length, current_actual, update_point, 1'b1, 0, current_early, 1'b1,
-                           uncertainty, current_poll, current_applied, cut_kind);
+                record_piece(origin, at, slot, length, actual, update_point, 1'b1, cut_kind, uncertainty, point_done, point_at,
+                             point_poll, point_applied, point_corrections, correction, slot_early, early_low, early_high,
+                             slot_late, slot_late_low);
               break;
             end
-            push_tslot(origin, origin + current_actual, slot, length, current_actual, update_point, 1'b1, 0, current_early,
-                       1'b0, uncertainty, current_poll, current_applied);
-            if (current_early)
-              uncertainty += LOOP_LATENCY_MAX;
-            origin += current_actual;
+            record_piece(origin, origin + actual, slot, length, actual, update_point, 1'b0, -1, uncertainty, point_done, point_at,
+                         point_poll, point_applied, point_corrections, correction, slot_early, early_low, early_high,
+                         slot_late, slot_late_low);
+            if (slot_early)
+              uncertainty += (early_high - early_low) / 2 + 1;
+            origin += actual;
+            span_from = origin;
             slot = (slot + 1) % 8;
-            decided = 1'b0;
-            current_poll = -1;
-            current_applied = 1'b0;
-            current_early = 1'b0;
+            previous_correction = correction;
+            correction = next_correction;
+            slot_late = late;
+            slot_late_low = late_low;
+            slot_late_high = late_high;
+            next_correction = 0;
+            late = 1'b0;
+            point_done = 1'b0;
+            point_poll = -1;
+            point_applied = 1'b0;
           end
           if (cuts)
             count = int'(at - origin);
         end else if (cuts && at > origin)
-          push_tslot(origin, at, slot, length, length, update_point, 1'b0, count, 1'b0, 1'b1, uncertainty, -1, 1'b0,
-                     cut_kind);
+          push_tslot(origin, at, slot, length, length, update_point, 1'b0, count, 1'b1, uncertainty, cut_kind);
 
         if (n == timer_events.size())
           break;
@@ -1389,16 +1471,28 @@ package bsync_model_pkg;
             length = 6000;
             update_point = 5800;
             origin = at;
+            span_from = at;
             uncertainty = 0;
+            correction = 0;
+            previous_correction = 0;
+            next_correction = 0;
+            late = 1'b0;
+            slot_late = 1'b0;
+            point_done = 1'b0;
+            point_poll = -1;
+            point_applied = 1'b0;
             while (poll < loop_polls.size() && loop_polls[poll].cycle <= at)
               poll++;
           end
           // A count at or past the slot's last one ends the slot in the next cycle.
           EVENT_SET: begin
-            count = (event_entry.count < length - 1) ? event_entry.count : length - 1;
+            int last;
+            last = corrected_length(length, correction) - 1;
+            count = (event_entry.count < last) ? event_entry.count : last;
             slot = event_entry.slot;
             uncertainty = int'(event_entry.high - event_entry.low) / 2 + 3;
             origin = running ? at - count : at;
+            span_from = at;
           end
           EVENT_CONTROL: begin
             bit enable;
@@ -1407,6 +1501,7 @@ package bsync_model_pkg;
             if (enable && !running) begin
               running = 1'b1;
               origin = at - count;
+              span_from = at;
               uncertainty = int'(event_entry.high - event_entry.low) / 2 + 3;
             end else if (!enable && running) begin
               running = 1'b0;
@@ -1419,12 +1514,24 @@ package bsync_model_pkg;
             update_point = event_entry.value;
           default: ;
         endcase
-        if (cuts) begin
-          decided = 1'b0;
-          current_poll = -1;
-          current_applied = 1'b0;
-          current_early = 1'b0;
-        end
+      end
+    endfunction
+
+    function void record_piece(longint start, longint stop, int slot, int length, int actual, int update_point, bit cut,
+                               int cut_kind, int uncertainty, bit point_done, longint point_at, int point_poll,
+                               bit point_applied, int point_corrections, int correction, bit early, int early_low,
+                               int early_high, bit late, longint late_low);
+      push_tslot(start, stop, slot, length, actual, update_point, 1'b1, 0, cut, uncertainty, cut_kind);
+      tslots[tslots.size() - 1].correction = correction;
+      tslots[tslots.size() - 1].early = early;
+      tslots[tslots.size() - 1].early_low = early_low;
+      tslots[tslots.size() - 1].early_high = early_high;
+      tslots[tslots.size() - 1].late_at = late ? late_low : -1;
+      if (point_done && point_at >= start && point_at < stop) begin
+        tslots[tslots.size() - 1].point = point_at;
+        tslots[tslots.size() - 1].poll = point_poll;
+        tslots[tslots.size() - 1].applied = point_applied;
+        tslots[tslots.size() - 1].corrections = point_corrections;
       end
     endfunction
 
@@ -1433,20 +1540,26 @@ package bsync_model_pkg;
         note($sformatf("loop poll %0d at %0d: total %0d records %0d error %0d F %0d correction %0d", n, loop_polls[n].cycle,
                        loop_polls[n].total, loop_polls[n].records, loop_polls[n].mean, loop_polls[n].integrator, loop_polls[n].correction));
       foreach (tslots[k])
-        note($sformatf("timer slot %0d: %0d..%0d slot %0d length %0d actual %0d running %0d early %0d cut %0d poll %0d applied %0d",
+        note($sformatf("timer slot %0d: %0d..%0d slot %0d length %0d actual %0d running %0d early %0d (%0d..%0d) late %0d cut %0d point %0d poll %0d applied %0d correction %0d",
                        k, tslots[k].start, tslots[k].stop, tslots[k].slot, tslots[k].length, tslots[k].actual,
-                       tslots[k].running, tslots[k].early, tslots[k].cut, tslots[k].poll, tslots[k].applied));
+                       tslots[k].running, tslots[k].early, tslots[k].early_low, tslots[k].early_high, tslots[k].late_at,
+                       tslots[k].cut, tslots[k].point, tslots[k].poll, tslots[k].applied, tslots[k].correction));
     endfunction
 
+    // A piece that follows a set or a start covers the cycles from the cut before it, not from its count 0.
     function int tslot_at(longint at);
-      for (int k = tslots.size() - 1; k >= 0; k--)
-        if (tslots[k].start <= at && (at < tslots[k].stop || k == tslots.size() - 1))
+      for (int k = tslots.size() - 1; k >= 0; k--) begin
+        longint from;
+        from = (k > 0 && tslots[k - 1].cut && tslots[k - 1].stop > tslots[k].start) ? tslots[k - 1].stop : tslots[k].start;
+        if (from <= at && (at < tslots[k].stop || k == tslots.size() - 1))
           return k;
+      end
       return -1;
     endfunction
 
     // The slot number filled into a strobe and its time stamp.
-    function void strobe_fill(longint strobe_cycle, output int slot, output int stamp, output int uncertainty);
+    function void strobe_fill(longint strobe_cycle, output int slot, output int stamp, output int uncertainty,
+                              input bit quiet = 1'b0);
       int k;
       int count;
       int length;
@@ -1459,13 +1572,13 @@ package bsync_model_pkg;
       end
       if (tslots[k].running) begin
         count = int'(strobe_cycle + 1 - tslots[k].start);
-        length = (count >= tslots[k].update_point) ? tslots[k].actual : tslots[k].length;
+        length = (tslots[k].late_at >= 0 && strobe_cycle + 1 < tslots[k].late_at) ? tslots[k].length : tslots[k].actual;
       end else begin
         count = tslots[k].count;
         length = tslots[k].length;
       end
       uncertainty = tslots[k].uncertainty + 2;
-      if (tslots[k].running && (count - length / 2 < uncertainty + 2) && (length / 2 - count < uncertainty + 2))
+      if (!quiet && tslots[k].running && (count - length / 2 < uncertainty + 2) && (length / 2 - count < uncertainty + 2))
         fail($sformatf("bench: strobe at cycle %0d falls too near the half slot (count %0d of %0d)", strobe_cycle, count, length));
       if (count < length / 2) begin
         slot = tslots[k].slot;
@@ -1825,6 +1938,72 @@ package bsync_model_pkg;
           phase_group[k] = (k > 0) ? phase_group[k - 1] + 1 : 0;
     endfunction
 
+    // Slot number of a record as its strobe filled it in
+    function int record_slot(int n);
+      int slot;
+      int stamp;
+      int uncertainty;
+      if (instances[expected[n].instance_index].fixed_slot >= 0)
+        return instances[expected[n].instance_index].fixed_slot;
+      strobe_fill(instances[expected[n].instance_index].strobe_cycle, slot, stamp, uncertainty, 1'b1);
+      return slot;
+    endfunction
+
+    // Records that the point of slot number `slot` at `at` takes: those of the slot before, summed
+    // after `from` (the last point of the same slot number, or a reset) and before the point. A later
+    // record of another slot number of the same parity restarts the sum and drops them.
+    function void point_records(int slot, longint at, int margin, longint from, int from_uncertainty,
+                                output int sure, output int possible, output int members[$]);
+      int wanted;
+      int slots [];
+      wanted = (slot + 7) % 8;
+      sure = 0;
+      possible = 0;
+      members.delete();
+      slots = new[expected.size()];
+      foreach (expected[n])
+        slots[n] = expected[n].result.detected ? record_slot(n) : -1;
+      foreach (expected[n])
+        if (slots[n] == wanted && expected[n].earliest <= at + margin + 4 && expected[n].deadline + 20 >= from - from_uncertainty) begin
+          bit dropped;
+          bit may_drop;
+          dropped = 1'b0;
+          may_drop = 1'b0;
+          foreach (expected[r])
+            if (slots[r] >= 0 && slots[r] != wanted && slots[r] % 2 == wanted % 2 &&
+                expected[r].earliest <= at + margin + 4 && expected[r].deadline + 20 >= expected[n].earliest) begin
+              may_drop = 1'b1;
+              if (!expected[r].maybe && expected[r].earliest >= expected[n].deadline + 20 && expected[r].deadline + 20 <= at - margin)
+                dropped = 1'b1;
+            end
+          if (dropped)
+            continue;
+          possible++;
+          members.push_back(n);
+          if (!may_drop && !expected[n].maybe && expected[n].earliest >= from + from_uncertainty + 4 &&
+              expected[n].deadline + 20 <= at - margin)
+            sure++;
+        end
+    endfunction
+
+    // Last clear of a slot number's sum before a point: the point before of the same slot number, or a reset
+    function longint clear_before(longint at, int slot, output int uncertainty);
+      longint from;
+      from = 0;
+      uncertainty = 0;
+      foreach (tslots[k])
+        if (tslots[k].point >= 0 && tslots[k].point < at && tslots[k].slot == slot) begin
+          from = tslots[k].point;
+          uncertainty = tslots[k].uncertainty + 3;
+        end
+      foreach (timer_events[n])
+        if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= from - uncertainty && timer_events[n].low < at) begin
+          from = timer_events[n].high;
+          uncertainty = 0;
+        end
+      return from;
+    endfunction
+
     function void check_loop();
       int integrator;
       int phase_group [];
@@ -1835,64 +2014,64 @@ package bsync_model_pkg;
       for (int k = 0; k < tslots.size(); k++) begin
         loop_poll_t entry;
         longint point;
-        longint previous_point;
+        longint from;
+        int from_uncertainty;
+        int margin;
+        int members [$];
         int low;
         int high;
         int sure;
         int possible;
+        int counted;
         int mean;
         int integrator_next;
         int correction;
         int tolerance;
         int single;
         int single_error;
-        if (tslots[k].poll < 0)
+        if (tslots[k].poll < 0 || tslots[k].point < 0)
           continue;
         entry = loop_polls[tslots[k].poll];
-        if (k > 0 && tslots[k - 1].running)
-          previous_point = tslots[k - 1].start + tslots[k - 1].update_point;
-        else
-          previous_point = tslots[k].start;
-        point = tslots[k].start + tslots[k].update_point;
         if (entry.records == 0 || !tslots[k].applied)
           continue;
+        point = tslots[k].point;
+        margin = tslots[k].uncertainty + 3;
+        from = clear_before(point, tslots[k].slot, from_uncertainty);
+        point_records(tslots[k].slot, point, margin, from, from_uncertainty, sure, possible, members);
+        if (entry.records < sure || entry.records > possible)
+          fail($sformatf("loop update at cycle %0d of slot %0d took %0d records, expected %0d..%0d of slot %0d",
+                         point, tslots[k].slot, entry.records, sure, possible, (tslots[k].slot + 7) % 8));
         low = 1 << 30;
         high = -(1 << 30);
-        sure = 0;
-        possible = 0;
         tolerance = 0;
+        counted = 0;
         single = -1;
         single_error = 0;
-        foreach (expected[n])
-          if (!expected[n].maybe && expected[n].result.detected && instances[expected[n].instance_index].fixed_slot < 0 &&
-              expected[n].earliest <= point + 4 && expected[n].deadline + 20 >= previous_point) begin
+        foreach (members[i])
+          if (instances[expected[members[i]].instance_index].fixed_slot < 0) begin
             int error;
             int uncertainty;
-            error = record_error(n, uncertainty);
-            single = (possible == 0) ? n : -1;
+            error = record_error(members[i], uncertainty);
+            single = (counted == 0) ? members[i] : -1;
             single_error = error;
+            counted++;
             if (uncertainty > tolerance)
               tolerance = uncertainty;
-            possible++;
-            if (expected[n].earliest >= previous_point + 4 && expected[n].deadline + 20 <= point)
-              sure++;
             if (error < low)
               low = error;
             if (error > high)
               high = error;
           end
-        if (entry.records < sure || entry.records > possible)
-          fail($sformatf("loop update of slot at %0d took %0d records, expected %0d..%0d", tslots[k].start, entry.records, sure, possible));
-        if (possible > 0) begin
+        if (counted > 0 && counted == possible) begin
           low = clamp(low - tolerance - 1, -2048, 2047);
           high = clamp(high + tolerance + 1, -2048, 2047);
           if (entry.mean < low || entry.mean > high)
-            fail($sformatf("LOOP_ERROR %0d of the update at cycle %0d outside the records' errors %0d..%0d",
-                           entry.mean, point, low, high));
+            fail($sformatf("LOOP_ERROR %0d of the update at cycle %0d outside the errors %0d..%0d of the records of slot %0d",
+                           entry.mean, point, low, high, (tslots[k].slot + 7) % 8));
         end
 
         // one record: its error less the model's is the timer phase, the same for every stamp of the phase group
-        if (possible == 1 && entry.records == 1 && single >= 0 && single_error > -2000 && single_error < 2000) begin
+        if (possible == 1 && counted == 1 && entry.records == 1 && single >= 0 && single_error > -2000 && single_error < 2000) begin
           int strobe_slot;
           strobe_slot = tslot_at(instances[expected[single].instance_index].strobe_cycle + 1);
           if (strobe_slot >= 0 && tslots[strobe_slot].running) begin
@@ -1906,10 +2085,12 @@ package bsync_model_pkg;
                              entry.mean, point, entry.mean - single_error, phase_point[key], phase_seen[key]));
           end
         end
-        loop_update(entry.mean, 1, integrator, entry.gain & 8'hFF, (entry.gain >> 8) & 8'hFF, mean, integrator_next, correction);
+        loop_update(entry.mean, 1, tslots[k].corrections, integrator, entry.gain & 8'hFF, (entry.gain >> 8) & 8'hFF,
+                    mean, integrator_next, correction);
         if (entry.integrator != integrator_next || entry.correction != correction)
-          fail($sformatf("loop update at cycle %0d: F %0d corr %0d, expected F %0d corr %0d from error %0d, F %0d, gains %h",
-                         point, entry.integrator, entry.correction, integrator_next, correction, entry.mean, integrator, entry.gain));
+          fail($sformatf("loop update at cycle %0d: F %0d corr %0d, expected F %0d corr %0d from error %0d, corrections %0d, F %0d, gains %h",
+                         point, entry.integrator, entry.correction, integrator_next, correction, entry.mean,
+                         tslots[k].corrections, integrator, entry.gain));
         integrator = entry.integrator;
       end
     endfunction
@@ -1966,11 +2147,12 @@ package bsync_model_pkg;
       return 1'b0;
     endfunction
 
-    function void add_point(longint at, int uncertainty, bit unsure);
+    function void add_point(longint at, int uncertainty, int slot, bit unsure);
       update_point_t entry;
       entry = '{default: 0};
       entry.cycle = at;
       entry.uncertainty = uncertainty;
+      entry.slot = slot;
       entry.unsure = unsure;
       entry.started = -1;
       points.push_back(entry);
@@ -1994,14 +2176,19 @@ package bsync_model_pkg;
         if (!pointed) begin
           if (entry.running) begin
             if (span_start - entry.start >= entry.update_point) begin
-              add_point(span_start, uncertainty, unsure);
+              add_point(span_start, uncertainty, entry.slot, unsure);
               pointed = 1'b1;
             end else if (entry.start + entry.update_point < entry.stop) begin
-              add_point(entry.start + entry.update_point, uncertainty, unsure);
+              add_point(entry.start + entry.update_point, uncertainty, entry.slot, unsure);
+              pointed = 1'b1;
+            end else if (!entry.cut && entry.stop > span_start) begin
+              // the slot ends before its count reaches UPDATE_POINT
+              add_point(entry.stop - 1, uncertainty + (entry.early ? (entry.early_high - entry.early_low) / 2 + 1 : 0),
+                        entry.slot, unsure);
               pointed = 1'b1;
             end
           end else if (entry.count >= entry.update_point && entry.stop > span_start) begin
-            add_point(span_start, uncertainty, unsure);
+            add_point(span_start, uncertainty, entry.slot, unsure);
             pointed = 1'b1;
           end
         end
@@ -2010,15 +2197,28 @@ package bsync_model_pkg;
       end
     endfunction
 
-    // Record window start: the point or core reset before
+    // An update point may come within `window` cycles of `at`, as far as the logs tell now
+    function bit point_near(longint at, int window);
+      predicting = 1'b1;
+      rebuild_timer(at + 2 * window);
+      predicting = 1'b0;
+      find_points();
+      foreach (points[i])
+        if (points[i].cycle + points[i].uncertainty + 4 >= at && points[i].cycle - points[i].uncertainty - 4 <= at + window)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Record window start: the last point of the same slot number, or a core reset
     function longint window_start(int index, output int uncertainty);
       longint from;
       from = 0;
       uncertainty = 0;
-      if (index > 0) begin
-        from = points[index - 1].cycle;
-        uncertainty = points[index - 1].uncertainty;
-      end
+      for (int j = 0; j < index; j++)
+        if (points[j].slot == points[index].slot) begin
+          from = points[j].cycle;
+          uncertainty = points[j].uncertainty;
+        end
       foreach (timer_events[n])
         if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= from - uncertainty &&
             timer_events[n].low < points[index].cycle) begin
@@ -2063,26 +2263,31 @@ package bsync_model_pkg;
         int margin;
         longint from;
         int from_uncertainty;
+        longint previous;
+        int previous_uncertainty;
+        int members [$];
         at = points[i].cycle;
         margin = points[i].uncertainty;
         from = window_start(i, from_uncertainty);
         points[i].loop = loop_state(at - margin, at + margin);
-        points[i].sure = 0;
-        points[i].possible = 0;
-        foreach (expected[n])
-          if (expected[n].result.detected && expected[n].earliest <= at + margin + 4 &&
-              expected[n].deadline + 20 >= from - from_uncertainty) begin
-            points[i].possible++;
-            if (!expected[n].maybe && expected[n].earliest >= from + from_uncertainty + 4 &&
-                expected[n].deadline + 20 <= at - margin)
-              points[i].sure++;
-          end
+        point_records(points[i].slot, at, margin, from, from_uncertainty, points[i].sure, points[i].possible, members);
         points[i].busy = 1'b0;
         for (int j = 0; j < i; j++)
           if (points[j].verdict == POINT_UPDATE || (points[j].verdict == POINT_EITHER && points[j].started != 0))
             if (at - margin <= points[j].cycle + points[j].uncertainty + LOOP_LATENCY_MAX)
               points[i].busy = 1'b1;
-        points[i].started = started_at(i, from, from_uncertainty);
+        previous = 0;
+        previous_uncertainty = 0;
+        if (i > 0) begin
+          previous = points[i - 1].cycle;
+          previous_uncertainty = points[i - 1].uncertainty;
+        end
+        foreach (timer_events[n])
+          if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= previous - previous_uncertainty && timer_events[n].low < at) begin
+            previous = timer_events[n].high;
+            previous_uncertainty = 0;
+          end
+        points[i].started = started_at(i, previous, previous_uncertainty);
         if (points[i].started > 1)
           fail($sformatf("LOOP_COUNT shows %0d updates for the update point at cycle %0d", points[i].started, at));
         if (points[i].loop == 0)
@@ -2256,8 +2461,9 @@ package bsync_model_pkg;
         edges.push_back(edge_entry);
     endfunction
 
+    // A point in the slot's last cycle moves the gain in the next slot, with that slot's ramp_step.
     function void gate_slot(inout gate_state_t state, input logic [63:0] entry, input longint base, input int length,
-                                      input int carrier, inout gate_edge_t edges[$]);
+                                      input int carrier, inout gate_edge_t edges[$], input int next_ramp = -1);
       longint on_at;
       longint off_at;
       int on_count;
@@ -2273,13 +2479,25 @@ package bsync_model_pkg;
       off_count = entry[28:16];
       on_at = base + ((on_count < length - 1) ? on_count : length - 1);
       off_at = base + ((off_count < length - 1) ? off_count : length - 1);
-      if (on_at == off_at)
+      if (on_at == off_at) begin
+        if (on_at == base + length - 1 && next_ramp >= 0) begin
+          gate_advance(state, on_at - 1, carrier, edges);
+          state.ramp = next_ramp;
+        end
         gate_fire(state, on_at, 1'b1, 1'b1, carrier, edges);
-      else if (on_at < off_at) begin
+      end else if (on_at < off_at) begin
         gate_fire(state, on_at, 1'b1, 1'b0, carrier, edges);
+        if (off_at == base + length - 1 && next_ramp >= 0) begin
+          gate_advance(state, off_at - 1, carrier, edges);
+          state.ramp = next_ramp;
+        end
         gate_fire(state, off_at, 1'b0, 1'b1, carrier, edges);
       end else begin
         gate_fire(state, off_at, 1'b0, 1'b1, carrier, edges);
+        if (on_at == base + length - 1 && next_ramp >= 0) begin
+          gate_advance(state, on_at - 1, carrier, edges);
+          state.ramp = next_ramp;
+        end
         gate_fire(state, on_at, 1'b1, 1'b0, carrier, edges);
       end
     endfunction
@@ -2315,6 +2533,7 @@ package bsync_model_pkg;
     endfunction
 
     gate_state_t gate_states [32];
+    int          next_ramps [32];              // ramp_step of the next slot's word, -1 where it is not settled
     longint      gate_slot_base [$];
     int          gate_slot_index [$];
     bit          gate_ok [int];
@@ -2334,9 +2553,9 @@ package bsync_model_pkg;
           state = gate_states[c];
           if (warm && warm_words[c].size() > 0) begin
             state.time_now = warm_base - 1;
-            gate_slot(state, warm_words[c][0], warm_base, warm_length, c, all);
+            gate_slot(state, warm_words[c][0], warm_base, warm_length, c, all, int'(words[c][0][39:32]));
           end
-          gate_slot(state, words[c][0], base, length, c, all);
+          gate_slot(state, words[c][0], base, length, c, all, next_ramps[c]);
         end
       foreach (all[n])
         if (all[n].cycle >= base)
@@ -2367,7 +2586,7 @@ package bsync_model_pkg;
     // Edges of carrier c in one slot from the first candidate word whose edges all appear, or else from the
     // first candidate. Edges that may fall at or after first_base are checked; the carrier's state moves on.
     function bit gate_check_carrier(int c, input logic [63:0] candidates[$], input longint base, input int length,
-                                    input longint first_base, input int slot);
+                                    input longint first_base, input int slot, input int next_ramp = -1);
       gate_state_t chosen_state;
       gate_edge_t chosen [$];
       bit found;
@@ -2378,7 +2597,7 @@ package bsync_model_pkg;
         if (found)
           continue;
         state = gate_states[c];
-        gate_slot(state, candidates[v], base, length, c, trial);
+        gate_slot(state, candidates[v], base, length, c, trial, next_ramp);
         trial = trial.find(edge_entry) with (edge_entry.cycle + edge_entry.tolerance >= first_base);
         if (count_matches(trial) == trial.size()) begin
           found = 1'b1;
@@ -2388,7 +2607,7 @@ package bsync_model_pkg;
       end
       if (!found) begin
         chosen_state = gate_states[c];
-        gate_slot(chosen_state, candidates[0], base, length, c, chosen);
+        gate_slot(chosen_state, candidates[0], base, length, c, chosen, next_ramp);
         chosen = chosen.find(edge_entry) with (edge_entry.cycle + edge_entry.tolerance >= first_base);
       end
       foreach (chosen[n]) begin
@@ -2446,6 +2665,19 @@ package bsync_model_pkg;
         if (!tslots[k].running || tslots[k].cut || tslots[k].start < from || tslots[k].stop > to)
           continue;
         fetch_candidates(k, words);
+        for (int c = 0; c < 32; c++)
+          next_ramps[c] = -1;
+        if (k + 1 < tslots.size() && tslots[k + 1].running && tslots[k + 1].start == tslots[k].stop) begin
+          logic [63:0] following [32][$];
+          fetch_candidates(k + 1, following);
+          for (int c = 0; c < 32; c++)
+            if (following[c].size() > 0) begin
+              next_ramps[c] = following[c][0][39:32];
+              for (int v = 1; v < following[c].size(); v++)
+                if (following[c][v][39:32] != following[c][0][39:32])
+                  next_ramps[c] = -1;
+            end
+        end
         // The first slot checked follows a slot that sets up the carriers, itself fetched in a full slot.
         warm = 1'b0;
         if (first_k < 0) begin
@@ -2474,8 +2706,8 @@ package bsync_model_pkg;
           low_delta = delta_known ? delta : (delta_ranged ? delta_low : -tslots[k].uncertainty - 4);
           high_delta = delta_known ? delta : (delta_ranged ? delta_high : tslots[k].uncertainty + 24);
           worst_score = 1 << 30;
-          low_length = tslots[k].early ? tslots[k].update_point + 1 : length;
-          high_length = tslots[k].early ? tslots[k].update_point + LOOP_LATENCY_MAX + 1 : length;
+          low_length = tslots[k].early ? tslots[k].early_low : length;
+          high_length = tslots[k].early ? tslots[k].early_high : length;
           for (int d = low_delta; d <= high_delta; d++)
             for (int l = low_length; l <= high_length; l++) begin
               int score;
@@ -2511,7 +2743,7 @@ package bsync_model_pkg;
               if (warm_words[c].size() > 0) begin
                 gate_states[c].time_now = tslots[k - 1].start + delta - 1;
                 void'(gate_check_carrier(c, warm_words[c], tslots[k - 1].start + delta, tslots[k - 1].actual, first_base,
-                                         tslots[k - 1].slot));
+                                         tslots[k - 1].slot, (words[c].size() > 0) ? int'(words[c][0][39:32]) : -1));
               end
         end
         last_stop = base + length;
@@ -2519,13 +2751,14 @@ package bsync_model_pkg;
         gate_slot_index.push_back(k);
 
         for (int c = 0; c < 32; c++)
-          gate_ok[32 * k + c] = (words[c].size() > 0) && gate_check_carrier(c, words[c], base, length, first_base, tslots[k].slot);
+          gate_ok[32 * k + c] = (words[c].size() > 0) && gate_check_carrier(c, words[c], base, length, first_base, tslots[k].slot,
+                                                                             next_ramps[c]);
         // an early end that no edge of its own slot shows is found from the next slot's edges
         if (tslots[k].early && worst_score == best_score) begin
           delta_known = 1'b0;
           delta_ranged = 1'b1;
-          delta_low = delta + tslots[k].update_point + 1 - tslots[k].actual;
-          delta_high = delta + tslots[k].update_point + LOOP_LATENCY_MAX + 1 - tslots[k].actual;
+          delta_low = delta + tslots[k].early_low - tslots[k].actual;
+          delta_high = delta + tslots[k].early_high - tslots[k].actual;
         end else if (tslots[k].early)
           delta += best_length - tslots[k].actual;
       end

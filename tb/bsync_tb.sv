@@ -9,6 +9,7 @@ module bsync_tb;
   int       aclk_phase = 0;
   real      period_ns = 6.666;
   longint   cycle_limit = 300000;
+  int       error_limit = 400;
   bsync_rng rng;
   bsync_scoreboard sb;
   bit       run_done = 1'b0;
@@ -29,6 +30,8 @@ module bsync_tb;
       ;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
+    if ($value$plusargs("error_limit=%d", error_limit))
+      ;
     rng = new(longint'(seed) * 1000003 + aclk_phase);
     sb = new(rng);
     sb.verbose = $test$plusargs("verbose");
@@ -145,6 +148,8 @@ module bsync_tb;
     run_done = 1'b1;
     if (!flag_checked) begin
       sb.rebuild_timer(cycle);
+      if (sb.verbose)
+        sb.dump_timer();
       sb.check_flag();
     end
     $display("SUMMARY test=%s seed=%0d aphase=%0d cycles=%0d errors=%0d", test_name, seed, aclk_phase, cycle, sb.errors);
@@ -156,7 +161,7 @@ module bsync_tb;
   endtask
 
   always @(negedge clk)
-    if (!run_done && (cycle > cycle_limit || sb.errors > 400)) begin
+    if (!run_done && (cycle > cycle_limit || sb.errors > error_limit)) begin
       if (cycle > cycle_limit)
         fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
       finish_run();
@@ -170,7 +175,7 @@ module bsync_tb;
   endtask
 
   // ADDRESS MAP
-  localparam logic [31:0] DESIGN_ID         = 32'h4253_0002;
+  localparam logic [31:0] DESIGN_ID         = 32'h4253_0003;
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_CONTROL       = 16'h0004;
   localparam logic [15:0] REG_STATUS        = 16'h0008;
@@ -642,6 +647,7 @@ module bsync_tb;
   bit       loop_polling = 1'b0;
   int       loop_total_seen = 0;
   int       loop_poll_interval = 200;
+  longint   quiet_poll = 0;               // start of the last LOOP_COUNT poll that showed no new update
 
   task automatic core_reset(int low_cycles);
     longint start;
@@ -658,6 +664,7 @@ module bsync_tb;
     sb.sample_period_mirror = 16'h1333;
     sb.loop_gain_mirror = 16'h0210;
     loop_total_seen = 0;
+    quiet_poll = cycle;
     sb.value_change(sb.burst_history, 2342);
     sb.value_change(sb.period_history, 16'h1333);
     fork
@@ -786,13 +793,16 @@ module bsync_tb;
     longint previous;
     int resp;
     int total;
-    if (flag_counting)
+    // A point between the STATUS read and its clear would be lost, so the flag waits for the next poll.
+    if (flag_counting && !sb.point_near(cycle, 120))
       count_skipped();
     previous = cycle;
     sb.axi_read(REG_LOOP_COUNT, count_word, resp);
     if (resp != RESP_OKAY)
       return;
     total = count_word[31:16];
+    if (total == loop_total_seen)
+      quiet_poll = previous;
     if (total != loop_total_seen) begin
       loop_poll_t entry;
       sb.axi_read(REG_LOOP_ERROR, error_word, resp);
@@ -805,7 +815,7 @@ module bsync_tb;
       if (((total - loop_total_seen) & 16'hFFFF) != 1)
         fail($sformatf("loop update count went from %0d to %0d between polls", loop_total_seen, total));
       entry.cycle = cycle;
-      entry.previous_poll = previous;
+      entry.previous_poll = quiet_poll;
       entry.total = total;
       entry.records = count_word[7:0];
       entry.mean = int'($signed(error_word[15:0]));
@@ -952,9 +962,9 @@ module bsync_tb;
       sb.reg_expect(group_address(g, GROUP_STATUS), 0, $sformatf("group %0d GROUP_STATUS when idle", g));
   endtask
 
-  // Gains used by the workload and the 1,000-cycle start: proportional 9/16, no integral term.
-  int workload_kp = 9;
-  int workload_ki = 0;
+  // Workload gains: KP and KI both 16/16, second order.
+  int workload_kp = 16;
+  int workload_ki = 16;
 
   `include "tb/bsync_tb_tests.svh"
 

@@ -122,13 +122,20 @@
 
   // WORKLOAD
   // Slot timer at 6,000 cycles, 32 carriers, eight slots of new bursts on a continuous sample clock of
-  // 19.2 cycles, the timer started 1,000 cycles off the bursts and the training sequences 58 cycles
-  // early against BURST_TIME.
+  // 19.2 cycles. By default the first strobe comes 1,000 cycles before a timer slot starts and the
+  // training sequences sit four samples after BURST_TIME.
   task automatic test_workload();
     int slots;
     int value;
+    int timer_offset;
+    int burst_shift;
+    int training_sample;
+    int early_window;
+    int window_of [8];
+    bit filled;
     longint t0;
     longint set_middle;
+    longint slot_origin;
     longint gate_on;
     longint strobe_at [8];
     longint truth [4][8][8];
@@ -138,8 +145,14 @@
     bit final_flag;
     cycle_limit = 120000;
     slots = 8;
+    timer_offset = -1000;
+    burst_shift = 4;
     if ($value$plusargs("slots=%d", value))
       slots = value;
+    if ($value$plusargs("timer_offset=%d", value))
+      timer_offset = value;
+    if ($value$plusargs("burst_shift=%d", value))
+      burst_shift = value;
     if ($value$plusargs("kp=%d", value))
       workload_kp = value;
     if ($value$plusargs("ki=%d", value))
@@ -148,22 +161,48 @@
       workload_kp = value & 8'hFF;
       workload_ki = (value >> 8) & 8'hFF;
     end
+
+    // The early window moves up only as far as a late training sequence needs, and every
+    // training sequence must start at a lag the peak picker takes (2 to 61).
+    training_sample = 122 + burst_shift;
+    early_window = 32;
+    while (training_sample > 2 * early_window + 61 && early_window < 45)
+      early_window++;
+    foreach (window_of[c]) begin
+      window_of[c] = (c < 4) ? 45 : early_window;
+      if (training_sample - 2 * window_of[c] < 2 || training_sample - 2 * window_of[c] > 61)
+        fail($sformatf("bench: training sequence at sample %0d lies outside the window at word %0d", training_sample, window_of[c]));
+    end
+    if (timer_offset <= -3000 || timer_offset >= 3000)
+      fail($sformatf("bench: timer offset %0d is not within half a slot", timer_offset));
+    note($sformatf("workload: timer offset %0d, burst shift %0d (training sequence at sample %0d), windows at 45 and %0d, LOOP_GAIN %h",
+                   timer_offset, burst_shift, training_sample, early_window, (workload_ki << 8) | workload_kp));
     start_run();
 
     fast_axi();
     for (int gc = 0; gc < 32; gc++)
-      set_carrier(gc, rng.below(8), (gc % 8 < 4) ? 45 : 32);
+      set_carrier(gc, rng.below(8), window_of[gc % 8]);
     // the words of slot 1 go in now, the others while the first slots run, each well before its fetch
     schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100, 1, 1);
     write_loop_gain(workload_kp, workload_ki);
     write_control(CONTROL_TIMER | CONTROL_LOOP);
     random_axi();
     timer_set(100, 0);
+    filled = 1'b0;
     fork
-      schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100, 2, 7);
+      begin
+        schedule_fill(0, 31, 1300, 1900, 2900, 3800, 100, 2, 7);
+        filled = 1'b1;
+      end
     join_none
+
+    // The first strobe comes timer_offset cycles after the start of slot 0, or of slot 1 where that
+    // would leave too little time to plan the samples.
     set_middle = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
-    t0 = set_middle + 958;
+    t0 = set_middle - 100 + timer_offset;
+    while (t0 < set_middle + 200)
+      t0 += 6000;
+    slot_origin = t0 - timer_offset;
 
     // bursts: slot j holds samples ceil(312.5 j) to ceil(312.5 (j + 1)) - 1 of each carrier
     for (int j = 0; j < slots; j++) begin
@@ -175,23 +214,29 @@
       for (int g = 0; g < 4; g++) begin
         sb.clear_content();
         for (int c = 0; c < 8; c++) begin
-          sb.content_burst(c, int'(next - first), sb.mirror_code[g][c], 119);
-          truth[g][c][j % 8] = t0 + floor_div((first + 119) * 96, 5) + 2 * c;
+          sb.content_burst(c, int'(next - first), sb.mirror_code[g][c], training_sample);
+          truth[g][c][j % 8] = t0 + floor_div((first + training_sample) * 96, 5) + 2 * c;
         end
         sb.plan_slot(g, t0, first, 96, 5, 2, 1'b1);
       end
     end
 
+    // The poller starts once the schedule is written, so that no STATUS read waits behind the
+    // writes across an update point.
     loop_polling = 1'b1;
     flag_counting = 1'b1;
     sweeping = 1'b1;
     fork
-      loop_poller();
+      begin
+        wait (filled);
+        loop_poller();
+      end
       estimate_sweeper();
       tap_sweeper();
     join_none
 
-    sb.wait_until(t0 + 3950);
+    // gate on after the switching points of the first strobe's timer slot, before any correction
+    sb.wait_until(slot_origin + 5008);
     write_control(CONTROL_TIMER | CONTROL_LOOP | CONTROL_GATE);
     gate_on = cycle;
     for (int j = 0; j < slots && j < 8; j++)
@@ -1681,7 +1726,9 @@
 
   // The next slot start as far as the logs tell now.
   function automatic longint predict_slot_start(longint after, output int slot);
+    sb.predicting = 1'b1;
     sb.rebuild_timer(cycle + 20000);
+    sb.predicting = 1'b0;
     foreach (sb.tslots[k])
       if (sb.tslots[k].running && sb.tslots[k].start > after) begin
         slot = sb.tslots[k].slot;
@@ -1714,6 +1761,7 @@
     longint slot_start;
     longint gate_from;
     longint next_start;
+    longint steered;
     int slot;
     int errors_wanted [8] = '{0, 600, 0, -900, 0, 400, -700, 0};
     int special_on [8] = '{1700, 1000, 1800, 2100, 1200, 100, 1600, 2500};
@@ -1767,7 +1815,40 @@
       if (next_start + 300 < cycle + 30)
         fail($sformatf("bench: slot start %0d predicted too late", next_start));
     end
-    sb.wait_until(next_start + 2000);
+
+    // Slots shorter than UPDATE_POINT have their points in their last cycles, so each correction
+    // reaches its slot after that slot has begun. The steered slot holds the only record, and the
+    // update that takes it at the end of the next slot predicts -1000, which ends the slot after at once.
+    sb.wait_until(next_start + 100);
+    write_update_point(1800);
+    write_slot_length(1000);
+    next_start = predict_slot_start(cycle + 100, slot);
+    steered = next_start;
+    sb.wait_until(next_start + 250);
+    begin
+      int k;
+      int own;
+      sb.predicting = 1'b1;
+      sb.rebuild_timer(cycle);
+      sb.predicting = 1'b0;
+      k = sb.tslot_at(next_start + 1);
+      own = (k >= 0) ? sb.tslots[k].correction : 0;
+      steer_slot(next_start, own - 1000, 0, 0, 20, 40);
+    end
+    sb.wait_until(next_start + 3500);
+
+    // a point in the last cycle of a slot after one with no record sets UPDATE_SKIPPED
+    begin
+      logic [31:0] status;
+      next_start = predict_slot_start(cycle + 50, slot);
+      sb.wait_until(next_start + 200);
+      sb.reg_write(REG_STATUS, 32'h20);
+      next_start = predict_slot_start(cycle + 50, slot);
+      sb.wait_until(next_start + 200);
+      sb.reg_read(REG_STATUS, status);
+      if (!status[5])
+        fail("the update point in the last cycle of a slot with no record before it left UPDATE_SKIPPED clear");
+    end
     stop_background();
     fast_axi();
     read_back_expected(1'b0);
@@ -1775,6 +1856,18 @@
     sb.check_loop();
     sb.check_gate(gate_from, cycle - 400);
     note($sformatf("%0d switching points checked", sb.gate_points));
+    begin
+      bit ended;
+      ended = 1'b0;
+      foreach (sb.tslots[k])
+        if (sb.tslots[k].running && sb.tslots[k].start > steered && sb.tslots[k].early && sb.tslots[k].correction == -1000) begin
+          ended = 1'b1;
+          note($sformatf("late correction -1000 ended the slot at %0d after %0d..%0d cycles", sb.tslots[k].start,
+                         sb.tslots[k].early_low, sb.tslots[k].early_high));
+        end
+      if (!ended)
+        fail("bench: no late correction of -1000 ended a slot that had begun");
+    end
   endtask
 
   // LOOP
@@ -2029,23 +2122,24 @@
       fail($sformatf("LOOP_COUNT went from %h to %h over update points that found no record", count_before, count_after));
   endtask
 
-  // Update points that meet a running update. Two TIMER_SETs give two update points a few cycles
-  // apart (UPDATE_POINT is 0) while four records reach the loop. Records counted at a skipped point are
-  // lost, and show as records that no update took. The sets go to count 8191, which also ends a slot
-  // that a correction has lengthened: F stays from the loop run and no gain brings it back to 0.
+  // Update points that meet a running update. The records are stamped slot 1, and two TIMER_SETs to
+  // the end of slot 1 give two points of slot 2 a few cycles apart (UPDATE_POINT is 0) while the four
+  // records reach the loop. Records counted at a skipped point are lost, and show as records that no
+  // update took. The sets go to count 8191, which also ends a slot that a correction has lengthened:
+  // F stays from the loop run and no gain brings it back to 0.
   localparam int FLAG_END = 8191;
 
-  task automatic timer_set_pair(int count);
+  task automatic timer_set_pair(int count, int slot);
     int first;
     int second;
-    first = sb.submit_write(REG_TIMER_SET, count);
-    second = sb.submit_write(REG_TIMER_SET, count);
+    first = sb.submit_write(REG_TIMER_SET, (slot << 16) | count);
+    second = sb.submit_write(REG_TIMER_SET, (slot << 16) | count);
     sb.wait_request(first);
     sb.wait_request(second);
     if (sb.request_resp[first] != RESP_OKAY || sb.request_resp[second] != RESP_OKAY)
       fail($sformatf("TIMER_SET pair answered %0d %0d", sb.request_resp[first], sb.request_resp[second]));
-    sb.timer_event(EVENT_SET, sb.request_accepted[first], sb.request_done[first], count, 0, 0);
-    sb.timer_event(EVENT_SET, sb.request_accepted[second], sb.request_done[second], count, 0, 0);
+    sb.timer_event(EVENT_SET, sb.request_accepted[first], sb.request_done[first], count, slot, 0);
+    sb.timer_event(EVENT_SET, sb.request_accepted[second], sb.request_done[second], count, slot, 0);
   endtask
 
   // Outcome: -1 pair before every record, 1 after every record, 2 records lost at a skipped point
@@ -2080,7 +2174,7 @@
 
     // two points close together
     sb.wait_until(complete + sb.read_cycles + offset - access_lead);
-    timer_set_pair(FLAG_END);
+    timer_set_pair(FLAG_END, 1);
     wait_records();
     sb.wait_cycles(100);
     sb.reg_read(REG_LOOP_COUNT, count_pair);
@@ -2088,7 +2182,7 @@
     sb.reg_write(REG_STATUS, 32'h20);
 
     // a third point takes the rest
-    timer_set(FLAG_END, 0);
+    timer_set(FLAG_END, 1);
     sb.wait_cycles(LOOP_LATENCY_MAX + 40);
     sb.reg_read(REG_LOOP_COUNT, count_third);
     sb.reg_read(REG_STATUS, third_status);
