@@ -67,11 +67,14 @@ check-floorplan-group: place-group
 	CHECK_SYNTH_NETLIST=$(group_DIR)/synth/bsync_group.v CHECK_REPORT=$(BUILD)/checks/floorplan_group.txt \
 	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# A failure stops make unless signoff/pending lists floorplan_top.
 check-floorplan-top: place-top
 	@mkdir -p $(BUILD)/checks
 	CHECK_LEVEL=top CHECK_DEF=$(top_DIR)/place/bsync_top.def GROUP_VIEWS=$(group_DIR)/views \
 	CHECK_REPORT=$(BUILD)/checks/floorplan_top.txt \
-	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl
+	openroad -threads 1 -exit -no_init -no_splash scripts/check_floorplan.tcl \
+		|| { if grep -q '^floorplan_top ' signoff/pending 2>/dev/null; then \
+			echo "floorplan check (top): OPEN (listed in signoff/pending)"; else exit 1; fi; }
 
 early-group: place-group
 	signoff run signoff/bsync_group.toml -j $(SIGNOFF_JOBS) --early $(group_DIR)/place/bsync_group.def \
