@@ -1,5 +1,5 @@
 Frame-timing loop mended: workload from both sides, tops laid out anew
-=====================================================================
+======================================================================
 
 Release 2.1's loop summed the records that arrived between two update
 points and corrected the slot in progress. At ``LANES`` 4 a slot's records

@@ -46,6 +46,10 @@ its design commit. Dates are those of the commits, in UTC.
      - a82c1d1
      - 2026-12-26 13:22
      - Record 23, "Release 2.1 run"
+   * - 2.2 (both grades)
+     - 67df8e1
+     - 2026-12-26 18:38
+     - Record 25, "Release 2.2 run"
 
 Release 1.0
 -----------
@@ -231,3 +235,28 @@ and the 175 MHz top's one legalization move of 192.4 um. The loop's
 second order in the workload and the search time per burst stay misses
 (record 21).
 
+Release 2.2
+-----------
+
+Release 2.2 mends the frame-timing loop: each update takes the previous
+slot's records, less the corrections of that slot and the current one, and
+sets the next slot's length, and every slot has an update point. ``ID``
+reads 0x42530003. The partitions are release 2.1's, built again from the
+same inputs; both tops are laid out anew on the same floorplans, with a
+soft blockage over each strip SRAM's inner end, on the seeds of release 2.1
+(record 24). The workload synchronizes 32 carriers with ``LOOP_GAIN``
+0x1010 from a timer 1,000 cycles behind or ahead of the bursts.
+
+In the release run (record 25) every level gives SIGNOFF PASS, also with
+``--release``: ``bsync_group`` (28, 29), ``bsync_top`` (30, 31),
+``bsync_group_175`` (28, 29) and ``bsync_top_175`` (30, 31). Setup
+keeps +0.460 / +0.557 ns at 150 MHz and +0.166 / +0.207 ns at 175 MHz
+(partition / top), hold +0.129 / +0.101 and +0.132 / +0.102 ns; flat timing
+of the four copies passes in both modes at both corners at each grade.
+Both packages are built and read back. Open, and listed in
+``signoff/pending``: the partitions' SRAM clock leads on the sign-off
+extraction (bank 4 at 150 MHz, 0.016 ns; the tap store at 175 MHz, 0.494
+ns), the 175 MHz top's leaf spread (0.326 ns), the 150 MHz partition's one
+track over, and at the 150 MHz top one register 101.1 um from a spare
+group and a legalization move of 983 um. The search time per burst stays a
+miss (record 21).

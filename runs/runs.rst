@@ -324,3 +324,29 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at all four levels
      - 31,484 / 35,882 / 31,849 / 34,454
      - \-
+   * - 24
+     - both tops
+     - mended loop: workload from both sides of the bursts before and after;
+       top placement trials (soft blockage at the strip SRAMs' inner ends,
+       seeds, spare pass)
+     - global route, detailed route
+     - -0.041 / -0.055 (route stage, budget paths)
+     -
+     - +0.129 / +0.182
+     - 0 / 0 (top, top 175, kept settings)
+     - 0 violations
+     - \-
+     - \-
+   * - 25
+     - all four
+     - release 2.2 from a clean clone of 67df8e1, resumed at df6c41c: both
+       grades, own checks, both tape-in packages with antenna runs and
+       readbacks
+     - sign-off, ``--release``
+     - +0.460 / +0.557 / +0.166 / +0.207
+     - 0 at every level
+     - +0.129 / +0.101 / +0.132 / +0.102
+     - 1 / 0 / 0 / 0 (route logs of group, top, group 175, top 175)
+     - drc and lvs pass at all four levels
+     - 31,484 / 34,722 / 31,849 / 36,162
+     - \-
