@@ -450,7 +450,7 @@ SLVERR of `Clocks and resets`_.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x42530003
+     - 0x42530004
      - design identifier and version (see `Revisions`_)
    * - 0x0004
      - ``CONTROL``
@@ -657,9 +657,21 @@ record with ``detected`` set has the error
 ``e = ts[g][slot] + floor(delay * SAMPLE_PERIOD / 256) - BURST_TIME``
 
 and adds it to a sum ``S`` and 1 to a count ``N`` of its own slot number. The
-loop keeps ``S`` and ``N`` for two slot numbers, one even and one odd. A
-record whose slot number differs from the one kept for its parity starts that
-sum and count afresh, so only one timeslot's records are ever summed together.
+loop keeps ``S`` and ``N`` in four places, one for each value of the slot
+number's bits 1:0, each with the slot number it holds. A record whose slot
+number differs from the one held in its place starts that sum and count
+afresh.
+
+A record is summed only if its slot number is one of three open ones. From
+the cycle after the update point of slot ``s`` these are ``s``, ``s + 1`` and
+``s + 2`` (modulo 8). After a core reset they are 7, 0 and 1, and from the
+cycle after a ``TIMER_SET`` to slot ``k`` they are ``k - 1``, ``k`` and
+``k + 1`` until the next update point. A record of any other slot number
+counts toward no update. The slot before the current one thus stays open
+until its update point and the next slot's early records are summed beside
+it, while a record that arrives after its slot's update point never joins a
+sum, neither its own nor that of the slot eight slots later. A ``TIMER_SET``
+also clears all four sums.
 
 Every slot has one update point: the first cycle in which the count is at or
 above ``UPDATE_POINT``, or the slot's last cycle if the slot ends before that.
@@ -756,6 +768,10 @@ Revisions
        carrier closed until its late-fetched word arrives)
    * - 0x42530003
      - 2.2
-     - the frame-timing loop as described here: each update takes one slot's
-       records and sets the next slot's correction, and every slot has an
-       update point
+     - each loop update takes one slot's records and sets the next slot's
+       correction, and every slot has an update point, but the loop sums two
+       slot numbers only, one even and one odd, and keeps a slot's sum open
+       after its update point
+   * - 0x42530004
+     - 2.3
+     - the frame-timing loop as described here

@@ -353,7 +353,13 @@ word is read before it is rewritten. Each search's deadline is met at every
 slot end within 3,400 cycles of the first search start at ``LANES`` 4 and
 1,700 at ``LANES`` 8, so every record of a slot has reached the loop about
 1,300 cycles into the next slot at ``LANES`` 4, well before that slot's
-update point takes them.
+update point takes them. Other settings move this. With early windows or a
+timer nearly half a slot behind the bursts, a slot's first records reach the
+loop before the update point of the slot before it, and with a low
+``UPDATE_POINT`` a slot's last records arrive after the point that takes
+them. The loop therefore sums three open slot numbers at once in four
+places, and drops a record that arrives after its slot's point (interface
+note, Frame-timing loop).
 
 A search belongs to the slot of the strobe that started the slot it read, and
 its record carries that slot number. Time stamps at the top are kept for all
@@ -503,7 +509,10 @@ changes since the freeze are these:
   until its late-fetched schedule word arrives.
 * The frame-timing loop of release 2.2 (design review, row 96): each update
   takes the previous slot's records and sets the next slot's length.
-  ``ID`` reads 0x42530003 (interface note, Revisions).
+* The loop's sums of release 2.3 (design review, row 97): four sums by slot
+  number bits 1:0 and three open slot numbers, so each update point takes
+  every record of the slot before that reached the loop before it, and no
+  other. ``ID`` reads 0x42530004 (interface note, Revisions).
 
 The outline follows from the synthesized partition at ``LANES`` 4 (see
 Levels and sizes): 0.84 mm2 of cells and SRAMs at 62% gives 1.354 mm2 a

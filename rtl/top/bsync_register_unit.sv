@@ -65,7 +65,7 @@ module bsync_register_unit (
   input  logic [31:0]        config_rdata
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4253_0003;
+  localparam logic [31:0] IDENTIFIER = 32'h4253_0004;
 
   localparam logic [9:0] WORD_ID            = 10'd0;
   localparam logic [9:0] WORD_CONTROL       = 10'd1;

@@ -23,6 +23,8 @@ module bsync_timing_loop (
   input  logic signed [13:0] stamp_value,
 
   // slot timer
+  input  logic               timer_set,
+  input  logic [2:0]         timer_set_slot,
   input  logic               update_trigger,
   input  logic [2:0]         update_slot,
   input  logic signed [11:0] update_corrections,
@@ -59,9 +61,10 @@ module bsync_timing_loop (
   logic signed [13:0] stamp_q;
   logic signed [18:0] error_q;
   logic [2:0]         record_slot_q;
-  logic [1:0][2:0]    tag;             // slot number summed, one even and one odd
-  logic [1:0][26:0]   sum;
-  logic [1:0][7:0]    count;
+  logic [2:0]         window_base_q;   // slot number of the last update point
+  logic [3:0][2:0]    tag;             // slot number summed, by its two low bits
+  logic [3:0][26:0]   sum;
+  logic [3:0][7:0]    count;
   logic signed [26:0] sum_snapshot_q;
   logic [7:0]         count_snapshot_q;
   logic [2:0]         slot_snapshot_q;
@@ -131,11 +134,11 @@ module bsync_timing_loop (
   logic       update_busy;
   logic       snapshot;
   logic [2:0] update_records_slot;
-  logic       taken;
+  logic [1:0] taken;
   logic [7:0] taken_count;
 
   assign update_records_slot = update_slot - 3'd1;
-  assign taken = update_records_slot[0];
+  assign taken = update_records_slot[1:0];
   assign taken_count = (tag[taken] == update_records_slot) ? count[taken] : 8'd0;
   assign update_busy = update_pending_q | (state_q >= UPDATE_MAGNITUDE);
   assign snapshot = update_trigger & loop_enable & (taken_count != 8'd0) & ~update_busy;
@@ -258,24 +261,54 @@ module bsync_timing_loop (
     end
   end
 
+  // SUMMING WINDOW
+  // Only the slot of the last update point and the two after it are summed. A record of the
+  // slot before arrives after its sum was taken, and one of an older slot is stale, so
+  // neither joins a sum. A TIMER_SET opens the window at the slot before the new one.
+  logic [2:0] record_offset;
+  logic       record_open;
+  logic [1:0] record_index;
+
+  assign record_offset = record_slot_q - window_base_q;
+  assign record_open = record_offset <= 3'd2;
+  assign record_index = record_slot_q[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base_q <= 3'd7;
+    end else if (timer_set) begin
+      window_base_q <= timer_set_slot - 3'd1;
+    end else if (update_trigger) begin
+      window_base_q <= update_slot;
+    end
+  end
+
   // ERROR SUMS
-  // One sum for an even and one for an odd slot number. A record of a newer slot of the same
-  // parity restarts its sum, and the update point takes and clears the sum of the slot
-  // before its own. A record summed in that cycle for that slot counts toward no update.
-  for (genvar a = 0; a < 2; a++) begin : g_sum
+  // One sum for each value of the slot number's two low bits, so the three open slots never
+  // share one. The update point clears the sum of the slot before its own, and a record
+  // of that slot summed in the same cycle counts toward no update.
+  logic               record_same;
+  logic signed [26:0] record_sum;
+  logic signed [26:0] record_sum_next;
+  logic [7:0]         record_count;
+  logic               record_full;
+
+  assign record_same = tag[record_index] == record_slot_q;
+  assign record_sum = record_same ? sum[record_index] : '0;
+  assign record_count = record_same ? count[record_index] : 8'd0;
+  assign record_full = record_count == 8'd255;
+  assign record_sum_next = record_sum + 27'(error_q);
+
+  for (genvar a = 0; a < 4; a++) begin : g_sum
     logic               sum_clock;
     logic               summing;
-    logic               restart;
-    logic               accumulate;
     logic               clear;
     logic [2:0]         tag_q;
     logic signed [26:0] sum_q;
     logic [7:0]         count_q;
 
-    assign summing = (state_q == RECORD_SUM) & (record_slot_q[0] == 1'(a));
-    assign restart = summing & (tag_q != record_slot_q);
-    assign accumulate = summing & ~restart & (count_q != 8'd255);
-    assign clear = update_trigger & (taken == 1'(a)) & (tag_q == update_records_slot);
+    assign summing = (state_q == RECORD_SUM) & record_open & (record_index == 2'(a));
+    assign clear = timer_set | (update_trigger & (taken == 2'(a)));
 
     bsync_clock_gate u_sum_gate (
       .clk       (clk),
@@ -289,16 +322,13 @@ module bsync_timing_loop (
         tag_q <= '0;
         sum_q <= '0;
         count_q <= '0;
-      end else if (restart) begin
-        tag_q <= record_slot_q;
-        sum_q <= 27'(error_q);
-        count_q <= 8'd1;
       end else if (clear) begin
         sum_q <= '0;
         count_q <= '0;
-      end else if (accumulate) begin
-        sum_q <= sum_q + 27'(error_q);
-        count_q <= count_q + 8'd1;
+      end else if (~record_full) begin
+        tag_q <= record_slot_q;
+        sum_q <= record_sum_next;
+        count_q <= record_count + 8'd1;
       end
     end
 

@@ -361,6 +361,8 @@ module bsync_top (
     .stamp_stream       (stamp_read_stream),
     .stamp_slot         (stamp_read_slot),
     .stamp_value        (stamp_read_value),
+    .timer_set          (timer_set),
+    .timer_set_slot     (timer_set_slot),
     .update_trigger     (update_trigger),
     .update_slot        (update_slot),
     .update_corrections (update_corrections),
