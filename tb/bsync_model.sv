@@ -1498,7 +1498,12 @@ package bsync_model_pkg;
             bit enable;
             enable = (event_entry.value & CONTROL_TIMER) != 0;
             loop_on = (event_entry.value & CONTROL_LOOP) != 0;
+            // a held count at or past the slot's last one ends the slot in the next cycle
             if (enable && !running) begin
+              int last;
+              last = corrected_length(length, correction) - 1;
+              if (count > last)
+                count = last;
               running = 1'b1;
               origin = at - count;
               span_from = at;
@@ -1949,59 +1954,94 @@ package bsync_model_pkg;
       return slot;
     endfunction
 
+    // OPEN SLOT NUMBERS
+    // The update point of slot p opens p to p + 2, a core reset opens 7 to 1 and a set to slot k opens
+    // k - 1 to k + 1. A set or reset also clears every sum, so `from` is the last event that opened or
+    // cleared slot `slot - 1`. Returns 0 where that slot number is closed at the point.
+    function bit open_window(int slot, longint at, bit from_points, output longint from, output int uncertainty);
+      int wanted;
+      int event_index;
+      bit open;
+      longint point_cycle [$];
+      int point_margin [$];
+      int point_slot [$];
+      wanted = (slot + 7) % 8;
+      if (from_points) begin
+        foreach (points[i])
+          if (points[i].cycle < at) begin
+            point_cycle.push_back(points[i].cycle);
+            point_margin.push_back(points[i].uncertainty);
+            point_slot.push_back(points[i].slot);
+          end
+      end else
+        foreach (tslots[k])
+          if (tslots[k].point >= 0 && tslots[k].point < at) begin
+            point_cycle.push_back(tslots[k].point);
+            point_margin.push_back(tslots[k].uncertainty + 3);
+            point_slot.push_back(tslots[k].slot);
+          end
+      open = slot_open(7, wanted);
+      from = 0;
+      uncertainty = 0;
+      event_index = 0;
+      for (int i = 0; i <= point_cycle.size(); i++) begin
+        longint next;
+        next = (i < point_cycle.size()) ? point_cycle[i] : at;
+
+        // sets and resets before this point
+        for (; event_index < timer_events.size(); event_index++) begin
+          timer_event_t entry;
+          entry = timer_events[event_index];
+          if ((entry.low + entry.high) / 2 >= next)
+            break;
+          if (entry.kind == EVENT_RESET) begin
+            open = slot_open(7, wanted);
+            from = entry.high;
+            uncertainty = 0;
+          end else if (entry.kind == EVENT_SET) begin
+            open = slot_open((entry.slot + 7) % 8, wanted);
+            from = (entry.low + entry.high) / 2;
+            uncertainty = int'(entry.high - entry.low) / 2 + 1;
+          end
+        end
+        if (i == point_cycle.size())
+          break;
+
+        if (slot_open(point_slot[i], wanted) && !open) begin
+          from = point_cycle[i];
+          uncertainty = point_margin[i];
+        end
+        open = slot_open(point_slot[i], wanted);
+      end
+      return open;
+    endfunction
+
+    function bit slot_open(int base, int slot);
+      return (slot - base + 8) % 8 <= 2;
+    endfunction
+
     // Records that the point of slot number `slot` at `at` takes: those of the slot before, summed
-    // after `from` (the last point of the same slot number, or a reset) and before the point. A later
-    // record of another slot number of the same parity restarts the sum and drops them.
-    function void point_records(int slot, longint at, int margin, longint from, int from_uncertainty,
+    // while that slot number was open and before the point.
+    function void point_records(int slot, longint at, int margin, bit from_points,
                                 output int sure, output int possible, output int members[$]);
       int wanted;
-      int slots [];
+      longint from;
+      int from_uncertainty;
       wanted = (slot + 7) % 8;
       sure = 0;
       possible = 0;
       members.delete();
-      slots = new[expected.size()];
+      if (!open_window(slot, at, from_points, from, from_uncertainty))
+        return;
       foreach (expected[n])
-        slots[n] = expected[n].result.detected ? record_slot(n) : -1;
-      foreach (expected[n])
-        if (slots[n] == wanted && expected[n].earliest <= at + margin + 4 && expected[n].deadline + 20 >= from - from_uncertainty) begin
-          bit dropped;
-          bit may_drop;
-          dropped = 1'b0;
-          may_drop = 1'b0;
-          foreach (expected[r])
-            if (slots[r] >= 0 && slots[r] != wanted && slots[r] % 2 == wanted % 2 &&
-                expected[r].earliest <= at + margin + 4 && expected[r].deadline + 20 >= expected[n].earliest) begin
-              may_drop = 1'b1;
-              if (!expected[r].maybe && expected[r].earliest >= expected[n].deadline + 20 && expected[r].deadline + 20 <= at - margin)
-                dropped = 1'b1;
-            end
-          if (dropped)
-            continue;
+        if (expected[n].result.detected && record_slot(n) == wanted && expected[n].earliest <= at + margin + 4 &&
+            expected[n].deadline + 20 >= from - from_uncertainty) begin
           possible++;
           members.push_back(n);
-          if (!may_drop && !expected[n].maybe && expected[n].earliest >= from + from_uncertainty + 4 &&
+          if (!expected[n].maybe && expected[n].earliest >= from + from_uncertainty + 4 &&
               expected[n].deadline + 20 <= at - margin)
             sure++;
         end
-    endfunction
-
-    // Last clear of a slot number's sum before a point: the point before of the same slot number, or a reset
-    function longint clear_before(longint at, int slot, output int uncertainty);
-      longint from;
-      from = 0;
-      uncertainty = 0;
-      foreach (tslots[k])
-        if (tslots[k].point >= 0 && tslots[k].point < at && tslots[k].slot == slot) begin
-          from = tslots[k].point;
-          uncertainty = tslots[k].uncertainty + 3;
-        end
-      foreach (timer_events[n])
-        if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= from - uncertainty && timer_events[n].low < at) begin
-          from = timer_events[n].high;
-          uncertainty = 0;
-        end
-      return from;
     endfunction
 
     function void check_loop();
@@ -2014,8 +2054,6 @@ package bsync_model_pkg;
       for (int k = 0; k < tslots.size(); k++) begin
         loop_poll_t entry;
         longint point;
-        longint from;
-        int from_uncertainty;
         int margin;
         int members [$];
         int low;
@@ -2036,8 +2074,7 @@ package bsync_model_pkg;
           continue;
         point = tslots[k].point;
         margin = tslots[k].uncertainty + 3;
-        from = clear_before(point, tslots[k].slot, from_uncertainty);
-        point_records(tslots[k].slot, point, margin, from, from_uncertainty, sure, possible, members);
+        point_records(tslots[k].slot, point, margin, 1'b0, sure, possible, members);
         if (entry.records < sure || entry.records > possible)
           fail($sformatf("loop update at cycle %0d of slot %0d took %0d records, expected %0d..%0d of slot %0d",
                          point, tslots[k].slot, entry.records, sure, possible, (tslots[k].slot + 7) % 8));
@@ -2209,25 +2246,6 @@ package bsync_model_pkg;
       return 1'b0;
     endfunction
 
-    // Record window start: the last point of the same slot number, or a core reset
-    function longint window_start(int index, output int uncertainty);
-      longint from;
-      from = 0;
-      uncertainty = 0;
-      for (int j = 0; j < index; j++)
-        if (points[j].slot == points[index].slot) begin
-          from = points[j].cycle;
-          uncertainty = points[j].uncertainty;
-        end
-      foreach (timer_events[n])
-        if (timer_events[n].kind == EVENT_RESET && timer_events[n].low >= from - uncertainty &&
-            timer_events[n].low < points[index].cycle) begin
-          from = timer_events[n].high;
-          uncertainty = 0;
-        end
-      return from;
-    endfunction
-
     // Updates started at a point, from LOOP_COUNT reads on either side with no other point between
     function int started_at(int index, longint from, int from_uncertainty);
       longint at;
@@ -2261,16 +2279,13 @@ package bsync_model_pkg;
       for (int i = 0; i < points.size(); i++) begin
         longint at;
         int margin;
-        longint from;
-        int from_uncertainty;
         longint previous;
         int previous_uncertainty;
         int members [$];
         at = points[i].cycle;
         margin = points[i].uncertainty;
-        from = window_start(i, from_uncertainty);
         points[i].loop = loop_state(at - margin, at + margin);
-        point_records(points[i].slot, at, margin, from, from_uncertainty, points[i].sure, points[i].possible, members);
+        point_records(points[i].slot, at, margin, 1'b1, points[i].sure, points[i].possible, members);
         points[i].busy = 1'b0;
         for (int j = 0; j < i; j++)
           if (points[j].verdict == POINT_UPDATE || (points[j].verdict == POINT_EITHER && points[j].started != 0))

@@ -175,7 +175,7 @@ module bsync_tb;
   endtask
 
   // ADDRESS MAP
-  localparam logic [31:0] DESIGN_ID         = 32'h4253_0003;
+  localparam logic [31:0] DESIGN_ID         = 32'h4253_0004;
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_CONTROL       = 16'h0004;
   localparam logic [15:0] REG_STATUS        = 16'h0008;
@@ -1059,8 +1059,24 @@ module bsync_tb;
 
   initial begin
     @(negedge clk);
+    if (test_name == "loop_early") begin
+      test_loop_early();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    if (test_name == "loop_late") begin
+      test_loop_late();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(negedge clk);
     if (!(test_name inside {"workload", "resets", "reset_min", "bridge", "search", "overrun", "schedule", "loop",
-                            "disabled_word", "search_queue", "late_fetch"})) begin
+                            "disabled_word", "search_queue", "late_fetch", "loop_early", "loop_late"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -2122,136 +2122,66 @@
       fail($sformatf("LOOP_COUNT went from %h to %h over update points that found no record", count_before, count_after));
   endtask
 
-  // Update points that meet a running update. The records are stamped slot 1, and two TIMER_SETs to
-  // the end of slot 1 give two points of slot 2 a few cycles apart (UPDATE_POINT is 0) while the four
-  // records reach the loop. Records counted at a skipped point are lost, and show as records that no
-  // update took. The sets go to count 8191, which also ends a slot that a correction has lengthened:
-  // F stays from the loop run and no gain brings it back to 0.
+  // Update points that meet a running update. Two records each of slots 1 and 2 are summed in a long slot 1.
+  // The timer then stops, SLOT_LENGTH drops to 16 and the timer starts again, so slot 1 ends at once and the
+  // point of slot 2 starts an update from slot 1's records. The point of slot 3 comes 16 cycles later, while
+  // that update runs, and must start none. The second point comes from a short slot, not from a TIMER_SET,
+  // because a set clears every sum.
   localparam int FLAG_END = 8191;
+  localparam int BUSY_SLOT = 8000;
+  localparam int BUSY_SHORT = 16;
 
-  task automatic timer_set_pair(int count, int slot);
-    int first;
-    int second;
-    first = sb.submit_write(REG_TIMER_SET, (slot << 16) | count);
-    second = sb.submit_write(REG_TIMER_SET, (slot << 16) | count);
-    sb.wait_request(first);
-    sb.wait_request(second);
-    if (sb.request_resp[first] != RESP_OKAY || sb.request_resp[second] != RESP_OKAY)
-      fail($sformatf("TIMER_SET pair answered %0d %0d", sb.request_resp[first], sb.request_resp[second]));
-    sb.timer_event(EVENT_SET, sb.request_accepted[first], sb.request_done[first], count, slot, 0);
-    sb.timer_event(EVENT_SET, sb.request_accepted[second], sb.request_done[second], count, slot, 0);
-  endtask
-
-  // Outcome: -1 pair before every record, 1 after every record, 2 records lost at a skipped point
-  task automatic flag_busy_trial(int offset, output int outcome);
+  task automatic flag_busy_trial();
     logic [31:0] count_start;
-    logic [31:0] count_pair;
-    logic [31:0] count_third;
+    logic [31:0] count_after;
     logic [31:0] status;
-    logic [31:0] third_status;
-    longint strobe;
-    longint complete;
+    longint origin;
+    int delivered [2];
     int first_entry;
-    int delivered;
-    int updates;
-    int third;
-    int taken;
-    int lost;
 
-    // records after a first point
+    // records of slots 1 and 2
+    for (int g = 0; g < 4; g++)
+      set_carrier(8 * g, g, 0);
+    write_update_point(0);
+    write_slot_length(BUSY_SLOT);
     timer_set(FLAG_END, 0);
-    sb.wait_cycles(LOOP_LATENCY_MAX + 20);
+    last_set_middle(origin);
+    origin++;
     sb.reg_write(REG_STATUS, 32'h20);
     sb.reg_read(REG_LOOP_COUNT, count_start);
     first_entry = sb.expected.size();
-    strobe = cycle + 20;
     for (int g = 0; g < 4; g++) begin
       sb.clear_content();
       content_clean(0, 2 * WINDOW_WORDS, sb.mirror_code[g][0], rng.range(10, 50), 900.0, 10.0);
-      sb.plan_slot(g, strobe, 0, 1, 1, 1, 1'b1);
+      sb.plan_slot(g, origin + ((g < 2) ? 200 : BUSY_SLOT / 2 + 200), 0, 1, 1, 1, 1'b1);
     end
-    complete = strobe + 2 * WINDOW_WORDS - 1;
-
-    // two points close together
-    sb.wait_until(complete + sb.read_cycles + offset - access_lead);
-    timer_set_pair(FLAG_END, 1);
     wait_records();
-    sb.wait_cycles(100);
-    sb.reg_read(REG_LOOP_COUNT, count_pair);
+
+    // short slots from a held count
+    write_control(CONTROL_LOOP);
+    write_slot_length(BUSY_SHORT);
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    sb.wait_cycles(8 * BUSY_SHORT);
+    write_control(CONTROL_LOOP);
+    write_slot_length(FLAG_SLOT);
+    write_control(CONTROL_TIMER | CONTROL_LOOP);
+    sb.wait_cycles(LOOP_LATENCY_MAX);
+    sb.reg_read(REG_LOOP_COUNT, count_after);
     sb.reg_read(REG_STATUS, status);
-    sb.reg_write(REG_STATUS, 32'h20);
 
-    // a third point takes the rest
-    timer_set(FLAG_END, 1);
-    sb.wait_cycles(LOOP_LATENCY_MAX + 40);
-    sb.reg_read(REG_LOOP_COUNT, count_third);
-    sb.reg_read(REG_STATUS, third_status);
-
-    delivered = 0;
+    delivered = '{0, 0};
     for (int n = first_entry; n < sb.expected.size(); n++)
-      delivered += sb.expected[n].result.detected;
-    updates = (count_pair[31:16] - count_start[31:16]) & 16'hFFFF;
-    third = (count_third[31:16] - count_pair[31:16]) & 16'hFFFF;
-    taken = (updates > 0) ? count_pair[7:0] : 0;
-    lost = delivered - taken - ((third > 0) ? count_third[7:0] : 0);
-    if (delivered != 4)
-      fail($sformatf("bench: busy trial at offset %0d delivered %0d detected records", offset, delivered));
-    if (updates > 2 || third > 1)
-      fail($sformatf("LOOP_COUNT counted %0d updates over two update points and %0d over one", updates, third));
-    if (status[5] != (updates < 2))
-      fail($sformatf("UPDATE_SKIPPED %0d after two update points that started %0d updates", status[5], updates));
-    if (third_status[5] != (third == 0))
-      fail($sformatf("UPDATE_SKIPPED %0d after an update point that started %0d updates", third_status[5], third));
-    if (updates < 2 && lost < 0)
-      fail($sformatf("updates took %0d records more than were delivered", -lost));
-    if (updates == 0 && lost != 0)
-      fail($sformatf("%0d records lost at update points that met no running update", lost));
-    note($sformatf("busy trial at offset %0d: %0d updates, %0d records, then %0d updates, %0d records; %0d records lost",
-                   offset, updates, count_pair[7:0], third, count_third[7:0], (updates < 2) ? lost : -1));
-    if (updates == 1 && lost > 0)
-      outcome = 2;
-    else if (taken == 0 && lost == 0)
-      outcome = -1;
-    else if (taken == delivered)
-      outcome = 1;
-    else
-      outcome = 0;
-  endtask
-
-  // The pair moves until it meets the records, whose arrival the bench knows only roughly.
-  task automatic flag_busy_trials();
-    int offset;
-    int low;
-    int high;
-    int met;
-    int outcome;
-    met = 0;
-    low = -1000;
-    high = 1000;
-    offset = 120;
-    if ($value$plusargs("busy_offset=%d", offset))
-      ;
-    write_update_point(0);
-    for (int g = 0; g < 4; g++)
-      set_carrier(8 * g, g, 0);
-    for (int trial = 0; trial < 10 && met < 2; trial++) begin
-      flag_busy_trial(offset, outcome);
-      if (outcome == -1)
-        low = offset;
-      else if (outcome == 1)
-        high = offset;
-      if (outcome == 2) begin
-        met++;
-        offset += 7;
-      end else if (outcome == 0)
-        offset += 3;
-      else if (low > -1000 && high < 1000)
-        offset = (low + high) / 2;
-      else
-        offset += (outcome == -1) ? 40 : -40;
-    end
-    if (met == 0)
-      fail("bench: no update point met a running update with records counted");
+      if (sb.expected[n].result.detected)
+        delivered[sb.expected[n].group / 2]++;
+    note($sformatf("busy trial: %0d and %0d records of slots 1 and 2, then %0d updates, the last with %0d records",
+                   delivered[0], delivered[1], (count_after[31:16] - count_start[31:16]) & 16'hFFFF, count_after[7:0]));
+    if (delivered[0] != 2 || delivered[1] != 2)
+      fail($sformatf("bench: busy trial delivered %0d and %0d detected records", delivered[0], delivered[1]));
+    if (((count_after[31:16] - count_start[31:16]) & 16'hFFFF) != 1 || count_after[7:0] != 2)
+      fail($sformatf("LOOP_COUNT went from %h to %h over short slots; expected one update of slot 1's two records",
+                     count_start, count_after));
+    if (!status[5])
+      fail("an update point that met a running update left UPDATE_SKIPPED clear");
   endtask
 
   task automatic loop_flag_checks();
@@ -2271,7 +2201,7 @@
 
     write_control(CONTROL_TIMER | CONTROL_LOOP);
     flag_collision();
-    flag_busy_trials();
+    flag_busy_trial();
   endtask
 
   // SCHEDULE WORDS IN ONE BATCH
@@ -2810,4 +2740,269 @@
       fail("case C: rf_gate[0] did not open in slot 4");
     else if (opened == 0 || opened == 32)
       fail($sformatf("bench: %0d carriers opened before the second set of case C, so none waited or none arrived", opened));
+  endtask
+
+  // LOOP SUMS
+  // Every stream sends 312 samples a carrier a slot, sample n of carrier c floor((8n + c) 12 / 5) cycles after
+  // the slot's strobe on carrier 0. A slot with bursts has a clean one on every carrier, the others are zeros.
+  function automatic void plan_loop_slot(int group, longint strobe, bit bursts, int training [32]);
+    sb.clear_content();
+    for (int c = 0; c < 8; c++)
+      if (bursts)
+        content_clean(c, 312, sb.mirror_code[group][c], training[8 * group + c], 700.0, 20.0);
+      else
+        content_zero(c, 312);
+    for (int n = 0; n < 312; n++)
+      for (int c = 0; c < 8; c++) begin
+        longint at;
+        at = strobe + floor_div(longint'(8 * n + c) * 12, 5);
+        if (sb.stream_plan[group].exists(at))
+          fail($sformatf("bench: two samples planned in cycle %0d on stream %0d", at, group));
+        sb.stream_plan[group][at] = sample_word(sb.slot_content[c][n], c, n == 0 && c == 0);
+      end
+  endfunction
+
+  // Timer at count 100 of slot 0 with every gate word disabled; returns the start of slot 0.
+  task automatic loop_sums_start(int burst_time, int kp, int ki, int update_point, int window, output longint origin);
+    int words [$];
+    logic [63:0] values [$];
+    fast_axi();
+    for (int word = 0; word < 256; word++) begin
+      words.push_back(word);
+      values.push_back(schedule_entry(40, 60, 0, 1'b0));
+    end
+    schedule_batch(words, values);
+    for (int gc = 0; gc < 32; gc++)
+      set_carrier(gc, gc % 8, window);
+    write_slot_length(6000);
+    write_update_point(update_point);
+    write_burst_time(burst_time);
+    write_loop_gain(kp, ki);
+    write_control(CONTROL_TIMER | CONTROL_LOOP | CONTROL_GATE);
+    timer_set(100, 0);
+    last_set_middle(origin);
+    origin -= 100;
+  endtask
+
+  function automatic void last_set_middle(output longint middle);
+    middle = (sb.timer_events[sb.timer_events.size() - 1].low + sb.timer_events[sb.timer_events.size() - 1].high) / 2;
+  endfunction
+
+  task automatic loop_sums_background();
+    random_axi();
+    loop_polling = 1'b1;
+    sweeping = 1'b1;
+    fork
+      loop_poller();
+      estimate_sweeper();
+    join_none
+  endtask
+
+  task automatic loop_sums_finish();
+    wait_records();
+    stop_background();
+    fast_axi();
+    read_back_expected(1'b0);
+    final_checks(1'b1, 1'b0);
+    sb.check_loop();
+  endtask
+
+  // Records of the last slot with slot number `slot` whose strobe came before `at`, on every stream
+  function automatic void frame_records(int slot, longint at, output int members [$]);
+    members.delete();
+    for (int g = 0; g < 4; g++) begin
+      int latest;
+      latest = -1;
+      foreach (sb.instances[i])
+        if (sb.instances[i].group == g && sb.instances[i].strobe_cycle >= 0 && sb.instances[i].strobe_cycle < at) begin
+          int strobe_slot;
+          int stamp;
+          int uncertainty;
+          sb.strobe_fill(sb.instances[i].strobe_cycle, strobe_slot, stamp, uncertainty, 1'b1);
+          if (strobe_slot == slot)
+            latest = i;
+        end
+      foreach (sb.expected[n])
+        if (latest >= 0 && sb.expected[n].instance_index == latest && sb.expected[n].result.detected)
+          members.push_back(n);
+    end
+  endfunction
+
+  // Cycles in which the first search of an instance may have started
+  function automatic void first_search(int index, output longint low, output longint high);
+    low = 1 << 40;
+    high = 0;
+    foreach (sb.expected[n])
+      if (sb.expected[n].instance_index == index && sb.expected[n].order == 0) begin
+        low = sb.expected[n].start_low;
+        high = sb.expected[n].start_high;
+      end
+  endfunction
+
+  // Each update must take records of its own frame only, judged from the records read back: a record reaches
+  // the loop between its est_valid, which its elapsed places from its first search's start, and 40 cycles
+  // later. The update's N lies between the frame's records surely and possibly summed before the point,
+  // and where those agree its error is their mean, to within the time stamp's uncertainty.
+  function automatic void check_frame_updates(output int point_slots [$]);
+    point_slots.delete();
+    foreach (sb.tslots[k])
+      if (sb.tslots[k].poll >= 0 && sb.tslots[k].point >= 0) begin
+        loop_poll_t entry;
+        longint at;
+        int margin;
+        int members [$];
+        int sure;
+        int possible;
+        int unread;
+        longint sum;
+        int tolerance;
+        entry = sb.loop_polls[sb.tslots[k].poll];
+        at = sb.tslots[k].point;
+        margin = sb.tslots[k].uncertainty + 3;
+        point_slots.push_back(k);
+        if (entry.records == 0)
+          continue;
+        frame_records((sb.tslots[k].slot + 7) % 8, at, members);
+        sure = 0;
+        possible = 0;
+        unread = 0;
+        sum = 0;
+        tolerance = 0;
+        foreach (members[m]) begin
+          int n;
+          longint start_low;
+          longint start_high;
+          int error;
+          int uncertainty;
+          n = members[m];
+          if (sb.expected[n].elapsed_seen < 0) begin
+            unread++;
+            continue;
+          end
+          first_search(sb.expected[n].instance_index, start_low, start_high);
+          if (start_low + sb.expected[n].elapsed_seen > at + margin)
+            continue;
+          possible++;
+          if (start_high + sb.expected[n].elapsed_seen + 40 < at - margin)
+            sure++;
+          error = sb.record_error(n, uncertainty);
+          sum += error;
+          if (uncertainty > tolerance)
+            tolerance = uncertainty;
+        end
+        note($sformatf("update at cycle %0d of slot %0d: %0d records, error %0d; its frame has %0d records, %0d to %0d of them before the point",
+                       at, sb.tslots[k].slot, entry.records, entry.mean, members.size(), sure, possible));
+        if (unread > 0)
+          fail($sformatf("bench: %0d records of the frame of the update at cycle %0d were never read back", unread, at));
+        else if (entry.records < sure || entry.records > possible)
+          fail($sformatf("update at cycle %0d of slot %0d took %0d records; %0d to %0d records of its own frame came before it",
+                         at, sb.tslots[k].slot, entry.records, sure, possible));
+        else if (sure == possible) begin
+          int mean;
+          mean = clamp(sum / possible, -2048, 2047);
+          if (entry.mean < mean - tolerance - 1 || entry.mean > mean + tolerance + 1)
+            fail($sformatf("update at cycle %0d: LOOP_ERROR %0d, the mean error of its %0d records is %0d", at, entry.mean,
+                           possible, mean));
+        end
+      end
+  endfunction
+
+  // EARLY RECORDS
+  // The timer runs nearly half a slot behind the bursts, so the first records of a slot reach the loop just
+  // before the update point that takes the slot before. Each update must still take all 32 records of its
+  // slot, one update a slot from the first slot of bursts on.
+  task automatic test_loop_early();
+    int slots;
+    int timer_offset;
+    int training [32];
+    longint origin;
+    longint t0;
+    int updates [$];
+    int first_slot;
+    int stamp;
+    int uncertainty;
+    cycle_limit = 120000;
+    slots = 8;
+    start_run();
+    timer_offset = (sb.lanes == 4) ? -2960 : -2880;
+    if ($value$plusargs("timer_offset=%d", timer_offset))
+      ;
+    loop_sums_start(383, 16, 16, 5800, 0, origin);
+    note($sformatf("loop_early: timer offset %0d at LANES %0d", timer_offset, sb.lanes));
+
+    // the strobe meets count 6000 + offset of the slot before its own
+    t0 = origin + 6000 + timer_offset - 1;
+    while (t0 < cycle + 300)
+      t0 += 6000;
+    foreach (training[gc])
+      training[gc] = 20;
+    for (int j = 0; j < slots; j++)
+      for (int g = 0; g < 4; g++)
+        plan_loop_slot(g, t0 + 6000 * j, 1'b1, training);
+    loop_sums_background();
+    sb.wait_until(t0 + 6000 * (slots + 2) + 2000);
+    loop_sums_finish();
+
+    // one update a slot, each of 32 records, the first limited to -2048
+    check_frame_updates(updates);
+    sb.strobe_fill(t0, first_slot, stamp, uncertainty, 1'b1);
+    foreach (sb.loop_polls[n])
+      note($sformatf("loop update %0d: %0d records, error %0d, F %0d, correction %0d", sb.loop_polls[n].total,
+                     sb.loop_polls[n].records, sb.loop_polls[n].mean, sb.loop_polls[n].integrator, sb.loop_polls[n].correction));
+    if (sb.loop_polls.size() != slots)
+      fail($sformatf("%0d loop updates for %0d slots of bursts", sb.loop_polls.size(), slots));
+    foreach (sb.loop_polls[n])
+      if (sb.loop_polls[n].records != 32)
+        fail($sformatf("loop update %0d took %0d records, expected 32", sb.loop_polls[n].total, sb.loop_polls[n].records));
+    if (sb.loop_polls.size() > 0 && sb.loop_polls[0].mean != -2048)
+      fail($sformatf("first loop update: LOOP_ERROR %0d, expected -2048", sb.loop_polls[0].mean));
+    if (updates.size() > 0 && sb.tslots[updates[0]].slot != (first_slot + 1) % 8)
+      fail($sformatf("first update at the point of slot %0d, the first bursts have slot number %0d",
+                     sb.tslots[updates[0]].slot, first_slot));
+    for (int i = 1; i < updates.size(); i++)
+      if (updates[i] != updates[i - 1] + 1 || sb.tslots[updates[i - 1]].cut)
+        fail($sformatf("loop updates at cycles %0d and %0d are not in consecutive slots", sb.tslots[updates[i - 1]].point,
+                       sb.tslots[updates[i]].point));
+  endtask
+
+  // LATE RECORDS
+  // One slot of bursts a frame, whose last searches end after the next slot's update point. The records that
+  // arrive after that point must count toward no update, so the next frame's update holds its own records only.
+  task automatic test_loop_late();
+    int update_point;
+    int training [32];
+    longint origin;
+    longint t0;
+    int updates [$];
+    cycle_limit = 150000;
+    start_run();
+    update_point = (sb.lanes == 4) ? 1000 : 300;
+    if ($value$plusargs("update_point=%d", update_point))
+      ;
+    loop_sums_start(2342, 16, 2, update_point, 45, origin);
+    note($sformatf("loop_late: UPDATE_POINT %0d at LANES %0d", update_point, sb.lanes));
+
+    t0 = origin + 1000 - 1;
+    while (t0 < cycle + 300)
+      t0 += 6000;
+    foreach (training[gc])
+      training[gc] = 122 + rng.below(9);
+    for (int j = 0; j < 17; j++)
+      for (int g = 0; g < 4; g++)
+        plan_loop_slot(g, t0 + 6000 * j, j % 8 == 0, training);
+    loop_sums_background();
+    sb.wait_until(t0 + 6000 * 18 + 2000);
+    loop_sums_finish();
+
+    // one update a frame, each of its own frame's records only
+    check_frame_updates(updates);
+    foreach (sb.loop_polls[n]) begin
+      note($sformatf("loop update %0d: %0d records, error %0d, F %0d, correction %0d", sb.loop_polls[n].total,
+                     sb.loop_polls[n].records, sb.loop_polls[n].mean, sb.loop_polls[n].integrator, sb.loop_polls[n].correction));
+      if (sb.loop_polls[n].records > 32)
+        fail($sformatf("loop update %0d took %0d records, more than one frame holds", sb.loop_polls[n].total,
+                       sb.loop_polls[n].records));
+    end
+    if (sb.loop_polls.size() != 3)
+      fail($sformatf("%0d loop updates for three frames", sb.loop_polls.size()));
   endtask

@@ -260,7 +260,7 @@ module bsync_xcheck_tb;
     aresetn = 1'b1;
 
     axi_read(16'h0000, data);
-    if (data !== 32'h42530003)
+    if (data !== 32'h42530004)
       fail($sformatf("ID reads %h", data));
     for (int poll = 0; poll < 16; poll++) begin
       axi_read(16'h0008, data);

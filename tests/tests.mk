@@ -6,7 +6,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 	$(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/verilog/$(macro).v)
 BENCH_FILES := $(call design_files,bsync_top,) tb/bsync_model.sv tb/bsync_tb.sv
 LANE_COUNTS := 4 8 9
-LANE_RUNS := +test=workload +test=search
+LANE_RUNS := +test=workload +test=search +test=loop_early +test=loop_late
 
 # Cores for each sign-off run and each Verilator build; CI sets its own.
 SIGNOFF_JOBS ?= $(THREADS)
@@ -38,8 +38,8 @@ bench-top:
 	signoff run signoff/bsync_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/bench-top
 
-# The workload and the search run at 4, 8 and 9 lanes, built by the lane
-# macro and never by a parameter override.
+# The workload, the search and the two loop runs at 4, 8 and 9 lanes, built
+# by the lane macro and never by a parameter override.
 bench-lanes: $(foreach lanes,$(LANE_COUNTS),bench-lanes-$(lanes))
 
 bench-lanes-%:
