@@ -712,13 +712,13 @@ puts "place: $crossings nets cross a partition row behind a buffer of their own"
 # REPAIR
 repair_design
 repair_timing -setup
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 
 # Legalizing a crowded strip moves some drivers away from their loads, so the
 # limits are checked once more on the legal placement.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 
@@ -727,7 +727,7 @@ check_placement -verbose
 # groups of their own.
 spare_place $spare_kinds {} $spare_pitch $spare_reach $tie_low $fanout_limit $spare_line_width none \
     [flow_report_file spares.txt]
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 
 # REPORTS

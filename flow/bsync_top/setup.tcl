@@ -148,6 +148,11 @@ set tie_high sg13g2_tiehi
 
 # PLACEMENT
 set place_density 0.6
+# The place stage's legalizing searches at most 50 um up or down. The strip's
+# top rows fill up with the feedthrough's centre stage, and the wider search
+# sent registers from there across a partition row into the north margin,
+# 1 mm off.
+set legalize_displacement {500 50}   ;# um across, um up or down
 set placement_sram_lead 0                   ;# ns of SRAM clock lead that placement assumes
 # The uplink gain table's select gates (AOI22, NAND4) pack the strip beside
 # the switching points' gain registers: without free sites the global route
@@ -162,9 +167,9 @@ set sram_corner_keepout {150.0 30.0 30.0}   ;# um along the SRAM, beyond its end
 
 # The global route's overflow follows the placement's draw, so the top is
 # routed on seeds 1, 2 and 3 and laid out with one that ends within the
-# adjusted capacity: at 6.666 ns seeds 1, 2 and 3 gave 0, 44 and 7 tracks
+# adjusted capacity: at 6.666 ns seeds 1, 2 and 3 gave 2, 0 and 5 tracks
 # over. The route stage stops on any track over (below).
-set place_seed [flow_env FLOW_PLACE_SEED 1]
+set place_seed [flow_env FLOW_PLACE_SEED 2]
 set fanout_limit 8                           ;# the Liberty limit
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, leaves first
 set tree_hub_buffer sg13g2_buf_16

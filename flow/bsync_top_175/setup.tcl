@@ -18,5 +18,5 @@ set spare_pitch 160.0
 set spare_reach 98.0
 
 # PLACEMENT
-# At 5.714 ns seeds 1, 2 and 3 gave 1, 2 and 0 tracks over.
-set place_seed [flow_env FLOW_PLACE_SEED 3]
+# At 5.714 ns seeds 1, 2 and 3 gave 0, 0 and 0 tracks over.
+set place_seed [flow_env FLOW_PLACE_SEED 1]
