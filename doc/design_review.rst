@@ -692,3 +692,8 @@ layout runs recorded under runs/.
      - high
      - Each update takes only the previous slot's records, less the two corrections that they have not seen, and sets the next slot's length; every slot has an update point (interface note, Frame-timing loop). ``ID`` 0x42530003.
      - ``workload`` from a timer 1,000 cycles behind the bursts with the training sequences 4 samples late (its default), and the matrix of both sides and shifts 0 to 8 at 4 and 9 lanes (record 24).
+   * - 97
+     - The loop kept one sum per slot-number parity. With early windows or a timer nearly half a slot behind the bursts, a slot's first records reached the loop before the update point of the slot before it and restarted the sum that point was to take, so no update started. With a low ``UPDATE_POINT``, records that arrived after their point stayed in the cleared sum under the same slot number and were taken eight slots later with the next frame's.
+     - high
+     - Four sums by slot number bits 1:0, each with its slot number, and only three open slot numbers summed: the last update point's and the two after it (interface note, Frame-timing loop). ``ID`` 0x42530004.
+     - ``loop_early`` and ``loop_late`` at 4, 8 and 9 lanes (``make bench-lanes``), both failing on release 2.2's RTL; ``workload`` and its matrix of both sides (record 26).

@@ -597,6 +597,10 @@ keeps it. The 175 MHz grade's outline is given in its own section.
   depends on the placement's seed, so the top is routed on seeds 1 to 3.
   The layout uses seed 2, and the route stage stops on any track over the
   adjusted capacity or any area above 100%.
+* The place stage's legalizing searches at most 50 um up or down. The
+  strip's top rows fill with the feedthrough's centre stage, and a wider
+  search moved registers from there across a partition row into the north
+  margin (record 26).
 * The uplink gate's gain table is a 32-way selection for each of four
   samples, built from AND-OR cells beside the switching points' gain
   registers. Every ``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` of the top keeps
@@ -968,9 +972,8 @@ Routing
   no groups of their own (spare cells 1.9% of the top's cells in release
   2.0).
 * The top's global route still depends on the placement seed. In record
-  22 it ends within capacity on seeds 1 and 2 and 14 tracks over on seed 3;
-  the layout is made with seed 2, and the route stage stops on any track
-  over.
+  26 it ends within capacity on seeds 1, 2 and 3; the layout is made with
+  seed 1, and the route stage stops on any track over.
 * The partition's global route ends within capacity. Its search queue's
   read multiplexer takes no padding at this grade, because the
   timing-driven placement does not crowd it there, and the padding moved
