@@ -4,7 +4,7 @@ Integration notes
 ``bsync_top`` is a hard block in IHP SG13G2. It holds four copies of the
 partition ``bsync_group`` and 26 SRAMs, and its sign-off covers the slow
 (1.08 V, 125 C), typical and fast corners. It comes in two grades, which
-release 2.2 builds from one design commit and one RTL, each laid out from
+release 2.3 builds from one design commit and one RTL, each laid out from
 its own synthesis:
 
 .. list-table::
@@ -25,10 +25,10 @@ These notes are for the chip team that places and connects it, and give the
 design, its ports and its registers are in the plan and the interface note.
 
 Figures taken from a build carry the number of the run record they come
-from. Release 2.2 keeps release 2.1's partitions and lays both tops out
-anew, with the same floorplans, so figures of placement, routing, timing
+from. Releases 2.2 and 2.3 keep release 2.1's partitions and lay both tops
+out anew, with the same floorplans, so figures of placement, routing, timing
 and power are marked with the release whose layout they come from, and
-release 2.2's own come with its release run (record 25). Release 1.3's base layers are release 1.2.2's (record 16), and
+release 2.3's own come with its release run (record 27). Release 1.3's base layers are release 1.2.2's (record 16), and
 release 2.0's figures are in record 20. A figure marked (est.) rests on an
 abstract, in practice on the partition's Liberty or LEF view at the top.
 Every SRAM has slow, typical and fast views in the kit, so no figure rests
@@ -79,7 +79,7 @@ strip:
      - 1,489.92, 22.00
 
 (release 1.3, record 16, ``bsync_top.def``; the 150 MHz floorplan of
-releases 2.1 and 2.2 keep the outline, strip and margins that set these corners)
+releases 2.1 to 2.3 keep the outline, strip and margins that set these corners)
 
 The block's tracks start at its origin. It must be placed so that they fall
 on the chip's own tracks:
@@ -397,7 +397,7 @@ latch, and then through the top's own segment ``i``:
 (release 1.2.2, record 16, chains traced through both final netlists and
 shifted through all 8 in simulation)
 
-Releases 2.1 and 2.2 hold the skipped-update flag's register and the
+Releases 2.1 to 2.3 hold the skipped-update flag's register and the
 repaired search queue in the RTL, and stitches the chains anew on each grade's
 layout, so these lengths are not its own. The scan shift runs of ``make
 signoff`` trace and shift every chain of each grade's final netlist.
@@ -633,7 +633,7 @@ Which limits stand
 ------------------
 
 The figures are those of release 1.3 at 150 MHz (record 16), except the
-outline, which releases 2.1 and 2.2 keep at 150 MHz.
+outline, which releases 2.1 to 2.3 keep at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +733,7 @@ At 175 MHz the pins keep their edges and their order, and move with the
 outline: the partitions of the south row stand 3 um higher, those of the
 north row 17 um, and the north-edge pins 20 um. The package's pin table
 gives every position. The ports, registers and cycle behaviour are the same
-at both grades, ``ID`` 0x42530003 included.
+at both grades, ``ID`` 0x42530004 included.
 
 Earlier releases
 ----------------
@@ -742,38 +742,40 @@ Release 1.3 (design commit 0fbdcb6) was release 1.2.2 with the metal change
 ECO 1 on the top's spare cells, and release 2.0 (352b4ce) was the 175 MHz
 grade of the same function. Release 2.1 folded the change into the RTL,
 added three repairs (plan, Floorplan) and laid both grades out anew.
-Release 2.2 mends the frame-timing loop and lays both tops out anew on
-release 2.1's partitions, so every top mask is new, and scan patterns must
-be generated from its own netlists.
+Release 2.2 mended the frame-timing loop and laid both tops out anew on
+release 2.1's partitions. Release 2.3 keeps the loop's sums for four slot
+numbers and lays both tops out anew again on the same partitions, so every
+top mask is new, and scan patterns must be generated from its own
+netlists.
 
 Open at hand-off
 ----------------
 
-* ``signoff/pending`` lists five items (run records 22 to 25). At 150 MHz
-  the partition's global route ends one track over its adjusted Metal3
-  capacity on one gcell edge under bank 0, where the capture wires of the
-  five banks meet the broadcast registers, and detailed routing ends with no
-  violation. The clock checks read, on the sign-off extraction at the slow
-  corner, the 150 MHz partition's bank 4 SRAM only 0.016 ns ahead of the
-  register mean and the 175 MHz partition's tap store SRAM 0.494 ns ahead;
-  the sign-off slack passes at every level. At 150 MHz the top's place stage
-  moves two feedthrough centre registers (``centre_q[85]`` and
-  ``centre_q[95]``) 983 um into the north margin rows, and leaves one
-  register 101.1 um from a spare group.
+* ``signoff/pending`` lists four items (run records 22, 23, 26 and 27). At
+  150 MHz the partition's global route ends one track over its adjusted
+  Metal3 capacity on one gcell edge under bank 0, where the capture wires of
+  the five banks meet the broadcast registers, and detailed routing ends
+  with no violation. The clock checks read, on the sign-off extraction at
+  the slow corner, the 150 MHz partition's bank 4 SRAM only 0.016 ns ahead
+  of the register mean, the 175 MHz partition's tap store SRAM 0.494 ns
+  ahead, and a spread of 0.314 ns over the 150 MHz top's own register
+  leaves; the sign-off slack passes at every level. At 150 MHz the top
+  leaves one register 100.3 um from a spare group.
 * The top's global route depends on the placement seed. Each grade's top is
-  laid out on the one seed of three that routes within capacity: seed 1 at
-  150 MHz (seeds 2 and 3 end 44 and 7 tracks over) and seed 3 at 175 MHz
-  (1 and 2 over on seeds 1 and 2). A change to either level, however
-  small, must be routed on seeds 1, 2 and 3 again: a new ``ID`` value once
-  moved both tops' routes 28 and 53 tracks over (record 22), and every
-  change tried to the 150 MHz top's last spare pass moved it over (record
-  24). The route stage stops on any track over.
+  laid out on the first seed of three that routes within capacity: seed 2
+  at 150 MHz (seeds 1 and 3 end 2 and 5 tracks over) and seed 1 at 175 MHz
+  (seeds 2 and 3 route as well). A change to either level, however small,
+  must be routed on seeds 1, 2 and 3 again: a new ``ID`` value once moved
+  both tops' routes 28 and 53 tracks over (record 22), and every change
+  tried to the 150 MHz top's last spare pass moved it over or moved a cell
+  far (records 24 and 26). The route stage stops on any track over.
 * The strip's rows were about 81% full at the end of release 1.2.2's
   layout. A base-layer change that adds cells to the strip can make
   legalization move registers far from their place: in a study of the
   global route (record 15) registers moved 585 to 990 um and failed the
   clock slew limit. ``make flow-results`` fails on a move over 150 um after
-  global placement.
+  global placement, and the top's place stage legalizes within 50 um up or
+  down (record 26).
 * At 175 MHz the stricter antenna deck's worst ratio is not held to 5% below
   the limit (plan, Speed grade at 175 MHz).
 * The IR-drop shares of the plan use the whole 3% inside the block. The share

@@ -50,6 +50,10 @@ its design commit. Dates are those of the commits, in UTC.
      - 67df8e1
      - 2026-12-26 18:38
      - Record 25, "Release 2.2 run"
+   * - 2.3 (both grades)
+     - d033013
+     - 2026-12-26 23:09
+     - Record 27, "Release 2.3 run"
 
 Release 1.0
 -----------
@@ -260,3 +264,28 @@ ns), the 175 MHz top's leaf spread (0.326 ns), the 150 MHz partition's one
 track over, and at the 150 MHz top one register 101.1 um from a spare
 group and a legalization move of 983 um. The search time per burst stays a
 miss (record 21).
+
+Release 2.3
+-----------
+
+Release 2.3 keeps the loop's error sums for four slot numbers and sums only
+three open ones, the last update point's and the two after it, so each
+update point takes every record of the slot before that reached the loop
+before it, and no other. ``ID`` reads 0x42530004. The runs ``loop_early``
+and ``loop_late`` fail on release 2.2's RTL and pass here at 4, 8 and 9
+lanes. The partitions are release 2.1's, built again from the same inputs;
+both tops are laid out anew, with the place stage's legalizing held to 50
+um up or down, on seed 2 at 150 MHz and seed 1 at 175 MHz (record 26).
+
+In the release run (record 27) every level gives SIGNOFF PASS, also with
+``--release``: ``bsync_group`` (28, 29), ``bsync_top`` (30, 31),
+``bsync_group_175`` (28, 29) and ``bsync_top_175`` (30, 31). Setup is
++0.460 / +0.327 ns at 150 MHz and +0.166 / +0.318 ns at 175 MHz
+(partition / top), hold +0.129 / +0.103 and +0.132 / +0.100 ns; flat timing
+of the four copies passes in both modes at both corners at each grade.
+Both packages are built and read back. Open, and listed in
+``signoff/pending``: the partitions' SRAM clock leads on the sign-off
+extraction (bank 4 at 150 MHz, 0.016 ns; the tap store at 175 MHz, 0.494
+ns), the 150 MHz top's leaf spread (0.314 ns), the 150 MHz partition's one
+track over, and at the 150 MHz top one register 100.3 um from a spare
+group. The search time per burst stays a miss (record 21).

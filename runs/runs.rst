@@ -350,3 +350,28 @@ before the clock tree use ideal clocks.
      - drc and lvs pass at all four levels
      - 31,484 / 34,722 / 31,849 / 36,162
      - \-
+   * - 26
+     - both tops
+     - loop sums by four slot numbers: loop_early and loop_late before and
+       after; top layout trials (one adder or four, seeds, legalizing held
+       to 50 um up or down, spare reach)
+     - global route, detailed route
+     - +0.318 / +0.322 (views of the eco stage)
+     -
+     - +0.064 / +0.059
+     - 0 / 0 (top, top 175, kept settings)
+     - 0 violations
+     - \-
+     - \-
+   * - 27
+     - all four
+     - release 2.3 from a clean clone of d033013: both grades, own checks,
+       both tape-in packages with antenna runs and readbacks
+     - sign-off, ``--release``
+     - +0.460 / +0.327 / +0.166 / +0.318
+     - 0 at every level
+     - +0.129 / +0.103 / +0.132 / +0.100
+     - 1 / 0 / 0 / 0 (route logs of group, top, group 175, top 175)
+     - drc and lvs pass at all four levels
+     - 31,484 / 34,712 / 31,849 / 34,986
+     - \-
